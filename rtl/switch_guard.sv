@@ -1,0 +1,71 @@
+// Core-side port hold and mode tracking around a clock switch.
+module switch_guard (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic clk_sel_lo,
+  input  logic enable_ts,
+  input  logic enable_osc,
+  output logic port_hold,
+  output logic mode_lo,
+  output logic osc_enabled      // CLK_OSC drives CORE, without the settling delay of mode_lo
+);
+
+  // SYNCHRONIZERS
+
+  logic select_lo;
+  logic ts_enabled;
+
+  sync_bit u_select (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .data_async (clk_sel_lo),
+    .data_sync  (select_lo)
+  );
+
+  sync_bit u_ts_enable (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .data_async (enable_ts),
+    .data_sync  (ts_enabled)
+  );
+
+  sync_bit u_osc_enable (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .data_async (enable_osc),
+    .data_sync  (osc_enabled)
+  );
+
+  // SETTLING COUNT
+
+  logic       select_seen;
+  logic       settled;
+  logic [4:0] settle_count;
+  logic       settle_done;
+
+  assign settled     = select_lo ? (osc_enabled & ~ts_enabled) : (ts_enabled & ~osc_enabled);
+  assign settle_done = (settle_count == 5'd31);
+
+  // The mode follows the select once the requested source has run for
+  // 32 cycles. A change of the select restarts the count explicitly, because
+  // after a dead CLK_TS the select and both enables arrive on the same edge
+  // and the settled state never drops.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      select_seen  <= 1'b0;
+      settle_count <= '0;
+      mode_lo      <= 1'b0;
+    end else if (!settled || select_lo != select_seen) begin
+      select_seen  <= select_lo;
+      settle_count <= '0;
+    end else if (!settle_done) begin
+      settle_count <= settle_count + 5'd1;
+    end else begin
+      mode_lo <= select_lo;
+    end
+  end
+
+  // Combinational, so the hold is up one cycle sooner ahead of the old clock's last edge.
+  assign port_hold = (select_lo != mode_lo) | ~settle_done;
+
+endmodule
