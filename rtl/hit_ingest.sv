@@ -1,0 +1,241 @@
+// Hit FIFO of one tracker plane with a show-ahead head and the age bound.
+module hit_ingest (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        mark_tick,
+  input  logic        intake_hold,
+  input  logic        hit_valid,
+  input  logic [31:0] hit_data,
+  output logic        head_valid,
+  output logic [31:0] head_data,
+  input  logic        head_pop,
+  output logic [15:0] overflow_count,
+  output logic [15:0] aged_count
+);
+
+  // True when the word at index was written before the mark.
+  // Stored words are never more than 384 writes apart from a live mark, so the 10-bit distance is unambiguous.
+  function automatic logic written_before(input logic [9:0] boundary, input logic [9:0] index);
+    logic [9:0] distance;
+    distance = boundary - index;
+    return !distance[9] && (distance != 10'd0);
+  endfunction
+
+  // PIN REGISTER
+  logic        pin_valid;
+  logic [31:0] pin_data;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pin_valid <= 1'b0;
+      pin_data  <= '0;
+    end else begin
+      pin_valid <= hit_valid && !intake_hold;
+      pin_data  <= hit_data;
+    end
+  end
+
+  // WRITE SIDE
+  logic [9:0] write_count;    // index of the next word written
+  logic [8:0] occupancy;      // words held, in the SRAM and the prefetch stages
+  logic       full;
+  logic       full_next;
+  logic       write_word;
+  logic       head_leave;
+
+  assign write_word = pin_valid && !full;
+  assign full_next  = !head_leave && (full || (write_word && occupancy == 9'd255));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_count <= '0;
+      occupancy   <= '0;
+      full        <= 1'b0;
+    end else begin
+      if (write_word) begin
+        write_count <= write_count + 10'd1;
+      end
+
+      if (write_word && !head_leave) begin
+        occupancy <= occupancy + 9'd1;
+      end else if (!write_word && head_leave) begin
+        occupancy <= occupancy - 9'd1;
+      end
+
+      full <= full_next;
+    end
+  end
+
+  // SRAM
+  logic [9:0]  read_count;       // index of the next word read from the SRAM
+  logic [2:0]  prefetch_count;   // words read and not yet left the head, at most 4
+  logic        read_issue;
+  logic        read_pending;
+  logic        read_arrived;
+  logic [31:0] sram_data;
+
+  // The limit of four covers the three-cycle read loop without waiting for this cycle's pop.
+  assign read_issue = (read_count != write_count) && (prefetch_count != 3'd4);
+
+  sram_fifo u_sram (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .write_enable  (write_word),
+    .write_address (write_count[7:0]),
+    .write_data    (pin_data),
+    .read_enable   (read_issue),
+    .read_address  (read_count[7:0]),
+    .read_data     (sram_data)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_count     <= '0;
+      prefetch_count <= '0;
+      read_pending   <= 1'b0;
+      read_arrived   <= 1'b0;
+    end else begin
+      if (read_issue) begin
+        read_count <= read_count + 10'd1;
+      end
+
+      if (read_issue && !head_leave) begin
+        prefetch_count <= prefetch_count + 3'd1;
+      end else if (!read_issue && head_leave) begin
+        prefetch_count <= prefetch_count - 3'd1;
+      end
+
+      read_pending <= read_issue;
+      read_arrived <= read_pending;
+    end
+  end
+
+  // PREFETCH QUEUE
+  // Read data lands here only while the head is occupied and not leaving.
+  logic [31:0] queue_data [3];
+  logic [1:0]  queue_read;
+  logic [1:0]  queue_write;
+  logic [1:0]  queue_count;
+  logic        head_present;
+  logic        head_aged;
+  logic        head_free;
+  logic        head_from_queue;
+  logic        head_from_sram;
+  logic        queue_push;
+
+  assign head_present    = head_valid || head_aged;
+  assign head_leave      = head_aged || (head_valid && head_pop);
+  assign head_free       = !head_present || head_leave;
+  assign head_from_queue = head_free && (queue_count != 2'd0);
+  assign head_from_sram  = head_free && (queue_count == 2'd0) && read_arrived;
+  assign queue_push      = read_arrived && !head_from_sram;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_data[0] <= '0;
+      queue_data[1] <= '0;
+      queue_data[2] <= '0;
+      queue_read    <= '0;
+      queue_write   <= '0;
+      queue_count   <= '0;
+    end else begin
+      if (queue_push) begin
+        queue_data[queue_write] <= sram_data;
+        queue_write             <= (queue_write == 2'd2) ? 2'd0 : queue_write + 2'd1;
+      end
+
+      if (head_from_queue) begin
+        queue_read <= (queue_read == 2'd2) ? 2'd0 : queue_read + 2'd1;
+      end
+
+      if (queue_push && !head_from_queue) begin
+        queue_count <= queue_count + 2'd1;
+      end else if (!queue_push && head_from_queue) begin
+        queue_count <= queue_count - 2'd1;
+      end
+    end
+  end
+
+  // AGE MARKS
+  // The ring shifts on the tick, but the newest mark is written one cycle later, once the word
+  // that was at the pin during the tick has been written or dropped. The mark then splits the
+  // words by arrival cycle without waiting for this cycle's pop.
+  logic [9:0] mark [6];
+  logic [9:0] oldest_mark;
+  logic       tick_seen;
+
+  assign oldest_mark = mark_tick ? mark[4] : mark[5];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int k = 0; k < 6; k++) begin
+        mark[k] <= '0;
+      end
+      tick_seen <= 1'b0;
+    end else begin
+      tick_seen <= mark_tick;
+
+      if (tick_seen) begin
+        mark[0] <= write_count + {9'd0, write_word};
+      end
+
+      if (mark_tick) begin
+        for (int k = 1; k < 6; k++) begin
+          mark[k] <= mark[k-1];
+        end
+      end
+    end
+  end
+
+  // HEAD REGISTER
+  // Both age results are formed from registers, so the late pop only selects between them.
+  logic [9:0] head_index;     // index of the word in the head, or of the next one to arrive
+  logic       aged_if_stay;
+  logic       aged_if_advance;
+  logic       present_next;
+  logic       aged_next;
+
+  assign aged_if_stay    = written_before(oldest_mark, head_index);
+  assign aged_if_advance = written_before(oldest_mark, head_index + 10'd1);
+  assign present_next    = !head_free || (queue_count != 2'd0) || read_arrived;
+  assign aged_next       = head_leave ? aged_if_advance : aged_if_stay;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_valid <= 1'b0;
+      head_aged  <= 1'b0;
+      head_data  <= '0;
+      head_index <= '0;
+    end else begin
+      if (head_from_queue) begin
+        head_data <= queue_data[queue_read];
+      end else if (head_from_sram) begin
+        head_data <= sram_data;
+      end
+
+      if (head_leave) begin
+        head_index <= head_index + 10'd1;
+      end
+
+      head_valid <= present_next && !aged_next;
+      head_aged  <= present_next && aged_next;
+    end
+  end
+
+  // COUNTS
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      overflow_count <= '0;
+      aged_count     <= '0;
+    end else begin
+      if (pin_valid && full && overflow_count != 16'hFFFF) begin
+        overflow_count <= overflow_count + 16'd1;
+      end
+
+      if (head_aged && aged_count != 16'hFFFF) begin
+        aged_count <= aged_count + 16'd1;
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,193 @@
+// Range-word FIFO of 16 entries showing its two oldest words from registers.
+module range_fifo (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        mark_tick,
+  input  logic        intake_hold,
+  input  logic        range_valid,
+  input  logic [24:0] range_data,
+  output logic        head_valid,
+  output logic [24:0] head_data,
+  output logic        next_valid,
+  output logic [24:0] next_data,
+  input  logic        head_pop,
+  output logic [15:0] overflow_count,
+  output logic [15:0] aged_count
+);
+
+  // True when the word at index was written before the mark.
+  function automatic logic written_before(input logic [9:0] boundary, input logic [9:0] index);
+    logic [9:0] distance;
+    distance = boundary - index;
+    return !distance[9] && (distance != 10'd0);
+  endfunction
+
+  // PIN REGISTER
+  logic        pin_valid;
+  logic [24:0] pin_data;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pin_valid <= 1'b0;
+      pin_data  <= '0;
+    end else begin
+      pin_valid <= range_valid && !intake_hold;
+      pin_data  <= range_data;
+    end
+  end
+
+  // OCCUPANCY
+  // Position 0 is the head register, 1 the next register, 2 to 15 the ring.
+  logic [4:0] word_count;
+  logic [9:0] write_count;    // index of the next word written
+  logic       write_word;
+  logic       head_aged;
+  logic       head_leave;
+  logic [4:0] count_next;
+
+  assign write_word   = pin_valid && (word_count != 5'd16);
+  assign head_leave   = head_aged || (head_valid && head_pop);
+  assign count_next   = word_count + {4'd0, write_word} - {4'd0, head_leave};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_count  <= '0;
+      write_count <= '0;
+    end else begin
+      word_count <= count_next;
+      if (write_word) begin
+        write_count <= write_count + 10'd1;
+      end
+    end
+  end
+
+  // STORAGE
+  logic [24:0] ring_data [14];
+  logic [3:0]  ring_read;
+  logic [3:0]  ring_write;
+  logic        head_from_next;
+  logic        head_from_pin;
+  logic        next_from_ring;
+  logic        next_from_pin;
+  logic        ring_push;
+
+  // The incoming word takes the first free position after this cycle's leave.
+  assign head_from_next = head_leave && (word_count >= 5'd2);
+  assign head_from_pin  = write_word && ((word_count == 5'd0) || (word_count == 5'd1 && head_leave));
+  assign next_from_ring = head_leave && (word_count >= 5'd3);
+  assign next_from_pin  = write_word && ((word_count == 5'd1 && !head_leave) || (word_count == 5'd2 && head_leave));
+  assign ring_push      = write_word && ((word_count >= 5'd3) || (word_count == 5'd2 && !head_leave));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int k = 0; k < 14; k++) begin
+        ring_data[k] <= '0;
+      end
+      ring_read  <= '0;
+      ring_write <= '0;
+      head_data  <= '0;
+      next_data  <= '0;
+    end else begin
+      if (ring_push) begin
+        ring_data[ring_write] <= pin_data;
+        ring_write            <= (ring_write == 4'd13) ? 4'd0 : ring_write + 4'd1;
+      end
+
+      if (next_from_ring) begin
+        ring_read <= (ring_read == 4'd13) ? 4'd0 : ring_read + 4'd1;
+      end
+
+      if (head_from_next) begin
+        head_data <= next_data;
+      end else if (head_from_pin) begin
+        head_data <= pin_data;
+      end
+
+      if (next_from_ring) begin
+        next_data <= ring_data[ring_read];
+      end else if (next_from_pin) begin
+        next_data <= pin_data;
+      end
+    end
+  end
+
+  // AGE MARKS
+  // The ring shifts on the tick, but the newest mark is written one cycle later, once the word
+  // that was at the pin during the tick has been written or dropped. The mark then splits the
+  // words by arrival cycle without waiting for this cycle's pop.
+  logic [9:0] mark [6];
+  logic [9:0] oldest_mark;
+  logic       tick_seen;
+
+  assign oldest_mark = mark_tick ? mark[4] : mark[5];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int k = 0; k < 6; k++) begin
+        mark[k] <= '0;
+      end
+      tick_seen <= 1'b0;
+    end else begin
+      tick_seen <= mark_tick;
+
+      if (tick_seen) begin
+        mark[0] <= write_count + {9'd0, write_word};
+      end
+
+      if (mark_tick) begin
+        for (int k = 1; k < 6; k++) begin
+          mark[k] <= mark[k-1];
+        end
+      end
+    end
+  end
+
+  // HEAD AND NEXT FLAGS
+  // Only the head is dropped when aged. An aged next word is shown as not valid, so the builder never opens on it.
+  logic [9:0] head_index;     // index of the head word, or of the next one to arrive
+  logic       aged_zero;
+  logic       aged_one;
+  logic       aged_two;
+  logic       head_aged_next;
+  logic       next_aged_next;
+
+  assign aged_zero      = written_before(oldest_mark, head_index);
+  assign aged_one       = written_before(oldest_mark, head_index + 10'd1);
+  assign aged_two       = written_before(oldest_mark, head_index + 10'd2);
+  assign head_aged_next = head_leave ? aged_one : aged_zero;
+  assign next_aged_next = head_leave ? aged_two : aged_one;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_index <= '0;
+      head_valid <= 1'b0;
+      head_aged  <= 1'b0;
+      next_valid <= 1'b0;
+    end else begin
+      if (head_leave) begin
+        head_index <= head_index + 10'd1;
+      end
+
+      head_valid <= (count_next != 5'd0) && !head_aged_next;
+      head_aged  <= (count_next != 5'd0) && head_aged_next;
+      next_valid <= (count_next >= 5'd2) && !next_aged_next;
+    end
+  end
+
+  // COUNTS
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      overflow_count <= '0;
+      aged_count     <= '0;
+    end else begin
+      if (pin_valid && word_count == 5'd16 && overflow_count != 16'hFFFF) begin
+        overflow_count <= overflow_count + 16'd1;
+      end
+
+      if (head_aged && aged_count != 16'hFFFF) begin
+        aged_count <= aged_count + 16'd1;
+      end
+    end
+  end
+
+endmodule
