@@ -1,0 +1,244 @@
+// Range energy to WEPL by table lookup and linear interpolation, with the APB path to the table.
+module wepl_conv (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        lookup_valid,
+  input  logic [2:0]  lookup_stage,
+  input  logic [11:0] lookup_energy,
+  output logic        result_valid,
+  output logic [11:0] result_wepl,
+  output logic [7:0]  result_square,
+  input  logic        table_request,
+  input  logic        table_write,
+  input  logic [9:0]  table_address,
+  input  logic [31:0] table_wdata,
+  output logic        table_done,
+  output logic [31:0] table_rdata
+);
+
+  // ARBITRATION
+  // A lookup always takes the macro. A table access waits for a cycle without one and is taken once;
+  // it is not taken again until csr has dropped the request.
+  logic table_busy;
+  logic table_take;
+
+  assign table_take = table_request && !table_busy && !lookup_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      table_busy <= 1'b0;
+    end else if (table_take) begin
+      table_busy <= 1'b1;
+    end else if (!table_request) begin
+      table_busy <= 1'b0;
+    end
+  end
+
+  // MACRO INPUTS
+  // Registered, so nothing but wire lies between these flops and the macro pins.
+  logic        memory_enable;
+  logic        memory_write;
+  logic [9:0]  memory_address;
+  logic [31:0] memory_wdata;
+  logic        issue_lookup;
+  logic        issue_table_read;
+  logic        issue_table_write;
+  logic [4:0]  issue_fraction;     // energy[4:0]
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      memory_enable     <= 1'b0;
+      memory_write      <= 1'b0;
+      memory_address    <= '0;
+      memory_wdata      <= '0;
+      issue_lookup      <= 1'b0;
+      issue_table_read  <= 1'b0;
+      issue_table_write <= 1'b0;
+      issue_fraction    <= '0;
+    end else begin
+      memory_enable     <= lookup_valid || table_take;
+      memory_write      <= table_take && table_write;
+      issue_lookup      <= lookup_valid;
+      issue_table_read  <= table_take && !table_write;
+      issue_table_write <= table_take && table_write;
+      if (lookup_valid) begin
+        memory_address <= {lookup_stage, lookup_energy[11:5]};
+        issue_fraction <= lookup_energy[4:0];
+      end else if (table_take) begin
+        memory_address <= table_address;
+        memory_wdata   <= table_wdata;
+      end
+    end
+  end
+
+  // TABLE
+  logic [31:0] table_word;
+
+  sram_wepl u_table (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .memory_enable (memory_enable),
+    .write_enable  (memory_write),
+    .read_enable   (memory_enable && !memory_write),
+    .address       (memory_address),
+    .write_data    (memory_wdata),
+    .read_data     (table_word)
+  );
+
+  // The macro answers one cycle after the access, and the wrapper registers the word a cycle later.
+  logic       access_lookup;
+  logic       access_table_read;
+  logic [4:0] access_fraction;
+  logic       word_lookup;
+  logic       word_table_read;
+  logic [4:0] word_fraction;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      access_lookup     <= 1'b0;
+      access_table_read <= 1'b0;
+      access_fraction   <= '0;
+      word_lookup       <= 1'b0;
+      word_table_read   <= 1'b0;
+      word_fraction     <= '0;
+    end else begin
+      access_lookup     <= issue_lookup;
+      access_table_read <= issue_table_read;
+      access_fraction   <= issue_fraction;
+      word_lookup       <= access_lookup;
+      word_table_read   <= access_table_read;
+      word_fraction     <= access_fraction;
+    end
+  end
+
+  // APB ANSWER
+  // A write is done once it has been issued, a read once its word sits in the read register. A lookup
+  // read in the following cycle overwrites that register only one cycle later.
+  assign table_done  = issue_table_write || word_table_read;
+  assign table_rdata = table_word;
+
+  // INTERPOLATION
+  // (value << 4) + slope * energy[4:0] + 128 in 22 bits, with the rounding constant in the tree.
+  logic [21:0] interpolation_sum;
+  logic [21:0] interpolation_carry;
+  logic        sum_valid;
+  logic [21:0] sum_row;
+  logic [21:0] carry_row;
+
+  multiply_add #(
+    .MULTIPLICAND_WIDTH (16),
+    .MULTIPLIER_WIDTH   (5),
+    .ADDEND_WIDTH       (16),
+    .ADDEND_SHIFT       (4),
+    .OFFSET             (32'd128),
+    .COLUMNS            (22)
+  ) u_interpolation (
+    .multiplicand (table_word[15:0]),
+    .multiplier   (word_fraction),
+    .addend       (table_word[31:16]),
+    .sum          (interpolation_sum),
+    .carry        (interpolation_carry)
+  );
+
+  // Loaded only with a lookup, which keeps the unknown word of an unread macro out of the pipeline.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sum_valid <= 1'b0;
+      sum_row   <= '0;
+      carry_row <= '0;
+    end else begin
+      sum_valid <= word_lookup;
+      if (word_lookup) begin
+        sum_row   <= interpolation_sum;
+        carry_row <= interpolation_carry;
+      end
+    end
+  end
+
+  // ROUND AND CLAMP
+  logic [21:0] rounded;
+  logic        wepl_valid;
+  logic [11:0] wepl;
+
+  carry_select_adder #(
+    .WIDTH     (22),
+    .LOW_WIDTH (10)
+  ) u_round_adder (
+    .a        (sum_row),
+    .b        (carry_row),
+    .carry_in (1'b0),
+    .sum      (rounded)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wepl_valid <= 1'b0;
+      wepl       <= '0;
+    end else begin
+      wepl_valid <= sum_valid;
+      if (rounded[21]) begin
+        wepl <= '0;
+      end else if (rounded[20]) begin
+        wepl <= 12'hFFF;
+      end else begin
+        wepl <= rounded[19:8];
+      end
+    end
+  end
+
+  // SCALED SQUARE
+  logic [23:0] square_sum;
+  logic [23:0] square_carry;
+  logic        square_valid;
+  logic [11:0] square_wepl;
+  logic [23:0] square_sum_row;
+  logic [23:0] square_carry_row;
+  logic [23:0] square;
+
+  squarer #(
+    .WIDTH   (12),
+    .SIGNED  (1'b0),
+    .COLUMNS (24)
+  ) u_squarer (
+    .operand (wepl),
+    .sum     (square_sum),
+    .carry   (square_carry)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      square_valid     <= 1'b0;
+      square_wepl      <= '0;
+      square_sum_row   <= '0;
+      square_carry_row <= '0;
+    end else begin
+      square_valid     <= wepl_valid;
+      square_wepl      <= wepl;
+      square_sum_row   <= square_sum;
+      square_carry_row <= square_carry;
+    end
+  end
+
+  carry_select_adder #(
+    .WIDTH     (24),
+    .LOW_WIDTH (12)
+  ) u_square_adder (
+    .a        (square_sum_row),
+    .b        (square_carry_row),
+    .carry_in (1'b0),
+    .sum      (square)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      result_valid  <= 1'b0;
+      result_wepl   <= '0;
+      result_square <= '0;
+    end else begin
+      result_valid  <= square_valid;
+      result_wepl   <= square_wepl;
+      result_square <= square[23:16];
+    end
+  end
+
+endmodule
