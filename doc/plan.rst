@@ -14,8 +14,8 @@ calibration) and shifts scan at 25 MHz, all on one layout. The sign-off level
 and top module are both ``pct_evr``, and the sign-off modes are ``hi`` (main),
 ``lo`` and ``shift``.
 
-This document is the specification. Port and register behaviour that a
-verification engineer needs is in ``interface.rst``.
+This document is the specification. What is seen at the ports and in the
+registers is specified in "pct_evr ports and registers".
 
 Clocks
 ------
@@ -33,13 +33,13 @@ Clocks
      - port ``clk_ts``
      - 10 ns
      - 0.3 / 0.05 ns
-     - hi, lo
+     - hi, lo, shift
      - CORE in HI, and the CLK_TS side of the clock mux
    * - CLK_OSC
      - port ``clk_osc``
      - 20 ns
      - 0.5 / 0.05 ns
-     - hi, lo
+     - hi, lo, shift
      - CORE in LO, and the CLK_OSC side of the clock mux
    * - CORE
      - generated (``-combinational``) on the glitch-free mux output
@@ -51,13 +51,13 @@ Clocks
      - port ``pclk``
      - 40 ns
      - 1.0 / 0.05 ns
-     - hi, lo
+     - hi, lo, shift
      - APB side of the control bridge
    * - CLK_PT
      - port ``clk_pt``
      - 16 ns
      - 0.5 / 0.05 ns
-     - hi, lo
+     - hi, lo, shift
      - the two pass-through stages
    * - SCAN_CLK
      - port ``scan_clk``
@@ -65,6 +65,9 @@ Clocks
      - 1.0 / 0.05 ns
      - shift
      - every flop, through a test clock mux at each root
+
+The functional clocks are declared in ``shift`` as well, but there the test
+clock muxes keep them from every register.
 
 Glitch-free clock mux
 ~~~~~~~~~~~~~~~~~~~~~
@@ -96,16 +99,28 @@ handles a dead CLK_TS as follows:
    ``enable_ts`` is cleared then, and the AND gate output is already low, so
    no CORE edge results.
 #. If ``clk_ts`` stays high, ``enable_ts`` is cleared unconditionally once
-   the CLK_OSC side has seen ``clk_ts`` high and no CLK_TS falling edge (a
-   toggle flop on the CLK_TS falling edge, synchronized) for 4 more CLK_OSC
-   cycles. ``enable_ts`` high at that time means ``clk_ts`` has been high
-   since ``force_lo`` was set, so the CORE high phase being ended is at
-   least 80 ns long.
+   the CLK_OSC side has seen ``clk_ts`` high and no CLK_TS falling edge for
+   4 more CLK_OSC cycles. ``enable_ts`` high at that time means ``clk_ts``
+   has been high since ``force_lo`` was set, so the CORE high phase being
+   ended is at least 80 ns long. Falling edges are seen through a two-bit
+   Johnson count on the CLK_TS falling edge, synchronized. A single toggle
+   flop would not do, because a toggle at 100 MHz sampled at 50 MHz at a
+   fixed phase can look constant.
 #. ``force_lo`` is held until HI is selected again.
 
-This covers the two failing cases of the plan review: a restart within one
+This covers the two failing cases of the design review: a restart within one
 synchronizer delay of the forced disable, and a CLK_TS that restarts just
 before the timeout and is sampled high by CLK_OSC at a constant phase.
+
+The slowest switch is to LO with CLK_TS stopped high. Counted in CLK_OSC
+cycles it takes 2 to synchronize the select, 4 to set ``force_lo``, 4 more
+to clear ``enable_ts``, 2 to synchronize ``enable_ts`` low and 1 to set
+``enable_osc`` on the next falling edge. That is 13 cycles, or 15 when both
+synchronizers resolve one cycle late, within the 16 allowed. With both clocks
+running a switch stops CORE for at most 4.5 CLK_OSC periods (90 ns).
+
+``clk_sel_lo`` must stay stable for at least 64 CLK_OSC cycles after each
+change, which covers the switch and the port hold that follows it.
 
 Port hold around a switch
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -115,19 +130,30 @@ themselves, so two muxes can stop CLK_TS one edge apart. A transfer across
 that edge would be lost or duplicated. The block therefore holds its
 CORE-domain ports around every switch:
 
-- ``port_hold`` rises when the CORE-domain synchronized ``clk_sel_lo``
-  differs from the mode in use, which is at least 3 CORE cycles before the
-  old clock's last edge at the mux. It falls 32 CORE cycles after the first
-  edge of the new clock.
-- While ``port_hold`` is high, ``hist_valid`` is low and ``hitN_valid`` and
-  ``range_valid`` are ignored.
-- ``hist_valid`` is also forced low, combinationally, by ``switch_hold_osc``,
-  a CLK_OSC-domain flop that is set within 3 CLK_OSC cycles of a change of
-  ``clk_sel_lo`` and cleared 32 CLK_OSC cycles after the switch completes.
-  This covers a dead CLK_TS, where the CORE-domain hold cannot act.
-- Neighbours must apply the same window: no transfer is offered or taken
-  from 2 CORE cycles after they see ``clk_sel_lo`` change until 32 cycles of
-  the new clock after their own switch.
+- ``port_hold`` is high while the CORE-domain synchronized ``clk_sel_lo``
+  differs from ``mode_lo``, so it rises as soon as that synchronizer's output
+  changes. The mux's select path is four flops longer than the synchronizer,
+  so ``port_hold`` is high for at least 3 CORE cycles before the old clock's
+  last edge at the mux.
+- ``mode_lo`` follows the synchronized select once the mux enables,
+  synchronized into CORE, have shown the requested source alone for 32 CORE
+  cycles, and ``port_hold`` falls then. A change of the select restarts that
+  count. After ``rst_n`` the count starts from zero, so the ports are also
+  held for the first 32 CORE cycles.
+- While ``port_hold`` is high, ``hist_valid`` is low and ``hitN_valid``,
+  ``range_valid`` and ``hist_ready`` are ignored.
+- Neighbours must apply the same window. From 2 CORE cycles after they see
+  ``clk_sel_lo`` change until 32 cycles of the new clock after their own
+  switch, they keep ``hitN_valid``, ``range_valid`` and ``hist_ready`` low.
+
+With a dead CLK_TS the hold cannot start before the switch, because CORE has
+no edges, and it does not need to. No block that muxes CLK_TS has a clock
+until its own switch completes, within 16 CLK_OSC cycles of the select
+change. ``port_hold`` then rises within 3 CORE cycles of the restart, while
+the neighbours are still inside their 32-cycle window. We use no CLK_OSC
+flop to force ``hist_valid`` low, because in HI it would change the output
+asynchronously to CORE, and the block and the receiver could then disagree
+on whether a word was transferred.
 
 Resets
 ------
@@ -155,10 +181,15 @@ Resets
      - both pass-through stages (valid and data to 0)
 
 Each reset is asserted asynchronously and released through a two-flop
-synchronizer in each domain it reaches. The minimum lengths are four cycles
-of the slowest clock the reset must clear (CLK_OSC for ``rst_n``, four
-periods at 20 ns plus margin for the mux, which is clocked by both sources),
-so every synchronizer, pipeline and handshake sees the reset on a clock edge.
+synchronizer in each domain it reaches. Each minimum covers at least four
+cycles of the slowest clock that the reset reaches, so every synchronizer,
+pipeline and handshake sees the reset on a clock edge: PCLK for ``presetn``
+(160 ns), CLK_PT for ``rst_pt_n`` (64 ns) and CLK_OSC for ``rst_n`` (80 ns).
+``rst_n`` also clears the clock mux, which runs on both sources, and is given
+200 ns (ten CLK_OSC cycles) for margin. While ``rst_n`` is asserted both mux
+enables are low and CORE has no edges. After its release the mux enables the
+source that ``clk_sel_lo`` selects within 12 cycles of that source, and the
+core leaves reset on the second or third CORE edge after that.
 
 What each reset alone does:
 
@@ -166,19 +197,26 @@ What each reset alone does:
   contents and counters, clears all four banks (1,024 cycles) and shows the
   end of the clear in ``STATUS.clear_done``. The WEPL table is treated as
   lost: ``STATUS.table_loaded`` is cleared and no history is binned until
-  software reloads the table and sets ``CTRL.table_loaded``. APB accesses
-  during ``rst_n`` time out with PSLVERR. The pass-through is not affected.
+  software reloads the table and sets ``CTRL.table_loaded``. An APB access
+  outstanding during ``rst_n`` waits. It is performed once the core leaves
+  reset, or ends with PSLVERR if that takes longer than the timeout. The
+  pass-through is not affected.
 - ``presetn`` alone: an APB access in progress is abandoned. A request
   already handed to the core may still be performed, and its acknowledge is
-  discarded. The core is not affected.
-- ``rst_pt_n`` alone: the pass-through outputs go low within one CLK_PT
-  cycle of assertion, and the words in the two stages are lost. Nothing else
-  is affected.
+  discarded. The core is not affected. If CORE is stopped while ``presetn``
+  is asserted, the core's request synchronizer can keep a stale request and
+  act on it when CORE restarts, reading address and data lines that the
+  bridge is changing. ``presetn`` is therefore asserted alone only while CORE
+  runs, and together with ``rst_n`` otherwise.
+- ``rst_pt_n`` alone: the pass-through outputs go low as soon as it is
+  asserted, and the words in the two stages are lost. Nothing else is
+  affected.
 
-No port accepts a transfer while the logic behind it is in reset: hit and
+No port accepts a transfer while the logic behind it is in reset. Hit and
 range words are ignored while the core reset is asserted or not yet released
-by its synchronizer, ``hist_valid`` is low, ``apb_pready`` is high with
-PSLVERR only after the timeout, and ``pt_out_valid`` is low.
+by its synchronizer, and for the 32 cycles of port hold after it. Meanwhile
+``hist_valid`` is low, ``apb_pready`` rises only with PSLVERR at the timeout,
+and ``pt_out_valid`` is low while ``rst_pt_n`` holds the pass-through.
 
 Data formats
 ------------
@@ -233,7 +271,7 @@ arithmetic shift (floor). "Saturate to N bits" clamps to the N-bit range.
      - ``{stage[2:0], energy[11:5]}``
    * - WEPL
      - 12-bit unsigned, 0.1 mm units
-     - ``acc = (value << 4) + slope * energy[4:0]`` (21-bit signed), then
+     - ``acc = (value << 4) + slope * energy[4:0]`` (22-bit signed), then
        ``clamp((acc + 128) >>> 8, 0, 4095)``
    * - scaled square
      - 8-bit unsigned
@@ -260,21 +298,51 @@ The read side keeps a show-ahead register with the head word, refilled from
 the SRAM so that one word per cycle can be popped in steady state. SRAM read
 data is registered at the macro.
 
-Age bound. Every 64 CORE cycles in HI and every 32 in LO (a mark interval
-of 64 timestamp ticks) the write pointer is recorded in a ring of six marks.
-A head word written before the mark recorded five intervals ago is dropped
-and counted (16-bit saturating age count). So no word reaches the
-coincidence builder once it is 384 ticks old, and none is dropped before it
-is 320 ticks old. The range FIFO applies the same rule. With the specified
-largest skew between a hit and its range word of 128 ticks, two words that
-the builder compares are less than 512 ticks apart, so the modulo compare is
-unambiguous.
+Queued words are dropped by the age bound (below) and counted in a 16-bit
+saturating age count.
 
 Range FIFO
 ~~~~~~~~~~
 
 A 16-entry flop FIFO for range words, with a 16-bit saturating overflow
 count and the same age bound.
+
+Age bound
+~~~~~~~~~
+
+The builder compares timestamps modulo 1024, so the two words of a compare
+must be less than 512 ticks apart. The FIFOs bound the age of the words they
+hold, and the specification limits the upstream latencies, so that this
+holds.
+
+- ``age_timer`` counts ticks and issues a mark each time the count passes a
+  multiple of 64. It adds 1 per CORE cycle while CLK_TS drives CORE and 2
+  while CLK_OSC does, as shown by the mux enables synchronized into CORE. A
+  mark therefore comes every 64 cycles in HI and every 32 in LO, and a switch
+  neither restarts nor stretches an interval. The delayed ``mode_lo`` is not
+  used here, because it would count 32 LO cycles as HI ticks after each
+  switch.
+- At each mark, each hit FIFO and the range FIFO record their write pointer
+  in a ring of six.
+- A head word written before the mark recorded five marks ago is dropped and
+  counted.
+
+A word that reaches the builder was written after that mark, so it is less
+than 6 x 64 = 384 ticks old, and no word is dropped before it is 320 ticks
+old. Two words in the FIFOs were therefore written less than 384 ticks
+apart, as the timer counts. At a switch with both clocks running the timer
+misses the time in which CORE stops (at most 90 ns, 9 ticks) and counts up
+to 3 LO cycles as HI ticks while the enables are synchronized (3 ticks), so
+the true spread is under 384 + 12 = 396 ticks. The upstream latency of a hit
+(arrival time less timestamp) may differ from that of its range word by at
+most 112 ticks. The timestamps in one compare are then less than 396 + 112 =
+508 ticks apart, and ``d`` has the right sign. A word waits for its partner
+for at most 112 ticks plus the builder's backlog, well inside the 320 ticks
+for which it is kept.
+
+After CLK_TS has stopped with HI selected, words queued before the stop are
+older than the timer shows. The run is restarted with ``rst_n`` after such a
+forced switch.
 
 Coincidence builder
 ~~~~~~~~~~~~~~~~~~~
@@ -293,12 +361,17 @@ The event closes when every plane's head is later than ``T + W``, or when
 event closes, the builder already opens the next event on the next range
 word (the range FIFO shows its two oldest entries) and takes the heads that
 fall in that event's window, so an event with one hit per plane costs one
-cycle. A closed event with at least
-one hit on every plane is complete: it is passed to the two-entry event
-buffer and its range word to the WEPL lookup. Otherwise it is counted as
-incomplete and dropped. The range word is popped in both cases. Nothing is
-built while ``CTRL.run``, ``STATUS.table_loaded`` or ``STATUS.clear_done`` is
-low, or while ``port_hold`` is high.
+cycle. A closed event with at least one hit on every plane is complete. It
+is passed to the two-entry event buffer and its range word to the WEPL
+lookup. Otherwise it is counted as incomplete and dropped. The range word is
+popped in both cases, and each complete event is counted.
+
+The builder is enabled by ``CTRL.run``, ``STATUS.table_loaded`` and
+``STATUS.clear_done`` all high and ``port_hold`` low. While it is disabled it
+pops nothing, and an open event is held with its timeout stopped until the
+builder is enabled again. ``STATUS.pipeline_idle`` therefore stays low while
+an event is held open, and software waits for it with ``CTRL.run`` set and
+the traffic stopped, so that the last event closes on its timeout.
 
 Flow control is by credits. The builder holds 8 credits, uses one for each
 complete event and gets one back when that history leaves the binner's input
@@ -346,7 +419,9 @@ The lookup starts when the event is complete, in parallel with scoring. The
 table is the single-port 1024x32 SRAM. Its result (WEPL and scaled square)
 goes into the binner's WEPL FIFO. APB reaches the table through ``TABLE_ADDR``
 and ``TABLE_DATA``. A lookup has priority over an APB table access in the
-same cycle, and the APB access takes the next free cycle.
+same cycle, and the APB access takes the next free cycle. The eight credits
+and the binner's rate of one history every second cycle allow at most 16
+lookups in a row, so the APB access waits at most 16 CORE cycles.
 
 Binner
 ~~~~~~
@@ -378,8 +453,10 @@ A projection change is a write of 1 to ``PROJ_CMD.change``. It is taken only
 when the idle half has been drained and cleared. Otherwise it is refused and
 ``ERROR.change_refused`` is set (sticky). A taken change holds intake to the
 binner at the next history boundary until the bank loop is empty (at most 4
-cycles), then swaps the halves. A history belongs to the half that was active
-when it left the binner's input FIFOs. The readout then starts draining the
+cycles), then swaps the halves. A second change is refused while the first
+is pending, and after the swap ``STATUS.idle_drained`` stays low until the
+readout has drained and cleared the old half. A history belongs to the half
+that was active when it left the binner's input FIFOs. The readout then starts draining the
 old half, after its last write-back. ``STATUS.pipeline_idle`` shows that no
 event is open, all credits are back and the bank loop is empty, so software
 can wait for the last event of a projection before changing.
@@ -406,6 +483,10 @@ timeout the bridge keeps the request, tag and data unchanged until the core
 acknowledges, and answers every access meanwhile with PSLVERR in its first
 access cycle. An acknowledge whose tag does not match is discarded. An
 access that ended in PSLVERR may still have taken effect.
+
+The bridge starts a new request only after it has seen the acknowledge low.
+After ``presetn`` it therefore waits for any acknowledge of an abandoned
+request to fall before it issues the next one.
 
 Pass-through
 ~~~~~~~~~~~~
@@ -453,7 +534,288 @@ per plane, one in ten with two):
      - 2
      - 2.0
 
-Every stage averages under the budget of 4 cycles. The workload run offers
-events at one every three core cycles, a third faster than the budget, and
-measures the cycles per binned history between the 100th and the 100th from
-the last history. A design that keeps up reads 3.0.
+Every stage averages under the budget of 4 cycles. The testbench's workload
+run offers evenly paced events at one every three core cycles with this mix,
+a third faster than the budget, all inside the window and under the cut. It
+runs at least 4,000 events, followed by trailing events that are not
+counted, and fails on any lost hit or history. It prints
+``FIGURE cycles_per_history``, the core cycles between the 100th binned
+history and the 100th from the last divided by the histories between them.
+The specification bounds this figure at 4.0 (sign-off figure
+``bench_cycles_per_history``). A design that keeps up reads 3.0.
+
+Floorplan
+---------
+
+Macros
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - use
+     - count
+     - size (um)
+     - area (mm2)
+   * - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+     - hit FIFOs
+     - 4
+     - 702.83 x 136.97
+     - 0.385
+   * - ``RM_IHPSG13_1P_1024x32_c2_bm_bist``
+     - WEPL table
+     - 1
+     - 416.64 x 336.46
+     - 0.140
+   * - ``RM_IHPSG13_1P_1024x64_c2_bm_bist``
+     - banks
+     - 4
+     - 784.48 x 336.46
+     - 1.056
+   * - total
+     -
+     - 9
+     -
+     - 1.581
+
+The sizes are those of the kit's LEF views. All signal pins of these macros
+lie on one long edge (south in R0). Their supply pins run north-south on
+Metal4 across the macro, and they obstruct Metal1 to Metal4.
+
+Outline
+~~~~~~~
+
+We size the outline from a first estimate of the standard cells:
+
+- 6,300 scan flops at 63.5 um2 (``sg13g2_sdfrbpq_1``): 0.400 mm2
+- 24,700 other cells at 11 um2 on average: 0.272 mm2
+- together 0.672 mm2, without fill
+
+About 3,300 of the 31,000 placed cells are clock-tree, scan-enable and reset
+buffers, hold cells and ties, which appear only after placement, so
+``SCORE_LANES`` is set against the placed count and not the synthesized one.
+
+Utilization is (standard cells without fill + macros) / core area. At 52%
+the core is (1.581 + 0.672) / 0.52 = 4.33 mm2, which at 1.4:1 gives about
+2,463 x 1,759 um, long side east-west. The die adds the power ring. The
+outline is recomputed from the first synthesis and fixed at RTL freeze.
+
+Arrangement
+~~~~~~~~~~~
+
+The data flow runs west to east: hits enter on the west edge, events are
+built and scored in the north band, and histories are binned and read out
+on the east edge.
+
+- FIFO column, west edge. The four FIFOs form two facing pairs, planes 0 and
+  1 above, planes 2 and 3 below. In each pair the upper macro is R0 (pins
+  down) and the lower one MX (pins up), so that the pins face a channel of at
+  least 120 um, macro to macro. The channel holds the input registers and
+  FIFO logic of its two planes (about 23,000 um2 with hold buffers and ties),
+  and the hit pins enter it from the west. After two 20 um halos it keeps 80
+  um of rows (21 rows of 702.8 um, 59,000 um2), so it is about 40% full.
+- Bank field, east edge, 2 x 2. Half A lies above in R0 and half B below in
+  MX, the even bank west and the odd bank east, all facing one horizontal
+  channel of at least 160 um. The channel holds the read registers, the
+  accumulate loop and the readout (about 660 flops, some 70,000 um2 with
+  logic and hold cells) in 120 um of rows over 1,579 um (190,000 um2). It
+  opens east onto the ``hist_`` pins, and the core's centre lies in it, so
+  the CORE trunk ends there. The field is 2 x 336.46 + 160 = 833 um tall.
+- Corridor. A macro-free north-south corridor of at least 80 um between the
+  halos of the FIFO column and the bank field carries the pass-through. Stage
+  1 is placed by the north pins and stage 2 by the south pins. The 129 wires
+  run on Metal2 and Metal4 (166 tracks each in 80 um) and cross no SRAM. The
+  table's results also use the corridor to reach the bank channel, which
+  opens west onto it.
+- North band. The table stands 20 um above the even bank of half A,
+  mirrored (MX) so that its pins face north into the band that holds the
+  scorer. The strip above it (about 86 um at the estimate) holds the WEPL
+  converter by the pins, and the scorer fills the band east of the table
+  (about 1,150 x 460 um). The coincidence builder and the range FIFO sit at
+  the west end of the band, above the FIFO column and by the ``range_``
+  pins.
+- South band. The APB bridge, the registers, the clock mux and the test
+  clock muxes sit below half B, by their pins.
+
+The bank channel and the FIFO column are both centred on the core's
+horizontal centre line. Half B then starts 463 um above the south edge, and
+the table ends 106 um below the north edge. The two FIFO pairs stand back to
+back, 20 um apart, and take 2 x (2 x 136.97 + 120) + 20 = 808 um of the
+1,759 um height.
+
+Halos are 20 um on pin edges and 10 um on edges without pins. The two banks
+of a half stand 10 um apart, so their halos overlap. Macros sit on the
+placement grid, flush with the core edge where they meet it, and the channel
+mouths get soft blockages.
+
+The east-west row across the core (FIFO, halo, corridor, halo, two banks)
+needs 702.83 + 10 + 80 + 10 + 784.48 + 10 + 784.48 = 2,382 um. A core that
+wide at 1.4:1 has 4.05 mm2, so the row fits while the standard cells take at
+least 0.52 x 4.05 - 1.581 = 0.526 mm2. At the estimate the corridor is 161 um
+wide. If the first synthesis comes in under 0.526 mm2, the corridor is
+dropped and the pass-through crosses the bank field on reserved TopMetal1
+and Metal5 tracks, with both stages outside the field.
+
+Signals route on Metal2 to Metal5 and TopMetal1. TopMetal2 belongs to the
+chip grid and is not used.
+
+Power
+-----
+
+- Metal1 followpins run along every row.
+- TopMetal1 straps run north-south, 2.2 um wide, with a pitch of 75.6 um for
+  each net. Via stacks join them to every followpin they cross. These straps
+  are the block's supply pins.
+- Over every macro, Metal5 straps 2 um wide run east-west at a 20 um pitch.
+  They connect to each Metal4 supply pin they cross (``VDD!`` and
+  ``VDDARRAY!`` to VDD, ``VSS!`` to VSS) and to the TopMetal1 straps above.
+- A TopMetal1 ring, 5 um wide, surrounds the core in the 17.5 um margin.
+
+The static IR-drop limit is 3% per rail, 32 mV at 1.08 V. We estimate the
+current from the typical-corner access energies in the SRAM Liberty files,
+so the figures below are estimates. With the binner at the specified rate and
+the readout draining at one word per cycle, the SRAMs take about 33 mW
+(banks 25 mW, hit FIFOs 6.5 mW, table 1.2 mW). With an allowance of 20 mW for
+the standard cells and the clock tree this is about 55 mW, or 46 mA at 1.2 V.
+We size the grid for 60 mA, 14 mA/mm2 on average over the core.
+
+- TopMetal1 (0.021 ohm/sq), fed only at the north and south ends: each strap
+  carries 1.05 uA per um over 1,759 um, and the drop at its middle is
+  1.05 uA/um x 0.0095 ohm/um x 1,759^2 / 8 = 3.9 mV.
+- Metal1 followpins between straps 75.6 um apart, and the via stacks: under
+  0.5 mV.
+- Metal5 over a bank draining at 8.5 mA, between TopMetal1 straps 75.6 um
+  apart: well under 1 mV.
+
+The grid therefore holds the drop to a few millivolts and is sized by
+routing, not by drop. The rest of the 32 mV covers local peaks and the
+uncertainty of the estimate.
+
+Timing budgets
+--------------
+
+Ports
+~~~~~
+
+Each external budget, with the setup uncertainty, leaves the block this much
+of the period. Budgets are taken against the mean clock arrival at the
+registers, and LO scales the CORE budgets with the period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - path inside the block
+     - HI
+     - LO
+   * - ``hitN_``
+     - pin to input register
+     - 10 - 4.5 - 0.3 = 5.2 ns
+     - 20 - 9.0 - 0.5 = 10.5 ns
+   * - ``range_``
+     - pin to input register
+     - 10 - 5.0 - 0.3 = 4.7 ns
+     - 20 - 10.0 - 0.5 = 9.5 ns
+   * - ``hist_``
+     - pin to register, register to pin
+     - 10 - 4.0 - 0.3 = 5.7 ns
+     - 20 - 8.0 - 0.5 = 11.5 ns
+   * - ``pt_in_``, ``pt_out_``
+     - pin to stage 1, stage 2 to pin
+     - 16 - 7.2 - 0.5 = 8.3 ns
+     - same
+   * - ``apb_``
+     - pin to first register, last register to pin
+     - 40 - 16 - 1 = 23 ns
+     - same
+
+``clk_pt`` enters on the north edge beside ``pt_in_``, so stage 1 sits on a
+short branch and stage 2 at the end of a tree that runs the 1.8 mm down the
+corridor. Its 8.3 ns include that insertion delay. Between the stages, 16 -
+0.5 = 15.5 ns cover the 1.8 mm of buffered wire.
+
+SRAM reads
+~~~~~~~~~~
+
+- The 1024-word macros (table and banks) have 7.30 ns clock to output at the
+  slow corner, 7.67 ns with 5% OCV. In HI, 10 - 0.3 - 7.67 = 2.03 ns remain
+  for the read register's setup (about 0.2 ns), the wire and skew. The
+  register sits at the macro's pins, so about 1.6 ns remain before skew,
+  which covers the 0.6 ns skew limit without useful skew.
+- The FIFO macros have 5.26 ns, 5.52 ns with OCV, which leaves 4.2 ns.
+- SRAM inputs need up to 0.85 ns of hold at the slow corner and 0.34 ns at
+  the fast corner. Their address, data and enable inputs get delay cells,
+  which are part of the 3,300 infrastructure cells.
+- The bank loop's accumulate cycle has about 9 ns, after the flops' clock to
+  output and setup, for the same-bin compare, the bypass select, the 28-bit
+  add and saturation. It is the tightest logic loop, so the binner is
+  written and timed first.
+
+Crossings
+~~~~~~~~~
+
+- PCLK to CORE and back through the request/acknowledge handshake. The held
+  address and data are qualified by the synchronized request.
+- Resets through their synchronizers, and ``clk_sel_lo`` and the mux's own
+  handshake through two-flop synchronizers.
+
+Each crossing has ``set_max_delay -ignore_clock_latency`` of one destination
+period and ``set_false_path -hold``, each with its reason beside it. No clock
+groups are declared.
+
+Clock tree
+----------
+
+Insertion delay from the block clock pin to every core flop and SRAM must be
+2.7 ns or less at the slow corner with 5% OCV, in HI and in LO. The tree may
+therefore be built to 2.7 / 1.05 = 2.57 ns before derate, and we plan it as
+follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - segment
+     - delay (ns)
+   * - pin to mux
+     - 0.10
+   * - glitch-free mux and test clock mux
+     - 0.55
+   * - TopMetal1 trunk to the bank channel
+     - 0.35
+   * - distribution, five levels of fanout 8
+     - 0.90
+   * - clock gate and leaf
+     - 0.50
+   * - built
+     - 2.40
+   * - with 5% OCV
+     - 2.52
+
+About 6,000 CORE sinks need five levels at fanout 8, since four levels give
+only 4,096. The mux cells and the test clock mux are placed at the clock
+pins, which sit side by side in the middle of the south edge, so the CLK_TS
+and CLK_OSC routes into the mux differ by a few tens of microns. The trunk
+then runs about 880 um north on TopMetal1 to the core's centre in the bank
+channel, and the tree is built below it.
+
+HI and LO share everything below the mux. Their difference at the interface
+registers is the difference of the two short routes and gating legs, far
+below the 0.3 ns allowed, and hold is closed on the same buffers for both
+modes.
+
+Clock gates are ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper, with
+the test enable tied to ``scan_en``. Each register group with a common
+enable is gated: configuration, event buffer, pair store, lane operands and
+binner write data.
+
+Skew
+~~~~
+
+Skew is held to 0.6 ns over every sink of a mode's clock, in each mode, and
+no useful skew is planned. In SHIFT the PCLK, CLK_PT and mux-flop roots would
+reach their flops at about 0.9 ns and 0.35 ns, against about 2.3 ns for the
+CORE registers behind the trunk. Their scan clock is therefore tapped below
+the CORE trunk and padded with delay cells in those scan branches alone, so
+that one SCAN_CLK tree meets the limit and the functional PCLK and CLK_PT
+trees are left as they are.

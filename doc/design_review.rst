@@ -1,0 +1,172 @@
+pct_evr design review
+=====================
+
+The plan was reviewed against the requirements by reading, in three passes:
+ordinary operation, then limits, errors and mode changes, then the budgets.
+Each pass worked concrete cases through the plan, recomputed its budgets and
+kept only faults that it could show with a failing case (R1 to R11). A
+second pass over the fixed plan found four more (S1 to S4). The plan, "pct_evr
+design plan", has been fixed for every case below.
+
+The covering runs are those of the top-level testbench (``workload``,
+``lo``, ``resets``, ``change``, ``clear``, ``age``, ``apb``,
+``passthrough``, ``edges``, ``switch``) and the project's scripts for
+insertion delay, skew, the floorplan check and the switch simulation. The
+testbench runs are written. The scripts, and the checks that need a placed
+or routed database, are planned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 18 6
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - R1
+     - Events offered at one per 4 cycles read 4.006 cycles per history for a
+       design that keeps up (N = 4,000, 32-cycle timeout), because the first
+       event meets an empty pipeline and the last closes on the timeout.
+     - high
+     - Offer the mix at one event per 3 cycles, measure from the 100th to the
+       100th-from-last binned history, add uncounted trailing events, fail on
+       any loss.
+     - ``workload`` run and its ``FIGURE cycles_per_history``
+     - written
+   * - R2
+     - History H1 reads A.even[x] in cycle n and writes in n+3. A change
+       taken in n+1 starts the drain of half A, which collides with H1's
+       write-back, and H2 (first of half B, same bin) is bypassed H1's sum.
+     - high
+     - Each history carries its half, the bypass compare includes it, the
+       change is applied with the bank loop empty, the drain starts after the
+       last write-back, and ``STATUS.pipeline_idle`` is added.
+     - ``change`` run, with a change in each cycle of an in-flight
+       read-modify-write, same bin before and after
+     - written
+   * - R3
+     - After power-up the active half has never been drained, so projection
+       0 accumulates onto random words and saturated fields stay saturated.
+     - medium
+     - After ``rst_n`` the binner clears all four banks (1,024 cycles), marks
+       both halves drained and sets ``STATUS.clear_done``.
+     - ``clear`` run (``rst_n`` in mid-run, then no binning before the
+       table is loaded), ``resets`` run with ``rst_n`` alone in mid-run, and
+       netlist runs from random and all-ones memory
+     - written, netlist starts planned
+   * - R4
+     - In a LO cosmic run an unmatched plane-0 hit at t = 100 reads +324
+       ticks against an event at 800, blocks the real hit behind it and loses
+       the event. In HI a backlog over about 141 entries does the same.
+     - high
+     - Marks on the FIFO write pointers drop queued words before 384 ticks
+       and count them. The specification limits the latency difference
+       between hits and range words.
+     - ``age`` run (sparse events and stray hits over several wraps, backlog
+       past the bound), ``lo`` run
+     - written
+   * - R5
+     - A write issued just before the core leaves reset times out, is then
+       performed, and its late acknowledge completes the next read with
+       stale data. Every later read returns the previous access's data.
+     - medium
+     - A request tag returns with the acknowledge, and a mismatch is
+       discarded. An access that ended with PSLVERR may have taken effect.
+     - ``apb`` run, accesses in each PCLK cycle around the release of
+       ``rst_n`` and around a switch
+     - written
+   * - R6
+     - CLK_TS stops low in HI, the CLK_OSC timeout fires at t_f and CLK_TS
+       restarts 3 ns before t_f with the enable set. CORE rises and is cut
+       at t_f, a 3 ns phase.
+     - medium
+     - The forced disable acts only while CLK_TS is low, or after CLK_TS has
+       been high for the whole timeout.
+     - switch simulation, stops at both levels and a restart within one
+       synchronizer delay of t_f
+     - planned
+   * - R7
+     - CLK_TS passed a root test mux, AND, OR and a second test mux (0.77 ns
+       against 0.5 ns budgeted). The tree came to 2.87 ns, 3.01 ns with OCV,
+       against 2.7 ns.
+     - high
+     - The gating cells take the raw pad clocks, one test mux follows the
+       mux, a TopMetal1 trunk reaches the bank channel, and the tree is
+       planned at 2.4 ns (2.52 ns with OCV, 2.57 ns at most).
+     - insertion-delay script on the routed database, ``hi`` and ``lo``,
+       slow corner with OCV
+     - planned
+   * - R8
+     - In SHIFT the CORE registers see about 2.3 ns of insertion, PCLK 0.9
+       ns and the mux flops 0.35 ns, 1.95 ns of skew against 0.6 ns. In HI a
+       0.6 ns useful-skew allowance with OCV reads 0.73 ns.
+     - medium
+     - The scan clock for the other roots is tapped below the CORE trunk and
+       padded in the scan branches alone. No useful skew is planned.
+     - skew script over every sink of each mode's clock, ``hi``, ``lo`` and
+       ``shift``
+     - planned
+   * - R9
+     - An 80 um FIFO channel less two 20 um halos leaves 26,570 um2 for about
+       23,000 um2 of cells (87%) under some 750 macro pins. The 100 um bank
+       channel comes to about 75%.
+     - high
+     - FIFO channels of at least 120 um and a bank channel of at least 160
+       um, macro to macro.
+     - floorplan check in CI, congestion map at global route
+     - planned
+   * - R10
+     - FIFO, a 150 um corridor, two banks and their halos need 2,482 to
+       2,502 um against a 2,463 um core.
+     - medium
+     - Corridor of at least 80 um, 10 um halos on edges without pins, banks
+       10 um apart: 2,382 um, which fits while the standard cells take at
+       least 0.526 mm2. Below that the pass-through crosses the bank field.
+     - outline derivation at the first synthesis, floorplan check
+     - planned
+   * - R11
+     - Scan-enable and reset trees, about 850 clock buffers, hold cells on
+       SRAM inputs and ties take about 3,300 of the 31,000 placed cells,
+       which the logic estimate did not count.
+     - medium
+     - ``SCORE_LANES`` is set against the placed count.
+     - cell count at placement of the first trial netlist, in the run table
+     - planned
+   * - S1
+     - The neighbours' muxes can stop CLK_TS one edge apart from this
+       block's, so a switch under traffic duplicates or loses words at the
+       CORE ports.
+     - high
+     - Port hold around a switch, on both sides of each port ("pct_evr
+       design plan", section Port hold around a switch).
+     - ``switch`` run
+     - written
+   * - S2
+     - ``rst_n`` in mid-traffic cuts a pulse at the table's SRAM clock while
+       its address changes, and can silently corrupt the WEPL table.
+     - high
+     - ``rst_n`` clears ``table_loaded``. No history is binned until
+       software reloads the table and sets ``CTRL.table_loaded``.
+     - ``resets`` and ``clear`` runs, which check that
+       ``STATUS.table_loaded`` is cleared and that nothing is binned until
+       it is set
+     - written
+   * - S3
+     - After an APB timeout the next access overwrites the request data that
+       CORE may still sample.
+     - medium
+     - The bridge keeps request, tag and data until they are acknowledged,
+       and answers every access meanwhile with PSLVERR.
+     - ``apb`` run
+     - written
+   * - S4
+     - The forced CLK_TS disable can still put a short pulse on CORE,
+       because CLK_OSC samples a restarted CLK_TS at a constant phase.
+     - medium
+     - Forced disable in five steps ("pct_evr design plan", section
+       Glitch-free clock mux, steps 1 to 5).
+     - switch simulation, with restarts at several phases of CLK_TS around
+       ``force_lo``
+     - planned

@@ -1,0 +1,157 @@
+pct_evr integration notes
+=========================
+
+pct_evr is a flat hard block with nine SRAMs. Its outline is a rectangle at
+1.4:1, long side east-west, sized for 52% utilization. The first estimate is
+a core of about 2,463 x 1,759 um plus the power ring. The outline is
+recomputed from the first synthesis and fixed at RTL freeze. The port and
+register behaviour is specified in "pct_evr ports and registers".
+
+Pins
+----
+
+Pins sit on the edge that faces the logic behind them, on Metal2 at the
+north and south edges and on Metal3 at the east and west edges, on every
+second track. The order along each edge is set by the pin placement script,
+which writes the pin order handed over with the block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 35 55
+
+   * - edge
+     - ports
+     - placement
+   * - west
+     - ``hit0_`` to ``hit3_``
+     - In the mouths of the two FIFO channels, planes 0 and 1 in the upper
+       one, planes 2 and 3 in the lower one.
+   * - north
+     - ``range_``
+     - West part, by the coincidence builder.
+   * - north
+     - ``pt_in_``, ``clk_pt``, ``rst_pt_n``
+     - Over the pass-through corridor between the FIFO column and the bank
+       field.
+   * - south
+     - ``pt_out_``
+     - At the same x as ``pt_in_``.
+   * - south
+     - ``clk_ts``, ``clk_osc``, ``scan_clk``, ``rst_n``, ``clk_sel_lo``
+     - Side by side at the middle of the edge, where the clock mux is placed.
+   * - south
+     - ``apb_``, ``pclk``, ``presetn``
+     - West of the clock group, by the bridge.
+   * - south
+     - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - East of the clock group.
+   * - east
+     - ``hist_``
+     - In the mouth of the bank channel.
+
+The pass-through enters on the north edge from the range-detector receive
+block and leaves on the south edge, so the storage link can run straight
+through the block.
+
+Clocks
+------
+
+- ``clk_ts`` (100 MHz) and ``clk_osc`` (50 MHz) come from the pads and go to
+  this block and to its neighbours, which mux them locally. ``clk_sel_lo``
+  must reach all of them from one source.
+- The port budgets are taken against the mean clock arrival at the
+  registers on both sides of each port. The chip's clock routes must
+  therefore bring each edge to the interface registers of this block and of
+  its neighbours at the same time. Inside the block the insertion delay is
+  at most 2.7 ns from the clock pin, in HI and in LO, and the two modes
+  differ by no more than 0.3 ns at the interface registers.
+- ``pclk`` (25 MHz) and ``clk_pt`` (62.5 MHz) are asynchronous to the core
+  clocks. ``clk_pt`` drives only the two pass-through stages, and the south
+  neighbour takes ``pt_out_`` on the same clock.
+- ``scan_clk`` (25 MHz) is used only with ``test_mode`` high. ``test_mode``
+  and ``scan_en`` are held low in operation.
+
+Around a clock switch the neighbours must:
+
+- keep ``hitN_valid``, ``range_valid`` and ``hist_ready`` low from 2 CORE
+  cycles after they see ``clk_sel_lo`` change until 32 cycles of the new
+  clock after their own switch,
+- complete their own switch within 16 CLK_OSC cycles of the change, also
+  with CLK_TS stopped, so that their window covers this block's first
+  cycles on the new clock,
+- change ``clk_sel_lo`` at least 64 CLK_OSC cycles apart.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 15 55
+
+   * - reset
+     - domain
+     - minimum
+     - note
+   * - ``rst_n``
+     - CORE and the clock mux
+     - 200 ns
+     - Stops CORE while asserted. Afterwards software reloads the WEPL
+       table, sets ``CTRL.table_loaded`` and ``CTRL.run``, and histories are
+       binned once ``STATUS.clear_done`` is set.
+   * - ``presetn``
+     - PCLK
+     - 160 ns
+     - Asserted alone only while CORE runs, and with ``rst_n`` otherwise.
+   * - ``rst_pt_n``
+     - CLK_PT
+     - 64 ns
+     - Affects only the pass-through.
+
+The resets are asynchronous. They may be asserted together or in any order,
+and each is synchronized inside the block. After a forced switch (CLK_TS
+stopped with HI selected) the run is restarted with ``rst_n``.
+
+Power
+-----
+
+- The supply pins VDD and VSS are the block's TopMetal1 straps. They run
+  north-south, 2.2 um wide, with a pitch of 75.6 um for each net, inside a
+  5 um TopMetal1 ring.
+- TopMetal2 is not used anywhere in the block. It is reserved for the chip
+  grid, which lands on the TopMetal1 straps through TopVia2 wherever it
+  crosses them.
+- Signals use Metal2 to Metal5 and TopMetal1. The SRAMs obstruct Metal1 to
+  Metal4 over their area.
+
+The block's static IR-drop limit is 3% per rail, measured from its TopMetal1
+pins to every cell and SRAM. The drop of the chip grid down to those pins
+adds to it, so the chip must hold its own share to what is left of the
+chip-level limit after the block's 3%. The block's own grid is sized for an
+estimated 60 mA (see "pct_evr design plan", section Power).
+
+Hand-off views
+--------------
+
+Make builds these views from the routed database, starting from a clean
+checkout and the installed tools:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - view
+     - content
+   * - GDS
+     - full layout
+   * - LEF
+     - abstract with pins, supply straps on TopMetal1 and obstructions
+   * - Liberty
+     - timing model of the block at the slow and fast corners
+   * - netlist
+     - gate-level Verilog after routing, with scan
+   * - SPEF
+     - extracted parasitics
+   * - SDC
+     - one constraint file per mode: ``hi``, ``lo`` and ``shift``
+
+The pin order and the switch simulation are handed over with them.

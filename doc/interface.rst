@@ -1,0 +1,608 @@
+pct_evr ports and registers
+===========================
+
+pct_evr takes four hit streams and one range-detector stream, and sends
+histograms out on one stream, all on CORE. CORE is CLK_TS in HI and CLK_OSC
+in LO, and the neighbours clock the same ports from their own muxes of the
+same two clocks. Control is an APB slave on PCLK, and a 129-bit bus passes
+through on CLK_PT. The bit-exact word formats and arithmetic are given in
+"pct_evr design plan", section Data formats.
+
+Ports
+-----
+
+Every synchronous port is sampled or launched on the rising edge of its
+clock. An external budget is the part of the period used outside the block,
+taken against the mean clock arrival at the registers on both sides. LO
+doubles the CORE budgets with the period. In ``shift`` every port has 16 ns.
+Inputs are modelled as driven by ``sg13g2_buf_4`` and outputs as loading 20
+fF. The minimum input delay is 0.1 ns and the minimum output delay 0.0 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 7 6 9 7 40 15
+
+   * - name
+     - dir
+     - width
+     - clock
+     - edge
+     - description
+     - external budget (HI / LO)
+   * - ``clk_ts``
+     - in
+     - 1
+     -
+     -
+     - 100 MHz from the facility timing system, locked to the tracker tick.
+       Source of CORE in HI. Can stop.
+     -
+   * - ``clk_osc``
+     - in
+     - 1
+     -
+     -
+     - 50 MHz from the board oscillator, asynchronous to ``clk_ts``. Source
+       of CORE in LO.
+     -
+   * - ``clk_sel_lo``
+     - in
+     - 1
+     - async
+     -
+     - 1 selects LO. Synchronized inside.
+     -
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     -
+     - Core and clock-mux reset, active low.
+     -
+   * - ``hitN_valid`` (N = 0 to 3)
+     - in
+     - 1
+     - CORE
+     - rising
+     - A hit word for plane N is offered. Planes 0 and 1 are upstream of the
+       patient, 2 and 3 downstream.
+     - 4.5 ns / 9.0 ns
+   * - ``hitN_data``
+     - in
+     - 32
+     - CORE
+     - rising
+     - ``{timestamp[9:0], x[10:0], y[10:0]}``
+     - 4.5 ns / 9.0 ns
+   * - ``range_valid``
+     - in
+     - 1
+     - CORE
+     - rising
+     - A range word is offered.
+     - 5.0 ns / 10.0 ns
+   * - ``range_data``
+     - in
+     - 25
+     - CORE
+     - rising
+     - ``{timestamp[9:0], stage[2:0], energy[11:0]}``
+     - 5.0 ns / 10.0 ns
+   * - ``hist_valid``
+     - out
+     - 1
+     - CORE
+     - rising
+     - A histogram word is offered.
+     - 4.0 ns / 8.0 ns
+   * - ``hist_ready``
+     - in
+     - 1
+     - CORE
+     - rising
+     - The receiver takes the word.
+     - 4.0 ns / 8.0 ns
+   * - ``hist_last``
+     - out
+     - 1
+     - CORE
+     - rising
+     - Marks the last word of a half.
+     - 4.0 ns / 8.0 ns
+   * - ``hist_data``
+     - out
+     - 64
+     - CORE
+     - rising
+     - ``{count[15:0], wepl_sum[27:0], square_sum[19:0]}``
+     - 4.0 ns / 8.0 ns
+   * - ``pclk``
+     - in
+     - 1
+     -
+     -
+     - 25 MHz APB clock, asynchronous.
+     -
+   * - ``presetn``
+     - in
+     - 1
+     - async
+     -
+     - APB bridge reset, active low.
+     -
+   * - ``apb_paddr``
+     - in
+     - 12
+     - PCLK
+     - rising
+     - Byte address. Bits 1 and 0 are ignored.
+     - 16 ns
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1 each
+     - PCLK
+     - rising
+     - APB controls.
+     - 16 ns
+   * - ``apb_pwdata``
+     - in
+     - 32
+     - PCLK
+     - rising
+     - Write data.
+     - 16 ns
+   * - ``apb_prdata``
+     - out
+     - 32
+     - PCLK
+     - rising
+     - Read data, valid while ``apb_pready`` is high.
+     - 16 ns
+   * - ``apb_pready``
+     - out
+     - 1
+     - PCLK
+     - rising
+     - Ends the access phase.
+     - 16 ns
+   * - ``apb_pslverr``
+     - out
+     - 1
+     - PCLK
+     - rising
+     - Error, only with ``apb_pready``.
+     - 16 ns
+   * - ``clk_pt``
+     - in
+     - 1
+     -
+     -
+     - 62.5 MHz from the storage-link block, asynchronous.
+     -
+   * - ``rst_pt_n``
+     - in
+     - 1
+     - async
+     -
+     - Pass-through reset, active low.
+     -
+   * - ``pt_in_valid``
+     - in
+     - 1
+     - CLK_PT
+     - rising
+     - Storage-link valid from the range-detector receive block.
+     - 7.2 ns
+   * - ``pt_in_data``
+     - in
+     - 128
+     - CLK_PT
+     - rising
+     - Storage-link data.
+     - 7.2 ns
+   * - ``pt_out_valid``
+     - out
+     - 1
+     - CLK_PT
+     - rising
+     - ``pt_in_valid`` two CLK_PT cycles later.
+     - 7.2 ns
+   * - ``pt_out_data``
+     - out
+     - 128
+     - CLK_PT
+     - rising
+     - ``pt_in_data`` two CLK_PT cycles later.
+     - 7.2 ns
+   * - ``scan_clk``
+     - in
+     - 1
+     -
+     -
+     - 25 MHz scan shift clock.
+     -
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     -
+     - 1 clocks every flop from ``scan_clk``. Low in HI and LO.
+     -
+   * - ``scan_en``
+     - in
+     - 1
+     - SCAN_CLK
+     - rising
+     - Shift enable. Also opens every clock gate. Low in HI and LO.
+     - 16 ns in ``shift``
+   * - ``scan_in``
+     - in
+     - 8
+     - SCAN_CLK
+     - rising
+     - Chain inputs.
+     - 16 ns in ``shift``, 40% of the period in HI and LO
+   * - ``scan_out``
+     - out
+     - 8
+     - SCAN_CLK
+     - rising
+     - Chain outputs. Low outside test mode.
+     - 16 ns in ``shift``, 40% of the period in HI and LO
+
+Hit and range ports
+-------------------
+
+- A word is taken at each CORE rising edge at which its valid is high. There
+  is no back-pressure, and data are ignored while valid is low.
+- A hit word is written into its plane's FIFO of 256 words. A word that finds
+  the FIFO full is dropped and counted (counters 0 to 3).
+- A range word is written into a FIFO of 16 words. Overflow is counted
+  (counter 4).
+- Words offered while ``rst_n`` is asserted, before the core has left reset,
+  or while ``STATUS.port_hold`` is high are ignored and not counted.
+- Words are also taken while the event builder is disabled (``CTRL.run`` or
+  ``CTRL.table_loaded`` low, or the bank clear running). They wait in the
+  FIFOs and are dropped by the age bound, which is counted (counters 5 to 9).
+- The age bound drops a queued word between 320 and 384 ticks after it
+  arrived, counted in CORE time. The upstream latency of a hit (arrival
+  less timestamp) may differ from that of its range word by at most 112
+  ticks, the specification's limit. The derivation is in "pct_evr design
+  plan", section Age bound.
+
+Histogram port
+--------------
+
+- A word is transferred at a CORE rising edge at which ``hist_valid`` and
+  ``hist_ready`` are both high.
+- While ``hist_valid`` is high and no transfer has taken place,
+  ``hist_data`` and ``hist_last`` hold. ``hist_valid`` falls without a
+  transfer only when ``STATUS.port_hold`` rises or ``rst_n`` is asserted.
+  After a port hold the same word is offered again.
+- ``hist_ready`` may stay low for any time, and no word is lost. It is
+  ignored during a port hold and while the core is in reset.
+- After a taken projection change the old half is sent in bin order: angle
+  bin 0 to 7, and in each, projection bin 0 to 255. A half is 2,048 words,
+  and ``hist_last`` is high with the 2,048th. Each word is the bank word of
+  its bin. The half is cleared behind the readout.
+- ``hist_valid`` is low while the core is in reset, during the bank clear
+  after reset, and during a port hold.
+
+APB port
+--------
+
+The slave follows APB with wait states. Registers are 32 bits wide at word
+addresses, and accesses are performed one at a time in the order they
+arrive.
+
+- In the access phase ``apb_pready`` stays low until the core has performed
+  the access. The number of wait states depends on the CORE clock and on the
+  synchronizers in both directions, so a testbench must accept any number
+  below the timeout.
+- ``apb_prdata`` is valid in the cycle in which ``apb_pready`` is high. It
+  is 0 for writes and for accesses that end with PSLVERR.
+- If no acknowledge has come by the 64th cycle of the access phase, that
+  cycle ends the access with ``apb_pready`` and ``apb_pslverr`` high. Such an
+  access may still be performed later. This happens while CORE is stopped
+  (CLK_TS dead in HI) or held in reset for longer than the timeout.
+- After a timeout, and until the core acknowledges the held request, every
+  access ends in its first access-phase cycle with PSLVERR and is not
+  performed.
+- PSLVERR has no other cause. Unmapped addresses read 0 and ignore writes,
+  and writes to read-only registers are ignored.
+- An access in progress when the bridge leaves ``presetn`` is served as if
+  it had started in the first cycle after the release.
+
+Pass-through
+------------
+
+A word at ``pt_in_valid`` and ``pt_in_data`` on CLK_PT rising edge k is
+driven on ``pt_out_valid`` and ``pt_out_data`` after edge k+1, and the south
+neighbour takes it at edge k+2. The latency is exactly two CLK_PT cycles, pin
+to pin. Data pass whether valid is high or not, and there is no handshake.
+
+Clock switch
+------------
+
+- ``clk_sel_lo`` may change at any time, at least 64 CLK_OSC cycles after
+  its previous change. ``STATUS.mode_lo`` follows it when the port hold
+  ends.
+- Each switch completes within 16 CLK_OSC cycles, also when CLK_TS has
+  stopped, and CORE shows no high or low phase under 4.5 ns.
+- With both clocks running, ``STATUS.port_hold`` is high from at least 3
+  CORE cycles before the old clock's last edge until 32 CORE cycles after the
+  new source is in use. With CLK_TS stopped it rises within 3 CORE cycles of
+  the restart on CLK_OSC.
+- The neighbours keep ``hitN_valid``, ``range_valid`` and ``hist_ready`` low
+  from 2 CORE cycles after they see ``clk_sel_lo`` change until 32 cycles of
+  the new clock after their own switch.
+- An APB access during a switch waits and completes normally. Only a dead
+  CLK_TS with HI selected makes it time out.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released inside the block at the
+second or third rising edge of the domain's clock after the pin rises. A
+transfer at any later edge is taken. All resets may be asserted together or
+in any order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 50 30
+
+   * - reset
+     - minimum
+     - what it does alone
+     - first transfer after release
+   * - ``rst_n``
+     - 200 ns
+     - Stops CORE while asserted. Drops every queued word and event, clears
+       every register and counter, clears all four banks (1,024 CORE cycles,
+       then ``STATUS.clear_done``), and clears ``CTRL.table_loaded``. No
+       history is binned until software has reloaded the table and set
+       ``CTRL.table_loaded``. A half being read out is lost without
+       ``hist_last``. Outstanding APB accesses wait (see below).
+     - CORE restarts within 12 cycles of the selected source. The port hold
+       is high until that source has run for 32 CORE cycles, and hit and
+       range words are taken from the first edge after it falls. Registers
+       can be accessed as soon as the core leaves reset, also during the
+       bank clear.
+   * - ``presetn``
+     - 160 ns
+     - Abandons an APB access in progress. A request already handed to the
+       core may still be performed, and its acknowledge is discarded. The
+       core is not affected. Asserted alone only while CORE runs, and with
+       ``rst_n`` otherwise.
+     - The bridge waits for any acknowledge of the abandoned request to
+       fall, then serves the next access.
+   * - ``rst_pt_n``
+     - 64 ns
+     - Takes ``pt_out_valid`` and ``pt_out_data`` low at once. The two words
+       in flight are lost. Nothing else is affected.
+     - Words at the first three CLK_PT edges after the pin rises may be
+       lost. From the fourth edge on every word passes.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - case
+     - outcome
+   * - Lookup and APB table access in the same cycle
+     - The lookup goes first, and the APB access takes the next cycle
+       without a lookup, at most 16 CORE cycles later.
+   * - APB table write while lookups run
+     - A lookup issued after the write cycle reads the new word, one issued
+       before or in the same cycle the old word. To avoid histories built
+       from two tables, software reloads only while
+       ``STATUS.pipeline_idle`` is high and no traffic arrives.
+   * - ``TABLE_DATA`` access
+     - Reads or writes ``table[TABLE_ADDR]``, then adds 1 to ``TABLE_ADDR``
+       (1023 wraps to 0). After an access that ended with PSLVERR the
+       address is unknown and software writes ``TABLE_ADDR`` again.
+   * - Projection change and histories in flight
+     - A history belongs to the half that was active when it left the
+       binner's input FIFOs. Histories before the swap are all in the
+       drained half, because the readout starts after their last
+       write-back. Later ones go to the new half.
+   * - Projection change while the idle half is not drained
+     - Refused, with ``ERROR.change_refused`` set. This covers a change
+       during the readout, before ``STATUS.clear_done``, and a second change
+       while the first is pending or its readout runs. ``STATUS.idle_drained``
+       falls when the halves swap, at most 4 cycles after a change is taken.
+   * - Readout and binner
+     - They always use different halves, so the order is free.
+   * - Write of 1 to ``ERROR.change_refused`` in the cycle in which a
+       change is refused
+     - The bit stays set.
+   * - Counter at 0xFFFF
+     - It stays at 0xFFFF until ``rst_n``. Reading does not clear it.
+   * - Counter read in the cycle in which it counts
+     - The read returns the value before the increment.
+   * - Write to ``WINDOW``, ``TIMEOUT``, ``CUT`` or ``LEVER`` while events
+       are in flight
+     - The new value applies from the next CORE cycle, so one event may see
+       both. Software changes them while ``STATUS.pipeline_idle`` is high and
+       no traffic arrives.
+   * - ``CTRL.run`` or ``CTRL.table_loaded`` cleared during an event
+     - The builder pops nothing more, and the open event is held, with its
+       timeout stopped, until both bits are set again.
+       ``STATUS.pipeline_idle`` stays low meanwhile. Histories already past
+       the builder are binned or rejected as usual.
+   * - APB access outstanding when ``rst_n`` is asserted
+     - It is performed once the core leaves reset, on the reset state of the
+       registers, and may have been performed before the reset as well. It
+       ends normally, or with PSLVERR if the core stays in reset past the
+       timeout.
+   * - Hit, range or histogram transfer at ``rst_n``
+     - Ignored or abandoned, as in the reset table.
+   * - Clock switch and port transfers
+     - No transfer during ``STATUS.port_hold``, as above.
+   * - ``rst_pt_n`` and any other port
+     - Independent.
+
+Registers
+---------
+
+Every register lives in the CORE domain and is reset by ``rst_n``.
+``presetn`` resets none of them. Unused bits read 0 and ignore writes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 8 14 54
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x50C7_E001
+     - [31:0] block identifier
+   * - 0x004
+     - ``CTRL``
+     - RW
+     - 0
+     - [0] ``run``, [1] ``table_loaded``
+   * - 0x008
+     - ``WINDOW``
+     - RW
+     - 4
+     - [9:0] coincidence window W, in ticks
+   * - 0x00C
+     - ``TIMEOUT``
+     - RW
+     - 32
+     - [7:0] event timeout, in CORE cycles
+   * - 0x010
+     - ``CUT``
+     - RW
+     - 0x1FF_FFFF
+     - [24:0] largest accepted chi-square
+   * - 0x014
+     - ``LEVER``
+     - RW
+     - 0x0100_0100
+     - [11:0] ``lever_front``, [27:16] ``lever_rear``, unsigned, 8 fraction
+       bits
+   * - 0x018
+     - ``STATUS``
+     - RO
+     - see below
+     - status bits, see below
+   * - 0x01C
+     - ``PROJ_CMD``
+     - WO
+     -
+     - [0] ``change``: writing 1 requests a projection change. Reads 0.
+   * - 0x020
+     - ``ERROR``
+     - RW1C
+     - 0
+     - [0] ``change_refused``, sticky. Writing 1 clears it.
+   * - 0x024
+     - ``TABLE_ADDR``
+     - RW
+     - 0
+     - [9:0] table address
+   * - 0x028
+     - ``TABLE_DATA``
+     - RW
+     -
+     - [31:0] table word ``{value[15:0], slope[15:0]}`` at ``TABLE_ADDR``,
+       which then increments. The contents after ``rst_n`` are undefined.
+   * - 0x040 + 4k
+     - counter k (0 to 16)
+     - RO
+     - 0
+     - [15:0] saturating count, see below
+
+.. list-table:: STATUS bits
+   :header-rows: 1
+   :widths: 8 18 52 22
+
+   * - bit
+     - name
+     - meaning
+     - after ``rst_n``
+   * - 0
+     - ``clear_done``
+     - The bank clear after reset has finished.
+     - 0, then 1 after 1,024 cycles
+   * - 1
+     - ``pipeline_idle``
+     - No event open, all credits back, binner input FIFOs and bank loop
+       empty.
+     - 1
+   * - 2
+     - ``active_half``
+     - Half being filled, 0 = A (banks 0 and 1), 1 = B (banks 2 and 3).
+     - 0
+   * - 3
+     - ``idle_drained``
+     - The idle half has been read out and cleared. A change is taken only
+       while this bit is set.
+     - 0, then 1 with ``clear_done``
+   * - 4
+     - ``readout_busy``
+     - The readout is draining the idle half.
+     - 0
+   * - 5
+     - ``table_loaded``
+     - Mirror of ``CTRL.table_loaded``.
+     - 0
+   * - 6
+     - ``mode_lo``
+     - The block runs in LO. Follows ``clk_sel_lo`` when the port hold ends.
+     - 0, then the selected mode
+   * - 7
+     - ``port_hold``
+     - The CORE ports are held for a clock switch or after reset.
+     - 1, then 0 after 32 cycles
+
+.. list-table:: Counters (16 bits, saturating, cleared by ``rst_n`` only)
+   :header-rows: 1
+   :widths: 10 12 78
+
+   * - k
+     - address
+     - counts
+   * - 0 to 3
+     - 0x040 to 0x04C
+     - hit words of plane 0 to 3 dropped because the FIFO was full
+   * - 4
+     - 0x050
+     - range words dropped because the FIFO was full
+   * - 5 to 8
+     - 0x054 to 0x060
+     - hit words of plane 0 to 3 dropped by the age bound
+   * - 9
+     - 0x064
+     - range words dropped by the age bound
+   * - 10
+     - 0x068
+     - stray hits, older than the window of the open event
+   * - 11
+     - 0x06C
+     - extra hits, beyond three on a plane in one event
+   * - 12
+     - 0x070
+     - incomplete events, without a hit on some plane
+   * - 13
+     - 0x074
+     - complete events, passed on to scoring
+   * - 14
+     - 0x078
+     - histories binned
+   * - 15
+     - 0x07C
+     - histories rejected by the cut
+   * - 16
+     - 0x080
+     - reserved, reads 0
