@@ -1,0 +1,102 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+
+PROJECT   := $(CURDIR)
+FLOW_WORK := $(PROJECT)/build/flow
+RESULTS   := build/flow/results/ihp-sg13g2/pct_evr/base
+STAMPS    := $(PROJECT)/build/stamps
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(PROJECT)/flow/config.mk WORK_HOME=$(FLOW_WORK)
+
+OPENROAD = openroad -no_init -no_splash -threads 8 -exit
+
+CONFIG = signoff/pct_evr.toml
+RTL    = $(sort $(wildcard rtl/*.sv))
+SDC    = constraints/pct_evr_hi.sdc
+PLACED = $(RESULTS)/3_place.odb
+
+.PHONY: all synth floorplan place ci-flow early check-floorplan check-floorplan-test \
+  report-place ci clean-flow FORCE
+
+all: place
+
+# STAMPS
+
+# A stage runs again only when the hash of its inputs changes. The .sum file is rewritten
+# only then, so its date moves with the content and make compares dates as usual.
+update_sum = mkdir -p $(@D); sha256sum $(1) > $@.new; if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# SYNTHESIS
+
+$(STAMPS)/synth.sum: FORCE
+	@$(call update_sum,$(RTL) flow/config.mk $(SDC))
+
+$(STAMPS)/synth.done: $(STAMPS)/synth.sum
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	touch $@
+
+synth: $(STAMPS)/synth.done
+
+# FLOORPLAN
+
+FLOORPLAN_SCRIPTS = flow/setup.tcl flow/tracks.tcl flow/routing.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl
+
+$(STAMPS)/floorplan.sum: $(STAMPS)/synth.done FORCE
+	@$(call update_sum,$(RESULTS)/1_2_yosys.v flow/config.mk $(SDC) $(FLOORPLAN_SCRIPTS))
+
+$(STAMPS)/floorplan.done: $(STAMPS)/floorplan.sum
+	$(ORFS) do-floorplan
+	touch $@
+
+floorplan: $(STAMPS)/floorplan.done
+
+# PLACEMENT
+
+# Global placement, then the stock resize and detailed placement (under a minute), so
+# that the checks see a legal placement.
+
+$(STAMPS)/place.sum: $(STAMPS)/floorplan.done FORCE
+	@$(call update_sum,$(STAMPS)/floorplan.sum flow/place.tcl flow/connect.tcl)
+
+$(STAMPS)/place.done: $(STAMPS)/place.sum
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp \
+	  do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	touch $@
+
+place: $(STAMPS)/place.done
+
+# CHECKS
+
+# Synthesis through global placement, then the constraints, the macros and the supplies
+# on the placed database.
+ci-flow: place
+	$(OPENROAD) scripts/check_flow.tcl 2>&1 | tee build/check_flow.log
+
+early: place
+	signoff run $(CONFIG) --early $(PLACED) --out build/signoff/pct_evr.early
+
+check-floorplan: place
+	$(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee build/check_floorplan.log
+
+# The checker must fail on a floorplan that misses its targets.
+check-floorplan-test: place
+	@if FLOORPLAN_EDIT=tests/cases/floorplan_bad.tcl $(OPENROAD) scripts/check_floorplan.tcl \
+	    > build/check_floorplan_bad.log 2>&1; then \
+	  echo "check_floorplan passed a bad floorplan"; exit 1; \
+	fi
+	@grep '^FAIL' build/check_floorplan_bad.log
+	@echo "check_floorplan rejected the bad floorplan"
+
+# Figures, congestion and a picture of the placement; save_image needs the GUI, offscreen.
+report-place: place
+	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -threads 8 -exit scripts/report_place.tcl \
+	  2>&1 | tee build/report_place.log
+
+ci: ci-flow check-floorplan check-floorplan-test early
+	signoff run $(CONFIG) --only lock,design,bench
+
+FORCE:
+
+clean-flow:
+	rm -rf $(FLOW_WORK) $(STAMPS)

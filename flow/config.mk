@@ -1,0 +1,77 @@
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+
+# DESIGN
+
+export DESIGN_NAME     = pct_evr
+export DESIGN_NICKNAME = pct_evr
+export PLATFORM        = ihp-sg13g2
+
+export VERILOG_FILES = $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
+export SDC_FILE      = $(PROJECT_DIR)/constraints/pct_evr_hi.sdc
+
+export NUM_CORES = 8
+export OR_SEED   = 1
+
+# SRAM VIEWS
+
+SRAM_DIR    = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_MACROS = RM_IHPSG13_2P_256x32_c2_bm_bist \
+              RM_IHPSG13_1P_1024x32_c2_bm_bist \
+              RM_IHPSG13_1P_1024x64_c2_bm_bist
+
+export ADDITIONAL_LEFS      = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(m).lef)
+export ADDITIONAL_GDS       = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(m).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS  = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+
+# Also makes the slang front end treat every Liberty cell, kit cells and SRAMs alike, as a black box.
+export ADDITIONAL_LIBS = $(ADDITIONAL_TYP_LIBS)
+
+# Timing is repaired at the slow and the fast corner, macros included.
+export CORNERS = slow fast
+
+# SYNTHESIS
+
+export SYNTH_HDL_FRONTEND = slang
+export ABC_AREA           = 1
+export REMOVE_ABC_BUFFERS = 1
+
+# Mapping against the slow corner, where the block is signed off.
+export LIB_FILES              = $(SLOW_LIB_FILES)
+export ABC_CLOCK_PERIOD_IN_PS = 10000
+
+# FLOORPLAN
+
+# The outline comes from the synthesized area in setup.tcl, not from CORE_UTILIZATION.
+export FLOORPLAN_UTILIZATION = 0.52
+export FLOORPLAN_ASPECT      = 1.4
+export CORE_MARGIN           = 17.5
+
+export PRE_FLOORPLAN_TCL   = $(PROJECT_DIR)/flow/setup.tcl
+export MAKE_TRACKS         = $(PROJECT_DIR)/flow/tracks.tcl
+export FASTROUTE_TCL       = $(PROJECT_DIR)/flow/routing.tcl
+export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/macros.tcl
+export POST_MACRO_PLACE_TCL = $(PROJECT_DIR)/flow/pins.tcl
+export PDN_TCL             = $(PROJECT_DIR)/flow/pdn.tcl
+
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
+
+export MACRO_HALO_PIN_EDGE   = 20
+export MACRO_HALO_OTHER_EDGE = 10
+export FIFO_CHANNEL          = 120
+export BANK_CHANNEL          = 160
+export BANK_GAP              = 10
+export CORRIDOR              = 80
+
+# PLACEMENT
+
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/place.tcl
+export POST_GLOBAL_PLACE_TCL        = $(PROJECT_DIR)/flow/connect.tcl
+export POST_DETAIL_PLACE_TCL        = $(PROJECT_DIR)/flow/connect.tcl
+
+export PLACE_DENSITY          = 0.55
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export SKIP_REPORT_METRICS    = 1

@@ -1,0 +1,80 @@
+include = "signoff/pct_evr.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/results/ihp-sg13g2/pct_evr/base/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/pct_evr/base/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/pct_evr/base/6_final.gds"
+
+# MODES
+
+[[mode]]
+name = "hi"
+sdc = ["constraints/pct_evr_hi.sdc"]
+
+[[mode]]
+name = "lo"
+sdc = ["constraints/pct_evr_lo.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pct_evr_shift.sdc"]
+
+# MACROS
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_1024x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+
+# SCAN
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops become scan flops at the floorplan and are stitched into eight chains after placement; the RTL ties scan_out low"
+
+# CROSSINGS
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn", "rst_pt_n"]
+modes = ["hi", "lo"]
+reason = "each reset is asserted asynchronously and released through a two-flop synchronizer in every domain it reaches"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn", "rst_pt_n"]
+modes = ["shift"]
+reason = "in test mode each reset synchronizer passes its pin straight to the flops, so the resets are held by the tester and timed against SCAN_CLK"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["clk_sel_lo"]
+gated_by = ["u_clock_mux.force_lo*", "u_clock_mux.stuck_high*"]
+reason = "the mode select is synchronized by two flops on each side of the clock mux and in the core's switch guard; the forced disable presets the CLK_TS side's chain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["enable_ts", "enable_osc", "u_clock_mux.fall_count"]
+reason = "the clock mux enables and the CLK_TS falling-edge count reach the other side and the core through two-flop synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["request", "acknowledge"]
+reason = "the APB request and the core's acknowledge are four-phase handshake levels, each synchronized by two flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["request_tag", "request_write", "request_address", "request_wdata"]
+reason = "the bridge holds tag, write flag, address and data while the request is up; the core reads them only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["acknowledge_tag", "acknowledge_rdata"]
+reason = "the core holds tag and read data while the acknowledge is up; the bridge samples them only after the synchronized acknowledge"
