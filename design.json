@@ -92,7 +92,17 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=lo",
+      "+test=resets +seed=1",
+      "+test=resets +seed=2",
+      "+test=change",
+      "+test=clear",
+      "+test=age",
+      "+test=apb",
+      "+test=passthrough",
+      "+test=edges",
+      "+test=switch"
     ]
   },
   "spec": "doc/plan.rst",
