@@ -14,6 +14,7 @@
     "rtl/compressor_4to2.sv",
     "rtl/csr.sv",
     "rtl/dadda_tree.sv",
+    "rtl/earliest_minimum.sv",
     "rtl/full_adder.sv",
     "rtl/half_adder.sv",
     "rtl/hit_ingest.sv",
