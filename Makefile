@@ -93,10 +93,8 @@ report-place: place
 	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -threads 8 -exit scripts/report_place.tcl \
 	  2>&1 | tee build/report_place.log
 
-ci: ci-flow check-floorplan check-floorplan-test early
-	signoff run $(CONFIG) --only lock,design,bench
-
-FORCE:
+ci:
+	scripts/ci.sh
 
 clean-flow:
 	rm -rf $(FLOW_WORK) $(STAMPS)

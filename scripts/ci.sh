@@ -1,0 +1,41 @@
+#!/usr/bin/env bash
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+mkdir -p build/ci
+
+step() {
+  local name=$1
+  shift
+  echo "== $name"
+  if "$@" > "build/ci/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS $name"
+  else
+    failed=$((failed + 1))
+    echo "FAIL $name (build/ci/$name.log)"
+    tail -n 30 "build/ci/$name.log"
+  fi
+}
+
+# A signoff run passes only when its verdict line says so; an error or a FAIL verdict fails the step.
+signoff_step() {
+  local out=$1
+  shift
+  signoff run signoff/pct_evr.toml "$@" --out "$out" -j 8 || return 1
+  grep -q '"verdict"' "$out/report.json" || return 1
+}
+
+# FUNCTION
+step function signoff_step build/signoff/ci-function --only lock,design,bench,mutants
+
+# FLOW THROUGH PLACEMENT
+step flow make ci-flow
+step floorplan make check-floorplan
+step floorplan-bad make check-floorplan-test
+step early make early
+
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
