@@ -16,7 +16,7 @@ RTL    = $(sort $(wildcard rtl/*.sv))
 SDC    = constraints/pct_evr_hi.sdc
 PLACED = $(RESULTS)/3_place.odb
 
-.PHONY: all synth floorplan place ci-flow early check-floorplan check-floorplan-test \
+.PHONY: all synth floorplan place ci-flow early check-floorplan check-floorplan-test switch-sim switch-sim-test \
   report-place ci clean-flow FORCE
 
 all: place
@@ -98,3 +98,19 @@ ci:
 
 clean-flow:
 	rm -rf $(FLOW_WORK) $(STAMPS)
+
+# CLOCK SWITCH
+
+switch-sim:
+	scripts/switch_sim.sh rtl
+
+# The switch simulation must fail on a mux whose forced disable ignores the CLK_TS level.
+switch-sim-test:
+	rm -rf build/switch_bad && mkdir -p build/switch_bad
+	cp -r rtl build/switch_bad/rtl
+	patch -s -d build/switch_bad -p1 < tests/cases/clock_mux_unsafe_clear.patch
+	@if scripts/switch_sim.sh build/switch_bad/rtl > build/switch_bad/result.log 2>&1; then \
+	  echo "switch simulation passed an unsafe clock mux"; exit 1; \
+	fi
+	@grep -m 3 FAIL build/switch_bad/result.log
+	@echo "switch simulation rejected the unsafe clock mux"

@@ -12,8 +12,10 @@ The covering runs are those of the top-level testbench (``workload``,
 ``lo``, ``resets``, ``change``, ``clear``, ``age``, ``apb``,
 ``passthrough``, ``edges``, ``switch``) and the project's scripts for
 insertion delay, skew, the floorplan check and the switch simulation. The
-testbench runs are written. The scripts, and the checks that need a placed
-or routed database, are planned.
+testbench runs pass at commit e26c4e9. The switch simulation runs on the
+clock mux RTL (``make switch-sim``) and the floorplan check on the placed
+trial database. The netlist switch simulation, the insertion-delay and skew
+scripts and the checks that need a routed database are planned.
 
 .. list-table::
    :header-rows: 1
@@ -34,7 +36,7 @@ or routed database, are planned.
        100th-from-last binned history, add uncounted trailing events, fail on
        any loss.
      - ``workload`` run and its ``FIGURE cycles_per_history``
-     - written
+     - passes (e26c4e9)
    * - R2
      - History H1 reads A.even[x] in cycle n and writes in n+3. A change
        taken in n+1 starts the drain of half A, which collides with H1's
@@ -45,7 +47,7 @@ or routed database, are planned.
        last write-back, and ``STATUS.pipeline_idle`` is added.
      - ``change`` run, with a change in each cycle of an in-flight
        read-modify-write, same bin before and after
-     - written
+     - passes (e26c4e9)
    * - R3
      - After power-up the active half has never been drained, so projection
        0 accumulates onto random words and saturated fields stay saturated.
@@ -55,7 +57,7 @@ or routed database, are planned.
      - ``clear`` run (``rst_n`` in mid-run, then no binning before the
        table is loaded), ``resets`` run with ``rst_n`` alone in mid-run, and
        netlist runs from random and all-ones memory
-     - written, netlist starts planned
+     - passes (e26c4e9), netlist starts planned
    * - R4
      - In a LO cosmic run an unmatched plane-0 hit at t = 100 reads +324
        ticks against an event at 800, blocks the real hit behind it and loses
@@ -66,7 +68,7 @@ or routed database, are planned.
        between hits and range words.
      - ``age`` run (sparse events and stray hits over several wraps, backlog
        past the bound), ``lo`` run
-     - written
+     - passes (e26c4e9)
    * - R5
      - A write issued just before the core leaves reset times out, is then
        performed, and its late acknowledge completes the next read with
@@ -76,7 +78,7 @@ or routed database, are planned.
        discarded. An access that ended with PSLVERR may have taken effect.
      - ``apb`` run, accesses in each PCLK cycle around the release of
        ``rst_n`` and around a switch
-     - written
+     - passes (e26c4e9)
    * - R6
      - CLK_TS stops low in HI, the CLK_OSC timeout fires at t_f and CLK_TS
        restarts 3 ns before t_f with the enable set. CORE rises and is cut
@@ -86,7 +88,7 @@ or routed database, are planned.
        been high for the whole timeout.
      - switch simulation, stops at both levels and a restart within one
        synchronizer delay of t_f
-     - planned
+     - RTL passes (``make switch-sim``), netlist planned
    * - R7
      - CLK_TS passed a root test mux, AND, OR and a second test mux (0.77 ns
        against 0.5 ns budgeted). The tree came to 2.87 ns, 3.01 ns with OCV,
@@ -116,7 +118,7 @@ or routed database, are planned.
      - FIFO channels of at least 120 um and a bank channel of at least 160
        um, macro to macro.
      - floorplan check in CI, congestion map at global route
-     - planned
+     - floorplan check passes (ci-e26c4e9), congestion map planned
    * - R10
      - FIFO, a 150 um corridor, two banks and their halos need 2,482 to
        2,502 um against a 2,463 um core.
@@ -125,7 +127,7 @@ or routed database, are planned.
        10 um apart: 2,382 um, which fits while the standard cells take at
        least 0.526 mm2. Below that the pass-through crosses the bank field.
      - outline derivation at the first synthesis, floorplan check
-     - planned
+     - passes (ci-e26c4e9)
    * - R11
      - Scan-enable and reset trees, about 850 clock buffers, hold cells on
        SRAM inputs and ties take about 3,300 of the 31,000 placed cells,
@@ -133,7 +135,7 @@ or routed database, are planned.
      - medium
      - ``SCORE_LANES`` is set against the placed count.
      - cell count at placement of the first trial netlist, in the run table
-     - planned
+     - done: two lanes (trial-lanes2), 37,010 cells still over
    * - S1
      - The neighbours' muxes can stop CLK_TS one edge apart from this
        block's, so a switch under traffic duplicates or loses words at the
@@ -142,7 +144,7 @@ or routed database, are planned.
      - Port hold around a switch, on both sides of each port ("pct_evr
        design plan", section Port hold around a switch).
      - ``switch`` run
-     - written
+     - passes (e26c4e9)
    * - S2
      - ``rst_n`` in mid-traffic cuts a pulse at the table's SRAM clock while
        its address changes, and can silently corrupt the WEPL table.
@@ -152,7 +154,7 @@ or routed database, are planned.
      - ``resets`` and ``clear`` runs, which check that
        ``STATUS.table_loaded`` is cleared and that nothing is binned until
        it is set
-     - written
+     - passes (e26c4e9)
    * - S3
      - After an APB timeout the next access overwrites the request data that
        CORE may still sample.
@@ -160,7 +162,7 @@ or routed database, are planned.
      - The bridge keeps request, tag and data until they are acknowledged,
        and answers every access meanwhile with PSLVERR.
      - ``apb`` run
-     - written
+     - passes (e26c4e9)
    * - S4
      - The forced CLK_TS disable can still put a short pulse on CORE,
        because CLK_OSC samples a restarted CLK_TS at a constant phase.
@@ -169,4 +171,4 @@ or routed database, are planned.
        Glitch-free clock mux, steps 1 to 5).
      - switch simulation, with restarts at several phases of CLK_TS around
        ``force_lo``
-     - planned
+     - RTL passes (``make switch-sim``), netlist planned

@@ -31,6 +31,10 @@ signoff_step() {
 # FUNCTION
 step function signoff_step build/signoff/ci-function --only lock,design,bench,mutants
 
+# CLOCK SWITCH
+step switch make switch-sim
+step switch-bad make switch-sim-test
+
 # FLOW THROUGH PLACEMENT
 step flow make ci-flow
 step floorplan make check-floorplan

@@ -1,0 +1,360 @@
+`timescale 1ns/1ps
+
+module switch_tb;
+
+  localparam real MIN_PHASE = 4.5;
+  localparam real SLACK     = 0.01;
+
+  // STIMULUS
+
+  logic clk_ts     = 1'b0;
+  logic clk_osc    = 1'b0;
+  logic scan_clk   = 1'b0;
+  logic rst_n      = 1'b0;
+  logic clk_sel_lo = 1'b0;
+  logic test_mode  = 1'b0;
+  logic ts_run     = 1'b0;
+  real  osc_half   = 10.0;
+  real  osc_offset = 3.1;
+  real  osc_period;
+
+  always begin
+    wait (ts_run);
+    clk_ts = ~clk_ts;
+    #5.0;
+  end
+
+  initial begin
+    void'($value$plusargs("osc_half=%f", osc_half));
+    void'($value$plusargs("osc_offset=%f", osc_offset));
+    osc_period = 2.0 * osc_half;
+    #(osc_offset);
+    forever begin
+      clk_osc = ~clk_osc;
+      #(osc_half);
+    end
+  end
+
+  // DESIGN
+
+  logic clk_ts_flop;
+  logic clk_osc_flop;
+  logic mux_clk;
+  logic clk_core;
+  logic core_rst_n;
+  logic enable_ts;
+  logic enable_osc;
+  logic osc_enabled;
+  logic port_hold;
+  logic mode_lo;
+
+  clock_test_mux u_ts_root   (.clk_functional(clk_ts),  .clk_test(scan_clk), .test_mode, .clk_out(clk_ts_flop));
+  clock_test_mux u_osc_root  (.clk_functional(clk_osc), .clk_test(scan_clk), .test_mode, .clk_out(clk_osc_flop));
+  clock_test_mux u_core_root (.clk_functional(mux_clk), .clk_test(scan_clk), .test_mode, .clk_out(clk_core));
+
+  clock_mux u_clock_mux (
+    .clk_ts, .clk_osc, .clk_ts_flop, .clk_osc_flop, .rst_n, .test_mode, .clk_sel_lo,
+    .clk_core(mux_clk), .enable_ts, .enable_osc
+  );
+
+  reset_sync u_core_reset (.clk(clk_core), .rst_async_n(rst_n), .test_mode, .rst_sync_n(core_rst_n));
+
+  switch_guard u_switch_guard (
+    .clk(clk_core), .rst_n(core_rst_n), .clk_sel_lo, .enable_ts, .enable_osc, .port_hold, .mode_lo, .osc_enabled
+  );
+
+  // CHECKS
+
+  int  errors = 0;
+  bit  measuring = 0;
+  real last_core_edge = -1.0;
+  real min_high = 1.0e9;
+  real min_low  = 1.0e9;
+
+  task automatic fail(input string text);
+    errors++;
+    if (errors <= 400) $display("ERROR %0.3f ns: %s", $realtime, text);
+  endtask
+
+  // Phase widths at CORE
+  always @(clk_core) begin
+    real width;
+    if (measuring && last_core_edge >= 0.0) begin
+      width = $realtime - last_core_edge;
+      if (clk_core === 1'b0) begin
+        if (width < min_high) min_high = width;
+        if (width < MIN_PHASE) fail($sformatf("CORE high phase %0.3f ns", width));
+      end else begin
+        if (width < min_low) min_low = width;
+        if (width < MIN_PHASE) fail($sformatf("CORE low phase %0.3f ns", width));
+      end
+    end
+    last_core_edge = $realtime;
+  end
+
+  always @(enable_ts or enable_osc) begin
+    if (enable_ts === 1'b1 && enable_osc === 1'b1) fail("both enables high");
+  end
+
+  // Switch bookkeeping
+  bit  switching = 0;
+  bit  target_lo = 0;
+  real t_select;
+  real t_first_new;
+  int  old_edges_held;
+  int  new_edges_held;
+  int  wrong_edges;
+
+  always @(posedge clk_core) begin
+    bit from_osc;
+    from_osc = (clk_osc === 1'b1) && (enable_osc === 1'b1);
+    if (switching) begin
+      if (from_osc == target_lo) begin
+        if (t_first_new < 0.0) t_first_new = $realtime;
+        if (port_hold) new_edges_held++;
+      end else begin
+        if (t_first_new >= 0.0) fail("old clock edge after the new clock started");
+        if (port_hold) old_edges_held++;
+      end
+    end else if (measuring) begin
+      if (from_osc != target_lo) wrong_edges++;
+      if (port_hold) fail("port_hold outside a switch");
+    end
+  end
+
+  // Longest CORE stop in a switch with both clocks running
+  real t_last_rise = -1.0;
+  real longest_stop = 0.0;
+  bit  both_running = 0;
+
+  always @(posedge clk_core) begin
+    if (switching && both_running && t_last_rise >= 0.0 && $realtime - t_last_rise > longest_stop)
+      longest_stop = $realtime - t_last_rise;
+    t_last_rise = $realtime;
+  end
+
+  // Coverage of the forced disable (internal names, RTL only)
+  int  forced = 0;
+  int  stuck_clears = 0;
+  int  restart_near_force = 0;
+  real t_force = -1.0;
+  real t_restart = -1.0;
+  real force_offset = -1.0;
+
+  always @(posedge u_clock_mux.force_lo) begin
+    forced++;
+    t_force = $realtime;
+    if (force_offset < 0.0) force_offset = $realtime - t_select;
+  end
+
+  always @(posedge u_clock_mux.stuck_high) stuck_clears++;
+
+  always @(posedge ts_run) begin
+    t_restart = $realtime;
+    if (t_force >= 0.0 && t_restart - t_force < 40.0 && t_force - t_restart < 40.0) restart_near_force++;
+  end
+
+  always @(negedge ts_run) t_force = -1.0;
+
+  // RESULTS PER CASE
+
+  localparam int CASES = 12;
+  string case_name [CASES];
+  real   worst_switch [CASES];
+  int    switch_count [CASES];
+  int    cases_used = 0;
+  int  worst_old_held = 1000;
+  real reset_to_enable_ts;
+  real reset_to_enable_osc;
+  int  worst_new_held = 1000;
+
+  task automatic select(input bit lo);
+    t_select       = $realtime;
+    t_first_new    = -1.0;
+    old_edges_held = 0;
+    new_edges_held = 0;
+    target_lo      = lo;
+    switching      = 1;
+    clk_sel_lo     = lo;
+  endtask
+
+  task automatic finish_switch(input string name, input bit check_old);
+    real deadline;
+    real took;
+    int  slot;
+    deadline = t_select + 4000.0;
+    while (!(t_first_new >= 0.0 && mode_lo === target_lo && port_hold === 1'b0)
+           && $realtime < deadline) #1;
+    if ($realtime >= deadline) begin
+      fail($sformatf("%s: switch not finished (first new edge %0.1f, mode_lo %b, port_hold %b)",
+                     name, t_first_new, mode_lo, port_hold));
+      switching = 0;
+      return;
+    end
+    took = t_first_new - t_select;
+    slot = cases_used;
+    for (int k = 0; k < cases_used; k++) begin
+      if (case_name[k] == name) slot = k;
+    end
+    if (slot == cases_used) begin
+      case_name[slot]    = name;
+      worst_switch[slot] = 0.0;
+      switch_count[slot] = 0;
+      cases_used++;
+    end
+    switch_count[slot]++;
+    if (took > worst_switch[slot]) worst_switch[slot] = took;
+    if (took > 16 * osc_period + SLACK) fail($sformatf("%s: switch took %0.1f ns", name, took));
+    if (check_old) begin
+      if (old_edges_held < worst_old_held) worst_old_held = old_edges_held;
+      if (old_edges_held < 3) fail($sformatf("%s: port_hold up for %0d old edges", name, old_edges_held));
+    end
+    if (new_edges_held < worst_new_held) worst_new_held = new_edges_held;
+    if (new_edges_held < 32) fail($sformatf("%s: port_hold up for %0d new edges", name, new_edges_held));
+    if (osc_enabled !== target_lo) fail($sformatf("%s: osc_enabled reads %b", name, osc_enabled));
+    switching = 0;
+    #200;
+    if (wrong_edges != 0) fail($sformatf("%s: %0d CORE edges from the wrong source", name, wrong_edges));
+    wrong_edges = 0;
+  endtask
+
+  task automatic stop_ts(input bit level);
+    if (level) @(posedge clk_ts);
+    else @(negedge clk_ts);
+    ts_run = 0;
+  endtask
+
+  task automatic restart_ts_at(input real at);
+    fork
+      begin
+        #(at - $realtime);
+        ts_run = 1;
+      end
+    join_none
+  endtask
+
+  // SEQUENCE
+
+  initial begin
+    real step;
+    real restart;
+    real t_release;
+    int  dead_cases;
+
+    ts_run = 1;
+    #237;
+    rst_n = 1;
+    t_release = $realtime;
+
+    // Start-up in HI
+    switching = 1;
+    target_lo = 0;
+    t_first_new = -1.0;
+    wait (enable_ts === 1'b1);
+    reset_to_enable_ts = $realtime - t_release;
+    if (reset_to_enable_ts > 120.0 + SLACK) fail($sformatf("CLK_TS enabled %0.1f ns after reset", reset_to_enable_ts));
+    wait (mode_lo === 1'b0 && port_hold === 1'b0);
+    #300;
+    switching = 0;
+    measuring = 1;
+
+    // Normal switches at spread phases
+    both_running = 1;
+    for (int j = 0; j < 40; j++) begin
+      #(j * 0.53 + 1.0);
+      select(1);
+      finish_switch("HI to LO", 1);
+      #(j * 0.71 + 3.0);
+      select(0);
+      finish_switch("LO to HI", 1);
+    end
+    both_running = 0;
+    if (longest_stop > 4.5 * osc_period + SLACK) fail($sformatf("CORE stopped for %0.1f ns in a switch", longest_stop));
+
+    // CLK_TS dead, then LO selected
+    for (int level = 0; level < 2; level++) begin
+      for (int j = 0; j < 10; j++) begin
+        stop_ts(level[0]);
+        #(30.0 + j * 2.3);
+        select(1);
+        finish_switch(level ? "dead high to LO" : "dead low to LO", 0);
+        restart_ts_at($realtime + 7.0 + j * 1.1);
+        #100;
+        select(0);
+        finish_switch("LO to HI after restart", 1);
+      end
+    end
+
+    // CLK_TS restarting at every point of the switch
+    dead_cases = 0;
+    step = 1.37;
+    for (int level = 0; level < 2; level++) begin
+      for (restart = 15.0; restart < 360.0; restart += step) begin
+        stop_ts(level[0]);
+        #(20.0 + dead_cases % 7);
+        select(1);
+        restart_ts_at(t_select + restart);
+        finish_switch(level ? "restart from high" : "restart from low", 0);
+        wait (ts_run);
+        #100;
+        select(0);
+        finish_switch("LO to HI after restart", 1);
+        dead_cases++;
+      end
+    end
+
+    // Restart on the very edge that sets force_lo
+    if ($test$plusargs("coincident")) begin
+      for (int j = 0; j < 4; j++) begin
+        stop_ts(0);
+        #(20.0 + j * 3.3);
+        select(1);
+        @(posedge u_clock_mux.force_lo);
+        ts_run = 1;
+        finish_switch("restart on force_lo", 0);
+        #100;
+        select(0);
+        finish_switch("LO to HI after restart", 1);
+      end
+    end
+
+    // Reset with LO selected
+    measuring = 0;
+    rst_n = 0;
+    clk_sel_lo = 1;
+    #200;
+    rst_n = 1;
+    t_release = $realtime;
+    target_lo = 1;
+    wait (enable_osc === 1'b1);
+    if ($realtime - t_release > 12 * osc_period + SLACK) fail($sformatf("CLK_OSC enabled %0.1f ns after reset", $realtime - t_release));
+    reset_to_enable_osc = $realtime - t_release;
+    wait (mode_lo === 1'b1 && port_hold === 1'b0);
+    if (enable_ts !== 1'b0) fail("CLK_TS enabled after a reset in LO");
+    last_core_edge = -1.0;
+    measuring = 1;
+    select(0);
+    finish_switch("LO to HI after reset", 1);
+
+    $display("restart cases %0d, forced disables %0d, stuck-high clears %0d, restarts within 40 ns of force_lo %0d",
+             dead_cases, forced, stuck_clears, restart_near_force);
+    for (int k = 0; k < cases_used; k++) begin
+      $display("switch %-24s count %4d  worst %7.2f ns = %5.2f CLK_OSC cycles", case_name[k], switch_count[k],
+               worst_switch[k], worst_switch[k] / osc_period);
+    end
+    $display("minimum CORE high phase %0.3f ns, low phase %0.3f ns", min_high, min_low);
+    $display("port_hold: fewest old edges held %0d, fewest new edges held %0d", worst_old_held, worst_new_held);
+    $display("longest CORE stop with both clocks running %0.1f ns", longest_stop);
+    $display("reset release to enable: CLK_TS %0.1f ns, CLK_OSC %0.1f ns", reset_to_enable_ts, reset_to_enable_osc);
+    if (errors == 0) $display("SWITCH PASS");
+    else $display("SWITCH FAIL (%0d errors)", errors);
+    $finish;
+  end
+
+  initial begin
+    #5ms;
+    $display("SWITCH FAIL (watchdog)");
+    $finish;
+  end
+
+endmodule
