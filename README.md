@@ -26,7 +26,7 @@ Clock trees, scan stitching, routing and the full sign-off run come next.
 | setup and hold in hi, lo, shift, signed off | no violation | not run | |
 | insertion delay, hi/lo difference, skew | 2.7 ns, 0.3 ns, 0.6 ns | not run (no clock tree yet) | |
 | static IR drop | 3% per rail | not run | |
-| clock switch phases and time | no phase under 4.5 ns, 16 CLK_OSC cycles | not run on a netlist | |
+| clock switch phases and time | no phase under 4.5 ns, 16 CLK_OSC cycles | 5.0 ns, 13.0 cycles on the mux RTL; netlist not run | `make switch-sim`, commit 617d0f7 |
 | DRC, LVS | clean | not run | |
 
 Runs and their records are in `runs/`. Open items stand in `signoff/pending`.
@@ -56,6 +56,8 @@ and is made from committed files.
   mutants, the flow from synthesis through placement with its checks, the
   floorplan check and its failing case, and `signoff run --early` on the
   placed database. `.ci/run` calls it.
+- `make switch-sim` runs the clock switch simulation on the mux RTL, and
+  `make switch-sim-test` shows it failing on an unsafe mux.
 - `make place` runs synthesis, floorplan and placement. `make report-place`
   prints cell counts, outline and timing of the placed database.
 
