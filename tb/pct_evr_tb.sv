@@ -509,6 +509,7 @@ module pct_evr_tb;
   int          ready_mode = READY_ALWAYS;
   int          ready_percent = 60;
   bit          ready_forced_low;
+  bit          ready_hold_tail;               // refuse the last two words of a drain
   bit          drain_expected;
   int          drain_half;
   int          drain_index;
@@ -523,6 +524,7 @@ module pct_evr_tb;
 
   function automatic logic next_ready();
     if (ready_forced_low || ready_mode == READY_LOW) return 1'b0;
+    if (ready_hold_tail && drain_expected && drain_index >= BINS - 2) return 1'b0;
     if (ready_mode == READY_ALWAYS) return 1'b1;
     return random_range(0, 99) < ready_percent;
   endfunction
@@ -841,8 +843,26 @@ module pct_evr_tb;
     wait_drain();
   endtask
 
+  // Both skid entries are full once the readout has requested and zeroed every word, and the readout
+  // must still report busy until the port has taken them.
+  task automatic change_and_drain_held_tail();
+    logic [31:0] status;
+    longint start;
+    ready_hold_tail = 1'b1;
+    request_change(1'b1);
+    start = core_cycle;
+    while (drain_expected && drain_index < BINS - 2 && core_cycle - start < 40000) core_cycles(16);
+    core_cycles(64);
+    read_status(status);
+    if (drain_index != BINS - 2) fail($sformatf("drain at word %0d while the tail is held", drain_index));
+    if (status[STATUS_READOUT_BUSY] !== 1'b1) fail("STATUS.readout_busy low with the last two words held at the port");
+    ready_hold_tail = 1'b0;
+    wait_drain();
+  endtask
+
   // RESETS
   real core_reset_fall;
+  real core_reset_rise;
   real pt_reset_fall;
 
   task automatic reset_core_view();
@@ -1066,6 +1086,7 @@ module pct_evr_tb;
     presetn = 1'b1;
     #(50.0);
     rst_n = 1'b1;
+    core_reset_rise = $realtime;
     checks_on = 1'b1;
     wait_clear_done();
     expect_idle_status(1'b0, 0);
@@ -1241,10 +1262,41 @@ module pct_evr_tb;
     expect_register(ADDRESS_ERROR, 32'h0, "ERROR");
   endtask
 
+  // One plane-0 hit offered with the builder stopped, aged ticks measured to the AGED0 step seen over APB.
+  task automatic probe_age(input int reset_phase, output int age);
+    logic [31:0] count_start;
+    logic [31:0] count_now;
+    real offered;
+    register_read(counter_address(AGED0), count_start);
+    while ($rtoi(($realtime - core_reset_rise) / 10.0) % 64 != reset_phase) core_cycles(1);
+    offered = $realtime;
+    hit_queue[0].push_back({10'(tick_now()), 11'd1000, 11'd1000});
+    do register_read(counter_address(AGED0), count_now);
+    while (count_now == count_start && $realtime - offered < 6000.0);
+    age = $rtoi(($realtime - offered) / 10.0);
+    if (count_now != count_start + 1) fail($sformatf("probe hit at reset phase %0d not aged after %0d ticks", reset_phase, age));
+    if (age < 320) fail($sformatf("probe hit at reset phase %0d aged after only %0d ticks", reset_phase, age));
+    bump(AGED0);
+  endtask
+
   task automatic test_age();
+    int age_before_mark;
+    int age_after_mark;
     phase = "age setup";
     power_up(1'b0);
     start_case("age", "age");
+
+    // CORE starts about 11 cycles after rst_n rises, so in HI the marks fall near reset phase 10 of every
+    // 64 ticks. A hit offered just after a mark is dropped one interval later than one offered just before.
+    phase = "age mark phase";
+    set_control(1'b0, 1'b1);
+    probe_age(0, age_before_mark);
+    probe_age(16, age_after_mark);
+    if (age_after_mark - age_before_mark < 32) begin
+      fail($sformatf("hits offered before and after a mark aged in %0d and %0d ticks", age_before_mark, age_after_mark));
+    end
+    set_control(1'b1, 1'b1);
+
     phase = "age sparse";
     run_records(0, case_record_count, 1'b1);
     wait_quiet();
@@ -1331,6 +1383,15 @@ module pct_evr_tb;
     check_counters(ALL_COUNTERS);
     compare_with_model(bench_half);
     change_and_drain();
+
+    phase = "edges second lane";
+    load_case("lanes", "lanes");
+    configure_case();
+    run_records(0, case_record_count, 1'b1);
+    wait_quiet();
+    check_counters(ALL_COUNTERS);
+    compare_with_model(bench_half);
+    change_and_drain_held_tail();
 
     phase = "edges saturation";
     load_case("saturate", "saturate");

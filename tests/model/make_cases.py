@@ -403,6 +403,62 @@ def overflow_records(rng):
     return records
 
 
+# SECOND SCORE LANE
+
+LANES_CONFIG = model.Config(window=1, timeout=40, cut=3000000, lever_front=0x1A9, lever_rear=0x0D7)
+LANES_NEAR_CUT = 10
+
+
+def lane_one_record(rng, low, high):
+    """Two rear pairs, the second (scored in lane 1) true with chi in [low, high], the first far off."""
+    while True:
+        front, rear = track(rng, LANES_CONFIG, spread=200, noise=0)[:2], track(rng, LANES_CONFIG, spread=200)[2:]
+        shift_y = rng.choice((-1, 1)) * rng.randint(1300, 1700)
+        if not all(0 <= y + shift_y <= 2047 for _, y in rear):
+            continue
+        decoy = (rng.randint(0, 2047), rng.randint(0, 2047))
+        for shift_x in rng.sample(range(-40, 41), 81):
+            moved = [(x + shift_x, y + shift_y) for x, y in rear]
+            if not all(0 <= x <= 2047 for x, _ in moved):
+                continue
+            planes = [[(0, *front[0])], [(0, *front[1])], [(0, *moved[0])], [(0, *decoy), (0, *moved[1])]]
+            chis = model.pairing_chis(hits_of(Record(0, planes)), LANES_CONFIG)
+            if low <= chis[1] <= high and chis[0] > high + 4096:
+                return event_record(40, planes, rng)
+
+
+def slope_clip_record(rng):
+    """Lane-1 x slope residual below -2048. The event is rejected only because that residual saturates."""
+    while True:
+        front_x = rng.randint(1980, 2040)
+        rear_x = rng.randint(0, 60)
+        front_slope = -rng.randint(1950, 2000)
+        rear_slope = rng.randint(1950, 2040 - rear_x)
+        y = rng.randint(900, 1100)
+        slope_y = rng.randint(-20, 20)
+        planes = [[(0, front_x, y)], [(0, front_x + front_slope, y + slope_y)],
+                  [(0, rear_x, y + 3 * slope_y)],
+                  [(0, rng.randint(0, 2047), rng.randint(0, 2047)), (0, rear_x + rear_slope, y + 4 * slope_y)]]
+        hits = hits_of(Record(0, planes))
+        fronts = [model.front_pair(hits[0][0], hits[1][0], LANES_CONFIG.lever_front)]
+        rears = [model.rear_pair(hits[2][0], hit, LANES_CONFIG.lever_rear) for hit in hits[3]]
+        residual = fronts[0].slope_x - rears[1].slope_x
+        chis = [model.chi_square(fronts[0], rear) for rear in rears]
+        unclipped = chis[1] - 2048 * 2048 + (residual + 4096) ** 2
+        if residual < -2048 and min(chis) > LANES_CONFIG.cut and unclipped <= LANES_CONFIG.cut:
+            return event_record(40, planes, rng)
+
+
+def lanes_records(rng):
+    cut = LANES_CONFIG.cut
+    records = []
+    for _ in range(LANES_NEAR_CUT):
+        records.append(lane_one_record(rng, cut - 255, cut))
+        records.append(lane_one_record(rng, cut + 1, cut + 255))
+    records.extend(slope_clip_record(rng) for _ in range(4))
+    return records
+
+
 # AGE BOUND
 
 AGE_CONFIG = model.Config(window=2, timeout=32, cut=0x1FFFFFF, lever_front=0x180, lever_rear=0x140)
@@ -521,6 +577,12 @@ def main():
     records = edges_records(rng, table)
     counters, sinogram, _ = evaluate(records, table, EDGES_CONFIG)
     write_case("edges", records, EDGES_CONFIG, counters, histogram=drained(sinogram))
+
+    lanes_rng = random.Random(20240612)
+    records = lanes_records(lanes_rng)
+    counters, sinogram, histories = evaluate(records, table, LANES_CONFIG)
+    assert sum(history.score.accept for history in histories) == LANES_NEAR_CUT
+    write_case("lanes", records, LANES_CONFIG, counters, histogram=drained(sinogram))
 
     records = overflow_records(rng)
     write_case("overflow", records, EDGES_CONFIG, model.Counters(), exact_counters=0)
