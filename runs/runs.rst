@@ -4,7 +4,7 @@ Runs
 Every run that decided something, failed ones included. WNS, TNS and hold
 are for mode hi at the slow corner with 5% OCV, ideal clocks and placement
 parasitics. Area is standard-cell area without macros (1,581,034 um2).
-Records: ``trial-lanes.rst``.
+Records: ``trial-lanes.rst`` (lane count) and ``mutants.rst`` (mutation runs).
 
 .. list-table::
    :header-rows: 1

@@ -23,6 +23,7 @@ Clock trees, scan stitching, routing and the full sign-off run come next.
 | placed cells | about 31,000 | 37,010 (SCORE_LANES = 2) | ci-e26c4e9, missed |
 | utilization | 52% | 53.1% | ci-e26c4e9 |
 | outline | 1.4:1, long side east-west | core 2444.64 x 1746.36 um (1.400) | ci-e26c4e9 |
+| mutants caught (general, control) | 85%, 70% | 27 of 30, 17 of 20 | CI on commit 38b0170 |
 | setup and hold in hi, lo, shift, signed off | no violation | not run | |
 | insertion delay, hi/lo difference, skew | 2.7 ns, 0.3 ns, 0.6 ns | not run (no clock tree yet) | |
 | static IR drop | 3% per rail | not run | |
