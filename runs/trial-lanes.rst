@@ -56,8 +56,11 @@ Each lane costs about 2,700 placed cells. Two lanes come nearest 31,000, so
 we set SCORE_LANES = 2. That still leaves about 6,000 cells over the plan.
 The hit ingest and coincidence builder alone take about 9,500 synthesized
 cells, and ties and repair buffers 6,700. The excess is listed as open in
-``signoff/pending``. Two lanes score a two-hit-per-plane event (16
-pairings) in 8 cycles, so the mix averages 1.7 cycles per event in the
-lanes, under the 3 cycles at which the workload offers events.
+``signoff/pending``. With two lanes a two-hit-per-plane event has
+more rear pairs than lanes, so the pair store is held until its last offer
+cycle and such an event costs 11 cycles in the scorer (4 from four lanes
+up). The stated mix then averages 2.04 cycles per event back to back, in
+the scorer's own unit bench, under the 3 cycles at which the workload offers
+events, and the top-level workload run reads 3.0 cycles per history.
 
 Not run: clock tree, routing and anything after placement.
