@@ -36,10 +36,11 @@ module brent_kung_adder #(
     for (genvar i = 0; i < WIDTH; i++) begin : g_node
       localparam bit COMBINE = UPWARD ? ((i + 1) % (2 * SPAN) == 0)
                                       : ((i + 1) % (2 * SPAN) == SPAN && i >= 2 * SPAN);
+      localparam int HERE  = (step - 1) * WIDTH + i;
+      localparam int BELOW = (step - 1) * WIDTH + i - SPAN;
       if (COMBINE) begin : g_combine
-        assign group_generate[step*WIDTH + i]  = group_generate[(step-1)*WIDTH + i]
-                                               | (group_propagate[(step-1)*WIDTH + i] & group_generate[(step-1)*WIDTH + i - SPAN]);
-        assign group_propagate[step*WIDTH + i] = group_propagate[(step-1)*WIDTH + i] & group_propagate[(step-1)*WIDTH + i - SPAN];
+        assign group_generate[step*WIDTH + i]  = group_generate[HERE] | (group_propagate[HERE] & group_generate[BELOW]);
+        assign group_propagate[step*WIDTH + i] = group_propagate[HERE] & group_propagate[BELOW];
       end else begin : g_pass
         assign group_generate[step*WIDTH + i]  = group_generate[(step-1)*WIDTH + i];
         assign group_propagate[step*WIDTH + i] = group_propagate[(step-1)*WIDTH + i];

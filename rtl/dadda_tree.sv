@@ -10,10 +10,10 @@ module dadda_tree #(
 );
 
   // REDUCTION PLAN
-  // Follows the Dadda procedure of "Design and Verification of Fast 32 Bit Binary Floating Point
-  // Multiplier by Increasing Speed of Mantissa Multiplication", section "Floating Point Multiplier
-  // Algorithm": limits 2, 3, 4, 6, 9, 13, and in each stage only as many adders as bring every
-  // column, with the carries it receives, down to the limit of that stage.
+  // Dadda procedure as in "Design and Verification of Fast 32 Bit Binary Floating Point Multiplier by
+  // Increasing Speed of Mantissa Multiplication", section "Floating Point Multiplier Algorithm". The
+  // stage limits run 2, 3, 4, 6, 9, 13, and each stage uses only as many adders as bring every column,
+  // with the carries it receives, down to its limit.
 
   function automatic int height_limit(input int stage_number);
     int limit;

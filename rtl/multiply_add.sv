@@ -15,8 +15,8 @@ module multiply_add #(
 );
 
   // MATRIX LAYOUT
-  // Products with the multiplicand's sign bit are complemented. The constant row makes up for that
-  // (minus 2^(A-1) * (2^B - 1)) and also carries OFFSET.
+  // Products with the multiplicand's sign bit are complemented. The constant row makes up for that with
+  // minus 2^(MULTIPLICAND_WIDTH-1) * (2^MULTIPLIER_WIDTH - 1), and also carries OFFSET.
 
   function automatic logic [COLUMNS-1:0] constant_row();
     logic [63:0] correction;
@@ -66,8 +66,8 @@ module multiply_add #(
   localparam int                   DEPTH   = tallest(HEIGHTS);
 
   // The matrix is built in a local variable and written once, which keeps event-driven simulators fast.
-  // Column c holds its products by multiplicand bit, which starts at max(0, c-B+1), then the addend bit
-  // and the constant bit.
+  // Column c holds its products in order of the multiplicand bit, the lowest being
+  // max(0, c - MULTIPLIER_WIDTH + 1), then the addend bit and the constant bit.
   logic [COLUMNS*DEPTH-1:0] matrix;
 
   always_comb begin : fill

@@ -52,9 +52,9 @@ module pair_former #(
 
   always_comb begin
     rear_groups = 4'd1;
-    for (int k = 1; k < 9; k++) begin
-      if (int'(rear_total) > k * LANES) begin
-        rear_groups = 4'(k + 1);
+    for (int n = 1; n < 9; n++) begin
+      if (int'(rear_total) > n * LANES) begin
+        rear_groups = 4'(n + 1);
       end
     end
   end
@@ -132,7 +132,7 @@ module pair_former #(
   logic [7:0] offer_free_in;   // cycles until the offer sequencer can start another event
   logic [7:0] store_free_in;   // cycles until the store may take the next event's first write
   logic       plan_valid;
-  logic [3:0] plan_lead;       // offer start of this event if the sequencer were idle, from the cycle after start
+  logic [3:0] plan_lead;       // offer start on an idle sequencer, counted from the cycle after start
   logic [7:0] plan_tail;       // offer cycles less one
   logic       plan_single_group;
   logic [7:0] plan_start_in;
@@ -214,22 +214,18 @@ module pair_former #(
   end
 
   // SLOPE STAGE
-  logic        slope_valid;
-  logic        slope_front_valid;
-  logic        slope_rear_valid;
-  logic        slope_last;
-  logic        slope_clock;
-  logic [3:0]  slope_index;
-  logic [3:0]  slope_front_total;
-  logic [3:0]  slope_rear_total;
-  logic [11:0] slope_front_x;
-  logic [11:0] slope_front_y;
-  logic [10:0] slope_front_base_x;    // x1
-  logic [10:0] slope_front_base_y;
-  logic [11:0] slope_rear_x;          // x2 - x3
-  logic [11:0] slope_rear_y;
-  logic [10:0] slope_rear_base_x;     // x2
-  logic [10:0] slope_rear_base_y;
+  // Four channels: front x, front y, rear x, rear y. A front slope is x1 - x0 on base x1, a rear slope
+  // x2 - x3 on base x2.
+  logic             slope_valid;
+  logic             slope_front_valid;
+  logic             slope_rear_valid;
+  logic             slope_last;
+  logic             slope_clock;
+  logic [3:0]       slope_index;
+  logic [3:0]       slope_front_total;
+  logic [3:0]       slope_rear_total;
+  logic [3:0][11:0] slope;
+  logic [3:0][10:0] slope_base;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -254,124 +250,84 @@ module pair_former #(
 
   always_ff @(posedge slope_clock or negedge rst_n) begin
     if (!rst_n) begin
-      slope_index        <= '0;
-      slope_front_total  <= '0;
-      slope_rear_total   <= '0;
-      slope_front_x      <= '0;
-      slope_front_y      <= '0;
-      slope_front_base_x <= '0;
-      slope_front_base_y <= '0;
-      slope_rear_x       <= '0;
-      slope_rear_y       <= '0;
-      slope_rear_base_x  <= '0;
-      slope_rear_base_y  <= '0;
+      slope_index       <= '0;
+      slope_front_total <= '0;
+      slope_rear_total  <= '0;
+      slope             <= '0;
+      slope_base        <= '0;
     end else begin
-      slope_index        <= form_index;
-      slope_front_total  <= front_total;
-      slope_rear_total   <= rear_total;
-      slope_front_x      <= {1'b0, hit1[21:11]} - {1'b0, hit0[21:11]};
-      slope_front_y      <= {1'b0, hit1[10:0]} - {1'b0, hit0[10:0]};
-      slope_front_base_x <= hit1[21:11];
-      slope_front_base_y <= hit1[10:0];
-      slope_rear_x       <= {1'b0, hit2[21:11]} - {1'b0, hit3[21:11]};
-      slope_rear_y       <= {1'b0, hit2[10:0]} - {1'b0, hit3[10:0]};
-      slope_rear_base_x  <= hit2[21:11];
-      slope_rear_base_y  <= hit2[10:0];
+      slope_index       <= form_index;
+      slope_front_total <= front_total;
+      slope_rear_total  <= rear_total;
+      slope[0]          <= {1'b0, hit1[21:11]} - {1'b0, hit0[21:11]};
+      slope[1]          <= {1'b0, hit1[10:0]} - {1'b0, hit0[10:0]};
+      slope[2]          <= {1'b0, hit2[21:11]} - {1'b0, hit3[21:11]};
+      slope[3]          <= {1'b0, hit2[10:0]} - {1'b0, hit3[10:0]};
+      slope_base[0]     <= hit1[21:11];
+      slope_base[1]     <= hit1[10:0];
+      slope_base[2]     <= hit2[21:11];
+      slope_base[3]     <= hit2[10:0];
     end
   end
 
   // PRODUCT STAGE
   // Each position is (base * 256 + slope * lever + offset) >> 8 with an arithmetic shift. The rear offset
-  // of 255 turns the floor of the negated product into x2 - floor(slope * lever / 256).
-  logic [24:0] front_x_sum;
-  logic [24:0] front_x_carry;
-  logic [24:0] front_y_sum;
-  logic [24:0] front_y_carry;
-  logic [24:0] rear_x_sum;
-  logic [24:0] rear_x_carry;
-  logic [24:0] rear_y_sum;
-  logic [24:0] rear_y_carry;
+  // of 255 turns the floor of the negated product into x2 - floor(slope * lever / 256). Only the carry
+  // out of the low byte is kept, since the bits below 8 are shifted out.
+  logic             product_valid;
+  logic             product_front_valid;
+  logic             product_rear_valid;
+  logic             product_last;
+  logic             product_clock;
+  logic [3:0]       product_index;
+  logic [3:0]       product_front_total;
+  logic [3:0]       product_rear_total;
+  logic [3:0][11:0] product_slope;
+  logic [3:0][16:0] product_sum;
+  logic [3:0][16:0] product_carry;
+  logic [3:0]       product_low_carry;
+  logic [3:0][16:0] tree_sum;        // bits 24 to 8 of the carry-save result
+  logic [3:0][16:0] tree_carry;
+  logic [3:0]       tree_low_carry;
+  logic [3:0][11:0] channel_lever;
 
-  multiply_add #(
-    .MULTIPLICAND_WIDTH (12),
-    .MULTIPLIER_WIDTH   (12),
-    .ADDEND_WIDTH       (11),
-    .ADDEND_SHIFT       (8),
-    .OFFSET             (32'd0),
-    .COLUMNS            (25)
-  ) u_front_x (
-    .multiplicand (slope_front_x),
-    .multiplier   (lever_front),
-    .addend       (slope_front_base_x),
-    .sum          (front_x_sum),
-    .carry        (front_x_carry)
-  );
+  assign channel_lever = {lever_rear, lever_rear, lever_front, lever_front};
 
-  multiply_add #(
-    .MULTIPLICAND_WIDTH (12),
-    .MULTIPLIER_WIDTH   (12),
-    .ADDEND_WIDTH       (11),
-    .ADDEND_SHIFT       (8),
-    .OFFSET             (32'd0),
-    .COLUMNS            (25)
-  ) u_front_y (
-    .multiplicand (slope_front_y),
-    .multiplier   (lever_front),
-    .addend       (slope_front_base_y),
-    .sum          (front_y_sum),
-    .carry        (front_y_carry)
-  );
+  for (genvar k = 0; k < 4; k++) begin : g_channel
+    logic [24:0] channel_sum;
+    logic [24:0] channel_carry;
+    logic [7:0]  low_byte;   // unused, only the carry out counts
+    logic        low_carry;
 
-  multiply_add #(
-    .MULTIPLICAND_WIDTH (12),
-    .MULTIPLIER_WIDTH   (12),
-    .ADDEND_WIDTH       (11),
-    .ADDEND_SHIFT       (8),
-    .OFFSET             (32'd255),
-    .COLUMNS            (25)
-  ) u_rear_x (
-    .multiplicand (slope_rear_x),
-    .multiplier   (lever_rear),
-    .addend       (slope_rear_base_x),
-    .sum          (rear_x_sum),
-    .carry        (rear_x_carry)
-  );
+    multiply_add #(
+      .MULTIPLICAND_WIDTH (12),
+      .MULTIPLIER_WIDTH   (12),
+      .ADDEND_WIDTH       (11),
+      .ADDEND_SHIFT       (8),
+      .OFFSET             ((k < 2) ? 32'd0 : 32'd255),
+      .COLUMNS            (25)
+    ) u_product (
+      .multiplicand (slope[k]),
+      .multiplier   (channel_lever[k]),
+      .addend       (slope_base[k]),
+      .sum          (channel_sum),
+      .carry        (channel_carry)
+    );
 
-  multiply_add #(
-    .MULTIPLICAND_WIDTH (12),
-    .MULTIPLIER_WIDTH   (12),
-    .ADDEND_WIDTH       (11),
-    .ADDEND_SHIFT       (8),
-    .OFFSET             (32'd255),
-    .COLUMNS            (25)
-  ) u_rear_y (
-    .multiplicand (slope_rear_y),
-    .multiplier   (lever_rear),
-    .addend       (slope_rear_base_y),
-    .sum          (rear_y_sum),
-    .carry        (rear_y_carry)
-  );
+    brent_kung_adder #(
+      .WIDTH (8)
+    ) u_low_byte (
+      .a         (channel_sum[7:0]),
+      .b         (channel_carry[7:0]),
+      .carry_in  (1'b0),
+      .sum       (low_byte),
+      .carry_out (low_carry)
+    );
 
-  logic        product_valid;
-  logic        product_front_valid;
-  logic        product_rear_valid;
-  logic        product_last;
-  logic        product_clock;
-  logic [3:0]  product_index;
-  logic [3:0]  product_front_total;
-  logic [3:0]  product_rear_total;
-  logic [11:0] product_front_slope_x;
-  logic [11:0] product_front_slope_y;
-  logic [11:0] product_rear_slope_x;
-  logic [11:0] product_rear_slope_y;
-  logic [24:0] product_front_x_sum;
-  logic [24:0] product_front_x_carry;
-  logic [24:0] product_front_y_sum;
-  logic [24:0] product_front_y_carry;
-  logic [24:0] product_rear_x_sum;
-  logic [24:0] product_rear_x_carry;
-  logic [24:0] product_rear_y_sum;
-  logic [24:0] product_rear_y_carry;
+    assign tree_sum[k]       = channel_sum[24:8];
+    assign tree_carry[k]     = channel_carry[24:8];
+    assign tree_low_carry[k] = low_carry;
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -396,102 +352,58 @@ module pair_former #(
 
   always_ff @(posedge product_clock or negedge rst_n) begin
     if (!rst_n) begin
-      product_index         <= '0;
-      product_front_total   <= '0;
-      product_rear_total    <= '0;
-      product_front_slope_x <= '0;
-      product_front_slope_y <= '0;
-      product_rear_slope_x  <= '0;
-      product_rear_slope_y  <= '0;
-      product_front_x_sum   <= '0;
-      product_front_x_carry <= '0;
-      product_front_y_sum   <= '0;
-      product_front_y_carry <= '0;
-      product_rear_x_sum    <= '0;
-      product_rear_x_carry  <= '0;
-      product_rear_y_sum    <= '0;
-      product_rear_y_carry  <= '0;
+      product_index       <= '0;
+      product_front_total <= '0;
+      product_rear_total  <= '0;
+      product_slope       <= '0;
+      product_sum         <= '0;
+      product_carry       <= '0;
+      product_low_carry   <= '0;
     end else begin
-      product_index         <= slope_index;
-      product_front_total   <= slope_front_total;
-      product_rear_total    <= slope_rear_total;
-      product_front_slope_x <= slope_front_x;
-      product_front_slope_y <= slope_front_y;
-      product_rear_slope_x  <= slope_rear_x;
-      product_rear_slope_y  <= slope_rear_y;
-      product_front_x_sum   <= front_x_sum;
-      product_front_x_carry <= front_x_carry;
-      product_front_y_sum   <= front_y_sum;
-      product_front_y_carry <= front_y_carry;
-      product_rear_x_sum    <= rear_x_sum;
-      product_rear_x_carry  <= rear_x_carry;
-      product_rear_y_sum    <= rear_y_sum;
-      product_rear_y_carry  <= rear_y_carry;
+      product_index       <= slope_index;
+      product_front_total <= slope_front_total;
+      product_rear_total  <= slope_rear_total;
+      product_slope       <= slope;
+      product_sum         <= tree_sum;
+      product_carry       <= tree_carry;
+      product_low_carry   <= tree_low_carry;
     end
   end
 
   // POSITION STAGE
-  logic [24:0] front_x_total;
-  logic [24:0] front_y_total;
-  logic [24:0] rear_x_total;
-  logic [24:0] rear_y_total;
-  logic [51:0] front_pair;
-  logic [51:0] rear_pair;
+  logic [3:0][13:0] position;
+  logic [51:0]      front_pair;
+  logic [51:0]      rear_pair;
 
-  function automatic logic [13:0] saturate14(input logic [16:0] value);
-    if (value[16:13] == 4'b0000 || value[16:13] == 4'b1111) begin
-      saturate14 = value[13:0];
-    end else if (value[16]) begin
-      saturate14 = 14'h2000;
-    end else begin
-      saturate14 = 14'h1FFF;
+  for (genvar k = 0; k < 4; k++) begin : g_position
+    logic [16:0] total;
+    logic [13:0] saturated;
+
+    carry_select_adder #(
+      .WIDTH     (17),
+      .LOW_WIDTH (8)
+    ) u_adder (
+      .a        (product_sum[k]),
+      .b        (product_carry[k]),
+      .carry_in (product_low_carry[k]),
+      .sum      (total)
+    );
+
+    always_comb begin
+      if (total[16:13] == 4'b0000 || total[16:13] == 4'b1111) begin
+        saturated = total[13:0];
+      end else if (total[16]) begin
+        saturated = 14'h2000;
+      end else begin
+        saturated = 14'h1FFF;
+      end
     end
-  endfunction
 
-  carry_select_adder #(
-    .WIDTH     (25),
-    .LOW_WIDTH (12)
-  ) u_front_x_adder (
-    .a        (product_front_x_sum),
-    .b        (product_front_x_carry),
-    .carry_in (1'b0),
-    .sum      (front_x_total)
-  );
+    assign position[k] = saturated;
+  end
 
-  carry_select_adder #(
-    .WIDTH     (25),
-    .LOW_WIDTH (12)
-  ) u_front_y_adder (
-    .a        (product_front_y_sum),
-    .b        (product_front_y_carry),
-    .carry_in (1'b0),
-    .sum      (front_y_total)
-  );
-
-  carry_select_adder #(
-    .WIDTH     (25),
-    .LOW_WIDTH (12)
-  ) u_rear_x_adder (
-    .a        (product_rear_x_sum),
-    .b        (product_rear_x_carry),
-    .carry_in (1'b0),
-    .sum      (rear_x_total)
-  );
-
-  carry_select_adder #(
-    .WIDTH     (25),
-    .LOW_WIDTH (12)
-  ) u_rear_y_adder (
-    .a        (product_rear_y_sum),
-    .b        (product_rear_y_carry),
-    .carry_in (1'b0),
-    .sum      (rear_y_total)
-  );
-
-  assign front_pair = {saturate14(front_x_total[24:8]), saturate14(front_y_total[24:8]),
-                       product_front_slope_x, product_front_slope_y};
-  assign rear_pair  = {saturate14(rear_x_total[24:8]), saturate14(rear_y_total[24:8]),
-                       product_rear_slope_x, product_rear_slope_y};
+  assign front_pair = {position[0], position[1], product_slope[0], product_slope[1]};
+  assign rear_pair  = {position[2], position[3], product_slope[2], product_slope[3]};
 
   // PAIR STORE
   logic [9*52-1:0] front_pairs;
@@ -563,6 +475,8 @@ module pair_former #(
   assign offer_final      = offer_active && offer_group_last && offer_front == offer_front_total - 4'd1;
   assign offer_free       = !offer_active || offer_final;
   assign offer_start      = offer_free && (pending_valid || formed);
+  // With a single rear group the lanes load their rear operands in the first offer cycle only, which is
+  // what frees the store for the next event from that cycle on.
   assign rear_load        = offer_active && (offer_first || rear_count > 4'(LANES));
   assign front_load       = offer_active && rear_group == '0;
 

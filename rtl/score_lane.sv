@@ -71,6 +71,14 @@ module score_lane #(
 
   // RESIDUALS
   // The rear slope is stored negated, so the slope residual is a sum.
+  logic [13:0] front_position_x;
+  logic [13:0] front_position_y;
+  logic [11:0] front_slope_x;
+  logic [11:0] front_slope_y;
+  logic [13:0] rear_position_x;
+  logic [13:0] rear_position_y;
+  logic [11:0] rear_slope_x;
+  logic [11:0] rear_slope_y;
   logic [14:0] position_x_difference;
   logic [14:0] position_y_difference;
   logic [12:0] slope_x_difference;
@@ -81,10 +89,13 @@ module score_lane #(
   logic [11:0] residual_slope_x;
   logic [11:0] residual_slope_y;
 
-  assign position_x_difference = {front_operand[51], front_operand[51:38]} - {rear_operand[51], rear_operand[51:38]};
-  assign position_y_difference = {front_operand[37], front_operand[37:24]} - {rear_operand[37], rear_operand[37:24]};
-  assign slope_x_difference    = {front_operand[23], front_operand[23:12]} + {rear_operand[23], rear_operand[23:12]};
-  assign slope_y_difference    = {front_operand[11], front_operand[11:0]} + {rear_operand[11], rear_operand[11:0]};
+  assign {front_position_x, front_position_y, front_slope_x, front_slope_y} = front_operand;
+  assign {rear_position_x, rear_position_y, rear_slope_x, rear_slope_y}     = rear_operand;
+
+  assign position_x_difference = {front_position_x[13], front_position_x} - {rear_position_x[13], rear_position_x};
+  assign position_y_difference = {front_position_y[13], front_position_y} - {rear_position_y[13], rear_position_y};
+  assign slope_x_difference    = {front_slope_x[11], front_slope_x} + {rear_slope_x[11], rear_slope_x};
+  assign slope_y_difference    = {front_slope_y[11], front_slope_y} + {rear_slope_y[11], rear_slope_y};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

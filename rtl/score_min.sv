@@ -3,21 +3,21 @@ module score_min #(
   parameter int LANES   = 4,
   parameter int LATENCY = 3      // lane stages from the operand registers to the chi registers
 ) (
-  input  logic               clk,
-  input  logic               rst_n,
-  input  logic [24:0]        cut,
-  input  logic               operand_valid,
-  input  logic               operand_first,
-  input  logic               operand_last,
-  input  logic [51:0]        front_operand,
-  input  logic [LANES-1:0]   chi_valid,
+  input  logic                clk,
+  input  logic                rst_n,
+  input  logic [24:0]         cut,
+  input  logic                operand_valid,
+  input  logic                operand_first,
+  input  logic                operand_last,
+  input  logic [51:0]         front_operand,
+  input  logic [LANES-1:0]    chi_valid,
   input  logic [25*LANES-1:0] chi,
-  output logic               result_valid,
-  output logic               result_accept,
-  output logic [7:0]         result_projection,
-  output logic [2:0]         result_angle,
-  output logic [24:0]        result_chi,
-  output logic               idle
+  output logic                result_valid,
+  output logic                result_accept,
+  output logic [7:0]          result_projection,
+  output logic [2:0]          result_angle,
+  output logic [24:0]         result_chi,
+  output logic                idle
 );
 
   // Ties go to the pairing offered first: the lower lane within a cycle, the earlier cycle across

@@ -54,6 +54,7 @@ module squarer #(
   always_comb begin : fill
     logic [COLUMNS*DEPTH-1:0] value;
     int column;
+    int row;
     value = '0;
     for (int i = 0; i < WIDTH; i++) begin
       if (2 * i < COLUMNS) begin
@@ -63,11 +64,12 @@ module squarer #(
     for (int i = 0; i < WIDTH; i++) begin
       for (int j = 0; j < WIDTH; j++) begin
         column = i + j + 1;
+        row    = (1 - column % 2) + i - ((column > WIDTH) ? column - WIDTH : 0);
         if (j > i && column < COLUMNS) begin
           if (SIGNED && j == WIDTH - 1) begin
-            value[column*DEPTH + (1 - column % 2) + i - ((column > WIDTH) ? column - WIDTH : 0)] = ~(operand[i] & operand[j]);
+            value[column*DEPTH + row] = ~(operand[i] & operand[j]);
           end else begin
-            value[column*DEPTH + (1 - column % 2) + i - ((column > WIDTH) ? column - WIDTH : 0)] = operand[i] & operand[j];
+            value[column*DEPTH + row] = operand[i] & operand[j];
           end
         end
       end

@@ -17,8 +17,8 @@ module wepl_conv (
 );
 
   // ARBITRATION
-  // A lookup always takes the macro. A table access waits for a cycle without one and is taken once;
-  // it is not taken again until csr has dropped the request.
+  // A lookup always takes the macro. A table access waits for a cycle without one, and it is not taken
+  // again until csr has dropped the request.
   logic table_busy;
   logic table_take;
 
@@ -38,6 +38,7 @@ module wepl_conv (
   // Registered, so nothing but wire lies between these flops and the macro pins.
   logic        memory_enable;
   logic        memory_write;
+  logic        memory_read;
   logic [9:0]  memory_address;
   logic [31:0] memory_wdata;
   logic        issue_lookup;
@@ -49,6 +50,7 @@ module wepl_conv (
     if (!rst_n) begin
       memory_enable     <= 1'b0;
       memory_write      <= 1'b0;
+      memory_read       <= 1'b0;
       memory_address    <= '0;
       memory_wdata      <= '0;
       issue_lookup      <= 1'b0;
@@ -58,6 +60,7 @@ module wepl_conv (
     end else begin
       memory_enable     <= lookup_valid || table_take;
       memory_write      <= table_take && table_write;
+      memory_read       <= lookup_valid || (table_take && !table_write);
       issue_lookup      <= lookup_valid;
       issue_table_read  <= table_take && !table_write;
       issue_table_write <= table_take && table_write;
@@ -79,7 +82,7 @@ module wepl_conv (
     .rst_n         (rst_n),
     .memory_enable (memory_enable),
     .write_enable  (memory_write),
-    .read_enable   (memory_enable && !memory_write),
+    .read_enable   (memory_read),
     .address       (memory_address),
     .write_data    (memory_wdata),
     .read_data     (table_word)
@@ -118,12 +121,13 @@ module wepl_conv (
   assign table_rdata = table_word;
 
   // INTERPOLATION
-  // (value << 4) + slope * energy[4:0] + 128 in 22 bits, with the rounding constant in the tree.
+  // (value << 4) + slope * energy[4:0] + 128 in 22 bits, with the rounding constant in the tree. Every
+  // table word fits, so bit 21 is the sign and bit 20 of a positive sum means a WEPL past 4095.
   logic [21:0] interpolation_sum;
   logic [21:0] interpolation_carry;
-  logic        sum_valid;
-  logic [21:0] sum_row;
-  logic [21:0] carry_row;
+  logic [21:0] rounded;
+  logic        wepl_valid;
+  logic [11:0] wepl;
 
   multiply_add #(
     .MULTIPLICAND_WIDTH (16),
@@ -140,48 +144,31 @@ module wepl_conv (
     .carry        (interpolation_carry)
   );
 
-  // Loaded only with a lookup, which keeps the unknown word of an unread macro out of the pipeline.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      sum_valid <= 1'b0;
-      sum_row   <= '0;
-      carry_row <= '0;
-    end else begin
-      sum_valid <= word_lookup;
-      if (word_lookup) begin
-        sum_row   <= interpolation_sum;
-        carry_row <= interpolation_carry;
-      end
-    end
-  end
-
-  // ROUND AND CLAMP
-  logic [21:0] rounded;
-  logic        wepl_valid;
-  logic [11:0] wepl;
-
   carry_select_adder #(
     .WIDTH     (22),
     .LOW_WIDTH (10)
   ) u_round_adder (
-    .a        (sum_row),
-    .b        (carry_row),
+    .a        (interpolation_sum),
+    .b        (interpolation_carry),
     .carry_in (1'b0),
     .sum      (rounded)
   );
 
+  // Loaded only with a lookup, which keeps the unknown word of an unread macro out of the pipeline.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       wepl_valid <= 1'b0;
       wepl       <= '0;
     end else begin
-      wepl_valid <= sum_valid;
-      if (rounded[21]) begin
-        wepl <= '0;
-      end else if (rounded[20]) begin
-        wepl <= 12'hFFF;
-      end else begin
-        wepl <= rounded[19:8];
+      wepl_valid <= word_lookup;
+      if (word_lookup) begin
+        if (rounded[21]) begin
+          wepl <= '0;
+        end else if (rounded[20]) begin
+          wepl <= 12'hFFF;
+        end else begin
+          wepl <= rounded[19:8];
+        end
       end
     end
   end
@@ -189,10 +176,6 @@ module wepl_conv (
   // SCALED SQUARE
   logic [23:0] square_sum;
   logic [23:0] square_carry;
-  logic        square_valid;
-  logic [11:0] square_wepl;
-  logic [23:0] square_sum_row;
-  logic [23:0] square_carry_row;
   logic [23:0] square;
 
   squarer #(
@@ -205,26 +188,12 @@ module wepl_conv (
     .carry   (square_carry)
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      square_valid     <= 1'b0;
-      square_wepl      <= '0;
-      square_sum_row   <= '0;
-      square_carry_row <= '0;
-    end else begin
-      square_valid     <= wepl_valid;
-      square_wepl      <= wepl;
-      square_sum_row   <= square_sum;
-      square_carry_row <= square_carry;
-    end
-  end
-
   carry_select_adder #(
     .WIDTH     (24),
     .LOW_WIDTH (12)
   ) u_square_adder (
-    .a        (square_sum_row),
-    .b        (square_carry_row),
+    .a        (square_sum),
+    .b        (square_carry),
     .carry_in (1'b0),
     .sum      (square)
   );
@@ -235,8 +204,8 @@ module wepl_conv (
       result_wepl   <= '0;
       result_square <= '0;
     end else begin
-      result_valid  <= square_valid;
-      result_wepl   <= square_wepl;
+      result_valid  <= wepl_valid;
+      result_wepl   <= wepl;
       result_square <= square[23:16];
     end
   end
