@@ -3,6 +3,7 @@
   "files": [
     "rtl/pct_evr_pkg.sv",
     "rtl/age_timer.sv",
+    "rtl/age_marks.sv",
     "rtl/apb_bridge.sv",
     "rtl/binner.sv",
     "rtl/brent_kung_adder.sv",

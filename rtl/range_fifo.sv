@@ -15,12 +15,7 @@ module range_fifo (
   output logic [15:0] aged_count
 );
 
-  // True when the word at index was written before the mark.
-  function automatic logic written_before(input logic [9:0] boundary, input logic [9:0] index);
-    logic [9:0] distance;
-    distance = boundary - index;
-    return !distance[9] && (distance != 10'd0);
-  endfunction
+  import pct_evr_pkg::written_before;
 
   // PIN REGISTER
   logic        pin_valid;
@@ -112,35 +107,16 @@ module range_fifo (
   end
 
   // AGE MARKS
-  // The ring shifts on the tick, but the newest mark is written one cycle later, once the word
-  // that was at the pin during the tick has been written or dropped. The mark then splits the
-  // words by arrival cycle without waiting for this cycle's pop.
-  logic [9:0] mark [6];
   logic [9:0] oldest_mark;
-  logic       tick_seen;
 
-  assign oldest_mark = mark_tick ? mark[4] : mark[5];
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int k = 0; k < 6; k++) begin
-        mark[k] <= '0;
-      end
-      tick_seen <= 1'b0;
-    end else begin
-      tick_seen <= mark_tick;
-
-      if (tick_seen) begin
-        mark[0] <= write_count + {9'd0, write_word};
-      end
-
-      if (mark_tick) begin
-        for (int k = 1; k < 6; k++) begin
-          mark[k] <= mark[k-1];
-        end
-      end
-    end
-  end
+  age_marks u_age_marks (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .mark_tick   (mark_tick),
+    .write_count (write_count),
+    .write_word  (write_word),
+    .oldest_mark (oldest_mark)
+  );
 
   // HEAD AND NEXT FLAGS
   // Only the head is dropped when aged. An aged next word is shown as not valid, so the builder never opens on it.

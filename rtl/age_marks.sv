@@ -1,0 +1,40 @@
+// Ring of write-pointer marks taken on each age tick, giving the oldest live mark.
+module age_marks (
+  input  logic       clk,
+  input  logic       rst_n,
+  input  logic       mark_tick,
+  input  logic [9:0] write_count,
+  input  logic       write_word,
+  output logic [9:0] oldest_mark
+);
+
+  // The ring shifts on the tick, but the newest mark is written one cycle later, once the word
+  // that was at the pin during the tick has been written or dropped. The mark then splits the
+  // words by arrival cycle without waiting for this cycle's pop.
+  logic [9:0] mark [6];
+  logic       tick_seen;
+
+  assign oldest_mark = mark_tick ? mark[4] : mark[5];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int k = 0; k < 6; k++) begin
+        mark[k] <= '0;
+      end
+      tick_seen <= 1'b0;
+    end else begin
+      tick_seen <= mark_tick;
+
+      if (tick_seen) begin
+        mark[0] <= write_count + {9'd0, write_word};
+      end
+
+      if (mark_tick) begin
+        for (int k = 1; k < 6; k++) begin
+          mark[k] <= mark[k-1];
+        end
+      end
+    end
+  end
+
+endmodule
