@@ -1279,6 +1279,184 @@ module pct_evr_tb;
     bump(AGED0);
   endtask
 
+  // AGE MARKS AROUND THE BUILDER
+  // A trial offers two range words without hits and then the probe word. The first two open empty events
+  // that stay open for their timeout, so the builder reaches the probe word a fixed number of cycles after
+  // it arrived, close to the tick that drops it. Whether it opens its own event or is dropped depends only
+  // on the trial's phase in the 64-cycle mark interval, never on the write pointer that the marks hold.
+  localparam int MARK_HOLD  = 170;              // event timeout, which puts the probe near its drop
+  localparam int MARK_SHORT = 150;              // probe opened before it is 320 ticks old
+  localparam int MARK_LONG  = 200;              // probe at least 400 ticks old when the builder is free
+
+  longint mark_base;
+  int     range_written;                        // range words written since rst_n, modulo 1024
+  int     mark_outcome [64];                    // per phase: -1 not run, else 4 * used + range words dropped
+
+  task automatic read_trial_counters(output int values [4]);
+    logic [31:0] value;
+    register_read(counter_address(EVENTS), value);
+    values[0] = int'(value);
+    register_read(counter_address(INCOMPLETE), value);
+    values[1] = int'(value);
+    register_read(counter_address(RANGE_AGED), value);
+    values[2] = int'(value);
+    register_read(counter_address(AGED0), value);
+    values[3] = int'(value);
+  endtask
+
+  // With a timeout of 0 an empty event closes in the cycle after it opens.
+  task automatic pump_range_words(input int count);
+    register_write(ADDRESS_TIMEOUT, 32'd0);
+    for (int i = 0; i < count; i++) begin
+      range_queue.push_back({10'(tick_now()), 15'(i)});
+      core_cycles(2);
+    end
+    core_cycles(8);
+    bump(INCOMPLETE, count);
+    range_written = (range_written + count) % 1024;
+    expect_register(counter_address(INCOMPLETE), 32'(expected_counter[INCOMPLETE]), "INCOMPLETE after the empty events");
+  endtask
+
+  // The probe word is the third of the trial, and the mark after it holds its index plus one.
+  task automatic pump_to_mark(input int mark);
+    pump_range_words((mark - 3 - range_written + 2048) % 1024);
+  endtask
+
+  task automatic align_mark_phase(input int offset);
+    do begin
+      @(core_strobe);
+      #(LEAD);
+    end while ((core_cycle - mark_base) % 64 != longint'(offset));
+  endtask
+
+  task automatic mark_trial(input int offset, input int hold, input int index, output int outcome);
+    logic [95:0] record;
+    int          before_trial [4];
+    int          after_trial [4];
+    int          events;
+    int          dropped;
+    int          hits_aged;
+    logic [9:0]  stamp;
+    int          hit;
+    record = case_records[index];
+    register_write(ADDRESS_TIMEOUT, 32'(hold));
+    read_trial_counters(before_trial);
+
+    align_mark_phase(offset);
+    stamp = 10'(tick_now());
+    range_queue.push_back({stamp - 10'd100, 15'h0123});
+    range_queue.push_back({stamp - 10'd100, 15'h0456});
+    range_queue.push_back({stamp, record[70:56]});
+    range_written = (range_written + 3) % 1024;
+
+    // The probe's hits come once the second empty event has closed, each followed by a later hit that
+    // closes the probe's event at once. Hits left behind are dropped by the age bound before the next trial.
+    core_cycles(2 * hold + 20);
+    hit = case_hit_offset[index];
+    for (int plane = 0; plane < 4; plane++) begin
+      hit_queue[plane].push_back({stamp, case_hits[hit][21:0]});
+      hit_queue[plane].push_back({stamp + 10'd64, case_hits[hit][21:0]});
+      hit++;
+    end
+    core_cycles(420);
+
+    read_trial_counters(after_trial);
+    events = after_trial[0] - before_trial[0];
+    dropped = after_trial[2] - before_trial[2];
+    hits_aged = after_trial[3] - before_trial[3];
+    outcome = 4 * events + dropped;
+    if (after_trial[1] - before_trial[1] != 2) begin
+      fail($sformatf("phase %0d: %0d empty events, expected 2", offset, after_trial[1] - before_trial[1]));
+    end
+
+    // A word that has opened an event is still dropped if it ages before the event closes, and is then
+    // counted both ways, so a used probe may come with one or two range words dropped.
+    if (events == 1) begin
+      if (hits_aged != 1) fail($sformatf("phase %0d: probe used but %0d plane-0 hits dropped", offset, hits_aged));
+      if (dropped > 2) fail($sformatf("phase %0d: %0d range words dropped", offset, dropped));
+      score_record(record);
+    end else begin
+      if (events != 0) fail($sformatf("phase %0d: %0d complete events from one probe", offset, events));
+      if (hits_aged != 2) fail($sformatf("phase %0d: probe dropped but %0d plane-0 hits dropped", offset, hits_aged));
+      if (dropped < 1 || dropped > 2) fail($sformatf("phase %0d: probe dropped with %0d range words dropped", offset, dropped));
+    end
+    bump(INCOMPLETE, 2);
+    bump(RANGE_AGED, dropped);
+    for (int plane = 0; plane < 4; plane++) bump(AGED0 + plane, hits_aged);
+  endtask
+
+  // Records 10 to 14 of the backlog case are complete events with one hit per plane.
+  task automatic calibration_trial(input int offset);
+    if (mark_outcome[offset] < 0) mark_trial(offset, MARK_HOLD, 10 + offset % 5, mark_outcome[offset]);
+  endtask
+
+  function automatic bit probe_used(input int offset);
+    return mark_outcome[offset] >= 4;
+  endfunction
+
+  // Find the first phase after start whose probe fate differs from that at start, within step phases.
+  task automatic find_flip(input int start, input int step, output int flip);
+    int low;
+    int high;
+    low = start;
+    high = start + step;
+    while (high - low > 1) begin
+      int middle;
+      middle = (low + high) / 2;
+      calibration_trial(middle % 64);
+      if (probe_used(middle % 64) == probe_used(start % 64)) low = middle;
+      else high = middle;
+    end
+    flip = high % 64;
+  endtask
+
+  task automatic test_age_marks();
+    int flips [2];
+    int found;
+    int outcome;
+    int counts [4];
+    load_case("backlog", "backlog");
+    mark_base = core_cycle;
+    read_trial_counters(counts);
+    range_written = (counts[0] + counts[1] + counts[2]) % 1024;
+    foreach (mark_outcome[k]) mark_outcome[k] = -1;
+
+    // Probe fate over the interval, in steps of 8 phases, then each flip to the exact phase.
+    for (int offset = 0; offset < 64; offset += 8) calibration_trial(offset);
+    found = 0;
+    for (int offset = 0; offset < 64; offset += 8) begin
+      if (probe_used(offset) != probe_used((offset + 8) % 64)) begin
+        if (found < 2) find_flip(offset, 8, flips[found]);
+        found++;
+      end
+    end
+    if (found != 2) begin
+      fail($sformatf("probe fate changes %0d times over the mark interval, expected twice", found));
+      return;
+    end
+    note($sformatf("probe fate changes at phases %0d and %0d", flips[0], flips[1]));
+
+    // The same phases with marks of opposite bit patterns.
+    for (int region = 0; region < 2; region++) begin
+      pump_to_mark(region == 0 ? 10'h155 : 10'h2AA);
+      for (int k = 0; k < 4; k++) begin
+        int offset;
+        offset = (flips[k / 2] + 63 + k % 2) % 64;
+        mark_trial(offset, MARK_HOLD, 10 + k, outcome);
+        if (outcome != mark_outcome[offset]) begin
+          fail($sformatf("phase %0d with marks near %h: outcome %0d, %0d with other marks", offset,
+                         region == 0 ? 10'h155 : 10'h2AA, outcome, mark_outcome[offset]));
+        end
+      end
+    end
+
+    // Either side of the age bound, at a phase next to a flip.
+    mark_trial(flips[0], MARK_SHORT, 14, outcome);
+    if (outcome < 4) fail("probe dropped although the builder reached it before it was 320 ticks old");
+    mark_trial(flips[0], MARK_LONG, 14, outcome);
+    if (outcome >= 4) fail("probe used although the builder reached it after it was 384 ticks old");
+  endtask
+
   task automatic test_age();
     int age_before_mark;
     int age_after_mark;
@@ -1316,6 +1494,12 @@ module pct_evr_tb;
     add_case_fixed_counters();
     check_counters(ALL_COUNTERS);
     compare_with_model(bench_half);
+    change_and_drain();
+
+    phase = "age marks";
+    test_age_marks();
+    check_counters(ALL_COUNTERS);
+    register_write(ADDRESS_TIMEOUT, case_config[1]);
     change_and_drain();
 
     phase = "age stray count saturation";
@@ -1393,6 +1577,21 @@ module pct_evr_tb;
     compare_with_model(bench_half);
     change_and_drain_held_tail();
 
+    // Sixteen events, the range FIFO's depth, queued with the builder stopped, so that they are built back
+    // to back and wait for the score lanes.
+    phase = "edges bursts";
+    load_case("burst", "burst");
+    configure_case();
+    for (int first = 0; first < case_record_count; first += 16) begin
+      set_control(1'b0, 1'b1);
+      run_records(first, 16, 1'b1);
+      set_control(1'b1, 1'b1);
+      wait_quiet();
+    end
+    check_counters(ALL_COUNTERS);
+    compare_with_model(bench_half);
+    change_and_drain();
+
     phase = "edges saturation";
     load_case("saturate", "saturate");
     configure_case();
@@ -1464,6 +1663,30 @@ module pct_evr_tb;
     taken = int'(old_word[63:48]);
   endtask
 
+  // rst_n falls a given time after the PCLK edge that launches a PROJ_CMD write. The write may be performed
+  // again after the reset, during the clear, where it is refused.
+  task automatic change_reset_trial(input real delay);
+    logic [31:0] data;
+    logic [31:0] error;
+    int outcome;
+    int wait_cycles;
+    @(pclk_strobe);
+    fork
+      apb_transfer(1'b1, ADDRESS_PROJ_CMD, 32'h1, data, outcome, wait_cycles);
+      begin
+        pclk_cycles(2);
+        #(LEAD + delay);
+        pulse_core_reset(200.0);
+      end
+    join
+    if (outcome != APB_OKAY) fail($sformatf("change %0.0f ns before rst_n: outcome %0d", delay, outcome));
+    wait_clear_done();
+    expect_idle_status(1'b0, 0);
+    register_read(ADDRESS_ERROR, error);
+    if (error[31:1] != 0) fail($sformatf("ERROR reads %h after a change and rst_n", error));
+    register_write(ADDRESS_ERROR, 32'h1);
+  endtask
+
   task automatic test_change();
     logic [31:0] status;
     int pclk_offset;
@@ -1477,6 +1700,9 @@ module pct_evr_tb;
     expect_register(ADDRESS_ERROR, 32'h1, "ERROR after the clear");
     register_write(ADDRESS_ERROR, 32'h1);
     expect_idle_status(1'b0, 0);
+
+    phase = "change under rst_n";
+    for (int step = 0; step < 12; step++) change_reset_trial(10.0 + 5.0 * real'(step));
 
     phase = "change setup";
     start_case("change", "change");
@@ -1605,6 +1831,31 @@ module pct_evr_tb;
     expect_mode(to_lo);
   endtask
 
+  // presetn falls a given time after the PCLK edge that launches a TABLE_DATA read, which the core may
+  // already be waiting on. The read may still be performed, so TABLE_ADDR has advanced by 0 or 1.
+  task automatic table_read_apb_reset(input real delay);
+    logic [31:0] data;
+    logic [31:0] address;
+    int outcome;
+    int wait_cycles;
+    register_write(ADDRESS_TABLE_ADDR, 32'd100);
+    @(pclk_strobe);
+    fork
+      apb_transfer(1'b0, ADDRESS_TABLE_DATA, '0, data, outcome, wait_cycles);
+      begin
+        pclk_cycles(2);
+        #(LEAD + delay);
+        pulse_apb_reset(160.0);
+      end
+    join
+    if (outcome == APB_ERROR) fail($sformatf("table read %0.0f ns before presetn ended with PSLVERR", delay));
+    if (outcome == APB_OKAY && data !== table_words[100]) fail($sformatf("table read before presetn returned %h", data));
+    register_read(ADDRESS_TABLE_ADDR, address);
+    if (address != 32'd100 && address != 32'd101) fail($sformatf("TABLE_ADDR reads %0d after a read abandoned by presetn", address));
+    register_write(ADDRESS_TABLE_ADDR, 32'd200);
+    expect_register(ADDRESS_TABLE_DATA, table_words[200], "table word 200 after presetn");
+  endtask
+
   task automatic test_apb();
     logic [31:0] data;
     int outcome;
@@ -1655,6 +1906,9 @@ module pct_evr_tb;
     run_records(0, 200, 1'b1);
     wait_quiet();
     check_counters(ALL_COUNTERS);
+
+    phase = "apb presetn during a table read";
+    for (int step = 0; step < 16; step++) table_read_apb_reset(5.0 * real'(step));
 
     phase = "apb timeout in reset";
     @(pclk_strobe);

@@ -517,6 +517,41 @@ def backlog_records(rng):
     return records
 
 
+# BURSTS
+
+BURST_CONFIG = model.Config(window=1, timeout=6, cut=0x1FFFFFF, lever_front=0xC00, lever_rear=0x0C0)
+BURST_LENGTH = 16                                # range FIFO depth, queued while the builder is stopped
+BURSTS = 4
+
+
+def burst_records(rng):
+    """Events queued with the builder stopped and built back to back once it runs.
+
+    Events with three hits on a plane keep the score lanes busy for many cycles, so the next event forms
+    while they are offered and the builder waits for credits. Events with one hit per plane in between take
+    the pair former's short path while the lanes are busy. The front lever arm of 12 drives the front
+    position past either end of its 14-bit range on steep tracks.
+    """
+    records = []
+    for _ in range(BURSTS * BURST_LENGTH):
+        counts = [rng.choices((1, 2, 3), (40, 20, 40))[0] for _ in range(4)]
+        if rng.random() < 0.3:
+            counts = [1, 1, 1, 1]
+        elif rng.random() < 0.06:
+            counts[rng.randrange(4)] = 0
+        planes = []
+        for plane, count in enumerate(counts):
+            hits = []
+            for _ in range(count):
+                if rng.random() < 0.5:
+                    hits.append((0, *track(rng, BURST_CONFIG, spread=400, noise=2)[plane]))
+                else:
+                    hits.append((0, rng.randint(0, 2047), rng.randint(0, 2047)))
+            planes.append(hits)
+        records.append(event_record(3, planes, rng))
+    return records
+
+
 # COUNTER SATURATION
 
 STRAY_CONFIG = model.Config(window=2, timeout=230, cut=0x1FFFFFF, lever_front=0x100, lever_rear=0x100)
@@ -610,6 +645,14 @@ def main():
     counters.bump("stray", 576 * STRAY_GROUPS)
     counters.bump("incomplete", STRAY_GROUPS)
     write_case("strays", records, STRAY_CONFIG, counters, repeat=STRAY_GROUPS)
+
+    burst_rng = random.Random(20240613)
+    records = burst_records(burst_rng)
+    counters, sinogram, histories = evaluate(records, table, BURST_CONFIG)
+    fronts = [model.front_pair(h.event.planes[0][0], h.event.planes[1][0], BURST_CONFIG.lever_front)
+              for h in histories if h.score]
+    assert any(f.position_x == 8191 for f in fronts) and any(f.position_x == -8192 for f in fronts)
+    write_case("burst", records, BURST_CONFIG, counters, histogram=drained(sinogram))
 
     records = change_records()
     counters, _, histories = evaluate(records, table, CHANGE_CONFIG)
