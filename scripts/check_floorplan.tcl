@@ -30,12 +30,16 @@ proc box_um {box} {
 # TARGETS
 
 set target_utilization 0.52
-set utilization_tolerance 0.02   ;# placement adds port buffers and repair cells
+# At placement the clock tree, gate clones and hold buffers are still to come, about 7 points
+# of utilization, so the placed figure may lie that far below the target. The routed
+# figure is held to the target by check_outline.
+set utilization_below 0.07
+set utilization_above 0.02
 set target_aspect 1.4
 set aspect_tolerance 0.01
 set halo_pin 20.0
 set halo_other 10.0
-set fifo_channel 120.0
+set fifo_channel 200.0
 set bank_channel 160.0
 set bank_gap 10.0
 set corridor 80.0
@@ -69,10 +73,11 @@ foreach inst [$block getInsts] {
 set core_width [um [$core dx]]
 set core_height [um [$core dy]]
 set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
-check utilization [expr {abs($utilization - $target_utilization) <= $utilization_tolerance}] \
-  [format "%.1f%% (cells %.0f um2, macros %.0f um2), target %.0f%% within %.0f points" \
+check utilization [expr {$utilization >= $target_utilization - $utilization_below && \
+    $utilization <= $target_utilization + $utilization_above}] \
+  [format "%.1f%% (cells %.0f um2, macros %.0f um2), target %.0f%% routed, %.0f points under to %.0f over at placement" \
     [expr {100 * $utilization}] $cell_area $macro_area [expr {100 * $target_utilization}] \
-    [expr {100 * $utilization_tolerance}]]
+    [expr {100 * $utilization_below}] [expr {100 * $utilization_above}]]
 set aspect [expr {$core_width / $core_height}]
 check aspect [expr {abs($aspect - $target_aspect) <= $aspect_tolerance}] \
   [format "%.3f (core %.2f x %.2f um), target %.1f, long side east-west" $aspect $core_width $core_height $target_aspect]
@@ -427,14 +432,27 @@ foreach bterm [$block getBTerms] {
   }
   lappend lengths $length
 }
-if {[tcl::mathop::+ 0 {*}$lengths] == 0} {
-  puts "SKIP scan chains: not stitched yet"
-} else {
-  set longest [tcl::mathfunc::max {*}$lengths]
-  set shortest [tcl::mathfunc::min {*}$lengths]
-  check "scan chains" [expr {[llength $lengths] == 8 && $shortest >= 0.9 * $longest}] \
-    "lengths $lengths, balanced within 10%"
+set flops 0
+set free_enables 0
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+    incr flops
+    set enable [[$inst findITerm SCE] getNet]
+    if {$enable eq "NULL" || [$enable getName] ne "scan_en"} {
+      incr free_enables
+    }
+  }
 }
+set longest [tcl::mathfunc::max 0 {*}$lengths]
+set shortest [tcl::mathfunc::min 0 {*}$lengths]
+if {[llength $lengths]} {
+  set shortest [tcl::mathfunc::min {*}$lengths]
+}
+check "scan chains" [expr {[llength $lengths] == 8 && $longest > 0 && $shortest >= 0.9 * $longest}] \
+  "lengths $lengths, balanced within 10%"
+check "every scan flop in a chain" [expr {$flops > 0 && [tcl::mathop::+ 0 {*}$lengths] == $flops}] \
+  "[tcl::mathop::+ 0 {*}$lengths] of $flops flops"
+check "scan enable" [expr {!$free_enables}] "$free_enables flops with SCE off scan_en"
 
 puts "check_floorplan: $failures failures"
 if {$failures} {

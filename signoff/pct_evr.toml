@@ -39,6 +39,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops become scan flops at the floorplan and are stitched into eight chains after placement; the RTL ties scan_out low"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock root to another; each holds the last bit of the old root while its clock is high"
+
 # CROSSINGS
 
 [[crossing]]

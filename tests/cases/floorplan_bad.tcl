@@ -22,7 +22,7 @@ lassign [$bank getLocation] origin_x origin_y
 $bank setLocation [expr {$origin_x + $x - [$after xMin]}] [expr {$origin_y + $y - [$after yMin]}]
 $bank setPlacementStatus FIRM
 
-# Plane 1's FIFO 30 um closer to plane 0, which narrows their channel to about 90 um
+# Plane 1's FIFO 30 um closer to plane 0, which narrows their channel to about 170 um
 set fifo [lindex [macros_of RM_IHPSG13_2P_256x32_*] 1]
 lassign [$fifo getLocation] origin_x origin_y
 $fifo setPlacementStatus PLACED
@@ -32,3 +32,11 @@ $fifo setPlacementStatus FIRM
 # The histogram valid moved to the north edge
 set die [$block getDieArea]
 place_pin -pin_name hist_valid -layer Metal2 -location [list 1000.32 [expr {[$die yMax] / double($dbu) - 0.5}]] -pin_size {0.2 1.0}
+
+# One scan flop's scan input left open, which cuts its chain there
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+    [$inst findITerm SCD] disconnect
+    break
+  }
+}
