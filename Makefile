@@ -2,9 +2,9 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 
 PROJECT   := $(CURDIR)
-FLOW_WORK := $(PROJECT)/build/flow
-RESULTS   := build/flow/results/ihp-sg13g2/pct_evr/base
-STAMPS    := $(PROJECT)/build/stamps
+FLOW_WORK ?= $(PROJECT)/build/flow
+RESULTS   := $(FLOW_WORK)/results/ihp-sg13g2/pct_evr/base
+STAMPS    ?= $(FLOW_WORK)/stamps
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(PROJECT)/flow/config.mk WORK_HOME=$(FLOW_WORK)
@@ -16,8 +16,9 @@ RTL    = $(sort $(wildcard rtl/*.sv))
 SDC    = constraints/pct_evr_hi.sdc
 PLACED = $(RESULTS)/3_place.odb
 
-.PHONY: all synth floorplan place ci-flow early check-floorplan check-floorplan-test switch-sim switch-sim-test \
-  report-place ci clean-flow FORCE
+.PHONY: all synth floorplan place cts grt route final ci-flow early check-floorplan check-floorplan-test switch-sim switch-sim-test \
+  report-place ci clean-flow scan-shift scan-shift-test check-clocks check-clocks-test \
+  check-outline check-outline-test signoff FORCE
 
 all: place
 
@@ -57,7 +58,7 @@ floorplan: $(STAMPS)/floorplan.done
 # that the checks see a legal placement.
 
 $(STAMPS)/place.sum: $(STAMPS)/floorplan.done FORCE
-	@$(call update_sum,$(STAMPS)/floorplan.sum flow/place.tcl flow/connect.tcl)
+	@$(call update_sum,$(STAMPS)/floorplan.sum flow/place.tcl flow/scan.tcl flow/connect.tcl)
 
 $(STAMPS)/place.done: $(STAMPS)/place.sum
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp \
@@ -65,6 +66,104 @@ $(STAMPS)/place.done: $(STAMPS)/place.sum
 	touch $@
 
 place: $(STAMPS)/place.done
+
+# CLOCK TREE
+
+$(STAMPS)/cts.sum: $(STAMPS)/place.done FORCE
+	@$(call update_sum,$(STAMPS)/place.sum flow/pre_cts.tcl flow/clock_trunk.tcl flow/gate_clone.tcl flow/cts.tcl flow/scan_clock_pads.tcl constraints/pct_evr_hi.sdc)
+
+$(STAMPS)/cts.done: $(STAMPS)/cts.sum
+	$(ORFS) do-4_1_cts do-4_cts
+	touch $@
+
+cts: $(STAMPS)/cts.done
+
+# GLOBAL ROUTE
+
+$(STAMPS)/grt.sum: $(STAMPS)/cts.done FORCE
+	@$(call update_sum,$(STAMPS)/cts.sum flow/routing.tcl)
+
+$(STAMPS)/grt.done: $(STAMPS)/grt.sum
+	$(ORFS) do-5_1_grt
+	touch $@
+
+grt: $(STAMPS)/grt.done
+
+# DETAILED ROUTE
+
+$(STAMPS)/route.sum: $(STAMPS)/grt.done FORCE
+	@$(call update_sum,$(STAMPS)/grt.sum)
+
+$(STAMPS)/route.done: $(STAMPS)/route.sum
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+route: $(STAMPS)/route.done
+
+# FINAL DATABASE AND GDS
+
+$(STAMPS)/final.done: $(STAMPS)/route.done
+	$(ORFS) do-finish
+	$(ORFS) do-gds
+	touch $@
+
+final: $(STAMPS)/final.done
+
+# SCAN
+
+SCAN_CHAINS = $(FLOW_WORK)/reports/ihp-sg13g2/pct_evr/base/scan_chains.rpt
+
+build/scan/pct_evr_place.v: $(STAMPS)/place.done
+	mkdir -p $(@D)
+	SCAN_DB=$(PLACED) SCAN_NETLIST=$@ $(OPENROAD) tests/scan/write_netlist.tcl
+
+scan-shift: build/scan/pct_evr_place.v
+	scripts/scan_shift.sh $< $(SCAN_CHAINS)
+
+# The scan shift simulation must fail on a chain that lost its last link.
+scan-shift-test: build/scan/pct_evr_place.v
+	tclsh tests/cases/scan_bad_link.tcl $< build/scan/pct_evr_bad.v
+	@if SCAN_WORK=build/scan/bad scripts/scan_shift.sh build/scan/pct_evr_bad.v $(SCAN_CHAINS) \
+	    > build/scan/bad.log 2>&1; then \
+	  echo "scan shift passed a broken chain"; exit 1; \
+	fi
+	@grep -m 3 'expected\|SCAN FAIL' build/scan/bad.log
+	@echo "scan shift rejected the broken chain"
+
+# CLOCK TREE AND OUTLINE FIGURES
+
+check-clocks: final
+	$(OPENROAD) scripts/clock_report.tcl 2>&1 | tee build/clock_report.log
+
+# The clock report must fail on a late sink and on a late CLK_OSC leg.
+check-clocks-test: final
+	@for edit in sink osc; do \
+	  if CLOCK_EDIT=tests/cases/clock_bad_$$edit.tcl $(OPENROAD) scripts/clock_report.tcl \
+	      > build/clock_bad_$$edit.log 2>&1; then \
+	    echo "clock_report passed the $$edit case"; exit 1; \
+	  fi; \
+	done
+	@grep '^FIGURE skew_hi_ns .* FAIL' build/clock_bad_sink.log
+	@grep '^FIGURE interface_difference_ns .* FAIL' build/clock_bad_osc.log
+	@echo "clock_report rejected both bad clock trees"
+
+check-outline: final
+	$(OPENROAD) scripts/check_outline.tcl 2>&1 | tee build/check_outline.log
+
+# The outline check must fail on a notched, short outline.
+check-outline-test: final
+	@if OUTLINE_EDIT=tests/cases/outline_bad.tcl $(OPENROAD) scripts/check_outline.tcl \
+	    > build/check_outline_bad.log 2>&1; then \
+	  echo "check_outline passed a bad outline"; exit 1; \
+	fi
+	@grep '^FAIL' build/check_outline_bad.log
+	@echo "check_outline rejected the bad outline"
+
+# SIGN-OFF
+
+# Everything from a clean checkout to GDS, then the sign-off command and the own scripts.
+signoff: final
+	scripts/signoff.sh
 
 # CHECKS
 

@@ -115,3 +115,12 @@ set_false_path -hold -from [get_clocks CLK_OSC] -to [get_clocks CLK_TS]
 # the CLK_OSC switch hold gates the histogram port.
 set_max_delay 10 -ignore_clock_latency -from [get_clocks CLK_OSC] -to [get_clocks CORE]
 set_false_path -hold -from [get_clocks CLK_OSC] -to [get_clocks CORE]
+
+# SCAN LINKS
+
+# Where a scan chain passes from one root to another, a lockup latch links the two clocks.
+# SCD is not sampled while scan_en is low, so these paths only need a bound.
+set_max_delay 16 -ignore_clock_latency -from [get_clocks CORE] -to [get_clocks CLK_PT]
+set_max_delay 20 -ignore_clock_latency -from [get_clocks PCLK] -to [get_clocks CLK_OSC]
+set_false_path -hold -from [get_clocks CORE] -to [get_clocks CLK_PT]
+set_false_path -hold -from [get_clocks PCLK] -to [get_clocks CLK_OSC]

@@ -46,6 +46,9 @@ export ABC_CLOCK_PERIOD_IN_PS = 10000
 # The outline comes from the synthesized area in setup.tcl, not from CORE_UTILIZATION.
 export FLOORPLAN_UTILIZATION = 0.52
 export FLOORPLAN_ASPECT      = 1.4
+
+# Routed standard-cell area over synthesized area, without ABC's buffers, in the trial runs
+export FLOORPLAN_CELL_GROWTH = 1.25
 export CORE_MARGIN           = 17.5
 
 export PRE_FLOORPLAN_TCL   = $(PROJECT_DIR)/flow/setup.tcl
@@ -58,9 +61,11 @@ export PDN_TCL             = $(PROJECT_DIR)/flow/pdn.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 
+# Two planes' ingest logic takes about 47,000 um2 of cells in the trial placements, which
+# needs 160 um of rows between the pin halos of a FIFO channel at the placement density.
 export MACRO_HALO_PIN_EDGE   = 20
 export MACRO_HALO_OTHER_EDGE = 10
-export FIFO_CHANNEL          = 120
+export FIFO_CHANNEL          = 200
 export BANK_CHANNEL          = 160
 export BANK_GAP              = 10
 export CORRIDOR              = 80
@@ -68,10 +73,42 @@ export CORRIDOR              = 80
 # PLACEMENT
 
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/place.tcl
-export POST_GLOBAL_PLACE_TCL        = $(PROJECT_DIR)/flow/connect.tcl
+# Scan chains are stitched by location once the cells have their global places.
+export POST_GLOBAL_PLACE_TCL        = $(PROJECT_DIR)/flow/scan.tcl
 export POST_DETAIL_PLACE_TCL        = $(PROJECT_DIR)/flow/connect.tcl
 
 export PLACE_DENSITY          = 0.55
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export SKIP_REPORT_METRICS    = 1
+
+# CLOCK TREE
+
+# The kit's Liberty limits fanout to 8, clock nets included, so leaves take at most 8 sinks.
+# Clock gates are cloned down to leaf groups before the tree is built, so the tree treats
+# them as plain sinks; with insertion delay the builder delays every other sink to the
+# slowest gate.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
+  -sink_clustering_max_diameter 60 -no_insertion_delay
+
+# Port budgets count from the built tree, so timing is repaired after the SDC is read again.
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(PROJECT_DIR)/flow/pre_cts.tcl
+export POST_CTS_TCL           = $(PROJECT_DIR)/flow/cts.tcl
+export BLOCK_SDC              = $(SDC_FILE)
+
+# Delay cells ahead of the scan input of each test mux, from the shift arrivals of the trial
+# tree: CORE sinks arrive 2.6 to 3.6 ns after scan_clk, the others 1.3 to 1.6 ns unpadded,
+# except CLK_PT, whose own tree spans the core's height.
+export SCAN_CLOCK_PADS = u_ts_root 3 u_osc_root 3 u_pclk_root 3 u_clk_pt_root 0
+
+export HOLD_SLACK_MARGIN  = 0.1
+export SETUP_SLACK_MARGIN = 0.05
+
+# ROUTING
+
+# Decap cells break the kit's Metal1 rules next to some cells, so only fill is placed.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5

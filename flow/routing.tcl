@@ -1,8 +1,11 @@
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
-# Metal2 carries most pin access, so it keeps the largest reserve.
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
-set_global_routing_layer_adjustment TopMetal1 0.15
+# Over the SRAMs only TopMetal1 runs north-south, and the corridor and the channel mouths
+# carry most of the vertical demand, so the vertical layers keep most of their tracks.
+# With 0.65 on Metal2 the first global route left about 180 overflows there, with these
+# settings 3 (run grt-b on the same tree).
+set_global_routing_layer_adjustment Metal2 0.45
+set_global_routing_layer_adjustment Metal3 0.45
+set_global_routing_layer_adjustment Metal4 0.1
+set_global_routing_layer_adjustment Metal5 0.1
+set_global_routing_layer_adjustment TopMetal1 0.0

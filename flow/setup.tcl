@@ -27,7 +27,9 @@ set aspect $::env(FLOORPLAN_ASPECT)
 set site_width 0.48
 set row_height 3.78
 
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
+# Placement buffers, the clock tree, gate clones and hold buffers come after synthesis.
+set cell_growth $::env(FLOORPLAN_CELL_GROWTH)
+set core_area [expr {($cell_area * $cell_growth + $macro_area) / $utilization}]
 set core_width [expr {ceil(sqrt($core_area * $aspect) / $site_width) * $site_width}]
 set core_height [expr {ceil($core_width / $aspect / $row_height) * $row_height}]
 

@@ -29,7 +29,7 @@ signoff_step() {
 }
 
 # FUNCTION
-step function signoff_step build/signoff/ci-function --only lock,design,bench,mutants
+step function signoff_step build/signoff/ci-function --only lock,design,bench,coverage,mutants
 
 # CLOCK SWITCH
 step switch make switch-sim
@@ -40,6 +40,10 @@ step flow make ci-flow
 step floorplan make check-floorplan
 step floorplan-bad make check-floorplan-test
 step early make early
+
+# SCAN
+step scan-shift make scan-shift
+step scan-shift-bad make scan-shift-test
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

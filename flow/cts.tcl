@@ -1,0 +1,18 @@
+source [file join [file dirname [info script]] scan_clock_pads.tcl]
+
+# REPAIR AGAINST THE BUILT TREE
+
+# The SDC's port delays follow the mean clock arrival once the tree exists.
+set ::clock_tree_built 1
+source $::env(BLOCK_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Clock gate clones share their enable nets, so fanout is repaired ahead of timing.
+repair_design_helper
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+
+report_worst_slack -max
+report_worst_slack -min
