@@ -18,7 +18,7 @@ PLACED = $(RESULTS)/3_place.odb
 
 .PHONY: all synth floorplan place cts grt route final ci-flow early check-floorplan check-floorplan-test switch-sim switch-sim-test \
   report-place ci clean-flow scan-shift scan-shift-test check-clocks check-clocks-test \
-  check-outline check-outline-test signoff FORCE
+  check-outline check-outline-test xcheck xcheck-test switch-sim-netlist signoff FORCE
 
 all: place
 
@@ -158,6 +158,33 @@ check-outline-test: final
 	fi
 	@grep '^FAIL' build/check_outline_bad.log
 	@echo "check_outline rejected the bad outline"
+
+# FOUR-STATE SIMULATION
+
+NETLIST ?= $(RESULTS)/6_final.v
+
+xcheck:
+	scripts/xcheck.sh $(NETLIST)
+
+# The four-state check must fail on a netlist in which one control flop has no reset.
+xcheck-test:
+	rm -rf build/xcheck_bad && mkdir -p build/xcheck_bad
+	sed -f tests/cases/xcheck_bad.sed $(NETLIST) > build/xcheck_bad/netlist.v
+	@if cmp -s $(NETLIST) build/xcheck_bad/netlist.v; then echo "xcheck_bad.sed changed nothing"; exit 1; fi
+	@if scripts/xcheck.sh build/xcheck_bad/netlist.v build/xcheck_bad > build/xcheck_bad/result.log 2>&1; then \
+	  echo "four-state check passed a flop without reset"; exit 1; \
+	fi
+	@grep -q 'XCHECK FAIL: apb_pready' build/xcheck_bad/result.log
+	@echo "four-state check rejected the flop without reset"
+
+# CLOCK SWITCH ON THE ROUTED NETLIST
+
+build/switch_netlist/final.sdf: $(STAMPS)/final.done
+	mkdir -p $(@D)
+	SDF_DB=$(RESULTS)/6_final.odb SDF_SPEF=$(RESULTS)/6_final.spef SDF_OUT=$@ $(OPENROAD) scripts/write_sdf.tcl
+
+switch-sim-netlist: build/switch_netlist/final.sdf
+	SWITCH_WORK=build/switch_netlist scripts/switch_sim.sh $(RESULTS)/6_final.v build/switch_netlist/final.sdf
 
 # SIGN-OFF
 

@@ -1,6 +1,9 @@
 include = "signoff/pct_evr.limits.toml"
 design = "design.json"
 
+# A flat block of about 40,000 cells with nine SRAMs: the tools get four times their usual time.
+patience = 4
+
 [files]
 synth = "build/flow/results/ihp-sg13g2/pct_evr/base/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/pct_evr/base/6_final.odb"
@@ -83,3 +86,10 @@ reason = "the bridge holds tag, write flag, address and data while the request i
 scheme = "qualified"
 from = ["acknowledge_tag", "acknowledge_rdata"]
 reason = "the core holds tag and read data while the acknowledge is up; the bridge samples them only after the synchronized acknowledge"
+
+# DECKS
+
+# The kit's extra rules are left out above 10,000 cells, as at a release, because they
+# take over an hour on a die of this size.
+[decks]
+extra_rules = false

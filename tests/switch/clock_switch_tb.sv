@@ -17,6 +17,19 @@ module switch_tb;
   real  osc_half   = 10.0;
   real  osc_offset = 3.1;
   real  osc_period;
+  int   normal_pairs  = 40;      // HI to LO to HI at spread phases
+  int   dead_switches = 10;      // per level, CLK_TS dead before the select
+  real  restart_from  = 15.0;    // restart sweep, after the select
+  real  restart_to    = 360.0;
+  real  restart_step  = 1.37;
+
+  initial begin
+    void'($value$plusargs("normal_pairs=%d", normal_pairs));
+    void'($value$plusargs("dead_switches=%d", dead_switches));
+    void'($value$plusargs("restart_from=%f", restart_from));
+    void'($value$plusargs("restart_to=%f", restart_to));
+    void'($value$plusargs("restart_step=%f", restart_step));
+  end
 
   always begin
     wait (ts_run);
@@ -37,16 +50,116 @@ module switch_tb;
 
   // DESIGN
 
+  logic clk_core;
+  logic enable_ts;
+  logic enable_osc;
+  logic port_hold;
+  logic mode_lo;
+  logic osc_enabled;
+  logic force_lo;
+  logic stuck_high;
+
+`ifdef NETLIST
+  logic         rst_pt_n    = 1'b0;
+  logic         presetn     = 1'b0;
+  logic         pclk        = 1'b0;
+  logic         clk_pt      = 1'b0;
+  logic [3:0]   hit_valid   = '0;
+  logic [127:0] hit_data    = '0;
+  logic         range_valid = 1'b0;
+  logic [24:0]  range_data  = '0;
+  logic [11:0]  apb_paddr   = '0;
+  logic         apb_psel    = 1'b0;
+  logic         apb_penable = 1'b0;
+  logic         apb_pwrite  = 1'b0;
+  logic [31:0]  apb_pwdata  = '0;
+  logic [31:0]  apb_prdata;
+  logic         apb_pready;
+  logic         apb_pslverr;
+  logic         hist_valid;
+  logic         hist_last;
+  logic [63:0]  hist_data;
+  logic         pt_out_valid;
+  logic [127:0] pt_out_data;
+  logic [7:0]   scan_out;
+
+  pct_evr dut (
+    .hit0_valid   (hit_valid[0]),
+    .hit0_data    (hit_data[31:0]),
+    .hit1_valid   (hit_valid[1]),
+    .hit1_data    (hit_data[63:32]),
+    .hit2_valid   (hit_valid[2]),
+    .hit2_data    (hit_data[95:64]),
+    .hit3_valid   (hit_valid[3]),
+    .hit3_data    (hit_data[127:96]),
+    .range_valid  (range_valid),
+    .range_data   (range_data),
+    .clk_pt       (clk_pt),
+    .rst_pt_n     (rst_pt_n),
+    .pt_in_valid  (1'b0),
+    .pt_in_data   (128'd0),
+    .pt_out_valid (pt_out_valid),
+    .pt_out_data  (pt_out_data),
+    .hist_valid   (hist_valid),
+    .hist_ready   (1'b1),
+    .hist_last    (hist_last),
+    .hist_data    (hist_data),
+    .pclk         (pclk),
+    .presetn      (presetn),
+    .apb_paddr    (apb_paddr),
+    .apb_psel     (apb_psel),
+    .apb_penable  (apb_penable),
+    .apb_pwrite   (apb_pwrite),
+    .apb_pwdata   (apb_pwdata),
+    .apb_prdata   (apb_prdata),
+    .apb_pready   (apb_pready),
+    .apb_pslverr  (apb_pslverr),
+    .clk_ts       (clk_ts),
+    .clk_osc      (clk_osc),
+    .scan_clk     (scan_clk),
+    .rst_n        (rst_n),
+    .clk_sel_lo   (clk_sel_lo),
+    .test_mode    (test_mode),
+    .scan_en      (1'b0),
+    .scan_in      (8'h00),
+    .scan_out     (scan_out)
+  );
+
+  initial begin
+    string sdf_file;
+    if ($value$plusargs("sdf=%s", sdf_file)) $sdf_annotate(sdf_file, dut);
+  end
+
+  // Probes on cell pins, whose instance names survive placement and routing. The script writes
+  // '|' for the hierarchy dots in flat names, because the Icarus SDF reader splits names at dots.
+  // CORE is taken at the test clock mux after the glitch-free mux, ahead of the tree.
+  logic [4:0] settle_count;
+  logic       select_lo;
+  logic       port_hold_now;
+
+  assign clk_core    = dut.\u_core_root|u_cell .X;
+  assign enable_ts   = dut.\u_clock_mux|enable_ts$_DFF_NN0_ .Q;
+  assign enable_osc  = dut.\u_clock_mux|enable_osc$_DFF_NN0_ .Q;
+  assign force_lo    = dut.\u_clock_mux|force_lo$_DFFE_PN0P_ .Q;
+  assign stuck_high  = dut.\u_clock_mux|stuck_high$_DFFE_PN0P_ .Q;
+  assign mode_lo     = dut.\u_switch_guard|mode_lo$_DFFE_PN0P_ .Q;
+  assign osc_enabled = dut.\u_switch_guard|u_osc_enable|data_sync$_DFF_PN0_ .Q;
+  assign select_lo   = dut.\u_switch_guard|u_select|data_sync$_DFF_PN0_ .Q;
+  assign settle_count = {dut.\u_switch_guard|settle_count[4]$_DFFE_PN0P_ .Q,
+                         dut.\u_switch_guard|settle_count[3]$_DFFE_PN0P_ .Q,
+                         dut.\u_switch_guard|settle_count[2]$_DFFE_PN0P_ .Q,
+                         dut.\u_switch_guard|settle_count[1]$_DFFE_PN0P_ .Q,
+                         dut.\u_switch_guard|settle_count[0]$_DFFE_PN0P_ .Q};
+
+  // port_hold is combinational in switch_guard and has no cell of its own.
+  // The 10 ps delay keeps the value from before a CORE edge when the netlist runs without delays.
+  assign port_hold_now = (select_lo != mode_lo) | (settle_count != 5'd31);
+  assign #0.01 port_hold = port_hold_now;
+`else
   logic clk_ts_flop;
   logic clk_osc_flop;
   logic mux_clk;
-  logic clk_core;
   logic core_rst_n;
-  logic enable_ts;
-  logic enable_osc;
-  logic osc_enabled;
-  logic port_hold;
-  logic mode_lo;
 
   clock_test_mux u_ts_root   (.clk_functional(clk_ts),  .clk_test(scan_clk), .test_mode, .clk_out(clk_ts_flop));
   clock_test_mux u_osc_root  (.clk_functional(clk_osc), .clk_test(scan_clk), .test_mode, .clk_out(clk_osc_flop));
@@ -62,6 +175,10 @@ module switch_tb;
   switch_guard u_switch_guard (
     .clk(clk_core), .rst_n(core_rst_n), .clk_sel_lo, .enable_ts, .enable_osc, .port_hold, .mode_lo, .osc_enabled
   );
+
+  assign force_lo   = u_clock_mux.force_lo;
+  assign stuck_high = u_clock_mux.stuck_high;
+`endif
 
   // CHECKS
 
@@ -133,7 +250,7 @@ module switch_tb;
     t_last_rise = $realtime;
   end
 
-  // Coverage of the forced disable (internal names, RTL only)
+  // Coverage of the forced disable
   int  forced = 0;
   int  stuck_clears = 0;
   int  restart_near_force = 0;
@@ -141,13 +258,13 @@ module switch_tb;
   real t_restart = -1.0;
   real force_offset = -1.0;
 
-  always @(posedge u_clock_mux.force_lo) begin
+  always @(posedge force_lo) begin
     forced++;
     t_force = $realtime;
     if (force_offset < 0.0) force_offset = $realtime - t_select;
   end
 
-  always @(posedge u_clock_mux.stuck_high) stuck_clears++;
+  always @(posedge stuck_high) stuck_clears++;
 
   always @(posedge ts_run) begin
     t_restart = $realtime;
@@ -155,6 +272,110 @@ module switch_tb;
   end
 
   always @(negedge ts_run) t_force = -1.0;
+
+`ifdef NETLIST
+  // TRAFFIC
+  // Events on all four planes and the range port every few CORE cycles, driven half a cycle after
+  // the rising edge. Like a neighbour, the bench drives no valid from the select change to the end
+  // of the switch.
+
+  bit traffic_on = 0;
+  int events_offered = 0;
+  int traffic_gap = 0;
+
+  always #20.0 pclk = ~pclk;
+  always #8.0 clk_pt = ~clk_pt;
+
+  initial begin
+    #64.0;
+    rst_pt_n = 1'b1;
+    #96.0;
+    presetn = 1'b1;
+  end
+
+  always @(negedge clk_core) begin
+    logic [9:0] stamp;
+    hit_valid   <= '0;
+    range_valid <= 1'b0;
+    if (traffic_gap > 0) traffic_gap--;
+    if (traffic_on && !switching && rst_n && traffic_gap == 0) begin
+      stamp = 10'(int'($realtime / 10.0));
+      for (int plane = 0; plane < 4; plane++) begin
+        hit_data[32*plane +: 32] <= {stamp, 11'($urandom_range(2047)), 11'($urandom_range(2047))};
+      end
+      hit_valid   <= 4'b1111;
+      range_valid <= 1'b1;
+      range_data  <= {stamp, 3'($urandom_range(5)), 12'($urandom_range(4095))};
+      events_offered++;
+      traffic_gap = 3 + $urandom_range(3);
+    end
+  end
+
+  // APB
+  // Timeouts are expected while CORE is stopped, so they are counted and not failed.
+
+  int apb_accesses = 0;
+  int apb_timeouts = 0;
+
+  task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                            output logic [31:0] rdata, output logic slverr);
+    int cycles;
+    @(posedge pclk);
+    #1.0;
+    apb_psel   = 1'b1;
+    apb_pwrite = write;
+    apb_paddr  = address;
+    apb_pwdata = wdata;
+    @(posedge pclk);
+    #1.0;
+    apb_penable = 1'b1;
+    cycles = 0;
+    do begin
+      @(posedge pclk);
+      cycles++;
+    end while (apb_pready !== 1'b1 && cycles < 80);
+    if (apb_pready !== 1'b1) fail($sformatf("APB access to 0x%03h not ended in 80 cycles", address));
+    rdata  = apb_prdata;
+    slverr = apb_pslverr;
+    apb_accesses++;
+    if (slverr === 1'b1) apb_timeouts++;
+    #1.0;
+    apb_psel    = 1'b0;
+    apb_penable = 1'b0;
+  endtask
+
+  bit apb_on = 0;
+
+  initial begin
+    logic [31:0] data;
+    logic        slverr;
+    wait (traffic_on);
+    apb_access(1'b1, 12'h004, 32'd3, data, slverr);
+    forever begin
+      #1500.0;
+      if (apb_on) begin
+        apb_access(1'b0, 12'h000, '0, data, slverr);
+        if (slverr === 1'b0 && data !== 32'h50C7_E001) fail($sformatf("ID reads %h", data));
+        apb_access(1'b0, 12'h018, '0, data, slverr);
+        apb_access(1'b0, 12'h074, '0, data, slverr);
+      end
+    end
+  end
+
+  int events_built = -1;
+  int histories    = -1;
+
+  task automatic read_counters();
+    logic [31:0] data;
+    logic        slverr;
+    apb_on = 0;
+    #2000.0;
+    apb_access(1'b0, 12'h074, '0, data, slverr);
+    events_built = slverr ? -1 : int'(data[15:0]);
+    apb_access(1'b0, 12'h078, '0, data, slverr);
+    histories = slverr ? -1 : int'(data[15:0]);
+  endtask
+`endif
 
   // RESULTS PER CASE
 
@@ -236,7 +457,6 @@ module switch_tb;
   // SEQUENCE
 
   initial begin
-    real step;
     real restart;
     real t_release;
     int  dead_cases;
@@ -257,10 +477,15 @@ module switch_tb;
     #300;
     switching = 0;
     measuring = 1;
+`ifdef NETLIST
+    traffic_on = 1;
+    apb_on = 1;
+    #3000;
+`endif
 
     // Normal switches at spread phases
     both_running = 1;
-    for (int j = 0; j < 40; j++) begin
+    for (int j = 0; j < normal_pairs; j++) begin
       #(j * 0.53 + 1.0);
       select(1);
       finish_switch("HI to LO", 1);
@@ -273,7 +498,7 @@ module switch_tb;
 
     // CLK_TS dead, then LO selected
     for (int level = 0; level < 2; level++) begin
-      for (int j = 0; j < 10; j++) begin
+      for (int j = 0; j < dead_switches; j++) begin
         stop_ts(level[0]);
         #(30.0 + j * 2.3);
         select(1);
@@ -287,9 +512,8 @@ module switch_tb;
 
     // CLK_TS restarting at every point of the switch
     dead_cases = 0;
-    step = 1.37;
     for (int level = 0; level < 2; level++) begin
-      for (restart = 15.0; restart < 360.0; restart += step) begin
+      for (restart = restart_from; restart < restart_to; restart += restart_step) begin
         stop_ts(level[0]);
         #(20.0 + dead_cases % 7);
         select(1);
@@ -309,7 +533,7 @@ module switch_tb;
         stop_ts(0);
         #(20.0 + j * 3.3);
         select(1);
-        @(posedge u_clock_mux.force_lo);
+        @(posedge force_lo);
         ts_run = 1;
         finish_switch("restart on force_lo", 0);
         #100;
@@ -317,6 +541,10 @@ module switch_tb;
         finish_switch("LO to HI after restart", 1);
       end
     end
+
+`ifdef NETLIST
+    read_counters();
+`endif
 
     // Reset with LO selected
     measuring = 0;
@@ -346,6 +574,11 @@ module switch_tb;
     $display("port_hold: fewest old edges held %0d, fewest new edges held %0d", worst_old_held, worst_new_held);
     $display("longest CORE stop with both clocks running %0.1f ns", longest_stop);
     $display("reset release to enable: CLK_TS %0.1f ns, CLK_OSC %0.1f ns", reset_to_enable_ts, reset_to_enable_osc);
+    $display("force_lo %0.1f ns after the first forced select", force_offset);
+`ifdef NETLIST
+    $display("traffic: %0d events offered, %0d complete events, %0d histories binned, %0d APB accesses (%0d with PSLVERR)",
+             events_offered, events_built, histories, apb_accesses, apb_timeouts);
+`endif
     if (errors == 0) $display("SWITCH PASS");
     else $display("SWITCH FAIL (%0d errors)", errors);
     $finish;

@@ -1,0 +1,42 @@
+#!/usr/bin/env bash
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+# Every step runs, whatever the one before it gave; the script fails if any step failed.
+results=build/flow/results/ihp-sg13g2/pct_evr/base
+reports=build/flow/reports/ihp-sg13g2/pct_evr/base
+log=build/signoff/steps
+mkdir -p "$log"
+passed=0
+failed=0
+
+step() {
+  local name=$1
+  shift
+  echo "== $name"
+  if "$@" > "$log/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS $name"
+  else
+    failed=$((failed + 1))
+    echo "FAIL $name ($log/$name.log)"
+    tail -n 20 "$log/$name.log"
+  fi
+}
+
+# SIGNOFF OPEN passes this step: every miss then stands in signoff/pending.
+step signoff signoff run signoff/pct_evr.toml --out build/signoff/pct_evr -j 8
+
+# OWN SCRIPTS
+step scan-shift scripts/scan_shift.sh "$results/6_final.v" "$reports/scan_chains.rpt"
+step scan-shift-bad make scan-shift-test
+step xcheck make xcheck
+step xcheck-bad make xcheck-test
+step clocks make check-clocks
+step clocks-bad make check-clocks-test
+step outline make check-outline
+step outline-bad make check-outline-test
+step switch-netlist make switch-sim-netlist
+
+echo "signoff: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
