@@ -103,6 +103,7 @@ route: $(STAMPS)/route.done
 # FINAL DATABASE AND GDS
 
 $(STAMPS)/final.done: $(STAMPS)/route.done
+	RESULTS_DIR=$(RESULTS) $(OPENROAD) flow/net_names.tcl
 	$(ORFS) do-finish
 	$(ORFS) do-gds
 	touch $@
@@ -181,7 +182,7 @@ xcheck-test:
 
 build/switch_netlist/final.sdf: $(STAMPS)/final.done
 	mkdir -p $(@D)
-	SDF_DB=$(RESULTS)/6_final.odb SDF_SPEF=$(RESULTS)/6_final.spef SDF_OUT=$@ $(OPENROAD) scripts/write_sdf.tcl
+	SDF_DB=$(RESULTS)/6_final.odb SDF_SPEF=$(RESULTS)/6_final.spef SDF_SDC=constraints/pct_evr_hi.sdc SDF_OUT=$@ $(OPENROAD) scripts/write_sdf.tcl
 
 switch-sim-netlist: build/switch_netlist/final.sdf
 	SWITCH_WORK=build/switch_netlist scripts/switch_sim.sh $(RESULTS)/6_final.v build/switch_netlist/final.sdf

@@ -29,7 +29,7 @@ set stages [expr {max(1, int(ceil(double($span) / $trunk_step)))}]
 set driver_net $root_net
 for {set stage 1} {$stage <= $stages} {incr stage} {
   set buffer [odb::dbInst_create $block $buffer_master core_trunk_$stage]
-  set net [odb::dbNet_create $block core_trunk_$stage]
+  set net [odb::dbNet_create $block core_trunk_${stage}_net]
   $net setSigType CLOCK
   [$buffer findITerm A] connect $driver_net
   [$buffer findITerm X] connect $net

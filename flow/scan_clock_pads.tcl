@@ -16,7 +16,7 @@ foreach {root pad_cells} $::env(SCAN_CLOCK_PADS) {
   set net [$scan_input getNet]
   for {set index 1} {$index <= $pad_cells} {incr index} {
     set cell [odb::dbInst_create $block $delay_master ${root}_scan_pad_$index]
-    set padded [odb::dbNet_create $block ${root}_scan_pad_$index]
+    set padded [odb::dbNet_create $block ${root}_scan_pad_${index}_net]
     $padded setSigType CLOCK
     [$cell findITerm A] connect $net
     [$cell findITerm X] connect $padded
