@@ -1,3 +1,11 @@
+# Every flop and clock gate must still have its clock once the tree is built.
+foreach inst [[ord::get_db_block] getInsts] {
+  set clock [$inst findITerm CLK]
+  if {$clock ne "NULL" && [$clock getNet] eq "NULL"} {
+    error "clock tree: [$inst getName] lost its clock"
+  }
+}
+
 source [file join [file dirname [info script]] scan_clock_pads.tcl]
 
 # REPAIR AGAINST THE BUILT TREE

@@ -38,6 +38,19 @@ proc sink_centre {sinks} {
   return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
 }
 
+# The tree builder drops one of two sinks that stand on exactly the same spot, which left
+# a clone with its clock pin open, so every gate gets a place of its own.
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+array unset gate_places
+proc free_place {x y} {
+  upvar gate_places gate_places site_width site_width
+  while {[info exists gate_places($x,$y)]} {
+    incr x $site_width
+  }
+  set gate_places($x,$y) 1
+  return [list $x $y]
+}
+
 set clones 0
 foreach gate [$block getInsts] {
   if {[$gate getMaster] ne $gate_master} continue
@@ -56,7 +69,7 @@ foreach gate [$block getInsts] {
   }
   set index 0
   foreach group [sink_groups $sinks $gate_fanout $gate_span] {
-    lassign [sink_centre $group] x y
+    lassign [free_place {*}[sink_centre $group]] x y
     if {[incr index] == 1} {
       $gate setLocation $x $y
       $gate setPlacementStatus PLACED
