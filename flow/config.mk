@@ -110,5 +110,6 @@ export SETUP_SLACK_MARGIN = 0.05
 # Decap cells break the kit's Metal1 rules next to some cells, so only fill is placed.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
-export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+# Antennas are repaired after detailed routing only. At global route one round took 38
+# minutes on this block (flow-run3: 190 violations, 164 jumpers, 497 diodes).
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
