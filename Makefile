@@ -81,7 +81,7 @@ cts: $(STAMPS)/cts.done
 # GLOBAL ROUTE
 
 $(STAMPS)/grt.sum: $(STAMPS)/cts.done FORCE
-	@$(call update_sum,$(STAMPS)/cts.sum flow/routing.tcl)
+	@$(call update_sum,$(STAMPS)/cts.sum flow/routing.tcl flow/pre_grt.tcl)
 
 $(STAMPS)/grt.done: $(STAMPS)/grt.sum
 	$(ORFS) do-5_1_grt

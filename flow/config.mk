@@ -107,6 +107,8 @@ export SETUP_SLACK_MARGIN = 0.05
 
 # ROUTING
 
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/pre_grt.tcl
+
 # Decap cells break the kit's Metal1 rules next to some cells, so only fill is placed.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 

@@ -1,10 +1,13 @@
 Runs
 ====
 
-Every run that decided something, failed ones included. WNS, TNS and hold
-are for mode hi at the slow corner with 5% OCV, ideal clocks and placement
-parasitics. Area is standard-cell area without macros (1,581,034 um2).
-Records: ``trial-lanes.rst`` (lane count) and ``mutants.rst`` (mutation runs).
+Every run that decided something, failed ones included. Up to placement,
+WNS, TNS and hold are for mode hi at the slow corner with 5% OCV, ideal
+clocks and placement parasitics; later rows say where their figures come
+from. Area is standard-cell area without macros (1,581,034 um2). Records:
+``trial-lanes.rst`` (lane count), ``mutants.rst`` (mutation runs),
+``clock-tree.rst`` (clock tree), ``congestion.rst`` (global route) and
+``first-pass.rst`` (the routed database and its sign-off).
 
 .. list-table::
    :header-rows: 1
@@ -60,4 +63,47 @@ Records: ``trial-lanes.rst`` (lane count) and ``mutants.rst`` (mutation runs).
      - not run
      - 685,371
 
-The picture ``pct_evr_place.png`` is the placement of ci-e26c4e9.
+   * - flow-run1
+     - f9508de and the flow of c3f028b, 120 um FIFO channels
+     - global route, stopped
+     - 
+     - -4.68 after the tree (scan input to a CLK_PT flop)
+     - 
+     - -0.28 after the tree
+     - 150 after 25 extra iterations
+     - not run
+     - 
+   * - flow-run2
+     - as flow-run1, 200 um channels, scan chains start on CORE
+     - global route, stopped
+     - 
+     - -2.63 after the tree (scan link CORE to CLK_PT)
+     - 
+     - +0.10 after the tree
+     - 181 after 25 extra iterations
+     - not run
+     - 
+   * - grt-b
+     - flow-run2's tree, new layer adjustments
+     - global route alone
+     - 
+     - not measured
+     - 
+     - not measured
+     - 3
+     - not run
+     - 
+   * - flow-run3
+     - c3f028b
+     - global route, stopped in antenna repair
+     - 
+     - +0.10 at global route
+     - 
+     - +0.10 at global route
+     - 0
+     - not run
+     - 
+
+flow-run3 was stopped because a clock-gate clone had lost its clock in the
+tree (``clock-tree.rst``) and one antenna round at global route took 38
+minutes. The picture ``pct_evr_place.png`` is the placement of ci-e26c4e9.
