@@ -14,8 +14,11 @@ The covering runs are those of the top-level testbench (``workload``,
 insertion delay, skew, the floorplan check and the switch simulation. The
 testbench runs pass at commit e26c4e9. The switch simulation runs on the
 clock mux RTL (``make switch-sim``) and the floorplan check on the placed
-trial database. The netlist switch simulation, the insertion-delay and skew
-scripts and the checks that need a routed database are planned.
+trial database. The first full pass (``runs/first-pass.rst``) adds the
+clock-tree runs (``runs/clock-tree.rst``), the global routes
+(``runs/congestion.rst``), the insertion-delay and skew script
+(``scripts/clock_report.tcl``) and the switch simulation on a netlist with
+the clock tree.
 
 .. list-table::
    :header-rows: 1
@@ -99,26 +102,32 @@ scripts and the checks that need a routed database are planned.
        planned at 2.4 ns (2.52 ns with OCV, 2.57 ns at most).
      - insertion-delay script on the routed database, ``hi`` and ``lo``,
        slow corner with OCV
-     - planned
+     - missed: 3.24 ns on the trial tree ctsexp-14, from 6.70 ns with the
+       stock tree; the trunk is buffered but not held to TopMetal1
    * - R8
      - In SHIFT the CORE registers see about 2.3 ns of insertion, PCLK 0.9
        ns and the mux flops 0.35 ns, 1.95 ns of skew against 0.6 ns. In HI a
        0.6 ns useful-skew allowance with OCV reads 0.73 ns.
      - medium
-     - The scan clock for the other roots is tapped below the CORE trunk and
-       padded in the scan branches alone. No useful skew is planned.
+     - The scan clock for the other roots is padded with delay cells in the
+       scan branches alone (a tap below the CORE trunk makes a timing loop
+       through the clock mux's own flops). No useful skew is planned.
      - skew script over every sink of each mode's clock, ``hi``, ``lo`` and
        ``shift``
-     - planned
+     - missed: 1.00 ns in each mode on the trial tree ctsexp-14, where the
+       roots in shift now arrive within CORE's own spread (2.77 ns
+       before the padding)
    * - R9
      - An 80 um FIFO channel less two 20 um halos leaves 26,570 um2 for about
        23,000 um2 of cells (87%) under some 750 macro pins. The 100 um bank
        channel comes to about 75%.
      - high
      - FIFO channels of at least 120 um and a bank channel of at least 160
-       um, macro to macro.
+       um, macro to macro. The first global routes showed 120 um too small
+       for the measured ingest logic, so the channels are 200 um.
      - floorplan check in CI, congestion map at global route
-     - floorplan check passes (ci-e26c4e9), congestion map planned
+     - floorplan check passes; global route without overflow in flow-run3
+       and flow-run4 (``runs/congestion.rst``)
    * - R10
      - FIFO, a 150 um corridor, two banks and their halos need 2,482 to
        2,502 um against a 2,463 um core.
@@ -127,7 +136,7 @@ scripts and the checks that need a routed database are planned.
        10 um apart: 2,382 um, which fits while the standard cells take at
        least 0.526 mm2. Below that the pass-through crosses the bank field.
      - outline derivation at the first synthesis, floorplan check
-     - passes (ci-e26c4e9)
+     - passes: outline fixed at RTL freeze, corridor 222 um (flow-run4)
    * - R11
      - Scan-enable and reset trees, about 850 clock buffers, hold cells on
        SRAM inputs and ties take about 3,300 of the 31,000 placed cells,

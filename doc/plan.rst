@@ -504,6 +504,23 @@ that passes from one clock root to another gets a lockup latch
 ``scan_clk`` through the test clock mux at its root, and clock gates are
 forced open by ``scan_en``.
 
+Scan flops replace the plain ones before the floorplan, and the chains are
+stitched once the cells have their global places:
+
+- The core is cut into eight regions of equal flop count by halving the
+  longer side at the median. Region ``i`` becomes chain ``i``.
+- Every chain starts on the CORE root, because ``scan_in`` is timed against
+  CORE in the functional modes. The flops of each root follow in groups,
+  each group in nearest-neighbour order, the nearest group next.
+- A lockup latch sits beside the last flop before each change of root. A
+  rising-edge flop followed by a falling-edge one gets a latch on the same
+  root too, because the falling-edge flop would otherwise copy it within the
+  cycle. The latch is open while the clock of the flop ahead of it is low.
+- ``scan_out[i]`` is driven by an AND of ``test_mode`` and the last flop.
+
+The flow writes the chains to ``scan_chains.rpt``, which the scan shift
+simulation reads for the length of each chain.
+
 Throughput
 ----------
 
@@ -598,8 +615,21 @@ buffers, hold cells and ties, which appear only after placement, so
 
 Utilization is (standard cells without fill + macros) / core area. At 52%
 the core is (1.581 + 0.672) / 0.52 = 4.33 mm2, which at 1.4:1 gives about
-2,463 x 1,759 um, long side east-west. The die adds the power ring. The
-outline is recomputed from the first synthesis and fixed at RTL freeze.
+2,463 x 1,759 um, long side east-west. The die adds the power ring.
+
+The outline is fixed at RTL freeze from the synthesis of the frozen RTL:
+
+- standard cells after synthesis, without ABC's buffers: 0.627 mm2;
+- cells added by placement, clock-gate clones, the clock tree, lockup
+  latches, hold buffers and antenna diodes, measured as 25% of that on the
+  trial runs, so 0.784 mm2 at routing;
+- core (0.784 + 1.581) / 0.52 = 4.551 mm2, at 1.4:1 2,523.84 x 1,803.06 um
+  (whole sites and rows);
+- die with 17.76 um and 18.90 um margins for the ring: 2,559.36 x
+  1,840.86 um, 4.711 mm2.
+
+The flow's configuration holds these figures (``CORE_AREA``, ``DIE_AREA``)
+from the freeze on.
 
 Arrangement
 ~~~~~~~~~~~
@@ -610,11 +640,14 @@ on the east edge.
 
 - FIFO column, west edge. The four FIFOs form two facing pairs, planes 0 and
   1 above, planes 2 and 3 below. In each pair the upper macro is R0 (pins
-  down) and the lower one MX (pins up), so that the pins face a channel of at
-  least 120 um, macro to macro. The channel holds the input registers and
-  FIFO logic of its two planes (about 23,000 um2 with hold buffers and ties),
-  and the hit pins enter it from the west. After two 20 um halos it keeps 80
-  um of rows (21 rows of 702.8 um, 59,000 um2), so it is about 40% full.
+  down) and the lower one MX (pins up), so that the pins face a channel of
+  200 um, macro to macro. The channel holds the input registers and FIFO
+  logic of its two planes, and the hit pins enter it from the west. The
+  first placements measured 23,300 um2 of cells for each plane, twice the
+  first estimate, and with 120 um channels the logic spilled above and below
+  the column, so that its wires crossed the FIFOs on TopMetal1 alone and
+  global routing overflowed there. With 200 um the channel keeps 160 um of
+  rows (112,000 um2), so two planes fill it to about 42%.
 - Bank field, east edge, 2 x 2. Half A lies above in R0 and half B below in
   MX, the even bank west and the odd bank east, all facing one horizontal
   channel of at least 160 um. The channel holds the read registers, the
@@ -641,8 +674,8 @@ on the east edge.
 The bank channel and the FIFO column are both centred on the core's
 horizontal centre line. Half B then starts 463 um above the south edge, and
 the table ends 106 um below the north edge. The two FIFO pairs stand back to
-back, 20 um apart, and take 2 x (2 x 136.97 + 120) + 20 = 808 um of the
-1,759 um height.
+back, 20 um apart, and take 2 x (2 x 136.97 + 200) + 20 = 968 um of the
+core's height.
 
 Halos are 20 um on pin edges and 10 um on edges without pins. The two banks
 of a half stand 10 um apart, so their halos overlap. Macros sit on the
@@ -814,8 +847,16 @@ Skew
 
 Skew is held to 0.6 ns over every sink of a mode's clock, in each mode, and
 no useful skew is planned. In SHIFT the PCLK, CLK_PT and mux-flop roots would
-reach their flops at about 0.9 ns and 0.35 ns, against about 2.3 ns for the
-CORE registers behind the trunk. Their scan clock is therefore tapped below
-the CORE trunk and padded with delay cells in those scan branches alone, so
-that one SCAN_CLK tree meets the limit and the functional PCLK and CLK_PT
-trees are left as they are.
+reach their flops at about 1.3 to 1.6 ns, against 2.6 to 3.6 ns for the CORE
+registers behind the trunk. The scan input of each of those test clock muxes
+is therefore padded with delay cells (``sg13g2_dlygate4sd3_1``, about 0.6 ns
+each at the slow corner), so that one SCAN_CLK tree can meet the limit and
+the functional PCLK and CLK_PT trees are left as they are: three cells for
+the PCLK root and for each side of the glitch-free mux, none for CLK_PT,
+whose own tree spans the core's height.
+
+The plan first tapped these roots below the CORE trunk. That does not serve
+the glitch-free mux's own flops, because CORE comes out of their enables:
+the timer then sees a loop through the CORE test mux and cuts it there, and
+CORE loses every sink. The taps for PCLK and CLK_PT alone would work, but
+padding all four roots in the same way keeps the scan branches alike.

@@ -49,6 +49,10 @@ export FLOORPLAN_ASPECT      = 1.4
 
 # Routed standard-cell area over synthesized area, without ABC's buffers, in the trial runs
 export FLOORPLAN_CELL_GROWTH = 1.25
+
+# Outline fixed at RTL freeze: what setup.tcl derived from the frozen RTL's synthesis.
+export CORE_AREA = 17.76 18.90 2541.60 1821.96
+export DIE_AREA  = 0 0 2559.36 1840.86
 export CORE_MARGIN           = 17.5
 
 export PRE_FLOORPLAN_TCL   = $(PROJECT_DIR)/flow/setup.tcl

@@ -11,26 +11,39 @@ scan shift at 25 MHz, on one layout.
 
 ![placement of run ci-e26c4e9](runs/pct_evr_place.png)
 
-The block is **not signed off**. It has been taken through placement only.
-Clock trees, scan stitching, routing and the full sign-off run come next.
+The block is **not signed off**. The first full pass (scan stitching, clock
+trees, routing) has run; the sign-off command has not yet run on a routed
+database, and every figure below names the run that made it. Open items stand
+in `signoff/pending` and in `runs/first-pass.rst`.
+
+**RTL freeze.** The RTL is frozen at commit f9508de, its last change; the
+freeze is declared by the commit that adds this paragraph. Later RTL changes need
+a reason from a report, a review or a failing test. The outline that the frozen
+design gives at 52% utilization and 1.4:1 is stated in the plan (section
+Outline): core 2,523.84 x 1,803.06 um, die 2,559.36 x 1,840.86 um (4.711 mm2).
+
 
 ## Targets
 
 | target | specification | measured | run |
 |---|---|---|---|
-| throughput, cycles per history | 4.0 or less | 3.0 | bench workload, commit e26c4e9 |
-| setup in hi at placement (slow, 5% OCV, ideal clocks) | within 5% of 10 ns | +0.677 ns | ci-e26c4e9 |
+| throughput, cycles per history | 4.0 or less | 3.0 | bench workload, signoff run fn-s3 (commit 1e4d60e) |
+| coverage, lines and branches | 90% each | 99.6%, 99.2% | fn-s3, and CI from commit 1e4d60e on |
+| mutants caught (general, control) | 85%, 70% | 27 of 30, 16 of 20 | fn-s3 |
+| setup in hi after the tree (slow, 5% OCV, placement parasitics) | no violation | +0.05 ns (flow margin 0.05 ns) | flow-run4 |
+| global-route overflow | none | 0 | flow-run3, flow-run4 |
+| CORE insertion delay in hi, lo | 2.7 ns | 3.24 ns, missed (trial tree, placement parasitics) | ctsexp-14, `runs/clock-tree.rst` |
+| hi/lo difference at interface registers | 0.3 ns | 0.03 ns | ctsexp-14 |
+| skew in hi, lo, shift | 0.6 ns | 1.00 ns each, missed | ctsexp-14 |
+| scan chains | 8, balanced within 10% | 8 of 802 to 803 flops, 9 lockup latches | flow-run4 placement |
+| scan shift through every chain | every chain shifts | pass on the stitched placement netlist (CI) | CI on commit d7514d6 |
+| clock switch phases and time | no phase under 4.5 ns, 16 CLK_OSC cycles | 4.81 ns, 12.93 cycles on the clock-tree netlist of flow-run3 with SDF cell delays; 5.0 ns, 13.0 cycles on the mux RTL | `scripts/switch_sim.sh`, commit d7514d6 |
+| no unknown control output after reset | none | pass on the clock-tree netlist of flow-run3 | `scripts/xcheck.sh` |
 | placed cells | about 31,000 | 37,010 (SCORE_LANES = 2) | ci-e26c4e9, missed |
-| utilization | 52% | 53.1% | ci-e26c4e9 |
-| outline | 1.4:1, long side east-west | core 2444.64 x 1746.36 um (1.400) | ci-e26c4e9 |
-| mutants caught (general, control) | 85%, 70% | 27 of 30, 17 of 20 | CI on commit 38b0170 |
-| setup and hold in hi, lo, shift, signed off | no violation | not run | |
-| insertion delay, hi/lo difference, skew | 2.7 ns, 0.3 ns, 0.6 ns | not run (no clock tree yet) | |
-| static IR drop | 3% per rail | not run | |
-| clock switch phases and time | no phase under 4.5 ns, 16 CLK_OSC cycles | 5.0 ns, 13.0 cycles on the mux RTL; netlist not run | `make switch-sim`, commit 617d0f7 |
-| DRC, LVS | clean | not run | |
+| utilization, outline | 52%, 1.4:1 | outline 1.400; routed utilization not yet measured | flow-run4 |
+| setup and hold in hi, lo, shift, signed off; IR drop; DRC; LVS | as the specification | not run | |
 
-Runs and their records are in `runs/`. Open items stand in `signoff/pending`.
+Runs and their records are in `runs/`.
 
 ## Layout of the repository
 
@@ -53,10 +66,17 @@ and OpenROAD with OpenROAD-flow-scripts, Yosys, Verilator, Icarus Verilog and
 KLayout, with the IHP SG13G2 PDK in `$PDK_ROOT`. `build/` holds every result
 and is made from committed files.
 
-- `make ci` is the test command. It runs `signoff` on lock, design, bench and
-  mutants, the flow from synthesis through placement with its checks, the
-  floorplan check and its failing case, and `signoff run --early` on the
-  placed database. `.ci/run` calls it.
+- `make ci` is the test command. It runs `signoff` on lock, design, bench,
+  coverage and mutants, the clock switch simulation of the mux RTL and its
+  failing case, the flow from synthesis through placement (scan chains
+  stitched) with its checks, the floorplan and scan-chain check and its failing
+  case, `signoff run --early` on the placed database, and the scan shift
+  simulation of the placed netlist and its failing case. `.ci/run` calls it.
+- `make final` runs the flow to the routed database and GDS. `make signoff`
+  runs it, then `signoff run signoff/pct_evr.toml` and the project's own
+  scripts, each with its failing case: scan shift, four-state simulation,
+  clock insertion delay and skew, utilization and outline, and the clock
+  switch simulation on the routed netlist. Only SIGNOFF PASS is sign-off.
 - `make switch-sim` runs the clock switch simulation on the mux RTL, and
   `make switch-sim-test` shows it failing on an unsafe mux.
 - `make place` runs synthesis, floorplan and placement. `make report-place`
