@@ -116,6 +116,6 @@ export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/pre_grt.tcl
 # Decap cells break the kit's Metal1 rules next to some cells, so only fill is placed.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
-# Antennas are repaired after detailed routing only. At global route one round took 38
-# minutes on this block (flow-run3: 190 violations, 164 jumpers, 497 diodes).
+# Antennas are repaired after detailed routing (flow/pre_grt.tcl turns off the round at
+# global route).
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
