@@ -18,7 +18,7 @@ PLACED = $(RESULTS)/3_place.odb
 
 .PHONY: all synth floorplan place cts grt route final ci-flow early check-floorplan check-floorplan-test switch-sim switch-sim-test \
   report-place ci clean-flow scan-shift scan-shift-test check-clocks check-clocks-test \
-  check-outline check-outline-test xcheck xcheck-test switch-sim-netlist signoff FORCE
+  check-outline check-outline-test xcheck xcheck-test switch-sim-netlist picture signoff FORCE
 
 all: place
 
@@ -186,6 +186,10 @@ build/switch_netlist/final.sdf: $(STAMPS)/final.done
 
 switch-sim-netlist: build/switch_netlist/final.sdf
 	SWITCH_WORK=build/switch_netlist scripts/switch_sim.sh $(RESULTS)/6_final.v build/switch_netlist/final.sdf
+
+# Picture of the routed layout, for runs/; save_image needs the GUI, offscreen.
+picture: final
+	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit scripts/layout_picture.tcl
 
 # SIGN-OFF
 

@@ -104,6 +104,17 @@ from. Area is standard-cell area without macros (1,581,034 um2). Records:
      - not run
      - 
 
+   * - flow-run4
+     - 9e121be, then b394053 and 37364d9 from global route
+     - global route (running at the end of this pass)
+     - 
+     - +0.05 after the tree
+     - 
+     - +0.10 after the tree
+     - 0 (first global route)
+     - not run
+     - 
+
 flow-run3 was stopped because a clock-gate clone had lost its clock in the
 tree (``clock-tree.rst``) and one antenna round at global route took 38
 minutes. The picture ``pct_evr_place.png`` is the placement of ci-e26c4e9.

@@ -1,0 +1,62 @@
+First full pass
+===============
+
+This pass took the frozen RTL (commit f9508de) through scan stitching, the
+clock tree and global routing. Detailed routing, the GDS and the sign-off
+run on a routed database have not run yet. The pass was cut short by three
+problems that each cost a run, and the order of events is kept here.
+
+Runs
+----
+
+- flow-run1 and flow-run2 stopped at global route with 150 and 181
+  overflows (``congestion.rst``). The fixes were 200 um FIFO channels and
+  new layer adjustments.
+- flow-run2 after the tree also showed setup misses from the scan links
+  between roots (-2.63 ns, CORE to CLK_PT through a lockup latch). SCD is not
+  sampled in the functional modes, so hi and lo now bound those links like
+  the other crossings (``set_max_delay -ignore_clock_latency`` and no hold).
+- flow-run3 routed globally without overflow, +0.10 ns setup and +0.10 ns
+  hold at global route after repair. Its clock-tree netlist then failed the
+  scan shift simulation on chain 4: a clock-gate clone without a clock
+  (``clock-tree.rst``). The same netlist also did not compile in Icarus,
+  because the trunk's and the scan pads' nets had their buffers' names. It
+  was stopped in its first antenna round, which had run 38 minutes.
+- flow-run4 (commit 9e121be, then the global-route hooks of b394053 and
+  37364d9) repeats the flow with both fixes. With a 0.1 ns hold margin at
+  global route its hold repair had run 40 minutes, so global route now
+  repairs real misses only, and its antenna round is left to detailed
+  routing.
+
+Own scripts on the clock-tree netlist of flow-run3
+--------------------------------------------------
+
+These ran on a netlist written from flow-run3's clock-tree database, with
+the net names fixed as the flow now fixes them. They are not yet results of
+a routed database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - script
+     - result
+   * - ``scripts/xcheck.sh``
+     - XCHECK PASS, control outputs known from 200 ns to 12 us
+   * - ``scripts/scan_shift.sh``
+     - SCAN FAIL on chain 4 (the lost clock), the other seven pass
+   * - ``scripts/switch_sim.sh`` with SDF cell delays
+     - three settings pass: CORE phases at least 4.81 ns, worst switch
+       12.93 CLK_OSC cycles (dead-high CLK_TS to LO), about 818 histories
+       binned in each run
+   * - ``scripts/clock_report.tcl``
+     - run on the trial tree ctsexp-14 only (``clock-tree.rst``)
+
+Not run
+-------
+
+- Detailed routing, GDS and ``make signoff``: the sign-off command on the
+  routed database (timing in hi, lo and shift, layout, DRC, LVS, IR drop,
+  gate-level simulation, equivalence) and the own scripts on the routed
+  netlist.
+- The switch simulation reads cell delays only; Icarus did not finish with
+  wire delays. Its failing case runs on the mux RTL, not on a netlist.
