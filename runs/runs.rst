@@ -106,12 +106,12 @@ from. Area is standard-cell area without macros (1,581,034 um2). Records:
 
    * - flow-run4
      - 9e121be, then b394053 and 37364d9 from global route
-     - global route (running at the end of this pass)
+     - detailed route started
      - 
-     - +0.05 after the tree
+     - +0.002 at global route after repair (+0.05 after the tree)
      - 
-     - +0.10 after the tree
-     - 0 (first global route)
+     - +0.002 at global route after repair (+0.10 after the tree)
+     - 0
      - not run
      - 
 

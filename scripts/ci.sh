@@ -2,23 +2,8 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-passed=0
-failed=0
-mkdir -p build/ci
-
-step() {
-  local name=$1
-  shift
-  echo "== $name"
-  if "$@" > "build/ci/$name.log" 2>&1; then
-    passed=$((passed + 1))
-    echo "PASS $name"
-  else
-    failed=$((failed + 1))
-    echo "FAIL $name (build/ci/$name.log)"
-    tail -n 30 "build/ci/$name.log"
-  fi
-}
+step_logs=build/ci
+source scripts/steps.sh
 
 # A signoff run passes only when its verdict line says so; an error or a FAIL verdict fails the step.
 signoff_step() {

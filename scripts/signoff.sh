@@ -5,24 +5,8 @@ cd "$(dirname "$0")/.."
 # Every step runs, whatever the one before it gave; the script fails if any step failed.
 results=build/flow/results/ihp-sg13g2/pct_evr/base
 reports=build/flow/reports/ihp-sg13g2/pct_evr/base
-log=build/signoff/steps
-mkdir -p "$log"
-passed=0
-failed=0
-
-step() {
-  local name=$1
-  shift
-  echo "== $name"
-  if "$@" > "$log/$name.log" 2>&1; then
-    passed=$((passed + 1))
-    echo "PASS $name"
-  else
-    failed=$((failed + 1))
-    echo "FAIL $name ($log/$name.log)"
-    tail -n 20 "$log/$name.log"
-  fi
-}
+step_logs=build/signoff/steps
+source scripts/steps.sh
 
 # SIGNOFF OPEN passes this step: every miss then stands in signoff/pending.
 step signoff signoff run signoff/pct_evr.toml --out build/signoff/pct_evr -j 8
