@@ -26,7 +26,11 @@ Runs
   37364d9) repeats the flow with both fixes. With a 0.1 ns hold margin at
   global route its hold repair had run 40 minutes, so global route now
   repairs real misses only, and its antenna round is left to detailed
-  routing.
+  routing. Its global route ended without overflow at +0.002 ns setup and
+  +0.002 ns hold (global-route parasitics, hi, both corners), after 13
+  minutes of repair. Detailed routing started with 22,898 violations, 6,264
+  after the first optimization pass; each pass took about nine minutes, and
+  the run had not finished when this pass ended.
 
 Own scripts on the clock-tree netlist of flow-run3
 --------------------------------------------------
@@ -50,6 +54,15 @@ a routed database.
        binned in each run
    * - ``scripts/clock_report.tcl``
      - run on the trial tree ctsexp-14 only (``clock-tree.rst``)
+
+Placement
+---------
+
+``pct_evr_cts.png`` shows flow-run4 after the tree. The logic gathers in the
+west half, in the FIFO channels, the corridor and the bands next to the FIFO
+column, and the bank channel holds the binner. The bands north and south of
+the bank field stay almost empty: the plan puts the scorer in the north band
+east of the table, and nothing constrains it there yet.
 
 Not run
 -------

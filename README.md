@@ -9,11 +9,12 @@ stream. A 129-bit storage-link bus passes through on its own clock. It is one
 flat IHP SG13G2 block with nine SRAMs, run at 100 MHz (hi), 50 MHz (lo) and
 scan shift at 25 MHz, on one layout.
 
-![placement of run ci-e26c4e9](runs/pct_evr_place.png)
+![flow-run4 after the clock tree](runs/pct_evr_cts.png)
 
-The block is **not signed off**. The first full pass (scan stitching, clock
-trees, routing) has run; the sign-off command has not yet run on a routed
-database, and every figure below names the run that made it. Open items stand
+The block is **not signed off**. The first full pass has run through scan
+stitching, the clock tree and global routing (flow-run4). Detailed routing,
+the GDS and the sign-off command on a routed database have not run yet, and
+every figure below names the run that made it. Open items stand
 in `signoff/pending` and in `runs/first-pass.rst`.
 
 **RTL freeze.** The RTL is frozen at commit f9508de, its last change; the
@@ -30,8 +31,9 @@ Outline): core 2,523.84 x 1,803.06 um, die 2,559.36 x 1,840.86 um (4.711 mm2).
 | throughput, cycles per history | 4.0 or less | 3.0 | bench workload, signoff run fn-s3 (commit 1e4d60e) |
 | coverage, lines and branches | 90% each | 99.6%, 99.2% | fn-s3, and CI from commit 1e4d60e on |
 | mutants caught (general, control) | 85%, 70% | 27 of 30, 16 of 20 | fn-s3 |
-| setup in hi after the tree (slow, 5% OCV, placement parasitics) | no violation | +0.05 ns (flow margin 0.05 ns) | flow-run4 |
+| setup and hold in hi at global route (5% OCV, both corners, global-route parasitics) | no violation | +0.002 ns, +0.002 ns | flow-run4 |
 | global-route overflow | none | 0 | flow-run3, flow-run4 |
+| routed database and GDS | exist | not reached (detailed routing of flow-run4 unfinished) | |
 | CORE insertion delay in hi, lo | 2.7 ns | 3.24 ns, missed (trial tree, placement parasitics) | ctsexp-14, `runs/clock-tree.rst` |
 | hi/lo difference at interface registers | 0.3 ns | 0.03 ns | ctsexp-14 |
 | skew in hi, lo, shift | 0.6 ns | 1.00 ns each, missed | ctsexp-14 |
@@ -50,11 +52,11 @@ Runs and their records are in `runs/`.
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; top `pct_evr` |
-| `tb/` | self-checking top-level testbench, eleven runs |
+| `tb/` | self-checking top-level testbench, eleven runs; `tests/scan`, `tests/xcheck` and `tests/switch` hold the netlist benches |
 | `tests/model/` | bit-exact reference model and the generator of `tests/cases/` |
 | `constraints/` | SDC for the modes hi, lo and shift |
-| `flow/` | ORFS configuration and the floorplan, pin, power-grid and placement scripts |
-| `scripts/` | flow and floorplan checks, placement report, CI driver |
+| `flow/` | ORFS configuration and the floorplan, pin, power-grid, placement, scan, clock-tree and routing scripts |
+| `scripts/` | flow, floorplan and scan-chain checks, own sign-off scripts (scan shift, four-state, clocks, outline, clock switch), CI and sign-off drivers |
 | `signoff/` | sign-off configuration; the limits file is the specification's |
 | `doc/` | plan (the specification), interface, integration notes, design review |
 | `runs/` | run table, run records, layout picture |
