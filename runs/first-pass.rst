@@ -64,6 +64,24 @@ column, and the bank channel holds the binner. The bands north and south of
 the bank field stay almost empty: the plan puts the scorer in the north band
 east of the table, and nothing constrains it there yet.
 
+Own scripts on the global-route database of flow-run4
+------------------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - script
+     - result
+   * - ``scripts/scan_shift.sh``
+     - SCAN PASS, 8 chains, longest 803 flops, 2,182 cycles (82 s)
+   * - ``scripts/xcheck.sh``
+     - XCHECK PASS
+   * - ``scripts/clock_report.tcl`` (placement parasitics)
+     - insertion 3.711 ns (hi) and 3.695 ns (lo) against 2.7 ns, hi/lo
+       difference 0.017 ns, skew 1.299 ns in every mode against 0.6 ns;
+       in shift every root lies within CORE's spread (CORE 2.87 to 4.17 ns,
+       the others 3.21 to 3.69 ns)
+
 Not run
 -------
 

@@ -34,13 +34,13 @@ Outline): core 2,523.84 x 1,803.06 um, die 2,559.36 x 1,840.86 um (4.711 mm2).
 | setup and hold in hi at global route (5% OCV, both corners, global-route parasitics) | no violation | +0.002 ns, +0.002 ns | flow-run4 |
 | global-route overflow | none | 0 | flow-run3, flow-run4 |
 | routed database and GDS | exist | not reached (detailed routing of flow-run4 unfinished) | |
-| CORE insertion delay in hi, lo | 2.7 ns | 3.24 ns, missed (trial tree, placement parasitics) | ctsexp-14, `runs/clock-tree.rst` |
-| hi/lo difference at interface registers | 0.3 ns | 0.03 ns | ctsexp-14 |
-| skew in hi, lo, shift | 0.6 ns | 1.00 ns each, missed | ctsexp-14 |
+| CORE insertion delay in hi, lo | 2.7 ns | 3.71 ns, 3.70 ns, missed (placement parasitics) | flow-run4 global-route database, `scripts/clock_report.tcl` |
+| hi/lo difference at interface registers | 0.3 ns | 0.017 ns | flow-run4, as above |
+| skew in hi, lo, shift | 0.6 ns | 1.30 ns each, missed | flow-run4, as above |
 | scan chains | 8, balanced within 10% | 8 of 802 to 803 flops, 9 lockup latches | flow-run4 placement |
-| scan shift through every chain | every chain shifts | pass on the stitched placement netlist (CI) | CI on commit d7514d6 |
+| scan shift through every chain | every chain shifts | pass on flow-run4's global-route netlist, and on the placed netlist in CI | `scripts/scan_shift.sh`, CI on commit 77e917f |
 | clock switch phases and time | no phase under 4.5 ns, 16 CLK_OSC cycles | 4.81 ns, 12.93 cycles on the clock-tree netlist of flow-run3 with SDF cell delays; 5.0 ns, 13.0 cycles on the mux RTL | `scripts/switch_sim.sh`, commit d7514d6 |
-| no unknown control output after reset | none | pass on the clock-tree netlist of flow-run3 | `scripts/xcheck.sh` |
+| no unknown control output after reset | none | pass on flow-run4's global-route netlist | `scripts/xcheck.sh` |
 | placed cells | about 31,000 | 37,010 (SCORE_LANES = 2) | ci-e26c4e9, missed |
 | utilization, outline | 52%, 1.4:1 | outline 1.400; routed utilization not yet measured | flow-run4 |
 | setup and hold in hi, lo, shift, signed off; IR drop; DRC; LVS | as the specification | not run | |
