@@ -29,8 +29,18 @@ Runs
   routing. Its global route ended without overflow at +0.002 ns setup and
   +0.002 ns hold (global-route parasitics, hi, both corners), after 13
   minutes of repair. Detailed routing started with 22,898 violations, 6,264
-  after the first optimization pass; each pass took about nine minutes, and
-  the run had not finished when this pass ended.
+  after the first optimization pass, and then stalled near 1,000: 969 after
+  the tenth pass, when this pass ended. The tool's count by layer::
+
+      Viol/Layer      Metal2 Metal3 Metal4   Via4 Metal5 To..a1 To..l1
+      Cut Spacing          0      0      0     43      0      0      0
+      Metal Spacing        3      0     78      0     80      0     57
+      Short                0     14    571      0     86      1     36
+
+  Metal4 shorts dominate. Metal4 carries the SRAMs' supply pins and the
+  Via4 cuts of the Metal5 macro grid over them, so the likely cause is
+  signal wires against that grid at the macro edges; their places were not
+  read, because the router writes its report only at the end.
 
 Own scripts on the clock-tree netlist of flow-run3
 --------------------------------------------------

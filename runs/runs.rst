@@ -106,13 +106,13 @@ from. Area is standard-cell area without macros (1,581,034 um2). Records:
 
    * - flow-run4
      - 9e121be, then b394053 and 37364d9 from global route
-     - detailed route started
+     - detailed route, 10 passes, not finished
      - 
      - +0.002 at global route after repair (+0.05 after the tree)
      - 
      - +0.002 at global route after repair (+0.10 after the tree)
      - 0
-     - not run
+     - 969 router violations after pass 10 (571 Metal4 shorts)
      - 
 
 flow-run3 was stopped because a clock-gate clone had lost its clock in the

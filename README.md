@@ -33,7 +33,7 @@ Outline): core 2,523.84 x 1,803.06 um, die 2,559.36 x 1,840.86 um (4.711 mm2).
 | mutants caught (general, control) | 85%, 70% | 27 of 30, 16 of 20 | fn-s3 |
 | setup and hold in hi at global route (5% OCV, both corners, global-route parasitics) | no violation | +0.002 ns, +0.002 ns | flow-run4 |
 | global-route overflow | none | 0 | flow-run3, flow-run4 |
-| routed database and GDS | exist | not reached (detailed routing of flow-run4 unfinished) | |
+| routed database and GDS | exist | not reached: detailed routing of flow-run4 stalled near 1,000 violations (969 after pass 10, mostly Metal4 shorts) | flow-run4 |
 | CORE insertion delay in hi, lo | 2.7 ns | 3.71 ns, 3.70 ns, missed (placement parasitics) | flow-run4 global-route database, `scripts/clock_report.tcl` |
 | hi/lo difference at interface registers | 0.3 ns | 0.017 ns | flow-run4, as above |
 | skew in hi, lo, shift | 0.6 ns | 1.30 ns each, missed | flow-run4, as above |
