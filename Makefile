@@ -103,7 +103,6 @@ route: $(STAMPS)/route.done
 # FINAL DATABASE AND GDS
 
 $(STAMPS)/final.done: $(STAMPS)/route.done
-	RESULTS_DIR=$(RESULTS) $(OPENROAD) flow/net_names.tcl
 	$(ORFS) do-finish
 	$(ORFS) do-gds
 	touch $@

@@ -46,8 +46,8 @@ Own scripts on the clock-tree netlist of flow-run3
 --------------------------------------------------
 
 These ran on a netlist written from flow-run3's clock-tree database, with
-the net names fixed as the flow now fixes them. They are not yet results of
-a routed database.
+the clashing net names renamed in a scratch copy to what the scripts now
+write. They are not yet results of a routed database.
 
 .. list-table::
    :header-rows: 1
