@@ -124,6 +124,12 @@ proc scan_distance {flops x y} {
   }]]
 }
 
+# A lockup latch goes between two flops where the root changes, or where a falling-edge
+# flop follows a rising-edge one.
+proc scan_lockup_between {previous flop} {
+  return [expr {[lindex $flop 3] ne [lindex $previous 3] || ([lindex $flop 6] && ![lindex $previous 6])}]
+}
+
 set chains {}
 set index 0
 foreach region $regions {
@@ -160,21 +166,30 @@ foreach region $regions {
     }
   }
 
-  # A chain must not end on a synchronizer's first stage
-  set tail [lindex $order end]
-  if {[string match *first_stage* [[lindex $tail 0] getName]]} {
-    for {set position [expr {[llength $order] - 2}]} {$position >= 0} {incr position -1} {
-      set flop [lindex $order $position]
-      if {[lindex $flop 3] ne [lindex $tail 3]} break
-      if {![string match *first_stage* [[lindex $flop 0] getName]]} {
-        set order [lreplace $order $position $position]
-        lappend order $flop
-        break
+  # No synchronizer's first stage ends a chain or feeds a lockup latch: its Q must reach one
+  # flop of its own clock and nothing else. Such a flop trades places with the nearest flop
+  # of its own group (root and edge) before it that is no first stage.
+  set position 0
+  while {$position < [llength $order]} {
+    set flop [lindex $order $position]
+    set last [expr {$position == [llength $order] - 1}]
+    if {[string match *first_stage* [[lindex $flop 0] getName]] &&
+        ($last || [scan_lockup_between $flop [lindex $order [expr {$position + 1}]]])} {
+      set moved 0
+      for {set earlier [expr {$position - 1}]} {$earlier >= 0} {incr earlier -1} {
+        set other [lindex $order $earlier]
+        if {[lindex $other 3] ne [lindex $flop 3] || [lindex $other 6] != [lindex $flop 6]} break
+        if {![string match *first_stage* [[lindex $other 0] getName]]} {
+          set order [linsert [lreplace $order $earlier $earlier] $position $other]
+          set moved 1
+          break
+        }
+      }
+      if {!$moved} {
+        error "scan: chain $index cannot keep [[lindex $flop 0] getName] off its end or a lockup latch"
       }
     }
-    if {[string match *first_stage* [[lindex $order end 0] getName]]} {
-      error "scan: chain $index ends on [[lindex $order end 0] getName]"
-    }
+    incr position
   }
 
   lappend chains $order
@@ -211,8 +226,11 @@ foreach order $chains {
     # A falling-edge flop changes as its own clock rises, so its latch takes the root's uninverted net.
     # A rising-edge flop ahead of a falling-edge one gets a latch on the same root too, or the
     # falling-edge flop would copy it within the cycle.
-    if {$previous ne "" && ($root ne [lindex $previous 3] || ($falling && ![lindex $previous 6]))} {
+    if {$previous ne "" && [scan_lockup_between $previous $flop]} {
       lassign $previous previous_inst previous_x previous_y previous_root previous_root_net previous_clock previous_falling
+      if {[string match *first_stage* [$previous_inst getName]]} {
+        error "scan: lockup latch after [$previous_inst getName]"
+      }
       set gate_net [expr {$previous_falling && !$falling ? $previous_root_net : $previous_clock}]
       set name scan_lockup_${index}_$lockups
       set latch [odb::dbInst_create $block $latch_master $name]

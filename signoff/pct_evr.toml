@@ -47,6 +47,11 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock root to another; each holds the last bit of the old root while its clock is high"
 
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "the registers are 32-bit words on word addresses; the two byte-address bits are not decoded"
+
 # CROSSINGS
 
 [[crossing]]
@@ -66,6 +71,24 @@ scheme = "synchroniser"
 from = ["clk_sel_lo"]
 gated_by = ["u_clock_mux.force_lo*", "u_clock_mux.stuck_high*"]
 reason = "the mode select is synchronized by two flops on each side of the clock mux and in the core's switch guard; the forced disable presets the CLK_TS side's chain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["clk_ts"]
+to = ["u_clock_mux.u_ts_level.first_stage"]
+reason = "the forced disable samples the CLK_TS level through two CLK_OSC flops to tell a clock stopped high from one stopped low"
+
+[[crossing]]
+scheme = "other"
+from = ["u_clock_mux.force_lo"]
+to = ["u_clock_mux.enable_ts", "u_clock_mux.select_ts_delay", "u_clock_mux.u_select_ts.data_sync", "u_clock_mux.u_select_ts.first_stage"]
+reason = "the forced disable presets the CLK_TS select chain and clears enable_ts asynchronously, while CLK_TS is presumed stopped and only while it is low; the switch simulation restarts CLK_TS around the force at eight phases"
+
+[[crossing]]
+scheme = "other"
+from = ["u_clock_mux.stuck_high"]
+to = ["u_clock_mux.enable_ts"]
+reason = "a CLK_TS seen high for four CLK_OSC cycles after the force clears enable_ts asynchronously; the high phase it ends has lasted since the force, and the switch simulation covers it"
 
 [[crossing]]
 scheme = "synchroniser"
