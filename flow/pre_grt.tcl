@@ -16,24 +16,24 @@ set ::env(MAX_REPAIR_ANTENNAS_ITER_GRT) ""
 # Metal5 the macro grid's straps (two of 2 um every 20 um) with their Via4 arrays down to
 # those pins. flow-run4 routed nets across two SRAMs on Metal5 with jogs on Metal4, and
 # detailed routing stalled there: 950 of its 969 violations after ten passes lay inside
-# two SRAMs (runs/routing.rst). Signals cross the SRAMs on TopMetal1 only. On flow-run4's
-# tree the global route kept 0 overflow with 3% more wire (run grt-m45).
-proc sram_blockages {layers} {
+# two SRAMs (runs/routing.rst). Metal4 is blocked over every SRAM. A full blockage on
+# Metal5 as well left one or two overflows at the SRAMs' edges (flow-run6), so Metal5
+# keeps a tenth of its tracks there for the global router.
+proc sram_blockages {} {
   set block [ord::get_db_block]
-  set tech [[ord::get_db] getTech]
+  set dbu [$block getDbUnitsPerMicron]
+  set metal4 [[[ord::get_db] getTech] findLayer Metal4]
   set count 0
   foreach inst [$block getInsts] {
     if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
     set box [$inst getBBox]
-    foreach name $layers {
-      odb::dbObstruction_create $block [$tech findLayer $name] \
-        [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-      incr count
-    }
+    odb::dbObstruction_create $block $metal4 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    set region [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / double($dbu)}}]
+    set_global_routing_region_adjustment $region -layer Metal5 -adjustment 0.9
+    incr count
   }
-  if {$count != 9 * [llength $layers]} {
-    error "sram_blockages: $count blockages, expected [expr {9 * [llength $layers]}]"
+  if {$count != 9} {
+    error "sram_blockages: $count SRAMs, expected 9"
   }
-  puts "sram_blockages: $count routing blockages on $layers"
 }
-sram_blockages {Metal4 Metal5}
+sram_blockages
