@@ -46,23 +46,121 @@ after reset and requires the later one to live at least 32 ticks longer.
      - 27 of 30
      - 17 of 20
      - 18.7
+   * - at RTL freeze (``fn-s3``)
+     - 7ce994b
+     - 27 of 30
+     - 16 of 20
+     - 21.2
+   * - freeze tests below (``out-mut``, bench ``out-bench3``)
+     - 1f49186 and the tests below
+     - 28 of 30
+     - 18 of 20
+     - 15.8
 
-Survivors that remain:
+Mutants at RTL freeze
+---------------------
 
-- ``pair_former.sv`` ``product_index`` never reset. It is read only behind
-  valid flags that are reset, and the clock gate that reloads it opens on the
-  same edge as they are set, so a stale value is never read.
-- ``wepl_conv.sv`` ``wepl_valid`` never reset, and ``binner.sv``
-  ``change_pending`` never reset. The reset synchronizer holds the core in
-  reset for two CORE edges after the clock restarts, on which both load a
-  reset value. They differ only in test mode, where the reset bypasses the
-  synchronizer. Six reset offsets in mid-run did not catch the first.
-- ``range_fifo.sv`` ``mark[18]`` stuck at 0. This is a real gap: it delays
-  an age drop by one cycle on a mark tick once 256 range words have been
-  written. Catching it needs a timed release of ``CTRL.run`` in the
-  workload. Not done.
-- ``apb_bridge.sv`` ``!pready`` stuck at 1 in ``complete``. ``pready`` and
-  the fall of the request load from the same acknowledge on one edge, so
-  ``complete`` is already low whenever ``pready`` is high.
-- ``apb_bridge.sv`` ``request_tag`` stuck at 1. It needs an access abandoned
-  by a reset while its acknowledge crosses. Not attempted.
+The frozen RTL gives a new draw, because several expressions moved (the age
+marks went into a module of their own, for one). The run at freeze,
+``fn-s3``, left seven survivors. We worked each one through the ports, and
+three of them were gaps in the bench:
+
+- ``full_adder.sv`` carry in the rear y product tree of the pair former
+  (``g_channel[3]``, stage 2, column 17, ``b`` stuck at 1 in ``a & b``). The
+  adder sees a = 1, b = 0, c = 0 only when bit 11 of the rear lever arm is
+  set. A scan of all 4,096 arm values with 3,000 random hit pairs each found
+  that input for every value from 0x800 up and for none below, and no case
+  had a rear arm above 1.25. The new ``lever`` case has a rear arm of 8.75
+  (0x8C0), a front arm of 2.75 and 24 straight tracks, with the cut 16 above
+  the largest chi-square. In 9 of the 24 events the mutant moves the rear y
+  position by 1,024 and the event is rejected. It is a phase of the
+  ``edges`` run.
+- ``age_marks.sv`` ``tick_seen`` stuck at 1 in plane 3. Each mark then holds
+  the write pointer from just before its own tick instead of the one
+  recorded after the tick before, so plane 3 drops words one mark interval
+  (64 ticks) early. The age-mark phase step probed plane 0 only. It also
+  polled the counter from the offer on, in reads of about 37 ticks, and
+  with that polling the mutant's plane-3 probes read 321 to 360 ticks, all
+  past the bound of 320. The step now probes all four planes and starts
+  polling 270 ticks after the offer. The mutant then reads 303 ticks, and
+  the design 375 or more.
+- ``apb_bridge.sv`` ``!pready`` stuck at 1 in ``complete``. When the core's
+  acknowledge is confirmed in the cycle after a timeout, the mutant raises
+  ``apb_pready`` again one cycle later. With accesses back to back, the
+  bridge then takes each access phase for the start of a new transfer, and
+  while it refuses accesses after the timeout, every refusal raises
+  ``apb_pready`` once more in the following setup phase. The first access
+  after the refusals meets that pulse and is launched one cycle late, and
+  if the core is in reset by then, it times out in its 65th access cycle.
+  A new phase at the end of the ``apb`` run releases ``rst_n`` in 33 steps
+  of 10 ns, so that a write is answered near its 64th access cycle, reads ID
+  back to back and asserts ``rst_n`` again one cycle after the write ends.
+  Every PSLVERR must come in the first or the 64th access cycle. The phase
+  runs in LO, because in HI the core drops its acknowledge a cycle sooner
+  and the refusals end before the late launch can occur. The phase depends
+  on where the earlier parts of the run leave the clocks' relative phase.
+  Its 33 steps span about three PCLK cycles either side of the window, so a
+  change to the earlier phases can move the window out and the phase will
+  then need centring again.
+
+Each new check was seen to fail on its mutant, with the mutants built into
+the bench from the ``fn-s3`` netlist, before the full run::
+
+   [edges long lever arm] pipeline never settled: status 0000002b, histories 119/128, rejected 78/69, incomplete 18/18
+   [age mark phase] plane 3 probe hit at reset phase 0 aged after only 303 ticks
+   [apb acknowledge at the timeout] release after 2120 ns: read 2 ended with PSLVERR in access cycle 65
+
+From the ``out-mut`` report (``signoff run --only mutants``)::
+
+   93.333 % (at least 85), 28 of 30 caught (1 others proved equivalent)
+   90 % (at least 70), 18 of 20 caught (1 others proved equivalent, 1 set aside)
+   survivor 3 (all): rtl/pair_former.sv:353: u_track_scorer.u_pair_former.product_index is never reset
+   survivor 16 (all): rtl/wepl_conv.sv:158: u_wepl_conv.wepl_valid is never reset
+   survivor 102 (control): rtl/apb_bridge.sv:107: u_apb_bridge.request_tag stuck at 1
+   survivor 104 (control): rtl/binner.sv:300: u_binner.change_pending is never reset
+
+The bench with the new tests passes (``signoff run --only bench``) in 15.8 s
+over its eleven runs in ``out-bench3``, the longest run 2.7 s. It took 26.6 s
+in ``out-bench2`` and 22.0 s in ``out-bench4`` (the file as handed over, with
+``design`` as well), as the load on the machine varied. The new phases add
+about 230 us of simulated time to ``apb`` and less to ``age`` and ``edges``,
+and the number of runs is unchanged.
+
+Survivors that remain
+~~~~~~~~~~~~~~~~~~~~~
+
+No input sequence at the ports makes the other four differ from the design
+in the functional modes:
+
+- ``pair_former.sv`` ``product_index`` never reset. It is read only in
+  ``front_write`` and ``rear_write``, behind ``product_front_valid`` and
+  ``product_rear_valid``. Those are set only on an edge after
+  ``slope_valid`` was high, and ``slope_valid`` opens the gate that loads
+  ``product_index`` on that same edge.
+- ``wepl_conv.sv`` ``wepl_valid`` and ``binner.sv`` ``change_pending`` never
+  reset. ``rst_n`` stops CORE, and after its release the core reset
+  synchronizer gives two CORE edges with the core still in reset. On the
+  first, ``wepl_valid`` loads ``word_lookup``, which is held at 0. A pending
+  change is cleared by ``swap``, because the loop is empty, and no change
+  can be taken, because ``change_request`` is held at 0. Both flops leave
+  reset at 0. Only test mode bypasses the synchronizer, and the bench does
+  not drive it.
+- ``apb_bridge.sv`` ``request_tag`` stuck at 1. The earlier note called for
+  an access abandoned by a reset while its acknowledge crosses, but that
+  does not reach the tag either. The core samples the tag and the request
+  level on the same CORE edge, and an acknowledge outlives its take only
+  while the request it sampled stays up, so it always carries the tag of
+  the request that the bridge holds. A stale request kept in the core's
+  synchronizer through a CORE stop is answered with the new request's tag,
+  address and data. We also drove ``presetn`` alone while a dead CLK_TS
+  stopped CORE, which the reset rules exclude, in a bench variant outside
+  the repository: 288 trials with CLK_TS stopped 1 to 28.5 ns after the
+  request rose and the next read started 240 to 355 ns after the switch to
+  LO. Both the design and a copy of the bridge with the tag tied to 1
+  returned the right value on every read. A monitored rerun of a quarter of
+  the trials showed the core taking a stale request in 48 of its 96. The
+  tag therefore never meets a foreign acknowledge in simulation.
+
+Not covered: the range FIFO has its own copy of ``age_marks``, which the
+phase step does not probe. Only the timed mark trials of the ``age`` run
+reach it.

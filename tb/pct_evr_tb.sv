@@ -1262,21 +1262,26 @@ module pct_evr_tb;
     expect_register(ADDRESS_ERROR, 32'h0, "ERROR");
   endtask
 
-  // One plane-0 hit offered with the builder stopped, aged ticks measured to the AGED0 step seen over APB.
-  task automatic probe_age(input int reset_phase, output int age);
+  // One hit offered with the builder stopped, aged ticks measured to the step of its plane's count seen over APB.
+  // Polling starts 270 ticks after the offer, so that the first read ends just before the 320-tick bound. A read
+  // takes about 37 ticks, and polls from the offer on can land past the bound even when the drop came 60 ticks early.
+  task automatic probe_age(input int plane, input int reset_phase, output int age);
     logic [31:0] count_start;
     logic [31:0] count_now;
     real offered;
-    register_read(counter_address(AGED0), count_start);
+    register_read(counter_address(AGED0 + plane), count_start);
     while ($rtoi(($realtime - core_reset_rise) / 10.0) % 64 != reset_phase) core_cycles(1);
     offered = $realtime;
-    hit_queue[0].push_back({10'(tick_now()), 11'd1000, 11'd1000});
-    do register_read(counter_address(AGED0), count_now);
+    hit_queue[plane].push_back({10'(tick_now()), 11'd1000, 11'd1000});
+    #(2700.0);
+    do register_read(counter_address(AGED0 + plane), count_now);
     while (count_now == count_start && $realtime - offered < 6000.0);
     age = $rtoi(($realtime - offered) / 10.0);
-    if (count_now != count_start + 1) fail($sformatf("probe hit at reset phase %0d not aged after %0d ticks", reset_phase, age));
-    if (age < 320) fail($sformatf("probe hit at reset phase %0d aged after only %0d ticks", reset_phase, age));
-    bump(AGED0);
+    if (count_now != count_start + 1) begin
+      fail($sformatf("plane %0d probe hit at reset phase %0d not aged after %0d ticks", plane, reset_phase, age));
+    end
+    if (age < 320) fail($sformatf("plane %0d probe hit at reset phase %0d aged after only %0d ticks", plane, reset_phase, age));
+    bump(AGED0 + plane);
   endtask
 
   // AGE MARKS AROUND THE BUILDER
@@ -1466,12 +1471,16 @@ module pct_evr_tb;
 
     // CORE starts about 11 cycles after rst_n rises, so in HI the marks fall near reset phase 10 of every
     // 64 ticks. A hit offered just after a mark is dropped one interval later than one offered just before.
+    // Each plane keeps its own ring of marks.
     phase = "age mark phase";
     set_control(1'b0, 1'b1);
-    probe_age(0, age_before_mark);
-    probe_age(16, age_after_mark);
-    if (age_after_mark - age_before_mark < 32) begin
-      fail($sformatf("hits offered before and after a mark aged in %0d and %0d ticks", age_before_mark, age_after_mark));
+    for (int plane = 0; plane < 4; plane++) begin
+      probe_age(plane, 0, age_before_mark);
+      probe_age(plane, 16, age_after_mark);
+      if (age_after_mark - age_before_mark < 32) begin
+        fail($sformatf("plane %0d hits offered before and after a mark aged in %0d and %0d ticks", plane,
+                       age_before_mark, age_after_mark));
+      end
     end
     set_control(1'b1, 1'b1);
 
@@ -1576,6 +1585,17 @@ module pct_evr_tb;
     check_counters(ALL_COUNTERS);
     compare_with_model(bench_half);
     change_and_drain_held_tail();
+
+    // A rear lever arm of 8.75 sets the top bit of the rear multiplier, which no other case does. The cut is
+    // just above the largest chi-square, so a wrong rear position rejects the event.
+    phase = "edges long lever arm";
+    load_case("lever", "lever");
+    configure_case();
+    run_records(0, case_record_count, 1'b1);
+    wait_quiet();
+    check_counters(ALL_COUNTERS);
+    compare_with_model(bench_half);
+    change_and_drain();
 
     // Sixteen events, the range FIFO's depth, queued with the builder stopped, so that they are built back
     // to back and wait for the score lanes.
@@ -1810,6 +1830,62 @@ module pct_evr_tb;
     expect_register(ADDRESS_TIMEOUT, written, "TIMEOUT again");
   endtask
 
+  // rst_n is released so that the core answers a write close to its 64th access cycle, and reads of ID follow
+  // back to back. rst_n is asserted again one cycle after the write ends, so the first read launched after the
+  // refusals must time out, in its 64th access cycle. The trials run in LO, because in HI the acknowledge falls a
+  // cycle sooner and the refusals end before a stray pready could meet a setup phase.
+  task automatic timeout_edge_trial(input real release_delay);
+    logic [31:0] data;
+    logic [31:0] value;
+    int outcome;
+    int wait_cycles;
+    int retries;
+    register_write(ADDRESS_TIMEOUT, 32'h55);
+    @(pclk_strobe);
+    #(LEAD + SETTLE);
+    rst_n = 1'b0;
+    core_reset_fall = $realtime;
+    reset_core_view();
+    fork
+      begin
+        #(release_delay);
+        rst_n = 1'b1;
+      end
+      begin
+        apb_transfer(1'b1, ADDRESS_TIMEOUT, 32'h21, data, outcome, wait_cycles, 1'b1);
+        if (outcome == APB_ERROR && wait_cycles != 63) fail($sformatf("write timed out in access cycle %0d", wait_cycles + 1));
+        fork
+          begin
+            pclk_cycles(1);
+            #(LEAD + 2.0);
+            rst_n = 1'b0;
+            core_reset_fall = $realtime;
+            reset_core_view();
+          end
+          for (int k = 0; k < 6; k++) begin
+            apb_transfer(1'b0, ADDRESS_ID, '0, data, outcome, wait_cycles, 1'b1);
+            if (outcome == APB_OKAY && data !== ID_VALUE) fail($sformatf("ID read after a timeout returned %h", data));
+            if (outcome == APB_ERROR && wait_cycles != 0 && wait_cycles != 63) begin
+              fail($sformatf("release after %0.0f ns: read %0d ended with PSLVERR in access cycle %0d", release_delay, k,
+                             wait_cycles + 1));
+            end
+            if (outcome == APB_ERROR && wait_cycles == 63) break;
+          end
+        join
+      end
+    join
+
+    // The write may be performed before or after the second rst_n, which resets TIMEOUT to 32.
+    pclk_cycles(8);
+    rst_n = 1'b1;
+    retries = 0;
+    do begin
+      apb_transfer(1'b0, ADDRESS_TIMEOUT, '0, value, outcome, wait_cycles);
+      retries++;
+    end while (outcome != APB_OKAY && retries < 100);
+    if (value !== 32'h21 && value !== 32'd32) fail($sformatf("TIMEOUT reads %h after a write answered at its timeout", value));
+  endtask
+
   task automatic switch_access(input bit to_lo, input int cycle_from_switch);
     logic [31:0] data;
     int outcome;
@@ -1943,6 +2019,11 @@ module pct_evr_tb;
       switch_access(1'b1, cycle);
       switch_access(1'b0, cycle);
     end
+
+    phase = "apb acknowledge at the timeout";
+    switch_mode(1'b1);
+    expect_mode(1'b1);
+    for (int step = 0; step < 33; step++) timeout_edge_trial(1980.0 + 10.0 * real'(step));
   endtask
 
   // Abandon an access with presetn in a given PCLK cycle, then access at once after the release.

@@ -459,6 +459,29 @@ def lanes_records(rng):
     return records
 
 
+# LONG REAR LEVER ARM
+
+LEVER_CONFIG = model.Config(window=1, timeout=40, cut=0, lever_front=0x2C0, lever_rear=0x8C0)
+LEVER_EVENTS = 24
+
+
+def lever_records(rng):
+    """Straight tracks with a rear lever arm of 8.75, which sets the top bit of the rear multiplier.
+
+    The cut sits just above the largest chi-square of the set, so an error in a rear position rejects an
+    event that the model accepts.
+    """
+    records = []
+    while len(records) < LEVER_EVENTS:
+        hits = track(rng, LEVER_CONFIG, spread=24, noise=1)
+        if any(not 40 <= coordinate <= 2007 for hit in hits for coordinate in hit):
+            continue
+        records.append(event_record(40, [[(0, *hit)] for hit in hits], rng))
+    chis = [model.score_event(hits_of(record), LEVER_CONFIG).chi for record in records]
+    LEVER_CONFIG.cut = max(chis) + 16
+    return records
+
+
 # AGE BOUND
 
 AGE_CONFIG = model.Config(window=2, timeout=32, cut=0x1FFFFFF, lever_front=0x180, lever_rear=0x140)
@@ -618,6 +641,12 @@ def main():
     counters, sinogram, histories = evaluate(records, table, LANES_CONFIG)
     assert sum(history.score.accept for history in histories) == LANES_NEAR_CUT
     write_case("lanes", records, LANES_CONFIG, counters, histogram=drained(sinogram))
+
+    lever_rng = random.Random(20240614)
+    records = lever_records(lever_rng)
+    counters, sinogram, histories = evaluate(records, table, LEVER_CONFIG)
+    assert all(history.score.accept for history in histories)
+    write_case("lever", records, LEVER_CONFIG, counters, histogram=drained(sinogram))
 
     records = overflow_records(rng)
     write_case("overflow", records, EDGES_CONFIG, model.Counters(), exact_counters=0)
