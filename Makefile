@@ -92,10 +92,10 @@ grt: $(STAMPS)/grt.done
 # DETAILED ROUTE
 
 $(STAMPS)/route.sum: $(STAMPS)/grt.done FORCE
-	@$(call update_sum,$(STAMPS)/grt.sum)
+	@$(call update_sum,$(STAMPS)/grt.sum flow/pre_drt.tcl)
 
 $(STAMPS)/route.done: $(STAMPS)/route.sum
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	PRE_DETAIL_ROUTE_TCL=$(PROJECT)/flow/pre_drt.tcl $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
 route: $(STAMPS)/route.done
