@@ -94,8 +94,11 @@ grt: $(STAMPS)/grt.done
 $(STAMPS)/route.sum: $(STAMPS)/grt.done FORCE
 	@$(call update_sum,$(STAMPS)/grt.sum flow/pre_drt.tcl)
 
+# Passes stop at 30, where flow-run7 and flow-run8 had long reached their last few
+# violations, so that a stubborn one costs no more than that in each antenna round.
 $(STAMPS)/route.done: $(STAMPS)/route.sum
-	PRE_DETAIL_ROUTE_TCL=$(PROJECT)/flow/pre_drt.tcl $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	PRE_DETAIL_ROUTE_TCL=$(PROJECT)/flow/pre_drt.tcl DETAILED_ROUTE_END_ITERATION=30 \
+	  $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
 route: $(STAMPS)/route.done

@@ -43,3 +43,17 @@ proc ring_vias_at_pins {} {
   puts "ring_vias_at_pins: [llength $windows] side pins, $removed ring via and pad shapes removed"
 }
 ring_vias_at_pins
+
+# CLOCK NET RULES
+
+# The tree builder gives the root net of every clock gate double spacing. In flow-run8 one
+# such net next to the pins of two small cells broke that spacing on Metal2 from pass 8 on,
+# and every later pass ran on it. The rule is taken off every net.
+set ndr_nets 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ndr_nets
+  }
+}
+puts "clock net rules: double spacing taken off $ndr_nets nets"

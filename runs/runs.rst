@@ -114,6 +114,46 @@ from. Area is standard-cell area without macros (1,581,034 um2). Records:
      - 0
      - 969 router violations after pass 10 (571 Metal4 shorts)
      - 
+   * - grt-m45, grt-r9 and others
+     - flow-run4's and flow-run6's trees, SRAM blockages
+     - global route alone (``routing.rst``)
+     - 
+     - not measured
+     - 
+     - not measured
+     - 0 to 12
+     - not run
+     - 
+   * - flow-run5
+     - 421e1f3
+     - placement, stopped for the scan fix of 3326f43
+     - 
+     - 
+     - 
+     - 
+     - not run
+     - not run
+     - 
+   * - flow-run6
+     - 3326f43
+     - global route, failed
+     - 
+     - not measured
+     - 
+     - not measured
+     - 1 (Metal5, at bank 2's edge)
+     - not run
+     - 
+   * - flow-run7
+     - 1f49186, from global route
+     - detailed route, stopped after pass 16
+     - 
+     - -2.302 before repair, +0.060 after (global route)
+     - 
+     - -0.152 before repair, 0 after (global route)
+     - 0
+     - 14 after pass 11 to 16 (side pins shorted to VDD)
+     - 
 
 flow-run3 was stopped because a clock-gate clone had lost its clock in the
 tree (``clock-tree.rst``) and one antenna round at global route took 38
