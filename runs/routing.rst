@@ -189,3 +189,25 @@ stacks and pads within 1 um of a side pin (288 shapes for 199 side pins).
 The rail keeps its vias to each TopMetal1 strap inside the core. flow-run8
 restarts detailed routing from flow-run7's global route with it (commit
 6e2df2f).
+
+flow-run8
+---------
+
+With the ring vias gone, flow-run8 reached 2 violations at pass 8 (22,136,
+5,547, 4,970, 383, 115, 60, 32, 32, then 2). Both sat on one spot::
+
+    violation type: Short
+        srcs: net:u_track_scorer.u_pair_former.product_clock_clone_9 net:counters\[132\]
+        bbox = (893.7550, 274.0550) - (893.9550, 274.2550) on Layer Metal2
+
+The first net is the root net of a cloned clock gate, which carries the tree
+builder's double-spacing rule, and it passes on Metal2 between the pins of
+a NAND3 and an AOI22 that ``counters[132]`` joins. flow-run7 had a spacing
+marker between the same two nets. The router ran pass after pass on it, so
+we stopped flow-run8 after pass 13.
+
+``flow/pre_drt.tcl`` now takes the double-spacing rule off every net before
+detailed routing (1,563 clock nets), and the detailed router stops after
+pass 30, so that a violation it cannot clear costs at most that many passes
+in each antenna round. flow-run9 restarts detailed routing from flow-run7's
+global route with both (commit 5ce5457).

@@ -154,6 +154,16 @@ from. Area is standard-cell area without macros (1,581,034 um2). Records:
      - 0
      - 14 after pass 11 to 16 (side pins shorted to VDD)
      - 
+   * - flow-run8
+     - 6e2df2f, from flow-run7's global route
+     - detailed route, stopped after pass 13
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 2 from pass 8 on (a clock net's double spacing)
+     - 
 
 flow-run3 was stopped because a clock-gate clone had lost its clock in the
 tree (``clock-tree.rst``) and one antenna round at global route took 38
