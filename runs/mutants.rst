@@ -56,6 +56,11 @@ after reset and requires the later one to live at least 32 ticks longer.
      - 28 of 30
      - 18 of 20
      - 15.8
+   * - test-mode reset phase (``out-mut1``, bench ``out-bench1``)
+     - cf6c162 and the phase below
+     - 29 of 30
+     - 19 of 20
+     - 19.0
 
 Mutants at RTL freeze
 ---------------------
@@ -126,25 +131,83 @@ in ``out-bench2`` and 22.0 s in ``out-bench4`` (the file as handed over, with
 about 230 us of simulated time to ``apb`` and less to ``age`` and ``edges``,
 and the number of runs is unchanged.
 
+Lost resets in test mode
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the functional modes ``wepl_valid`` and ``change_pending`` cannot keep a
+value through ``rst_n``. ``rst_n`` stops CORE, and after its release the
+core reset synchronizer gives two CORE edges with the core still in reset.
+On the first, ``wepl_valid`` loads ``word_lookup``, which is held at 0, and a
+pending change is cleared by ``swap``, because the loop is empty. In test
+mode ``reset_sync`` passes ``rst_n`` straight to the flops and every root
+takes ``scan_clk``, so a pulse given while the tester holds ``scan_clk``
+has no edge under it. A register without its reset then keeps what it held
+before the pulse.
+
+We added a phase at the end of both ``resets`` runs. It enters test mode
+with ``rst_n`` and ``presetn`` asserted, holds ``scan_en`` low, and runs
+twelve trials on ``scan_clk``. Each trial writes the case registers and
+``CTRL``, offers random workload events one every 3 cycles, writes
+``PROJ_CMD`` after 60 cycles, and stops ``scan_clk`` high just after edge 2
+to 13 counted from the start of that write. ``rst_n`` is pulsed for 200 ns
+with the clock stopped, then the clock restarts. Once ``STATUS.clear_done``
+is set, STATUS must read as after any ``rst_n`` (0x0B: clear done, pipeline
+idle, half A active, idle half drained).
+
+- The change is pending from edge 6 for 2 to 4 edges, since pops stop
+  until the loop is empty. A ``change_pending`` kept through the pulse
+  swaps the halves on the first edge after it, and STATUS reads 0x1F
+  (``active_half`` and ``readout_busy`` set).
+- Under this traffic ``wepl_valid`` is high on about every third edge. Kept
+  through the pulse, it pushes one WEPL result into the binner's FIFO,
+  where no score meets it, and ``pipeline_idle`` stays low (0x09).
+
+The window of twelve edges covers both with either seed, and we looked up
+the pending edges (6 to 9 with seed 1, 6 and 7 with seed 2) with a monitor
+in a scratch copy of the bench only. The bench strobes now follow
+``scan_clk`` for CORE and PCLK while ``test_mode`` is high, and the
+``scan_out`` check applies outside test mode only, because the stitched
+netlist drives the chains there.
+
+Each register was first moved by hand into a process of its own without a
+reset, in scratch copies of the RTL, and both ``resets`` runs failed::
+
+   [resets in test mode, stop at edge 4] STATUS reads 00000009, expected 0000000b
+   [resets in test mode, stop at edge 6] STATUS reads 0000001f, expected 0000000b
+
+The same copy made of ``product_index`` passed both runs. In ``out-mut1``
+the tool's own mutants 16 and 104 fail ``test=resets,seed=2`` with the same
+lines::
+
+   all: 96.667 % (at least 85), 29 of 30 caught (1 others proved equivalent)
+   control: 95 % (at least 70), 19 of 20 caught (1 others proved equivalent, 1 set aside)
+   survivor 3 (all): rtl/pair_former.sv:353: u_track_scorer.u_pair_former.product_index is never reset
+   survivor 102 (control): rtl/apb_bridge.sv:107: u_apb_bridge.request_tag stuck at 1
+
+The bench passes in 19.0 s over its eleven runs in ``out-bench1``, against
+17.4 s for the unchanged bench in ``out-bench0``. Each ``resets`` run grows
+from 1.26 ms to 1.94 ms of simulated time and from about 2 s to 3.2 s, the
+longest run. Coverage in ``out-bench1`` is 99.6 % of lines and 99.4 % of
+branches.
+
 Survivors that remain
 ~~~~~~~~~~~~~~~~~~~~~
 
-No input sequence at the ports makes the other four differ from the design
-in the functional modes:
+No input sequence at the ports makes the other two differ from the design,
+in test mode as well as in the functional modes:
 
 - ``pair_former.sv`` ``product_index`` never reset. It is read only in
   ``front_write`` and ``rear_write``, behind ``product_front_valid`` and
-  ``product_rear_valid``. Those are set only on an edge after
-  ``slope_valid`` was high, and ``slope_valid`` opens the gate that loads
-  ``product_index`` on that same edge.
-- ``wepl_conv.sv`` ``wepl_valid`` and ``binner.sv`` ``change_pending`` never
-  reset. ``rst_n`` stops CORE, and after its release the core reset
-  synchronizer gives two CORE edges with the core still in reset. On the
-  first, ``wepl_valid`` loads ``word_lookup``, which is held at 0. A pending
-  change is cleared by ``swap``, because the loop is empty, and no change
-  can be taken, because ``change_request`` is held at 0. Both flops leave
-  reset at 0. Only test mode bypasses the synchronizer, and the bench does
-  not drive it.
+  ``product_rear_valid``. Those are reset, and they are set only on an edge
+  after ``slope_valid`` was high. ``slope_valid`` opens ``product_clock``,
+  which loads ``product_index`` on that same edge, so a kept value is
+  overwritten before it is read. Test mode does not change this. The gate
+  latch follows ``slope_valid`` while the clock is low and holds it while
+  the clock is high, and ``slope_valid`` and ``slope_front_valid`` are
+  cleared by the same pulse, so stopping ``scan_clk`` at either level
+  leaves no edge that loads a valid without the index. ``scan_en`` high
+  only opens the gate on more edges. The blocking signals are therefore
+  ``product_front_valid`` and ``product_rear_valid``.
 - ``apb_bridge.sv`` ``request_tag`` stuck at 1. The earlier note called for
   an access abandoned by a reset while its acknowledge crosses, but that
   does not reach the tag either. The core samples the tag and the request
@@ -160,6 +223,10 @@ in the functional modes:
   returned the right value on every read. A monitored rerun of a quarter of
   the trials showed the core taking a stale request in 48 of its 96. The
   tag therefore never meets a foreign acknowledge in simulation.
+
+Not run: the gate-level bench (``gatesim``) with the new phase. The
+netlists take ``test_mode`` from the bench, but the phase has not been
+simulated on them.
 
 Not covered: the range FIFO has its own copy of ``age_marks``, which the
 phase step does not probe. Only the timed mark trials of the ``age`` run

@@ -195,7 +195,7 @@ module pct_evr_tb;
       #(TS_HALF - LEAD);
       if (ts_running && !clk_ts) begin
         ->ts_strobe;
-        if (!core_lo) ->core_strobe;
+        if (!core_lo && !test_mode) ->core_strobe;
       end
       #(LEAD);
       if (ts_running) clk_ts = !clk_ts;
@@ -209,7 +209,7 @@ module pct_evr_tb;
       #(OSC_HALF - LEAD);
       if (!clk_osc) begin
         ->osc_strobe;
-        if (core_lo) ->core_strobe;
+        if (core_lo && !test_mode) ->core_strobe;
       end
       #(LEAD);
       clk_osc = !clk_osc;
@@ -221,7 +221,7 @@ module pct_evr_tb;
     #1.3;
     forever begin
       #(PCLK_HALF - LEAD);
-      if (!pclk) ->pclk_strobe;
+      if (!pclk && !test_mode) ->pclk_strobe;
       #(LEAD);
       pclk = !pclk;
     end
@@ -238,9 +238,20 @@ module pct_evr_tb;
     end
   end
 
+  // In test mode scan_clk reaches every root, so the CORE and PCLK strobes follow it.
+  bit scan_running = 1'b1;
+
   initial begin
     scan_clk = 1'b0;
-    forever #(SCAN_HALF) scan_clk = !scan_clk;
+    forever begin
+      #(SCAN_HALF - LEAD);
+      if (scan_running && !scan_clk && test_mode) begin
+        ->core_strobe;
+        ->pclk_strobe;
+      end
+      #(LEAD);
+      if (scan_running) scan_clk = !scan_clk;
+    end
   end
 
   function automatic real core_period();
@@ -917,7 +928,7 @@ module pct_evr_tb;
   end
 
   always @(pclk_strobe) begin
-    if (checks_on && scan_out !== 8'h00) fail($sformatf("scan_out is %h outside test mode", scan_out));
+    if (checks_on && !test_mode && scan_out !== 8'h00) fail($sformatf("scan_out is %h outside test mode", scan_out));
   end
 
   // PASS-THROUGH
@@ -2117,6 +2128,63 @@ module pct_evr_tb;
     core_cycles(random_range(100, 400));
   endtask
 
+  // TEST MODE RESET
+  // Test mode passes rst_n straight to the flops, so scan_clk is stopped for the pulse and every register
+  // keeps what it held until rst_n clears it. The stop comes stop_edge scan_clk edges into a projection
+  // change under traffic, where the change is pending and WEPL results are leaving the converter.
+  task automatic test_mode_reset_trial(input int stop_edge);
+    configure_case();
+    set_control(1'b1, 1'b1);
+    start_random_traffic(0, case_record_count, 1'b0);
+    core_cycles(60);
+    fork
+      register_write(ADDRESS_PROJ_CMD, 32'h1);
+      begin
+        core_cycles(stop_edge);
+        #(LEAD + SETTLE);
+        scan_running = 1'b0;
+        hit_valid = '0;
+        range_valid = 1'b0;
+        #(100.0);
+        pulse_core_reset(200.0);
+        #(100.0);
+        scan_running = 1'b1;
+      end
+    join
+    wait_clear_done();
+    expect_idle_status(1'b0, 0);
+  endtask
+
+  task automatic test_mode_resets();
+    stop_traffic();
+    ready_forced_low = 1'b1;
+    hist_ready = 1'b0;
+    stability_waived = 1'b1;
+    held_previous = 1'b0;
+    pt_checks_on = 1'b0;
+
+    // Enter test mode under both resets
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    core_reset_fall = $realtime;
+    reset_core_view();
+    #(200.0);
+    test_mode = 1'b1;
+    #(100.0);
+    rst_n = 1'b1;
+    presetn = 1'b1;
+    core_reset_rise = $realtime;
+    wait_clear_done();
+    expect_idle_status(1'b0, 0);
+
+    pace_low = 3;
+    pace_high = 3;
+    for (int stop_edge = 2; stop_edge <= 13; stop_edge++) begin
+      phase = $sformatf("resets in test mode, stop at edge %0d", stop_edge);
+      test_mode_reset_trial(stop_edge);
+    end
+  endtask
+
   task automatic test_resets();
     logic [31:0] timeout_value;
     logic [31:0] data;
@@ -2210,6 +2278,9 @@ module pct_evr_tb;
     check_counters(ALL_COUNTERS);
     change_and_drain();
     expect_register(ADDRESS_ERROR, 32'h0, "ERROR");
+
+    phase = "resets in test mode";
+    test_mode_resets();
   endtask
 
   task automatic stop_clock_ts(input bit level);
