@@ -95,9 +95,10 @@ $(STAMPS)/route.sum: $(STAMPS)/grt.done FORCE
 	@$(call update_sum,$(STAMPS)/grt.sum flow/pre_drt.tcl)
 
 # Passes stop at 30, where flow-run7 and flow-run8 had long reached their last few
-# violations, so that a stubborn one costs no more than that in each antenna round.
+# violations. Antenna repair is left out: in flow-run9 its first round (217 violations,
+# 781 diodes) took an hour of detailed routing and left 101 violations and 14 antenna nets.
 $(STAMPS)/route.done: $(STAMPS)/route.sum
-	PRE_DETAIL_ROUTE_TCL=$(PROJECT)/flow/pre_drt.tcl DETAILED_ROUTE_END_ITERATION=30 \
+	PRE_DETAIL_ROUTE_TCL=$(PROJECT)/flow/pre_drt.tcl DETAILED_ROUTE_END_ITERATION=30 SKIP_ANTENNA_REPAIR_POST_DRT=1 \
 	  $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
