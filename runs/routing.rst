@@ -211,3 +211,26 @@ detailed routing (1,563 clock nets), and the detailed router stops after
 pass 30, so that a violation it cannot clear costs at most that many passes
 in each antenna round. flow-run9 restarts detailed routing from flow-run7's
 global route with both (commit 5ce5457).
+
+flow-run9
+---------
+
+Without the rule, flow-run9's detailed routing reached 0 violations at pass
+8 in 1,148 s (17,749, 3,830, 3,208, 264, 66, 42, 37, 37, then 0). Its first
+antenna round then found 217 antenna violations and inserted 781 diodes::
+
+    [INFO GRT-0012] Found 217 antenna violations.
+    [INFO GRT-0015] Inserted 781 diodes.
+
+The detailed route after the diodes started from 11,920 violations and
+stayed at 101 from pass 7 to pass 30, about an hour, after which 14 nets and
+15 pins still broke the antenna rules::
+
+    [INFO ANT-0002] Found 14 net violations.
+    [INFO ANT-0001] Found 15 pin violations.
+
+We stopped flow-run9 in its second antenna round, since each round would
+have taken another hour. The route stage now skips antenna repair
+(commit 9c31e3b), and flow-run10 reruns detailed routing from flow-run7's
+global route without it. Its antenna violations are left open for an ECO
+round that places diodes on the few nets that need them.

@@ -164,6 +164,16 @@ from. Area is standard-cell area without macros (1,581,034 um2). Records:
      - 0
      - 2 from pass 8 on (a clock net's double spacing)
      - 
+   * - flow-run9
+     - 5ce5457, from flow-run7's global route
+     - detailed route, stopped in the second antenna round
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 0 at pass 8; 101 after the first antenna round (781 diodes), 14 antenna nets left
+     - 
 
 flow-run3 was stopped because a clock-gate clone had lost its clock in the
 tree (``clock-tree.rst``) and one antenna round at global route took 38
