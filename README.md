@@ -11,10 +11,13 @@ scan shift at 25 MHz, on one layout.
 
 ![flow-run4 after the clock tree](runs/pct_evr_cts.png)
 
-The block is **not signed off**. The first full pass has run through scan
-stitching, the clock tree and global routing (flow-run4). Detailed routing,
-the GDS and the sign-off command on a routed database have not run yet, and
-every figure below names the run that made it. Open items stand
+The block is **not signed off**. flow-run10 (commit 9c31e3b) is the first
+routed database and GDS: detailed routing clean at pass 8, no antenna
+repair. Its sign-off run passed drc, lvs, ir, power, clocks, routing, rtl,
+gatesim and equiv, and failed slack (setup -2.36 ns in hi, hold to -0.14 ns
+on one scan input), electrical (scan_en unbuffered) and antenna (217 nets);
+mutants, goals and record had not been judged when the pass stopped. Every
+figure below names the run that made it. Open items stand
 in `signoff/pending` and in `runs/first-pass.rst`.
 
 **RTL freeze.** The RTL is frozen at commit f9508de, its last change; the
