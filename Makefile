@@ -16,7 +16,14 @@ RTL    = $(sort $(wildcard rtl/*.sv))
 SDC    = constraints/pct_evr_hi.sdc
 PLACED = $(RESULTS)/3_place.odb
 
-.PHONY: all synth floorplan place cts grt route final ci-flow early check-floorplan check-floorplan-test switch-sim switch-sim-test \
+# The database that is signed off and handed over. The ECO variant (make eco) does not
+# yet improve on the routed database (runs/eco.rst), so it is the base variant.
+export FINAL_VARIANT ?= base
+FINAL = $(FLOW_WORK)/results/ihp-sg13g2/pct_evr/$(FINAL_VARIANT)
+FINAL_DONE = $(STAMPS)/$(if $(filter base,$(FINAL_VARIANT)),final,$(FINAL_VARIANT)).done
+export FINAL_RESULTS = $(FINAL)
+
+.PHONY: all synth floorplan place cts grt route final eco ci-flow early check-floorplan check-floorplan-test switch-sim switch-sim-test \
   report-place ci clean-flow scan-shift scan-shift-test check-clocks check-clocks-test \
   check-outline check-outline-test xcheck xcheck-test switch-sim-netlist picture signoff FORCE
 
@@ -25,8 +32,12 @@ all: place
 # STAMPS
 
 # A stage runs again only when the hash of its inputs changes. The .sum file is rewritten
-# only then, so its date moves with the content and make compares dates as usual.
-update_sum = mkdir -p $(@D); sha256sum $(1) > $@.new; if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+# only then, so its date moves with the content and make compares dates as usual. The
+# scratch file carries the shell's process id, so that makes run side by side do not race.
+update_sum = mkdir -p $(@D); sha256sum $(1) > $@.$$$$.new; if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
+# The same, with settings that are not in a file (the second argument) hashed as well.
+update_sum_with = mkdir -p $(@D); { sha256sum $(1); echo '$(2)'; } > $@.$$$$.new; \
+  if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 
 # SYNTHESIS
 
@@ -113,6 +124,31 @@ $(STAMPS)/final.done: $(STAMPS)/route.done
 
 final: $(STAMPS)/final.done
 
+# ECO ON THE ROUTED DATABASE
+
+# Three sessions on the routed database: flow/eco_extract.tcl extracts it as sign-off
+# extracts at the slow corner, flow/eco.tcl repairs ports, clock fanout, slew, capacitance
+# and hold in hi; flow/eco_route.tcl repairs hold in shift and routes the changed
+# nets again. Then the eco variant's final reports and GDS. The settings go into the
+# stage's hash with its scripts.
+ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/pct_evr/eco
+ECO_SETTINGS = ECO_INPUT=base ECO_RC_SCALE=1.12 ECO_HOLD_MARGIN=0.1 \
+  ECO_SHIFT_SDC=$(PROJECT)/constraints/pct_evr_shift.sdc
+ECO_SCRIPTS = flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_common.tcl flow/routing.tcl constraints/pct_evr_shift.sdc
+
+$(STAMPS)/eco.sum: $(STAMPS)/final.done FORCE
+	@$(call update_sum_with,$(STAMPS)/route.sum $(ECO_SCRIPTS),$(ECO_SETTINGS))
+
+$(STAMPS)/eco.done: $(STAMPS)/eco.sum
+	mkdir -p $(ECO_RESULTS) $(FLOW_WORK)/logs/ihp-sg13g2/pct_evr/eco $(FLOW_WORK)/reports/ihp-sg13g2/pct_evr/eco
+	$(ORFS) FLOW_VARIANT=eco RUN_LOG_NAME_STEM=6_0_eco_extract $(ECO_SETTINGS) run RUN_SCRIPT=$(PROJECT)/flow/eco_extract.tcl
+	$(ORFS) FLOW_VARIANT=eco RUN_LOG_NAME_STEM=6_0_eco $(ECO_SETTINGS) run RUN_SCRIPT=$(PROJECT)/flow/eco.tcl
+	$(ORFS) FLOW_VARIANT=eco RUN_LOG_NAME_STEM=6_0_eco_route $(ECO_SETTINGS) run RUN_SCRIPT=$(PROJECT)/flow/eco_route.tcl
+	$(ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
+	touch $@
+
+eco: $(STAMPS)/eco.done
+
 # SCAN
 
 SCAN_CHAINS = $(FLOW_WORK)/reports/ihp-sg13g2/pct_evr/base/scan_chains.rpt
@@ -136,11 +172,11 @@ scan-shift-test: build/scan/pct_evr_place.v
 
 # CLOCK TREE AND OUTLINE FIGURES
 
-check-clocks: final
+check-clocks: $(FINAL_DONE)
 	$(OPENROAD) scripts/clock_report.tcl 2>&1 | tee build/clock_report.log
 
 # The clock report must fail on a late sink and on a late CLK_OSC leg.
-check-clocks-test: final
+check-clocks-test: $(FINAL_DONE)
 	@for edit in sink osc; do \
 	  if CLOCK_EDIT=tests/cases/clock_bad_$$edit.tcl $(OPENROAD) scripts/clock_report.tcl \
 	      > build/clock_bad_$$edit.log 2>&1; then \
@@ -151,11 +187,11 @@ check-clocks-test: final
 	@grep '^FIGURE interface_difference_ns .* FAIL' build/clock_bad_osc.log
 	@echo "clock_report rejected both bad clock trees"
 
-check-outline: final
+check-outline: $(FINAL_DONE)
 	$(OPENROAD) scripts/check_outline.tcl 2>&1 | tee build/check_outline.log
 
 # The outline check must fail on a notched, short outline.
-check-outline-test: final
+check-outline-test: $(FINAL_DONE)
 	@if OUTLINE_EDIT=tests/cases/outline_bad.tcl $(OPENROAD) scripts/check_outline.tcl \
 	    > build/check_outline_bad.log 2>&1; then \
 	  echo "check_outline passed a bad outline"; exit 1; \
@@ -165,7 +201,7 @@ check-outline-test: final
 
 # FOUR-STATE SIMULATION
 
-NETLIST ?= $(RESULTS)/6_final.v
+NETLIST ?= $(FINAL)/6_final.v
 
 xcheck:
 	scripts/xcheck.sh $(NETLIST)
@@ -183,21 +219,21 @@ xcheck-test:
 
 # CLOCK SWITCH ON THE ROUTED NETLIST
 
-build/switch_netlist/final.sdf: $(STAMPS)/final.done
+build/switch_netlist/final.sdf: $(FINAL_DONE)
 	mkdir -p $(@D)
-	SDF_DB=$(RESULTS)/6_final.odb SDF_SPEF=$(RESULTS)/6_final.spef SDF_SDC=constraints/pct_evr_hi.sdc SDF_OUT=$@ $(OPENROAD) scripts/write_sdf.tcl
+	SDF_DB=$(FINAL)/6_final.odb SDF_SPEF=$(FINAL)/6_final.spef SDF_SDC=constraints/pct_evr_hi.sdc SDF_OUT=$@ $(OPENROAD) scripts/write_sdf.tcl
 
 switch-sim-netlist: build/switch_netlist/final.sdf
-	SWITCH_WORK=build/switch_netlist scripts/switch_sim.sh $(RESULTS)/6_final.v build/switch_netlist/final.sdf
+	SWITCH_WORK=build/switch_netlist scripts/switch_sim.sh $(FINAL)/6_final.v build/switch_netlist/final.sdf
 
 # Picture of the routed layout, for runs/; save_image needs the GUI, offscreen.
-picture: final
+picture: $(FINAL_DONE)
 	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit scripts/layout_picture.tcl
 
 # SIGN-OFF
 
 # Everything from a clean checkout to GDS, then the sign-off command and the own scripts.
-signoff: final
+signoff: $(FINAL_DONE)
 	scripts/signoff.sh
 
 # CHECKS

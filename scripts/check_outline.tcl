@@ -1,4 +1,8 @@
+# The signed-off database: FINAL_RESULTS from the Makefile, else the base variant.
 set results build/flow/results/ihp-sg13g2/pct_evr/base
+if {[info exists ::env(FINAL_RESULTS)] && $::env(FINAL_RESULTS) ne ""} {
+  set results $::env(FINAL_RESULTS)
+}
 set database $results/6_final.odb
 if {[info exists ::env(OUTLINE_DB)] && $::env(OUTLINE_DB) ne ""} {
   set database $::env(OUTLINE_DB)

@@ -1,4 +1,8 @@
+# The signed-off database: FINAL_RESULTS from the Makefile, else the base variant.
 set results build/flow/results/ihp-sg13g2/pct_evr/base
+if {[info exists ::env(FINAL_RESULTS)] && $::env(FINAL_RESULTS) ne ""} {
+  set results $::env(FINAL_RESULTS)
+}
 set database [expr {[info exists ::env(LAYOUT_DB)] ? $::env(LAYOUT_DB) : "$results/6_final.odb"}]
 set picture [expr {[info exists ::env(LAYOUT_PICTURE)] ? $::env(LAYOUT_PICTURE) : "build/pct_evr_route.png"}]
 

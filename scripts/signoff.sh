@@ -3,13 +3,13 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 # Every step runs, whatever the one before it gave; the script fails if any step failed.
-results=build/flow/results/ihp-sg13g2/pct_evr/base
+results=${FINAL_RESULTS:-build/flow/results/ihp-sg13g2/pct_evr/base}
 reports=build/flow/reports/ihp-sg13g2/pct_evr/base
 step_logs=build/signoff/steps
 source scripts/steps.sh
 
 # SIGNOFF OPEN passes this step: every miss then stands in signoff/pending.
-step signoff signoff run signoff/pct_evr.toml --out build/signoff/pct_evr -j 8
+step signoff signoff run signoff/pct_evr.toml -D variant=${FINAL_VARIANT:-base} --out build/signoff/pct_evr -j 8
 
 # OWN SCRIPTS
 step scan-shift scripts/scan_shift.sh "$results/6_final.v" "$reports/scan_chains.rpt"

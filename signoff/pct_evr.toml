@@ -4,10 +4,14 @@ design = "design.json"
 # A flat block of about 40,000 cells with nine SRAMs: the tools get four times their usual time.
 patience = 4
 
+# The variant judged: base, the routed database; eco, its ECO (-D variant=eco).
+[vars]
+variant = "base"
+
 [files]
 synth = "build/flow/results/ihp-sg13g2/pct_evr/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/pct_evr/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/pct_evr/base/6_final.gds"
+odb = "build/flow/results/ihp-sg13g2/pct_evr/$variant/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/pct_evr/$variant/6_final.gds"
 
 # MODES
 

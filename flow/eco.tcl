@@ -1,0 +1,178 @@
+# ECO ON THE ROUTED DATABASE, SECOND SESSION: REPAIR IN HI
+#
+# Repairs the routed database against the parasitics of flow/eco_extract.tcl: buffers at
+# the ports that meet logic directly, a clock buffer level where a tree buffer drives more
+# than eight sinks, a delay cell ahead of the APB reset synchronizer, slew, capacitance
+# and fanout (repair_design) and hold (repair_timing), with the clock nets left alone. Writes the repaired,
+# unrouted changes for flow/eco_route.tcl, which repairs hold in shift and routes.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] eco_common.tcl]
+
+# ECO_INPUT names the variant whose final database is repaired.
+set input ../$::env(ECO_INPUT)
+load_design $input/6_final.odb $input/6_final.sdc
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set file [open $::env(RESULTS_DIR)/eco_before.dict w]
+puts $file [eco_instances]
+close $file
+
+# PARASITICS
+
+# flow/eco_extract.tcl extracted the input as sign-off does at the slow corner, in a
+# session of its own, since extract_parasitics leaves wires in the database that the
+# detailed router then rejects as non-orthogonal (DRT-1010, eco-run3).
+read_spef $::env(RESULTS_DIR)/eco_input.spef
+eco_report "start ($::env(ECO_INPUT), extracted and scaled by $::env(ECO_RC_SCALE))"
+
+remove_fillers
+
+# PORT BUFFERS
+
+# Buffers and the delay cells of hold repair
+proc is_buffer {inst} {
+  return [regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]
+}
+
+proc box_centre {box} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+# Scan stitching connects scan_en, scan_in and the scan outputs after the flow's port
+# buffers were placed, so these ports meet scan flops and gates directly (sign-off of
+# flow-run10: 15 ports, scan_en unbuffered on 7,297 pins). Each gets a buffer at its pin;
+# for an input the port drives it, for an output it drives the port.
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+  set logic 0
+  foreach iterm [$net getITerms] {
+    if {![is_buffer [$iterm getInst]]} { set logic 1 }
+  }
+  if {!$logic} continue
+  insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$net getName]] \
+    -location [box_centre [$bterm getBBox]] -buffer_name eco_port_$port_buffers
+  puts "eco: port buffer on [$bterm getName]"
+  incr port_buffers
+}
+
+# CLOCK BUFFER FANOUT
+
+# The kit's Liberty allows a fanout of 8. A tree buffer that drives more gets one level
+# of buffers of its own cell, each driving at most eight of its sinks, taken in order of x.
+set clock_splits 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} continue
+  set net [[$inst findITerm X] getNet]
+  if {$net eq "NULL"} continue
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lappend loads [list [lindex [$iterm getAvgXY] 1] [$iterm getName]]
+  }
+  if {[llength $loads] <= 8} continue
+  set loads [lsort -integer -index 0 $loads]
+  set group 0
+  for {set first 0} {$first < [llength $loads]} {incr first 8} {
+    set pins [lmap load [lrange $loads $first [expr {$first + 7}]] {lindex $load 1}]
+    insert_buffer -buffer_cell [[$inst getMaster] getName] -net [get_nets [$net getName]] \
+      -load_pins [get_pins $pins] -buffer_name [$inst getName]_eco_$group \
+      -location [box_centre [$inst getBBox]]
+    incr group
+  }
+  puts "eco: [$inst getName] drove [llength $loads] sinks, now $group buffers"
+  incr clock_splits
+}
+
+# APB RESET SYNCHRONIZER
+
+# In shift, presetn releases the synchronizer's flops too soon after SCAN_CLK reaches
+# them (sign-off of flow-run10: removal -0.087 ns at the slow corner). The hi SDC that
+# this session times has no removal check on presetn, so a delay cell is placed ahead of
+# the two reset pins.
+set reset_pins {}
+foreach inst [$block getInsts] {
+  if {[string match u_apb_reset.*_stage* [$inst getName]] && [$inst findITerm RESET_B] ne "NULL"} {
+    lappend reset_pins [$inst getName]/RESET_B
+  }
+}
+if {[llength $reset_pins] != 2} {
+  error "eco: [llength $reset_pins] reset pins in u_apb_reset, expected 2"
+}
+set first [$block findInst [lindex [split [lindex $reset_pins 0] /] 0]]
+insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net [get_nets -of_objects [get_pins [lindex $reset_pins 0]]] \
+  -load_pins [get_pins $reset_pins] -buffer_name eco_apb_reset_delay -location [box_centre [$first getBBox]]
+
+# CLOCK NETS
+
+# The repair leaves the clock network alone: every net from a clock port through buffers,
+# inverters, muxes and clock gates to the register clock pins, the scan clock's included,
+# which hi times as data. In eco-run5, repair_design put a buffer into the CORE trunk and
+# the repair in hi resized the scan clock's buffers, so that in shift SCAN_CLK reached
+# CLK_PT's registers 1 ns later and 117 port registers missed hold.
+proc clock_nets {block} {
+  set queue {}
+  foreach port {clk_ts clk_osc pclk clk_pt scan_clk} {
+    lappend queue [[$block findBTerm $port] getNet]
+  }
+  set seen [dict create]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] $net
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      # registers, latches and SRAMs end the tree; through a clock gate only from CLK
+      if {[[$inst getMaster] isBlock] || [regexp {^sg13g2_(sdf|df|dl[lh])} $master]} continue
+      if {[string match sg13g2_*lgcp* $master] && [[$iterm getMTerm] getName] ne "CLK"} continue
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend queue [$out getNet] }
+      }
+    }
+  }
+  return [dict values $seen]
+}
+set clock_nets [clock_nets $block]
+foreach net $clock_nets { $net setDoNotTouch 1 }
+
+puts "eco: $port_buffers port buffers, $clock_splits clock buffers split, [llength $clock_nets] clock nets kept as they are"
+
+# REPAIR
+
+# Nets that the repair changes get parasitics estimated from placement; the others keep
+# the extracted ones. The global-route source fails here on nets whose guides, read back
+# from the routed database, miss pins (RSZ-0074). Set after the buffers above, since
+# insert_buffer stops on a floating-point exception in the detailed placer's legality
+# check once a source is set.
+est::set_parasitics_src placement
+
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+
+# scan_en and test_mode are constants in every mode's SDC, and repair_design leaves a
+# constant net alone, so the 7,297 scan-enable pins kept one driver (flow-run10). Their
+# case analysis is lifted for the electrical repair and set again, as the hi SDC has it,
+# before timing repair.
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin 10 -cap_margin 10 -verbose
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+eco_report "after repair_design"
+
+# No setup repair: in eco-run5 it reached -0.268 ns in this view, with placement
+# estimates on the nets it changed, and sign-off then read -2.252 ns with TNS -106 ns
+# against flow-run10's -2.360 and -71 ns. The setup miss stays for the placement.
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0.0 -verbose
+eco_report "after hold repair"
+
+detailed_placement
+check_placement
+write_db $::env(RESULTS_DIR)/eco_hi.odb

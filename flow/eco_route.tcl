@@ -1,0 +1,75 @@
+# ECO ON THE ROUTED DATABASE, THIRD SESSION: HOLD IN SHIFT, THEN ROUTING
+#
+# Reads the second session's repaired database (flow/eco.tcl) with the shift SDC and
+# repairs hold there: in shift every register runs on SCAN_CLK, so paths that hi bounds
+# without hold (APB to CORE, the scan inputs against a later tree) are timed for hold
+# only here (sign-off of the first ECO: -0.038 ns on scan_in[0], -0.014 ns from the APB
+# bridge to the CSR). Then every net of a new, moved or resized cell loses its wires, and
+# the design is routed again, globally for the guides of those nets and in detail.
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source [file join [file dirname [info script]] eco_common.tcl]
+
+read_db $::env(RESULTS_DIR)/eco_hi.odb
+# The first session's extraction; nets that the repair created have none and are timed with their
+# pin loads only, which is the optimistic side for setup and the safe side for hold.
+read_spef $::env(RESULTS_DIR)/eco_input.spef
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SHIFT_SDC)
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+est::set_parasitics_src placement
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+
+eco_report "start (shift)"
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0.0 -verbose
+eco_report "after hold repair in shift"
+detailed_placement
+check_placement
+
+# NETS TO ROUTE AGAIN
+
+set block [ord::get_db_block]
+set file [open $::env(RESULTS_DIR)/eco_before.dict]
+set before [read $file]
+close $file
+set now [eco_instances]
+set nets [dict create]
+set changed 0
+dict for {name place} $now {
+  if {[dict exists $before $name] && [dict get $before $name] eq $place} continue
+  incr changed
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $nets] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: $changed cells new, moved or resized, [dict size $nets] nets to route again"
+
+# ROUTING
+
+# The global router routes the nets without wires, for their guides. Incremental global
+# routing from the guides kept in the database ran over 38 minutes in its maze stage on
+# the first ECO run; this takes under a minute.
+eco_routing_setup
+global_route -congestion_iterations 30 -verbose
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 30 -verbose 1
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+foreach sdc {5_route.sdc 6_1_fill.sdc} {
+  file copy -force $::env(RESULTS_DIR)/../$::env(ECO_INPUT)/6_final.sdc $::env(RESULTS_DIR)/$sdc
+}
