@@ -91,7 +91,10 @@ the clock tree.
        been high for the whole timeout.
      - switch simulation, stops at both levels and a restart within one
        synchronizer delay of t_f
-     - RTL passes (``make switch-sim``), netlist planned
+     - RTL passes (``make switch-sim``); flow-run10's routed netlist with
+       SDF cell delays passes at three CLK_OSC settings (``make
+       switch-sim-netlist``: CORE phases at least 4.80 ns, worst switch
+       12.10 CLK_OSC cycles); wire delays are not annotated
    * - R7
      - CLK_TS passed a root test mux, AND, OR and a second test mux (0.77 ns
        against 0.5 ns budgeted). The tree came to 2.87 ns, 3.01 ns with OCV,
@@ -102,8 +105,10 @@ the clock tree.
        planned at 2.4 ns (2.52 ns with OCV, 2.57 ns at most).
      - insertion-delay script on the routed database, ``hi`` and ``lo``,
        slow corner with OCV
-     - missed: 3.24 ns on the trial tree ctsexp-14, from 6.70 ns with the
-       stock tree; the trunk is buffered but not held to TopMetal1
+     - missed: 3.393 ns (hi) and 3.377 ns (lo) on flow-run10's routed
+       database (commit 9c31e3b, ``make check-clocks``); 3.24 ns on the
+       trial tree ctsexp-14, from 6.70 ns with the stock tree; the trunk is
+       buffered but not held to TopMetal1
    * - R8
      - In SHIFT the CORE registers see about 2.3 ns of insertion, PCLK 0.9
        ns and the mux flops 0.35 ns, 1.95 ns of skew against 0.6 ns. In HI a
@@ -114,9 +119,10 @@ the clock tree.
        through the clock mux's own flops). No useful skew is planned.
      - skew script over every sink of each mode's clock, ``hi``, ``lo`` and
        ``shift``
-     - missed: 1.00 ns in each mode on the trial tree ctsexp-14, where the
-       roots in shift now arrive within CORE's own spread (2.77 ns
-       before the padding)
+     - missed: 1.034 ns in hi, lo and shift on flow-run10's routed
+       database (``make check-clocks``), where the roots in shift arrive
+       within CORE's own spread; 1.00 ns on the trial tree ctsexp-14 (2.77
+       ns before the padding)
    * - R9
      - An 80 um FIFO channel less two 20 um halos leaves 26,570 um2 for about
        23,000 um2 of cells (87%) under some 750 macro pins. The 100 um bank
@@ -126,8 +132,10 @@ the clock tree.
        um, macro to macro. The first global routes showed 120 um too small
        for the measured ingest logic, so the channels are 200 um.
      - floorplan check in CI, congestion map at global route
-     - floorplan check passes; global route without overflow in flow-run3
-       and flow-run4 (``runs/congestion.rst``)
+     - floorplan check passes; global route without overflow in flow-run3,
+       flow-run4 and flow-run7 (``runs/congestion.rst``); flow-run10
+       routed in detail with 0 violations at pass 8 once Metal4 was
+       blocked over the SRAMs (``runs/routing.rst``)
    * - R10
      - FIFO, a 150 um corridor, two banks and their halos need 2,482 to
        2,502 um against a 2,463 um core.
@@ -136,7 +144,10 @@ the clock tree.
        10 um apart: 2,382 um, which fits while the standard cells take at
        least 0.526 mm2. Below that the pass-through crosses the bank field.
      - outline derivation at the first synthesis, floorplan check
-     - passes: outline fixed at RTL freeze, corridor 222 um (flow-run4)
+     - outline fixed at RTL freeze, corridor 222 um (flow-run4); on
+       flow-run10's routed database (``make check-outline``) outline and
+       aspect 1.400 pass and utilization, 54.07% against 52% within 2
+       points, misses
    * - R11
      - Scan-enable and reset trees, about 850 clock buffers, hold cells on
        SRAM inputs and ties take about 3,300 of the 31,000 placed cells,
@@ -180,4 +191,7 @@ the clock tree.
        Glitch-free clock mux, steps 1 to 5).
      - switch simulation, with restarts at several phases of CLK_TS around
        ``force_lo``
-     - RTL passes (``make switch-sim``), netlist planned
+     - RTL passes (``make switch-sim``); flow-run10's routed netlist with
+       SDF cell delays passes at three CLK_OSC settings (``make
+       switch-sim-netlist``: CORE phases at least 4.80 ns, worst switch
+       12.10 CLK_OSC cycles); wire delays are not annotated

@@ -2,9 +2,11 @@ First full pass
 ===============
 
 This pass took the frozen RTL (commit f9508de) through scan stitching, the
-clock tree and global routing. Detailed routing, the GDS and the sign-off
-run on a routed database have not run yet. The pass was cut short by three
-problems that each cost a run, and the order of events is kept here.
+clock tree, global and detailed routing to a GDS (flow-run10), through an
+ECO on the routed database, and through the sign-off command and the own
+scripts. The order of events is kept here; the routing runs flow-run4 to
+flow-run10 have their own record in ``routing.rst``, and the worst paths of
+each mode stand in ``worst-paths.rst``.
 
 Runs
 ----
@@ -92,12 +94,89 @@ Own scripts on the global-route database of flow-run4
        in shift every root lies within CORE's spread (CORE 2.87 to 4.17 ns,
        the others 3.21 to 3.69 ns)
 
+flow-run10: the first routed database
+-------------------------------------
+
+flow-run10 (commit 9c31e3b) routed in detail from flow-run7's global route
+(``routing.rst``): 0 violations at pass 8, no antenna repair, then fill,
+extraction and GDS. Its global-route stage had repaired setup from -2.302
+to +0.060 ns and hold from -0.152 to 0 ns, with global-route parasitics.
+
+The sign-off run on it (``signoff run signoff/pct_evr.toml``, version 1.6d,
+all checks, 28 minutes with 8 jobs) ended FAIL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - lock, design, size, structure, equiv, rtl, crossings, bench,
+       coverage, mutants, gatesim, goals
+     - pass; coverage 99.6% of lines and 99.4% of branches, mutants 29 of
+       30 and 19 of 20
+   * - placement, macros, grid, routing, drc, lvs, parasitics, corners, ir,
+       power
+     - pass; 42,282 placed cells, 0 router violations, IR drop 0.18%,
+       48.6 mW on the workload in hi at the typical corner
+   * - clocks, sdc, constrained, exceptions
+     - pass; port registers within 0.46 ns of the mean arrival in hi and lo
+   * - slack
+     - fail: setup -2.360 ns in hi at the slow corner (151 endpoints); hold
+       -0.141 ns worst (``scan_in[0]``), in hi, lo (fast corner) and shift;
+       removal -0.087 ns on ``presetn`` in shift (``worst-paths.rst``)
+   * - electrical
+     - fail: ``scan_en`` drives 7,297 scan-enable pins with no buffer (slew
+       351 ns), 35 outputs over 300 fF, ``clkbuf_0_pclk_root`` drives 16
+       sinks against 8, one SRAM output 76 fF against 64 fF at the fast
+       corner, 15 ports meet logic with no buffer
+   * - antenna
+     - fail: 217 nets (the route stage skips antenna repair)
+   * - record
+     - error: ``runs/signoff.csv`` had no row yet
+
+Own scripts on flow-run10:
+
+.. list-table::
+   :header-rows: 1
+
+   * - script
+     - result
+   * - ``scripts/scan_shift.sh`` on the routed netlist
+     - SCAN PASS, 8 chains, longest 803 flops, 2,182 cycles (38 s); the
+       failing case (a chain that lost its last link) is rejected
+   * - ``scripts/xcheck.sh``
+     - XCHECK PASS, control outputs known from 200 ns to 12 us; the failing
+       case (a control flop without reset) is rejected
+   * - ``scripts/switch_sim.sh`` with SDF cell delays of the routed netlist
+     - three CLK_OSC settings pass: CORE phases at least 4.80 ns, worst
+       switch 12.10 CLK_OSC cycles (restart from high), port hold at least
+       4 old and 33 new edges; the failing case runs on the mux RTL
+   * - ``scripts/clock_report.tcl`` (routed parasitics)
+     - insertion 3.393 ns (hi) and 3.377 ns (lo) against 2.7 ns, hi/lo
+       difference 0.015 ns, skew 1.034 ns in hi, lo and shift against
+       0.6 ns; both failing cases are rejected. The script notes 517
+       drivers without parasitics, which were not looked into.
+   * - ``scripts/check_outline.tcl``
+     - outline, margins and aspect 1.400 pass; utilization 54.07% against
+       52% within 2 points fails; the failing case is rejected
+   * - ``scripts/layout_picture.tcl``
+     - ``pct_evr_route.png``: the logic sits in the FIFO channels, the
+       corridor and the bank channel, with the scorer south-west of the
+       bank field; the bands north-east and south-east stay empty
+
+ECO
+---
+
+``make eco`` repairs flow-run10's routed database in three sessions
+(``flow/eco_extract.tcl``, ``flow/eco.tcl``, ``flow/eco_route.tcl``). Six
+runs are recorded in ``eco.rst``. The ECO clears the electrical misses it
+aims at (``scan_en``, port buffers, the PCLK root's fanout) and the removal
+miss on ``presetn``, but it routes nearly the whole block again, and the new
+routes cost setup (-2.252 and -3.832 ns against -2.360 ns) and add hold
+misses in shift. The signed-off database therefore stays flow-run10's.
+
 Not run
 -------
 
-- Detailed routing, GDS and ``make signoff``: the sign-off command on the
-  routed database (timing in hi, lo and shift, layout, DRC, LVS, IR drop,
-  gate-level simulation, equivalence) and the own scripts on the routed
-  netlist.
 - The switch simulation reads cell delays only; Icarus did not finish with
   wire delays. Its failing case runs on the mux RTL, not on a netlist.

@@ -234,3 +234,18 @@ have taken another hour. The route stage now skips antenna repair
 (commit 9c31e3b), and flow-run10 reruns detailed routing from flow-run7's
 global route without it. Its antenna violations are left open for an ECO
 round that places diodes on the few nets that need them.
+
+flow-run10
+----------
+
+flow-run10 (commit 9c31e3b) repeats flow-run9's detailed route without the
+antenna rounds. It reached 0 violations at pass 8 in 1,112 s (17,749,
+3,830, 3,208, 264, 66, 42, 37, 37, then 0), the same sequence as
+flow-run9, and the route stage took 32 minutes with pin access and the
+router's antenna check::
+
+    [INFO ANT-0002] Found 217 net violations.
+    [INFO ANT-0001] Found 246 pin violations.
+
+Fill, extraction and GDS followed. Its sign-off is in ``first-pass.rst``,
+and the ECO that repairs it in ``eco.rst``.

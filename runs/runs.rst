@@ -7,7 +7,8 @@ clocks and placement parasitics; later rows say where their figures come
 from. Area is standard-cell area without macros (1,581,034 um2). Records:
 ``trial-lanes.rst`` (lane count), ``mutants.rst`` (mutation runs),
 ``clock-tree.rst`` (clock tree), ``congestion.rst`` (global route) and
-``first-pass.rst`` (the routed database and its sign-off).
+``first-pass.rst`` (the routed database and its sign-off), ``routing.rst``
+(detailed routing) and ``eco.rst`` (the ECO on the routed database).
 
 .. list-table::
    :header-rows: 1
@@ -173,6 +174,76 @@ from. Area is standard-cell area without macros (1,581,034 um2). Records:
      - 
      - 0
      - 0 at pass 8; 101 after the first antenna round (781 diodes), 14 antenna nets left
+     - 
+   * - flow-run10
+     - 9c31e3b, from flow-run7's global route
+     - routed, GDS, full sign-off run (FAIL)
+     - 42,282
+     - -2.360 (sign-off, slow corner, extracted)
+     - -70.97 (151 endpoints)
+     - -0.141 (shift, scan_in[0])
+     - 0 (flow-run7)
+     - 0 router violations; drc and lvs pass
+     - 879,521
+   * - eco-run1
+     - uncommitted draft of flow/eco.tcl, on flow-run10
+     - repair, then incremental global route stopped after 38 min
+     - 
+     - +0.073 (ECO's view, flow's extraction)
+     - 
+     - 
+     - not finished
+     - not run
+     - 
+   * - eco-run2
+     - as eco-run1, full global route
+     - routed (0 violations at pass 8), ``--only slack,electrical``
+     - 
+     - -2.548 (sign-off, slow corner)
+     - -66.02 (135 endpoints)
+     - -0.038 (shift, scan_in[0])
+     - 0
+     - 0 router violations
+     - 
+   * - eco-run3
+     - uncommitted, extraction scaled by 1.12
+     - repair to -0.268 (ECO's view), detailed route failed (DRT-1010)
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - not run
+     - 
+   * - eco-run4
+     - uncommitted, extraction in its own session
+     - detailed route failed in pass 3 (DRT-0206, a pin swap)
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - not run
+     - 
+   * - eco-run5
+     - uncommitted, pin swaps with each cell's nets compared
+     - routed (0 violations), ``--only slack,electrical``
+     - 
+     - -2.252 (sign-off, slow corner)
+     - -106.4 (182 endpoints)
+     - -0.140 (shift, pt_in_data[7])
+     - 0
+     - 0 router violations
+     - 
+   * - eco-run6
+     - as committed in flow/eco*.tcl: clock nets kept, no setup repair
+     - routed (0 violations), ``--only slack,electrical``
+     - 
+     - -3.832 (sign-off, slow corner)
+     - -312.6 (559 endpoints)
+     - -0.150 (shift, pt_in_data[0])
+     - 0
+     - 0 router violations
      - 
 
 flow-run3 was stopped because a clock-gate clone had lost its clock in the

@@ -9,16 +9,20 @@ stream. A 129-bit storage-link bus passes through on its own clock. It is one
 flat IHP SG13G2 block with nine SRAMs, run at 100 MHz (hi), 50 MHz (lo) and
 scan shift at 25 MHz, on one layout.
 
-![flow-run4 after the clock tree](runs/pct_evr_cts.png)
+![flow-run10, routed](runs/pct_evr_route.png)
 
-The block is **not signed off**. flow-run10 (commit 9c31e3b) is the first
-routed database and GDS: detailed routing clean at pass 8, no antenna
-repair. Its sign-off run passed drc, lvs, ir, power, clocks, routing, rtl,
-gatesim and equiv, and failed slack (setup -2.36 ns in hi, hold to -0.14 ns
-on one scan input), electrical (scan_en unbuffered) and antenna (217 nets);
-mutants, goals and record had not been judged when the pass stopped. Every
-figure below names the run that made it. Open items stand
-in `signoff/pending` and in `runs/first-pass.rst`.
+The block is **not signed off**. flow-run10 (commit 9c31e3b) is the routed
+database and GDS that is judged and handed over: detailed routing clean at
+pass 8, no antenna repair. Its full sign-off run (`signoff run
+signoff/pct_evr.toml --record`, recorded in `runs/signoff.csv`) passes
+every check but three, which stand in `signoff/pending`: slack (setup
+-2.360 ns in hi at the slow corner, in the scorer; hold down to -0.141 ns
+on one scan input; removal -0.087 ns on `presetn` in shift), electrical
+(`scan_en` unbuffered, 35 outputs over 300 fF, one clock buffer with fanout
+16) and antenna (217 nets). An ECO stage (`make eco`) clears the electrical
+items but routes the block again and loses setup, so it is not yet used
+(`runs/eco.rst`). The own scripts miss insertion delay, skew and
+utilization (below). Every figure below names the run that made it.
 
 **RTL freeze.** The RTL is frozen at commit f9508de, its last change; the
 freeze is declared by the commit that adds this paragraph. Later RTL changes need
@@ -29,24 +33,31 @@ Outline): core 2,523.84 x 1,803.06 um, die 2,559.36 x 1,840.86 um (4.711 mm2).
 
 ## Targets
 
+flow-run10 is flow-run10's routed database (commit 9c31e3b); its sign-off
+run is the one recorded in `runs/signoff.csv`, and the own scripts ran on
+the same database.
+
 | target | specification | measured | run |
 |---|---|---|---|
-| throughput, cycles per history | 4.0 or less | 3.0 | bench workload, signoff run fn-s3 (commit 1e4d60e) |
-| coverage, lines and branches | 90% each | 99.6%, 99.2% | fn-s3, and CI from commit 1e4d60e on |
-| mutants caught (general, control) | 85%, 70% | 27 of 30, 16 of 20 | fn-s3 |
-| setup and hold in hi at global route (5% OCV, both corners, global-route parasitics) | no violation | +0.002 ns, +0.002 ns | flow-run4 |
-| global-route overflow | none | 0 | flow-run3, flow-run4 |
-| routed database and GDS | exist | not reached: detailed routing of flow-run4 stalled near 1,000 violations (969 after pass 10, mostly Metal4 shorts) | flow-run4 |
-| CORE insertion delay in hi, lo | 2.7 ns | 3.71 ns, 3.70 ns, missed (placement parasitics) | flow-run4 global-route database, `scripts/clock_report.tcl` |
-| hi/lo difference at interface registers | 0.3 ns | 0.017 ns | flow-run4, as above |
-| skew in hi, lo, shift | 0.6 ns | 1.30 ns each, missed | flow-run4, as above |
-| scan chains | 8, balanced within 10% | 8 of 802 to 803 flops, 9 lockup latches | flow-run4 placement |
-| scan shift through every chain | every chain shifts | pass on flow-run4's global-route netlist, and on the placed netlist in CI | `scripts/scan_shift.sh`, CI on commit 77e917f |
-| clock switch phases and time | no phase under 4.5 ns, 16 CLK_OSC cycles | 4.81 ns, 12.93 cycles on the clock-tree netlist of flow-run3 with SDF cell delays; 5.0 ns, 13.0 cycles on the mux RTL | `scripts/switch_sim.sh`, commit d7514d6 |
-| no unknown control output after reset | none | pass on flow-run4's global-route netlist | `scripts/xcheck.sh` |
-| placed cells | about 31,000 | 37,010 (SCORE_LANES = 2) | ci-e26c4e9, missed |
-| utilization, outline | 52%, 1.4:1 | outline 1.400; routed utilization not yet measured | flow-run4 |
-| setup and hold in hi, lo, shift, signed off; IR drop; DRC; LVS | as the specification | not run | |
+| throughput, cycles per history | 4.0 or less | 3.0 | bench workload, sign-off run of flow-run10 |
+| coverage, lines and branches | 90% each | 99.6%, 99.4% | sign-off run of flow-run10, and CI from commit 1e4d60e on |
+| mutants caught (general, control) | 85%, 70% | 29 of 30, 19 of 20 | sign-off run of flow-run10 |
+| setup in hi, lo, shift (5% OCV, extracted) | no violation | hi -2.360 ns (151 endpoints), lo +4.217 ns, shift +16.671 ns; missed in hi | sign-off run of flow-run10 |
+| hold in hi, lo, shift | no violation | hi -0.052 ns, lo -0.010 ns (fast), shift -0.141 ns; missed | sign-off run of flow-run10 |
+| electrical (slew, capacitance, fanout, port buffers) | no violation | missed: `scan_en` unbuffered, 35 outputs over 300 fF, fanout 16 on one clock buffer | sign-off run of flow-run10 |
+| antenna | no violation | 217 nets, missed (no antenna repair) | sign-off run of flow-run10 |
+| DRC, LVS, IR drop, routing | clean, 3% drop | clean, clean, 0.18%, 0 violations | sign-off run of flow-run10 |
+| power on the workload (hi, typical) | reported | 48.6 mW | sign-off run of flow-run10 |
+| global-route overflow | none | 0 | flow-run7 (global route of flow-run10) |
+| CORE insertion delay in hi, lo | 2.7 ns | 3.393 ns, 3.377 ns, missed | `make check-clocks` on flow-run10 |
+| hi/lo difference at interface registers | 0.3 ns | 0.015 ns | `make check-clocks` on flow-run10 |
+| skew in hi, lo, shift | 0.6 ns | 1.034 ns each, missed | `make check-clocks` on flow-run10 |
+| scan chains | 8, balanced within 10% | 8 of 802 to 803 flops, 9 lockup latches | flow-run4 placement, unchanged in flow-run10 |
+| scan shift through every chain | every chain shifts | pass, 2,182 cycles | `scripts/scan_shift.sh` on flow-run10's netlist; placed netlist in CI |
+| clock switch phases and time | no phase under 4.5 ns, 16 CLK_OSC cycles | 4.80 ns, 12.10 cycles (SDF cell delays, no wire delays) | `make switch-sim-netlist` on flow-run10 |
+| no unknown control output after reset | none | pass | `make xcheck` on flow-run10 |
+| placed cells | about 31,000 | 42,282 (SCORE_LANES = 2), missed | flow-run10 |
+| utilization, outline | 52% within 2 points, 1.4:1 | 54.07%, missed; aspect 1.400 | `make check-outline` on flow-run10 |
 
 Runs and their records are in `runs/`.
 
@@ -82,6 +93,8 @@ and is made from committed files.
   scripts, each with its failing case: scan shift, four-state simulation,
   clock insertion delay and skew, utilization and outline, and the clock
   switch simulation on the routed netlist. Only SIGNOFF PASS is sign-off.
+- `make eco` runs the ECO on the routed database into the eco variant;
+  `make signoff FINAL_VARIANT=eco` judges that variant instead.
 - `make switch-sim` runs the clock switch simulation on the mux RTL, and
   `make switch-sim-test` shows it failing on an unsafe mux.
 - `make place` runs synthesis, floorplan and placement. `make report-place`
