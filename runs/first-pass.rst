@@ -134,6 +134,12 @@ all checks, 28 minutes with 8 jobs) ended FAIL:
    * - record
      - error: ``runs/signoff.csv`` had no row yet
 
+A second full run on the same database with ``--record`` (commit c89790b,
+28 minutes) gave the same figures (setup -2.3595 ns, hold -0.14096 ns,
+48.575 mW), wrote them to ``runs/signoff.csv`` and ended SIGNOFF OPEN: 26
+checks pass, and slack, electrical and antenna fail and stand in
+``signoff/pending``.
+
 Own scripts on flow-run10:
 
 .. list-table::

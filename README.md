@@ -14,8 +14,9 @@ scan shift at 25 MHz, on one layout.
 The block is **not signed off**. flow-run10 (commit 9c31e3b) is the routed
 database and GDS that is judged and handed over: detailed routing clean at
 pass 8, no antenna repair. Its full sign-off run (`signoff run
-signoff/pct_evr.toml --record`, recorded in `runs/signoff.csv`) passes
-every check but three, which stand in `signoff/pending`: slack (setup
+signoff/pct_evr.toml --record`, recorded in `runs/signoff.csv`, verdict
+SIGNOFF OPEN) passes 26 checks and fails three, which stand in
+`signoff/pending`: slack (setup
 -2.360 ns in hi at the slow corner, in the scorer; hold down to -0.141 ns
 on one scan input; removal -0.087 ns on `presetn` in shift), electrical
 (`scan_en` unbuffered, 35 outputs over 300 fF, one clock buffer with fanout
