@@ -186,3 +186,14 @@ Not run
 
 - The switch simulation reads cell delays only; Icarus did not finish with
   wire delays. Its failing case runs on the mux RTL, not on a netlist.
+
+Weaknesses known and not mended:
+
+- The route stage's hash covers its scripts but not the Makefile's route
+  settings (``DETAILED_ROUTE_END_ITERATION``, ``SKIP_ANTENNA_REPAIR_POST_DRT``),
+  so a change to those alone does not route again. The ECO stage hashes
+  its settings.
+- ``scripts/clock_report.tcl`` notes 517 drivers without parasitics on the
+  routed database; which nets they drive was not looked into.
+- The ECO rips every net of a cell that has a pin on a changed net, so the
+  scan-enable tree reroutes nearly the whole block (``eco.rst``).
