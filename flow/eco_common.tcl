@@ -25,8 +25,8 @@ proc eco_routing_setup {} {
 }
 
 # Name, location, cell and the net on each pin of every instance, to find later what the
-# ECO changed. The nets count as well, since pin swapping reconnects a cell in place
-# (eco-run4 left a net's old wire on the pin it had lost, DRT-0206).
+# ECO changed. The nets count as well, since a repair reconnects cells in place (eco-run4
+# left a net's old wire on a pin it had lost to a pin swap, DRT-0206).
 proc eco_instances {} {
   set found [dict create]
   foreach inst [[ord::get_db_block] getInsts] {

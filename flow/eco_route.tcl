@@ -37,17 +37,32 @@ set file [open $::env(RESULTS_DIR)/eco_before.dict]
 set before [read $file]
 close $file
 set now [eco_instances]
+# A net is routed again where a cell on it is new, moved or resized, or where a pin left or
+# joined it; the other nets of a touched cell keep their wires. (eco-run6 rerouted every
+# net of a touched cell, 21,548 nets, since the scan-enable tree reaches every scan flop.)
 set nets [dict create]
 set changed 0
+proc mark {nets_var name} {
+  upvar $nets_var nets
+  if {$name eq ""} return
+  set net [[ord::get_db_block] findNet $name]
+  if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+    dict set nets $name $net
+  }
+}
 dict for {name place} $now {
-  if {[dict exists $before $name] && [dict get $before $name] eq $place} continue
-  incr changed
-  foreach iterm [[$block findInst $name] getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-      dict set nets [$net getName] $net
+  lassign $place x y master pins
+  if {[dict exists $before $name]} {
+    lassign [dict get $before $name] x0 y0 master0 pins0
+    if {$x == $x0 && $y == $y0 && $master eq $master0} {
+      foreach pin $pins pin0 $pins0 {
+        if {$pin ne $pin0} { mark nets $pin; mark nets $pin0 }
+      }
+      continue
     }
   }
+  incr changed
+  foreach pin $pins { mark nets $pin }
 }
 foreach net [dict values $nets] {
   set wire [$net getWire]

@@ -149,27 +149,50 @@ Sign-off (``--only slack,electrical``):
 - capacitance over the limit on 40 pins (SRAM outputs up to 204.5 fF),
   slew on 21.
 
-Diagnosis: the ECO rips every net of a cell that has a pin on a changed
-net. The scan-enable tree moves the SCE pin of every scan flop to a new
+Diagnosis at this point: the ECO rips every net of a cell that has a pin
+on a changed net. The scan-enable tree moves the SCE pin of every scan flop to a new
 net, so about 11,500 cells and 21,500 nets, nearly the whole block, are
 routed again, the global router routing them around the wires that remain.
 The new routes are longer than flow-run10's: the scorer's cone loses 1.5
 ns and SRAM outputs reach 200 fF. The misses that flow-run10 did not have
 come from this rerouting, not from the repair.
 
+eco-run7: only the changed nets
+-------------------------------
+
+eco-run7 marks a net for routing only where a cell on it is new, moved or
+resized, or where a pin left or joined it: 4,129 cells and 6,283 nets
+(eco-run6: 21,548). Detailed routing reached 0 violations at pass 8, but
+it started from 17,527 violations, as many as a route from scratch
+(flow-run10: 17,749), so the router seems to draw every net again, not only
+those without wires; how it treats the wires it is given was not looked
+into. ``signoff run -D variant=eco --only slack,electrical``:
+
+- hold and removal pass in hi, lo and shift at every corner (worst hold
+  +0.027 ns), the pass-through misses of eco-run5 and eco-run6 gone;
+  ``scan_en``, port buffers and fanout pass;
+- setup in hi at the slow corner -3.644 ns, 345 endpoints, -194.5 ns in
+  all;
+- slew over the limit on 22 pins (3.42 ns worst), capacitance on 45
+  (415 fF worst, a placement buffer).
+
 Where this leaves the ECO
 -------------------------
 
-The ECO does not yet improve on flow-run10, so the signed-off database is
-still flow-run10's (``FINAL_VARIANT = base`` in the Makefile; ``signoff
+The ECO clears hold, removal and the ``scan_en``, port and fanout items,
+but every routed ECO so far has lost setup against flow-run10 (-2.252,
+-3.832 and -3.644 ns against -2.360 ns) and kept or added slew and
+capacitance misses. It does not yet improve on flow-run10, so the
+signed-off database is still flow-run10's (``FINAL_VARIANT = base`` in the Makefile; ``signoff
 run -D variant=eco`` judges the ECO). What it showed to work: the port
 buffers, the ``scan_en`` tree, the PCLK root split and the delay cell on
 ``presetn`` clear the electrical and removal misses they aimed at, and
 the extraction of ``flow/eco_extract.tcl`` agrees with sign-off to 0.02 ns
 on flow-run10. Not done, and next:
 
-- rip only the nets whose pins changed, not every net of a touched cell,
-  so that routing keeps flow-run10's wires elsewhere;
+- make the detailed router keep flow-run10's wires on the nets that did
+  not change (eco-run7 rips only the changed nets, yet routing starts from
+  as many violations as a full route);
 - setup: the repair in the ECO sees its own new nets with placement
   estimates and overrates them (eco-run5); the scorer's cone needs a
   placement that keeps it together, or a second ECO pass on routed

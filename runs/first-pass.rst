@@ -174,12 +174,11 @@ ECO
 ---
 
 ``make eco`` repairs flow-run10's routed database in three sessions
-(``flow/eco_extract.tcl``, ``flow/eco.tcl``, ``flow/eco_route.tcl``). Six
+(``flow/eco_extract.tcl``, ``flow/eco.tcl``, ``flow/eco_route.tcl``). Seven
 runs are recorded in ``eco.rst``. The ECO clears the electrical misses it
-aims at (``scan_en``, port buffers, the PCLK root's fanout) and the removal
-miss on ``presetn``, but it routes nearly the whole block again, and the new
-routes cost setup (-2.252 and -3.832 ns against -2.360 ns) and add hold
-misses in shift. The signed-off database therefore stays flow-run10's.
+aims at (``scan_en``, port buffers, the PCLK root's fanout), and in
+eco-run7 every hold and removal miss, but the block is routed again and
+the new routes cost setup (-2.252 to -3.832 ns against -2.360 ns). The signed-off database therefore stays flow-run10's.
 
 Not run
 -------
@@ -195,5 +194,6 @@ Weaknesses known and not mended:
   its settings.
 - ``scripts/clock_report.tcl`` notes 517 drivers without parasitics on the
   routed database; which nets they drive was not looked into.
-- The ECO rips every net of a cell that has a pin on a changed net, so the
-  scan-enable tree reroutes nearly the whole block (``eco.rst``).
+- The ECO's detailed routing starts from as many violations as a route
+  from scratch, even with only the changed nets ripped, and every routed
+  ECO has lost setup (``eco.rst``).

@@ -236,12 +236,22 @@ from. Area is standard-cell area without macros (1,581,034 um2). Records:
      - 0 router violations
      - 
    * - eco-run6
-     - as committed in flow/eco*.tcl: clock nets kept, no setup repair
+     - 7308af3: clock nets kept, no setup repair
      - routed (0 violations), ``--only slack,electrical``
      - 
      - -3.832 (sign-off, slow corner)
      - -312.6 (559 endpoints)
      - -0.150 (shift, pt_in_data[0])
+     - 0
+     - 0 router violations
+     - 
+   * - eco-run7
+     - as eco-run6, only the changed nets routed again
+     - routed (0 violations), ``--only slack,electrical``
+     - 
+     - -3.644 (sign-off, slow corner)
+     - -194.5 (345 endpoints)
+     - +0.027 (no miss in any mode)
      - 0
      - 0 router violations
      - 

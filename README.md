@@ -20,8 +20,9 @@ SIGNOFF OPEN) passes 26 checks and fails three, which stand in
 -2.360 ns in hi at the slow corner, in the scorer; hold down to -0.141 ns
 on one scan input; removal -0.087 ns on `presetn` in shift), electrical
 (`scan_en` unbuffered, 35 outputs over 300 fF, one clock buffer with fanout
-16) and antenna (217 nets). An ECO stage (`make eco`) clears the electrical
-items but routes the block again and loses setup, so it is not yet used
+16) and antenna (217 nets). An ECO stage (`make eco`) clears the `scan_en`,
+port and fanout items and every hold and removal miss (eco-run7), but the
+block is routed again and loses setup (-3.644 ns), so it is not yet used
 (`runs/eco.rst`). The own scripts miss insertion delay, skew and
 utilization (below). Every figure below names the run that made it.
 
