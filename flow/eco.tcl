@@ -3,8 +3,9 @@
 # Repairs the routed database against the parasitics of flow/eco_extract.tcl: buffers at
 # the ports that meet logic directly, a clock buffer level where a tree buffer drives more
 # than eight sinks, a delay cell ahead of the APB reset synchronizer, slew, capacitance
-# and fanout (repair_design) and hold (repair_timing), with the clock nets left alone. Writes the repaired,
-# unrouted changes for flow/eco_route.tcl, which repairs hold in shift and routes.
+# and fanout (repair_design) and hold (repair_timing), with the clock nets left alone.
+# Writes the repaired, unrouted changes for flow/eco_route.tcl, which repairs hold in
+# shift and routes.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] eco_common.tcl]
@@ -15,7 +16,6 @@ load_design $input/6_final.odb $input/6_final.sdc
 set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 set file [open $::env(RESULTS_DIR)/eco_before.dict w]
 puts $file [eco_instances]
 close $file

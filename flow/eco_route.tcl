@@ -4,16 +4,16 @@
 # repairs hold there: in shift every register runs on SCAN_CLK, so paths that hi bounds
 # without hold (APB to CORE, the scan inputs against a later tree) are timed for hold
 # only here (sign-off of the first ECO: -0.038 ns on scan_in[0], -0.014 ns from the APB
-# bridge to the CSR). Then every net of a new, moved or resized cell loses its wires, and
-# the design is routed again, globally for the guides of those nets and in detail.
+# bridge to the CSR). Then the nets that the ECO changed lose their wires, and the design
+# is routed again, globally for the guides of those nets and in detail.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source [file join [file dirname [info script]] eco_common.tcl]
 
 read_db $::env(RESULTS_DIR)/eco_hi.odb
-# The first session's extraction; nets that the repair created have none and are timed with their
-# pin loads only, which is the optimistic side for setup and the safe side for hold.
+# The first session's extraction; nets that the repair created have none and are timed
+# with their pin loads only, the optimistic side for setup and the safe side for hold.
 read_spef $::env(RESULTS_DIR)/eco_input.spef
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SHIFT_SDC)
@@ -32,7 +32,6 @@ check_placement
 
 # NETS TO ROUTE AGAIN
 
-set block [ord::get_db_block]
 set file [open $::env(RESULTS_DIR)/eco_before.dict]
 set before [read $file]
 close $file

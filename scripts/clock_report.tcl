@@ -6,10 +6,7 @@ proc setting {name default} {
 }
 
 # The signed-off database: FINAL_RESULTS from the Makefile, else the base variant.
-set results build/flow/results/ihp-sg13g2/pct_evr/base
-if {[info exists ::env(FINAL_RESULTS)] && $::env(FINAL_RESULTS) ne ""} {
-  set results $::env(FINAL_RESULTS)
-}
+set results [setting FINAL_RESULTS build/flow/results/ihp-sg13g2/pct_evr/base]
 set database [setting CLOCK_DB $results/6_final.odb]
 set parasitics [setting CLOCK_SPEF $results/6_final.spef]
 set threads [setting CLOCK_THREADS 4]
