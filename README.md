@@ -54,7 +54,7 @@ the same database.
 | CORE insertion delay in hi, lo | 2.7 ns | 3.393 ns, 3.377 ns, missed | `make check-clocks` on flow-run10 |
 | hi/lo difference at interface registers | 0.3 ns | 0.015 ns | `make check-clocks` on flow-run10 |
 | skew in hi, lo, shift | 0.6 ns | 1.034 ns each, missed | `make check-clocks` on flow-run10 |
-| scan chains | 8, balanced within 10% | 8 of 802 to 803 flops, 9 lockup latches | flow-run4 placement, unchanged in flow-run10 |
+| scan chains | 8, balanced within 10% | 8 of 802 to 803 flops, 9 lockup latches | scan stitching report of flow-run10 |
 | scan shift through every chain | every chain shifts | pass, 2,182 cycles | `scripts/scan_shift.sh` on flow-run10's netlist; placed netlist in CI |
 | clock switch phases and time | no phase under 4.5 ns, 16 CLK_OSC cycles | 4.80 ns, 12.10 cycles (SDF cell delays, no wire delays) | `make switch-sim-netlist` on flow-run10 |
 | no unknown control output after reset | none | pass | `make xcheck` on flow-run10 |
