@@ -121,3 +121,10 @@ load_ff = 20
 [[goal]]
 figure = "bench_cycles_per_history"
 max = 4.0
+
+# OUTLINE
+
+# Fixed at RTL freeze: a 1.4:1 die around the core that 52% utilization gives.
+[[goal]]
+figure = "die_area_um2"
+max = 4715000
