@@ -16,7 +16,7 @@ module pair_former #(
   output logic [3:0]      rear_count,
   output logic            rear_load,
   output logic [9*52-1:0] rear_pairs,
-  output logic [51:0]     front_operand,
+  output logic [LANES-1:0][51:0] front_operand,   // one copy per lane
   output logic            operand_valid,   // the operand registers hold a pairing
   output logic            operand_first,
   output logic            operand_last,
@@ -535,12 +535,21 @@ module pair_former #(
     .gated_clk   (operand_clock)
   );
 
-  always_ff @(posedge operand_clock or negedge rst_n) begin
-    if (!rst_n) begin
-      front_operand <= '0;
-    end else begin
-      front_operand <= front_selected;
+  // Each lane gets its own copy of the register, so that no single flop drives the residual
+  // adders of every lane. The keep stops synthesis from merging the copies back into one.
+  for (genvar l = 0; l < LANES; l++) begin : g_operand
+    logic [51:0] lane_operand;
+
+    (* keep *)
+    always_ff @(posedge operand_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        lane_operand <= '0;
+      end else begin
+        lane_operand <= front_selected;
+      end
     end
+
+    assign front_operand[l] = lane_operand;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

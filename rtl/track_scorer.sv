@@ -22,19 +22,19 @@ module track_scorer #(
 
   localparam int LANE_LATENCY = 3;
 
-  logic                offer_active;
-  logic [2:0]          rear_group;
-  logic [3:0]          rear_count;
-  logic                rear_load;
-  logic [9*52-1:0]     rear_pairs;
-  logic [51:0]         front_operand;
-  logic                operand_valid;
-  logic                operand_first;
-  logic                operand_last;
-  logic                pairs_idle;
-  logic                minimum_idle;
-  logic [LANES-1:0]    chi_valid;
-  logic [25*LANES-1:0] chi;
+  logic                   offer_active;
+  logic [2:0]             rear_group;
+  logic [3:0]             rear_count;
+  logic                   rear_load;
+  logic [9*52-1:0]        rear_pairs;
+  logic [LANES-1:0][51:0] front_operand;   // lane l reads copy l
+  logic                   operand_valid;
+  logic                   operand_first;
+  logic                   operand_last;
+  logic                   pairs_idle;
+  logic                   minimum_idle;
+  logic [LANES-1:0]       chi_valid;
+  logic [25*LANES-1:0]    chi;
 
   pair_former #(
     .LANES (LANES)
@@ -73,7 +73,7 @@ module track_scorer #(
       .rear_count    (rear_count),
       .rear_load     (rear_load),
       .rear_pairs    (rear_pairs),
-      .front_operand (front_operand),
+      .front_operand (front_operand[l]),
       .chi_valid     (chi_valid[l]),
       .chi           (chi[25*l +: 25])
     );
@@ -89,7 +89,7 @@ module track_scorer #(
     .operand_valid     (operand_valid),
     .operand_first     (operand_first),
     .operand_last      (operand_last),
-    .front_operand     (front_operand),
+    .front_operand     (front_operand[0]),
     .chi_valid         (chi_valid),
     .chi               (chi),
     .result_valid      (result_valid),
