@@ -101,7 +101,9 @@ Resets
    * - ``presetn``
      - PCLK
      - 160 ns
-     - Asserted alone only while CORE runs, and with ``rst_n`` otherwise.
+     - May be asserted alone at any time, also while CORE is stopped. An
+       APB access in progress is abandoned, and the registers keep their
+       values.
    * - ``rst_pt_n``
      - CLK_PT
      - 64 ns

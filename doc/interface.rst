@@ -313,6 +313,27 @@ arrive.
 - An access in progress when the bridge leaves ``presetn`` is served as if
   it had started in the first cycle after the release.
 
+``presetn`` reaches both ends of the handshake, so that no request that it
+withdraws can be taken later:
+
+- In the bridge it clears the request, the tag and the timeout state. The
+  request word (address, write flag and write data) has no reset and holds
+  until the next request.
+- In the core it clears the request synchronizer at once, without a CORE
+  edge, and releases it two or three CORE edges after the pin rises. A
+  request that the core had seen but not taken when CORE stopped is
+  therefore gone when CORE restarts.
+- A core access that coincides with the assertion reads the steady request
+  word, so it is the abandoned access, performed in full. A table access
+  that the core had taken sees its request fall and ends without an
+  acknowledge.
+- An acknowledge that is high when ``presetn`` comes, also one held by a
+  stopped CORE, only delays the next request, because the bridge raises
+  none until it has seen the acknowledge low.
+
+After the release the core takes only a request raised after it, and
+acknowledges it with that request's tag and data.
+
 Pass-through
 ------------
 
@@ -370,12 +391,15 @@ in any order.
        bank clear.
    * - ``presetn``
      - 160 ns
-     - Abandons an APB access in progress. A request already handed to the
-       core may still be performed, and its acknowledge is discarded. The
-       core is not affected. Asserted alone only while CORE runs, and with
-       ``rst_n`` otherwise.
+     - Abandons an APB access in progress, with CORE running or stopped.
+       Clears the bridge and the core's request synchronizer (see APB
+       port). A request that the core had already taken may still be
+       performed, and its acknowledge is discarded. The registers are not
+       affected.
      - The bridge waits for any acknowledge of the abandoned request to
-       fall, then serves the next access.
+       fall, then serves the next access, which returns its own data.
+       While CORE is stopped that access ends with PSLVERR at the timeout
+       and is performed once CORE restarts.
    * - ``rst_pt_n``
      - 64 ns
      - Takes ``pt_out_valid`` and ``pt_out_data`` low at once. The two words
@@ -433,6 +457,12 @@ Where requests meet
        timeout stopped, until both bits are set again.
        ``STATUS.pipeline_idle`` stays low meanwhile. Histories already past
        the builder are binned or rejected as usual.
+   * - APB access outstanding when ``presetn`` is asserted, with CORE
+       running or stopped
+     - It is abandoned. It may have been performed, or may still be
+       performed if the core had taken it, and its acknowledge completes no
+       later access. The first access after CORE restarts returns its own
+       data, or ends with PSLVERR by the timeout rule.
    * - APB access outstanding when ``rst_n`` is asserted
      - It is performed once the core leaves reset, on the reset state of the
        registers, and may have been performed before the reset as well. It

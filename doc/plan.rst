@@ -172,9 +172,10 @@ Resets
        source is enabled after release), the table-loaded bit, the banks
        (by the clear that follows)
    * - ``presetn``
-     - PCLK
+     - PCLK, CORE
      - 160 ns
-     - the APB bridge, its request, tag and timeout state
+     - the APB bridge, its request, tag and timeout state, and the core's
+       request synchronizer
    * - ``rst_pt_n``
      - CLK_PT
      - 64 ns
@@ -184,7 +185,8 @@ Each reset is asserted asynchronously and released through a two-flop
 synchronizer in each domain it reaches. Each minimum covers at least four
 cycles of the slowest clock that the reset reaches, so every synchronizer,
 pipeline and handshake sees the reset on a clock edge: PCLK for ``presetn``
-(160 ns), CLK_PT for ``rst_pt_n`` (64 ns) and CLK_OSC for ``rst_n`` (80 ns).
+(160 ns, which also covers its release on CORE), CLK_PT for ``rst_pt_n``
+(64 ns) and CLK_OSC for ``rst_n`` (80 ns).
 ``rst_n`` also clears the clock mux, which runs on both sources, and is given
 200 ns (ten CLK_OSC cycles) for margin. While ``rst_n`` is asserted both mux
 enables are low and CORE has no edges. After its release the mux enables the
@@ -201,13 +203,13 @@ What each reset alone does:
   outstanding during ``rst_n`` waits. It is performed once the core leaves
   reset, or ends with PSLVERR if that takes longer than the timeout. The
   pass-through is not affected.
-- ``presetn`` alone: an APB access in progress is abandoned. A request
-  already handed to the core may still be performed, and its acknowledge is
-  discarded. The core is not affected. If CORE is stopped while ``presetn``
-  is asserted, the core's request synchronizer can keep a stale request and
-  act on it when CORE restarts, reading address and data lines that the
-  bridge is changing. ``presetn`` is therefore asserted alone only while CORE
-  runs, and together with ``rst_n`` otherwise.
+- ``presetn`` alone: an APB access in progress is abandoned, with CORE
+  running or stopped. A request that the core had already taken may still
+  be performed, and its acknowledge is discarded. ``presetn`` also clears
+  the core's request synchronizer, at once and without a CORE edge, so that
+  a stopped CORE cannot keep a withdrawn request and take it on restart.
+  The registers are not affected. The first access after CORE restarts
+  returns its own data, or ends with PSLVERR by the timeout rule.
 - ``rst_pt_n`` alone: the pass-through outputs go low as soon as it is
   asserted, and the words in the two stages are lost. Nothing else is
   affected.
@@ -486,7 +488,12 @@ access that ended in PSLVERR may still have taken effect.
 
 The bridge starts a new request only after it has seen the acknowledge low.
 After ``presetn`` it therefore waits for any acknowledge of an abandoned
-request to fall before it issues the next one.
+request to fall before it issues the next one. ``presetn`` also clears the
+core's request synchronizer without a CORE edge and releases it through a
+synchronizer on CORE, so a request withdrawn while CORE is stopped is never
+taken when CORE restarts. The request word has no reset, so a take that
+meets the assertion of ``presetn`` reads it steady. "pct_evr ports and
+registers", section APB port, lists the cases.
 
 Pass-through
 ~~~~~~~~~~~~

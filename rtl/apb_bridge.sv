@@ -106,19 +106,13 @@ module apb_bridge (
 
   always_ff @(posedge pclk or negedge presetn) begin
     if (!presetn) begin
-      request         <= 1'b0;
-      request_tag     <= 1'b0;
-      request_write   <= 1'b0;
-      request_address <= '0;
-      request_wdata   <= '0;
-      retry           <= 1'b0;
+      request     <= 1'b0;
+      request_tag <= 1'b0;
+      retry       <= 1'b0;
     end else begin
       if (launch) begin
-        request         <= 1'b1;
-        request_tag     <= !request_tag;
-        request_write   <= pwrite;
-        request_address <= paddr;
-        request_wdata   <= pwdata;
+        request     <= 1'b1;
+        request_tag <= !request_tag;
       end else if (retry && !acknowledge_sync) begin
         request <= 1'b1;
         retry   <= 1'b0;
@@ -126,6 +120,16 @@ module apb_bridge (
         request <= 1'b0;
         retry   <= !acknowledge_match;
       end
+    end
+  end
+
+  // The request word has no reset. presetn also clears the core's request synchronizer at
+  // once, and a take that meets that clear then reads a word that holds still.
+  always_ff @(posedge pclk) begin
+    if (launch) begin
+      request_write   <= pwrite;
+      request_address <= paddr;
+      request_wdata   <= pwdata;
     end
   end
 

@@ -2,6 +2,7 @@
 module csr (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             bridge_rst_n,      // presetn, released on clk
   input  logic             scan_en,
   input  logic             request_async,
   input  logic             request_tag,
@@ -79,11 +80,18 @@ module csr (
 
   // REQUEST SYNCHRONIZER
 
+  // The bridge reset clears the synchronizer as well, also while clk is stopped. Otherwise a
+  // request that presetn withdrew could stay in it and be taken when clk restarts, on a word
+  // that the bridge is changing or with the tag of the bridge's next request.
+  logic request_rst_n;
+
+  assign request_rst_n = rst_n && bridge_rst_n;
+
   sync_bit #(
     .RESET_VALUE (1'b0)
   ) u_request_sync (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (request_rst_n),
     .data_async (request_async),
     .data_sync  (request_sync)
   );

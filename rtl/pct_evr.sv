@@ -119,6 +119,7 @@ module pct_evr #(
 
   logic core_rst_n;
   logic apb_rst_n;
+  logic request_rst_n;
   logic pt_rst_n;
 
   reset_sync u_core_reset (
@@ -133,6 +134,14 @@ module pct_evr #(
     .rst_async_n (presetn),
     .test_mode   (test_mode),
     .rst_sync_n  (apb_rst_n)
+  );
+
+  // presetn again, released on CORE, for the register side of the APB handshake
+  reset_sync u_request_reset (
+    .clk         (core_clk),
+    .rst_async_n (presetn),
+    .test_mode   (test_mode),
+    .rst_sync_n  (request_rst_n)
   );
 
   reset_sync u_pt_reset (
@@ -431,6 +440,7 @@ module pct_evr #(
   csr u_csr (
     .clk               (core_clk),
     .rst_n             (core_rst_n),
+    .bridge_rst_n      (request_rst_n),
     .scan_en           (scan_en),
     .request_async     (request),
     .request_tag       (request_tag),
