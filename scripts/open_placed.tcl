@@ -14,7 +14,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+source flow/rc.tcl
 
 # A setting of flow/config.mk, as written there
 proc flow_setting {name} {
