@@ -8,6 +8,11 @@ foreach inst [[ord::get_db_block] getInsts] {
 
 source [file join [file dirname [info script]] scan_clock_pads.tcl]
 
+# CLOCK BUFFER FANOUT
+
+source [file join [file dirname [info script]] repair_common.tcl]
+puts "cts: [split_clock_fanout split] clock buffers split to fanout 8"
+
 # REPAIR AGAINST THE BUILT TREE
 
 # The SDC's port delays follow the mean clock arrival once the tree exists.

@@ -9,6 +9,7 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] eco_common.tcl]
+source [file join [file dirname [info script]] repair_common.tcl]
 
 # ECO_INPUT names the variant whose final database is repaired.
 set input ../$::env(ECO_INPUT)
@@ -30,83 +31,11 @@ eco_report "start ($::env(ECO_INPUT), extracted and scaled by $::env(ECO_RC_SCAL
 
 remove_fillers
 
-# PORT BUFFERS
+# PORT BUFFERS, CLOCK FANOUT, APB RESET
 
-# Buffers and the delay cells of hold repair
-proc is_buffer {inst} {
-  return [regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]
-}
-
-proc box_centre {box} {
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
-}
-
-# Scan stitching connects scan_en, scan_in and the scan outputs after the flow's port
-# buffers were placed, so these ports meet scan flops and gates directly (sign-off of
-# flow-run10: 15 ports, scan_en unbuffered on 7,297 pins). Each gets a buffer at its pin;
-# for an input the port drives it, for an output it drives the port.
-set port_buffers 0
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-  set logic 0
-  foreach iterm [$net getITerms] {
-    if {![is_buffer [$iterm getInst]]} { set logic 1 }
-  }
-  if {!$logic} continue
-  insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$net getName]] \
-    -location [box_centre [$bterm getBBox]] -buffer_name eco_port_$port_buffers
-  puts "eco: port buffer on [$bterm getName]"
-  incr port_buffers
-}
-
-# CLOCK BUFFER FANOUT
-
-# The kit's Liberty allows a fanout of 8. A tree buffer that drives more gets one level
-# of buffers of its own cell, each driving at most eight of its sinks, taken in order of x.
-set clock_splits 0
-foreach inst [$block getInsts] {
-  if {![string match clkbuf_* [$inst getName]]} continue
-  set net [[$inst findITerm X] getNet]
-  if {$net eq "NULL"} continue
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    lappend loads [list [lindex [$iterm getAvgXY] 1] [$iterm getName]]
-  }
-  if {[llength $loads] <= 8} continue
-  set loads [lsort -integer -index 0 $loads]
-  set group 0
-  for {set first 0} {$first < [llength $loads]} {incr first 8} {
-    set pins [lmap load [lrange $loads $first [expr {$first + 7}]] {lindex $load 1}]
-    insert_buffer -buffer_cell [[$inst getMaster] getName] -net [get_nets [$net getName]] \
-      -load_pins [get_pins $pins] -buffer_name [$inst getName]_eco_$group \
-      -location [box_centre [$inst getBBox]]
-    incr group
-  }
-  puts "eco: [$inst getName] drove [llength $loads] sinks, now $group buffers"
-  incr clock_splits
-}
-
-# APB RESET SYNCHRONIZER
-
-# In shift, presetn releases the synchronizer's flops too soon after SCAN_CLK reaches
-# them (sign-off of flow-run10: removal -0.087 ns at the slow corner). The hi SDC that
-# this session times has no removal check on presetn, so a delay cell is placed ahead of
-# the two reset pins.
-set reset_pins {}
-foreach inst [$block getInsts] {
-  if {[string match u_apb_reset.*_stage* [$inst getName]] && [$inst findITerm RESET_B] ne "NULL"} {
-    lappend reset_pins [$inst getName]/RESET_B
-  }
-}
-if {[llength $reset_pins] != 2} {
-  error "eco: [llength $reset_pins] reset pins in u_apb_reset, expected 2"
-}
-set first [$block findInst [lindex [split [lindex $reset_pins 0] /] 0]]
-insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net [get_nets -of_objects [get_pins [lindex $reset_pins 0]]] \
-  -load_pins [get_pins $reset_pins] -buffer_name eco_apb_reset_delay -location [box_centre [$first getBBox]]
+set port_buffers [buffer_bare_ports eco]
+set clock_splits [split_clock_fanout eco]
+delay_apb_reset eco_apb_reset_delay
 
 # CLOCK NETS
 

@@ -12,22 +12,7 @@ read_db $::env(RESULTS_DIR)/../$::env(ECO_INPUT)/6_final.odb
 # the technology LEF's via resistances and about 11% more resistance and capacitance at
 # the slow corner (its wire capacitance, slow over typical, was 1.12 on flow-run10). The
 # ECO extracts the same way and scales by ECO_RC_SCALE.
-proc cut_resistances {lef} {
-  set tech [[ord::get_db] getTech]
-  set layer ""
-  set count 0
-  foreach line [split [read [set handle [open $lef]]] \n] {
-    if {[regexp {^\s*LAYER\s+(\S+)} $line -> name]} { set layer $name; set cut 0 }
-    if {[regexp {^\s*TYPE\s+CUT} $line]} { set cut 1 }
-    if {$layer ne "" && $cut && [regexp {^\s*RESISTANCE\s+([0-9.]+)\s*;} $line -> ohms]} {
-      [$tech findLayer $layer] setResistance $ohms
-      incr count
-    }
-  }
-  close $handle
-  if {$count < 6} { error "cut_resistances: $count cut layers with a resistance in $lef" }
-  return $count
-}
+source [file join [file dirname [info script]] cut_resistances.tcl]
 puts "eco: [cut_resistances $::env(TECH_LEF)] cut layers take the LEF's via resistance"
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 adjust_rc -res_factor $::env(ECO_RC_SCALE) -cc_factor $::env(ECO_RC_SCALE) -gndc_factor $::env(ECO_RC_SCALE)
