@@ -4,9 +4,11 @@
 # the core. The tree builder would then build a deep tree below each gate, which misses the
 # insertion-delay and skew targets. Each gate is split into clones that drive at most
 # gate_fanout flops that lie together, so that the gates become the leaves of one tree.
+# Four flops within 40 um load a gate with about 20 fF, which keeps its clock slew under
+# 0.11 ns at the typical corner with no buffer behind it.
 set block [ord::get_db_block]
-set gate_fanout 8
-set gate_span [expr {80 * [$block getDbUnitsPerMicron]}]
+set gate_fanout 4
+set gate_span [expr {40 * [$block getDbUnitsPerMicron]}]
 set gate_master [[ord::get_db] findMaster sg13g2_slgcp_1]
 
 # Recursive halving across the longer side of the bounding box, until a group has at most

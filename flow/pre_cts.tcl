@@ -10,3 +10,4 @@ proc ::repair_clock_inverters {args} {
 
 source [file join [file dirname [info script]] clock_trunk.tcl]
 source [file join [file dirname [info script]] gate_clone.tcl]
+source [file join [file dirname [info script]] clock_leaves.tcl]
