@@ -68,8 +68,11 @@ floorplan: $(STAMPS)/floorplan.done
 # Global placement, then the stock resize and detailed placement (under a minute), so
 # that the checks see a legal placement.
 
+PLACE_SCRIPTS = flow/place.tcl flow/scan.tcl flow/connect.tcl flow/pre_resize.tcl flow/post_resize.tcl \
+  flow/repair_common.tcl flow/rc.tcl
+
 $(STAMPS)/place.sum: $(STAMPS)/floorplan.done FORCE
-	@$(call update_sum,$(STAMPS)/floorplan.sum flow/place.tcl flow/scan.tcl flow/connect.tcl)
+	@$(call update_sum,$(STAMPS)/floorplan.sum $(PLACE_SCRIPTS))
 
 $(STAMPS)/place.done: $(STAMPS)/place.sum
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp \
@@ -81,7 +84,7 @@ place: $(STAMPS)/place.done
 # CLOCK TREE
 
 $(STAMPS)/cts.sum: $(STAMPS)/place.done FORCE
-	@$(call update_sum,$(STAMPS)/place.sum flow/pre_cts.tcl flow/clock_trunk.tcl flow/gate_clone.tcl flow/cts.tcl flow/scan_clock_pads.tcl constraints/pct_evr_hi.sdc)
+	@$(call update_sum,$(STAMPS)/place.sum flow/pre_cts.tcl flow/clock_trunk.tcl flow/gate_clone.tcl flow/clock_leaves.tcl flow/repair_common.tcl flow/cts.tcl flow/scan_clock_pads.tcl constraints/pct_evr_hi.sdc)
 
 $(STAMPS)/cts.done: $(STAMPS)/cts.sum
 	$(ORFS) do-4_1_cts do-4_cts
@@ -102,22 +105,28 @@ grt: $(STAMPS)/grt.done
 
 # DETAILED ROUTE
 
-$(STAMPS)/route.sum: $(STAMPS)/grt.done FORCE
-	@$(call update_sum,$(STAMPS)/grt.sum flow/pre_drt.tcl)
-
 # Passes stop at 30, where flow-run7 and flow-run8 had long reached their last few
-# violations. Antenna repair is left out: in flow-run9 its first round (217 violations,
-# 781 diodes) took an hour of detailed routing and left 101 violations and 14 antenna nets.
+# violations. The repair after detailed routing is left out: in flow-run9 its first round
+# (217 violations, 781 diodes) took an hour and left 101 violations and 14 antenna nets,
+# so antennas are repaired at global route. The settings go into the stage's hash.
+ROUTE_SETTINGS = PRE_DETAIL_ROUTE_TCL=$(PROJECT)/flow/pre_drt.tcl DETAILED_ROUTE_END_ITERATION=30 \
+  SKIP_ANTENNA_REPAIR_POST_DRT=1
+
+$(STAMPS)/route.sum: $(STAMPS)/grt.done FORCE
+	@$(call update_sum_with,$(STAMPS)/grt.sum flow/pre_drt.tcl,$(ROUTE_SETTINGS))
+
 $(STAMPS)/route.done: $(STAMPS)/route.sum
-	PRE_DETAIL_ROUTE_TCL=$(PROJECT)/flow/pre_drt.tcl DETAILED_ROUTE_END_ITERATION=30 SKIP_ANTENNA_REPAIR_POST_DRT=1 \
-	  $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ROUTE_SETTINGS) $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
 route: $(STAMPS)/route.done
 
 # FINAL DATABASE AND GDS
 
-$(STAMPS)/final.done: $(STAMPS)/route.done
+$(STAMPS)/final.sum: $(STAMPS)/route.done FORCE
+	@$(call update_sum,$(STAMPS)/route.sum flow/final.tcl flow/cut_resistances.tcl)
+
+$(STAMPS)/final.done: $(STAMPS)/final.sum
 	$(ORFS) do-finish
 	$(ORFS) do-gds
 	touch $@
@@ -134,7 +143,8 @@ final: $(STAMPS)/final.done
 ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/pct_evr/eco
 ECO_SETTINGS = ECO_INPUT=base ECO_RC_SCALE=1.12 ECO_HOLD_MARGIN=0.1 \
   ECO_SHIFT_SDC=$(PROJECT)/constraints/pct_evr_shift.sdc
-ECO_SCRIPTS = flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_common.tcl flow/routing.tcl constraints/pct_evr_shift.sdc
+ECO_SCRIPTS = flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_common.tcl flow/repair_common.tcl \
+  flow/cut_resistances.tcl flow/routing.tcl constraints/pct_evr_shift.sdc
 
 $(STAMPS)/eco.sum: $(STAMPS)/final.done FORCE
 	@$(call update_sum_with,$(STAMPS)/route.sum $(ECO_SCRIPTS),$(ECO_SETTINGS))

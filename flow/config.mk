@@ -31,6 +31,9 @@ export ADDITIONAL_LIBS = $(ADDITIONAL_TYP_LIBS)
 # Timing is repaired at the slow and the fast corner, macros included.
 export CORNERS = slow fast
 
+# Wire and via RC of the estimates, calibrated against sign-off's extraction.
+export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/rc.tcl
+
 # SYNTHESIS
 
 export SYNTH_HDL_FRONTEND = slang
@@ -50,9 +53,12 @@ export FLOORPLAN_ASPECT      = 1.4
 # Routed standard-cell area over synthesized area, without ABC's buffers, in the trial runs
 export FLOORPLAN_CELL_GROWTH = 1.25
 
-# Outline fixed at RTL freeze: what setup.tcl derived from the frozen RTL's synthesis.
-export CORE_AREA = 17.76 18.90 2541.60 1821.96
-export DIE_AREA  = 0 0 2559.36 1840.86
+# Outline fixed at RTL freeze: the core that setup.tcl derived from the frozen RTL's
+# synthesis, 2,523.84 x 1,803.06 um, in a die of 1.4:1. The margins (21.60 um east and
+# west, 15.12 um north and south) hold the 14 um supply ring and keep the core on the
+# 0.48 x 0.42 um track grid.
+export CORE_AREA = 21.60 15.12 2545.44 1818.18
+export DIE_AREA  = 0 0 2567.04 1833.30
 export CORE_MARGIN           = 17.5
 
 export PRE_FLOORPLAN_TCL   = $(PROJECT_DIR)/flow/setup.tcl
@@ -77,6 +83,9 @@ export CORRIDOR              = 80
 # PLACEMENT
 
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/place.tcl
+# Port buffers and the scan-enable and test-mode trees, ahead of the electrical repair.
+export PRE_RESIZE_TCL               = $(PROJECT_DIR)/flow/pre_resize.tcl
+export POST_RESIZE_TCL              = $(PROJECT_DIR)/flow/post_resize.tcl
 # Scan chains are stitched by location once the cells have their global places.
 export POST_GLOBAL_PLACE_TCL        = $(PROJECT_DIR)/flow/scan.tcl
 export POST_DETAIL_PLACE_TCL        = $(PROJECT_DIR)/flow/connect.tcl
@@ -89,11 +98,14 @@ export SKIP_REPORT_METRICS    = 1
 # CLOCK TREE
 
 # The kit's Liberty limits fanout to 8, clock nets included, so leaves take at most 8 sinks.
-# Clock gates are cloned down to leaf groups before the tree is built, so the tree treats
-# them as plain sinks; with insertion delay the builder delays every other sink to the
-# slowest gate.
+# Every register sits behind one leaf stage, a clock gate clone or a buffer, built before
+# the tree (flow/gate_clone.tcl, flow/clock_leaves.tcl); the tree treats the leaves as
+# plain sinks and is built only on the nets above them.
+# A buffer every 200 um along the tree's wires took the skew of the trial tree on
+# flow-run10's placement from 1.156 to 0.833 ns; 100 um gave 0.849 ns with 0.33 ns more
+# insertion delay (runs/clock-tree.rst).
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
-  -sink_clustering_max_diameter 60 -no_insertion_delay
+  -sink_clustering_max_diameter 60 -no_insertion_delay -distance_between_buffers 200
 
 # Port budgets count from the built tree, so timing is repaired after the SDC is read again.
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -109,6 +121,11 @@ export SCAN_CLOCK_PADS = u_ts_root 3 u_osc_root 3 u_pclk_root 3 u_clk_pt_root 0
 export HOLD_SLACK_MARGIN  = 0.1
 export SETUP_SLACK_MARGIN = 0.05
 
+# The SRAMs' read data pins allow 64 fF at the fast corner, and flow-run10 routed one to
+# 76 fF after repair had seen it under the limit.
+export CAP_MARGIN  = 20
+export SLEW_MARGIN = 10
+
 # ROUTING
 
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/pre_grt.tcl
@@ -116,6 +133,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/pre_grt.tcl
 # Decap cells break the kit's Metal1 rules next to some cells, so only fill is placed.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
-# Antennas are repaired after detailed routing (flow/pre_grt.tcl turns off the round at
-# global route).
+# Antennas are repaired at global route, where diodes still find sites and detailed
+# routing takes them in its first passes.
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 3
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# The final extraction takes the LEF's via resistances, as sign-off's does.
+export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/final.tcl

@@ -16,7 +16,7 @@ define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 
 # The ring's north and south sides are on Metal5: on TopMetal1 alone the straps of one
 # net would short the ring of the other where they cross it.
-add_pdn_ring -grid core -layers {Metal5 TopMetal1} -widths 5.0 -spacings 2.0 -core_offsets 4.5
+add_pdn_ring -grid core -layers {Metal5 TopMetal1} -widths 5.0 -spacings 2.0 -core_offsets 2.0
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6 -extend_to_core_ring
 

@@ -4,12 +4,6 @@
 # because with the full margin this step took over 40 minutes in flow-run4.
 set ::env(HOLD_SLACK_MARGIN) 0.0
 
-# ANTENNAS
-
-# Antennas are repaired after detailed routing only. At global route one round took 38
-# minutes on this block (flow-run3: 190 violations, 164 jumpers, 497 diodes).
-set ::env(MAX_REPAIR_ANTENNAS_ITER_GRT) ""
-
 # SIGNALS OVER THE SRAMS
 
 # Over an SRAM, Metal4 carries its supply pins and obstructions with gaps of 3.3 um, and

@@ -38,13 +38,13 @@ proc check {name passed detail} {
 set target_utilization 0.52
 set utilization_tolerance 0.02
 
-# Rows are 3.78 um and sites 0.48 um, so rounding the core to the grid moves its
-# aspect by under 0.003.
+# The die is the outline handed to the chip. Its margins are set on the track grid
+# around the frozen core, which moves the aspect by under 0.0005.
 set target_aspect 1.4
-set aspect_tolerance 0.01
+set aspect_tolerance 0.001
 
-# The supply ring sits in the margin around the core.
-set core_margin 17.5
+# The supply ring (two 5 um rings 2 um apart, 2 um off the core) sits in the margin.
+set core_margin 14.0
 
 # SIZES
 
@@ -67,10 +67,10 @@ set margins [list [expr {([$core xMin] - [$die xMin]) / $dbu}] [expr {([$core yM
 check "core margin" [expr {[tcl::mathfunc::min {*}$margins] >= $core_margin}] \
   [format "west %.2f south %.2f east %.2f north %.2f um, at least %.1f" {*}$margins $core_margin]
 
-set aspect [expr {$core_width / $core_height}]
-check "aspect" [expr {$core_width > $core_height && abs($aspect - $target_aspect) <= $aspect_tolerance}] \
-  [format "%.3f with the long side %s, target %.1f within %.2f east-west" $aspect \
-    [expr {$core_width > $core_height ? "east-west" : "north-south"}] $target_aspect $aspect_tolerance]
+set aspect [expr {$die_width / $die_height}]
+check "die aspect" [expr {$die_width > $die_height && abs($aspect - $target_aspect) <= $aspect_tolerance}] \
+  [format "%.4f with the long side %s, target %.1f within %.3f east-west" $aspect \
+    [expr {$die_width > $die_height ? "east-west" : "north-south"}] $target_aspect $aspect_tolerance]
 
 # UTILIZATION
 

@@ -3,12 +3,13 @@ set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set core [$block getCoreArea]
 
-# A 300 um notch out of the north-east corner of the die
+# A 300 um notch out of the north-east corner of a die 20 um taller, 1.385:1
 set notch [expr {300 * $dbu}]
+set top [expr {[$die yMax] + 20 * $dbu}]
 set corners [odb::new_Points]
-foreach {x y} [list [$die xMin] [$die yMin] [$die xMax] [$die yMin] [$die xMax] [expr {[$die yMax] - $notch}] \
-    [expr {[$die xMax] - $notch}] [expr {[$die yMax] - $notch}] [expr {[$die xMax] - $notch}] [$die yMax] \
-    [$die xMin] [$die yMax]] {
+foreach {x y} [list [$die xMin] [$die yMin] [$die xMax] [$die yMin] [$die xMax] [expr {$top - $notch}] \
+    [expr {[$die xMax] - $notch}] [expr {$top - $notch}] [expr {[$die xMax] - $notch}] $top \
+    [$die xMin] $top] {
   $corners push [odb::new_Point $x $y]
 }
 $block setDieArea [odb::new_Polygon $corners]
