@@ -104,7 +104,8 @@
       "+test=apb",
       "+test=passthrough",
       "+test=edges",
-      "+test=switch"
+      "+test=switch",
+      "+test=presetn_stopped"
     ]
   },
   "spec": "doc/plan.rst",

@@ -2387,6 +2387,237 @@ module pct_evr_tb;
     expect_register(ADDRESS_ERROR, 32'h0, "ERROR");
   endtask
 
+  // PRESETN WITH CORE STOPPED
+  // CLK_TS stops in HI while an access is pending, presetn is pulsed alone, and CORE then restarts on CLK_TS, or
+  // on CLK_OSC by a forced switch. For table accesses the stop steps across the core's take in 2.5 ns steps, at
+  // both clock levels, so that some stops fall while the access waits for the macro.
+  localparam int STOPPED_TABLE_TRIALS = 104;
+  localparam int STOPPED_TRIALS       = 120;
+
+  localparam int PENDING_TABLE_READ  = 0;
+  localparam int PENDING_TABLE_WRITE = 1;
+  localparam int PENDING_WRITE       = 2;
+  localparam int PENDING_READ        = 3;
+
+  localparam int RESTART_HI      = 0;              // CUT read pending across the restart
+  localparam int RESTART_IDLE    = 1;              // no access until CLK_TS has restarted
+  localparam int RESTART_TIMEOUT = 2;              // CUT read times out before CLK_TS restarts
+  localparam int RESTART_LO      = 3;              // forced switch to LO with CLK_TS dead
+
+  logic [31:0] stopped_lever;                     // LEVER as last written
+
+  // Drawn from the trial number alone, so that the sweep does not move when the design's timing changes the
+  // bench's random stream.
+  function automatic int unsigned trial_draw(input int trial, input int salt);
+    int unsigned x;
+    x = (32'(trial) + 32'd1) * 32'h9E37_79B9 ^ 32'(salt) * 32'h85EB_CA6B;
+    x ^= x >> 15;
+    x *= 32'h2C1B_3C6D;
+    x ^= x >> 12;
+    return x;
+  endfunction
+
+  function automatic string pending_name(input int kind);
+    case (kind)
+      PENDING_TABLE_READ:  return "TABLE_DATA read";
+      PENDING_TABLE_WRITE: return "TABLE_DATA write";
+      PENDING_WRITE:       return "WINDOW write";
+      default:             return "LEVER read";
+    endcase
+  endfunction
+
+  function automatic string restart_name(input int restart);
+    case (restart)
+      RESTART_IDLE:    return "in HI before any access";
+      RESTART_TIMEOUT: return "in HI after a timeout";
+      RESTART_LO:      return "in LO";
+      default:         return "in HI";
+    endcase
+  endfunction
+
+  task automatic stopped_reset_trial(input int trial);
+    int          kind;
+    int          restart;
+    int          restart_cycle;
+    bit          stop_high;
+    bit          second_access;
+    real         stop_delay;
+    real         restart_offset;
+    string       label;
+    logic [9:0]  table_base;
+    logic [9:0]  table_address;
+    logic [31:0] table_word;
+    logic [31:0] cut_value;
+    logic [31:0] window;
+    logic [31:0] written;
+    logic [31:0] pending_data;
+    logic [31:0] data;
+    logic [31:0] new_words [2];
+    int          pending_outcome;
+    int          outcome;
+    int          wait_cycles;
+    int          refusals;
+
+    if (trial < STOPPED_TABLE_TRIALS) begin
+      kind = trial % 2;
+      stop_delay = 2.5 * real'(trial / 4);
+    end else begin
+      kind = PENDING_WRITE + trial % 2;
+      stop_delay = 20.0 * real'((trial - STOPPED_TABLE_TRIALS) / 4);
+    end
+    stop_high = trial[1];
+    second_access = trial_draw(trial, 3) % 2 == 1;
+    restart = int'(trial_draw(trial, 1) % 8);
+    restart = (restart > 3) ? RESTART_HI : restart;
+    restart_cycle = 1 + int'(trial_draw(trial, 2) % 24);
+    restart_offset = 2.5 * real'(trial_draw(trial, 4) % 16);
+    label = $sformatf("trial %0d, %s pending as access %0d after presetn, CLK_TS stopped %s %0.1f ns after the request, restart %s",
+                      trial, pending_name(kind), second_access ? 2 : 1, stop_high ? "high" : "low", stop_delay,
+                      restart_name(restart));
+    phase = $sformatf("presetn with CORE stopped, trial %0d", trial);
+
+    // Known values, with CORE running
+    cut_value = {7'd0, 25'h100_0000 | 25'(random_word())};
+    table_base = 10'(12'h300 + trial);
+    table_word = 32'h8000_0000 | random_word();
+    register_write(ADDRESS_CUT, cut_value);
+    register_write(ADDRESS_TABLE_ADDR, {22'd0, table_base});
+    register_write(ADDRESS_TABLE_DATA, table_word);
+    register_write(ADDRESS_TABLE_ADDR, {22'd0, table_base});
+
+    // The pending access is the first or the second since a presetn given with CORE running.
+    pulse_apb_reset(160.0);
+    pclk_cycles(2);
+    if (second_access) expect_register(ADDRESS_ID, ID_VALUE, {label, ", ID before the pending access"});
+
+    // Pending access, CLK_TS stop and presetn
+    written = 32'h4000_0000 | random_word();
+    @(pclk_strobe);
+    fork
+      begin
+        if (kind == PENDING_TABLE_READ) begin
+          apb_transfer(1'b0, ADDRESS_TABLE_DATA, '0, pending_data, pending_outcome, wait_cycles);
+        end else if (kind == PENDING_TABLE_WRITE) begin
+          apb_transfer(1'b1, ADDRESS_TABLE_DATA, written, pending_data, pending_outcome, wait_cycles);
+        end else if (kind == PENDING_WRITE) begin
+          apb_transfer(1'b1, ADDRESS_WINDOW, written, pending_data, pending_outcome, wait_cycles);
+        end else begin
+          apb_transfer(1'b0, ADDRESS_LEVER, '0, pending_data, pending_outcome, wait_cycles);
+        end
+      end
+      begin
+        @(posedge apb_psel);
+        @(posedge pclk);
+        #(stop_delay);
+        stop_clock_ts(stop_high);
+        #(20.0);
+        pulse_apb_reset(160.0);
+      end
+    join
+
+    if (pending_outcome != APB_OKAY && pending_outcome != APB_ABANDONED) begin
+      fail($sformatf("%s: pending access ended with outcome %0d", label, pending_outcome));
+    end else if (pending_outcome == APB_OKAY && kind == PENDING_TABLE_READ && pending_data !== table_word) begin
+      fail($sformatf("%s: pending TABLE_DATA read returned %h, expected %h", label, pending_data, table_word));
+    end else if (pending_outcome == APB_OKAY && kind == PENDING_READ && pending_data !== stopped_lever) begin
+      fail($sformatf("%s: pending LEVER read returned %h, expected %h", label, pending_data, stopped_lever));
+    end
+
+    // First access after the release, with CORE still stopped. The bridge leaves presetn two or three PCLK
+    // edges after the pin and counts the timeout from there, so the 64th cycle can be access cycle 64 to 66.
+    if (restart == RESTART_TIMEOUT || restart == RESTART_IDLE) begin
+      if (restart == RESTART_TIMEOUT) begin
+        apb_transfer(1'b0, ADDRESS_CUT, '0, data, outcome, wait_cycles);
+        if (outcome != APB_ERROR || wait_cycles < 63 || wait_cycles > 65) begin
+          fail($sformatf("%s: CUT read with CORE stopped: outcome %0d in access cycle %0d, not PSLVERR at the timeout",
+                         label, outcome, wait_cycles + 1));
+        end
+      end
+      // CLK_TS restarts at a drawn point of the PCLK cycle in which the next access starts, so that its request
+      // can rise within a CORE cycle of the restart.
+      pclk_cycles(restart_cycle);
+      #(LEAD + SETTLE + restart_offset);
+      ts_running = 1'b1;
+
+      // After a timeout, refusals in the first access cycle are the timeout rule's while the request is held.
+      refusals = 0;
+      do begin
+        apb_transfer(1'b0, ADDRESS_CUT, '0, data, outcome, wait_cycles, 1'b1);
+        if (outcome == APB_ERROR && wait_cycles == 0) refusals++;
+      end while (restart == RESTART_TIMEOUT && outcome == APB_ERROR && wait_cycles == 0 && refusals < 100);
+      if (outcome != APB_OKAY || data !== cut_value) begin
+        fail($sformatf("%s: first CUT read after the restart: outcome %0d in access cycle %0d after %0d refusals, data %h, expected %h",
+                       label, outcome, wait_cycles + 1, refusals, data, cut_value));
+      end
+    end else begin
+      fork
+        apb_transfer(1'b0, ADDRESS_CUT, '0, data, outcome, wait_cycles);
+        begin
+          pclk_cycles(restart_cycle);
+          if (restart == RESTART_LO) switch_mode(1'b1, 1'b1);
+          else ts_running = 1'b1;
+        end
+      join
+      if (outcome != APB_OKAY || data !== cut_value) begin
+        fail($sformatf("%s: CUT read across the restart %0d PCLK cycles after presetn: outcome %0d in access cycle %0d, data %h, expected %h",
+                       label, restart_cycle, outcome, wait_cycles + 1, data, cut_value));
+      end
+    end
+
+    // Distinct values in every register, then each read back
+    window = 32'h100 + 32'(trial);
+    stopped_lever = {4'd0, 12'h800 | 12'(random_word()), 4'd0, 12'h400 | 12'(random_word())};
+    cut_value = {7'd0, 25'h100_0000 | 25'(random_word())};
+    table_address = 10'(12'h200 + 2 * trial);
+    new_words[0] = 32'h8000_0000 | random_word();
+    new_words[1] = 32'h8000_0000 | random_word();
+    register_write(ADDRESS_WINDOW, window);
+    register_write(ADDRESS_TIMEOUT, 32'h40 + 32'(trial));
+    register_write(ADDRESS_CUT, cut_value);
+    register_write(ADDRESS_LEVER, stopped_lever);
+    register_write(ADDRESS_TABLE_ADDR, {22'd0, table_address});
+    register_write(ADDRESS_TABLE_DATA, new_words[0]);
+    register_write(ADDRESS_TABLE_DATA, new_words[1]);
+    register_write(ADDRESS_TABLE_ADDR, {22'd0, table_address});
+    expect_register(ADDRESS_WINDOW, window, {label, ", WINDOW"});
+    expect_register(ADDRESS_TIMEOUT, 32'h40 + 32'(trial), {label, ", TIMEOUT"});
+    expect_register(ADDRESS_CUT, cut_value, {label, ", CUT"});
+    expect_register(ADDRESS_LEVER, stopped_lever, {label, ", LEVER"});
+    expect_register(ADDRESS_TABLE_DATA, new_words[0], {label, ", first TABLE_DATA word"});
+    expect_register(ADDRESS_TABLE_DATA, new_words[1], {label, ", second TABLE_DATA word"});
+    expect_register(ADDRESS_TABLE_ADDR, {22'd0, table_address + 10'd2}, {label, ", TABLE_ADDR"});
+    expect_register(ADDRESS_ID, ID_VALUE, {label, ", ID"});
+
+    // Back to HI with CLK_TS running
+    if (restart == RESTART_LO) begin
+      expect_mode(1'b1);
+      ts_running = 1'b1;
+      #(200.0);
+      switch_mode(1'b0);
+      expect_mode(1'b0);
+    end
+  endtask
+
+  task automatic test_presetn_stopped();
+    phase = "presetn with CORE stopped, setup";
+    power_up(1'b0);
+    load_case("workload", "workload");
+    configure_case();
+    stopped_lever = case_config[3] & 32'h0FFF_0FFF;
+    set_control(1'b1, 1'b1);
+    start_random_traffic(0, case_record_count, 1'b0);
+    core_cycles(200);
+
+    for (int trial = 0; trial < STOPPED_TRIALS; trial++) stopped_reset_trial(trial);
+
+    // A stop in HI leaves the age bound short, so the run ends with rst_n.
+    phase = "presetn with CORE stopped, rst_n";
+    stop_traffic();
+    pulse_core_reset(200.0);
+    wait_clear_done();
+    expect_idle_status(1'b0, 0);
+  endtask
+
   // RUN SELECTION
   // Each test is its own process, which keeps the generated code of each one small.
   string selected_test;
@@ -2396,7 +2627,7 @@ module pct_evr_tb;
     if (!$value$plusargs("test=%s", selected_test)) selected_test = "workload";
     if ($value$plusargs("seed=%d", seed)) random_state = 32'h2545_F491 ^ (32'(seed) * 32'h9E37_79B9);
     if (random_state == 0) random_state = 32'h1;
-    if (!(selected_test inside {"workload", "lo", "clear", "age", "edges", "change", "passthrough", "apb", "resets", "switch"})) begin
+    if (!(selected_test inside {"workload", "lo", "clear", "age", "edges", "change", "passthrough", "apb", "resets", "switch", "presetn_stopped"})) begin
       fail({"unknown test ", selected_test});
       finish_run();
     end
@@ -2481,6 +2712,14 @@ module pct_evr_tb;
     #0.01;
     if (selected_test == "switch") begin
       test_switch();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #0.01;
+    if (selected_test == "presetn_stopped") begin
+      test_presetn_stopped();
       finish_run();
     end
   end
