@@ -231,3 +231,104 @@ simulated on them.
 Not covered: the range FIFO has its own copy of ``age_marks``, which the
 phase step does not probe. Only the timed mark trials of the ``age`` run
 reach it.
+
+presetn with CORE stopped
+-------------------------
+
+The specification now allows ``presetn`` alone while CORE is stopped (CLK_TS
+stopped in HI). The first access after CORE restarts must return its own
+data, and an access that times out while CORE is still stopped ends with
+PSLVERR under the timeout rule. The bench run ``test=presetn_stopped`` checks
+this in 120 trials, under unscored random traffic:
+
+- 104 trials leave a ``TABLE_DATA`` read or write pending and stop CLK_TS
+  0 to 62.5 ns after the PCLK edge that ends its setup phase, in 2.5 ns
+  steps, high and low. 16 trials do the same with a ``WINDOW`` write or a
+  ``LEVER`` read, at 0, 20, 40 and 60 ns.
+- ``presetn`` is then pulsed for 160 ns with CORE stopped.
+- CORE restarts in one of four ways, drawn from the trial number: CLK_TS
+  restarts while a read of ``CUT`` is pending, CLK_TS restarts just before
+  that read starts, the read times out first (PSLVERR in access cycle 64
+  to 66, because the bridge leaves ``presetn`` two or three PCLK edges after
+  the pin), or a forced switch to LO.
+- Every register then gets a new value, distinct from the others, and each
+  is read back, including two ``TABLE_DATA`` words and ``TABLE_ADDR``.
+
+The run fails on the current bridge, as expected. In the sign-off run
+``tb-bench`` (``signoff run --only bench``, commit 8213d26) every other run
+passes, the bench takes 19.7 s of simulation over its twelve runs, and this
+one reports 17 failing trials::
+
+   fail run/test=presetn_stopped: BENCH FAIL: 17 errors, first: [presetn with CORE stopped, trial 26] trial 26, TABLE_DATA read pending as access 1 after presetn, CLK_TS stopped high 15.0 ns after the request, restart in HI: CUT read across the restart 19 PCLK cycles after ...
+
+Two lines from the same run built locally with Verilator::
+
+   trial 35, TABLE_DATA write pending as access 1 after presetn, CLK_TS stopped high 20.0 ns after the request, restart in HI: CUT read across the restart 24 PCLK cycles after presetn: outcome 0 in access cycle 29, data 00000000, expected 016d5e31
+   trial 42, TABLE_DATA read pending as access 1 after presetn, CLK_TS stopped high 25.0 ns after the request, restart in HI before any access: first CUT read after the restart: outcome 0 in access cycle 7 after 0 refusals, data 9227b5ab, expected 011d03fa
+
+Every failing trial has a table access pending, and in each the access was
+the first since a ``presetn`` given with CORE running. The ``CUT`` read
+returns the table word, or 0 for a write. csr takes the tag when it starts a
+table access and keeps it while it waits for the macro. If CORE stops
+there, the bridge's reset sets its tag back to the same value that the
+abandoned request carried, so the first request after the release looks
+like the old one. When that request is up before csr's synchronizer has
+seen the request low for two CORE edges, csr finishes the table access and
+acknowledges it, and the bridge takes the table word as the answer. When
+the pending access was the second since a ``presetn``, the tags differ, the
+bridge withdraws the request, and those trials pass.
+
+Survivors in the new draw
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We drew the mutants again on commit 3200323, before the new run was added
+(``tb-mutants``, ``signoff run --only mutants``, 450 s)::
+
+   96.667 % (at least 85), 29 of 30 caught (1 others proved equivalent)
+   95 % (at least 70), 19 of 20 caught (1 others proved equivalent, 1 set aside)
+   survivor 3 (all): rtl/pair_former.sv:353: u_track_scorer.u_pair_former.product_index is never reset
+   survivor 102 (control): rtl/apb_bridge.sv:107: u_apb_bridge.request_tag stuck at 1
+
+No age-mark bit of the range FIFO survives in this draw.
+
+``request_tag`` stuck at 1 is no longer unobservable. With the tag fixed at
+1, every pending table access meets a matching tag, so the run also fails
+trials in which the pending access was the second since a ``presetn``
+(trials 27, 30, 31, 34, 36, 39, 40, 50, 51, 55 and 60, until the bench stops
+at 20 errors). The argument above for this mutant therefore does not hold
+once ``presetn`` may be asserted alone while CORE is stopped. The tool can
+count the mutant only once the run passes on the design, because the check
+needs every run to pass with no mutant on. We checked this ahead of the
+bridge change with two scratch copies of the bridge, built locally with
+Verilator and not committed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bridge
+     - ``test=presetn_stopped``
+     - other eleven runs
+   * - as committed
+     - fails, 17 trials
+     - pass
+   * - as committed, tag stuck at 1
+     - fails, 20 trials before the bench stops
+     - pass (mutant 102 in ``tb-mutants``)
+   * - tag kept across ``presetn`` (no reset on ``request_tag``)
+     - passes
+     - pass
+   * - tag kept across ``presetn``, tag stuck at 1
+     - fails, 20 trials before the bench stops
+     - pass
+
+The copy with the tag kept across ``presetn`` passed all twelve runs from
+two random initial states. With a bridge that tells the two requests apart
+by their tags, the new run is the only one that catches mutant 102. A fix that works some other way may not rely
+on the tag, and the draw must then be run again.
+
+``product_index`` never reset stays a survivor, for the reason given
+above. We made that copy again, with ``product_index`` in a process of its
+own without a reset, and ran all twelve runs on it locally with two random
+initial states (``+verilator+rand+reset+1`` and ``+2``). The eleven older
+runs passed, and ``test=presetn_stopped`` failed with the same 17 trials as
+the design.

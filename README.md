@@ -68,7 +68,7 @@ Runs and their records are in `runs/`.
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; top `pct_evr` |
-| `tb/` | self-checking top-level testbench, eleven runs; `tests/scan`, `tests/xcheck` and `tests/switch` hold the netlist benches |
+| `tb/` | self-checking top-level testbench, twelve runs; `tests/scan`, `tests/xcheck` and `tests/switch` hold the netlist benches |
 | `tests/model/` | bit-exact reference model and the generator of `tests/cases/` |
 | `constraints/` | SDC for the modes hi, lo and shift |
 | `flow/` | ORFS configuration and the floorplan, pin, power-grid, placement, scan, clock-tree and routing scripts |
