@@ -332,3 +332,8 @@ own without a reset, and ran all twelve runs on it locally with two random
 initial states (``+verilator+rand+reset+1`` and ``+2``). The eleven older
 runs passed, and ``test=presetn_stopped`` failed with the same 17 trials as
 the design.
+
+Not judged yet: coverage and the mutant draw with the new run. Both need
+every run to pass on the design, and ``tb-coverage`` (``signoff run --only
+coverage``) stops with an error on ``test=presetn_stopped``. The gate-level
+bench has not been run with it either.
