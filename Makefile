@@ -25,7 +25,7 @@ export FINAL_RESULTS = $(FINAL)
 
 .PHONY: all synth floorplan place cts grt route final eco ci-flow early check-floorplan check-floorplan-test switch-sim switch-sim-test \
   report-place ci clean-flow scan-shift scan-shift-test check-clocks check-clocks-test \
-  check-outline check-outline-test xcheck xcheck-test switch-sim-netlist picture signoff FORCE
+  check-outline check-outline-test unit-cells xcheck xcheck-test switch-sim-netlist picture signoff FORCE
 
 all: place
 
@@ -179,6 +179,17 @@ scan-shift-test: build/scan/pct_evr_place.v
 	fi
 	@grep -m 3 'expected\|SCAN FAIL' build/scan/bad.log
 	@echo "scan shift rejected the broken chain"
+
+# CELLS BY UNIT
+
+# A hierarchical synthesis of its own, for the count by unit only: the flow synthesizes
+# flat, and flat synthesis leaves no unit's name on its logic cells.
+UNIT_WORK = $(PROJECT)/build/unit_synth
+
+unit-cells:
+	$(MAKE) --no-print-directory synth FLOW_WORK=$(UNIT_WORK) SYNTH_HIERARCHICAL=1
+	python3 scripts/unit_cells.py $(UNIT_WORK)/results/ihp-sg13g2/pct_evr/base/1_2_yosys.v pct_evr \
+	  | tee build/unit_cells.txt
 
 # CLOCK TREE AND OUTLINE FIGURES
 

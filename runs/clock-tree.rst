@@ -129,3 +129,59 @@ flow-run4.
 
 Not done: the trunk is buffered but not held to TopMetal1, because the
 router takes a layer range only for all clock nets together.
+
+One leaf stage under every register
+-----------------------------------
+
+flow-run10's tree held 3,351 ``sg13g2_buf_16`` (152,000 um2, 17% of the
+standard-cell area). 2,316 of them stood below the 772 clock-gate nets:
+the builder gave each clone's net, four or fewer flops, a two-level tree
+of its own, so a gated flop was three stages below the tree's last common
+buffer and an ungated one a single stage. Every register, latch and SRAM
+clock pin now sits behind exactly one leaf stage built before the tree: a
+gate clone of at most four flops within 40 um for gated registers, and an
+``sg13g2_buf_4`` for the others (``flow/clock_leaves.tcl``). The buffer's
+delay at the slow corner, 0.155 to 0.18 ns into 1 to 20 fF, is within 0.05
+ns of the gate's (0.15 to 0.24 ns, from the kit's Liberty tables). The
+builder then runs on the nets above the leaves only (``-clk_nets``).
+
+The trials read flow-run10's placement, ran the flow's clock-tree stage in
+a scratch work folder and the clock report with placement estimates and
+the platform's RC (the same for every row):
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree
+     - insertion hi (ns)
+     - skew hi (ns)
+     - skew shift (ns)
+     - tree buffers
+   * - flow-run10's clock-tree database
+     - 3.718
+     - 1.269
+     - 1.269
+     - 3,351 ``buf_16``
+   * - leaf stage, stock distance
+     - 3.406
+     - 1.156
+     - 1.156
+     - about 730, plus 1,566 leaves
+   * - leaf stage, a buffer every 100 um
+     - 3.971
+     - 0.849
+     - 1.255
+     - 880, plus leaves
+   * - leaf stage, a buffer every 200 um (flow)
+     - 3.645
+     - 0.833
+     - 0.976
+     - 790, plus leaves
+
+The leaf stage alone cut insertion by 0.3 ns; the buffer distance evened
+the branches, at some cost in insertion delay. In shift the CORE sinks now
+arrive 3.47 to 4.30 ns after ``scan_clk``, and the padded roots 3.32 to
+3.68 ns, so the clock mux's own flops (``u_ts_root``, 0.34 ns of spread)
+set the shift skew. The trials left insertion delay 0.9 ns over its 2.7 ns
+target: five to six tree levels and a 911 um trunk of four buffers on the
+lower metals. flow-run11 is the first run with this tree.
