@@ -25,7 +25,8 @@ export FINAL_RESULTS = $(FINAL)
 
 .PHONY: all synth floorplan place cts grt route final eco ci-flow early check-floorplan check-floorplan-test switch-sim switch-sim-test \
   report-place ci clean-flow scan-shift scan-shift-test check-clocks check-clocks-test \
-  check-outline check-outline-test xcheck xcheck-test switch-sim-netlist picture signoff FORCE
+  check-outline check-outline-test xcheck xcheck-test switch-sim-netlist picture signoff \
+  views views-check views-check-test pin-order pin-order-check pin-order-check-test FORCE
 
 all: place
 
@@ -229,6 +230,77 @@ switch-sim-netlist: build/switch_netlist/final.sdf
 # Picture of the routed layout, for runs/; save_image needs the GUI, offscreen.
 picture: $(FINAL_DONE)
 	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit scripts/layout_picture.tcl
+
+# HAND-OFF VIEWS
+
+# From the signed-off database: GDS, abstract, netlists, each corner's extraction and a
+# timing model for each mode at each corner, each in an openroad session of its own.
+VIEWS = build/views
+VIEW_MODES = hi lo shift
+VIEW_CORNERS = slow fast
+VIEW_SETTINGS = VIEWS_DB=$(FINAL)/6_final.odb VIEWS_DIR=$(VIEWS) \
+  TECH_LEF=$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+
+views: $(FINAL_DONE)
+	rm -rf $(VIEWS) && mkdir -p $(VIEWS)
+	cp $(FINAL)/6_final.gds $(VIEWS)/pct_evr.gds
+	cp $(foreach mode,$(VIEW_MODES),constraints/pct_evr_$(mode).sdc) $(VIEWS)/
+	$(VIEW_SETTINGS) $(OPENROAD) scripts/views_abstract.tcl 2>&1 | tee $(VIEWS)/abstract.log
+	for corner in $(VIEW_CORNERS); do \
+	  VIEWS_CORNER=$$corner $(VIEW_SETTINGS) $(OPENROAD) scripts/views_extract.tcl > $(VIEWS)/extract_$$corner.log 2>&1; \
+	  for mode in $(VIEW_MODES); do \
+	    VIEWS_MODE=$$mode VIEWS_CORNER=$$corner $(VIEW_SETTINGS) $(OPENROAD) scripts/views_timing.tcl \
+	      > $(VIEWS)/timing_$${mode}_$$corner.log 2>&1; \
+	    grep '^views:' $(VIEWS)/timing_$${mode}_$$corner.log; \
+	  done; \
+	done
+	$(MAKE) --no-print-directory views-check
+
+views-check:
+	$(VIEW_SETTINGS) VIEWS_GDS=$(FINAL)/6_final.gds $(OPENROAD) scripts/check_views.tcl 2>&1 | tee build/check_views.log
+
+# The views check must fail on a Liberty model that lost a port and on an abstract with
+# a TopMetal2 shape.
+views-check-test:
+	rm -rf build/views_bad && mkdir -p build/views_bad
+	for file in $(VIEWS)/*; do ln -s $(abspath $$file) build/views_bad/; done
+	rm build/views_bad/pct_evr.lef build/views_bad/pct_evr_lo_fast.lib
+	sed -f tests/cases/views_bad_lef.sed $(VIEWS)/pct_evr.lef > build/views_bad/pct_evr.lef
+	sed -f tests/cases/views_bad_lib.sed $(VIEWS)/pct_evr_lo_fast.lib > build/views_bad/pct_evr_lo_fast.lib
+	@if VIEWS_DIR=build/views_bad VIEWS_DB=$(FINAL)/6_final.odb VIEWS_GDS=$(FINAL)/6_final.gds \
+	    $(OPENROAD) scripts/check_views.tcl > build/views_bad.log 2>&1; then \
+	  echo "views check passed broken views"; exit 1; \
+	fi
+	@grep '^FAIL' build/views_bad.log
+	@grep -q '^FAIL .*TopMetal2' build/views_bad.log
+	@grep -q '^FAIL pct_evr_lo_fast.lib .*hist_ready' build/views_bad.log
+	@echo "views check rejected both broken views"
+
+# PIN ORDER
+
+# doc/pin_order.rst is written from the signed-off database and committed; the check
+# writes it again and compares.
+PIN_ORDER_WRITE = PIN_ORDER_DB=$(FINAL)/6_final.odb $(OPENROAD) scripts/pin_order.tcl
+
+pin-order: $(FINAL_DONE)
+	PIN_ORDER_OUT=doc/pin_order.rst $(PIN_ORDER_WRITE)
+
+pin-order-check: $(FINAL_DONE)
+	mkdir -p build
+	PIN_ORDER_OUT=build/pin_order.rst $(PIN_ORDER_WRITE)
+	diff -u doc/pin_order.rst build/pin_order.rst
+
+# The same comparison must fail on a pin order with one pin moved.
+pin-order-check-test: $(FINAL_DONE)
+	mkdir -p build
+	sed -f tests/cases/pin_order_moved.sed doc/pin_order.rst > build/pin_order_moved.rst
+	@if cmp -s doc/pin_order.rst build/pin_order_moved.rst; then echo "pin_order_moved.sed changed nothing"; exit 1; fi
+	PIN_ORDER_OUT=build/pin_order.rst $(PIN_ORDER_WRITE)
+	@if diff -u build/pin_order_moved.rst build/pin_order.rst > build/pin_order_moved.log; then \
+	  echo "pin order check passed a moved pin"; exit 1; \
+	fi
+	@grep '^[-+][a-z]' build/pin_order_moved.log
+	@echo "pin order check rejected the moved pin"
 
 # SIGN-OFF
 

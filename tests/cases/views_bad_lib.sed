@@ -1,0 +1,1 @@
+s/pin("hist_ready")/pin("hist_ready_lost")/
