@@ -132,26 +132,91 @@ estimated 60 mA (see "pct_evr design plan", section Power).
 Hand-off views
 --------------
 
-Make builds these views from the routed database, starting from a clean
-checkout and the installed tools:
+``make views`` writes the views into ``build/views`` from the database that
+``make signoff`` judges (``6_final.odb`` of the variant in
+``FINAL_VARIANT``, the base variant by default). ``make views-check`` then
+holds them to that database. None of them is committed, because each
+routed run would make a committed copy stale.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 30 70
 
-   * - view
+   * - file
      - content
-   * - GDS
-     - full layout
-   * - LEF
-     - abstract with pins, supply straps on TopMetal1 and obstructions
-   * - Liberty
-     - timing model of the block at the slow and fast corners
-   * - netlist
-     - gate-level Verilog after routing, with scan
-   * - SPEF
-     - extracted parasitics
-   * - SDC
-     - one constraint file per mode: ``hi``, ``lo`` and ``shift``
+   * - ``pct_evr.gds``
+     - the routed layout, copied from the flow
+   * - ``pct_evr.lef``
+     - abstract: size, pins, supply straps and obstructions
+   * - ``pct_evr.v``, ``pct_evr_pwr.v``
+     - netlist without and with supply connections, fill cells left out
+   * - ``pct_evr_slow.spef``, ``pct_evr_fast.spef``
+     - parasitics of each corner
+   * - ``pct_evr_MODE_CORNER.lib``
+     - timing model for ``hi``, ``lo`` and ``shift`` at ``slow`` and ``fast``
+   * - ``pct_evr_MODE.sdc``
+     - the block's constraints of each mode, as signed off
 
-The pin order and the switch simulation are handed over with them.
+Abstract
+~~~~~~~~
+
+The pins and the size come from OpenROAD's ``write_abstract_lef``. Its own
+obstructions are replaced, because on TopMetal1 it wrote one rectangle over
+the whole core that covered the VDD and VSS straps. Every layer from Metal1
+to TopMetal1 is blocked over the whole die, except at each pin and one
+minimum spacing around it. VDD and VSS are pins made of their TopMetal1
+straps (36 and 35 shapes on flow-run10). TopMetal2 carries nothing, and the
+script stops if the database holds a TopMetal2 shape.
+
+Parasitics
+~~~~~~~~~~
+
+Each corner is extracted in its own session as sign-off extracts it: the
+kit's OpenRCX rules, the via resistances of the technology LEF, and wire
+capacitance scaled by 1.12 at the slow corner and 0.88 at the fast corner.
+On flow-run10 the nets' total capacitances equal those of sign-off's own
+extraction. 517 drivers carry no parasitics, and none of them has a load:
+387 dummy loads of the clock tree, the 128 ``A_DOUT`` outputs of the four
+FIFO SRAMs, which nothing reads, and ``apb_paddr[1:0]``.
+
+Timing models
+~~~~~~~~~~~~~
+
+The models are written by ``write_timing_model``, one openroad session for
+each mode and corner, with only that corner's Liberty loaded. This must be
+kept: in a session with both corners loaded, the fast model of ``hi`` came
+out with the slow delays (``pclk`` to ``apb_prdata[0]`` 2.02 ns at the
+smallest load, against 0.81 ns written alone and 2.01 ns at the slow
+corner).
+
+The session reads the mode's SDC with two changes:
+
+- The clock ports get no driving cell. The model counts it into every arc,
+  and the chip's own clock driver comes on top. On flow-run10 in ``hi`` at
+  the slow corner it moved every arc by about 26 ps.
+- CORE is deleted after reading. The model drops every arc of a clock that
+  starts on an inner pin, which left the hit, range, histogram and scan
+  ports without arcs (180 setup arcs instead of 347). CLK_TS in ``hi`` and
+  CLK_OSC in ``lo`` then reach the core through the mux with the same
+  waveform, so those ports are timed against ``clk_ts`` and ``clk_osc``.
+  In ``shift`` every port is timed against ``scan_clk``.
+
+The chip's timing must add what the models leave out:
+
+- Clock uncertainty and the 5% OCV derates. Setting them to zero and to
+  1.0 changed no figure of the ``hi`` slow model.
+- Input slew. Setup and hold are single values for the input slew of
+  ``sg13g2_buf_4``, and outputs are tables over load only (1 to 300 fF).
+- Power, leakage and the pins' capacitance and slew limits. The models
+  hold none of them.
+- The clock switch. Each model holds one mode, so a switch between ``hi``
+  and ``lo`` is covered by the switch simulation, not by timing.
+
+Pin order
+---------
+
+"pct_evr pin order" lists every signal port with its side, layer and
+position. ``make pin-order`` writes it from the signed-off database, and
+``make pin-order-check`` writes it again and fails if it differs from the
+committed table. The committed table was written from flow-run10's routed
+database. The switch simulation is handed over with the views.

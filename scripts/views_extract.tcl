@@ -1,5 +1,3 @@
-# PARASITICS OF ONE CORNER
-
 # Extracted as sign-off extracts: the kit's rules, the via resistances of the technology
 # LEF's cut layers, and wire capacitance scaled for the corner (1.12 slow, 0.88 fast, as
 # the C_UNIT of sign-off's own SPEF files of flow-run10 shows). Resistance is not scaled.

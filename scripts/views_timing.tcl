@@ -1,7 +1,6 @@
-# TIMING MODEL OF ONE MODE AT ONE CORNER
-
-# Each corner is written in a session of its own. With both corners loaded, the fast
-# model was written with the slow corner's delays.
+# Each corner is written in a session of its own. With both corners loaded,
+# write_timing_model -scene fast wrote the slow corner's delays on flow-run10 (pclk to
+# apb_prdata[0] 2.02 ns at the smallest load, against 0.81 ns when written alone).
 set mode $::env(VIEWS_MODE)
 set corner $::env(VIEWS_CORNER)
 set views $::env(VIEWS_DIR)
