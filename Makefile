@@ -219,12 +219,27 @@ xcheck-test:
 
 # CLOCK SWITCH ON THE ROUTED NETLIST
 
-build/switch_netlist/final.sdf: $(FINAL_DONE)
-	mkdir -p $(@D)
-	SDF_DB=$(FINAL)/6_final.odb SDF_SPEF=$(FINAL)/6_final.spef SDF_SDC=constraints/pct_evr_hi.sdc SDF_OUT=$@ $(OPENROAD) scripts/write_sdf.tcl
+# One SDF per corner from the routed database, with the wires extracted in the same session.
+# The RC scale is the one the ECO measured for the slow corner, mirrored for the fast one.
+# The simulation takes the SDF's max delays at the slow corner and its min at the fast one.
+SWITCH_RC_SCALE_slow = 1.12
+SWITCH_RC_SCALE_fast = 0.88
+SWITCH_DELAY_slow    = max
+SWITCH_DELAY_fast    = min
 
-switch-sim-netlist: build/switch_netlist/final.sdf
-	SWITCH_WORK=build/switch_netlist scripts/switch_sim.sh $(FINAL)/6_final.v build/switch_netlist/final.sdf
+build/switch_netlist/%.sdf: $(FINAL_DONE) scripts/write_sdf.tcl constraints/pct_evr_hi.sdc
+	mkdir -p $(@D)
+	SDF_DB=$(FINAL)/6_final.odb SDF_CORNER=$* SDF_RC_SCALE=$(SWITCH_RC_SCALE_$*) SDF_SDC=constraints/pct_evr_hi.sdc \
+	  SDF_OUT=$@ $(OPENROAD) scripts/write_sdf.tcl 2>&1 | tee build/switch_netlist/$*_sdf.log
+
+# Both corners run, and the target fails if either does.
+switch-sim-netlist: build/switch_netlist/slow.sdf build/switch_netlist/fast.sdf
+	status=0; \
+	SWITCH_WORK=build/switch_netlist/slow SWITCH_CORNER=slow scripts/switch_sim.sh $(FINAL)/6_final.v \
+	  build/switch_netlist/slow.sdf $(SWITCH_DELAY_slow) || status=1; \
+	SWITCH_WORK=build/switch_netlist/fast SWITCH_CORNER=fast scripts/switch_sim.sh $(FINAL)/6_final.v \
+	  build/switch_netlist/fast.sdf $(SWITCH_DELAY_fast) || status=1; \
+	exit $$status
 
 # Picture of the routed layout, for runs/; save_image needs the GUI, offscreen.
 picture: $(FINAL_DONE)

@@ -2,9 +2,10 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-# switch_sim.sh RTL_DIR, or switch_sim.sh NETLIST [SDF]
+# switch_sim.sh RTL_DIR, or switch_sim.sh NETLIST [SDF [min|max]]
 source=${1:-rtl}
 sdf=${2:-}
+pick=${3:-max}
 work=${SWITCH_WORK:-build/switch}
 jobs=${SWITCH_JOBS:-2}
 mkdir -p "$work"
@@ -33,22 +34,15 @@ else
   timing=()
   if [ -n "$sdf" ]; then
     timing=(-gspecify)
-    # Only cell delays are annotated. Icarus takes over 45 minutes per run on the block's
-    # interconnect delays and rejects those from ports, so wire delays are left out. The SRAM models
-    # have no timing and Icarus cannot read IOPATHs on bus bits, so SRAM cells are left out, and so
-    # are the timing checks, which Icarus ignores. Icarus annotates the typical value, which is set
-    # to the max.
-    perl - "$sdf" > "$work/icarus.sdf" <<'PERL'
-local $/;
-my $text = <>;
-$text =~ s/\\\./\\|/g;
-$text =~ s/([-0-9.]+)::([-0-9.]+)/$1:$2:$2/g;
-$text =~ s/^  \(TIMINGCHECK\n.*?^  \)\n//msg;
-$text =~ s/^\s*\(INTERCONNECT .*\n//mg;
-$text =~ s/^ \(CELL\s*\(CELLTYPE "pct_evr"\).*?^ \)\n//ms;
-$text =~ s/^ \(CELL\s*\(CELLTYPE "RM_IHPSG13_\w+"\).*?^ \)\n//msg;
-print $text;
-PERL
+    # Wire delays are added to the cell delays that start at each load pin, and the SRAM
+    # cells and timing checks are left out (scripts/sdf_for_icarus.pl). Icarus annotates the
+    # typical value, which is set to the corner's max or min.
+    if ! scripts/sdf_for_icarus.pl "$pick" "$sdf" "$work/icarus.sdf" > "$work/sdf.log" 2>&1; then
+      cat "$work/sdf.log"
+      echo "FAIL: $sdf could not be prepared for Icarus"
+      exit 1
+    fi
+    cat "$work/sdf.log"
   fi
 
   # The kit's flop models use edge-sensitive ifnone paths, which Icarus reports and skips.
@@ -79,7 +73,8 @@ run_setting() {
     grep -m 5 'SDF ERROR' "$log"
     return 1
   elif grep -q '^SWITCH PASS' "$log"; then
-    echo "PASS osc_half $1 ns, offset $2 ns: $(grep 'minimum CORE' "$log") ($((SECONDS - start)) s)"
+    echo "PASS osc_half $1 ns, offset $2 ns: $(grep 'minimum CORE high' "$log") ($((SECONDS - start)) s)"
+    grep '^insertion' "$log"
   else
     echo "FAIL osc_half $1 ns, offset $2 ns ($log)"
     grep -m 5 'ERROR\|SWITCH FAIL' "$log" || true
@@ -105,4 +100,26 @@ for setting in "${settings[@]}"; do
   set -- $setting
   cat "$work/result_$1_$2.txt"
 done
+
+# FIGURES
+# Over every CLK_OSC setting; a run without its summary line fails.
+label=${SWITCH_CORNER:-$(basename "$source" .v)}
+phase=""
+cycles=""
+for setting in "${settings[@]}"; do
+  set -- $setting
+  summary=$(grep '^summary:' "$work/switch_$1_$2.log" || true)
+  if [ -z "$summary" ]; then
+    echo "FAIL osc_half $1 ns, offset $2 ns: no summary line"
+    status=1
+    continue
+  fi
+  read -r run_phase run_cycles < <(sed -E 's/.*phase ([0-9.]+) ns, worst switch ([0-9.]+) CLK_OSC.*/\1 \2/' <<< "$summary")
+  phase=$(awk -v a="$run_phase" -v b="$phase" 'BEGIN { print (b == "" || a < b) ? a : b }')
+  cycles=$(awk -v a="$run_cycles" -v b="$cycles" 'BEGIN { print (b == "" || a > b) ? a : b }')
+done
+if [ -n "$phase" ]; then
+  echo "FIGURE switch_min_phase_ns_$label $phase limit 4.5 $(awk -v v="$phase" 'BEGIN { print (v >= 4.5) ? "PASS" : "FAIL" }')"
+  echo "FIGURE switch_worst_osc_cycles_$label $cycles limit 16 $(awk -v v="$cycles" 'BEGIN { print (v <= 16) ? "PASS" : "FAIL" }')"
+fi
 exit $status

@@ -51,6 +51,7 @@ module switch_tb;
   // DESIGN
 
   logic clk_core;
+  logic clk_leaf;   // a CORE flop's clock pin
   logic enable_ts;
   logic enable_osc;
   logic port_hold;
@@ -138,6 +139,7 @@ module switch_tb;
   logic       port_hold_now;
 
   assign clk_core    = dut.\u_core_root|u_cell .X;
+  assign clk_leaf    = dut.\u_switch_guard|mode_lo$_DFFE_PN0P_ .CLK;
   assign enable_ts   = dut.\u_clock_mux|enable_ts$_DFF_NN0_ .Q;
   assign enable_osc  = dut.\u_clock_mux|enable_osc$_DFF_NN0_ .Q;
   assign force_lo    = dut.\u_clock_mux|force_lo$_DFFE_PN0P_ .Q;
@@ -177,6 +179,7 @@ module switch_tb;
   );
 
   assign force_lo   = u_clock_mux.force_lo;
+  assign clk_leaf   = clk_core;
   assign stuck_high = u_clock_mux.stuck_high;
 `endif
 
@@ -248,6 +251,28 @@ module switch_tb;
     if (switching && both_running && t_last_rise >= 0.0 && $realtime - t_last_rise > longest_stop)
       longest_stop = $realtime - t_last_rise;
     t_last_rise = $realtime;
+  end
+
+  // Insertion delay from the clock pins
+  // Taken on steady clocks outside the switches, to CORE and to the switch guard's mode_lo flop.
+  real t_ts_rise = -1.0;
+  real t_osc_rise = -1.0;
+  real core_from_ts = 0.0;
+  real core_from_osc = 0.0;
+  real leaf_from_ts = 0.0;
+  real leaf_from_osc = 0.0;
+
+  always @(posedge clk_ts) t_ts_rise = $realtime;
+  always @(posedge clk_osc) t_osc_rise = $realtime;
+
+  always @(posedge clk_core) begin
+    if (measuring && !switching && target_lo && t_osc_rise >= 0.0) core_from_osc = $realtime - t_osc_rise;
+    if (measuring && !switching && !target_lo && t_ts_rise >= 0.0) core_from_ts = $realtime - t_ts_rise;
+  end
+
+  always @(posedge clk_leaf) begin
+    if (measuring && !switching && target_lo && t_osc_rise >= 0.0) leaf_from_osc = $realtime - t_osc_rise;
+    if (measuring && !switching && !target_lo && t_ts_rise >= 0.0) leaf_from_ts = $realtime - t_ts_rise;
   end
 
   // Coverage of the forced disable
@@ -575,6 +600,17 @@ module switch_tb;
     $display("longest CORE stop with both clocks running %0.1f ns", longest_stop);
     $display("reset release to enable: CLK_TS %0.1f ns, CLK_OSC %0.1f ns", reset_to_enable_ts, reset_to_enable_osc);
     $display("force_lo %0.1f ns after the first forced select", force_offset);
+    $display("insertion from CLK_TS: CORE %0.3f ns, mode_lo clock pin %0.3f ns; from CLK_OSC: CORE %0.3f ns, mode_lo clock pin %0.3f ns",
+             core_from_ts, leaf_from_ts, core_from_osc, leaf_from_osc);
+    begin
+      real worst_cycles;
+      worst_cycles = 0.0;
+      for (int k = 0; k < cases_used; k++) begin
+        if (worst_switch[k] / osc_period > worst_cycles) worst_cycles = worst_switch[k] / osc_period;
+      end
+      $display("summary: minimum CORE phase %0.3f ns, worst switch %0.2f CLK_OSC cycles",
+               min_high < min_low ? min_high : min_low, worst_cycles);
+    end
 `ifdef NETLIST
     $display("traffic: %0d events offered, %0d complete events, %0d histories binned, %0d APB accesses (%0d with PSLVERR)",
              events_offered, events_built, histories, apb_accesses, apb_timeouts);
