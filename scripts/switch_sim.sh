@@ -58,7 +58,7 @@ else
   # CLK_OSC settings, fewer normal switches, and restarts only around the forced disable. The
   # restart points cover one synchronizer delay (two CLK_OSC cycles) either side of force_lo.
   settings=("10.0 3.1" "10.4 1.3" "9.6 6.2")
-  sweep=(+normal_pairs=6 +dead_switches=3 +restart_from=55 +restart_to=185 +restart_step=2.9 +coincident)
+  sweep=(+normal_pairs=6 +dead_switches=3 +restart_from=55 +restart_to=185 +restart_step=2.9 +coincident +fine_restart)
   if [ -n "$sdf" ]; then
     sweep+=("+sdf=$work/icarus.sdf")
   fi

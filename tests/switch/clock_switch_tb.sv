@@ -265,14 +265,19 @@ module switch_tb;
   always @(posedge clk_ts) t_ts_rise = $realtime;
   always @(posedge clk_osc) t_osc_rise = $realtime;
 
+  // The gate's delay depends on the level of the other clock, so the largest value is kept.
   always @(posedge clk_core) begin
-    if (measuring && !switching && target_lo && t_osc_rise >= 0.0) core_from_osc = $realtime - t_osc_rise;
-    if (measuring && !switching && !target_lo && t_ts_rise >= 0.0) core_from_ts = $realtime - t_ts_rise;
+    if (measuring && !switching && target_lo && t_osc_rise >= 0.0 && $realtime - t_osc_rise > core_from_osc)
+      core_from_osc = $realtime - t_osc_rise;
+    if (measuring && !switching && !target_lo && t_ts_rise >= 0.0 && $realtime - t_ts_rise > core_from_ts)
+      core_from_ts = $realtime - t_ts_rise;
   end
 
   always @(posedge clk_leaf) begin
-    if (measuring && !switching && target_lo && t_osc_rise >= 0.0) leaf_from_osc = $realtime - t_osc_rise;
-    if (measuring && !switching && !target_lo && t_ts_rise >= 0.0) leaf_from_ts = $realtime - t_ts_rise;
+    if (measuring && !switching && target_lo && t_osc_rise >= 0.0 && $realtime - t_osc_rise > leaf_from_osc)
+      leaf_from_osc = $realtime - t_osc_rise;
+    if (measuring && !switching && !target_lo && t_ts_rise >= 0.0 && $realtime - t_ts_rise > leaf_from_ts)
+      leaf_from_ts = $realtime - t_ts_rise;
   end
 
   // Coverage of the forced disable
@@ -564,6 +569,44 @@ module switch_tb;
         #100;
         select(0);
         finish_switch("LO to HI after restart", 1);
+      end
+    end
+
+    // CLK_TS rising around force_lo
+    // The select is placed at a fixed CLK_OSC phase, so that force_lo comes at the same offset
+    // every time, and CLK_TS restarts so that its rising edges fall from 2 ns before to 2 ns
+    // after force_lo. With the restart two CLK_TS cycles early, CLK_TS is running when
+    // force_lo is set; without it, CLK_TS restarts from low on that edge.
+    if ($test$plusargs("fine_restart")) begin
+      real force_at;
+      stop_ts(0);
+      @(posedge clk_osc);
+      #7.0;
+      select(1);
+      @(posedge force_lo);
+      force_at = $realtime - t_select;
+      finish_switch("dead low to LO", 0);
+      restart_ts_at($realtime + 7.0);
+      #100;
+      select(0);
+      finish_switch("LO to HI after restart", 1);
+      for (int early = 0; early < 2; early++) begin
+        for (real delta = -2.0; delta < 2.05; delta += 0.1) begin
+          int forced_before;
+          stop_ts(0);
+          #30.0;
+          @(posedge clk_osc);
+          #7.0;
+          forced_before = forced;
+          select(1);
+          restart_ts_at(t_select + force_at + delta - 20.0 * early);
+          finish_switch(early ? "running at force_lo" : "restart at force_lo", 0);
+          if (forced == forced_before) fail($sformatf("force_lo not set, CLK_TS restart %0.1f ns from it", delta - 20.0 * early));
+          wait (ts_run);
+          #100;
+          select(0);
+          finish_switch("LO to HI after restart", 1);
+        end
       end
     end
 
