@@ -574,9 +574,10 @@ module switch_tb;
 
     // CLK_TS rising around force_lo
     // The select is placed at a fixed CLK_OSC phase, so that force_lo comes at the same offset
-    // every time, and CLK_TS restarts so that its rising edges fall from 2 ns before to 2 ns
-    // after force_lo. With the restart two CLK_TS cycles early, CLK_TS is running when
-    // force_lo is set; without it, CLK_TS restarts from low on that edge.
+    // every time, and CLK_TS restarts so that its rising edges fall from 1 ns before to 1 ns
+    // after force_lo in 25 ps steps. With the restart two CLK_TS cycles early, CLK_TS is
+    // running when force_lo is set; without it, CLK_TS restarts from low on that edge.
+    // The runt window on flow-run10 is about 0.1 ns wide, and 0.1 ns steps missed it.
     if ($test$plusargs("fine_restart")) begin
       real force_at;
       stop_ts(0);
@@ -591,8 +592,10 @@ module switch_tb;
       select(0);
       finish_switch("LO to HI after restart", 1);
       for (int early = 0; early < 2; early++) begin
-        for (real delta = -2.0; delta < 2.05; delta += 0.1) begin
-          int forced_before;
+        for (int step = -40; step <= 40; step++) begin
+          int  forced_before;
+          real delta;
+          delta = step * 0.025;
           stop_ts(0);
           #30.0;
           @(posedge clk_osc);
