@@ -91,10 +91,11 @@ the clock tree.
        been high for the whole timeout.
      - switch simulation, stops at both levels and a restart within one
        synchronizer delay of t_f
-     - RTL passes (``make switch-sim``); flow-run10's routed netlist with
-       SDF cell delays passes at three CLK_OSC settings (``make
-       switch-sim-netlist``: CORE phases at least 4.80 ns, worst switch
-       12.10 CLK_OSC cycles); wire delays are not annotated
+     - RTL passes (``make switch-sim``). flow-run10's routed netlist with
+       cell and wire delays fails at the slow corner (``make
+       switch-sim-netlist``): a CLK_TS rise that reaches the gate just
+       before the clear does is cut to a 0.34 ns high phase
+       (``runs/switch-netlist.rst``). The fast corner passes.
    * - R7
      - CLK_TS passed a root test mux, AND, OR and a second test mux (0.77 ns
        against 0.5 ns budgeted). The tree came to 2.87 ns, 3.01 ns with OCV,
@@ -191,7 +192,6 @@ the clock tree.
        Glitch-free clock mux, steps 1 to 5).
      - switch simulation, with restarts at several phases of CLK_TS around
        ``force_lo``
-     - RTL passes (``make switch-sim``); flow-run10's routed netlist with
-       SDF cell delays passes at three CLK_OSC settings (``make
-       switch-sim-netlist``: CORE phases at least 4.80 ns, worst switch
-       12.10 CLK_OSC cycles); wire delays are not annotated
+     - RTL passes (``make switch-sim``). On flow-run10's routed netlist with
+       cell and wire delays the restarts from high pass at both corners,
+       and the runs fail on the window of R6.

@@ -154,4 +154,8 @@ checkout and the installed tools:
    * - SDC
      - one constraint file per mode: ``hi``, ``lo`` and ``shift``
 
-The pin order and the switch simulation are handed over with them.
+The pin order and the switch simulation are handed over with them. ``make
+switch-sim-netlist`` writes one SDF per corner (slow and fast) from the
+routed database, with cell delays and the wire delays of a fresh
+extraction, and runs the switch cases on the routed netlist ("pct_evr design
+plan", section Switch simulation).

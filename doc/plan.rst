@@ -155,6 +155,64 @@ flop to force ``hist_valid`` low, because in HI it would change the output
 asynchronously to CORE, and the block and the receiver could then disagree
 on whether a word was transferred.
 
+Switch simulation
+~~~~~~~~~~~~~~~~~
+
+The switch is simulated in Icarus on the mux RTL without delays and on the
+routed netlist with delays at the slow and the fast corner. For the netlist,
+the routed database is extracted with the platform's OpenRCX rules and the
+technology LEF's via resistances, and R and C are scaled by 1.12 at the slow
+corner and 0.88 at the fast one. OpenROAD then writes an SDF with cell and
+interconnect delays from the corner's Liberty (kit cells and the three SRAMs)
+and the hi constraints, with clocks propagated. Icarus is too slow on the
+interconnect entries, so each wire delay is added to every cell delay that
+starts at the wire's load pin. Wires into pins without such a path (flop data
+and scan pins, clock-gate enables, SRAM pins, output ports) keep no delay.
+The SRAM models have no timing, and Icarus checks no setup or hold. The slow
+corner runs on the SDF's max values and the fast corner on its min values.
+
+Each corner runs three CLK_OSC settings (half periods of 10.0, 10.4 and
+9.6 ns) under hit, range and APB traffic. The cases are:
+
+- HI to LO to HI with both clocks running,
+- CLK_TS stopped low and stopped high, then LO selected,
+- CLK_TS restarting from low or high at 45 points between 55 and 185 ns
+  after the select, which covers one synchronizer delay either side of
+  ``force_lo``,
+- CLK_TS rising edges swept in 25 ps steps from 1 ns before to 1 ns after
+  ``force_lo``, once restarting from low and once running for two cycles.
+
+A run passes when CORE, taken at the output of the CORE root test mux,
+shows no high or low phase under 4.5 ns, every switch reaches the first edge
+of the new clock within 16 CLK_OSC cycles of the select change, and
+``port_hold`` is high for at least 3 old and 32 new CORE edges around each
+switch and never outside one.
+
+Results on flow-run10's routed database (commit 9c31e3b), from ``make
+switch-sim-netlist`` (run switch-run3):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - minimum CORE phase
+     - worst switch
+     - insertion from CLK_TS to CORE, to a core flop
+     - result
+   * - slow
+     - 0.340 ns (limit 4.5 ns)
+     - 12.88 CLK_OSC cycles (limit 16)
+     - 0.720 ns, 2.580 ns
+     - fails
+   * - fast
+     - 4.910 ns
+     - 12.96 CLK_OSC cycles
+     - 0.270 ns, 1.080 ns
+     - passes
+
+The slow corner fails in every setting on a runt that ``force_lo`` cuts
+when it arrives just before a CLK_TS rising edge (``runs/switch-netlist.rst``).
+
 Resets
 ------
 

@@ -6,9 +6,10 @@ WNS, TNS and hold are for mode hi at the slow corner with 5% OCV, ideal
 clocks and placement parasitics; later rows say where their figures come
 from. Area is standard-cell area without macros (1,581,034 um2). Records:
 ``trial-lanes.rst`` (lane count), ``mutants.rst`` (mutation runs),
-``clock-tree.rst`` (clock tree), ``congestion.rst`` (global route) and
+``clock-tree.rst`` (clock tree), ``congestion.rst`` (global route),
 ``first-pass.rst`` (the routed database and its sign-off), ``routing.rst``
-(detailed routing) and ``eco.rst`` (the ECO on the routed database).
+(detailed routing), ``eco.rst`` (the ECO on the routed database) and
+``switch-netlist.rst`` (the clock switch on the routed netlist).
 
 .. list-table::
    :header-rows: 1

@@ -56,7 +56,7 @@ the same database.
 | skew in hi, lo, shift | 0.6 ns | 1.034 ns each, missed | `make check-clocks` on flow-run10 |
 | scan chains | 8, balanced within 10% | 8 of 802 to 803 flops, 9 lockup latches | scan stitching report of flow-run10 |
 | scan shift through every chain | every chain shifts | pass, 2,182 cycles | `scripts/scan_shift.sh` on flow-run10's netlist; placed netlist in CI |
-| clock switch phases and time | no phase under 4.5 ns, 16 CLK_OSC cycles | 4.80 ns, 12.10 cycles (SDF cell delays, no wire delays) | `make switch-sim-netlist` on flow-run10 |
+| clock switch phases and time | no phase under 4.5 ns, 16 CLK_OSC cycles | slow 0.340 ns (a runt cut by `force_lo`), 12.88 cycles, missed; fast 4.910 ns, 12.96 cycles | `make switch-sim-netlist` on flow-run10, cell and wire delays (switch-run3) |
 | no unknown control output after reset | none | pass | `make xcheck` on flow-run10 |
 | placed cells | about 31,000 | 42,282 (SCORE_LANES = 2), missed | flow-run10 |
 | utilization, outline | 52% within 2 points, 1.4:1 | 54.07%, missed; aspect 1.400 | `make check-outline` on flow-run10 |
@@ -94,7 +94,8 @@ and is made from committed files.
   runs it, then `signoff run signoff/pct_evr.toml` and the project's own
   scripts, each with its failing case: scan shift, four-state simulation,
   clock insertion delay and skew, utilization and outline, and the clock
-  switch simulation on the routed netlist. Only SIGNOFF PASS is sign-off.
+  switch simulation on the routed netlist at the slow and the fast corner.
+  Only SIGNOFF PASS is sign-off.
 - `make eco` runs the ECO on the routed database into the eco variant;
   `make signoff FINAL_VARIANT=eco` judges that variant instead.
 - `make switch-sim` runs the clock switch simulation on the mux RTL, and
