@@ -111,10 +111,9 @@ their points land. The 25 ps sweep of switch-run3 was made for this.
 switch-run3: force_lo swept in 25 ps steps
 ------------------------------------------
 
-The bench at commit 5148118, with the SDFs of switch-run1; the target took
-23 min 29 s. The slow corner
-fails again in every setting, on the coarse sweep at 10.4 ns and on one
-25 ps point of each fine sweep::
+The bench at commit 5148118, with the SDFs of switch-run1. The target took
+23 min 29 s. The slow corner fails again in every setting, on the coarse
+sweep at 10.4 ns and on one 25 ps point of each fine sweep::
 
   ERROR 110597.460 ns: CORE high phase 0.340 ns
   ERROR 311608.660 ns: CORE high phase 0.340 ns
