@@ -221,4 +221,10 @@ Pin order
 position. ``make pin-order`` writes it from the signed-off database, and
 ``make pin-order-check`` writes it again and fails if it differs from the
 committed table. The committed table was written from flow-run10's routed
-database. The switch simulation is handed over with the views.
+database.
+
+The switch simulation is handed over with the views. ``make
+switch-sim-netlist`` writes one SDF per corner (slow and fast) from the
+routed database, with cell delays and the wire delays of a fresh
+extraction, and runs the switch cases on the routed netlist ("pct_evr design
+plan", section Switch simulation).
