@@ -95,11 +95,16 @@ cts: $(STAMPS)/cts.done
 
 # GLOBAL ROUTE
 
+# Then hold in shift, in a session of its own with the shift SDC (flow/hold_shift.tcl).
+HOLD_SHIFT_SETTINGS = HOLD_SHIFT_SDC=$(PROJECT)/constraints/pct_evr_shift.sdc HOLD_SHIFT_MARGIN=0.05
+
 $(STAMPS)/grt.sum: $(STAMPS)/cts.done FORCE
-	@$(call update_sum,$(STAMPS)/cts.sum flow/routing.tcl flow/pre_grt.tcl)
+	@$(call update_sum_with,$(STAMPS)/cts.sum flow/routing.tcl flow/pre_grt.tcl flow/hold_shift.tcl \
+	  flow/eco_common.tcl constraints/pct_evr_shift.sdc,$(HOLD_SHIFT_SETTINGS))
 
 $(STAMPS)/grt.done: $(STAMPS)/grt.sum
 	$(ORFS) do-5_1_grt
+	$(ORFS) RUN_LOG_NAME_STEM=5_1_hold_shift $(HOLD_SHIFT_SETTINGS) run RUN_SCRIPT=$(PROJECT)/flow/hold_shift.tcl
 	touch $@
 
 grt: $(STAMPS)/grt.done

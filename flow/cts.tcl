@@ -21,8 +21,13 @@ source $::env(BLOCK_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Clock gate clones share their enable nets, so fanout is repaired ahead of timing.
+# Clock gate clones share their enable nets, so fanout is repaired ahead of timing. The
+# clones' scan enables joined the scan_en tree after it was built, so its case analysis
+# is lifted for this repair as at placement (flow-run12: 1,239 SCE pins over the slew
+# limit).
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design_helper
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -31,11 +31,11 @@ eco_report "start ($::env(ECO_INPUT), extracted and scaled by $::env(ECO_RC_SCAL
 
 remove_fillers
 
-# PORT BUFFERS, CLOCK FANOUT, APB RESET
+# PORT BUFFERS AND CLOCK FANOUT
 
+# Both find nothing on a database of the main flow, which has them since flow-run11.
 set port_buffers [buffer_bare_ports eco]
 set clock_splits [split_clock_fanout eco]
-delay_apb_reset eco_apb_reset_delay
 
 # CLOCK NETS
 

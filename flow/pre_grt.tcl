@@ -1,8 +1,10 @@
 # HOLD MARGIN AT GLOBAL ROUTE
 
-# The tree stage repairs hold with the full margin. Here only real misses are repaired,
-# because with the full margin this step took over 40 minutes in flow-run4.
-set ::env(HOLD_SLACK_MARGIN) 0.0
+# The tree stage repairs hold with 0.1 ns of margin. Here 0.05 ns is kept: with none,
+# flow-run12 missed hold at sign-off on seven SRAM data inputs by up to 0.077 ns. (In
+# flow-run4 the full margin took this step over 40 minutes, with scan_en unbuffered; in
+# flow-run12 the whole stage took three.)
+set ::env(HOLD_SLACK_MARGIN) 0.05
 
 # SIGNALS OVER THE SRAMS
 

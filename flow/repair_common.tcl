@@ -36,6 +36,22 @@ proc buffer_bare_ports {prefix} {
   return $count
 }
 
+# CLOCK PORT BUFFERS
+
+# The clock mux's gating cells take clk_ts and clk_osc straight from their pins, and
+# sign-off wants a buffer at every port that switches (flow-run12). One strong buffer
+# at each pin serves both the gate and the mux's own flops; it adds the same delay to HI
+# and LO.
+proc buffer_clock_ports {prefix ports} {
+  set block [ord::get_db_block]
+  foreach port $ports {
+    set bterm [$block findBTerm $port]
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets [[$bterm getNet] getName]] \
+      -location [box_centre [$bterm getBBox]] -buffer_name ${prefix}_$port
+  }
+  return [llength $ports]
+}
+
 # CLOCK BUFFER FANOUT
 
 # The kit's Liberty allows a fanout of 8, and the tree builder leaves the PCLK root with
@@ -69,24 +85,30 @@ proc split_clock_fanout {suffix} {
   return $splits
 }
 
-# APB RESET SYNCHRONIZER
+# RESET SYNCHRONIZERS
 
-# In shift, presetn releases the synchronizer's flops too soon after SCAN_CLK reaches
-# them (sign-off of flow-run10: removal -0.087 ns at the slow corner), and no mode that
-# the flow repairs has a removal check on presetn, so a delay cell is placed ahead of the
-# two reset pins.
-proc delay_apb_reset {name} {
+# In shift the reset pins release the synchronizers' flops too soon after SCAN_CLK
+# reaches them (sign-off of flow-run10: removal -0.087 ns on u_apb_reset; of flow-run12:
+# -0.205 ns on u_pt_reset and -0.064 ns on u_request_reset), and no mode that the flow
+# repairs has a removal check on a reset pin. Each synchronizer that a reset port drives
+# gets a delay cell ahead of its two reset pins.
+proc delay_reset_synchronizers {suffix} {
   set block [ord::get_db_block]
-  set reset_pins {}
-  foreach inst [$block getInsts] {
-    if {[string match u_apb_reset.*_stage* [$inst getName]] && [$inst findITerm RESET_B] ne "NULL"} {
-      lappend reset_pins [$inst getName]/RESET_B
+  set count 0
+  foreach sync {u_apb_reset u_pt_reset u_request_reset} {
+    set reset_pins {}
+    foreach inst [$block getInsts] {
+      if {[string match $sync.*_stage* [$inst getName]] && [$inst findITerm RESET_B] ne "NULL"} {
+        lappend reset_pins [$inst getName]/RESET_B
+      }
     }
+    if {[llength $reset_pins] != 2} {
+      error "delay_reset_synchronizers: [llength $reset_pins] reset pins in $sync, expected 2"
+    }
+    set first [$block findInst [lindex [split [lindex $reset_pins 0] /] 0]]
+    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net [get_nets -of_objects [get_pins [lindex $reset_pins 0]]] \
+      -load_pins [get_pins $reset_pins] -buffer_name ${sync}_$suffix -location [box_centre [$first getBBox]]
+    incr count
   }
-  if {[llength $reset_pins] != 2} {
-    error "delay_apb_reset: [llength $reset_pins] reset pins in u_apb_reset, expected 2"
-  }
-  set first [$block findInst [lindex [split [lindex $reset_pins 0] /] 0]]
-  insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net [get_nets -of_objects [get_pins [lindex $reset_pins 0]]] \
-    -load_pins [get_pins $reset_pins] -buffer_name $name -location [box_centre [$first getBBox]]
+  return $count
 }
