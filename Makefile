@@ -25,7 +25,7 @@ export FINAL_RESULTS = $(FINAL)
 
 .PHONY: all synth floorplan place cts grt route final eco ci-flow early check-floorplan check-floorplan-test switch-sim switch-sim-test \
   report-place ci clean-flow scan-shift scan-shift-test check-clocks check-clocks-test \
-  check-outline check-outline-test xcheck xcheck-test switch-sim-netlist picture signoff FORCE
+  check-outline check-outline-test xcheck xcheck-test switch-sim-netlist csr-race csr-race-test picture signoff FORCE
 
 all: place
 
@@ -294,3 +294,20 @@ switch-sim-test:
 	fi
 	@grep -m 3 FAIL build/switch_bad/result.log
 	@echo "switch simulation rejected the unsafe clock mux"
+
+# APB RESET RACE
+
+csr-race:
+	scripts/csr_race.sh rtl
+
+# The sweep must fail on a csr whose decisions on request_sync change more than one flop.
+csr-race-test:
+	rm -rf build/csr_race_bad && mkdir -p build/csr_race_bad
+	cp -r rtl build/csr_race_bad/rtl
+	patch -s -d build/csr_race_bad -p1 < tests/cases/csr_state_register.patch
+	@if CSR_RACE_WORK=build/csr_race_bad scripts/csr_race.sh build/csr_race_bad/rtl > build/csr_race_bad/result.log 2>&1; then \
+	  echo "race sweep passed a csr that locks the APB port"; exit 1; \
+	fi
+	@grep -m 3 LOCKUP build/csr_race_bad/result.log
+	@grep '^CSR RACE FAIL' build/csr_race_bad/result.log
+	@echo "race sweep rejected the csr with a separate state register"

@@ -327,12 +327,43 @@ withdraws can be taken later:
   word, so it is the abandoned access, performed in full. A table access
   that the core had taken sees its request fall and ends without an
   acknowledge.
-- An acknowledge that is high when ``presetn`` comes, also one held by a
-  stopped CORE, only delays the next request, because the bridge raises
-  none until it has seen the acknowledge low.
+- The bridge raises no request until it has seen the acknowledge low. An
+  acknowledge that is high when ``presetn`` comes therefore delays the next
+  request until it falls. With CORE running that is within a few CORE
+  cycles. An acknowledge held by a stopped CORE falls only after the
+  restart (see Resets).
 
 After the release the core takes only a request raised after it, and
 acknowledges it with that request's tag and data.
+
+The clear reaches the request synchronizer at any time, also next to a CORE
+edge, and flops that sample the synchronized request at that edge may see
+it on either side of the clear. The core's handshake is therefore built so
+that every decision on the synchronized request changes exactly one flop.
+It has no state register of its own:
+
+- Idle is ``acknowledge`` and ``table_request`` both low. The tag, the read
+  value, the write flag and the write data are loaded in every idle cycle,
+  whatever the request. A take at CORE edge k raises either ``acknowledge``
+  (a register access) or ``table_request`` (a ``TABLE_DATA`` access), chosen
+  by the held address.
+- A register access is performed at edge k+1, from the held request word.
+  The bridge cannot change that word while the acknowledge is high.
+- While ``acknowledge`` is high it takes the value of the synchronized
+  request at every edge. Nothing else reads the request in this state.
+  After it falls it stays low for at least 8 CORE cycles.
+- While ``table_request`` is high only the abandoned flag reads the request,
+  until the cycle in which the table answers. In that cycle
+  ``table_request`` falls whatever the request, and only ``acknowledge``
+  reads it.
+
+An edge that meets the clear thus leaves the core either where the old
+value of the request leads or where the new one leads, and both are
+ordinary states. A raised acknowledge falls at the next edge, because the
+request stays cleared until two or three CORE edges after the release, and
+a table access ends without an acknowledge when the table answers. The flop
+that decides can go metastable, and it has one CORE cycle to settle before
+any other flop reads it.
 
 Pass-through
 ------------

@@ -492,7 +492,10 @@ request to fall before it issues the next one. ``presetn`` also clears the
 core's request synchronizer without a CORE edge and releases it through a
 synchronizer on CORE, so a request withdrawn while CORE is stopped is never
 taken when CORE restarts. The request word has no reset, so a take that
-meets the assertion of ``presetn`` reads it steady. "pct_evr ports and
+meets the assertion of ``presetn`` reads it steady. Because that clear can
+meet any CORE edge, ``csr`` keeps its handshake state in the
+``acknowledge`` and ``table_request`` flops themselves, and every decision
+on the synchronized request changes only one flop. "pct_evr ports and
 registers", section APB port, lists the cases.
 
 Pass-through

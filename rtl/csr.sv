@@ -58,14 +58,9 @@ module csr (
   // bridge always sees it fall between two accesses, even at 10 ns.
   localparam int QUIET_CYCLES = 8;
 
-  typedef enum logic [1:0] {
-    IDLE,
-    TABLE_WAIT,
-    HOLD
-  } state_t;
-
-  state_t      state;
   logic        request_sync;
+  logic        idle;
+  logic        idle_before;       // idle in the previous cycle
   logic [2:0]  quiet_count;
   logic        abandoned;         // request dropped during a table access
   logic        error_refused;
@@ -73,7 +68,8 @@ module csr (
 
   logic [9:0]  word;
   logic        take;
-  logic        take_write;
+  logic        perform;
+  logic        perform_write;
   logic        table_access;
   logic        config_write;
   logic [31:0] read_value;
@@ -98,14 +94,16 @@ module csr (
 
   // ACCESS DECODE
 
-  // The bridge holds address, write flag, data and tag while the request is
-  // up, so they are used directly in the cycle the synchronized request is taken.
-  assign word         = request_address[11:2];
-  assign take         = state == IDLE && request_sync && quiet_count == '0;
-  assign take_write   = take && request_write;
-  assign table_access = word == WORD_TABLE_DATA;
+  // A register access is performed in the cycle after its take, while the raised
+  // acknowledge keeps the bridge from changing the request word.
+  assign word          = request_address[11:2];
+  assign idle          = !acknowledge && !table_request;
+  assign take          = idle && request_sync && quiet_count == '0;
+  assign table_access  = word == WORD_TABLE_DATA;
+  assign perform       = acknowledge && idle_before;
+  assign perform_write = perform && request_write;
 
-  assign config_write = take_write && (word == WORD_CTRL
+  assign config_write = perform_write && (word == WORD_CTRL
                                     || word == WORD_WINDOW
                                     || word == WORD_TIMEOUT
                                     || word == WORD_CUT
@@ -136,89 +134,86 @@ module csr (
 
   // HANDSHAKE
 
+  // presetn clears request_sync at any time, also next to a clk edge. Each state is
+  // therefore a flop of its own (hold is acknowledge, table wait is table_request),
+  // and in every state request_sync reaches the D input of exactly one of them, so
+  // an edge that meets the clear sees either the old or the new request and never
+  // a mixture. Nothing else that changes at a take reads request_sync.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state             <= IDLE;
-      quiet_count       <= '0;
-      abandoned         <= 1'b0;
-      acknowledge       <= 1'b0;
-      acknowledge_tag   <= 1'b0;
-      acknowledge_rdata <= '0;
+      acknowledge <= 1'b0;
+    end else if (acknowledge) begin
+      acknowledge <= request_sync;
+    end else if (table_request) begin
+      acknowledge <= table_done && !abandoned && request_sync;
     end else begin
-      case (state)
-        IDLE: begin
-          if (quiet_count != '0) begin
-            quiet_count <= quiet_count - 3'd1;
-          end
-
-          if (take) begin
-            acknowledge_tag <= request_tag;
-            abandoned       <= 1'b0;
-            if (table_access) begin
-              state <= TABLE_WAIT;
-            end else begin
-              acknowledge       <= 1'b1;
-              acknowledge_rdata <= request_write ? '0 : read_value;
-              state             <= HOLD;
-            end
-          end
-        end
-
-        // A table access that lost its request is finished without an
-        // acknowledge, so a bridge reset never meets a stale one.
-        TABLE_WAIT: begin
-          if (!request_sync) begin
-            abandoned <= 1'b1;
-          end
-
-          if (table_done) begin
-            if (abandoned || !request_sync) begin
-              state <= IDLE;
-            end else begin
-              acknowledge       <= 1'b1;
-              acknowledge_rdata <= table_write ? '0 : table_rdata;
-              state             <= HOLD;
-            end
-          end
-        end
-
-        HOLD: begin
-          if (!request_sync) begin
-            acknowledge <= 1'b0;
-            quiet_count <= 3'(QUIET_CYCLES - 1);
-            state       <= IDLE;
-          end
-        end
-
-        default: begin
-          state <= IDLE;
-        end
-      endcase
+      acknowledge <= take && !table_access;
     end
   end
 
-  // TABLE ACCESS
-
+  // A table access that lost its request is finished without an
+  // acknowledge, so a bridge reset never meets a stale one.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       table_request <= 1'b0;
-      table_write   <= 1'b0;
-      table_wdata   <= '0;
-      table_address <= '0;
+      abandoned     <= 1'b0;
     end else begin
-      if (take && table_access) begin
-        table_request <= 1'b1;
-        table_write   <= request_write;
-        table_wdata   <= request_wdata;
-      end else if (state == TABLE_WAIT && table_done) begin
-        table_request <= 1'b0;
+      if (table_request) begin
+        table_request <= !table_done;
+      end else begin
+        table_request <= take && table_access;
       end
 
-      if (state == TABLE_WAIT && table_done) begin
-        table_address <= table_address + 10'd1;
-      end else if (take_write && word == WORD_TABLE_ADDR) begin
-        table_address <= request_wdata[9:0];
+      abandoned <= table_request && !table_done && (abandoned || !request_sync);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      idle_before <= 1'b0;
+      quiet_count <= '0;
+    end else begin
+      idle_before <= idle;
+
+      if (acknowledge) begin
+        quiet_count <= 3'(QUIET_CYCLES - 1);
+      end else if (quiet_count != '0) begin
+        quiet_count <= quiet_count - 3'd1;
       end
+    end
+  end
+
+  // ACCESS CAPTURE
+
+  // Loaded in every idle cycle rather than at the take, so that a take that meets
+  // the clear of request_sync still leaves them consistent with the new state.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      acknowledge_tag   <= 1'b0;
+      acknowledge_rdata <= '0;
+      table_write       <= 1'b0;
+      table_wdata       <= '0;
+    end else begin
+      if (idle) begin
+        acknowledge_tag   <= request_tag;
+        acknowledge_rdata <= request_write ? '0 : read_value;
+        table_write       <= request_write;
+        table_wdata       <= request_wdata;
+      end else if (table_request && table_done) begin
+        acknowledge_rdata <= table_write ? '0 : table_rdata;
+      end
+    end
+  end
+
+  // TABLE ADDRESS
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      table_address <= '0;
+    end else if (table_request && table_done) begin
+      table_address <= table_address + 10'd1;
+    end else if (perform_write && word == WORD_TABLE_ADDR) begin
+      table_address <= request_wdata[9:0];
     end
   end
 
@@ -229,12 +224,12 @@ module csr (
       change_request <= 1'b0;
       error_refused  <= 1'b0;
     end else begin
-      change_request <= take_write && word == WORD_PROJ_CMD && request_wdata[0];
+      change_request <= perform_write && word == WORD_PROJ_CMD && request_wdata[0];
 
       // a refusal in the same cycle as the clear wins, so none is lost
       if (change_refused) begin
         error_refused <= 1'b1;
-      end else if (take_write && word == WORD_ERROR && request_wdata[0]) begin
+      end else if (perform_write && word == WORD_ERROR && request_wdata[0]) begin
         error_refused <= 1'b0;
       end
     end

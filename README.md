@@ -68,11 +68,11 @@ Runs and their records are in `runs/`.
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; top `pct_evr` |
-| `tb/` | self-checking top-level testbench, twelve runs; `tests/scan`, `tests/xcheck` and `tests/switch` hold the netlist benches |
+| `tb/` | self-checking top-level testbench, twelve runs; `tests/scan`, `tests/xcheck`, `tests/switch` and `tests/csr_race` hold the netlist benches |
 | `tests/model/` | bit-exact reference model and the generator of `tests/cases/` |
 | `constraints/` | SDC for the modes hi, lo and shift |
 | `flow/` | ORFS configuration and the floorplan, pin, power-grid, placement, scan, clock-tree and routing scripts |
-| `scripts/` | flow, floorplan and scan-chain checks, own sign-off scripts (scan shift, four-state, clocks, outline, clock switch), CI and sign-off drivers |
+| `scripts/` | flow, floorplan and scan-chain checks, own sign-off scripts (scan shift, four-state, clocks, outline, clock switch), the APB reset race sweep, CI and sign-off drivers |
 | `signoff/` | sign-off configuration; the limits file is the specification's |
 | `doc/` | plan (the specification), interface, integration notes, design review |
 | `runs/` | run table, run records, layout picture |
@@ -99,6 +99,10 @@ and is made from committed files.
   `make signoff FINAL_VARIANT=eco` judges that variant instead.
 - `make switch-sim` runs the clock switch simulation on the mux RTL, and
   `make switch-sim-test` shows it failing on an unsafe mux.
+- `make csr-race` synthesizes `csr` to generic gates with unit delays and
+  sweeps `presetn` across the CORE edges at which the core takes, holds and
+  finishes an access, then checks that the next access completes. `make
+  csr-race-test` shows it failing on the earlier `csr`.
 - `make place` runs synthesis, floorplan and placement. `make report-place`
   prints cell counts, outline and timing of the placed database.
 
