@@ -103,7 +103,9 @@ Resets
      - 160 ns
      - May be asserted alone at any time, also while CORE is stopped. An
        APB access in progress is abandoned, and the registers keep their
-       values.
+       values. An access made after it while CORE is stopped ends with
+       PSLVERR and may never be performed, so software repeats it after
+       the restart.
    * - ``rst_pt_n``
      - CLK_PT
      - 64 ns

@@ -429,8 +429,13 @@ in any order.
        affected.
      - The bridge waits for any acknowledge of the abandoned request to
        fall, then serves the next access, which returns its own data.
-       While CORE is stopped that access ends with PSLVERR at the timeout
-       and is performed once CORE restarts.
+       While CORE is stopped that access ends with PSLVERR at the timeout.
+       If the acknowledge was low when CORE stopped, the bridge holds the
+       request and the core performs the access once CORE restarts. If
+       CORE stopped while the acknowledge was high, no request is raised
+       and the access is never performed. Every later access then ends
+       with PSLVERR until the acknowledge has fallen after the restart,
+       and software repeats the access.
    * - ``rst_pt_n``
      - 64 ns
      - Takes ``pt_out_valid`` and ``pt_out_data`` low at once. The two words
@@ -492,8 +497,11 @@ Where requests meet
        running or stopped
      - It is abandoned. It may have been performed, or may still be
        performed if the core had taken it, and its acknowledge completes no
-       later access. The first access after CORE restarts returns its own
-       data, or ends with PSLVERR by the timeout rule.
+       later access. An access made while CORE is still stopped ends with
+       PSLVERR, and is performed after the restart only if the acknowledge
+       was low when CORE stopped (see Resets). The first access after CORE
+       restarts returns its own data, or ends with PSLVERR by the timeout
+       rule.
    * - APB access outstanding when ``rst_n`` is asserted
      - It is performed once the core leaves reset, on the reset state of the
        registers, and may have been performed before the reset as well. It

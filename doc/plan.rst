@@ -208,8 +208,11 @@ What each reset alone does:
   be performed, and its acknowledge is discarded. ``presetn`` also clears
   the core's request synchronizer, at once and without a CORE edge, so that
   a stopped CORE cannot keep a withdrawn request and take it on restart.
-  The registers are not affected. The first access after CORE restarts
-  returns its own data, or ends with PSLVERR by the timeout rule.
+  The registers are not affected. While CORE is stopped, the next access
+  ends with PSLVERR at the timeout. It is performed after the restart only
+  if the core's acknowledge was low when CORE stopped, and is otherwise
+  repeated by software. The first access after CORE restarts returns its
+  own data, or ends with PSLVERR by the timeout rule.
 - ``rst_pt_n`` alone: the pass-through outputs go low as soon as it is
   asserted, and the words in the two stages are lost. Nothing else is
   affected.
