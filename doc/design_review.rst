@@ -6,7 +6,9 @@ ordinary operation, then limits, errors and mode changes, then the budgets.
 Each pass worked concrete cases through the plan, recomputed its budgets and
 kept only faults that it could show with a failing case (R1 to R11). A
 second pass over the fixed plan found four more (S1 to S4). The plan, "pct_evr
-design plan", has been fixed for every case below.
+design plan", has been fixed for every case below. A review of the change that
+lets ``presetn`` clear the core's request synchronizer (commit 155159c) found
+two more (T1, T2).
 
 The covering runs are those of the top-level testbench (``workload``,
 ``lo``, ``resets``, ``change``, ``clear``, ``age``, ``apb``,
@@ -195,3 +197,30 @@ the clock tree.
        SDF cell delays passes at three CLK_OSC settings (``make
        switch-sim-netlist``: CORE phases at least 4.80 ns, worst switch
        12.10 CLK_OSC cycles); wire delays are not annotated
+   * - T1
+     - ``presetn`` falls 0.23 ns before a CORE edge while the core holds an
+       ID read. The asynchronous clear of ``request_sync`` reaches the state
+       register's input before the acknowledge flop's, so the core is left
+       idle with its acknowledge high, no request is raised again, and
+       every access ends with PSLVERR until ``rst_n``. The take and
+       table-done edges fail the same way.
+     - high
+     - ``csr`` keeps no state register. Hold is ``acknowledge`` and table
+       wait is ``table_request``, and every decision on ``request_sync``
+       changes one flop ("pct_evr ports and registers", section APB port).
+     - ``make csr-race`` (synthesized ``csr``, unit gate delays, ``presetn``
+       swept across four kinds of CORE edge) and ``make csr-race-test``
+     - passes (ea08a3b): 1,037 trials, no lockup; the earlier ``csr``
+       locks up in 69
+   * - T2
+     - CORE stops while the core holds an acknowledge, ``presetn`` is
+       pulsed for 160 ns, and a CUT write made while CORE is still stopped
+       ends with PSLVERR and is never performed, while the reset table said
+       it would be performed after the restart.
+     - medium
+     - The documents state both outcomes. The access is performed after
+       the restart only if the acknowledge was low when CORE stopped, and
+       software otherwise repeats it.
+     - none yet; ``test=presetn_stopped`` writes nothing while CORE is
+       stopped
+     - documents fixed (b02f4fe), not tested

@@ -8,7 +8,8 @@ from. Area is standard-cell area without macros (1,581,034 um2). Records:
 ``trial-lanes.rst`` (lane count), ``mutants.rst`` (mutation runs),
 ``clock-tree.rst`` (clock tree), ``congestion.rst`` (global route) and
 ``first-pass.rst`` (the routed database and its sign-off), ``routing.rst``
-(detailed routing) and ``eco.rst`` (the ECO on the routed database).
+(detailed routing), ``eco.rst`` (the ECO on the routed database) and
+``apb-reset-race.rst`` (``presetn`` against the CORE edge, RTL only).
 
 .. list-table::
    :header-rows: 1
