@@ -266,8 +266,11 @@ What each reset alone does:
   be performed, and its acknowledge is discarded. ``presetn`` also clears
   the core's request synchronizer, at once and without a CORE edge, so that
   a stopped CORE cannot keep a withdrawn request and take it on restart.
-  The registers are not affected. The first access after CORE restarts
-  returns its own data, or ends with PSLVERR by the timeout rule.
+  The registers are not affected. While CORE is stopped, the next access
+  ends with PSLVERR at the timeout. It is performed after the restart only
+  if the core's acknowledge was low when CORE stopped, and is otherwise
+  repeated by software. The first access after CORE restarts returns its
+  own data, or ends with PSLVERR by the timeout rule.
 - ``rst_pt_n`` alone: the pass-through outputs go low as soon as it is
   asserted, and the words in the two stages are lost. Nothing else is
   affected.
@@ -550,7 +553,10 @@ request to fall before it issues the next one. ``presetn`` also clears the
 core's request synchronizer without a CORE edge and releases it through a
 synchronizer on CORE, so a request withdrawn while CORE is stopped is never
 taken when CORE restarts. The request word has no reset, so a take that
-meets the assertion of ``presetn`` reads it steady. "pct_evr ports and
+meets the assertion of ``presetn`` reads it steady. Because that clear can
+meet any CORE edge, ``csr`` keeps its handshake state in the
+``acknowledge`` and ``table_request`` flops themselves, and every decision
+on the synchronized request changes only one flop. "pct_evr ports and
 registers", section APB port, lists the cases.
 
 Pass-through

@@ -9,7 +9,8 @@ from. Area is standard-cell area without macros (1,581,034 um2). Records:
 ``clock-tree.rst`` (clock tree), ``congestion.rst`` (global route),
 ``first-pass.rst`` (the routed database and its sign-off), ``routing.rst``
 (detailed routing), ``eco.rst`` (the ECO on the routed database) and
-``switch-netlist.rst`` (the clock switch on the routed netlist).
+``switch-netlist.rst`` (the clock switch on the routed netlist) and
+``apb-reset-race.rst`` (``presetn`` against the CORE edge, RTL only).
 
 .. list-table::
    :header-rows: 1
