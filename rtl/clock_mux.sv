@@ -75,25 +75,17 @@ module clock_mux (
   );
 
   // Clear of enable_ts
-  // force_lo may only clear the enable while clk_ts is low, where the gate
-  // output is already low. Once clk_ts has been seen stuck high the clear is
-  // unconditional, and the high phase it ends has lasted since force_lo.
-  // A clk_ts rise within the delay of this clear path after force_lo can
-  // still pass a runt, so these cells should sit next to the enable flop.
-  logic low_clear;
+  // The clear follows ts_open, which falls only once the forced disable holds the gate
+  // (CLOCK GATING), so it can never cut a CORE phase. Once clk_ts has been seen stuck
+  // high the clear is unconditional, and the high phase it ends has lasted since force_lo.
+  logic ts_open;
   logic no_force_clear;
   logic enable_ts_rst_n;
 
-  sg13g2_nor2b_1 u_low_clear (
-    .A   (clk_ts),
-    .B_N (force_active),
-    .Y   (low_clear)
-  );
-
-  sg13g2_nor2_1 u_force_clear (
-    .A (low_clear),
-    .B (stuck_active),
-    .Y (no_force_clear)
+  sg13g2_nor2b_1 u_force_clear (
+    .A   (stuck_active),
+    .B_N (ts_open),
+    .Y   (no_force_clear)
   );
 
   sg13g2_and2_1 u_enable_ts_reset (
@@ -160,19 +152,36 @@ module clock_mux (
   end
 
   // CLOCK GATING
+  // u_core_gate_ts and u_core_grant form a NAND latch that arbitrates between a clk_ts
+  // rise and the forced disable. ts_open can fall only while the gated clk_ts is low,
+  // and once it is low no clk_ts rise passes, so the forced disable either takes the
+  // gate before a rise or waits for the end of that high phase. Only the latch's own
+  // metastability is left, so the two cells must be placed side by side.
+  logic ts_gated_n;
+  logic osc_gated_n;
 
-  logic clk_core_n;
-
-  sg13g2_a22oi_1 u_core_gate (
-    .A1 (clk_ts),
-    .A2 (enable_ts),
-    .B1 (clk_osc),
-    .B2 (enable_osc),
-    .Y  (clk_core_n)
+  sg13g2_nand3_1 u_core_gate_ts (
+    .A (clk_ts),
+    .B (enable_ts),
+    .C (ts_open),
+    .Y (ts_gated_n)
   );
 
-  sg13g2_inv_2 u_core_drive (
-    .A (clk_core_n),
+  sg13g2_nand2_1 u_core_grant (
+    .A (force_active),
+    .B (ts_gated_n),
+    .Y (ts_open)
+  );
+
+  sg13g2_nand2_1 u_core_gate_osc (
+    .A (clk_osc),
+    .B (enable_osc),
+    .Y (osc_gated_n)
+  );
+
+  sg13g2_nand2_2 u_core_drive (
+    .A (ts_gated_n),
+    .B (osc_gated_n),
     .Y (clk_core)
   );
 
