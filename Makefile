@@ -25,7 +25,7 @@ export FINAL_RESULTS = $(FINAL)
 
 .PHONY: all synth floorplan place cts grt route final eco ci-flow early check-floorplan check-floorplan-test switch-sim switch-sim-test \
   report-place ci clean-flow scan-shift scan-shift-test check-clocks check-clocks-test \
-  check-outline check-outline-test unit-cells xcheck xcheck-test switch-sim-netlist csr-race csr-race-test \
+  check-outline check-outline-test unit-cells xcheck xcheck-test switch-sim-netlist csr-race csr-race-test mux-race mux-race-test \
   picture signoff views views-check views-check-test pin-order pin-order-check pin-order-check-test FORCE
 
 all: place
@@ -386,6 +386,22 @@ clean-flow:
 
 switch-sim:
 	scripts/switch_sim.sh rtl
+
+# The mux alone with kit cell delays, a CLK_TS restart swept in 10 ps steps across force_lo.
+mux-race:
+	scripts/mux_race.sh rtl
+
+# The sweep must find a runt on the earlier forced clear, which u_low_clear started.
+mux-race-test:
+	rm -rf build/mux_race_bad && mkdir -p build/mux_race_bad
+	cp -r rtl build/mux_race_bad/rtl
+	patch -s -d build/mux_race_bad -p1 < tests/cases/clock_mux_level_clear.patch
+	@if MUX_RACE_WORK=build/mux_race_bad scripts/mux_race.sh build/mux_race_bad/rtl > build/mux_race_bad/result.log 2>&1; then \
+	  echo "mux race sweep passed the earlier forced clear"; exit 1; \
+	fi
+	@grep -m 3 '^RUNT' build/mux_race_bad/result.log
+	@grep '^MUX RACE FAIL' build/mux_race_bad/result.log
+	@echo "mux race sweep rejected the earlier forced clear"
 
 # The switch simulation must fail on a mux whose forced disable ignores the CLK_TS level.
 switch-sim-test:

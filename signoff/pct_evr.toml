@@ -85,8 +85,8 @@ reason = "the forced disable samples the CLK_TS level through two CLK_OSC flops 
 [[crossing]]
 scheme = "other"
 from = ["u_clock_mux.force_lo"]
-to = ["u_clock_mux.enable_ts", "u_clock_mux.select_ts_delay", "u_clock_mux.u_select_ts.data_sync", "u_clock_mux.u_select_ts.first_stage"]
-reason = "the forced disable presets the CLK_TS select chain and clears enable_ts asynchronously, while CLK_TS is presumed stopped and only while it is low; the switch simulation restarts CLK_TS around the force at eight phases"
+to = ["u_clock_mux.enable_ts", "u_clock_mux.select_ts_delay", "u_clock_mux.u_select_ts.data_sync", "u_clock_mux.u_select_ts.first_stage", "u_clock_mux.u_core_grant"]
+reason = "the forced disable presets the CLK_TS select chain, takes the CLK_TS gate through the NAND latch u_core_grant only while the gated clk_ts is low, and then clears enable_ts asynchronously; the switch simulation restarts CLK_TS around the force at eight phases and make mux-race sweeps the restart in 10 ps steps"
 
 [[crossing]]
 scheme = "other"
