@@ -90,14 +90,18 @@ the clock tree.
        at t_f, a 3 ns phase.
      - medium
      - The forced disable acts only while CLK_TS is low, or after CLK_TS has
-       been high for the whole timeout.
+       been high for the whole timeout. The decision between a CLK_TS rise
+       and the disable is taken by a NAND latch at the gate ("pct_evr design
+       plan", section Glitch-free clock mux).
      - switch simulation, stops at both levels and a restart within one
-       synchronizer delay of t_f
-     - RTL passes (``make switch-sim``). flow-run10's routed netlist with
-       cell and wire delays fails at the slow corner (``make
-       switch-sim-netlist``): a CLK_TS rise that reaches the gate just
-       before the clear does is cut to a 0.34 ns high phase
-       (``runs/switch-netlist.rst``). The fast corner passes.
+       synchronizer delay of t_f; ``make mux-race`` and ``make
+       mux-race-test``
+     - RTL passes (``make switch-sim``, 8eac3b7). ``make mux-race`` passes
+       on the NAND latch (604 trials, 5.000 ns), and fails on the earlier
+       clear (26 runts, 0.150 ns). flow-run10's routed netlist, with the
+       earlier clear, failed at the slow corner with a 0.34 ns high phase
+       (``runs/switch-netlist.rst``). The routed netlist has not been
+       simulated with the NAND latch.
    * - R7
      - CLK_TS passed a root test mux, AND, OR and a second test mux (0.77 ns
        against 0.5 ns budgeted). The tree came to 2.87 ns, 3.01 ns with OCV,
@@ -194,9 +198,12 @@ the clock tree.
        Glitch-free clock mux, steps 1 to 5).
      - switch simulation, with restarts at several phases of CLK_TS around
        ``force_lo``
-     - RTL passes (``make switch-sim``). On flow-run10's routed netlist with
-       cell and wire delays the restarts from high pass at both corners,
-       and the runs fail on the window of R6.
+     - RTL passes (``make switch-sim``, 8eac3b7), and ``make mux-race``
+       passes with restarts from low, from high and running. On
+       flow-run10's routed netlist, with the earlier clear, the restarts
+       from high passed at both corners and the runs failed on the window
+       of R6. The routed netlist has not been simulated with the NAND
+       latch.
    * - T1
      - ``presetn`` falls 0.23 ns before a CORE edge while the core holds an
        ID read. The asynchronous clear of ``request_sync`` reaches the state

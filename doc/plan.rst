@@ -94,10 +94,12 @@ handles a dead CLK_TS as follows:
 #. ``force_lo`` asynchronously presets the CLK_TS side's select chain to LO,
    so the next CLK_TS falling edge, if CLK_TS is running, closes
    ``enable_ts`` in the normal way.
-#. ``force_lo`` also clears ``enable_ts`` asynchronously, but only while
-   ``clk_ts`` is low. If ``clk_ts`` is low at any moment after ``force_lo``,
-   ``enable_ts`` is cleared then, and the AND gate output is already low, so
-   no CORE edge results.
+#. ``force_lo`` also takes the CLK_TS half of the gate, but only while the
+   gated ``clk_ts`` is low. That half (``u_core_gate_ts``) and the grant
+   (``u_core_grant``) form a NAND latch. The grant can fall only while the
+   gated clock is low, and once it has fallen no ``clk_ts`` rise passes until
+   ``force_lo`` is released. ``enable_ts`` is then cleared asynchronously from
+   the grant, so the clear never meets a running high phase.
 #. If ``clk_ts`` stays high, ``enable_ts`` is cleared unconditionally once
    the CLK_OSC side has seen ``clk_ts`` high and no CLK_TS falling edge for
    4 more CLK_OSC cycles. ``enable_ts`` high at that time means ``clk_ts``
@@ -111,6 +113,48 @@ handles a dead CLK_TS as follows:
 This covers the two failing cases of the design review: a restart within one
 synchronizer delay of the forced disable, and a CLK_TS that restarts just
 before the timeout and is sampled high by CLK_OSC at a constant phase.
+
+Forced disable against a CLK_TS edge
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A CLK_TS edge can reach the gate at any time relative to ``force_lo``, so
+something must decide which comes first. We looked at four ways:
+
+- The first design qualified the clear with ``clk_ts`` at a NOR cell and
+  reached ``enable_ts`` through three cells and the flop's reset, about
+  0.47 ns at the slow corner. A rise that reached the gate in that time
+  passed it and was cut, a 0.340 ns high phase on flow-run10's routed
+  netlist (``runs/switch-netlist.rst``).
+- A latch with reset, set by ``force_active`` while ``clk_ts`` is low and
+  blocking the gate's enable. It holds the clear once set, but its output
+  still reaches the gate one latch and one AND later than ``clk_ts`` does. By
+  the cell delays the window shrinks to that delay less the latch's minimum
+  set pulse, about 0.2 ns at the slow corner. This was not simulated.
+- Delaying ``clk_ts`` into the gate by more than the clear path. A rise is
+  then safe, but the fall reaches the clear cell first, and a clear started
+  there lands at the gate before the delayed fall unless path and delay
+  match at every corner. It adds about 0.5 ns to the HI insertion delay, and
+  the same to CLK_OSC to keep the two modes within 0.3 ns at the interface
+  registers, while the insertion already misses its target.
+- The NAND latch at the gate, which we use. The decision is taken on the
+  node that drives CORE, so nothing separates it from its effect. The nand3,
+  nand2 and nand2 cells replace the a22oi and inverter at the same depth, so
+  no insertion delay is added.
+
+The latch leaves only its own metastability. When ``force_active`` and a
+``clk_ts`` rise reach the pair within its aperture, both nodes can hang
+between the rails, and CORE can rise late or show a short pulse. The chance
+that this lasts longer than a time t falls as exp(-t/tau) of the pair. We have
+not simulated the aperture or tau, which needs a transistor-level run on the
+kit's models. The first design had a window set by cell delays instead, 0.13
+ns wide in ``make mux-race`` and under 50 ps in the routed netlist simulation.
+The wire between the two cells sets tau, so the pair must be placed side by
+side. The flow places every ``u_clock_mux.u_core_*`` cell together at the
+mux root.
+
+The latch is a combinational loop. It is listed for the netlist structure
+check, and static timing breaks it where it chooses. The clock path from
+``clk_ts`` to CORE is outside the loop either way.
 
 The slowest switch is to LO with CLK_TS stopped high. Counted in CLK_OSC
 cycles it takes 2 to synchronize the select, 4 to set ``force_lo``, 4 more
@@ -188,6 +232,38 @@ of the new clock within 16 CLK_OSC cycles of the select change, and
 ``port_hold`` is high for at least 3 old and 32 new CORE edges around each
 switch and never outside one.
 
+The mux alone is also simulated with delays in ``make mux-race``. The kit's
+cell models carry one delay per cell of the slow corner's order (0.08 ns for
+the inverter to 0.15 ns for the nand3, a22oi, nor2b and and2), the RTL flops
+switch without delay and wires have none. With CLK_TS stopped and LO
+selected, one CLK_TS edge is moved in 10 ps steps from 1 ns before to 1 ns
+after ``force_lo`` reaches the gate, in three sets of 201 trials: CLK_TS
+restarting from low, running for two cycles before the edge, and restarting
+from high. Every trial must complete the switch, and CORE must show no phase
+under 4.5 ns. ``make mux-race-test`` runs the same sweep on the first design's
+clear and must fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mux
+     - trials with a runt
+     - minimum CORE high, low phase
+     - result
+   * - NAND latch (commit 8eac3b7)
+     - 0 of 604
+     - 5.000 ns, 5.000 ns
+     - passes
+   * - first design (``mux-race-test``)
+     - 26 of 604, edges 0.15 to 0.27 ns after ``force_lo``
+     - 0.150 ns, 4.850 ns
+     - fails
+
+On the NAND latch, edges up to 0.03 ns before ``force_lo`` still pass the gate
+as full phases (44 trials) and later ones are held, so the sweep crosses the
+decision. The simulation has no analog behaviour, so it cannot show the
+latch's metastability.
+
 Results on flow-run10's routed database (commit 9c31e3b), from ``make
 switch-sim-netlist`` (run switch-run3):
 
@@ -212,6 +288,8 @@ switch-sim-netlist`` (run switch-run3):
 
 The slow corner fails in every setting on a runt that ``force_lo`` cuts
 when it arrives just before a CLK_TS rising edge (``runs/switch-netlist.rst``).
+These results are of the first design's clear. The routed netlist has not
+been simulated with the NAND latch.
 
 Resets
 ------

@@ -52,6 +52,11 @@ names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock root to another; each holds the last bit of the old root while its clock is high"
 
 [[allow]]
+what = "loop"
+names = ["u_clock_mux.u_core_grant"]
+reason = "the CLK_TS half of the clock mux gate and its grant form a NAND latch that decides between a clk_ts rise and the forced disable; it holds only while force_lo is set, and test_mode keeps it open"
+
+[[allow]]
 what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]"]
 reason = "the registers are 32-bit words on word addresses; the two byte-address bits are not decoded"
