@@ -25,7 +25,7 @@ export FINAL_RESULTS = $(FINAL)
 
 .PHONY: all synth floorplan place cts grt route final eco ci-flow early check-floorplan check-floorplan-test switch-sim switch-sim-test \
   report-place ci clean-flow scan-shift scan-shift-test check-clocks check-clocks-test \
-  check-outline check-outline-test unit-cells xcheck xcheck-test switch-sim-netlist csr-race csr-race-test \
+  check-outline check-outline-test unit-cells cell-kinds xcheck xcheck-test switch-sim-netlist csr-race csr-race-test \
   picture signoff views views-check views-check-test pin-order pin-order-check pin-order-check-test FORCE
 
 all: place
@@ -196,6 +196,10 @@ unit-cells:
 	$(MAKE) --no-print-directory synth FLOW_WORK=$(UNIT_WORK) SYNTH_HIERARCHICAL=1
 	python3 scripts/unit_cells.py $(UNIT_WORK)/results/ihp-sg13g2/pct_evr/base/1_2_yosys.v pct_evr \
 	  | tee build/unit_cells.txt
+
+# Placed cells by kind on the signed-off database
+cell-kinds: $(FINAL_DONE)
+	KINDS_DB=$(FINAL)/6_final.odb $(OPENROAD) scripts/cell_kinds.tcl | tee build/cell_kinds.log
 
 # CLOCK TREE AND OUTLINE FIGURES
 

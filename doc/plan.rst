@@ -697,10 +697,111 @@ The outline is fixed at RTL freeze from the synthesis of the frozen RTL:
 - core (0.784 + 1.581) / 0.52 = 4.551 mm2, at 1.4:1 2,523.84 x 1,803.06 um
   (whole sites and rows);
 - die with 17.76 um and 18.90 um margins for the ring: 2,559.36 x
-  1,840.86 um, 4.711 mm2.
+  1,840.86 um, 4.711 mm2, which is 1.390:1.
 
-The flow's configuration holds these figures (``CORE_AREA``, ``DIE_AREA``)
-from the freeze on.
+The die is the outline handed to the chip, so it was made 1.4:1 around the
+same core: 2,567.04 x 1,833.30 um (4.706 mm2, 1.4002:1), with margins of
+21.60 um east and west and 15.12 um north and south on the track grid. The
+supply ring (two 5 um rings 2 um apart, 2 um off the core) takes 14 um of
+them. The flow's configuration holds these figures (``CORE_AREA``,
+``DIE_AREA``), and ``scripts/check_outline.tcl`` holds the die to 1.4:1
+within 0.001.
+
+Measured size
+~~~~~~~~~~~~~
+
+The requirements estimate about 31,000 placed cells. At the smallest
+accepted lane count (two) the block comes to about 38,000 synthesized and
+44,500 routed cells, because the estimate left the arithmetic of the pair
+former and the lanes, and most of the infrastructure, out. We size the
+design by the measured counts below; ``cells`` in the locked limits is set
+at twice the estimate and is the size check's reference, not the plan.
+
+Cells by unit, from a hierarchical synthesis of the RTL at commit 155159c
+(``make unit-cells``, which synthesizes with module boundaries kept only
+for this count; the flow's flat synthesis of the same RTL gives 37,951
+cells, 13% fewer, because it optimizes across the boundaries):
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - instances
+     - cells
+     - flops and latches
+   * - track_scorer (pair former 10,410, two lanes 5,207 and 5,110, minimum 1,527)
+     - 1
+     - 22,256
+     - 1,939
+   * - hit_ingest
+     - 4
+     - 5,749
+     - 1,356
+   * - binner (with readout and result FIFOs)
+     - 1
+     - 4,883
+     - 999
+   * - coincidence
+     - 1
+     - 3,650
+     - 964
+   * - range_fifo
+     - 1
+     - 2,763
+     - 555
+   * - wepl_conv
+     - 1
+     - 2,143
+     - 133
+   * - csr, apb_bridge
+     - 2
+     - 1,706
+     - 254
+   * - passthrough, clock mux, resets, guards, top level
+     - 
+     - 466
+     - 324
+   * - total
+     - 
+     - 43,616
+     - 6,524
+
+Placed cells by kind on the routed database of flow-run12 (commit 34d7f97,
+``scripts/cell_kinds.tcl``), fill and taps left out:
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cells
+     - area (um2)
+   * - flops
+     - 6,474
+     - 411,150
+   * - logic
+     - 23,666
+     - 219,346
+   * - repair buffers
+     - 5,954
+     - 53,171
+   * - clock tree buffers, leaf buffers, gates and clones
+     - 4,105
+     - 110,194
+   * - hold and delay cells
+     - 1,591
+     - 25,980
+   * - ties
+     - 2,010
+     - 14,588
+   * - port buffers, lockup latches, antenna diodes
+     - 718
+     - 5,331
+   * - total
+     - 44,518
+     - 839,761
+
+The infrastructure that the plan's first estimate counted at 3,300 cells
+(tree, scan-enable and reset buffers, hold cells, ties) takes about 14,400.
 
 Arrangement
 ~~~~~~~~~~~

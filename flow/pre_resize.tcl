@@ -5,7 +5,7 @@ source [file join [file dirname [info script]] repair_common.tcl]
 # Placed here, before the resizer sets a parasitics source: insert_buffer then stops on a
 # floating-point exception in the detailed placer's legality check (eco-run2).
 puts "pre_resize: [buffer_bare_ports place] port buffers"
-puts "pre_resize: [buffer_clock_ports place clk_ts clk_osc] clock port buffers"
+puts "pre_resize: [buffer_clock_ports place {clk_ts clk_osc}] clock port buffers"
 puts "pre_resize: [delay_reset_synchronizers delay] reset synchronizers delayed"
 
 # SCAN ENABLE AND TEST MODE TREES

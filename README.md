@@ -42,7 +42,7 @@ the same database.
 | target | specification | measured | run |
 |---|---|---|---|
 | throughput, cycles per history | 4.0 or less | 3.0 | bench workload, sign-off run of flow-run10 |
-| coverage, lines and branches | 90% each | 99.6%, 99.4% | sign-off run of flow-run10, and CI from commit 1e4d60e on |
+| coverage, lines and branches | 90% each | 99.6%, 99.4% | sign-off run of flow-run10, and CI from commit c3f028b on |
 | mutants caught (general, control) | 85%, 70% | 29 of 30, 19 of 20 | sign-off run of flow-run10 |
 | setup in hi, lo, shift (5% OCV, extracted) | no violation | hi -2.360 ns (151 endpoints), lo +4.217 ns, shift +16.671 ns; missed in hi | sign-off run of flow-run10 |
 | hold in hi, lo, shift | no violation | hi -0.052 ns, lo -0.010 ns (fast), shift -0.141 ns; missed | sign-off run of flow-run10 |
