@@ -112,11 +112,11 @@ grt: $(STAMPS)/grt.done
 # DETAILED ROUTE
 
 # Passes stop at 30, where flow-run7 and flow-run8 had long reached their last few
-# violations. The repair after detailed routing is left out: in flow-run9 its first round
-# (217 violations, 781 diodes) took an hour and left 101 violations and 14 antenna nets,
-# so antennas are repaired at global route. The settings go into the stage's hash.
-ROUTE_SETTINGS = PRE_DETAIL_ROUTE_TCL=$(PROJECT)/flow/pre_drt.tcl DETAILED_ROUTE_END_ITERATION=30 \
-  SKIP_ANTENNA_REPAIR_POST_DRT=1
+# violations. Antennas are repaired at global route, and again after detailed routing
+# (at most two rounds, flow/config.mk), since routing changed the wires of 29 nets after
+# the first repair in flow-run12. flow-run9's round after routing (217 nets, 781 diodes,
+# an hour) had come with scan_en unbuffered. The settings go into the stage's hash.
+ROUTE_SETTINGS = PRE_DETAIL_ROUTE_TCL=$(PROJECT)/flow/pre_drt.tcl DETAILED_ROUTE_END_ITERATION=30
 
 $(STAMPS)/route.sum: $(STAMPS)/grt.done FORCE
 	@$(call update_sum_with,$(STAMPS)/grt.sum flow/pre_drt.tcl,$(ROUTE_SETTINGS))

@@ -136,7 +136,7 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 # Antennas are repaired at global route, where diodes still find sites and detailed
 # routing takes them in its first passes.
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 3
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
 
 # The final extraction takes the LEF's via resistances, as sign-off's does.
 export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/final.tcl

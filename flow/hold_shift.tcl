@@ -10,6 +10,7 @@
 # sign-off.
 
 source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source [file join [file dirname [info script]] eco_common.tcl]
 
 read_db $::env(RESULTS_DIR)/5_1_grt.odb

@@ -1,0 +1,108 @@
+Closure runs
+============
+
+flow-run10 (commit 9c31e3b) was the first routed database. Its sign-off
+failed on setup (-2.360 ns in hi), hold, removal, electrical and antennas,
+and the own scripts missed insertion delay, skew and utilization. The runs
+below rebuild the block from synthesis with the fixes found in its records.
+Each run is ``make final`` from a clean build folder with 8 threads.
+
+Fixes that went into flow-run11
+-------------------------------
+
+- The estimates at placement, the tree and global route were calibrated
+  against sign-off's extraction (``correlation.rst``).
+- The pair former holds one copy of the front operand register per lane
+  (b69dfca); presetn alone may come while CORE is stopped (155159c).
+- Port buffers on the scan ports and ``test_mode``, and the ``scan_en`` and
+  ``test_mode`` trees, are built at placement, with their case analysis
+  lifted for the electrical repair. The PCLK root is split to fanout 8
+  after the tree, and the APB reset synchronizer gets a delay cell.
+- Every register sits behind one leaf stage and the tree is built above
+  the leaves only (``clock-tree.rst``).
+- The die is 1.4:1 around the frozen core (2,567.04 x 1,833.30 um).
+- Antennas are repaired at global route.
+
+flow-run11: TopMetal1 over the banks
+------------------------------------
+
+Placement, tree and global route took 10 minutes; flow-run10 had spent 57
+minutes in its global-route stage alone. With ``scan_en`` buffered the
+antenna round at global route took seconds and left none::
+
+    [INFO GRT-0012] Found 77 antenna violations.
+    [INFO GRT-0302] Inserted 62 jumpers for 53 nets.
+    [INFO GRT-0015] Inserted 30 diodes.
+    [INFO GRT-0012] Found 0 antenna violations.
+
+Global route ended without overflow and at -0.165 ns of setup in the
+calibrated view (one endpoint, in the hit ingest), from -1.379 ns before
+repair. Detailed routing then stalled::
+
+    [INFO DRT-0199]   Number of violations = 972.
+    Viol/Layer      Metal4   Via4 Metal5 To..l1
+    Metal Spacing        0      0     20    513
+    Short               82      1     82    270
+
+817 of the markers of pass 5 lay on TopMetal1, over the western banks
+(x = 1,000 to 1,400 um, y = 400 to 1,000 um), where signals cross the SRAMs
+with Metal4 blocked. TopMetal1's LEF pitch is 2.28 um, but its width and
+spacing are 1.64 um each, so neighbouring tracks can never both be used;
+the global router had been given all of them. The run was stopped after
+pass 8, and global route now keeps half of TopMetal1's tracks (34d7f97).
+
+flow-run12: routed, sign-off run
+--------------------------------
+
+flow-run12 (commit 34d7f97) took 21 minutes from synthesis to GDS. Global
+route ended without overflow (TopMetal1 at 9.6% of its halved capacity),
+setup at 0.000 ns and hold at +0.003 ns in the calibrated view, and no
+antenna violation after 115 diodes. Detailed routing reached 0 violations
+at pass 7, in 11 minutes.
+
+Sign-off (``make signoff``, version 1.6d) passed every setup check: hi and
+lo at +3.814 ns at the slow corner, shift at +1.277 ns. It failed on:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - flow-run12
+     - cause
+   * - hold, hi and lo
+     - -0.077 ns slow, -0.072 ns fast, 7 and 5 endpoints
+     - SRAM data inputs; global route repaired hold without margin
+   * - hold, shift
+     - -0.201 ns slow, 114 endpoints
+     - ``pt_in_data`` to the first pass-through stage; no step of the flow
+       times shift
+   * - removal, shift
+     - -0.205 ns on ``u_pt_reset``, -0.064 ns on ``u_request_reset``
+     - only the APB synchronizer had a delay cell
+   * - electrical, slew
+     - 1,239 pins over at the slow corner, worst 6.83 ns
+     - the gate clones' SCE pins joined the ``scan_en`` tree after it was
+       built
+   * - electrical, port buffers
+     - ``clk_ts``, ``clk_osc``
+     - the tree no longer buffers the clock port nets
+   * - antenna
+     - 29 nets, ratio up to 285
+     - detailed routing changed wires after the repair at global route
+
+Cells and area on the routed database (``scripts/cell_kinds.tcl``): 44,518
+cells and 839,761 um2, against 42,282 and 879,521 um2 on flow-run10. The
+clock tree, its leaves and the gates take 110,194 um2 against 182,320.
+
+Fixes for flow-run13
+--------------------
+
+- Hold in shift is repaired after global route, in a session of its own
+  with the shift SDC (``flow/hold_shift.tcl``), and global route keeps
+  0.05 ns of hold margin.
+- Every reset synchronizer fed by a port gets a delay cell.
+- The tree stage lifts the case analysis of ``scan_en`` for its electrical
+  repair, after the gate clones.
+- ``clk_ts`` and ``clk_osc`` get an ``sg13g2_buf_8`` at their pins.
+- The CSR changes one flop on each decision on the synchronized request
+  (ea08a3b, ``apb-reset-race.rst``).
