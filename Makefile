@@ -206,9 +206,10 @@ cell-kinds: $(FINAL_DONE)
 check-clocks: $(FINAL_DONE)
 	$(OPENROAD) scripts/clock_report.tcl 2>&1 | tee build/clock_report.log
 
-# The clock report must fail on a late sink and on a late CLK_OSC leg.
+# The clock report must fail on a late sink, on a late CLK_OSC leg and on a loaded driver
+# without parasitics.
 check-clocks-test: $(FINAL_DONE)
-	@for edit in sink osc; do \
+	@for edit in sink osc spef; do \
 	  if CLOCK_EDIT=tests/cases/clock_bad_$$edit.tcl $(OPENROAD) scripts/clock_report.tcl \
 	      > build/clock_bad_$$edit.log 2>&1; then \
 	    echo "clock_report passed the $$edit case"; exit 1; \
@@ -216,7 +217,8 @@ check-clocks-test: $(FINAL_DONE)
 	done
 	@grep '^FIGURE skew_hi_ns .* FAIL' build/clock_bad_sink.log
 	@grep '^FIGURE interface_difference_ns .* FAIL' build/clock_bad_osc.log
-	@echo "clock_report rejected both bad clock trees"
+	@grep '^ERROR .*parasitics' build/clock_bad_spef.log
+	@echo "clock_report rejected both bad clock trees and the unannotated driver"
 
 check-outline: $(FINAL_DONE)
 	$(OPENROAD) scripts/check_outline.tcl 2>&1 | tee build/check_outline.log

@@ -63,10 +63,43 @@ if {[info exists ::env(CLOCK_MODE)]} {
   } else {
     fail "$parasitics not found"
   }
+  # A driver without parasitics counts only where its net has a load: the tree's dummy
+  # loads, the FIFO SRAMs' unread A_DOUT pins and the two undecoded address bits drive
+  # nothing, and the extraction writes no net for them.
   sta::redirect_string_begin
-  report_parasitic_annotation
-  regexp {Found (\d+) unannotated drivers} [sta::redirect_string_end] -> unannotated
-  puts "NOTE $mode $unannotated drivers without parasitics"
+  report_parasitic_annotation -report_unannotated
+  set annotation [sta::redirect_string_end]
+  if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
+      || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+    fail "no parasitic annotation report"
+  }
+  if {$partial} {
+    fail "$partial drivers partly without parasitics"
+  }
+  set loaded {}
+  # The report lists each unannotated driver on a line of its own, indented, after its
+  # count line; a second count line for partly annotated drivers follows.
+  foreach line [split $annotation \n] {
+    if {![regexp {^\s+(\S+)\s*$} $line -> name]} continue
+    set pin [get_pins -quiet $name]
+    if {$pin ne ""} {
+      set net [get_nets -quiet -of_objects $pin]
+    } elseif {[get_ports -quiet $name] ne ""} {
+      set net [get_nets -quiet $name]
+    } else {
+      fail "unannotated driver $name not found"
+    }
+    if {$net eq ""} continue
+    set loads [concat [get_pins -quiet -of_objects $net -filter "direction == input"] \
+      [get_ports -quiet -of_objects $net -filter "direction == output"]]
+    if {[llength $loads]} {
+      lappend loaded $name
+    }
+  }
+  puts "NOTE $mode $unannotated drivers without parasitics, [llength $loaded] of them with a load"
+  if {[llength $loaded]} {
+    fail "drivers with loads and no parasitics: [lrange $loaded 0 9]"
+  }
   set_propagated_clock [all_clocks]
   sta::worst_slack_cmd max
 
