@@ -25,7 +25,8 @@ export FINAL_RESULTS = $(FINAL)
 
 .PHONY: all synth floorplan place cts grt route final eco ci-flow early check-floorplan check-floorplan-test switch-sim switch-sim-test \
   report-place ci clean-flow scan-shift scan-shift-test check-clocks check-clocks-test \
-  check-outline check-outline-test unit-cells xcheck xcheck-test switch-sim-netlist csr-race csr-race-test mux-race mux-race-test \
+  check-outline check-outline-test unit-cells cell-kinds xcheck xcheck-test switch-sim-netlist csr-race csr-race-test \
+  mux-race mux-race-test \
   picture signoff views views-check views-check-test pin-order pin-order-check pin-order-check-test FORCE
 
 all: place
@@ -112,11 +113,11 @@ grt: $(STAMPS)/grt.done
 # DETAILED ROUTE
 
 # Passes stop at 30, where flow-run7 and flow-run8 had long reached their last few
-# violations. The repair after detailed routing is left out: in flow-run9 its first round
-# (217 violations, 781 diodes) took an hour and left 101 violations and 14 antenna nets,
-# so antennas are repaired at global route. The settings go into the stage's hash.
-ROUTE_SETTINGS = PRE_DETAIL_ROUTE_TCL=$(PROJECT)/flow/pre_drt.tcl DETAILED_ROUTE_END_ITERATION=30 \
-  SKIP_ANTENNA_REPAIR_POST_DRT=1
+# violations. Antennas are repaired at global route, and again after detailed routing
+# (at most two rounds, flow/config.mk), since routing changed the wires of 29 nets after
+# the first repair in flow-run12. flow-run9's round after routing (217 nets, 781 diodes,
+# an hour) had come with scan_en unbuffered. The settings go into the stage's hash.
+ROUTE_SETTINGS = PRE_DETAIL_ROUTE_TCL=$(PROJECT)/flow/pre_drt.tcl DETAILED_ROUTE_END_ITERATION=30
 
 $(STAMPS)/route.sum: $(STAMPS)/grt.done FORCE
 	@$(call update_sum_with,$(STAMPS)/grt.sum flow/pre_drt.tcl,$(ROUTE_SETTINGS))
@@ -197,14 +198,19 @@ unit-cells:
 	python3 scripts/unit_cells.py $(UNIT_WORK)/results/ihp-sg13g2/pct_evr/base/1_2_yosys.v pct_evr \
 	  | tee build/unit_cells.txt
 
+# Placed cells by kind on the signed-off database
+cell-kinds: $(FINAL_DONE)
+	KINDS_DB=$(FINAL)/6_final.odb $(OPENROAD) scripts/cell_kinds.tcl | tee build/cell_kinds.log
+
 # CLOCK TREE AND OUTLINE FIGURES
 
 check-clocks: $(FINAL_DONE)
 	$(OPENROAD) scripts/clock_report.tcl 2>&1 | tee build/clock_report.log
 
-# The clock report must fail on a late sink and on a late CLK_OSC leg.
+# The clock report must fail on a late sink, on a late CLK_OSC leg and on a loaded driver
+# without parasitics.
 check-clocks-test: $(FINAL_DONE)
-	@for edit in sink osc; do \
+	@for edit in sink osc spef; do \
 	  if CLOCK_EDIT=tests/cases/clock_bad_$$edit.tcl $(OPENROAD) scripts/clock_report.tcl \
 	      > build/clock_bad_$$edit.log 2>&1; then \
 	    echo "clock_report passed the $$edit case"; exit 1; \
@@ -212,7 +218,8 @@ check-clocks-test: $(FINAL_DONE)
 	done
 	@grep '^FIGURE skew_hi_ns .* FAIL' build/clock_bad_sink.log
 	@grep '^FIGURE interface_difference_ns .* FAIL' build/clock_bad_osc.log
-	@echo "clock_report rejected both bad clock trees"
+	@grep '^ERROR .*parasitics' build/clock_bad_spef.log
+	@echo "clock_report rejected both bad clock trees and the unannotated driver"
 
 check-outline: $(FINAL_DONE)
 	$(OPENROAD) scripts/check_outline.tcl 2>&1 | tee build/check_outline.log

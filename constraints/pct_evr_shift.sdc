@@ -21,6 +21,13 @@ set_case_analysis 1 [get_ports test_mode]
 # Shift: scan flops take SCD and every clock gate is held open.
 set_case_analysis 1 [get_ports scan_en]
 
+# CLOCK MUX LOOP
+
+# The CLK_TS half of the clock mux gate and its grant form a NAND latch. The loop is cut
+# at the grant's input from the gated clock, so CLK_TS reaches CORE through the gate
+# alone and the timer does not pick the cut itself.
+set_disable_timing -from B -to Y [get_cells -hierarchical *u_core_grant]
+
 # DERATES
 
 set_timing_derate -early 0.95 -cell_delay
