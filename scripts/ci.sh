@@ -20,6 +20,10 @@ step function signoff_step build/signoff/ci-function --only lock,design,bench,co
 step switch make switch-sim
 step switch-bad make switch-sim-test
 
+# CLOCK MUX AGAINST THE FORCED DISABLE
+step mux-race make mux-race
+step mux-race-bad make mux-race-test
+
 # APB RESET RACE
 step csr-race make csr-race
 step csr-race-bad make csr-race-test

@@ -22,5 +22,12 @@ step outline make check-outline
 step outline-bad make check-outline-test
 step switch-netlist make switch-sim-netlist
 
+# HAND-OFF VIEWS AND PIN ORDER
+step views make views
+step views-check make views-check
+step views-check-bad make views-check-test
+step pin-order make pin-order-check
+step pin-order-bad make pin-order-check-test
+
 echo "signoff: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
