@@ -16,9 +16,10 @@ RTL    = $(sort $(wildcard rtl/*.sv))
 SDC    = constraints/pct_evr_hi.sdc
 PLACED = $(RESULTS)/3_place.odb
 
-# The database that is signed off and handed over. The ECO variant (make eco) does not
-# yet improve on the routed database (runs/eco.rst), so it is the base variant.
-export FINAL_VARIANT ?= base
+# The database that is signed off and handed over: the ECO variant (make eco), which repairs
+# the last hold and slew misses of the routed database against sign-off's extraction
+# (runs/closure.rst). FINAL_VARIANT=base judges the routed database itself.
+export FINAL_VARIANT ?= eco
 FINAL = $(FLOW_WORK)/results/ihp-sg13g2/pct_evr/$(FINAL_VARIANT)
 FINAL_DONE = $(STAMPS)/$(if $(filter base,$(FINAL_VARIANT)),final,$(FINAL_VARIANT)).done
 export FINAL_RESULTS = $(FINAL)

@@ -8,8 +8,13 @@ reports=build/flow/reports/ihp-sg13g2/pct_evr/base
 step_logs=build/signoff/steps
 source scripts/steps.sh
 
+# The switch simulation takes longest, so it runs beside the other steps and is collected
+# at the end.
+make switch-sim-netlist > "$step_logs/switch-netlist.log" 2>&1 &
+switch_job=$!
+
 # SIGNOFF OPEN passes this step: every miss then stands in signoff/pending.
-step signoff signoff run signoff/pct_evr.toml -D variant=${FINAL_VARIANT:-base} --out build/signoff/pct_evr -j 8
+step signoff signoff run signoff/pct_evr.toml -D variant=${FINAL_VARIANT:-eco} --out build/signoff/pct_evr -j 8
 
 # OWN SCRIPTS
 step scan-shift scripts/scan_shift.sh "$results/6_final.v" "$reports/scan_chains.rpt"
@@ -20,7 +25,7 @@ step clocks make check-clocks
 step clocks-bad make check-clocks-test
 step outline make check-outline
 step outline-bad make check-outline-test
-step switch-netlist make switch-sim-netlist
+step switch-netlist wait $switch_job
 
 # HAND-OFF VIEWS AND PIN ORDER
 step views make views

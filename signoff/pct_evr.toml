@@ -4,9 +4,10 @@ design = "design.json"
 # A flat block of about 40,000 cells with nine SRAMs: the tools get four times their usual time.
 patience = 4
 
-# The variant judged: base, the routed database; eco, its ECO (-D variant=eco).
+# The variant judged: eco, the ECO on the routed database; base, the routed database
+# itself (-D variant=base).
 [vars]
-variant = "base"
+variant = "eco"
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/pct_evr/base/1_2_yosys.v"
