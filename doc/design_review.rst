@@ -5,7 +5,10 @@ The plan was reviewed against the requirements by reading, in three passes:
 ordinary operation, then limits, errors and mode changes, then the budgets.
 Each pass worked concrete cases through the plan, recomputed its budgets and
 kept only faults that it could show with a failing case (R1 to R11). A
-second pass over the fixed plan found four more (S1 to S4). The plan, "pct_evr
+second pass over the fixed plan found four more (S1 to S4). The change after
+the RTL freeze that lets ``presetn`` come while CORE is stopped (commit
+155159c) had the same kind of review, by reading and scratch simulation,
+which found T1 and T2. The plan, "pct_evr
 design plan", has been fixed for every case below. A review of the change that
 lets ``presetn`` clear the core's request synchronizer (commit 155159c) found
 two more (T1, T2).

@@ -11,20 +11,19 @@ scan shift at 25 MHz, on one layout.
 
 ![flow-run10, routed](runs/pct_evr_route.png)
 
-The block is **not signed off**. flow-run10 (commit 9c31e3b) is the routed
-database and GDS that is judged and handed over: detailed routing clean at
-pass 8, no antenna repair. Its full sign-off run (`signoff run
-signoff/pct_evr.toml --record`, recorded in `runs/signoff.csv`, verdict
-SIGNOFF OPEN) passes 26 checks and fails three, which stand in
-`signoff/pending`: slack (setup
--2.360 ns in hi at the slow corner, in the scorer; hold down to -0.141 ns
-on one scan input; removal -0.087 ns on `presetn` in shift), electrical
-(`scan_en` unbuffered, 35 outputs over 300 fF, one clock buffer with fanout
-16) and antenna (217 nets). An ECO stage (`make eco`) clears the `scan_en`,
-port and fanout items and every hold and removal miss (eco-run7), but the
-block is routed again and loses setup (-3.644 ns), so it is not yet used
-(`runs/eco.rst`). The own scripts miss insertion delay, skew and
-utilization (below). Every figure below names the run that made it.
+The block is **not signed off**. The closure runs of this commit's history
+are recorded in `runs/closure.rst`. flow-run12 (commit 34d7f97) had a full
+sign-off run: every setup check passed (hi +3.814 ns), and hold on SRAM
+inputs and in shift, removal, electrical and antenna failed; its own-script
+results are skew 0.518 ns (pass), utilization 53.20% (pass), die 1.4002:1
+(pass) and insertion delay 3.194 ns (missed). flow-run13 (commit 5f70f1f)
+with its ECO (eco-run8) passed every slack, electrical and antenna item of
+sign-off (`--only slack,electrical,antenna`: setup +0.453 ns, hold +0.079
+ns). This commit adds the clock mux's NAND-latch arbitration (flow-run14);
+its sign-off run was stopped after the timing groups, which showed the mux
+gate's gating check broken by hold cells that the shift repair stacked on
+`enable_osc`. The misses stand in `signoff/pending`. The targets table below
+is still flow-run10's and is superseded by those records where they differ.
 
 **RTL freeze.** The RTL is frozen at commit f9508de, its last change; the
 freeze is declared by the commit that adds this paragraph. Later RTL changes need
