@@ -3,7 +3,7 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 # Every step runs, whatever the one before it gave; the script fails if any step failed.
-results=${FINAL_RESULTS:-build/flow/results/ihp-sg13g2/pct_evr/base}
+results=${FINAL_RESULTS:-build/flow/results/ihp-sg13g2/pct_evr/eco}
 reports=build/flow/reports/ihp-sg13g2/pct_evr/base
 step_logs=build/signoff/steps
 source scripts/steps.sh
