@@ -432,13 +432,48 @@ foreach bterm [$block getBTerms] {
   }
   lappend lengths $length
 }
+# scan_en reaches the flops through the buffer tree that placement builds: the nets that
+# carry it are the port's net and every net behind buffers and inverters from there, each
+# with its polarity. An SCE pin must sit on a true copy.
+set enable_polarity {}
+set scan_en_port [$block findBTerm scan_en]
+if {$scan_en_port ne "NULL" && [$scan_en_port getNet] ne "NULL"} {
+  set frontier [list [list [$scan_en_port getNet] 1]]
+  while {[llength $frontier]} {
+    set next {}
+    foreach entry $frontier {
+      lassign $entry net polarity
+      set name [$net getName]
+      if {[dict exists $enable_polarity $name]} continue
+      dict set enable_polarity $name $polarity
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set cell [[[$iterm getInst] getMaster] getName]
+        if {[string match sg13g2_buf_* $cell] || [string match sg13g2_dlygate* $cell]} {
+          set output [[$iterm getInst] findITerm X]
+          set flip 1
+        } elseif {[string match sg13g2_inv_* $cell]} {
+          set output [[$iterm getInst] findITerm Y]
+          set flip -1
+        } else {
+          continue
+        }
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+          lappend next [list [$output getNet] [expr {$polarity * $flip}]]
+        }
+      }
+    }
+    set frontier $next
+  }
+}
 set flops 0
 set free_enables 0
 foreach inst [$block getInsts] {
   if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
     incr flops
     set enable [[$inst findITerm SCE] getNet]
-    if {$enable eq "NULL" || [$enable getName] ne "scan_en"} {
+    if {$enable eq "NULL" || ![dict exists $enable_polarity [$enable getName]] ||
+        [dict get $enable_polarity [$enable getName]] != 1} {
       incr free_enables
     }
   }
@@ -452,7 +487,7 @@ check "scan chains" [expr {[llength $lengths] == 8 && $longest > 0 && $shortest 
   "lengths $lengths, balanced within 10%"
 check "every scan flop in a chain" [expr {$flops > 0 && [tcl::mathop::+ 0 {*}$lengths] == $flops}] \
   "[tcl::mathop::+ 0 {*}$lengths] of $flops flops"
-check "scan enable" [expr {!$free_enables}] "$free_enables flops with SCE off scan_en"
+check "scan enable" [expr {!$free_enables}] "$free_enables flops with SCE off scan_en and its buffers"
 
 puts "check_floorplan: $failures failures"
 if {$failures} {

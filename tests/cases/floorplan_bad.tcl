@@ -40,3 +40,14 @@ foreach inst [$block getInsts] {
     break
   }
 }
+
+# Another scan flop's scan enable moved from the scan_en tree to the test_mode net
+set moved 0
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_sdf* [[$inst getMaster] getName]] && [incr moved] == 2} {
+    set sce [$inst findITerm SCE]
+    $sce disconnect
+    $sce connect [[$block findBTerm test_mode] getNet]
+    break
+  }
+}
