@@ -33,6 +33,12 @@ set_case_analysis 0 [get_ports scan_en]
 # alone and the timer does not pick the cut itself.
 set_disable_timing -from B -to Y [get_cells -hierarchical *u_core_grant]
 
+# The grant's output closes the CLK_TS gate when the forced disable, launched on CLK_OSC, wins
+# the latch's arbitration. That happens at any phase of CLK_TS, and the latch keeps every CORE
+# phase that has begun whole (runs/mux-race.rst), so this input of the gate takes no gating
+# check. The crossing keeps a bound (CLOCK CROSSINGS); the gate's enable input keeps its check.
+set_disable_inferred_clock_gating [get_pins -hierarchical *u_core_gate_ts/C]
+
 # DERATES
 
 set_timing_derate -early 0.95 -cell_delay
@@ -119,6 +125,9 @@ set_max_delay 10 -ignore_clock_latency -from [get_clocks CLK_OSC] -to [get_clock
 set_false_path -hold -from [get_clocks CLK_TS] -to [get_clocks CLK_OSC]
 set_false_path -hold -from [get_clocks CLK_OSC] -to [get_clocks CLK_TS]
 
+# The forced disable reaches the CLK_TS gate through the grant within one CLK_TS period.
+set_max_delay 10 -ignore_clock_latency -from [get_clocks CLK_OSC] -to [get_pins -hierarchical *u_core_gate_ts/C]
+
 # The core's switch guard synchronizes the CLK_TS enable, which is asynchronous while
 # CORE runs from CLK_OSC.
 set_max_delay 20 -ignore_clock_latency -from [get_clocks CLK_TS] -to [get_clocks CORE]
@@ -128,7 +137,9 @@ set_false_path -hold -from [get_clocks CLK_TS] -to [get_clocks CORE]
 
 # Where a scan chain passes from one root to another, a lockup latch links the two clocks.
 # SCD is not sampled while scan_en is low, so these paths only need a bound.
+# The stitching orders the clock mux's two roots by distance after PCLK's, so the link out of
+# PCLK lands on either; one bound of a CLK_TS period covers both.
 set_max_delay 16 -ignore_clock_latency -from [get_clocks CORE] -to [get_clocks CLK_PT]
-set_max_delay 20 -ignore_clock_latency -from [get_clocks PCLK] -to [get_clocks CLK_OSC]
+set_max_delay 10 -ignore_clock_latency -from [get_clocks PCLK] -to [get_clocks {CLK_TS CLK_OSC}]
 set_false_path -hold -from [get_clocks CORE] -to [get_clocks CLK_PT]
-set_false_path -hold -from [get_clocks PCLK] -to [get_clocks CLK_OSC]
+set_false_path -hold -from [get_clocks PCLK] -to [get_clocks {CLK_TS CLK_OSC}]

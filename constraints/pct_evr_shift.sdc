@@ -28,6 +28,14 @@ set_case_analysis 1 [get_ports scan_en]
 # alone and the timer does not pick the cut itself.
 set_disable_timing -from B -to Y [get_cells -hierarchical *u_core_grant]
 
+# In shift the clock mux's enables are clocked by SCAN_CLK through the test muxes, while its
+# gates still see CLK_TS and CLK_OSC at their clock inputs, and CORE clocks no flop (every
+# test mux passes scan_clk). The gating checks of the two gates would pair a SCAN_CLK
+# enable with a functional clock that does not run in this mode; hold repair against them
+# stacked delay cells on enable_osc that broke the same gate's gating check in hi and lo.
+# They are judged in hi and lo only.
+set_disable_inferred_clock_gating [get_cells -hierarchical {*u_core_gate_ts *u_core_gate_osc}]
+
 # DERATES
 
 set_timing_derate -early 0.95 -cell_delay
