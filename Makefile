@@ -24,7 +24,7 @@ FINAL = $(FLOW_WORK)/results/ihp-sg13g2/pct_evr/$(FINAL_VARIANT)
 FINAL_DONE = $(STAMPS)/$(if $(filter base,$(FINAL_VARIANT)),final,$(FINAL_VARIANT)).done
 export FINAL_RESULTS = $(FINAL)
 
-.PHONY: all synth floorplan place cts grt route final eco ci-flow early check-floorplan check-floorplan-test switch-sim switch-sim-test \
+.PHONY: all synth floorplan place cts grt route final eco ci-flow ci-flow-test early check-floorplan check-floorplan-test switch-sim switch-sim-test \
   report-place ci clean-flow scan-shift scan-shift-test check-clocks check-clocks-test \
   check-outline check-outline-test unit-cells cell-kinds xcheck xcheck-test switch-sim-netlist csr-race csr-race-test \
   mux-race mux-race-test \
@@ -363,6 +363,15 @@ signoff: $(FINAL_DONE)
 # on the placed database.
 ci-flow: place
 	$(OPENROAD) scripts/check_flow.tcl 2>&1 | tee build/check_flow.log
+
+# The flow check must fail on the clock mux's loop when the SDC does not cut it.
+ci-flow-test: place
+	sed '/^set_disable_timing -from B -to Y/d' $(SDC) > build/check_flow_uncut.sdc
+	@if FLOW_SDC=build/check_flow_uncut.sdc $(OPENROAD) scripts/check_flow.tcl > build/check_flow_bad.log 2>&1; then \
+	  echo "check_flow passed an uncut loop"; exit 1; \
+	fi
+	@grep '^FAIL.*combinational loop' build/check_flow_bad.log
+	@echo "check_flow rejected the uncut loop"
 
 early: place
 	signoff run $(CONFIG) --early $(PLACED) --out build/signoff/pct_evr.early

@@ -51,8 +51,33 @@ proc bounded {name} {
   return [expr {[llength $paths] && [get_property [lindex $paths 0] slack] < 1e6}]
 }
 
+# A combinational loop passes when the SDC cuts it: one of its arcs, from an input to the
+# output of the same cell, is disabled by a constraint (report_disabled_edges).
+sta::redirect_string_begin
+report_disabled_edges
+set disabled_report [sta::redirect_string_end]
+set cut_arcs {}
+foreach line [split $disabled_report \n] {
+  if {[llength $line] >= 4 && "constraint" in [split [string map {, { }} [lrange $line 3 end]]]} {
+    lappend cut_arcs "[lindex $line 0]/[lindex $line 1] [lindex $line 0]/[lindex $line 2]"
+  }
+}
+proc cut_by_sdc {objects} {
+  set pins [lsearch -all -inline -glob $objects */*]
+  foreach from [lrange $pins 0 end-1] to [lrange $pins 1 end] {
+    if {"$from $to" in $::cut_arcs} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set unstitched 0
 foreach problem [sta::check_timing_cmd 0 0 1 1 1 1 1] {
+  if {[string match "*combinational loop*" [lindex $problem 0]] && [cut_by_sdc [lrange $problem 1 end]]} {
+    puts "note: loop cut by the SDC: [lrange $problem 1 end]"
+    continue
+  }
   set objects {}
   foreach object [lrange $problem 1 end] {
     if {[dict exists $floating $object]} {

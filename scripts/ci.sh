@@ -30,6 +30,7 @@ step csr-race-bad make csr-race-test
 
 # FLOW THROUGH PLACEMENT
 step flow make ci-flow
+step flow-bad make ci-flow-test
 step floorplan make check-floorplan
 step floorplan-bad make check-floorplan-test
 step early make early
