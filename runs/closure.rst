@@ -106,3 +106,51 @@ Fixes for flow-run13
 - ``clk_ts`` and ``clk_osc`` get an ``sg13g2_buf_8`` at their pins.
 - The CSR changes one flop on each decision on the synchronized request
   (ea08a3b, ``apb-reset-race.rst``).
+
+flow-run13 and eco-run8
+-----------------------
+
+flow-run13 (commit 5f70f1f) is flow-run12 with the fixes above. Sign-off
+of the routed database alone (``--only slack,electrical,antenna``) passed
+antenna and left one slew pin (an SRAM ``A_DIN``, 0.704 ns against 0.595)
+and hold on the SRAM data inputs at -0.139 ns. The SRAMs' Liberty asks
+for 0.99 ns of hold at the slow corner, and the flow's RC, calibrated for
+setup, is lighter than sign-off's extraction on those short nets.
+
+The ECO stage on it (eco-run8, ``make eco``: sign-off's extraction at the
+slow corner, then repair and a route of the changed nets only) added 102
+cells, routed 173 nets again in 9 minutes (311 router violations to 0),
+and passed every slack, electrical and antenna item of sign-off (setup
++0.453 ns, hold +0.079 ns). From then on the ECO variant is the database
+that is signed off and handed over (``FINAL_VARIANT = eco``).
+
+flow-run14: the NAND-latch clock mux
+------------------------------------
+
+flow-run14 (commit 3978ed2) adds the clock mux's NAND latch
+(``mux-race.rst``): 45,468 cells and 847,136 um2 on the routed base
+database. Its ECO's sign-off was stopped after the timing groups, which
+showed:
+
+- a gating check of -3.418 ns (setup, hi and lo) and -4.498 ns (hold,
+  shift) on ``u_core_gate_osc``. Hold repair in shift had stacked 18 delay
+  cells on ``enable_osc`` against that gate's inferred gating check, which
+  in shift pairs a SCAN_CLK enable with CLK_OSC, a clock that runs nothing
+  in that mode;
+- capacitance on three pins (a FIFO ``B_DOUT[18]`` net at 112 fF, one
+  placement buffer at 344 fF) and four antenna nets.
+
+``signoff --early`` on the same RTL then failed on an unbounded crossing
+from ``force_lo`` into the CLK_TS gate's third input (OpenSTA applies no
+path-delay exception to an inferred gating check) and on a scan-link bound
+that matched no path, since stitching now links PCLK to CLK_TS.
+
+Fixes for flow-run15
+--------------------
+
+- In shift the two mux gates take no inferred gating check
+  (``set_disable_inferred_clock_gating``, with its reason in the SDC).
+- In hi and lo the grant's input to the CLK_TS gate takes no gating check
+  and ends a 10 ns ``set_max_delay`` from CLK_OSC; the enable inputs keep
+  their checks.
+- The PCLK scan-link bound names both mux roots.

@@ -9,8 +9,11 @@ from. Area is standard-cell area without macros (1,581,034 um2). Records:
 ``clock-tree.rst`` (clock tree), ``congestion.rst`` (global route),
 ``first-pass.rst`` (the routed database and its sign-off), ``routing.rst``
 (detailed routing), ``eco.rst`` (the ECO on the routed database) and
-``switch-netlist.rst`` (the clock switch on the routed netlist) and
-``apb-reset-race.rst`` (``presetn`` against the CORE edge, RTL only).
+``switch-netlist.rst`` (the clock switch on the routed netlist),
+``apb-reset-race.rst`` (``presetn`` against the CORE edge, RTL only),
+``mux-race.rst`` (the clock mux's forced disable), ``correlation.rst``
+(the flow's RC against sign-off's extraction) and ``closure.rst`` (the
+closure runs from flow-run11 on).
 
 .. list-table::
    :header-rows: 1
@@ -257,6 +260,56 @@ from. Area is standard-cell area without macros (1,581,034 um2). Records:
      - 0
      - 0 router violations
      - 
+   * - flow-run11
+     - c7e6640
+     - detailed route, stopped after pass 8 (``closure.rst``)
+     - 
+     - -0.165 (global route, calibrated view)
+     - 
+     - 
+     - 0
+     - 972 at pass 5, 817 on TopMetal1
+     - 
+   * - flow-run12
+     - 34d7f97
+     - routed, GDS, full sign-off run (FAIL)
+     - 44,518
+     - +3.814 (sign-off, hi, slow corner)
+     - 0
+     - -0.201 (shift, 114 endpoints)
+     - 0
+     - 0 router violations
+     - 839,761
+   * - flow-run13
+     - 5f70f1f
+     - routed, ``--only slack,electrical,antenna``
+     - 
+     - 
+     - 
+     - -0.139 (SRAM ``A_DIN``)
+     - 0
+     - 0 router violations
+     - 
+   * - eco-run8
+     - 5f70f1f, ECO on flow-run13
+     - routed (311 violations to 0), ``--only slack,electrical,antenna`` (PASS)
+     - 
+     - +0.453 (sign-off)
+     - 0
+     - +0.079
+     - 
+     - 0 router violations
+     - 
+   * - flow-run14
+     - 3978ed2, with its ECO
+     - routed, sign-off stopped after the timing groups
+     - 45,468
+     - -3.418 (gating check on ``u_core_gate_osc``)
+     - 
+     - -4.498 (gating check, shift)
+     - 0
+     - 0 router violations
+     - 847,136
 
 flow-run3 was stopped because a clock-gate clone had lost its clock in the
 tree (``clock-tree.rst``) and one antenna round at global route took 38
