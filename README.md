@@ -84,19 +84,23 @@ KLayout, with the IHP SG13G2 PDK in `$PDK_ROOT`. `build/` holds every result
 and is made from committed files.
 
 - `make ci` is the test command. It runs `signoff` on lock, design, bench,
-  coverage and mutants, the clock switch simulation of the mux RTL and its
-  failing case, the flow from synthesis through placement (scan chains
-  stitched) with its checks, the floorplan and scan-chain check and its failing
-  case, `signoff run --early` on the placed database, and the scan shift
-  simulation of the placed netlist and its failing case. `.ci/run` calls it.
-- `make final` runs the flow to the routed database and GDS. `make signoff`
-  runs it, then `signoff run signoff/pct_evr.toml` and the project's own
-  scripts, each with its failing case: scan shift, four-state simulation,
-  clock insertion delay and skew, utilization and outline, and the clock
-  switch simulation on the routed netlist at the slow and the fast corner.
-  Only SIGNOFF PASS is sign-off.
-- `make eco` runs the ECO on the routed database into the eco variant;
-  `make signoff FINAL_VARIANT=eco` judges that variant instead.
+  coverage and mutants, the clock switch simulation of the mux RTL, the clock
+  mux's forced-disable sweep (`make mux-race`) and the APB reset race sweep
+  (`make csr-race`), each with its failing case, the flow from synthesis
+  through placement (scan chains stitched) with its constraint and supply
+  check and that check's failing case (the mux loop left uncut), the
+  floorplan and scan-chain check and its failing case, `signoff run --early`
+  on the placed database, and the scan shift simulation of the placed netlist
+  and its failing case. `.ci/run` calls it.
+- `make final` runs the flow to the routed database and GDS, and `make eco`
+  the ECO on it into the eco variant, which is the database that is signed
+  off and handed over. `make signoff` runs both, then `signoff run
+  signoff/pct_evr.toml` on the eco variant and the project's own scripts,
+  each with its failing case: scan shift, four-state simulation, clock
+  insertion delay and skew, utilization and outline, the clock switch
+  simulation on the routed netlist at the slow and the fast corner, the
+  hand-off views (`make views`) and the pin order. Only SIGNOFF PASS is
+  sign-off. `FINAL_VARIANT=base` judges the routed database without the ECO.
 - `make switch-sim` runs the clock switch simulation on the mux RTL, and
   `make switch-sim-test` shows it failing on an unsafe mux.
 - `make csr-race` synthesizes `csr` to generic gates with unit delays and
