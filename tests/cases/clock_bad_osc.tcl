@@ -1,19 +1,18 @@
 set block [ord::get_db_block]
 set delay_cell [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
 
-# Three delay cells in the CLK_OSC leg of the glitch-free mux, at the gate that they feed.
-# LO comes more than 1 ns later at every CORE register, and HI stays as it was.
-set gate [$block findInst u_clock_mux.u_core_gate]
-set load [$gate findITerm B1]
-set net [$load getNet]
-lassign [$gate getLocation] x y
-$load disconnect
-foreach index {0 1 2} {
-  set cell [odb::dbInst_create $block $delay_cell clock_bad_osc_$index]
-  $cell setLocation $x $y
-  $cell setPlacementStatus PLACED
-  [$cell findITerm A] connect $net
-  set net [odb::dbNet_create $block clock_bad_osc_net_$index]
-  [$cell findITerm X] connect $net
+# The buffer at the clk_osc pin, ahead of the clock mux's CLK_OSC gate and CLK_OSC's test
+# mux, becomes a delay cell (same pins A and X, so the extracted parasitics still fit).
+# LO reaches every CORE register later, and HI stays as it was.
+set buffer ""
+foreach iterm [[[$block findBTerm clk_osc] getNet] getITerms] {
+  if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+    set buffer [$iterm getInst]
+  }
 }
-$load connect $net
+if {$buffer eq ""} {
+  error "no buffer at the clk_osc pin"
+}
+if {![$buffer swapMaster $delay_cell]} {
+  error "clk_osc buffer [$buffer getName] not swapped"
+}
