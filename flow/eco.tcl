@@ -33,7 +33,8 @@ remove_fillers
 
 # PORT BUFFERS AND CLOCK FANOUT
 
-# Both find nothing on a database of the main flow, which has them since flow-run11.
+# The main flow has both since flow-run11. On flow-run15's routed database three inputs
+# (hit3_data[20], [21] and [30]) still met a cell other than a buffer, and got one here.
 set port_buffers [buffer_bare_ports eco]
 set clock_splits [split_clock_fanout eco]
 
@@ -73,6 +74,40 @@ set clock_nets [clock_nets $block]
 foreach net $clock_nets { $net setDoNotTouch 1 }
 
 puts "eco: $port_buffers port buffers, $clock_splits clock buffers split, [llength $clock_nets] clock nets kept as they are"
+
+# SRAM OUTPUTS
+
+# The SRAMs' Liberty gives their read-data outputs no max_capacitance, while sign-off holds
+# an output to the largest load of its delay tables, 0.064 pF in every SRAM view of this
+# block. flow-run15's ECO database left two FIFO read-data nets at 111 and 84 fF (slow
+# corner), routed around the macro, whose placement estimates stayed under the limit, so
+# repair_design, which works on those estimates, never saw them. Here every SRAM output
+# whose extracted load is over 90% of the limit gets a buffer at its pin, which the
+# legalizer puts on the nearest free site. The limit stays set for the repair below.
+set sram_outputs [get_pins -hierarchical {*u_macro/A_DOUT* *u_macro/B_DOUT*}]
+set sram_macros [lsort -unique [lmap pin $sram_outputs {get_full_name [get_cells -of_objects $pin]}]]
+if {[llength $sram_macros] != 9} {
+  error "eco: SRAM outputs found on [llength $sram_macros] macros, expected 9"
+}
+set sram_names [lmap pin $sram_outputs {get_full_name $pin}]
+set_max_capacitance [expr {0.9 * 0.064}] $sram_outputs
+sta::redirect_string_begin
+report_check_types -max_capacitance -violators
+set cap_report [sta::redirect_string_end]
+set sram_buffers 0
+foreach line [split $cap_report \n] {
+  if {![string match *VIOLATED* $line] || [lindex $line 0] ni $sram_names} continue
+  set iterm [sta::sta_to_db_pin [get_pins [lindex $line 0]]]
+  lassign [$iterm getAvgXY] found x y
+  set dbu [$block getDbUnitsPerMicron]
+  insert_buffer -net [get_nets -of_objects [get_pins [lindex $line 0]]] -buffer_cell sg13g2_buf_4 \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name eco_sram_buffer_$sram_buffers
+  puts "eco: buffer at [lindex $line 0], [lindex $line 2] pF extracted"
+  incr sram_buffers
+}
+set_max_capacitance 0.064 $sram_outputs
+puts "eco: $sram_buffers SRAM outputs buffered; limit 0.064 pF on [llength $sram_outputs] outputs of [llength $sram_macros] macros"
 
 # REPAIR
 

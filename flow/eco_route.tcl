@@ -78,7 +78,26 @@ puts "eco: $changed cells new, moved or resized, [dict size $nets] nets to route
 # the first ECO run; this takes under a minute.
 eco_routing_setup
 global_route -congestion_iterations 30 -verbose
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 30 -verbose 1
+set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 30 -verbose 1]
+detailed_route {*}$route_args
+
+# ANTENNAS
+
+# The nets routed again here had no antenna repair: flow-run15's routed database had no
+# antenna violation by the flow's check, and its ECO database four in sign-off (two hit
+# inputs, an SRAM data input and one more); flow-run14's ECO had four as well. Up to two
+# rounds of diodes and routing, as the main flow runs after its own detailed routing.
+set antenna_rounds 1
+if {[repair_antennas]} {
+  detailed_route {*}$route_args
+}
+while {[check_antennas] && $antenna_rounds < 2} {
+  repair_antennas
+  detailed_route {*}$route_args
+  incr antenna_rounds
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement

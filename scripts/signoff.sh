@@ -13,8 +13,9 @@ source scripts/steps.sh
 make switch-sim-netlist > "$step_logs/switch-netlist.log" 2>&1 &
 switch_job=$!
 
-# SIGNOFF OPEN passes this step: every miss then stands in signoff/pending.
-step signoff signoff run signoff/pct_evr.toml -D variant=${FINAL_VARIANT:-eco} --out build/signoff/pct_evr -j 8
+# SIGNOFF OPEN passes this step: every miss then stands in signoff/pending. SIGNOFF_ARGS
+# adds flags, such as --record for the run whose figures runs/signoff.csv keeps.
+step signoff signoff run signoff/pct_evr.toml -D variant=${FINAL_VARIANT:-eco} --out build/signoff/pct_evr -j 8 ${SIGNOFF_ARGS:-}
 
 # OWN SCRIPTS
 step scan-shift scripts/scan_shift.sh "$results/6_final.v" "$reports/scan_chains.rpt"
