@@ -9,9 +9,7 @@ second pass over the fixed plan found four more (S1 to S4). The change after
 the RTL freeze that lets ``presetn`` come while CORE is stopped (commit
 155159c) had the same kind of review, by reading and scratch simulation,
 which found T1 and T2. The plan, "pct_evr
-design plan", has been fixed for every case below. A review of the change that
-lets ``presetn`` clear the core's request synchronizer (commit 155159c) found
-two more (T1, T2).
+design plan", has been fixed for every case below.
 
 The covering runs are those of the top-level testbench (``workload``,
 ``lo``, ``resets``, ``change``, ``clear``, ``age``, ``apb``,
@@ -103,8 +101,11 @@ the clock tree.
        on the NAND latch (604 trials, 5.000 ns), and fails on the earlier
        clear (26 runts, 0.150 ns). flow-run10's routed netlist, with the
        earlier clear, failed at the slow corner with a 0.34 ns high phase
-       (``runs/switch-netlist.rst``). The routed netlist has not been
-       simulated with the NAND latch.
+       (``runs/switch-netlist.rst``). With the NAND latch, the routed
+       netlist of flow-run15's ECO database (eco-run9, commit 65d5230,
+       ``make switch-sim-netlist``, cell and wire delays) passes at the
+       slow and the fast corner: no CORE phase under 4.980 ns, every
+       switch within 12.96 CLK_OSC cycles, six runs.
    * - R7
      - CLK_TS passed a root test mux, AND, OR and a second test mux (0.77 ns
        against 0.5 ns budgeted). The tree came to 2.87 ns, 3.01 ns with OCV,
@@ -115,10 +116,11 @@ the clock tree.
        planned at 2.4 ns (2.52 ns with OCV, 2.57 ns at most).
      - insertion-delay script on the routed database, ``hi`` and ``lo``,
        slow corner with OCV
-     - missed: 3.393 ns (hi) and 3.377 ns (lo) on flow-run10's routed
-       database (commit 9c31e3b, ``make check-clocks``); 3.24 ns on the
-       trial tree ctsexp-14, from 6.70 ns with the stock tree; the trunk is
-       buffered but not held to TopMetal1
+     - missed: 3.265 ns (hi) and 3.175 ns (lo) on flow-run15's ECO
+       database (eco-run9, commit 65d5230, ``make check-clocks``), from
+       3.393 ns and 3.377 ns on flow-run10 (commit 9c31e3b); three trees
+       were tried (``runs/clock-tree.rst``); the trunk is buffered but not
+       held to TopMetal1
    * - R8
      - In SHIFT the CORE registers see about 2.3 ns of insertion, PCLK 0.9
        ns and the mux flops 0.35 ns, 1.95 ns of skew against 0.6 ns. In HI a
@@ -129,10 +131,10 @@ the clock tree.
        through the clock mux's own flops). No useful skew is planned.
      - skew script over every sink of each mode's clock, ``hi``, ``lo`` and
        ``shift``
-     - missed: 1.034 ns in hi, lo and shift on flow-run10's routed
-       database (``make check-clocks``), where the roots in shift arrive
-       within CORE's own spread; 1.00 ns on the trial tree ctsexp-14 (2.77
-       ns before the padding)
+     - passes: 0.503 ns in hi, lo and shift on flow-run15's ECO database
+       (eco-run9, commit 65d5230, ``make check-clocks``), with one leaf
+       stage under every register (``runs/clock-tree.rst``); flow-run10
+       had 1.034 ns
    * - R9
      - An 80 um FIFO channel less two 20 um halos leaves 26,570 um2 for about
        23,000 um2 of cells (87%) under some 750 macro pins. The 100 um bank
@@ -155,9 +157,10 @@ the clock tree.
        least 0.526 mm2. Below that the pass-through crosses the bank field.
      - outline derivation at the first synthesis, floorplan check
      - outline fixed at RTL freeze, corridor 222 um (flow-run4); on
-       flow-run10's routed database (``make check-outline``) outline and
-       aspect 1.400 pass and utilization, 54.07% against 52% within 2
-       points, misses
+       flow-run15's ECO database (eco-run9, commit 65d5230, ``make
+       check-outline``) the die is 2,567.04 x 1,833.30 um (1.400:1) and
+       utilization 53.36%, within 2 points of 52%; flow-run10 had
+       54.07%
    * - R11
      - Scan-enable and reset trees, about 850 clock buffers, hold cells on
        SRAM inputs and ties take about 3,300 of the 31,000 placed cells,
@@ -165,7 +168,10 @@ the clock tree.
      - medium
      - ``SCORE_LANES`` is set against the placed count.
      - cell count at placement of the first trial netlist, in the run table
-     - done: two lanes (trial-lanes2), 37,010 cells still over
+     - done: two lanes (trial-lanes2). flow-run15's ECO database (eco-run9,
+       commit 65d5230) places 45,496 cells, 30,350 of them logic cells by
+       sign-off's count; the plan (section Outline) gives the measured size
+       by unit and by kind
    * - S1
      - The neighbours' muxes can stop CLK_TS one edge apart from this
        block's, so a switch under traffic duplicates or loses words at the

@@ -844,8 +844,9 @@ cells, 13% fewer, because it optimizes across the boundaries):
      - 43,616
      - 6,524
 
-Placed cells by kind on the routed database of flow-run12 (commit 34d7f97,
-``scripts/cell_kinds.tcl``), fill and taps left out:
+Placed cells by kind on the signed-off database of flow-run15 (the ECO
+variant, eco-run9, commit 65d5230; ``make cell-kinds``), fill and taps
+left out:
 
 .. list-table::
    :header-rows: 1
@@ -854,29 +855,29 @@ Placed cells by kind on the routed database of flow-run12 (commit 34d7f97,
      - cells
      - area (um2)
    * - flops
-     - 6,474
-     - 411,150
+     - 6,472
+     - 411,018
    * - logic
-     - 23,666
-     - 219,346
+     - 23,847
+     - 219,238
    * - repair buffers
-     - 5,954
-     - 53,171
+     - 6,288
+     - 56,896
    * - clock tree buffers, leaf buffers, gates and clones
-     - 4,105
-     - 110,194
+     - 4,102
+     - 108,566
    * - hold and delay cells
-     - 1,591
-     - 25,980
+     - 1,877
+     - 30,680
    * - ties
      - 2,010
      - 14,588
    * - port buffers, lockup latches, antenna diodes
-     - 718
-     - 5,331
+     - 900
+     - 6,385
    * - total
-     - 44,518
-     - 839,761
+     - 45,496
+     - 847,370
 
 The infrastructure that the plan's first estimate counted at 3,300 cells
 (tree, scan-enable and reset buffers, hold cells, ties) takes about 14,400.

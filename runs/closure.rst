@@ -154,3 +154,47 @@ Fixes for flow-run15
   and ends a 10 ns ``set_max_delay`` from CLK_OSC; the enable inputs keep
   their checks.
 - The PCLK scan-link bound names both mux roots.
+
+flow-run15 and eco-run9
+-----------------------
+
+flow-run15 (commit 65d5230) ran from an empty build folder with 8 threads.
+Global route ended without overflow (14.1% of the resources used) and with
+no antenna violation after 47 diodes; hold repair in shift after global
+route went from -0.660 ns to -0.004 ns in the flow's view. Detailed routing
+reached 0 violations, and the two antenna rounds after it (142, then 13
+violations by the flow's check) each routed again to 0; the route stage took
+23 minutes. Its ECO (eco-run9) added 3 port buffers, 9 repair and 9 hold
+cells and routed 492 nets again to 0 violations.
+
+Sign-off of eco-run9 (``make signoff``, version 1.6d) passed every slack
+item: the worst register-to-register setup in CORE was +0.581 ns in hi at
+the slow corner (a lockup latch, which borrows, reads 0), register hold +0.069 ns
+and output hold +0.063 ns (fast corner), and the gating checks of the mux
+gates +3.272 ns (setup, slow) and +0.371 ns (hold, fast). drc, lvs, ir, power, crossings, mutants and
+the rest passed. It failed on:
+
+- capacitance at two FIFO read-data outputs, 111 fF and 84 fF against the
+  64 fF that sign-off takes from the SRAM's delay tables. The SRAM Liberty
+  gives no max_capacitance, and both nets, routed around the macro, stayed
+  under 64 fF in the placement estimates that repair_design works on;
+- four antenna nets, on nets that the ECO routed again, which had no
+  antenna repair after its detailed route.
+
+The own scripts on eco-run9: skew 0.503 ns in hi, lo and shift and a
+hi/lo difference of 0.090 ns at the interface registers (pass), insertion
+delay 3.265 ns (hi) and 3.175 ns (lo) against 2.7 ns (missed), the clock
+switch on the routed netlist with cell and wire delays at both corners
+(six runs: no CORE phase under 4.980 ns, every switch within 12.96 CLK_OSC
+cycles), scan shift, four-state simulation, outline, views and pin order
+passed. The clock report's two failing cases no longer failed for their
+own reason (they added unannotated nets, and one named the old mux gate),
+and were rewritten as cell swaps (a8ee5c6).
+
+Fixes for eco-run10
+-------------------
+
+- Each SRAM output whose extracted load exceeds 90% of 64 fF gets a buffer
+  at its pin, and repair_design keeps a 64 fF limit on every SRAM output.
+- Up to two antenna rounds follow the ECO's detailed route, as in the main
+  flow.

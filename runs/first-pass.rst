@@ -6,7 +6,7 @@ clock tree, global and detailed routing to a GDS (flow-run10), through an
 ECO on the routed database, and through the sign-off command and the own
 scripts. The order of events is kept here; the routing runs flow-run4 to
 flow-run10 have their own record in ``routing.rst``, and the worst paths of
-each mode stand in ``worst-paths.rst``.
+each mode stand in ``worst-paths-flow-run10.rst``.
 
 Runs
 ----
@@ -123,7 +123,7 @@ all checks, 28 minutes with 8 jobs) ended FAIL:
    * - slack
      - fail: setup -2.360 ns in hi at the slow corner (151 endpoints); hold
        -0.141 ns worst (``scan_in[0]``), in hi, lo (fast corner) and shift;
-       removal -0.087 ns on ``presetn`` in shift (``worst-paths.rst``)
+       removal -0.087 ns on ``presetn`` in shift (``worst-paths-flow-run10.rst``)
    * - electrical
      - fail: ``scan_en`` drives 7,297 scan-enable pins with no buffer (slew
        351 ns), 35 outputs over 300 fF, ``clkbuf_0_pclk_root`` drives 16

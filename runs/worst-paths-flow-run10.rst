@@ -1,5 +1,5 @@
-Worst paths
-===========
+Worst paths of flow-run10
+=========================
 
 The worst path of each check, mode and corner from the sign-off command's
 timing reports (``timing/MODE/CORNER/setup.rpt`` and ``hold.rpt`` of its run

@@ -9,7 +9,7 @@ stream. A 129-bit storage-link bus passes through on its own clock. It is one
 flat IHP SG13G2 block with nine SRAMs, run at 100 MHz (hi), 50 MHz (lo) and
 scan shift at 25 MHz, on one layout.
 
-![flow-run10, routed](runs/pct_evr_route.png)
+![flow-run15 with its ECO (eco-run9), routed](runs/pct_evr_route.png)
 
 The block is **not signed off**. The closure runs of this commit's history
 are recorded in `runs/closure.rst`. flow-run12 (commit 34d7f97) had a full
