@@ -526,6 +526,8 @@ module pct_evr_tb;
   int          drain_index;
   int          drains_completed;
   int          drain_mismatches;
+  longint      drain_command_cycle;             // core cycle as the accepted PROJ_CMD write starts
+  longint      drain_first_cycle;               // core cycle of the first word taken
   int          skip_index = -1;                 // bin checked by the test itself
   logic [63:0] drained_words [BINS];
   bit          stability_waived;
@@ -546,6 +548,7 @@ module pct_evr_tb;
       return;
     end
     drained_words[drain_index] = data;
+    if (drain_index == 0) drain_first_cycle = core_cycle;
     if (drain_index != skip_index && data !== expected_bins[drain_half][drain_index]) begin
       drain_mismatches++;
       if (drain_mismatches <= 5) begin
@@ -563,6 +566,11 @@ module pct_evr_tb;
       drain_index = 0;
       drain_expected = 1'b0;
       drains_completed++;
+      // The drain time of a half for the integration notes, where nothing held hist_ready low.
+      if (ready_mode == READY_ALWAYS && !ready_hold_tail && !ready_forced_low) begin
+        $display("NOTE drain of a half: %0d core cycles from the PROJ_CMD write to hist_last, %0d from the first word",
+                 core_cycle - drain_command_cycle, core_cycle - drain_first_cycle);
+      end
     end
   endtask
 
@@ -824,6 +832,7 @@ module pct_evr_tb;
       drain_expected = 1'b1;
       bench_half ^= 1;
     end
+    if (accepted) drain_command_cycle = core_cycle;
     register_write(ADDRESS_PROJ_CMD, 32'h1);
     if (!accepted) begin
       register_read(ADDRESS_ERROR, error);
