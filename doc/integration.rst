@@ -62,9 +62,14 @@ Clocks
 - The port budgets are taken against the mean clock arrival at the
   registers on both sides of each port. The chip's clock routes must
   therefore bring each edge to the interface registers of this block and of
-  its neighbours at the same time. Inside the block the insertion delay is
-  at most 2.7 ns from the clock pin, in HI and in LO, and the two modes
-  differ by no more than 0.3 ns at the interface registers.
+  its neighbours at the same time. The specification allows 2.7 ns of
+  insertion delay inside the block from the clock pin, in HI and in LO, and
+  0.3 ns between the two modes at the interface registers. The delivered
+  block misses the first: flow-run15's ECO database (eco-run9, commit
+  65d5230, ``make check-clocks``, slow corner with OCV) reads 3.265 ns in
+  HI and 3.175 ns in LO, and 0.090 ns between the modes. The chip's clock
+  balancing must take the latency from the timing models (Hand-off views),
+  not from the 2.7 ns budget.
 - ``pclk`` (25 MHz) and ``clk_pt`` (62.5 MHz) are asynchronous to the core
   clocks. ``clk_pt`` drives only the two pass-through stages, and the south
   neighbour takes ``pt_out_`` on the same clock.
@@ -138,7 +143,7 @@ Hand-off views
 
 ``make views`` writes the views into ``build/views`` from the database that
 ``make signoff`` judges (``6_final.odb`` of the variant in
-``FINAL_VARIANT``, the base variant by default). ``make views-check`` then
+``FINAL_VARIANT``, the ECO variant by default). ``make views-check`` then
 holds them to that database. None of them is committed, because each
 routed run would make a committed copy stale.
 
@@ -169,7 +174,8 @@ obstructions are replaced, because on TopMetal1 it wrote one rectangle over
 the whole core that covered the VDD and VSS straps. Every layer from Metal1
 to TopMetal1 is blocked over the whole die, except at each pin and one
 minimum spacing around it. VDD and VSS are pins made of their TopMetal1
-straps (36 and 35 shapes on flow-run10). TopMetal2 carries nothing, and the
+straps (36 and 35 shapes on flow-run10 and on flow-run15's ECO
+database). TopMetal2 carries nothing, and the
 script stops if the database holds a TopMetal2 shape.
 
 Parasitics
@@ -222,11 +228,30 @@ Pin order
 "pct_evr pin order" lists every signal port with its side, layer and
 position. ``make pin-order`` writes it from the signed-off database, and
 ``make pin-order-check`` writes it again and fails if it differs from the
-committed table. The committed table was written from flow-run10's routed
-database.
+committed table. The committed table was written from flow-run15's ECO
+database (eco-run9, commit 65d5230); the ECO moves no pin.
 
 The switch simulation is handed over with the views. ``make
 switch-sim-netlist`` writes one SDF per corner (slow and fast) from the
 routed database, with cell delays and the wire delays of a fresh
 extraction, and runs the switch cases on the routed netlist ("pct_evr design
 plan", section Switch simulation).
+
+The routed netlist of flow-run15's ECO database (eco-run9, commit 65d5230)
+passes it at both corners: no CORE phase under 4.980 ns, and every switch
+within 12.96 CLK_OSC cycles (six runs, three CLK_OSC phases a corner).
+
+Throughput and drain
+--------------------
+
+- The block takes one history every 4 core cycles at most by the
+  specification. The bench's workload run (``+test=workload``, sign-off
+  figure ``bench_cycles_per_history``) offers one event every 3 core cycles
+  on the specified mix and bins them at 3.0 cycles a history, without loss.
+- Draining a half takes 4,094 core cycles from the first word to
+  ``hist_last`` with ``hist_ready`` held high (two core cycles a word,
+  2,048 words), and 4,113 from the start of the APB write to
+  ``PROJ_CMD`` (bench runs ``workload`` and ``clear`` at commit adc79ad):
+  about 41 us in HI and 82 us in LO. A projection change is refused until
+  the idle half is drained, so projections can change at most once every
+  drain time.
