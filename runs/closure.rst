@@ -198,3 +198,20 @@ Fixes for eco-run10
   at its pin, and repair_design keeps a 64 fF limit on every SRAM output.
 - Up to two antenna rounds follow the ECO's detailed route, as in the main
   flow.
+
+eco-run10
+---------
+
+eco-run10 is the ECO of commit 5f12de5 on flow-run15's routed database. It
+buffered the two FIFO read-data outputs at their pins (111 and 84 fF in its
+extraction), added the same 3 port buffers and 18 repair and hold cells as
+eco-run9, and routed 502 nets again. After its detailed route, one antenna
+round inserted 7 diodes and the flow's check then found 0 net violations.
+
+Its sign-off run (``make signoff``) passed every check: slack (hi +0.583
+ns setup at the slow corner on the worst CORE register path, hold +0.068 ns
+in hi and lo and +0.063 ns in shift at the fast corner), electrical (the
+largest SRAM output load 55.5 fF of 64), antenna (0 nets), drc, lvs, ir,
+power, crossings, mutants and the rest. The verdict was FAIL only because
+the pending list still held rows for slack, electrical and antenna, under
+which nothing failed; they were removed (2a37e04).

@@ -310,6 +310,36 @@ closure runs from flow-run11 on).
      - 0
      - 0 router violations
      - 847,136
+   * - flow-run15
+     - 65d5230
+     - routed, GDS (``make final``)
+     - 45,460
+     - +0.000 (global route, calibrated view)
+     - 
+     - -0.004 (shift, flow's view after repair)
+     - 0
+     - 0 router violations
+     - 846,853
+   * - eco-run9
+     - 65d5230, ECO on flow-run15
+     - routed (0 violations), full sign-off run (FAIL: capacitance, antenna)
+     - 45,496
+     - +0.581 (sign-off, hi, slow corner)
+     - 0
+     - +0.063 (shift, output hold, fast corner)
+     - 
+     - 0 router violations; drc and lvs pass
+     - 847,370
+   * - eco-run10
+     - 5f12de5, ECO on flow-run15
+     - routed (0 violations), full sign-off run (every check passes; FAIL only on three stale pending rows)
+     - 45,505
+     - +0.583 (sign-off, hi, slow corner)
+     - 0
+     - +0.063 (shift, output hold, fast corner)
+     - 
+     - 0 router violations; drc and lvs pass
+     - 847,437
 
 flow-run3 was stopped because a clock-gate clone had lost its clock in the
 tree (``clock-tree.rst``) and one antenna round at global route took 38
