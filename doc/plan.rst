@@ -288,8 +288,30 @@ switch-sim-netlist`` (run switch-run3):
 
 The slow corner fails in every setting on a runt that ``force_lo`` cuts
 when it arrives just before a CLK_TS rising edge (``runs/switch-netlist.rst``).
-These results are of the first design's clear. The routed netlist has not
-been simulated with the NAND latch.
+These results are of the first design's clear.
+
+Results with the NAND latch on flow-run15's ECO database (eco-run10, commit
+5f12de5), from ``make switch-sim-netlist`` with cell and wire delays, three
+CLK_OSC phases at each corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - minimum CORE phase
+     - worst switch
+     - insertion from CLK_TS to CORE, to a core flop
+     - result
+   * - slow
+     - 4.980 ns (limit 4.5 ns)
+     - 12.91 CLK_OSC cycles (limit 16)
+     - 0.650 ns, 2.880 ns
+     - passes
+   * - fast
+     - 4.980 ns
+     - 12.96 CLK_OSC cycles
+     - 0.250 ns, 1.180 ns
+     - passes
 
 Resets
 ------

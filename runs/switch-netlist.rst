@@ -159,6 +159,37 @@ corner), so that any clear which ``u_low_clear`` starts lands before the
 edge reaches the gate. It adds to the HI insertion delay, which already
 misses its target.
 
+The NAND latch on the routed netlist (eco-run10)
+------------------------------------------------
+
+The mux was changed to the NAND latch (8eac3b7, ``mux-race.rst``). ``make
+switch-sim-netlist`` on flow-run15's ECO database (eco-run10, commit
+5f12de5), the same cases with cell and wire delays, now passes at both
+corners. The lines of each run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner, CLK_OSC half period and offset
+     - summary line
+   * - slow, 10.0 and 3.1 ns
+     - minimum CORE phase 4.980 ns, worst switch 12.87 CLK_OSC cycles
+   * - slow, 10.4 and 1.3 ns
+     - minimum CORE phase 4.980 ns, worst switch 12.91 CLK_OSC cycles
+   * - slow, 9.6 and 6.2 ns
+     - minimum CORE phase 4.980 ns, worst switch 12.56 CLK_OSC cycles
+   * - fast, 10.0 and 3.1 ns
+     - minimum CORE phase 4.980 ns, worst switch 12.96 CLK_OSC cycles
+   * - fast, 10.4 and 1.3 ns
+     - minimum CORE phase 4.980 ns, worst switch 12.90 CLK_OSC cycles
+   * - fast, 9.6 and 6.2 ns
+     - minimum CORE phase 4.980 ns, worst switch 12.59 CLK_OSC cycles
+
+eco-run9 (the ECO before the SRAM output buffers) gave the same summary
+lines. The check's failing case on a netlist is still flow-run10's, whose
+mux had the earlier clear; no netlist of the NAND latch was edited to make
+it fail.
+
 Not checked
 -----------
 
