@@ -116,8 +116,8 @@ the clock tree.
        planned at 2.4 ns (2.52 ns with OCV, 2.57 ns at most).
      - insertion-delay script on the routed database, ``hi`` and ``lo``,
        slow corner with OCV
-     - missed: 3.265 ns (hi) and 3.175 ns (lo) on flow-run15's ECO
-       database (eco-run9, commit 65d5230, ``make check-clocks``), from
+     - missed: 3.267 ns (hi) and 3.177 ns (lo) on the release run
+       (flow-run16 with eco-run11, commit 2a37e04, ``make check-clocks``), from
        3.393 ns and 3.377 ns on flow-run10 (commit 9c31e3b); three trees
        were tried (``runs/clock-tree.rst``); the trunk is buffered but not
        held to TopMetal1
@@ -131,8 +131,8 @@ the clock tree.
        through the clock mux's own flops). No useful skew is planned.
      - skew script over every sink of each mode's clock, ``hi``, ``lo`` and
        ``shift``
-     - passes: 0.503 ns in hi, lo and shift on flow-run15's ECO database
-       (eco-run9, commit 65d5230, ``make check-clocks``), with one leaf
+     - passes: 0.506 ns in hi, lo and shift on the release run
+       (flow-run16 with eco-run11, commit 2a37e04, ``make check-clocks``), with one leaf
        stage under every register (``runs/clock-tree.rst``); flow-run10
        had 1.034 ns
    * - R9

@@ -65,9 +65,9 @@ Clocks
   its neighbours at the same time. The specification allows 2.7 ns of
   insertion delay inside the block from the clock pin, in HI and in LO, and
   0.3 ns between the two modes at the interface registers. The delivered
-  block misses the first: flow-run15's ECO database (eco-run9, commit
-  65d5230, ``make check-clocks``, slow corner with OCV) reads 3.265 ns in
-  HI and 3.175 ns in LO, and 0.090 ns between the modes. The chip's clock
+  block misses the first: the release run (flow-run16 with its ECO
+  eco-run11, commit 2a37e04, ``make check-clocks``, slow corner with OCV)
+  reads 3.267 ns in HI and 3.177 ns in LO, and 0.090 ns between the modes. The chip's clock
   balancing must take the latency from the timing models (Hand-off views),
   not from the 2.7 ns budget.
 - ``pclk`` (25 MHz) and ``clk_pt`` (62.5 MHz) are asynchronous to the core

@@ -215,3 +215,20 @@ largest SRAM output load 55.5 fF of 64), antenna (0 nets), drc, lvs, ir,
 power, crossings, mutants and the rest. The verdict was FAIL only because
 the pending list still held rows for slack, electrical and antenna, under
 which nothing failed; they were removed (2a37e04).
+
+The release run: flow-run16 and eco-run11
+-----------------------------------------
+
+``make signoff`` with ``SIGNOFF_ARGS=--record`` on a clean clone of commit
+5f12de5, in an empty build folder, with 8 threads; the clone was
+fast-forwarded to 2a37e04 (documents, the bench's drain NOTE line and the
+pending list) before its sign-off step. Global route ended without overflow
+(14.1%), and the routed base and ECO databases match flow-run15 and
+eco-run10: the same cell count (45,505), cell area (847,437 um2), wire
+length and sign-off figures.
+
+Sign-off: **SIGNOFF PASS** (29 checks passed; frozen, rebuilt, levels,
+faults and record not applicable, the figures written to
+``runs/signoff.csv``). The worst path of each mode, check and corner is in
+``worst-paths.rst``. Own scripts: insertion delay 3.267 ns (hi) and 3.177 ns
+(lo), missed; skew 0.506 ns and the hi/lo difference 0.090 ns, passed.

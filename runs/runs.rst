@@ -340,6 +340,16 @@ closure runs from flow-run11 on).
      - 
      - 0 router violations; drc and lvs pass
      - 847,437
+   * - flow-run16 and eco-run11
+     - 5f12de5, clean clone, sign-off at 2a37e04 (the release run)
+     - routed, ECO, full sign-off run (SIGNOFF PASS)
+     - 45,505
+     - +0.583 (sign-off, hi, slow corner)
+     - 0
+     - +0.063 (shift, output hold, fast corner)
+     - 0
+     - 0 router violations; drc and lvs pass
+     - 847,437
 
 flow-run3 was stopped because a clock-gate clone had lost its clock in the
 tree (``clock-tree.rst``) and one antenna round at global route took 38

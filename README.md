@@ -9,56 +9,69 @@ stream. A 129-bit storage-link bus passes through on its own clock. It is one
 flat IHP SG13G2 block with nine SRAMs, run at 100 MHz (hi), 50 MHz (lo) and
 scan shift at 25 MHz, on one layout.
 
-![flow-run15 with its ECO (eco-run9), routed](runs/pct_evr_route.png)
+![flow-run16 with its ECO (eco-run11), the release run, routed](runs/pct_evr_route.png)
 
-The block is **not signed off**. The closure runs of this commit's history
-are recorded in `runs/closure.rst`. flow-run12 (commit 34d7f97) had a full
-sign-off run: every setup check passed (hi +3.814 ns), and hold on SRAM
-inputs and in shift, removal, electrical and antenna failed; its own-script
-results are skew 0.518 ns (pass), utilization 53.20% (pass), die 1.4002:1
-(pass) and insertion delay 3.194 ns (missed). flow-run13 (commit 5f70f1f)
-with its ECO (eco-run8) passed every slack, electrical and antenna item of
-sign-off (`--only slack,electrical,antenna`: setup +0.453 ns, hold +0.079
-ns). This commit adds the clock mux's NAND-latch arbitration (flow-run14);
-its sign-off run was stopped after the timing groups, which showed the mux
-gate's gating check broken by hold cells that the shift repair stacked on
-`enable_osc`. The misses stand in `signoff/pending`. The targets table below
-is still flow-run10's and is superseded by those records where they differ.
+**Release 1.0** is declared by the commit that adds this paragraph. Its
+database, rebuilt by `make signoff` from a clean clone (the release run,
+flow-run16 with its ECO eco-run11), gets SIGNOFF PASS from the sign-off
+command in hi, lo and shift, and passes every own script but one: the CORE
+insertion delay is 3.267 ns in hi and 3.177 ns in lo against the
+specification's 2.7 ns. The release run started on a clean clone of commit
+5f12de5 and was fast-forwarded to 2a37e04 before its sign-off step; the
+commits between them, and those after 2a37e04, change documents, run
+records, the bench's drain NOTE line and the pending list, none of the
+flow's inputs. That miss stands in `signoff/pending` after three clock trees
+(`runs/clock-tree.rst`); the chip's clock balancing must take the latency
+from the timing models. Every other target below is met; the placed cell
+count stands beside the requirements' estimate, which the plan corrects from
+the synthesis and placement reports (two score lanes are the accepted
+minimum).
 
-**RTL freeze.** The RTL is frozen at commit f9508de, its last change; the
-freeze is declared by the commit that adds this paragraph. Later RTL changes need
-a reason from a report, a review or a failing test. The outline that the frozen
-design gives at 52% utilization and 1.4:1 is stated in the plan (section
-Outline): core 2,523.84 x 1,803.06 um, die 2,559.36 x 1,840.86 um (4.711 mm2).
+The closure runs that led here are recorded in `runs/closure.rst`, the run
+table in `runs/runs.rst`, and the worst path of each mode, check and corner
+of the release run in `runs/worst-paths.rst`.
 
+**RTL freeze.** The RTL was frozen at commit f9508de. Four changes followed,
+each with its reason in its commit message: per-lane front operand copies
+(b69dfca, flow-run10's sign-off report), `presetn` alone made safe while
+CORE is stopped (155159c), one flop for each CSR decision on the
+synchronized request (ea08a3b, review case T1) and the clock mux's NAND
+latch (8eac3b7, the switch simulation of flow-run10's routed netlist). The
+die is 2,567.04 x 1,833.30 um (4.706 mm2, 1.4:1) around the core of
+2,523.84 x 1,803.06 um fixed at the freeze (plan, section Outline).
 
 ## Targets
 
-flow-run10 is flow-run10's routed database (commit 9c31e3b); its sign-off
-run is the one recorded in `runs/signoff.csv`, and the own scripts ran on
-the same database.
+Measured on the release run (flow-run16 with eco-run11, commit 2a37e04): the sign-off command's
+run and the project's own scripts in `make signoff`, on the ECO variant of
+the routed database. Slack is in ns, with 5% OCV and extracted parasitics;
+the setup figure of hi is the worst register path of CORE, since lockup
+latches borrow and read 0 (`runs/worst-paths.rst`).
 
-| target | specification | measured | run |
+| target | specification | measured | source |
 |---|---|---|---|
-| throughput, cycles per history | 4.0 or less | 3.0 | bench workload, sign-off run of flow-run10 |
-| coverage, lines and branches | 90% each | 99.6%, 99.4% | sign-off run of flow-run10, and CI from commit c3f028b on |
-| mutants caught (general, control) | 85%, 70% | 29 of 30, 19 of 20 | sign-off run of flow-run10 |
-| setup in hi, lo, shift (5% OCV, extracted) | no violation | hi -2.360 ns (151 endpoints), lo +4.217 ns, shift +16.671 ns; missed in hi | sign-off run of flow-run10 |
-| hold in hi, lo, shift | no violation | hi -0.052 ns, lo -0.010 ns (fast), shift -0.141 ns; missed | sign-off run of flow-run10 |
-| electrical (slew, capacitance, fanout, port buffers) | no violation | missed: `scan_en` unbuffered, 35 outputs over 300 fF, fanout 16 on one clock buffer | sign-off run of flow-run10 |
-| antenna | no violation | 217 nets, missed (no antenna repair) | sign-off run of flow-run10 |
-| DRC, LVS, IR drop, routing | clean, 3% drop | clean, clean, 0.18%, 0 violations | sign-off run of flow-run10 |
-| power on the workload (hi, typical) | reported | 48.6 mW | sign-off run of flow-run10 |
-| global-route overflow | none | 0 | flow-run7 (global route of flow-run10) |
-| CORE insertion delay in hi, lo | 2.7 ns | 3.393 ns, 3.377 ns, missed | `make check-clocks` on flow-run10 |
-| hi/lo difference at interface registers | 0.3 ns | 0.015 ns | `make check-clocks` on flow-run10 |
-| skew in hi, lo, shift | 0.6 ns | 1.034 ns each, missed | `make check-clocks` on flow-run10 |
-| scan chains | 8, balanced within 10% | 8 of 802 to 803 flops, 9 lockup latches | scan stitching report of flow-run10 |
-| scan shift through every chain | every chain shifts | pass, 2,182 cycles | `scripts/scan_shift.sh` on flow-run10's netlist; placed netlist in CI |
-| clock switch phases and time | no phase under 4.5 ns, 16 CLK_OSC cycles | slow 0.340 ns (a runt cut by `force_lo`), 12.88 cycles, missed; fast 4.910 ns, 12.96 cycles | `make switch-sim-netlist` on flow-run10, cell and wire delays (switch-run3) |
-| no unknown control output after reset | none | pass | `make xcheck` on flow-run10 |
-| placed cells | about 31,000 | 42,282 (SCORE_LANES = 2), missed | flow-run10 |
-| utilization, outline | 52% within 2 points, 1.4:1 | 54.07%, missed; aspect 1.400 | `make check-outline` on flow-run10 |
+| throughput, cycles per history | 4.0 or less | 3.0 | bench workload run |
+| coverage, lines and branches | 90% each | 99.8%, 99.6% | sign-off `coverage` |
+| mutants caught (general, control) | 85%, 70% | 29 of 30, 19 of 20 (survivors argued in `runs/mutants.rst`) | sign-off `mutants` |
+| setup in hi, lo, shift | no violation | hi +0.583 (slow), lo +3.272 (gating check, slow), shift +1.432 (slow) | sign-off `slack` |
+| hold in hi, lo, shift | no violation | hi and lo +0.068 (fast), shift +0.063 (output hold, fast) | sign-off `slack` |
+| electrical (slew, capacitance, fanout, port buffers) | no violation | none; largest SRAM output load 55.5 fF of 64 | sign-off `electrical` |
+| antenna | no violation | 0 nets | sign-off `antenna` |
+| DRC, LVS, routing | clean | clean, clean, 0 router violations | sign-off `drc`, `lvs`, `routing` |
+| IR drop | 3% | 0.16% | sign-off `ir` |
+| power on the workload (hi, typical) | reported | 54.3 mW | sign-off `power` |
+| global-route overflow | none | 0 | global route of the release run |
+| CORE insertion delay in hi, lo | 2.7 ns | 3.267 ns, 3.177 ns, **missed** | `make check-clocks` |
+| hi/lo difference at interface registers | 0.3 ns | 0.090 ns | `make check-clocks` |
+| skew in hi, lo, shift | 0.6 ns | 0.506 ns each | `make check-clocks` |
+| scan chains | 8, balanced within 10% | 8 of 809 flops, 9 lockup latches | scan stitching report |
+| scan shift through every chain | every chain shifts | pass, 2,194 cycles | `scripts/scan_shift.sh` on the routed netlist |
+| clock switch phases and time | no phase under 4.5 ns, 16 CLK_OSC cycles | 4.980 ns, 12.96 cycles at most (slow and fast, six runs) | `make switch-sim-netlist`, cell and wire delays |
+| no unknown control output after reset | none | pass | `make xcheck` |
+| placed cells | about 31,000 (requirements' estimate) | 45,505 placed, 30,350 of them logic by sign-off's count, 38,048 after synthesis (plan, section Outline, by unit and kind) | sign-off figures |
+| utilization, outline | 52% within 2 points, 1.4:1 | 53.37%, aspect 1.4002 | `make check-outline` |
+| die area | 4,715,000 um2 at most | 4,706,154 um2 | sign-off `goals` |
+| hand-off views and pin order | built and held to the database | pass | `make views-check`, `make pin-order-check` |
 
 Runs and their records are in `runs/`.
 
@@ -71,7 +84,7 @@ Runs and their records are in `runs/`.
 | `tests/model/` | bit-exact reference model and the generator of `tests/cases/` |
 | `constraints/` | SDC for the modes hi, lo and shift |
 | `flow/` | ORFS configuration and the floorplan, pin, power-grid, placement, scan, clock-tree and routing scripts |
-| `scripts/` | flow, floorplan and scan-chain checks, own sign-off scripts (scan shift, four-state, clocks, outline, clock switch), the APB reset race sweep, CI and sign-off drivers |
+| `scripts/` | flow, floorplan and scan-chain checks, own sign-off scripts (scan shift, four-state, clocks, outline, clock switch), the hand-off views and pin order with their checks, the clock mux and APB reset race sweeps, the worst-path table, CI and sign-off drivers |
 | `signoff/` | sign-off configuration; the limits file is the specification's |
 | `doc/` | plan (the specification), interface, integration notes, design review |
 | `runs/` | run table, run records, layout picture |
