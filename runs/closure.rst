@@ -230,5 +230,9 @@ length and sign-off figures.
 Sign-off: **SIGNOFF PASS** (29 checks passed; frozen, rebuilt, levels,
 faults and record not applicable, the figures written to
 ``runs/signoff.csv``). The worst path of each mode, check and corner is in
-``worst-paths.rst``. Own scripts: insertion delay 3.267 ns (hi) and 3.177 ns
-(lo), missed; skew 0.506 ns and the hi/lo difference 0.090 ns, passed.
+``worst-paths.rst``. Own scripts (``scripts/signoff.sh``: 14 steps passed,
+1 failed): insertion delay 3.267 ns (hi) and 3.177 ns (lo), missed; skew
+0.506 ns and the hi/lo difference 0.090 ns, utilization 53.37% and aspect
+1.4002, scan shift (2,194 cycles), four-state simulation, the switch
+simulation on the routed netlist (4.980 ns, 12.96 CLK_OSC cycles at most,
+six runs), views and pin order, and every failing case, passed.
