@@ -185,3 +185,41 @@ arrive 3.47 to 4.30 ns after ``scan_clk``, and the padded roots 3.32 to
 set the shift skew. The trials left insertion delay 0.9 ns over its 2.7 ns
 target: five to six tree levels and a 911 um trunk of four buffers on the
 lower metals. flow-run11 is the first run with this tree.
+
+Probe: the release tree with its wires on upper metal
+-----------------------------------------------------
+
+On the release run's ECO database (eco-run11, commit 2a37e04) the clock
+report was run with placement estimates (``CLOCK_SPEF=estimate``) three
+times: with the platform's clock wire RC, and with every clock wire given
+the RC of Metal5 or of TopMetal1. The script was a scratch copy of
+``scripts/clock_report.tcl`` with one line added after the platform's
+``setRC.tcl``::
+
+    if {[info exists ::env(PROBE_CLOCK_LAYER)]} { set_wire_rc -clock -layer $::env(PROBE_CLOCK_LAYER) }
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock wire RC
+     - CORE latency in hi, smallest to largest (ns)
+     - insertion in hi (ns)
+   * - platform default (estimate)
+     - 2.950 to 3.708
+     - 3.708
+   * - Metal5
+     - 2.599 to 3.047
+     - 3.047
+   * - TopMetal1
+     - 2.628 to 3.036
+     - 3.036
+   * - routed and extracted (``make check-clocks``)
+     - 2.762 to 3.267
+     - 3.267
+
+The same tree with every clock wire on Metal5 or TopMetal1 still reads
+about 3.04 ns in the estimate, so the layer alone does not reach 2.7 ns:
+the buffer stages of the tree below the mux carry most of the latency, and
+the next tree has to have fewer of them (a TopMetal1 trunk to the bank
+field with fewer, stronger stages below it). The probe does not rebuild the
+tree for the new RC, so it only bounds what a layer change alone would give.
