@@ -223,3 +223,14 @@ the buffer stages of the tree below the mux carry most of the latency, and
 the next tree has to have fewer of them (a TopMetal1 trunk to the bank
 field with fewer, stronger stages below it). The probe does not rebuild the
 tree for the new RC, so it only bounds what a layer change alone would give.
+
+The clock path of one CORE register on the same database (``report_checks
+-format full_clock_expanded`` to ``g_plane[3].u_hit_ingest.queue_data[78]``,
+hi, slow corner, extracted, no OCV) reaches the register 2.73 ns after the
+``clk_ts`` pin: 0.34 ns to the mux output, 0.24 ns in the test mux, then 17
+buffer stages, 0.09 to 0.24 ns each: the four trunk buffers, twelve stages
+of the tree (``clkbuf_0`` to ``clkbuf_leaf``) and the leaf buffer. Eight of
+the 17 drive a single load (the trunk and four tree stages): they are the
+repeaters that ``-distance_between_buffers 200`` inserts on the lower
+metals. A tree that routes its upper levels on Metal5 or TopMetal1 with
+repeaters at a longer distance is the next candidate; it was not built.
