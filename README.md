@@ -11,21 +11,23 @@ scan shift at 25 MHz, on one layout.
 
 ![flow-run16 with its ECO (eco-run11), the release run, routed](runs/pct_evr_route.png)
 
-**Release 1.0** is declared by the commit that adds this paragraph. Its
+**Release 1.0** was declared at commit b6ab3ab. Its
 database, rebuilt by `make signoff` from a clean clone (the release run,
 flow-run16 with its ECO eco-run11), gets SIGNOFF PASS from the sign-off
 command in hi, lo and shift, and passes every own script but one: the CORE
 insertion delay is 3.267 ns in hi and 3.177 ns in lo against the
-specification's 2.7 ns. The release run started on a clean clone of commit
-5f12de5 and was fast-forwarded to 2a37e04 before its sign-off step; the
-commits between them, and those after 2a37e04, change documents, run
-records, the bench's drain NOTE line and the pending list, none of the
-flow's inputs. That miss stands in `signoff/pending` after three clock trees
-(`runs/clock-tree.rst`); the chip's clock balancing must take the latency
-from the timing models. Every other target below is met; the placed cell
-count stands beside the requirements' estimate, which the plan corrects from
-the synthesis and placement reports (two score lanes are the accepted
-minimum).
+specification's 2.7 ns. That miss stands in `signoff/pending` after three
+clock trees (`runs/clock-tree.rst`); the chip's clock balancing must take
+the latency from the timing models. Every other target below is met; the
+placed cell count stands beside the requirements' estimate, which the plan
+corrects from the synthesis and placement reports (two score lanes are the
+accepted minimum).
+
+The release run started on a clean clone of commit 5f12de5, in an empty
+build folder, and was fast-forwarded to 2a37e04 before its sign-off step.
+The commits between them, and those after 2a37e04, change documents, run
+records, the worst-path script, the bench's drain NOTE line and the pending
+list; none of them is an input of the flow.
 
 The closure runs that led here are recorded in `runs/closure.rst`, the run
 table in `runs/runs.rst`, and the worst path of each mode, check and corner
