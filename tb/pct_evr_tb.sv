@@ -830,9 +830,9 @@ module pct_evr_tb;
       drain_index = 0;
       drain_mismatches = 0;
       drain_expected = 1'b1;
+      drain_command_cycle = core_cycle;
       bench_half ^= 1;
     end
-    if (accepted) drain_command_cycle = core_cycle;
     register_write(ADDRESS_PROJ_CMD, 32'h1);
     if (!accepted) begin
       register_read(ADDRESS_ERROR, error);
