@@ -13,7 +13,13 @@ from. Area is standard-cell area without macros (1,581,034 um2). Records:
 ``apb-reset-race.rst`` (``presetn`` against the CORE edge, RTL only),
 ``mux-race.rst`` (the clock mux's forced disable), ``correlation.rst``
 (the flow's RC against sign-off's extraction) and ``closure.rst`` (the
-closure runs from flow-run11 on).
+closure runs from flow-run11 on). early-sdc1 failed on constrained (CLK_OSC
+to CLK_TS unbounded at ``u_core_gate_ts/C``) and exceptions (a scan-link
+bound that matched nothing); early-sdc2, with the SDC fixes of 65d5230,
+passed constrained, exceptions and sdc. eco-trial1 showed that the limit
+alone made repair_design buffer neither FIFO output (the same 9 buffers as
+eco-run9), which led to the explicit buffer at the pin of eco-run10, and
+that two antenna rounds after the ECO's route end clean.
 
 .. list-table::
    :header-rows: 1
@@ -310,6 +316,16 @@ closure runs from flow-run11 on).
      - 0
      - 0 router violations
      - 847,136
+   * - early-sdc1, early-sdc2
+     - b539353, then the SDC of 65d5230, both on the placed database of b539353
+     - ``signoff run --early`` (PARTIAL)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
    * - flow-run15
      - 65d5230
      - routed, GDS (``make final``)
@@ -330,6 +346,16 @@ closure runs from flow-run11 on).
      - 
      - 0 router violations; drc and lvs pass
      - 847,370
+   * - eco-trial1
+     - 5f12de5's antenna rounds with only the 0.064 pF limit on the SRAM outputs, on flow-run15, in a scratch build
+     - routed; sign-off not run
+     - 
+     - 
+     - 
+     - +0.101 (ECO's view)
+     - 
+     - 0 router violations; antenna rounds of 5 and 1 diodes, then 0 net violations
+     - 
    * - eco-run10
      - 5f12de5, ECO on flow-run15
      - routed (0 violations), full sign-off run (every check passes; FAIL only on three stale pending rows)
