@@ -98,11 +98,8 @@ set sram_buffers 0
 foreach line [split $cap_report \n] {
   if {![string match *VIOLATED* $line] || [lindex $line 0] ni $sram_names} continue
   set iterm [sta::sta_to_db_pin [get_pins [lindex $line 0]]]
-  lassign [$iterm getAvgXY] found x y
-  set dbu [$block getDbUnitsPerMicron]
   insert_buffer -net [get_nets -of_objects [get_pins [lindex $line 0]]] -buffer_cell sg13g2_buf_4 \
-    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-    -buffer_name eco_sram_buffer_$sram_buffers
+    -location [box_centre [$iterm getBBox]] -buffer_name eco_sram_buffer_$sram_buffers
   puts "eco: buffer at [lindex $line 0], [lindex $line 2] pF extracted"
   incr sram_buffers
 }
