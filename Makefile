@@ -87,7 +87,7 @@ place: $(STAMPS)/place.done
 # CLOCK TREE
 
 $(STAMPS)/cts.sum: $(STAMPS)/place.done FORCE
-	@$(call update_sum,$(STAMPS)/place.sum flow/pre_cts.tcl flow/clock_trunk.tcl flow/gate_clone.tcl flow/clock_leaves.tcl flow/repair_common.tcl flow/cts.tcl flow/scan_clock_pads.tcl constraints/pct_evr_hi.sdc)
+	@$(call update_sum,$(STAMPS)/place.sum flow/pre_cts.tcl flow/clock_trunk.tcl flow/gate_clone.tcl flow/clock_leaves.tcl flow/core_tree.tcl flow/repair_common.tcl flow/cts.tcl flow/scan_clock_pads.tcl constraints/pct_evr_hi.sdc)
 
 $(STAMPS)/cts.done: $(STAMPS)/cts.sum
 	$(ORFS) do-4_1_cts do-4_cts

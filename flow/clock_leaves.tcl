@@ -74,10 +74,13 @@ foreach net [root_nets $block] {
 }
 global_connect
 
+source [file join [file dirname [info script]] core_tree.tcl]
+
 # TREE NETS
 
-# The tree is built on the nets that feed the leaf stage and on the clock mux's own nets,
-# and on no net behind a leaf, since each leaf drives its few sinks unbuffered.
+# The tree builder takes the nets that feed the leaf stage and the clock mux's own nets,
+# but no net behind a leaf, since each leaf drives its few sinks unbuffered, and none of
+# the CORE tree, which is built already.
 set tree_nets [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -99,7 +102,7 @@ foreach inst [$block getInsts] {
   foreach pin [$net getITerms] {
     if {[$pin isOutputSignal]} { set driver [$pin getInst] }
   }
-  if {$driver ne "" && ([[$driver getMaster] getName] eq "sg13g2_slgcp_1" || [string match clock_leaf_* [$driver getName]])} continue
+  if {$driver ne "" && ([[$driver getMaster] getName] eq "sg13g2_slgcp_1" || [regexp {^(clock_leaf|core_tree)_} [$driver getName]])} continue
   dict set tree_nets [$net getName] 1
 }
 set ::env(CTS_ARGS) "$::env(CTS_ARGS) -clk_nets {[dict keys $tree_nets]}"

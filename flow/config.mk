@@ -99,11 +99,11 @@ export SKIP_REPORT_METRICS    = 1
 
 # The kit's Liberty limits fanout to 8, clock nets included, so leaves take at most 8 sinks.
 # Every register sits behind one leaf stage, a clock gate clone or a buffer, built before
-# the tree (flow/gate_clone.tcl, flow/clock_leaves.tcl); the tree treats the leaves as
-# plain sinks and is built only on the nets above them.
-# A buffer every 200 um along the tree's wires took the skew of the trial tree on
-# flow-run10's placement from 1.156 to 0.833 ns; 100 um gave 0.849 ns with 0.33 ns more
-# insertion delay (runs/clock-tree.rst).
+# the tree (flow/gate_clone.tcl, flow/clock_leaves.tcl). Above CORE's leaves the flow
+# builds a tree of fanout eight itself (flow/core_tree.tcl); the tree builder takes the
+# other clocks' nets above their leaves. A buffer every 200 um along its wires took the
+# skew of a trial CORE tree on flow-run10's placement from 1.156 to 0.833 ns; 100 um gave
+# 0.849 ns with 0.33 ns more insertion delay (runs/clock-tree.rst).
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
   -sink_clustering_max_diameter 60 -no_insertion_delay -distance_between_buffers 200
 
@@ -113,10 +113,14 @@ export PRE_CTS_TCL            = $(PROJECT_DIR)/flow/pre_cts.tcl
 export POST_CTS_TCL           = $(PROJECT_DIR)/flow/cts.tcl
 export BLOCK_SDC              = $(SDC_FILE)
 
-# Delay cells ahead of the scan input of each test mux, from the shift arrivals of the trial
-# tree: CORE sinks arrive 2.6 to 3.6 ns after scan_clk, the others 1.3 to 1.6 ns unpadded,
-# except CLK_PT, whose own tree spans the core's height.
-export SCAN_CLOCK_PADS = u_ts_root 3 u_osc_root 3 u_pclk_root 3 u_clk_pt_root 0
+# Delay cells ahead of the scan input of each test mux (flow/scan_clock_pads.tcl). CLK_PT's
+# own tree spans the core's height and arrives last, about 3.0 ns after scan_clk on the
+# release run's routed database, where the roots padded with three sd3 cells arrive 2.9 to
+# 3.3 ns after it. CORE's tree of fanout eight reads 2.0 to 2.5 ns in hi with global-route
+# parasitics (trial coretree1, runs/clock-tree.rst), about 0.9 ns faster than the tree
+# before it, so CORE's scan input now takes an sd3 and an sd1 cell, about 0.85 ns.
+export SCAN_CLOCK_PADS = u_core_root {sd3 sd1} u_ts_root {sd3 sd3 sd3} u_osc_root {sd3 sd3 sd3} \
+  u_pclk_root {sd3 sd3 sd3} u_clk_pt_root {}
 
 export HOLD_SLACK_MARGIN  = 0.1
 export SETUP_SLACK_MARGIN = 0.05

@@ -10,10 +10,12 @@ proc eco_report {stage} {
  hold tns [apply $ns [sta::total_negative_slack_cmd min]] ns"
 }
 
-# The global router keeps a tenth of Metal5 over the SRAMs, as in flow/pre_grt.tcl; the
-# Metal4 obstructions are in the database already.
+# The global router keeps a tenth of Metal5 over the SRAMs and routes the upper clock nets
+# on Metal4 to TopMetal1, as in flow/pre_grt.tcl; the Metal4 obstructions are in the
+# database already.
 proc eco_routing_setup {} {
   source [file join $::eco_flow routing.tcl]
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal4-$::env(MAX_ROUTING_LAYER)
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   foreach inst [$block getInsts] {

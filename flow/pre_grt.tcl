@@ -6,6 +6,18 @@
 # flow-run12 the whole stage took three.)
 set ::env(HOLD_SLACK_MARGIN) 0.05
 
+# CLOCK LAYERS
+
+# Clock nets that drive no register route on Metal4 to TopMetal1: the CORE trunk and the
+# upper levels of the trees (flow/core_tree.tcl) span hundreds of micrometres, and Metal4
+# and Metal5 carry a third of the resistance of Metal2 and Metal3 a micrometre. The nets
+# into the registers stay on the signal layers. The ECO's global route takes the same
+# range (flow/eco_common.tcl).
+proc clock_routing_layers {} {
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal4-$::env(MAX_ROUTING_LAYER)
+}
+clock_routing_layers
+
 # SIGNALS OVER THE SRAMS
 
 # Over an SRAM, Metal4 carries its supply pins and obstructions with gaps of 3.3 um, and

@@ -1,5 +1,6 @@
-# Port buffers, clock buffer fanout and the APB reset delay, shared by the placement
-# (flow/pre_resize.tcl), the clock tree (flow/cts.tcl) and the ECO (flow/eco.tcl).
+# Port buffers, clock buffer fanout, clock chains and the APB reset delay, shared by the
+# placement (flow/pre_resize.tcl), the clock tree (flow/clock_trunk.tcl, flow/cts.tcl,
+# flow/scan_clock_pads.tcl) and the ECO (flow/eco.tcl).
 
 # Buffers and the delay cells of hold repair
 proc is_buffer {inst} {
@@ -83,6 +84,33 @@ proc split_clock_fanout {suffix} {
     incr splits
   }
   return $splits
+}
+
+# CLOCK CHAINS
+
+# A chain of cells, one for each master, between a net and the given load pins: cell N is
+# named prefix_N, stands at the Nth location (database units) and drives the clock net
+# prefix_N_net. Returns the net at the chain's end. The CORE trunk and the scan clock pads
+# are built with it.
+proc clock_chain {net loads masters locations prefix} {
+  set block [ord::get_db_block]
+  set index 0
+  foreach master $masters location $locations {
+    incr index
+    set cell [odb::dbInst_create $block $master ${prefix}_$index]
+    set chained [odb::dbNet_create $block ${prefix}_${index}_net]
+    $chained setSigType CLOCK
+    [$cell findITerm A] connect $net
+    [$cell findITerm X] connect $chained
+    $cell setLocation {*}$location
+    $cell setPlacementStatus PLACED
+    set net $chained
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  return $net
 }
 
 # RESET SYNCHRONIZERS

@@ -9,7 +9,7 @@ read_db $database
 
 proc kind {name master} {
   if {[regexp {^sg13g2_(fill|decap)} $master] || [string match TAP_* $name]} { return "" }
-  if {[regexp {^(clkbuf|clkload|core_trunk|htree)} $name]} { return "clock tree buffers" }
+  if {[regexp {^(clkbuf|clkload|core_trunk|core_tree|htree)} $name]} { return "clock tree buffers" }
   if {[string match clock_leaf_* $name]} { return "clock leaf buffers" }
   if {[string match sg13g2_slgcp* $master]} { return "clock gates and clones" }
   if {[string match scan_lockup_* $name]} { return "lockup latches" }
