@@ -114,12 +114,12 @@ export POST_CTS_TCL           = $(PROJECT_DIR)/flow/cts.tcl
 export BLOCK_SDC              = $(SDC_FILE)
 
 # Delay cells ahead of the scan input of each test mux (flow/scan_clock_pads.tcl). CLK_PT's
-# own tree spans the core's height and arrives about 3.0 ns after scan_clk, and the roots
-# padded with three sd3 cells arrive 2.9 to 3.3 ns after it. With an sd3 and an sd1 cell
-# on CORE's scan input, CORE's routed sinks arrived 3.04 to 3.44 ns after scan_clk in
-# flow-run17, for 0.552 ns of shift skew; the sd3 cell alone, about 0.2 ns less, centres
-# CORE in the others' window (runs/clock-tree.rst).
-export SCAN_CLOCK_PADS = u_core_root {sd3} u_ts_root {sd3 sd3 sd3} u_osc_root {sd3 sd3 sd3} \
+# own tree spans the core's height and arrives last, about 3.0 ns after scan_clk on the
+# release run's routed database, where the roots padded with three sd3 cells arrive 2.9 to
+# 3.3 ns after it. CORE's tree of fanout eight reads 2.0 to 2.5 ns in hi with global-route
+# parasitics (trial coretree1, runs/clock-tree.rst), about 0.9 ns faster than the tree
+# before it, so CORE's scan input now takes an sd3 and an sd1 cell, about 0.85 ns.
+export SCAN_CLOCK_PADS = u_core_root {sd3 sd1} u_ts_root {sd3 sd3 sd3} u_osc_root {sd3 sd3 sd3} \
   u_pclk_root {sd3 sd3 sd3} u_clk_pt_root {}
 
 export HOLD_SLACK_MARGIN  = 0.1
