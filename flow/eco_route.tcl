@@ -87,6 +87,12 @@ detailed_route {*}$route_args
 # antenna violation by the flow's check, and its ECO database four in sign-off (two hit
 # inputs, an SRAM data input and one more); flow-run14's ECO had four as well. Up to two
 # rounds of diodes and routing, as the main flow runs after its own detailed routing.
+# The ECO keeps the clock nets as they are, but a diode serves a clock net as it serves
+# any other, and flow-run18's ECO stopped here on a kept net (ODB-0373 on the scan clock
+# into CORE's delay cell), so the keep is lifted for the antenna rounds.
+foreach net [[ord::get_db_block] getNets] {
+  $net setDoNotTouch 0
+}
 set antenna_rounds 1
 if {[repair_antennas]} {
   detailed_route {*}$route_args
