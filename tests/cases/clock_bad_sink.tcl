@@ -1,8 +1,10 @@
 set block [ord::get_db_block]
 set delay_cell [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
 
-# The leaf buffer of plane 0's first input register becomes a delay cell (same pins A and
-# X, so the extracted parasitics still fit), which makes its few sinks late in HI and LO.
+# The leaf buffer of plane 0's first input register and the tree buffer that drives it
+# become delay cells (same pins A and X, so the extracted parasitics still fit), which
+# makes their sinks late in HI and LO. A delay cell at the leaf alone moved those sinks
+# about 0.45 ns, which left flow-run17's skew in HI under the limit.
 set flop ""
 foreach inst [$block getInsts] {
   if {[string first {g_plane[0].u_hit_ingest.pin_data[0]$} [string map {\\ {}} [$inst getName]]] == 0} {
@@ -23,4 +25,16 @@ if {$leaf eq "" || ![string match sg13g2_buf_* [[$leaf getMaster] getName]]} {
 }
 if {![$leaf swapMaster $delay_cell]} {
   error "leaf buffer [$leaf getName] not swapped"
+}
+set driver ""
+foreach iterm [[[$leaf findITerm A] getNet] getITerms] {
+  if {[$iterm isOutputSignal]} {
+    set driver [$iterm getInst]
+  }
+}
+if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+  error "leaf buffer [$leaf getName] has no tree buffer"
+}
+if {![$driver swapMaster $delay_cell]} {
+  error "tree buffer [$driver getName] not swapped"
 }
