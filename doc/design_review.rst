@@ -112,15 +112,16 @@ the clock tree.
        against 2.7 ns.
      - high
      - The gating cells take the raw pad clocks, one test mux follows the
-       mux, a TopMetal1 trunk reaches the bank channel, and the tree is
-       planned at 2.4 ns (2.52 ns with OCV, 2.57 ns at most).
+       mux, the trunk and the tree's upper levels route on Metal4 to
+       TopMetal1, and the tree is planned at 2.4 ns (2.52 ns with OCV, 2.57
+       ns at most) with five levels of fanout 8.
      - insertion-delay script on the routed database, ``hi`` and ``lo``,
        slow corner with OCV
-     - missed: 3.267 ns (hi) and 3.177 ns (lo) on the release run
-       (flow-run16 with eco-run11, commit 2a37e04, ``make check-clocks``), from
-       3.393 ns and 3.377 ns on flow-run10 (commit 9c31e3b); three trees
-       were tried (``runs/clock-tree.rst``); the trunk is buffered but not
-       held to TopMetal1
+     - passes: 2.468 ns (hi) and 2.381 ns (lo) on flow-run19 with
+       eco-run14 (commit 6b5b5fa, ``make check-clocks``), with CORE's tree of
+       fanout eight built by the flow (``runs/clock-tree.rst``); three trees
+       before it missed, the last at 3.267 ns and 3.177 ns (flow-run16 with
+       eco-run11, commit 2a37e04)
    * - R8
      - In SHIFT the CORE registers see about 2.3 ns of insertion, PCLK 0.9
        ns and the mux flops 0.35 ns, 1.95 ns of skew against 0.6 ns. In HI a
@@ -131,10 +132,10 @@ the clock tree.
        through the clock mux's own flops). No useful skew is planned.
      - skew script over every sink of each mode's clock, ``hi``, ``lo`` and
        ``shift``
-     - passes: 0.506 ns in hi, lo and shift on the release run
-       (flow-run16 with eco-run11, commit 2a37e04, ``make check-clocks``), with one leaf
-       stage under every register (``runs/clock-tree.rst``); flow-run10
-       had 1.034 ns
+     - passes: 0.457 ns in hi, 0.403 ns in lo and 0.551 ns in shift on
+       flow-run19 with eco-run14 (commit 6b5b5fa, ``make check-clocks``),
+       with one leaf stage under every register and CORE's scan input
+       padded as well (``runs/clock-tree.rst``); flow-run10 had 1.034 ns
    * - R9
      - An 80 um FIFO channel less two 20 um halos leaves 26,570 um2 for about
        23,000 um2 of cells (87%) under some 750 macro pins. The 100 um bank
@@ -157,9 +158,9 @@ the clock tree.
        least 0.526 mm2. Below that the pass-through crosses the bank field.
      - outline derivation at the first synthesis, floorplan check
      - outline fixed at RTL freeze, corridor 222 um (flow-run4); on
-       flow-run15's ECO database (eco-run9, commit 65d5230, ``make
+       flow-run19's ECO database (eco-run14, commit 6b5b5fa, ``make
        check-outline``) the die is 2,567.04 x 1,833.30 um (1.400:1) and
-       utilization 53.36%, within 2 points of 52%; flow-run10 had
+       utilization 52.70%, within 2 points of 52%; flow-run10 had
        54.07%
    * - R11
      - Scan-enable and reset trees, about 850 clock buffers, hold cells on
@@ -168,10 +169,10 @@ the clock tree.
      - medium
      - ``SCORE_LANES`` is set against the placed count.
      - cell count at placement of the first trial netlist, in the run table
-     - done: two lanes (trial-lanes2). flow-run15's ECO database (eco-run9,
-       commit 65d5230) places 45,496 cells, 30,350 of them logic cells by
-       sign-off's count; the plan (section Outline) gives the measured size
-       by unit and by kind
+     - done: two lanes (trial-lanes2). flow-run19's ECO database
+       (eco-run14, commit 6b5b5fa) places 44,823 cells, 30,350 of them logic
+       cells by sign-off's count; the plan (section Outline) gives the
+       measured size by unit and by kind
    * - S1
      - The neighbours' muxes can stop CLK_TS one edge apart from this
        block's, so a switch under traffic duplicates or loses words at the

@@ -1101,9 +1101,13 @@ follows.
 About 6,000 CORE sinks need five levels at fanout 8, since four levels give
 only 4,096. The mux cells and the test clock mux are placed at the clock
 pins, which sit side by side in the middle of the south edge, so the CLK_TS
-and CLK_OSC routes into the mux differ by a few tens of microns. The trunk
-then runs about 880 um north on TopMetal1 to the core's centre in the bank
-channel, and the tree is built below it.
+and CLK_OSC routes into the mux differ by a few tens of microns. A strong
+buffer beside the test mux drives the trunk about 900 um north on the upper
+metals to the tree's root near the core's centre. The leaf level is a clock
+gate clone or a buffer in front of at most four registers; above it the
+flow builds three levels of fanout 8 by halving the leaves into groups of
+equal size, with each driver at the centre of its loads. Every clock net
+that drives no register routes on Metal4 to TopMetal1.
 
 HI and LO share everything below the mux. Their difference at the interface
 registers is the difference of the two short routes and gating legs, far
@@ -1119,14 +1123,16 @@ Skew
 ~~~~
 
 Skew is held to 0.6 ns over every sink of a mode's clock, in each mode, and
-no useful skew is planned. In SHIFT the PCLK, CLK_PT and mux-flop roots would
-reach their flops at about 1.3 to 1.6 ns, against 2.6 to 3.6 ns for the CORE
-registers behind the trunk. The scan input of each of those test clock muxes
-is therefore padded with delay cells (``sg13g2_dlygate4sd3_1``, about 0.6 ns
-each at the slow corner), so that one SCAN_CLK tree can meet the limit and
-the functional PCLK and CLK_PT trees are left as they are: three cells for
-the PCLK root and for each side of the glitch-free mux, none for CLK_PT,
-whose own tree spans the core's height.
+no useful skew is planned. In SHIFT each root's test clock mux takes
+SCAN_CLK, and the roots' trees differ in depth: unpadded, the PCLK and
+mux-flop roots reach their flops at about 1.3 to 1.6 ns, CORE at about 2.2
+to 2.6 ns and CLK_PT, whose own tree spans the core's height, at about 3.0
+ns. The scan input of each test clock mux is therefore padded with delay
+cells (``sg13g2_dlygate4sd3_1``, about 0.6 ns each at the slow corner), so
+that one SCAN_CLK tree can meet the limit and the functional trees are left
+as they are: three cells for the PCLK root and for each side of the
+glitch-free mux, one and an ``sg13g2_dlygate4sd1_1`` (about 0.2 ns) for CORE
+and none for CLK_PT.
 
 The plan first tapped these roots below the CORE trunk. That does not serve
 the glitch-free mux's own flops, because CORE comes out of their enables:

@@ -234,3 +234,167 @@ the 17 drive a single load (the trunk and four tree stages): they are the
 repeaters that ``-distance_between_buffers 200`` inserts on the lower
 metals. A tree that routes its upper levels on Metal5 or TopMetal1 with
 repeaters at a longer distance is the next candidate; it was not built.
+
+A tree of fanout eight for CORE
+-------------------------------
+
+The path read above showed where the latency goes: the tree builder grows
+a binary tree. Its log for ``core_trunk_4_net`` on flow-run16 clusters the
+2,785 leaves into 555 groups and then halves them seven times ("Sinks per
+sub-region: 278", 139, 70, 35, 18, 9, 5) before the last buffer, with
+repeaters every 200 um on the way, while the kit's Liberty allows a fanout
+of eight.
+
+``flow/core_tree.tcl`` now builds CORE above the leaves itself. The leaves
+are split into groups of nearly equal size by halving across the longer
+side of their box, level by level, with at most eight loads a driver, and
+each driver stands at the centre of its loads (moved out of any SRAM box
+with 5 um to spare). With 2,785 leaves that is three levels: 6 drivers of
+``sg13g2_buf_16`` below the root, 48 more below them and 384
+``sg13g2_buf_8`` at the last level, 438 in all (on flow-run16 the builder
+placed 780 tree buffers, most of them on CORE). The trunk is one ``sg13g2_buf_16`` beside the test mux and one
+at the root, which moves to the centre of its six loads. Clock nets that
+drive no register (the trunk and the tree's levels) route on Metal4 to
+TopMetal1 (``set_routing_layers -clock`` in ``flow/pre_grt.tcl``; the
+router applies the clock range to clock nets that drive no register clock
+pin), where a micrometre of wire has about a third of the resistance of
+Metal2 or Metal3. A sink is now six stages below the test mux: the two
+trunk buffers, three tree levels and its leaf.
+
+Trial coretree1 ran the new clock-tree and global-route stages on
+flow-run16's placement in a scratch work folder (CTS 64 s, global route
+0 overflow, setup and hold repaired at global route as in flow-run16). Two
+readings, each also taken on flow-run16's own databases:
+
+.. list-table:: CORE in hi, slow corner, before routing
+   :header-rows: 1
+
+   * - reading
+     - flow-run16 (release tree)
+     - coretree1
+   * - clock report, placement estimates, insertion hi / lo (ns)
+     - 3.709 / 3.627
+     - 2.892 / 2.811
+   * - clock report, placement estimates, skew hi (ns)
+     - 0.758
+     - 0.832
+   * - ``report_clock_latency``, global-route parasitics, min to max (ns)
+     - 2.99 to 4.02
+     - 2.15 to 2.87
+   * - arrival at the CORE register clock pins, global-route parasitics,
+       first percentile to largest (ns)
+     - 3.05 to 3.61
+     - 2.03 to 2.47
+   * - routed and extracted, insertion hi (``make check-clocks``)
+     - 3.267
+     - 2.469 (flow-run17, below)
+
+The clock report rows are ``scripts/clock_report.tcl`` with
+``CLOCK_DB`` set to the clock-tree database and ``CLOCK_SPEF=estimate``
+(the platform's RC, one average for all clock wires). The global-route
+rows come from a scratch session that read the global-route database and
+the platform's RC, set up the router as the ECO does
+(``eco_routing_setup``), ran ``global_route`` and
+``estimate_parasitics -global_routing``, read the hi SDC and reported
+``report_clock_latency -clock CORE`` and each register clock pin's
+``arrival_max_rise``. The placement estimate gives every clock wire the
+same lower-metal RC, so it cannot see the upper-metal levels, and reads the
+new tree's skew higher than the release tree's; the global-route reading,
+which has the layers, reads it lower. On flow-run16 the routed figures were
+0.81 to 0.91 times the global-route ones.
+
+In the same global-route session the tree's levels read: level-3 outputs
+1.50 to 1.58 ns, level-2 outputs 1.72 to 2.01 ns and level-1 outputs 1.86
+to 2.21 ns. Most of the spread comes in at level 2: the halving keeps the
+counts even, not the areas, so the level-3 driver of the sparse east half
+(``core_tree_3_437``) reaches loads from x = 921 to 2,360 um.
+
+Trial coretree2 put each driver at the centre of its loads' box instead of
+their mean, to bring the farthest load nearer. With the same global-route
+reading the CORE register clock pins came to 2.00 to 2.55 ns (level-3
+outputs 1.50 to 1.70 ns), worse than coretree1, so the flow keeps the
+mean.
+
+In shift the new CORE tree came early against the padded roots. With
+placement estimates, CORE sinks read 2.21 to 3.04 ns after ``scan_clk``
+without a pad, against 2.95 to 3.32 ns for the roots with three ``sd3``
+cells and 3.60 to 3.65 ns for CLK_PT (shift skew 1.441 ns). On flow-run16's
+routed database those roots read 2.89 to 3.28 ns and CLK_PT 2.99 to 3.05
+ns. Scaling the new tree's global-route reading by flow-run16's routed
+ratio put routed CORE at about 2.0 to 2.4 ns in shift, so flow-run17 gave
+CORE's scan input an ``sd3`` and an ``sd1`` delay cell (about 0.85 ns at
+the slow corner from the Liberty tables).
+
+flow-run17
+~~~~~~~~~~
+
+flow-run17 is the first full run with the new tree (commit bb66023, clean
+clone, ``make signoff``). Detailed routing reached 0 violations at its
+fifth pass (11,482 after the first). ``scripts/clock_report.tcl`` on its
+routed database (base variant, before the ECO, extracted parasitics, slow
+corner with OCV):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - flow-run16 with eco-run11 (release tree)
+     - flow-run17, base
+     - limit
+   * - insertion hi / lo (ns)
+     - 3.267 / 3.177
+     - 2.469 / 2.381
+     - 2.7
+   * - CORE latency in hi, smallest to largest (ns)
+     - 2.762 to 3.267
+     - 2.011 to 2.469
+     -
+   * - skew hi / lo / shift (ns)
+     - 0.506 / 0.506 / 0.506
+     - 0.458 / 0.404 / 0.552
+     - 0.6
+   * - hi/lo difference at interface registers (ns)
+     - 0.090
+     - 0.087
+     - 0.3
+
+The insertion delay now meets its target with 0.23 ns to spare. In shift,
+CORE's sinks arrived 3.04 to 3.44 ns after ``scan_clk`` and the other roots
+2.89 to 3.27 ns (CLK_PT 3.01 to 3.05 ns), so the pad came out about 0.2 ns
+long and CORE's latest sinks set the shift skew. flow-run18 (commit
+6318b4a) keeps the ``sd3`` cell alone, which was to centre CORE in the
+others' window at about 0.45 ns of shift skew. It did not gain: its routed
+CORE sinks spread more in shift (2.73 to 3.20 ns, 0.48 ns against 0.40 ns
+in flow-run17), and the roots with three cells (2.89 to 3.28 ns) and CLK_PT
+(3.10 to 3.15 ns) stayed, so the shift skew came to 0.553 ns.
+
+.. list-table:: flow-run18, base, same report
+   :header-rows: 1
+
+   * - figure
+     - flow-run18, base
+     - limit
+   * - insertion hi / lo (ns)
+     - 2.495 / 2.408
+     - 2.7
+   * - skew hi / lo / shift (ns)
+     - 0.488 / 0.479 / 0.553
+     - 0.6
+   * - hi/lo difference at interface registers (ns)
+     - 0.087
+     - 0.3
+
+The two runs differ only in that cell, yet hi skew moved from 0.458 to
+0.488 ns, so about 0.03 ns of the skew figures is routing noise between
+runs. Shift skew is the tightest clock figure, with under 0.05 ns to spare
+in both runs. flow-run18's ECO then stopped in its antenna round on the
+kept scan clock net (``runs/closure.rst``), and the flow went back to the
+``sd3`` and ``sd1`` cells of flow-run17 (commit 24e7784).
+
+On flow-run17's ECO database (eco-run12) ``make check-clocks`` read
+insertion 2.468 ns in hi and 2.381 ns in lo, skew 0.457, 0.403 and 0.551 ns
+in hi, lo and shift, and 0.087 ns between hi and lo at the interface
+registers. The clock report's failing case, which turned one leaf buffer
+into a delay cell, then left hi skew at 0.567 ns and no longer failed for
+its own reason. It now turns the leaf's tree buffer into a delay cell as
+well, and reads 1.350 ns on the same database.

@@ -236,3 +236,64 @@ faults and record not applicable, the figures written to
 1.4002, scan shift (2,194 cycles), four-state simulation, the switch
 simulation on the routed netlist (4.980 ns, 12.96 CLK_OSC cycles at most,
 six runs), views and pin order, and every failing case, passed.
+
+A tree of fanout eight for CORE: flow-run17 to flow-run19
+---------------------------------------------------------
+
+The release run left one miss, the CORE insertion delay (3.267 ns in hi
+against 2.7 ns). The flow now builds CORE's tree above the leaves itself,
+three levels of fanout eight, with the upper clock nets on Metal4 to
+TopMetal1 (``clock-tree.rst``, trials coretree1 and coretree2).
+
+flow-run17 and eco-run12 (commit bb66023, clean clone, ``make signoff``,
+8 threads): global route without overflow, detailed routing at 0
+violations after five passes, the ECO changing 166 cells and routing 297
+nets again, with one antenna round. The sign-off command gave **SIGNOFF
+PASS** (29 checks). Against the release run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - flow-run16 with eco-run11
+     - flow-run17 with eco-run12
+   * - CORE insertion hi / lo (ns, ``make check-clocks``)
+     - 3.267 / 3.177
+     - 2.468 / 2.381
+   * - skew hi / lo / shift (ns)
+     - 0.506 each
+     - 0.457 / 0.403 / 0.551
+   * - setup hi, worst register path, slow (ns)
+     - +0.583
+     - +0.491
+   * - hold, fast (ns)
+     - +0.068 (hi, lo), +0.063 (shift)
+     - +0.047 (hi, lo, shift)
+   * - placed cells, cell area (um2)
+     - 45,505, 847,437
+     - 44,823, 816,930
+   * - utilization
+     - 53.37%
+     - 52.70%
+   * - power on the workload (mW)
+     - 54.3
+     - 41.7 (clock 19.3)
+
+The own scripts passed, every failing case but one among them: the clock
+report's failing case no longer failed for its own reason (hi skew 0.567
+ns, see ``clock-tree.rst``). It was made stronger (6b5b5fa) and fails on
+eco-run12's database at 1.350 ns.
+
+flow-run18 and eco-run13 (commit 6318b4a) tried one ``sd3`` cell on CORE's
+scan input instead of ``sd3`` and ``sd1``. The routed shift skew came to
+0.553 ns, no better. Its ECO stopped in the antenna round after its
+detailed route::
+
+    [INFO GRT-0012] Found 8 antenna violations.
+    [ERROR ODB-0373] Attempt to connect iterm to dont_touch net net2355
+    Error: eco_route.tcl, 93 ODB-0373
+
+The ECO marks every clock net ``dont_touch`` to keep its wires, and the
+antenna repair wanted a diode on the scan clock net into CORE's delay cell.
+The keep is now lifted before the antenna rounds (d9e8d09), and the pad
+went back to flow-run17's (24e7784).

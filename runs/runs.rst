@@ -376,6 +376,46 @@ that two antenna rounds after the ECO's route end clean.
      - 0
      - 0 router violations; drc and lvs pass
      - 847,437
+   * - coretree1
+     - bb66023's tree on flow-run16's placement, in a scratch build
+     - global route
+     - 
+     - +0.000 (global route, calibrated view)
+     - 
+     - 
+     - 0
+     - 
+     - 
+   * - coretree2
+     - coretree1 with each driver at the centre of its loads' box
+     - global route
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+   * - flow-run17 and eco-run12
+     - bb66023, clean clone
+     - routed, ECO, full sign-off run (SIGNOFF PASS; the clock report's failing case did not fail)
+     - 44,823
+     - +0.491 (sign-off, hi, slow corner)
+     - 0
+     - +0.047 (fast corner)
+     - 0
+     - 0 router violations; drc and lvs pass
+     - 816,930
+   * - flow-run18 and eco-run13
+     - 6318b4a, clean clone
+     - routed; the ECO stopped in its antenna round (ODB-0373)
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 0 router violations (base)
+     - 
 
 flow-run3 was stopped because a clock-gate clone had lost its clock in the
 tree (``clock-tree.rst``) and one antenna round at global route took 38

@@ -9,29 +9,24 @@ stream. A 129-bit storage-link bus passes through on its own clock. It is one
 flat IHP SG13G2 block with nine SRAMs, run at 100 MHz (hi), 50 MHz (lo) and
 scan shift at 25 MHz, on one layout.
 
-![flow-run16 with its ECO (eco-run11), the release run, routed](runs/pct_evr_route.png)
+![flow-run19 with its ECO (eco-run14), routed](runs/pct_evr_route.png)
 
-**Release 1.0** was declared at commit b6ab3ab. Its
-database, rebuilt by `make signoff` from a clean clone (the release run,
-flow-run16 with its ECO eco-run11), gets SIGNOFF PASS from the sign-off
-command in hi, lo and shift, and passes every own script but one: the CORE
-insertion delay is 3.267 ns in hi and 3.177 ns in lo against the
-specification's 2.7 ns. That miss stands in `signoff/pending` after three
-clock trees (`runs/clock-tree.rst`); the chip's clock balancing must take
-the latency from the timing models. Every other target below is met; the
-placed cell count stands beside the requirements' estimate, which the plan
-corrects from the synthesis and placement reports (two score lanes are the
-accepted minimum).
+The block is signed off. Its database, rebuilt by `make signoff` from a
+clean clone of commit 6b5b5fa in an empty build folder (flow-run19 with its
+ECO eco-run14), gets SIGNOFF PASS from the sign-off command in hi, lo and
+shift, and passes every own script with its failing case. CORE's clock
+tree is now built by the flow as three levels of fanout eight above the
+leaves (`runs/clock-tree.rst`), which brought the insertion delay from
+3.267 ns to 2.468 ns in hi, within the specification's 2.7 ns, and cut the
+power on the workload from 54.3 to 41.7 mW. `signoff/pending` is empty.
 
-The release run started on a clean clone of commit 5f12de5, in an empty
-build folder, and was fast-forwarded to 2a37e04 before its sign-off step.
-The commits between them, and those after 2a37e04, change documents, run
-records, the worst-path script, the bench's drain NOTE line and the pending
-list; none of them is an input of the flow.
+**Release 1.0** was declared at commit b6ab3ab, on flow-run16 with its ECO
+eco-run11, with the insertion delay missed. Its hand-off views and figures
+are replaced by those of flow-run19 with eco-run14.
 
 The closure runs that led here are recorded in `runs/closure.rst`, the run
 table in `runs/runs.rst`, and the worst path of each mode, check and corner
-of the release run in `runs/worst-paths.rst`.
+of flow-run19 with eco-run14 in `runs/worst-paths.rst`.
 
 **RTL freeze.** The RTL was frozen at commit f9508de. Four changes followed,
 each with its reason in its commit message: per-lane front operand copies
@@ -44,34 +39,34 @@ die is 2,567.04 x 1,833.30 um (4.706 mm2, 1.4:1) around the core of
 
 ## Targets
 
-Measured on the release run (flow-run16 with eco-run11, commit 2a37e04): the sign-off command's
-run and the project's own scripts in `make signoff`, on the ECO variant of
-the routed database. Slack is in ns, with 5% OCV and extracted parasitics;
-the setup figure of hi is the worst register path of CORE, since lockup
-latches borrow and read 0 (`runs/worst-paths.rst`).
+Measured on flow-run19 with eco-run14 (commit 6b5b5fa): the sign-off
+command's run and the project's own scripts in `make signoff`, on the ECO
+variant of the routed database. Slack is in ns, with 5% OCV and extracted
+parasitics; the setup figure of hi is the worst register path of CORE,
+since lockup latches borrow and read 0 (`runs/worst-paths.rst`).
 
 | target | specification | measured | source |
 |---|---|---|---|
 | throughput, cycles per history | 4.0 or less | 3.0 | bench workload run |
 | coverage, lines and branches | 90% each | 99.8%, 99.6% | sign-off `coverage` |
 | mutants caught (general, control) | 85%, 70% | 29 of 30, 19 of 20 (survivors argued in `runs/mutants.rst`) | sign-off `mutants` |
-| setup in hi, lo, shift | no violation | hi +0.583 (slow), lo +3.272 (gating check, slow), shift +1.432 (slow) | sign-off `slack` |
-| hold in hi, lo, shift | no violation | hi and lo +0.068 (fast), shift +0.063 (output hold, fast) | sign-off `slack` |
+| setup in hi, lo, shift | no violation | hi +0.491 (slow), lo +3.288 (gating check, slow), shift +1.240 (slow) | sign-off `slack` |
+| hold in hi, lo, shift | no violation | +0.047 in each mode (fast) | sign-off `slack` |
 | electrical (slew, capacitance, fanout, port buffers) | no violation | none; largest SRAM output load 55.5 fF of 64 | sign-off `electrical` |
 | antenna | no violation | 0 nets | sign-off `antenna` |
 | DRC, LVS, routing | clean | clean, clean, 0 router violations | sign-off `drc`, `lvs`, `routing` |
-| IR drop | 3% | 0.16% | sign-off `ir` |
-| power on the workload (hi, typical) | reported | 54.3 mW | sign-off `power` |
-| global-route overflow | none | 0 | global route of the release run |
-| CORE insertion delay in hi, lo | 2.7 ns | 3.267 ns, 3.177 ns, **missed** | `make check-clocks` |
-| hi/lo difference at interface registers | 0.3 ns | 0.090 ns | `make check-clocks` |
-| skew in hi, lo, shift | 0.6 ns | 0.506 ns each | `make check-clocks` |
+| IR drop | 3% | 0.09% | sign-off `ir` |
+| power on the workload (hi, typical) | reported | 41.7 mW, 19.3 mW of it in the clock network | sign-off `power` |
+| global-route overflow | none | 0 | global route of flow-run19 |
+| CORE insertion delay in hi, lo | 2.7 ns | 2.468 ns, 2.381 ns | `make check-clocks` |
+| hi/lo difference at interface registers | 0.3 ns | 0.087 ns | `make check-clocks` |
+| skew in hi, lo, shift | 0.6 ns | 0.457 ns, 0.403 ns, 0.551 ns | `make check-clocks` |
 | scan chains | 8, balanced within 10% | 8 of 809 flops, 9 lockup latches | scan stitching report |
 | scan shift through every chain | every chain shifts | pass, 2,194 cycles | `scripts/scan_shift.sh` on the routed netlist |
-| clock switch phases and time | no phase under 4.5 ns, 16 CLK_OSC cycles | 4.980 ns, 12.96 cycles at most (slow and fast, six runs) | `make switch-sim-netlist`, cell and wire delays |
+| clock switch phases and time | no phase under 4.5 ns, 16 CLK_OSC cycles | 4.970 ns, 12.95 cycles at most (slow and fast, six runs) | `make switch-sim-netlist`, cell and wire delays |
 | no unknown control output after reset | none | pass | `make xcheck` |
-| placed cells | about 31,000 (requirements' estimate) | 45,505 placed, 30,350 of them logic by sign-off's count, 38,048 after synthesis (plan, section Outline, by unit and kind) | sign-off figures |
-| utilization, outline | 52% within 2 points, 1.4:1 | 53.37%, aspect 1.4002 | `make check-outline` |
+| placed cells | about 31,000 (requirements' estimate) | 44,823 placed, 30,350 of them logic by sign-off's count, 38,048 after synthesis (plan, section Outline, by unit and kind) | sign-off figures |
+| utilization, outline | 52% within 2 points, 1.4:1 | 52.70%, aspect 1.4002 | `make check-outline` |
 | die area | 4,715,000 um2 at most | 4,706,154 um2 | sign-off `goals` |
 | hand-off views and pin order | built and held to the database | pass | `make views-check`, `make pin-order-check` |
 
