@@ -102,10 +102,10 @@ the clock tree.
        clear (26 runts, 0.150 ns). flow-run10's routed netlist, with the
        earlier clear, failed at the slow corner with a 0.34 ns high phase
        (``runs/switch-netlist.rst``). With the NAND latch, the routed
-       netlist of flow-run15's ECO database (eco-run9, commit 65d5230,
+       netlist of flow-run19's ECO database (eco-run14, commit 6b5b5fa,
        ``make switch-sim-netlist``, cell and wire delays) passes at the
-       slow and the fast corner: no CORE phase under 4.980 ns, every
-       switch within 12.96 CLK_OSC cycles, six runs.
+       slow and the fast corner: no CORE phase under 4.970 ns, every
+       switch within 12.95 CLK_OSC cycles, six runs.
    * - R7
      - CLK_TS passed a root test mux, AND, OR and a second test mux (0.77 ns
        against 0.5 ns budgeted). The tree came to 2.87 ns, 3.01 ns with OCV,

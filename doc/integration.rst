@@ -236,9 +236,9 @@ routed database, with cell delays and the wire delays of a fresh
 extraction, and runs the switch cases on the routed netlist ("pct_evr design
 plan", section Switch simulation).
 
-The routed netlist of flow-run15's ECO database (eco-run9, commit 65d5230)
-passes it at both corners: no CORE phase under 4.980 ns, and every switch
-within 12.96 CLK_OSC cycles (six runs, three CLK_OSC phases a corner).
+The routed netlist of flow-run19's ECO database (eco-run14, commit 6b5b5fa)
+passes it at both corners: no CORE phase under 4.970 ns, and every switch
+within 12.95 CLK_OSC cycles (six runs, three CLK_OSC phases a corner).
 
 Throughput and drain
 --------------------

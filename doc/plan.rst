@@ -866,8 +866,8 @@ cells, 13% fewer, because it optimizes across the boundaries):
      - 43,616
      - 6,524
 
-Placed cells by kind on the signed-off database of flow-run15 (the ECO
-variant, eco-run9, commit 65d5230; ``make cell-kinds``), fill and taps
+Placed cells by kind on the signed-off database of flow-run19 (the ECO
+variant, eco-run14, commit 6b5b5fa; ``make cell-kinds``), fill and taps
 left out:
 
 .. list-table::
@@ -878,31 +878,31 @@ left out:
      - area (um2)
    * - flops
      - 6,472
-     - 411,018
+     - 411,020
    * - logic
      - 23,847
-     - 219,238
+     - 219,252
    * - repair buffers
-     - 6,288
-     - 56,896
+     - 6,305
+     - 57,094
    * - clock tree buffers, leaf buffers, gates and clones
-     - 4,102
-     - 108,566
+     - 3,398
+     - 77,676
    * - hold and delay cells
-     - 1,877
-     - 30,680
+     - 1,897
+     - 30,975
    * - ties
      - 2,010
      - 14,588
    * - port buffers, lockup latches, antenna diodes
-     - 900
-     - 6,385
+     - 894
+     - 6,325
    * - total
-     - 45,496
-     - 847,370
+     - 44,823
+     - 816,930
 
 The infrastructure that the plan's first estimate counted at 3,300 cells
-(tree, scan-enable and reset buffers, hold cells, ties) takes about 14,400.
+(tree, scan-enable and reset buffers, hold cells, ties) takes about 13,600.
 
 Arrangement
 ~~~~~~~~~~~

@@ -297,3 +297,17 @@ The ECO marks every clock net ``dont_touch`` to keep its wires, and the
 antenna repair wanted a diode on the scan clock net into CORE's delay cell.
 The keep is now lifted before the antenna rounds (d9e8d09), and the pad
 went back to flow-run17's (24e7784).
+
+flow-run19 and eco-run14
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` with ``SIGNOFF_ARGS=--record`` on a clean clone of commit
+6b5b5fa in an empty build folder, with 8 threads. The routed netlists of
+the base and ECO variants and the ECO's DEF equal flow-run17's and
+eco-run12's (the extraction differs only in its date line), so the ECO's
+new antenna step changed nothing here. Sign-off: **SIGNOFF PASS** (29
+checks; ``runs/signoff.csv`` written). Own scripts (``scripts/signoff.sh``):
+15 passed, 0 failed, with insertion 2.468 and 2.381 ns, skew 0.457, 0.403
+and 0.551 ns, utilization 52.70%, scan shift 2,194 cycles, the switch
+simulation at both corners (no CORE phase under 4.970 ns, every switch
+within 12.95 CLK_OSC cycles), views and pin order, and every failing case.

@@ -416,6 +416,16 @@ that two antenna rounds after the ECO's route end clean.
      - 0
      - 0 router violations (base)
      - 
+   * - flow-run19 and eco-run14
+     - 6b5b5fa, clean clone
+     - routed, ECO, full sign-off run (SIGNOFF PASS; own scripts 15 of 15)
+     - 44,823
+     - +0.491 (sign-off, hi, slow corner)
+     - 0
+     - +0.047 (fast corner)
+     - 0
+     - 0 router violations; drc and lvs pass
+     - 816,930
 
 flow-run3 was stopped because a clock-gate clone had lost its clock in the
 tree (``clock-tree.rst``) and one antenna round at global route took 38

@@ -1,15 +1,15 @@
 name,figure,value
 pct_evr,bench_cycles_per_history,3
-pct_evr,cell_area_um2,847437
+pct_evr,cell_area_um2,816930
 pct_evr,core_area_um2,4.55063e+06
 pct_evr,die_area_um2,4.70615e+06
 pct_evr,excepted_endpoints,1000
 pct_evr,exceptions,62
-pct_evr,hold_slack_ns,0.062884
+pct_evr,hold_slack_ns,0.04695
 pct_evr,max_delays_ns,86
 pct_evr,period_ns,10
-pct_evr,power_mw,54.2815
+pct_evr,power_mw,41.7049
 pct_evr,setup_slack_ns,0
 pct_evr,synth_cells,38048
 pct_evr,timed_endpoints,64499
-pct_evr,wire_length_um,2.84617e+06
+pct_evr,wire_length_um,2.75502e+06

@@ -3,7 +3,7 @@
 Worst paths
 ===========
 
-Sign-off run of flow-run16 with its ECO (eco-run11), the release run (commit 2a37e04): the worst path of each check, mode
+Sign-off run of flow-run19 with eco-run14 (commit 6b5b5fa): the worst path of each check, mode
 and corner from the sign-off command's timing reports (``timing/MODE/CORNER/setup.rpt``
 and ``hold.rpt`` of its run folder), with 5% OCV and the extracted parasitics. Slack
 in ns; a negative figure is a miss. Setup paths into lockup latches, which borrow and
@@ -18,41 +18,41 @@ read 0, are left out of the setup rows and counted below the table.
      - fast
      - worst path (at the worst corner)
    * - hi, setup
-     - +0.583
-     - +3.133
-     - +4.036
-     - ``g_plane[3].u_hit_ingest.head_data[28]$_DFFE_PN0P_`` to
-       ``g_plane[3].u_hit_ingest.queue_data[78]$_DFFE_PN0P_`` (slow)
+     - +0.491
+     - +3.233
+     - +4.111
+     - ``g_plane[2].u_hit_ingest.head_data[26]$_DFFE_PN0P_`` to
+       ``u_coincidence.u_first_gate.u_cell_clone_33`` (slow)
    * - hi, hold
-     - +0.239
-     - +0.152
-     - +0.068
-     - ``g_plane[3].u_hit_ingest.pin_data[26]$_DFF_PN0_`` to
-       ``g_plane[3].u_hit_ingest.u_sram.u_macro`` (fast)
+     - +0.207
+     - +0.096
+     - +0.047
+     - ``u_binner.write_data[57]$_DFF_PN0_`` to
+       ``u_binner.bank[0].u_sram.u_macro`` (fast)
    * - lo, setup
-     - +3.272
-     - +3.798
-     - +4.110
+     - +3.288
+     - +3.805
+     - +4.111
      - ``u_clock_mux.enable_ts$_DFF_NN0_`` to
        ``u_clock_mux.u_core_gate_ts`` (slow)
    * - lo, hold
-     - +0.239
-     - +0.152
-     - +0.068
-     - ``g_plane[3].u_hit_ingest.pin_data[26]$_DFF_PN0_`` to
-       ``g_plane[3].u_hit_ingest.u_sram.u_macro`` (fast)
+     - +0.207
+     - +0.096
+     - +0.047
+     - ``u_binner.write_data[57]$_DFF_PN0_`` to
+       ``u_binner.bank[0].u_sram.u_macro`` (fast)
    * - shift, setup
-     - +1.432
-     - +2.009
-     - +2.334
+     - +1.240
+     - +1.913
+     - +2.291
      - ``rst_n`` to
        ``u_clock_mux.enable_osc$_DFF_NN0_`` (slow)
    * - shift, hold
-     - +0.202
-     - +0.148
-     - +0.063
-     - ``u_passthrough.out_data[0]$_DFF_PN0_`` to
-       ``pt_out_data[0]`` (fast)
+     - +0.106
+     - +0.096
+     - +0.047
+     - ``u_binner.write_data[57]$_DFF_PN0_`` to
+       ``u_binner.bank[0].u_sram.u_macro`` (fast)
 
 Setup paths into lockup latches left out, by mode and corner: hi fast 4, hi slow 4, hi typical 4, lo fast 4, lo slow 4, lo typical 4, shift fast 1, shift slow 1, shift typical 1.
 
