@@ -19,6 +19,8 @@ tree is now built by the flow as three levels of fanout eight above the
 leaves (`runs/clock-tree.rst`), which brought the insertion delay from
 3.267 ns to 2.468 ns in hi, within the specification's 2.7 ns, and cut the
 power on the workload from 54.3 to 41.7 mW. `signoff/pending` is empty.
+The commits after 6b5b5fa change documents, run records and the pending
+list only.
 
 **Release 1.0** was declared at commit b6ab3ab, on flow-run16 with its ECO
 eco-run11, with the insertion delay missed. Its hand-off views and figures
