@@ -14,27 +14,22 @@ foreach inst [$block getInsts] {
 if {$flop eq ""} {
   error "plane 0 input register not found"
 }
-set leaf ""
-foreach iterm [[[$flop findITerm CLK] getNet] getITerms] {
-  if {[$iterm isOutputSignal]} {
-    set leaf [$iterm getInst]
+
+# SWAP
+proc swap_driver {pin role delay_cell} {
+  set driver ""
+  foreach iterm [[$pin getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
   }
-}
-if {$leaf eq "" || ![string match sg13g2_buf_* [[$leaf getMaster] getName]]} {
-  error "plane 0 input register has no leaf buffer"
-}
-if {![$leaf swapMaster $delay_cell]} {
-  error "leaf buffer [$leaf getName] not swapped"
-}
-set driver ""
-foreach iterm [[[$leaf findITerm A] getNet] getITerms] {
-  if {[$iterm isOutputSignal]} {
-    set driver [$iterm getInst]
+  if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+    error "[[$pin getInst] getName] has no $role"
   }
+  if {![$driver swapMaster $delay_cell]} {
+    error "$role [$driver getName] not swapped"
+  }
+  return $driver
 }
-if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
-  error "leaf buffer [$leaf getName] has no tree buffer"
-}
-if {![$driver swapMaster $delay_cell]} {
-  error "tree buffer [$driver getName] not swapped"
-}
+set leaf [swap_driver [$flop findITerm CLK] "leaf buffer" $delay_cell]
+swap_driver [$leaf findITerm A] "tree buffer" $delay_cell
