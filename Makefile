@@ -27,7 +27,7 @@ export FINAL_RESULTS = $(FINAL)
 .PHONY: all synth floorplan place cts grt route final eco ci-flow ci-flow-test early check-floorplan check-floorplan-test switch-sim switch-sim-test \
   report-place ci clean-flow scan-shift scan-shift-test check-clocks check-clocks-test \
   check-outline check-outline-test unit-cells cell-kinds xcheck xcheck-test switch-sim-netlist csr-race csr-race-test \
-  mux-race mux-race-test \
+  mux-race mux-race-test unit-picture \
   picture signoff views views-check views-check-test pin-order pin-order-check pin-order-check-test FORCE
 
 all: place
@@ -279,6 +279,15 @@ switch-sim-netlist: build/switch_netlist/slow.sdf build/switch_netlist/fast.sdf
 # Picture of the routed layout, for runs/; save_image needs the GUI, offscreen.
 picture: $(FINAL_DONE)
 	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit scripts/layout_picture.tcl
+
+# UNIT PICTURE
+
+# Every placed cell of the signed-off database by unit (scripts/unit_picture.tcl), drawn
+# in one colour per unit with its table by region; save_image needs the GUI, offscreen.
+unit-picture: $(FINAL_DONE)
+	mkdir -p build/units
+	UNITS_DB=$(FINAL)/6_final.odb UNITS_PICTURE=runs/pct_evr_units.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -gui -threads 1 -exit scripts/unit_picture.tcl | tee build/units/unit_table.txt
 
 # HAND-OFF VIEWS
 

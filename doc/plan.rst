@@ -907,64 +907,364 @@ The infrastructure that the plan's first estimate counted at 3,300 cells
 Arrangement
 ~~~~~~~~~~~
 
-The data flow runs west to east: hits enter on the west edge, events are
-built and scored in the north band, and histories are binned and read out
-on the east edge.
+The data flow runs west to east. Hits enter on the west edge into the FIFO
+column, events are built and scored between the column and the bank field,
+and histories are binned in the bank field and read out on the east edge.
+The macros are placed by query (``flow/macros.tcl``). The standard cells are
+placed by the global placer at a target density of 0.55
+(``PLACE_DENSITY``), with no region or fence for any unit, so where a unit
+lies is a result of the placement.
 
-- FIFO column, west edge. The four FIFOs form two facing pairs, planes 0 and
-  1 above, planes 2 and 3 below. In each pair the upper macro is R0 (pins
-  down) and the lower one MX (pins up), so that the pins face a channel of
-  200 um, macro to macro. The channel holds the input registers and FIFO
-  logic of its two planes, and the hit pins enter it from the west. The
-  first placements measured 23,300 um2 of cells for each plane, twice the
-  first estimate, and with 120 um channels the logic spilled above and below
-  the column, so that its wires crossed the FIFOs on TopMetal1 alone and
-  global routing overflowed there. With 200 um the channel keeps 160 um of
-  rows (112,000 um2), so two planes fill it to about 42%.
+Macro placement
+^^^^^^^^^^^^^^^
+
+- FIFO column, west edge. The four FIFOs form two facing pairs, planes 0
+  and 1 above, planes 2 and 3 below. In each pair the upper macro is R0
+  (pins down) and the lower one MX (pins up), so that the pins face a
+  channel of 200 um on the placement grid (203 um macro to macro). The hit
+  pins of the pair enter the channel from the west. Each channel keeps about
+  114,000 um2 of rows outside the halos.
 - Bank field, east edge, 2 x 2. Half A lies above in R0 and half B below in
   MX, the even bank west and the odd bank east, all facing one horizontal
-  channel of at least 160 um. The channel holds the read registers, the
-  accumulate loop and the readout (about 660 flops, some 70,000 um2 with
-  logic and hold cells) in 120 um of rows over 1,579 um (190,000 um2). It
-  opens east onto the ``hist_`` pins, and the core's centre lies in it, so
-  the CORE trunk ends there. The field is 2 x 336.46 + 160 = 833 um tall.
-- Corridor. A macro-free north-south corridor of at least 80 um between the
-  halos of the FIFO column and the bank field carries the pass-through. Stage
-  1 is placed by the north pins and stage 2 by the south pins. The 129 wires
-  run on Metal2 and Metal4 (166 tracks each in 80 um) and cross no SRAM. The
-  table's results also use the corridor to reach the bank channel, which
-  opens west onto it.
-- North band. The table stands 20 um above the even bank of half A,
-  mirrored (MX) so that its pins face north into the band that holds the
-  scorer. The strip above it (about 86 um at the estimate) holds the WEPL
-  converter by the pins, and the scorer fills the band east of the table
-  (about 1,150 x 460 um). The coincidence builder and the range FIFO sit at
-  the west end of the band, above the FIFO column and by the ``range_``
-  pins.
-- South band. The APB bridge, the registers, the clock mux and the test
-  clock muxes sit below half B, by their pins.
+  channel of 162.5 um. The channel opens east onto the ``hist_`` pins and
+  west onto the corridor, and the core's centre lies in it, so the CORE
+  trunk ends there.
+- Corridor. A macro-free north-south corridor, 242 um from the FIFO column
+  to the bank field and 222 um between their halos, carries the
+  pass-through from the ``pt_in_`` pins on the north edge to the ``pt_out_``
+  pins on the south edge, so that its 129 wires need cross no SRAM.
+- Table. The table stands 20 um above bank 0, mirrored (MX) so that its pins
+  face north into the 127 um of rows between it and the core's north edge.
 
 The bank channel and the FIFO column are both centred on the core's
-horizontal centre line. Half B then starts 463 um above the south edge, and
-the table ends 106 um below the north edge. The two FIFO pairs stand back to
-back, 20 um apart, and take 2 x (2 x 136.97 + 200) + 20 = 968 um of the
-core's height.
+horizontal centre line. Half B starts 484 um above the core's south edge,
+and the FIFO column is 981 um tall, its two pairs 26.5 um apart on the row
+grid.
 
 Halos are 20 um on pin edges and 10 um on edges without pins. The two banks
 of a half stand 10 um apart, so their halos overlap. Macros sit on the
 placement grid, flush with the core edge where they meet it, and the channel
-mouths get soft blockages.
+mouths that open onto the corridor get soft blockages 40 um deep.
 
 The east-west row across the core (FIFO, halo, corridor, halo, two banks)
-needs 702.83 + 10 + 80 + 10 + 784.48 + 10 + 784.48 = 2,382 um. A core that
-wide at 1.4:1 has 4.05 mm2, so the row fits while the standard cells take at
-least 0.52 x 4.05 - 1.581 = 0.526 mm2. At the estimate the corridor is 161 um
-wide. If the first synthesis comes in under 0.526 mm2, the corridor is
-dropped and the pass-through crosses the bank field on reserved TopMetal1
-and Metal5 tracks, with both stages outside the field.
+needs 702.83 + 10 + 80 + 10 + 784.48 + 10 + 784.48 = 2,382 um with the
+smallest corridor of 80 um. The core fixed at RTL freeze is 2,523.84 um
+wide, which gives the corridor its 242 um.
 
 Signals route on Metal2 to Metal5 and TopMetal1. TopMetal2 belongs to the
 chip grid and is not used.
+
+Regions
+^^^^^^^
+
+We divide the core into regions bounded by the macro edges.
+``make unit-picture`` finds the SRAMs by master name and derives the boxes
+from them. Free rows are the placement rows inside a region less the hard
+halos, and density is the cell area (fill left out) over the free rows.
+Figures are from the released database, flow-run19 with its ECO eco-run14
+(commit 6b5b5fa), in die coordinates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - bounds
+     - box (um)
+     - free rows (um2)
+     - cells (um2)
+     - density
+   * - north-west
+     - above the FIFO column
+     - 21.6, 1,407.0 to 724.4, 1,818.2
+     - 281,610
+     - 94,057
+     - 33%
+   * - FIFO column
+     - the four FIFOs and their two channels
+     - 21.6, 426.2 to 724.4, 1,407.0
+     - 231,133
+     - 142,469
+     - 62%
+   * - south-west
+     - below the FIFO column
+     - 21.6, 15.1 to 724.4, 426.2
+     - 281,610
+     - 63,402
+     - 23%
+   * - corridor
+     - between the FIFO column and the bank field, full height
+     - 724.4, 15.1 to 966.5, 1,818.2
+     - 418,073
+     - 250,752
+     - 60%
+   * - table strip
+     - above half A, as far east as the table
+     - 966.5, 1,334.4 to 1,383.1, 1,818.2
+     - 44,097
+     - 7,290
+     - 17%
+   * - north-east
+     - above half A, east of the table
+     - 1,383.1, 1,334.4 to 2,545.4, 1,818.2
+     - 545,416
+     - 34,866
+     - 6%
+   * - bank channel
+     - between half A and half B
+     - 966.5, 835.4 to 2,545.4, 997.9
+     - 196,959
+     - 110,736
+     - 56%
+   * - south
+     - below bank 2
+     - 966.5, 15.1 to 1,751.0, 498.9
+     - 370,667
+     - 110,377
+     - 30%
+   * - south-east
+     - below bank 3
+     - 1,751.0, 15.1 to 2,545.4, 498.9
+     - 375,392
+     - 1,408
+     - 0.4%
+
+Units as placed
+^^^^^^^^^^^^^^^
+
+The flow synthesizes flat, so only registers and the cells behind wrappers
+(clock gates, synchronizers, SRAMs) keep the names of their units.
+``make unit-picture`` assigns every other standard cell by connectivity. A
+cell takes the unit that holds most pins on its signal nets, counting named
+cells and cells assigned in earlier rounds, so logic between two units goes
+to the nearer one. The clock tree
+(``clkbuf``, ``clock_leaf``, ``core_tree`` and ``core_trunk`` cells) is a
+group of its own, and fill and antenna diodes are left out. Clock gates and
+their clones belong to their units. The totals equal those of the cells by
+kind in section Measured size less the 289 antenna diodes. The split
+between units differs from the hierarchical count there, because flat
+synthesis optimizes across the boundaries and the assignment gives each unit
+its own buffers and hold cells. The split between the pair former and the
+lanes in particular depends on the rule.
+
+The picture ``runs/pct_evr_units.png`` (``make unit-picture``) shows each
+unit in its own colour on the released database, flow-run19 with eco-run14
+(commit 6b5b5fa), with the SRAMs labelled by use. The table lists the same
+run. The centroid is weighted by cell area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - area (um2)
+     - share of area by region
+     - centroid (um)
+   * - hit ingest, plane 0
+     - 2,395
+     - 41,249
+     - north-west 54%, FIFO column 37%, south 9%
+     - 429, 1,251
+   * - hit ingest, plane 1
+     - 2,201
+     - 39,405
+     - FIFO column 91%, south 8%
+     - 338, 1,056
+   * - hit ingest, plane 2
+     - 2,218
+     - 39,768
+     - FIFO column 91%, south 8%
+     - 385, 670
+   * - hit ingest, plane 3
+     - 2,147
+     - 38,913
+     - FIFO column 54%, south-west 36%, corridor 5%, south 5%
+     - 331, 501
+   * - range FIFO
+     - 3,204
+     - 60,122
+     - north-west 86%, corridor 10%, south 4%
+     - 552, 1,575
+   * - coincidence builder
+     - 4,501
+     - 101,808
+     - south-west 31%, corridor 28%, FIFO column 21%, north-west 14%,
+       south 5%
+     - 635, 899
+   * - pair former
+     - 9,062
+     - 180,605
+     - corridor 86%, south-west 9%, FIFO column 3%, south 2%
+     - 826, 772
+   * - score lanes and minimum
+     - 5,475
+     - 78,796
+     - south 56%, bank channel 27%, corridor 17%
+     - 1,191, 575
+   * - WEPL converter
+     - 1,515
+     - 22,321
+     - north-east 53%, table strip 24%, corridor 22%
+     - 1,323, 1,619
+   * - binner with its result FIFOs
+     - 5,927
+     - 100,200
+     - bank channel 65%, north-east 21%, south 12%, south-east 1%
+     - 1,777, 947
+   * - readout
+     - 1,040
+     - 18,231
+     - bank channel 100%
+     - 2,169, 915
+   * - CSR and APB bridge
+     - 1,565
+     - 28,025
+     - south 68%, corridor 26%, table strip 6%
+     - 1,102, 512
+   * - pass-through
+     - 993
+     - 23,417
+     - corridor 100%
+     - 842, 1,028
+   * - clock mux, resets, switch guard, age timer
+     - 221
+     - 5,793
+     - south 95%, corridor 4%
+     - 1,265, 160
+   * - clock tree
+     - 2,070
+     - 36,703
+     - corridor 23%, FIFO column 20%, south 17%, north-west 15%, bank
+       channel 13%, other regions 12%
+     - 913, 909
+   * - total
+     - 44,534
+     - 815,357
+     -
+     -
+
+Where each unit lies, and why:
+
+- Hit ingest, planes 1 and 2. Each is placed in its channel, between its
+  hit pins on the west edge and the FIFO pins that face the channel.
+- Hit ingest, planes 0 and 3. Only 37% of plane 0 and 54% of plane 3 lie in
+  their channels. Two planes measure about 80,000 um2 placed, which is 70%
+  of a channel's 114,000 um2 of rows and over the placer's target of 0.55,
+  and the coincidence builder uses the channels too. The read side of the
+  outer plane (output queue, head registers and, for plane 0, the read data
+  registers and age marks) is therefore pushed across its own FIFO into the
+  band beyond, next to the coincidence builder's slot for that plane. The
+  write side and the cells at the SRAM pins stay in the channel, so the
+  wires between the two cross the FIFO, where only TopMetal1 runs
+  north-south. The record Global-route congestion of the first full pass
+  traced flow-run1's overflow to this pattern. flow-run19 routes it with no
+  global-route overflow.
+- Overflow and aged counters. About 8% of each plane's area, mostly its
+  overflow and aged counters, is placed in the south band beside the CSR's
+  read multiplexer and the ``apb_`` pins, which read them.
+- Range FIFO. It is placed in the north-west band under the ``range_`` pins
+  (north edge, x 361 to 385 um).
+- Coincidence builder. Its slot for each plane lies next to that plane's
+  logic: plane 0's north of the column, plane 3's in the south-west. Its
+  event registers lie in the corridor beside the pair former, which reads
+  them. It therefore spreads along the whole west side.
+- Pair former. It is the largest unit, 22% of the cell area, and lies in the
+  corridor over most of its height. It reads the event hits from the
+  coincidence builder to its west and drives the pair registers into both
+  lanes east of it, in the bank channel and below bank 2. The corridor lies
+  between the two, and apart from the pass-through it had free rows.
+- Score lanes and minimum. They are placed next to the pair former, below
+  bank 2 and in the west end of the bank channel. The minimum's result goes
+  into the binner's score FIFO, which is placed in the south band beside it.
+- WEPL converter. Its table interface registers sit in the strip above the
+  table at the table's pins. The lookup and interpolation logic lies east of
+  the table in the north-east band, and its input registers and the
+  table-load path from the CSR lie in the corridor.
+- Binner. The read registers of all four banks and the accumulate loop are
+  placed in the bank channel at the bank pins. The WEPL result FIFO and its
+  pipeline registers follow the converter into the north-east band, and the
+  score FIFO follows the minimum into the south band.
+- Readout. It is placed in the east end of the bank channel, at the
+  ``hist_`` pins (east edge, y 889 to 945 um).
+- CSR and APB bridge. They are placed in the south band at the ``apb_`` pins
+  (south edge, x 1,192 to 1,269 um). The configuration registers that other
+  units read (the window and timeout, the lever of the pair former, the
+  table address and data) are pulled into the corridor toward them.
+- Pass-through. Stage 1 lies under the ``pt_in_`` pins and stage 2 above the
+  ``pt_out_`` pins, at the two ends of the corridor, with the repair
+  buffers of the wires between.
+- Clock mux, resets, switch guard and age timer. They are placed in the
+  south band at the ``clk_ts``, ``clk_osc``, ``pclk`` and reset pins (south
+  edge, x 1,270 to 1,284 um).
+
+Departures from the data flow
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The released layout departs from the arrangement planned before placement
+in these places. It signs off as it is (flow-run19 with eco-run14: hi setup +0.491 ns
+at the slow corner, no global-route overflow, no DRC errors), so these are
+differences between plan and layout, not failures.
+
+- Scorer. The plan put the scorer in the north band east of the table
+  (about 1,150 x 460 um). That band is 6% used and holds the WEPL converter
+  and the binner's WEPL result FIFO. The pair former lies in the corridor
+  and the lanes and minimum in the south band and the bank channel, because
+  no region holds the scorer and the placer minimizes wire length. The
+  scorer's inputs come from the coincidence builder along the west side and
+  its result goes to the score FIFO in the south band. The north-east band
+  is near neither.
+- South-east. The band below bank 3 is empty (0.4%). It has no pins, bank
+  3's pins face north into the channel, and no unit connects to it.
+- Result FIFOs. The two result FIFOs pop together, but the WEPL FIFO lies
+  north of the bank field and the score FIFO south of it. The banks block
+  Metal1 to Metal4 between them.
+- FIFO channels. The plan expected two planes to fill a channel to about
+  42%. The planes measure about 40,000 um2 each as placed, and the outer
+  planes spill out of the column (above).
+- Coincidence builder and WEPL converter. The plan put the coincidence
+  builder at the west end of the north band and the converter in the strip
+  above the table. The builder follows the planes along the whole west
+  side, and the converter lies mostly east of the table.
+
+At the 52.70% utilization of flow-run19, 1.93 mm2 of the free rows carry
+no cells, and 0.88 mm2 of them (46%) lie in the north-east and south-east
+bands. The corridor, the FIFO column and the bank channel stand at 56% to
+62%, a little over the placer's target of 0.55 because of the cells added
+after global placement.
+
+Revision
+^^^^^^^^
+
+The released scripts stay as they are. A revision of the floorplan would
+make the following changes. None of them has been run.
+
+- Outline. The core cannot shrink. It was fixed at RTL freeze, and at 52%
+  utilization about 48% of it stays free. A revision only decides where the
+  free area lies.
+- FIFO channels. Channels of at least 250 um would keep planes 0 and 3 in
+  the column. Two planes at 80,000 um2 need 146,000 um2 of rows at the
+  target density, which is 208 um of rows over the 703 um of a FIFO, plus
+  the two 20 um pin halos. The column grows by about 95 um to about
+  1,075 um and still fits the core's 1,803 um height. The read side of
+  every plane would then stay at its FIFO pins.
+- Scorer by the plan. A placement region for ``u_track_scorer`` over the
+  north-east band restores the plan's data flow. The scorer's 259,000 um2
+  would fill the band's 545,000 um2 of rows to about 54% with what lies
+  there already, and the corridor would be freed. In exchange every event
+  travels about 1.1 mm east from the coincidence builder, every score
+  travels back to the score FIFO in the south band, and the pair registers,
+  which fan out to every lane, move away from their source. A placement
+  trial through global placement would measure the cost before the change
+  is adopted.
+- Scorer as placed. Alternatively the plan adopts the corridor and the south
+  band as the scorer's place and moves the rest to fit. The table would move
+  below bank 3 with its pins facing south, so that the converter and its
+  WEPL FIFO use the south-east band beside the score FIFO, and the two
+  result FIFOs stand together. The bank field would move up against the
+  north edge, which leaves a south band about 968 um tall beside the
+  corridor. The bank channel and the ``hist_`` pins would move north by
+  about 484 um. The pin order changes with them, and the chip integration
+  must take the new order. The CORE trunk, which ends at the core's centre
+  in the bank channel, would need a new end point.
 
 Power
 -----
