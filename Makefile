@@ -24,10 +24,13 @@ FINAL = $(FLOW_WORK)/results/ihp-sg13g2/pct_evr/$(FINAL_VARIANT)
 FINAL_DONE = $(STAMPS)/$(if $(filter base,$(FINAL_VARIANT)),final,$(FINAL_VARIANT)).done
 export FINAL_RESULTS = $(FINAL)
 
+# Where the own scripts write what they find on that database
+CHECKS ?= build
+
 .PHONY: all synth floorplan place cts grt route final eco ci-flow ci-flow-test early check-floorplan check-floorplan-test switch-sim switch-sim-test \
   report-place ci clean-flow scan-shift scan-shift-test check-clocks check-clocks-test \
   check-outline check-outline-test unit-cells cell-kinds xcheck xcheck-test switch-sim-netlist csr-race csr-race-test \
-  mux-race mux-race-test unit-picture \
+  mux-race mux-race-test cc-synth cc-source cc-eco cc-swept cc-swept-check cc-picture unit-picture \
   picture signoff views views-check views-check-test pin-order pin-order-check pin-order-check-test FORCE
 
 all: place
@@ -167,6 +170,98 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.sum
 
 eco: $(STAMPS)/eco.done
 
+# ECO COUNTER_CLEAR (RELEASE 1.1)
+
+# The change is a patch to a copy of the RTL. Its synthesis, with the released settings,
+# is the ECO's files.synth, and flow/counter_clear.tcl copies the cones that changed into
+# the released database, in the flow variant counter_clear.
+CC_WORK    = $(PROJECT)/build/counter_clear
+CC_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/pct_evr/counter_clear
+CC_PATCHES = eco/counter_clear/rtl.patch
+
+$(STAMPS)/cc_source.sum: FORCE
+	@$(call update_sum,$(RTL) $(CC_PATCHES))
+
+$(STAMPS)/cc_source.done: $(STAMPS)/cc_source.sum
+	rm -rf $(CC_WORK)/src && mkdir -p $(CC_WORK)/src
+	cp -r rtl $(CC_WORK)/src/
+	patch -s -d $(CC_WORK)/src -p1 < eco/counter_clear/rtl.patch
+	touch $@
+
+$(STAMPS)/cc_synth.sum: $(STAMPS)/cc_source.done FORCE
+	@$(call update_sum,$(STAMPS)/cc_source.sum flow/config.mk $(SDC))
+
+$(STAMPS)/cc_synth.done: $(STAMPS)/cc_synth.sum
+	$(ORFS) FLOW_VARIANT=counter_clear VERILOG_FILES="$(addprefix $(CC_WORK)/src/,$(RTL))" \
+	  do-yosys-canonicalize do-yosys do-1_synth
+	touch $@
+
+cc-synth: $(STAMPS)/cc_synth.done
+
+# The registers whose RTL the patch changes: the sixteen counters, which clear, and the read
+# data bit that takes ID's new value. flow/counter_clear_cones.py copies the cones of those
+# whose synthesized logic differs, and sign-off's equiv proves the rest unchanged.
+CC_REGISTERS = g_plane*.u_hit_ingest.overflow_count* g_plane*.u_hit_ingest.aged_count* \
+  u_range_fifo.overflow_count* u_range_fifo.aged_count* u_coincidence.stray_count* \
+  u_coincidence.extra_count* u_coincidence.incomplete_count* u_coincidence.event_total* \
+  u_binner.history_count* u_binner.rejected_count* u_csr.acknowledge_rdata?4?
+CC_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(foreach m,RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_1024x32_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist,\
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(m)_typ_1p20V_25C.lib)
+CC_SETTINGS = ECO_INPUT=eco ECO_RC_SCALE=1.12 ECO_HOLD_MARGIN=0.1 \
+  ECO_SHIFT_SDC=$(PROJECT)/constraints/pct_evr_shift.sdc \
+  CC_RELEASED_JSON=$(CC_WORK)/released.json CC_PATCHED_JSON=$(CC_WORK)/patched.json
+CC_SCRIPTS = flow/counter_clear.tcl flow/counter_clear_route.tcl flow/counter_clear_antennas.tcl flow/counter_clear_cones.py \
+  flow/eco_extract.tcl flow/eco_common.tcl flow/repair_common.tcl flow/cut_resistances.tcl flow/routing.tcl \
+  constraints/pct_evr_shift.sdc
+
+$(STAMPS)/counter_clear.sum: $(STAMPS)/cc_synth.done $(STAMPS)/eco.done FORCE
+	@$(call update_sum_with,$(STAMPS)/cc_synth.sum $(STAMPS)/eco.sum $(CC_SCRIPTS),$(CC_SETTINGS) CC_REGISTERS=$(CC_REGISTERS))
+
+$(STAMPS)/counter_clear.done: $(STAMPS)/counter_clear.sum
+	mkdir -p $(CC_RESULTS) $(FLOW_WORK)/logs/ihp-sg13g2/pct_evr/counter_clear $(FLOW_WORK)/reports/ihp-sg13g2/pct_evr/counter_clear
+	for netlist in released:base patched:counter_clear; do \
+	  yosys -q -p "read_liberty -lib $(CC_LIBS); read_verilog $(FLOW_WORK)/results/ihp-sg13g2/pct_evr/$${netlist#*:}/1_2_yosys.v; \
+	    hierarchy -top pct_evr; write_json $(CC_WORK)/$${netlist%:*}.json"; \
+	done
+	$(ORFS) FLOW_VARIANT=counter_clear RUN_LOG_NAME_STEM=6_0_eco_extract $(CC_SETTINGS) run RUN_SCRIPT=$(PROJECT)/flow/eco_extract.tcl
+	$(ORFS) FLOW_VARIANT=counter_clear RUN_LOG_NAME_STEM=6_0_counter_clear $(CC_SETTINGS) CC_REGISTERS="$(CC_REGISTERS)" \
+	  run RUN_SCRIPT=$(PROJECT)/flow/counter_clear.tcl
+	$(ORFS) FLOW_VARIANT=counter_clear RUN_LOG_NAME_STEM=6_0_counter_clear_route $(CC_SETTINGS) \
+	  run RUN_SCRIPT=$(PROJECT)/flow/counter_clear_route.tcl
+	$(ORFS) FLOW_VARIANT=counter_clear RUN_LOG_NAME_STEM=6_0_counter_clear_antennas $(CC_SETTINGS) \
+	  run RUN_SCRIPT=$(PROJECT)/flow/counter_clear_antennas.tcl
+	$(ORFS) FLOW_VARIANT=counter_clear do-6_final.sdc do-6_report do-gds
+	touch $@
+
+cc-eco: $(STAMPS)/counter_clear.done
+
+# The ECO's new cells, highlighted over the released layout
+cc-picture: $(STAMPS)/counter_clear.done
+	ECO_PICTURE_DB=$(CC_RESULTS)/6_final.odb ECO_PICTURE_BEFORE=$(CC_RESULTS)/eco_before.dict \
+	  ECO_PICTURE=runs/pct_evr_counter_clear.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -gui -threads 1 -exit scripts/eco_picture.tcl
+
+# The released cells that the ECO swept, which [frozen] placement lists under except. The
+# list is committed beside the ECO's configuration; cc-swept-check writes it again from the
+# build and compares.
+CC_SWEPT = signoff/pct_evr_counter_clear.swept.toml
+write_swept = { echo '\# Generated by make cc-swept from the cells that flow/counter_clear.tcl swept'; \
+  echo '[frozen]'; echo 'except = ['; sed 's/.*/  "&",/' $(CC_RESULTS)/counter_clear_swept.txt; echo ']'; } > $(1)
+
+cc-swept: $(STAMPS)/counter_clear.done
+	$(call write_swept,$(CC_SWEPT))
+
+cc-swept-check: $(STAMPS)/counter_clear.done
+	mkdir -p $(CC_WORK)
+	$(call write_swept,$(CC_WORK)/swept.toml)
+	diff -u $(CC_SWEPT) $(CC_WORK)/swept.toml
+
+# The patched bench, beside the patched RTL, for the ECO's sign-off configuration
+cc-source: $(STAMPS)/cc_source.done
+	rm -rf $(CC_WORK)/src/tb && cp -r tb $(CC_WORK)/src/
+	patch -s -d $(CC_WORK)/src -p1 < eco/counter_clear/tb.patch
+
 # SCAN
 
 SCAN_CHAINS = $(FLOW_WORK)/reports/ihp-sg13g2/pct_evr/base/scan_chains.rpt
@@ -206,32 +301,36 @@ cell-kinds: $(FINAL_DONE)
 # CLOCK TREE AND OUTLINE FIGURES
 
 check-clocks: $(FINAL_DONE)
-	$(OPENROAD) scripts/clock_report.tcl 2>&1 | tee build/clock_report.log
+	mkdir -p $(CHECKS)
+	$(OPENROAD) scripts/clock_report.tcl 2>&1 | tee $(CHECKS)/clock_report.log
 
 # The clock report must fail on a late sink, on a late CLK_OSC leg and on a loaded driver
 # without parasitics.
 check-clocks-test: $(FINAL_DONE)
+	mkdir -p $(CHECKS)
 	@for edit in sink osc spef; do \
 	  if CLOCK_EDIT=tests/cases/clock_bad_$$edit.tcl $(OPENROAD) scripts/clock_report.tcl \
-	      > build/clock_bad_$$edit.log 2>&1; then \
+	      > $(CHECKS)/clock_bad_$$edit.log 2>&1; then \
 	    echo "clock_report passed the $$edit case"; exit 1; \
 	  fi; \
 	done
-	@grep '^FIGURE skew_hi_ns .* FAIL' build/clock_bad_sink.log
-	@grep '^FIGURE interface_difference_ns .* FAIL' build/clock_bad_osc.log
-	@grep '^ERROR .*parasitics' build/clock_bad_spef.log
+	@grep '^FIGURE skew_hi_ns .* FAIL' $(CHECKS)/clock_bad_sink.log
+	@grep '^FIGURE interface_difference_ns .* FAIL' $(CHECKS)/clock_bad_osc.log
+	@grep '^ERROR .*parasitics' $(CHECKS)/clock_bad_spef.log
 	@echo "clock_report rejected both bad clock trees and the unannotated driver"
 
 check-outline: $(FINAL_DONE)
-	$(OPENROAD) scripts/check_outline.tcl 2>&1 | tee build/check_outline.log
+	mkdir -p $(CHECKS)
+	$(OPENROAD) scripts/check_outline.tcl 2>&1 | tee $(CHECKS)/check_outline.log
 
 # The outline check must fail on a notched, short outline.
 check-outline-test: $(FINAL_DONE)
+	mkdir -p $(CHECKS)
 	@if OUTLINE_EDIT=tests/cases/outline_bad.tcl $(OPENROAD) scripts/check_outline.tcl \
-	    > build/check_outline_bad.log 2>&1; then \
+	    > $(CHECKS)/check_outline_bad.log 2>&1; then \
 	  echo "check_outline passed a bad outline"; exit 1; \
 	fi
-	@grep '^FAIL' build/check_outline_bad.log
+	@grep '^FAIL' $(CHECKS)/check_outline_bad.log
 	@echo "check_outline rejected the bad outline"
 
 # FOUR-STATE SIMULATION
@@ -239,17 +338,17 @@ check-outline-test: $(FINAL_DONE)
 NETLIST ?= $(FINAL)/6_final.v
 
 xcheck:
-	scripts/xcheck.sh $(NETLIST)
+	scripts/xcheck.sh $(NETLIST) $(CHECKS)/xcheck
 
 # The four-state check must fail on a netlist in which one control flop has no reset.
 xcheck-test:
-	rm -rf build/xcheck_bad && mkdir -p build/xcheck_bad
-	sed -f tests/cases/xcheck_bad.sed $(NETLIST) > build/xcheck_bad/netlist.v
-	@if cmp -s $(NETLIST) build/xcheck_bad/netlist.v; then echo "xcheck_bad.sed changed nothing"; exit 1; fi
-	@if scripts/xcheck.sh build/xcheck_bad/netlist.v build/xcheck_bad > build/xcheck_bad/result.log 2>&1; then \
+	rm -rf $(CHECKS)/xcheck_bad && mkdir -p $(CHECKS)/xcheck_bad
+	sed -f tests/cases/xcheck_bad.sed $(NETLIST) > $(CHECKS)/xcheck_bad/netlist.v
+	@if cmp -s $(NETLIST) $(CHECKS)/xcheck_bad/netlist.v; then echo "xcheck_bad.sed changed nothing"; exit 1; fi
+	@if scripts/xcheck.sh $(CHECKS)/xcheck_bad/netlist.v $(CHECKS)/xcheck_bad > $(CHECKS)/xcheck_bad/result.log 2>&1; then \
 	  echo "four-state check passed a flop without reset"; exit 1; \
 	fi
-	@grep -q 'XCHECK FAIL: apb_pready' build/xcheck_bad/result.log
+	@grep -q 'XCHECK FAIL: apb_pready' $(CHECKS)/xcheck_bad/result.log
 	@echo "four-state check rejected the flop without reset"
 
 # CLOCK SWITCH ON THE ROUTED NETLIST
@@ -262,18 +361,18 @@ SWITCH_RC_SCALE_fast = 0.88
 SWITCH_DELAY_slow    = max
 SWITCH_DELAY_fast    = min
 
-build/switch_netlist/%.sdf: $(FINAL_DONE) scripts/write_sdf.tcl constraints/pct_evr_hi.sdc
+$(CHECKS)/switch_netlist/%.sdf: $(FINAL_DONE) scripts/write_sdf.tcl constraints/pct_evr_hi.sdc
 	mkdir -p $(@D)
 	SDF_DB=$(FINAL)/6_final.odb SDF_CORNER=$* SDF_RC_SCALE=$(SWITCH_RC_SCALE_$*) SDF_SDC=constraints/pct_evr_hi.sdc \
-	  SDF_OUT=$@ $(OPENROAD) scripts/write_sdf.tcl 2>&1 | tee build/switch_netlist/$*_sdf.log
+	  SDF_OUT=$@ $(OPENROAD) scripts/write_sdf.tcl 2>&1 | tee $(CHECKS)/switch_netlist/$*_sdf.log
 
 # Both corners run, and the target fails if either does.
-switch-sim-netlist: build/switch_netlist/slow.sdf build/switch_netlist/fast.sdf
+switch-sim-netlist: $(CHECKS)/switch_netlist/slow.sdf $(CHECKS)/switch_netlist/fast.sdf
 	status=0; \
-	SWITCH_WORK=build/switch_netlist/slow SWITCH_CORNER=slow scripts/switch_sim.sh $(FINAL)/6_final.v \
-	  build/switch_netlist/slow.sdf $(SWITCH_DELAY_slow) || status=1; \
-	SWITCH_WORK=build/switch_netlist/fast SWITCH_CORNER=fast scripts/switch_sim.sh $(FINAL)/6_final.v \
-	  build/switch_netlist/fast.sdf $(SWITCH_DELAY_fast) || status=1; \
+	SWITCH_WORK=$(CHECKS)/switch_netlist/slow SWITCH_CORNER=slow scripts/switch_sim.sh $(FINAL)/6_final.v \
+	  $(CHECKS)/switch_netlist/slow.sdf $(SWITCH_DELAY_slow) || status=1; \
+	SWITCH_WORK=$(CHECKS)/switch_netlist/fast SWITCH_CORNER=fast scripts/switch_sim.sh $(FINAL)/6_final.v \
+	  $(CHECKS)/switch_netlist/fast.sdf $(SWITCH_DELAY_fast) || status=1; \
 	exit $$status
 
 # Picture of the routed layout, for runs/; save_image needs the GUI, offscreen.
@@ -293,7 +392,7 @@ unit-picture: $(FINAL_DONE)
 
 # From the signed-off database: GDS, abstract, netlists, each corner's extraction and a
 # timing model for each mode at each corner, each in an openroad session of its own.
-VIEWS = build/views
+VIEWS = $(CHECKS)/views
 VIEW_MODES = hi lo shift
 VIEW_CORNERS = slow fast
 VIEW_SETTINGS = VIEWS_DB=$(FINAL)/6_final.odb VIEWS_DIR=$(VIEWS) \
@@ -315,23 +414,23 @@ views: $(FINAL_DONE)
 	$(MAKE) --no-print-directory views-check
 
 views-check:
-	$(VIEW_SETTINGS) VIEWS_GDS=$(FINAL)/6_final.gds $(OPENROAD) scripts/check_views.tcl 2>&1 | tee build/check_views.log
+	$(VIEW_SETTINGS) VIEWS_GDS=$(FINAL)/6_final.gds $(OPENROAD) scripts/check_views.tcl 2>&1 | tee $(CHECKS)/check_views.log
 
 # The views check must fail on a Liberty model that lost a port and on an abstract with
 # a TopMetal2 shape.
 views-check-test:
-	rm -rf build/views_bad && mkdir -p build/views_bad
-	for file in $(VIEWS)/*; do ln -s $(abspath $$file) build/views_bad/; done
-	rm build/views_bad/pct_evr.lef build/views_bad/pct_evr_lo_fast.lib
-	sed -f tests/cases/views_bad_lef.sed $(VIEWS)/pct_evr.lef > build/views_bad/pct_evr.lef
-	sed -f tests/cases/views_bad_lib.sed $(VIEWS)/pct_evr_lo_fast.lib > build/views_bad/pct_evr_lo_fast.lib
-	@if VIEWS_DIR=build/views_bad VIEWS_DB=$(FINAL)/6_final.odb VIEWS_GDS=$(FINAL)/6_final.gds \
-	    $(OPENROAD) scripts/check_views.tcl > build/views_bad.log 2>&1; then \
+	rm -rf $(CHECKS)/views_bad && mkdir -p $(CHECKS)/views_bad
+	for file in $(VIEWS)/*; do ln -s $(abspath $$file) $(CHECKS)/views_bad/; done
+	rm $(CHECKS)/views_bad/pct_evr.lef $(CHECKS)/views_bad/pct_evr_lo_fast.lib
+	sed -f tests/cases/views_bad_lef.sed $(VIEWS)/pct_evr.lef > $(CHECKS)/views_bad/pct_evr.lef
+	sed -f tests/cases/views_bad_lib.sed $(VIEWS)/pct_evr_lo_fast.lib > $(CHECKS)/views_bad/pct_evr_lo_fast.lib
+	@if VIEWS_DIR=$(CHECKS)/views_bad VIEWS_DB=$(FINAL)/6_final.odb VIEWS_GDS=$(FINAL)/6_final.gds \
+	    $(OPENROAD) scripts/check_views.tcl > $(CHECKS)/views_bad.log 2>&1; then \
 	  echo "views check passed broken views"; exit 1; \
 	fi
-	@grep '^FAIL' build/views_bad.log
-	@grep -q '^FAIL .*TopMetal2' build/views_bad.log
-	@grep -q '^FAIL pct_evr_lo_fast.lib .*hist_ready' build/views_bad.log
+	@grep '^FAIL' $(CHECKS)/views_bad.log
+	@grep -q '^FAIL .*TopMetal2' $(CHECKS)/views_bad.log
+	@grep -q '^FAIL pct_evr_lo_fast.lib .*hist_ready' $(CHECKS)/views_bad.log
 	@echo "views check rejected both broken views"
 
 # PIN ORDER
@@ -344,26 +443,26 @@ pin-order: $(FINAL_DONE)
 	PIN_ORDER_OUT=doc/pin_order.rst $(PIN_ORDER_WRITE)
 
 pin-order-check: $(FINAL_DONE)
-	mkdir -p build
-	PIN_ORDER_OUT=build/pin_order.rst $(PIN_ORDER_WRITE)
-	diff -u doc/pin_order.rst build/pin_order.rst
+	mkdir -p $(CHECKS)
+	PIN_ORDER_OUT=$(CHECKS)/pin_order.rst $(PIN_ORDER_WRITE)
+	diff -u doc/pin_order.rst $(CHECKS)/pin_order.rst
 
 # The same comparison must fail on a pin order with one pin moved.
 pin-order-check-test: $(FINAL_DONE)
-	mkdir -p build
-	sed -f tests/cases/pin_order_moved.sed doc/pin_order.rst > build/pin_order_moved.rst
-	@if cmp -s doc/pin_order.rst build/pin_order_moved.rst; then echo "pin_order_moved.sed changed nothing"; exit 1; fi
-	PIN_ORDER_OUT=build/pin_order.rst $(PIN_ORDER_WRITE)
-	@if diff -u build/pin_order_moved.rst build/pin_order.rst > build/pin_order_moved.log; then \
+	mkdir -p $(CHECKS)
+	sed -f tests/cases/pin_order_moved.sed doc/pin_order.rst > $(CHECKS)/pin_order_moved.rst
+	@if cmp -s doc/pin_order.rst $(CHECKS)/pin_order_moved.rst; then echo "pin_order_moved.sed changed nothing"; exit 1; fi
+	PIN_ORDER_OUT=$(CHECKS)/pin_order.rst $(PIN_ORDER_WRITE)
+	@if diff -u $(CHECKS)/pin_order_moved.rst $(CHECKS)/pin_order.rst > $(CHECKS)/pin_order_moved.log; then \
 	  echo "pin order check passed a moved pin"; exit 1; \
 	fi
-	@grep '^[-+][a-z]' build/pin_order_moved.log
+	@grep '^[-+][a-z]' $(CHECKS)/pin_order_moved.log
 	@echo "pin order check rejected the moved pin"
 
 # SIGN-OFF
 
 # Everything from a clean checkout to GDS, then the sign-off command and the own scripts.
-signoff: $(FINAL_DONE)
+signoff: $(FINAL_DONE) $(STAMPS)/counter_clear.done
 	scripts/signoff.sh
 
 # CHECKS

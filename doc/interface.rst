@@ -348,7 +348,9 @@ It has no state register of its own:
   (a register access) or ``table_request`` (a ``TABLE_DATA`` access), chosen
   by the held address.
 - A register access is performed at edge k+1, from the held request word.
-  The bridge cannot change that word while the acknowledge is high.
+  The bridge cannot change that word while the acknowledge is high. A read
+  returns the value loaded at edge k, that is the register's value before
+  that edge, and a write takes effect at edge k+1.
 - While ``acknowledge`` is high it takes the value of the synchronized
   request at every edge. Nothing else reads the request in this state.
   After it falls it stays low for at least 8 CORE cycles.
@@ -480,9 +482,49 @@ Where requests meet
        change is refused
      - The bit stays set.
    * - Counter at 0xFFFF
-     - It stays at 0xFFFF until ``rst_n``. Reading does not clear it.
+     - It stays at 0xFFFF until ``rst_n`` or a ``COUNTER_CLEAR`` write with
+       its bit set. Reading does not clear it.
    * - Counter read in the cycle in which it counts
      - The read returns the value before the increment.
+   * - ``COUNTER_CLEAR`` write with bit k set
+     - Counter k is 0 after the CORE edge at which the core performs the
+       write, and counts again from the next edge. Counters whose bits are
+       0 are not affected, and bits 16 to 31 are ignored.
+   * - ``COUNTER_CLEAR`` clears counter k at the edge at which counter k
+       counts
+     - The clear wins. The counter is 0 after that edge, and the words or
+       events counted at that edge are not counted.
+   * - ``COUNTER_CLEAR`` clears a counter at 0xFFFF
+     - The counter is 0 after the edge and saturates again only after
+       65,535 more counts.
+   * - Read of counter k in the cycle of its clear
+     - Cannot occur, since accesses are performed one at a time. A read that
+       completes without PSLVERR after a ``COUNTER_CLEAR`` write that
+       completed without PSLVERR returns only what was counted after the
+       clear edge. A read completed before that write returns the count
+       before the clear. For a write that was abandoned or ended with
+       PSLVERR, the two rows below say whether and when the clear is
+       performed.
+   * - ``COUNTER_CLEAR`` write abandoned by ``presetn``
+     - As for any abandoned access, the clear may have been performed, or
+       may still be performed once, if the core had taken the write.
+       Software that needs the counters cleared writes ``COUNTER_CLEAR``
+       again after the release. A second clear only loses the counts made
+       between the two.
+   * - ``COUNTER_CLEAR`` write that ends with PSLVERR
+     - A write that timed out while CORE was stopped may still be performed
+       once CORE restarts, by the timeout rule, and one that ended in its
+       first cycle after a timeout is never performed. Software writes it
+       again once an access has completed without PSLVERR.
+   * - ``COUNTER_CLEAR`` between runs
+     - Words still in the hit and range FIFOs are counted after a clear, by
+       the age bound (counters 5 to 9) or by the builder and the stages
+       after it (counters 10 to 15), and ``STATUS.pipeline_idle`` does not
+       cover those FIFOs. To start a run from 0, software stops the
+       traffic, keeps ``CTRL.run`` and ``CTRL.table_loaded`` set, waits 384
+       ticks after the last word and then until ``STATUS.pipeline_idle`` is
+       high, and writes ``COUNTER_CLEAR``. No counter then changes until new
+       words arrive.
    * - Write to ``WINDOW``, ``TIMEOUT``, ``CUT`` or ``LEVER`` while events
        are in flight
      - The new value applies from the next CORE cycle, so one event may see
@@ -511,6 +553,13 @@ Where requests meet
      - Ignored or abandoned, as in the reset table.
    * - Clock switch and port transfers
      - No transfer during ``STATUS.port_hold``, as above.
+   * - Counters during ``STATUS.port_hold``
+     - No word is taken and the builder pops nothing, as while ``CTRL.run``
+       is low, so counters 0 to 4 and 10 to 13 do not count after the first
+       edge of the hold. The age bound and the stages after the builder keep
+       running, so counters 5 to 9, 14 and 15 can count, also right after a
+       ``COUNTER_CLEAR`` performed in the hold. Nothing counts while CORE has
+       no edges during the switch.
    * - ``rst_pt_n`` and any other port
      - Independent.
 
@@ -532,8 +581,8 @@ Every register lives in the CORE domain and is reset by ``rst_n``.
    * - 0x000
      - ``ID``
      - RO
-     - 0x50C7_E001
-     - [31:0] block identifier
+     - 0x50C7_E011
+     - [31:0] block identifier, see below
    * - 0x004
      - ``CTRL``
      - RW
@@ -586,11 +635,23 @@ Every register lives in the CORE domain and is reset by ``rst_n``.
      -
      - [31:0] table word ``{value[15:0], slope[15:0]}`` at ``TABLE_ADDR``,
        which then increments. The contents after ``rst_n`` are undefined.
+   * - 0x02C
+     - ``COUNTER_CLEAR``
+     - WO
+     -
+     - [15:0]: writing 1 to bit k clears counter k, and a bit written 0
+       leaves its counter alone. Reads 0.
    * - 0x040 + 4k
      - counter k (0 to 16)
      - RO
      - 0
      - [15:0] saturating count, see below
+
+``ID`` identifies the register map. Releases 1.0 and 1.0.1 read
+0x50C7_E001 and have no ``COUNTER_CLEAR``, so there 0x02C is unmapped, reads
+0 and ignores writes. Release 1.1 reads 0x50C7_E011 and has
+``COUNTER_CLEAR``. Software uses ``COUNTER_CLEAR`` only when ``ID`` reads
+0x50C7_E011.
 
 .. list-table:: STATUS bits
    :header-rows: 1
@@ -635,7 +696,7 @@ Every register lives in the CORE domain and is reset by ``rst_n``.
      - The CORE ports are held for a clock switch or after reset.
      - 1, then 0 after 32 cycles
 
-.. list-table:: Counters (16 bits, saturating, cleared by ``rst_n`` only)
+.. list-table:: Counters (16 bits, saturating, cleared by ``rst_n`` and ``COUNTER_CLEAR``)
    :header-rows: 1
    :widths: 10 12 78
 

@@ -7,14 +7,19 @@ source scripts/steps.sh
 
 # A signoff run passes only when its verdict line says so; an error or a FAIL verdict fails the step.
 signoff_step() {
-  local out=$1
-  shift
-  signoff run signoff/pct_evr.toml "$@" --out "$out" -j 8 || return 1
+  local config=$1
+  local out=$2
+  shift 2
+  signoff run "signoff/$config.toml" "$@" --out "$out" -j 8 || return 1
   grep -q '"verdict"' "$out/report.json" || return 1
 }
 
 # FUNCTION
-step function signoff_step build/signoff/ci-function --only lock,design,bench,coverage,mutants
+step function signoff_step pct_evr build/signoff/ci-function --only lock,design,bench,coverage,mutants
+
+# RELEASE 1.1: COUNTER_CLEAR, on the patched RTL and bench
+step cc-source make cc-source
+step cc-function signoff_step pct_evr_counter_clear build/signoff/ci-counter-clear --only lock,design,bench
 
 # CLOCK SWITCH
 step switch make switch-sim

@@ -3,37 +3,67 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 # Every step runs, whatever the one before it gave; the script fails if any step failed.
-results=${FINAL_RESULTS:-build/flow/results/ihp-sg13g2/pct_evr/eco}
 reports=build/flow/reports/ihp-sg13g2/pct_evr/base
 step_logs=build/signoff/steps
 source scripts/steps.sh
 
-# The switch simulation takes longest, so it runs beside the other steps and is collected
-# at the end.
-make switch-sim-netlist > "$step_logs/switch-netlist.log" 2>&1 &
-switch_job=$!
+# Release 1.0.1 is the released database (the eco variant, or FINAL_VARIANT), judged by
+# signoff/pct_evr.toml; release 1.1 is the COUNTER_CLEAR ECO on it, judged by
+# signoff/pct_evr_counter_clear.toml. Each gets the sign-off command and the own scripts,
+# with the own scripts' outputs in a folder of its own.
+released=${FINAL_VARIANT:-eco}
+databases="$released:pct_evr:build counter_clear:pct_evr_counter_clear:build/checks/counter_clear"
 
-# SIGNOFF OPEN passes this step: every miss then stands in signoff/pending. SIGNOFF_ARGS
-# adds flags, such as --record for the run whose figures runs/signoff.csv keeps.
-step signoff signoff run signoff/pct_evr.toml -D variant=${FINAL_VARIANT:-eco} --out build/signoff/pct_evr -j 8 ${SIGNOFF_ARGS:-}
+# The switch simulations take longest, so they run beside the other steps, each with a
+# log of its own that its step shows at the end.
+declare -A switch_jobs
+for database in $databases; do
+  IFS=: read -r variant config checks <<< "$database"
+  mkdir -p "build/signoff/steps/$variant"
+  FINAL_VARIANT=$variant CHECKS=$checks make switch-sim-netlist > "build/signoff/steps/$variant/switch-netlist-run.log" 2>&1 &
+  switch_jobs[$variant]=$!
+done
 
-# OWN SCRIPTS
-step scan-shift scripts/scan_shift.sh "$results/6_final.v" "$reports/scan_chains.rpt"
-step scan-shift-bad make scan-shift-test
-step xcheck make xcheck
-step xcheck-bad make xcheck-test
-step clocks make check-clocks
-step clocks-bad make check-clocks-test
-step outline make check-outline
-step outline-bad make check-outline-test
-step switch-netlist wait $switch_job
+switch_result() {
+  local status=0
+  wait "${switch_jobs[$1]}" || status=1
+  cat "build/signoff/steps/$1/switch-netlist-run.log"
+  return $status
+}
 
-# HAND-OFF VIEWS AND PIN ORDER
-step views make views
-step views-check make views-check
-step views-check-bad make views-check-test
-step pin-order make pin-order-check
-step pin-order-bad make pin-order-check-test
+for database in $databases; do
+  IFS=: read -r variant config checks <<< "$database"
+  export FINAL_VARIANT=$variant CHECKS=$checks
+  results=build/flow/results/ihp-sg13g2/pct_evr/$variant
+  step_logs=build/signoff/steps/$variant
+  echo "== database $variant, $config"
+
+  # SIGNOFF OPEN passes this step: every miss then stands in signoff/pending. SIGNOFF_ARGS
+  # adds flags, such as --record for the run whose figures runs/signoff.csv keeps.
+  if [ "$config" = pct_evr ]; then
+    step signoff signoff run signoff/pct_evr.toml -D variant=$variant --out build/signoff/pct_evr -j 8 ${SIGNOFF_ARGS:-}
+  else
+    step signoff signoff run signoff/$config.toml --out build/signoff/$config -j 8 ${SIGNOFF_ARGS:-}
+  fi
+
+  # OWN SCRIPTS
+  step scan-shift env SCAN_WORK="$checks/scan" scripts/scan_shift.sh "$results/6_final.v" "$reports/scan_chains.rpt"
+  step scan-shift-bad make scan-shift-test
+  step xcheck make xcheck
+  step xcheck-bad make xcheck-test
+  step clocks make check-clocks
+  step clocks-bad make check-clocks-test
+  step outline make check-outline
+  step outline-bad make check-outline-test
+  step switch-netlist switch_result "$variant"
+
+  # HAND-OFF VIEWS AND PIN ORDER
+  step views make views
+  step views-check make views-check
+  step views-check-bad make views-check-test
+  step pin-order make pin-order-check
+  step pin-order-bad make pin-order-check-test
+done
 
 echo "signoff: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
