@@ -30,7 +30,7 @@ CHECKS ?= build
 .PHONY: all synth floorplan place cts grt route final eco ci-flow ci-flow-test early check-floorplan check-floorplan-test switch-sim switch-sim-test \
   report-place ci clean-flow scan-shift scan-shift-test check-clocks check-clocks-test \
   check-outline check-outline-test unit-cells cell-kinds xcheck xcheck-test switch-sim-netlist csr-race csr-race-test \
-  mux-race mux-race-test cc-synth cc-source cc-eco cc-swept cc-swept-check cc-picture unit-picture \
+  mux-race mux-race-test cc-synth cc-source cc-eco cc-swept cc-swept-check cc-picture unit-picture mutant-proofs mutant-proofs-test \
   picture signoff views views-check views-check-test pin-order pin-order-check pin-order-check-test FORCE
 
 all: place
@@ -538,6 +538,27 @@ switch-sim-test:
 	fi
 	@grep -m 3 FAIL build/switch_bad/result.log
 	@echo "switch simulation rejected the unsafe clock mux"
+
+# MUTANT PROOFS
+
+# The two survivors of the mutant draw that no port sequence can observe, proved equivalent.
+mutant-proofs:
+	scripts/mutant_proof.sh
+
+# The same proofs must fail, with a counterexample, on mutants of the same units that the bench catches.
+mutant-proofs-test:
+	mkdir -p build/mutant_proofs
+	@if MUTANT_PROOF_WORK=build/mutant_proofs/observable scripts/mutant_proof.sh \
+	    pair_former:tests/mutants/product_index_stuck_0.patch control:tests/mutants/sample_tag_stuck_0.patch \
+	    > build/mutant_proofs/observable.log 2>&1; then \
+	  cat build/mutant_proofs/observable.log; \
+	  echo "mutant proofs passed an observable mutant"; exit 1; \
+	fi
+	@cat build/mutant_proofs/observable.log
+	@if [ $$(grep -c '^PROOF .*: FAIL' build/mutant_proofs/observable.log) -ne 2 ]; then \
+	  echo "mutant proofs gave no counterexample for an observable mutant"; exit 1; \
+	fi
+	@echo "mutant proofs found a counterexample for both observable mutants"
 
 # APB RESET RACE
 

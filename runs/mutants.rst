@@ -337,3 +337,217 @@ Not judged yet: coverage and the mutant draw with the new run. Both need
 every run to pass on the design, and ``tb-coverage`` (``signoff run --only
 coverage``) stops with an error on ``test=presetn_stopped``. The gate-level
 bench has not been run with it either.
+
+Proofs for the last two survivors
+---------------------------------
+
+The mutant check of the release sign-off run leaves two survivors on the
+signed-off RTL (unchanged since 8eac3b7)::
+
+   survivor 3 (all): rtl/pair_former.sv:353: u_track_scorer.u_pair_former.product_index is never reset
+   survivor 104 (control): rtl/apb_bridge.sv:107: u_apb_bridge.request_tag stuck at 1
+
+We worked both through the RTL again. No port sequence that the
+specification allows tells either one from the design, so neither gets a
+bench case. Each is instead proved equivalent to the design by a miter of
+the unit that holds the register, read once as is and once with the mutant
+applied as a patch to a copy under ``build/mutant_proofs``. ``make
+mutant-proofs`` runs both proofs, and ``make mutant-proofs-test`` runs the
+same proofs on two observable mutants, which must fail with a
+counterexample.
+
+Why no port sequence sees them
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- ``product_index`` never reset. The earlier argument holds. The index is
+  read only by the entry write enables, behind ``product_front_valid`` and
+  ``product_rear_valid``. Those are reset, and they load a 1 only from
+  ``slope_front_valid`` or ``slope_rear_valid``, which are set together
+  with ``slope_valid``. ``slope_valid`` opens the product clock gate, so the
+  index is loaded on the same edge. A value kept through a reset is
+  overwritten before any write reads it, in test mode as well.
+- ``request_tag`` stuck at 1. The note above found this mutant observable
+  with the bridge of commit 3200323, where ``presetn`` set the tag back to
+  the value that an abandoned request had carried. Since 155159c
+  ``presetn`` also clears the core's request synchronizer, and the core
+  loads ``acknowledge_tag`` from ``request_tag`` in every idle cycle. An
+  acknowledge that the bridge acts on then always carries the tag of its
+  own request, with the tag toggling or fixed at 1, and the tag compare
+  never differs between the two. The run ``test=presetn_stopped`` passes
+  on the design and on the mutant alike.
+
+The proof also shows what the tag still guards against. We lowered the
+``rst_n`` bound of the control proof (below) from three PCLK edges to two
+in a scratch copy of its work folder and ran the same steps. The design's
+own tag check then fails (step 49), and the output miter has a
+counterexample (step 45): the core is
+reset while its acknowledge crosses, takes the old request again after
+the release, and the bridge sees that acknowledge after it has launched
+the next access. The design withdraws the request on the foreign tag, and
+the mutant completes the access with the old one's data. The reset table
+of "pct_evr ports and registers" sets ``rst_n`` to at least 200 ns, five
+PCLK periods, so this cannot happen at the ports, and a bench case would
+have to break that minimum.
+
+What the proofs assume
+~~~~~~~~~~~~~~~~~~~~~~
+
+Both proofs use Yosys (``read_slang``) and SymbiYosys with ``multiclock
+on``, so that every flop and latch keeps its own clock and asynchronous
+reset. The kit's clock gate is replaced by a behavioural latch and AND
+(``tests/mutants/clock_gate_cell.sv``), as in its model. Flops and latches
+without a reset start at any value, each copy its own, except where the
+table says otherwise. A step of a trace is one time slot, in which any
+input or clock may change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 41 41
+
+   * - item
+     - ``product_index`` (pair former)
+     - ``request_tag`` (bridge and csr)
+   * - unit
+     - ``pair_former`` with ``LANES`` = 2, as the top sets it
+     - ``apb_bridge``, ``csr`` and the three reset synchronizers that
+       serve them, connected as in ``pct_evr``
+       (``tests/mutants/control_harness.sv``)
+   * - clocks
+     - one clock, one phase per step. A stopped clock only stretches a
+       phase, so this covers every clock that the port can give
+     - PCLK and CORE free and unrelated, any one may stop. In test mode
+       both are ``scan_clk``
+   * - resets
+     - ``rst_n`` low in the first step, then free in every phase
+     - ``rst_n`` and ``presetn`` low in the first step, then free. In HI
+       and LO ``rst_n`` spans at least three PCLK rising edges (the
+       specification gives five)
+   * - other inputs
+     - free, ``scan_en`` included
+     - free. APB, the core's status, counters and table answers follow no
+       protocol. ``test_mode`` is static
+   * - start state
+     - reset. The mutant's ``product_index`` starts at any value
+     - reset. The bridge's request word, which has no reset, starts at
+       zero in both copies, because the core copies it into
+       ``table_write`` and ``table_wdata`` while idle
+   * - compared
+     - every output at every step
+     - every output at every step
+
+Inputs left free add behaviour, so a pass holds for any environment the
+block can give the unit.
+
+Plain k-induction does not close either miter. A state in which the two
+copies differ in a register that no output shows for some cycles (a pair
+store entry, a configuration field) extends backwards without limit. We
+strengthen both proofs in the same way:
+
+- Every register and clock-gate latch of the two copies is compared as an
+  output (``expose -dff``), except the mutated register. In the pair former
+  the write enables of the nine entries are compared in place of
+  ``product_index``.
+- In the pair former the multiply-add inputs are cut, so that both copies'
+  multipliers read one shared free value, while the slope registers that
+  drive them are compared. Any run of the design is a run of the cut model
+  with that value equal to the registers. Without the cut the solver has
+  to show that two copies of each multiplier agree, and the proof took
+  96 s at depth 6 and 157 s at depth 4, against 23 to 30 s with it.
+- In the control unit the compare leaves out ``request_tag``,
+  ``sample_tag`` and ``acknowledge_tag``, which differ by design, and the
+  csr clock-gate latch, whose power-up value may differ. The step then
+  needs the tag check ``acknowledge_final -> sample_tag == request_tag``
+  (``tests/mutants/tag_check.sv``, bound into the bridge). That check is
+  first proved on each copy alone with ABC's PDR, under the same
+  constraints, and only then used as an assumption in the miter.
+
+Plain PDR on the whole miters did not finish. We stopped it on the pair
+former at frame 8 after 290 s, and on the control unit at frame 54 after
+120 s.
+
+Results
+~~~~~~~
+
+``make -f Makefile.test mutant-proofs``, with the block appended to a copy
+of the Makefile, on two cores (``taskset -c 12,14``)::
+
+   scripts/mutant_proof.sh
+     prove: PASS in 23 s
+   PROOF product_index_unreset: PASS in 29 s
+     tags_gold: PASS in 2 s
+     tags_mutant: PASS in 1 s
+     prove: PASS in 2 s
+   PROOF request_tag_stuck_1: PASS in 5 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - proof
+     - step
+     - engine
+     - result
+     - time (s)
+   * - ``product_index_unreset``
+     - strengthened miter
+     - k-induction, depth 3 (yices)
+     - pass
+     - 23
+   * - ``request_tag_stuck_1``
+     - tag check, design
+     - PDR
+     - pass
+     - 2
+   * -
+     - tag check, mutant
+     - PDR
+     - pass
+     - 1
+   * -
+     - strengthened miter
+     - k-induction, depth 4 (yices)
+     - pass
+     - 2
+
+The whole target took 33 s, with the miter builds.
+
+Failing case
+~~~~~~~~~~~~
+
+When a step does not pass, the script searches a miter that compares the
+outputs only, and only a trace in which they differ counts as a FAIL. A
+step that fails without such a trace, or times out (150 s), is
+UNDECIDED, and the target fails. The observable mutants are
+``product_index`` stuck at 0 (every pair goes to entry 0) and
+``sample_tag`` stuck at 0 (every acknowledge of a request with tag 1 looks
+foreign). ``make -f Makefile.test mutant-proofs-test``::
+
+     prove: UNDECIDED (induction failed) in 15 s
+     search: counterexample at step 9 in 23 s (build/mutant_proofs/observable/product_index_stuck_0/pair_former_search/engine_0/trace.vcd)
+     rear_pairs: design 345ffff8229a243c3c12b7e9e, mutant 345ffff8229a
+   PROOF product_index_stuck_0: FAIL in 45 s
+     tags_gold: PASS in 2 s
+     tags_mutant: FAIL in 1 s
+     search: counterexample at step 24 in 39 s (build/mutant_proofs/observable/sample_tag_stuck_0/control_search/engine_0/trace.vcd)
+     apb_prdata: design 1ffffff, mutant 0
+     apb_pready: design 1, mutant 0
+   PROOF sample_tag_stuck_0: FAIL in 42 s
+   mutant proofs found a counterexample for both observable mutants
+
+In the pair former trace the design writes the second rear pair of an
+event into entry 1 and the mutant into entry 0. In the control trace the
+design completes the first APB read after the resets (``CUT``, 0x1FFFFFF
+after reset), and the mutant withdraws its request on the foreign tag. The search for the pair former
+ties the cut multiplier inputs to the design's slope registers, so its
+trace is a run of both copies. The target took 88 s.
+
+We also ran the bench on both observable mutants, each in a copy of the
+sources under ``build/mutant_proofs`` (``signoff run
+signoff/pct_evr.toml --only bench``). ``product_index`` stuck at 0 fails
+8 of the 12 runs (first ``[workload drain] half A bin 27 ... drained
+0001000091c00052, expected 000300010f70008f``), and ``sample_tag`` stuck
+at 0 fails all 12 (first ``[workload setup] read of 018 ended with
+outcome 1``).
+
+Not covered: the clock mux and the rest of the core are outside both
+units, and CORE is taken as any clock. The proofs run on the RTL, not on
+the netlists.

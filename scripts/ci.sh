@@ -33,6 +33,10 @@ step mux-race-bad make mux-race-test
 step csr-race make csr-race
 step csr-race-bad make csr-race-test
 
+# MUTANT SURVIVORS, PROVED
+step mutant-proofs make mutant-proofs
+step mutant-proofs-bad make mutant-proofs-test
+
 # FLOW THROUGH PLACEMENT
 step flow make ci-flow
 step flow-bad make ci-flow-test
