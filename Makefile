@@ -30,7 +30,7 @@ CHECKS ?= build
 .PHONY: all synth floorplan place cts grt route final eco ci-flow ci-flow-test early check-floorplan check-floorplan-test switch-sim switch-sim-test \
   report-place ci clean-flow scan-shift scan-shift-test check-clocks check-clocks-test \
   check-outline check-outline-test unit-cells cell-kinds xcheck xcheck-test switch-sim-netlist csr-race csr-race-test \
-  mux-race mux-race-test cc-synth cc-source cc-eco cc-swept cc-swept-check cc-picture unit-picture mutant-proofs mutant-proofs-test \
+  mux-race mux-race-test cc-synth cc-source cc-eco cc-swept cc-swept-check cc-swept-check-test cc-picture unit-picture mutant-proofs mutant-proofs-test \
   picture signoff views views-check views-check-test pin-order pin-order-check pin-order-check-test FORCE
 
 all: place
@@ -257,6 +257,17 @@ cc-swept-check: $(STAMPS)/counter_clear.done
 	$(call write_swept,$(CC_WORK)/swept.toml)
 	diff -u $(CC_SWEPT) $(CC_WORK)/swept.toml
 
+# The same comparison must fail on a list that lost a cell.
+cc-swept-check-test: $(STAMPS)/counter_clear.done
+	mkdir -p $(CC_WORK)
+	$(call write_swept,$(CC_WORK)/swept.toml)
+	sed '4d' $(CC_SWEPT) > $(CC_WORK)/swept_short.toml
+	@if diff -u $(CC_WORK)/swept_short.toml $(CC_WORK)/swept.toml > $(CC_WORK)/swept_short.log; then \
+	  echo "swept list check passed a short list"; exit 1; \
+	fi
+	@grep '^+ ' $(CC_WORK)/swept_short.log
+	@echo "swept list check rejected the short list"
+
 # The patched bench, beside the patched RTL, for the ECO's sign-off configuration
 cc-source: $(STAMPS)/cc_source.done
 	rm -rf $(CC_WORK)/src/tb && cp -r tb $(CC_WORK)/src/
@@ -336,6 +347,9 @@ check-outline-test: $(FINAL_DONE)
 # FOUR-STATE SIMULATION
 
 NETLIST ?= $(FINAL)/6_final.v
+
+# ID of the database's release: 1.1 is the counter_clear variant.
+export XCHECK_ID = $(if $(filter counter_clear,$(FINAL_VARIANT)),50C7E011,50C7E001)
 
 xcheck:
 	scripts/xcheck.sh $(NETLIST) $(CHECKS)/xcheck

@@ -241,3 +241,76 @@ the clock tree.
      - none yet; ``test=presetn_stopped`` writes nothing while CORE is
        stopped
      - documents fixed (b02f4fe), not tested
+
+COUNTER_CLEAR interface, release 1.1
+------------------------------------
+
+The interface text for ``COUNTER_CLEAR`` ("pct_evr ports and registers",
+sections Where requests meet and Registers) was reviewed before the RTL
+change, by reading it against the requirements only. The review worked the
+clear through a count at the same edge, the 0xFFFF saturation, reads around
+the clear, back-to-back clears, the clock switch and port hold, ``rst_n``
+and ``presetn`` alone at each phase of the handshake, PSLVERR by timeout and
+after a timeout, and test mode. It found the four faults below, and the
+text was fixed for each. Writing the bench cases raised two more questions
+that the text leaves open and that are not yet answered there: what a
+clock switch or a CLK_TS stop inside the 384-tick wait of C1 does, and
+where the port hold starts relative to a change of ``clk_sel_lo``. The
+bench runs C1 in HI without a switch, and checks ``STATUS`` before it
+writes the clear of C2. The bench cases are in the ``counter_clear`` phase
+of the patched bench (``eco/counter_clear/tb.patch``), which runs after
+``passthrough`` in the same simulation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 18 6
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - C1
+     - Software stops traffic, clears ``CTRL.run``, sees
+       ``STATUS.pipeline_idle`` and clears every counter. Hit words still
+       queued are dropped by the age bound 320 to 384 ticks later and
+       counted in counters 5 to 8, so the next calibration run starts with
+       counts of the last one.
+     - high
+     - New row "COUNTER_CLEAR between runs": stop the traffic, keep
+       ``CTRL.run`` and ``CTRL.table_loaded`` set, wait 384 ticks and then
+       for ``STATUS.pipeline_idle``, then clear.
+     - ``counter_clear`` phases "counter clear between runs" and "counter clear
+       with words queued"
+     - passes (bench of sign-off run cc-run3)
+   * - C2
+     - A clear written during a clock switch is performed in the port
+       hold. The text said only that port words are not counted in the
+       hold, so a bench could expect every counter at 0 when the hold ends,
+       while the age bound and the stages after the builder keep counting.
+     - medium
+     - New row "Counters during STATUS.port_hold": counters 0 to 4 and 10
+       to 13 stop after the first edge of the hold, counters 5 to 9, 14 and
+       15 can count.
+     - ``counter_clear`` phase "counter clear in a port hold"
+     - passes (bench of sign-off run cc-run3)
+   * - C3
+     - With CLK_TS dead, a clear that ends with PSLVERR in its first cycle
+       is never performed, but the read-after-clear row alone predicted 0
+       for the next good read.
+     - low
+     - The row now holds only for a write that completed without PSLVERR
+       and points to the rows for abandoned and failed writes.
+     - ``counter_clear`` phase "counter clear with CORE stopped", with and
+       without a ``presetn`` pulse
+     - passes (bench of sign-off run cc-run3)
+   * - C4
+     - "ID tells the releases apart", but 1.0 and 1.0.1 read the same
+       value, and the text did not say how software finds
+       ``COUNTER_CLEAR``.
+     - low
+     - ``ID`` identifies the register map, and software uses
+       ``COUNTER_CLEAR`` only when ``ID`` reads 0x50C7_E011.
+     - ``counter_clear`` register phase (ID and the 0x02C read)
+     - passes (bench of sign-off run cc-run3)

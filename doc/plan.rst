@@ -1439,3 +1439,49 @@ the glitch-free mux's own flops, because CORE comes out of their enables:
 the timer then sees a loop through the CORE test mux and cuts it there, and
 CORE loses every sink. The taps for PCLK and CLK_PT alone would work, but
 padding all four roots in the same way keeps the scan branches alike.
+
+Release 1.1: counter clear
+--------------------------
+
+Release 1.1 adds ``COUNTER_CLEAR`` at 0x02C ("pct_evr ports and
+registers", section Registers). Writing 1 to bit k clears counter k at the
+edge at which the core performs the write, and the clear wins over a count
+at that edge. The decode is one term on the held request word,
+``perform_write`` for word 0x00B gating ``request_wdata[15:0]``, so the
+change adds no register. Each counter's next state takes the clear ahead of
+its count, and ``ID`` reads 0x50C7_E011.
+
+The change is made as an ECO on the released database of release 1.0.1
+(flow-run19 with its ECO eco-run14, commit 6b5b5fa), whose RTL, bench,
+constraints and flow stay as they are. The database has no spare cells, so
+this is an all-layer ECO:
+
+- The RTL and bench changes are patches in ``eco/counter_clear``, applied to
+  a copy under ``build/counter_clear``. The patched RTL is synthesized with
+  the released settings, and that netlist is the ECO's reference for
+  equivalence.
+- ``flow/counter_clear_cones.py`` compares the two syntheses. The registers
+  whose RTL the patch touches are the 256 counter bits and bit 4 of the read
+  data, which takes ``ID``'s new value. For each of them whose logic
+  differs, it walks the patched netlist back to registers, ports and
+  macros, and lists the cells to copy. A patched net whose structure equals
+  a released net that the database still holds by name is used as it is.
+  Synthesis's buffers are left out, as the flow removes them before
+  placement.
+- ``flow/counter_clear.tcl`` copies those cells into the database, moves
+  each changed register's input onto its new cone, sweeps the released
+  cells that then drive nothing, places the new cells at the centre of their
+  pins, and legalizes them with every released cell locked. It repairs
+  slew, fanout, setup and hold on the new nets and on the released nets that
+  gained or lost pins, and keeps every other released net as it is.
+- ``flow/counter_clear_route.tcl`` repairs hold in shift and routes the nets
+  whose pins changed, and ``flow/counter_clear_antennas.tcl`` places diodes
+  on the nets over the antenna ratio, routes them again and fills.
+
+The cone measured before the first ECO run was 1,034 cells for 257
+registers, with 150 released nets used again. The ECO's sign-off
+configuration holds ports, pins, pin order, outline, placement and the
+clock tree to the released database, and its goals on the frozen figures
+come from that measurement (``signoff/pct_evr_counter_clear.toml``). The
+cells and nets that the ECO run touched are recorded in
+``runs/counter-clear.rst``.

@@ -232,14 +232,20 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
 }
 eco_report "after the patch"
 
-unset_case_analysis [get_ports {scan_en test_mode}]
 # The new nets are timed with placement estimates, and the first ECO run's routing left
-# one of them 5% over the slew limit, so they are repaired with a wider margin.
+# one of them 5% over the slew limit, so they are repaired with a wider margin. The
+# second run's fanout repair put two sg13g2_buf_1 in a row on the event counter's carry,
+# which sign-off read 0.48 ns short, so the weakest buffer is left out.
+set_dont_use sg13g2_buf_1
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 30 -cap_margin 30 -verbose
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 eco_report "after repair_design"
 
-repair_timing -setup -setup_margin 0.1 -verbose
+# The same run read 0 ns here on paths that sign-off then read 0.48 ns short. Every
+# released endpoint has 0.49 ns or more at sign-off, so a margin of 0.45 ns reaches only
+# the new paths.
+repair_timing -setup -setup_margin 0.45 -skip_pin_swap -skip_gate_cloning -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0.0 -verbose
 eco_report "after timing repair"
 

@@ -63,6 +63,12 @@ for database in $databases; do
   step views-check-bad make views-check-test
   step pin-order make pin-order-check
   step pin-order-bad make pin-order-check-test
+
+  # THE ECO'S SWEPT CELLS, AS LISTED FOR THE FROZEN CHECK
+  if [ "$variant" = counter_clear ]; then
+    step swept make cc-swept-check
+    step swept-bad make cc-swept-check-test
+  fi
 done
 
 echo "signoff: $passed passed, $failed failed"

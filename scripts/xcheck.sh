@@ -28,7 +28,7 @@ if ! iverilog -g2012 -o "$work/xcheck.vvp" -s xcheck_tb tests/xcheck/xcheck_tb.s
 fi
 
 start=$SECONDS
-timeout 1800 vvp -n "$work/xcheck.vvp" > "$work/sim.log" 2>&1 || true
+timeout 1800 vvp -n "$work/xcheck.vvp" ${XCHECK_ID:+"+id=$XCHECK_ID"} > "$work/sim.log" 2>&1 || true
 grep '^ERROR' "$work/sim.log" | head -20 || true
 if grep -q '^XCHECK PASS' "$work/sim.log"; then
   echo "$(grep '^XCHECK PASS' "$work/sim.log") ($((SECONDS - start)) s)"

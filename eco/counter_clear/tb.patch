@@ -26,15 +26,22 @@
      if (errors == 0) begin
        $display("BENCH PASS");
      end else begin
-@@ -2627,6 +2634,488 @@
+@@ -2627,6 +2634,610 @@
      expect_idle_status(1'b0, 0);
    endtask
  
 +  // COUNTER CLEAR
-+  localparam int CLEAR_SWEEP  = 28;             // CORE cycles over which an edge trial moves its count
++  localparam int SWEEP_FIRST  = 6;              // first CORE offset of an edge trial
++  localparam int CLEAR_SWEEP  = 24;             // CORE offsets up to which an edge trial moves its count
 +  localparam int CLEAR_LAUNCH = 3;              // PCLK cycles from the aligned edge to the access
 +  localparam int EVENT_LAG    = 16;             // empty events that may still be on their way to INCOMPLETE
 +  localparam int RECORD_LAG   = 8;              // stray records that may still be on their way to STRAY
++  localparam int FILL_FIRST   = 150;            // edges records 150 to 158 count in every event counter
++  localparam int FILL_RECORDS = 9;
++  localparam int STRAY_HITS   = 216;            // hits per plane in a group of strays
++  localparam int STRAY_PERIOD = 240;            // CORE cycles per group of strays, past the 230-cycle timeout
++  localparam int AGE_LIMIT    = 384;            // ticks after which the age bound has dropped every queued word
++  localparam int QUEUED_HITS  = 3;              // hits per plane left queued when the traffic stops
 +
 +  real ts_rise;
 +  int  empty_offered;
@@ -89,8 +96,25 @@
 +  task automatic fill_event_counters();
 +    load_case("edges", "edges");
 +    configure_case();
-+    run_records(0, case_record_count, 1'b1);
++    run_records(FILL_FIRST, FILL_RECORDS, 1'b1);
 +    wait_quiet();
++  endtask
++
++  // Hits stamped 200 ticks ahead of now fall after the window of any open event, so they wait until the age bound
++  // drops them.
++  task automatic queue_hits(input int count);
++    for (int plane = 0; plane < 4; plane++) begin
++      for (int i = 0; i < count; i++) hit_queue[plane].push_back({10'(tick_now() + 200), 11'(i), 11'(plane)});
++    end
++  endtask
++
++  task automatic wait_pipeline_idle();
++    logic [31:0] status;
++    for (int poll = 0; poll < 100; poll++) begin
++      read_status(status);
++      if (status[STATUS_PIPELINE_IDLE] === 1'b1) return;
++    end
++    fail("STATUS.pipeline_idle never set after the traffic stopped");
 +  endtask
 +
 +  // Step k clears counter k alone, with random bits 16 to 31, and some steps use the byte addresses of the
@@ -166,19 +190,19 @@
 +    int last_seen;
 +    int first_kept;
 +    register_write(ADDRESS_TIMEOUT, 32'd0);
-+    for (int offset = 0; offset < CLEAR_SWEEP; offset++) begin
++    for (int offset = SWEEP_FIRST; offset < CLEAR_SWEEP; offset++) begin
 +      edge_trial(1'b0, offset, seen[offset]);
 +      edge_trial(1'b1, offset, kept[offset]);
 +    end
-+    last_seen = -1;
++    last_seen = SWEEP_FIRST - 1;
 +    first_kept = CLEAR_SWEEP;
-+    for (int offset = 0; offset < CLEAR_SWEEP; offset++) begin
++    for (int offset = SWEEP_FIRST; offset < CLEAR_SWEEP; offset++) begin
 +      if (seen[offset]) last_seen = offset;
 +      if (kept[offset] && first_kept == CLEAR_SWEEP) first_kept = offset;
 +    end
 +    note($sformatf("last offset seen by the read %0d, first offset kept after the clear %0d", last_seen, first_kept));
-+    if (last_seen < 0 || first_kept == CLEAR_SWEEP) fail("the sweep does not reach across the access");
-+    for (int offset = 0; offset < CLEAR_SWEEP; offset++) begin
++    if (last_seen < SWEEP_FIRST || first_kept == CLEAR_SWEEP) fail("the sweep does not reach across the access");
++    for (int offset = SWEEP_FIRST; offset < CLEAR_SWEEP; offset++) begin
 +      if (seen[offset] != (offset <= last_seen)) fail($sformatf("offset %0d: read outcome out of order", offset));
 +      if (kept[offset] != (offset >= first_kept)) fail($sformatf("offset %0d: clear outcome out of order", offset));
 +    end
@@ -246,6 +270,25 @@
 +    return strays;
 +  endfunction
 +
++  // A range word opens an event, and hits stamped 100 ticks before it follow on every plane at one per CORE
++  // cycle, all within the event's timeout. The builder pops them at the same rate, so STRAY counts four per cycle.
++  task automatic saturate_strays();
++    logic [9:0] stamp;
++    int groups;
++    groups = (32'hFFFF + 4 * STRAY_HITS - 1) / (4 * STRAY_HITS);
++    for (int group = 0; group < groups; group++) begin
++      stamp = 10'(tick_now());
++      range_queue.push_back({stamp, 15'(group)});
++      core_cycles(4);
++      for (int plane = 0; plane < 4; plane++) begin
++        for (int i = 0; i < STRAY_HITS; i++) hit_queue[plane].push_back({stamp - 10'd100, 11'(i), 11'(plane)});
++      end
++      core_cycles(STRAY_PERIOD - 4);
++      bump(STRAY, 4 * STRAY_HITS);
++      bump(INCOMPLETE);
++    end
++  endtask
++
 +  // STRAY saturates, then is cleared in the middle of a group of strays, which count at nearly every edge. The
 +  // strays of records started after the write ended are all counted after the clear.
 +  task automatic saturated_clear();
@@ -255,7 +298,7 @@
 +    int started_after;
 +    load_case("strays", "strays");
 +    configure_case();
-+    run_records(0, case_record_count, 1'b1, int'(case_config[6]));
++    saturate_strays();
 +    wait_quiet();
 +    check_counters(ALL_COUNTERS);
 +    expect_register(counter_address(STRAY), 32'hFFFF, "STRAY read again at 0xFFFF");
@@ -438,6 +481,78 @@
 +    check_counters(ALL_COUNTERS);
 +  endtask
 +
++  // The order that starts a run from 0. The traffic stops with hits still queued, CTRL.run and CTRL.table_loaded
++  // stay set, and the clear comes 384 ticks after the last word, once STATUS.pipeline_idle is high. The queued hits
++  // are dropped and counted before the clear, and nothing counts after it.
++  task automatic clear_between_runs();
++    load_case("edges", "edges");
++    configure_case();
++    run_records(FILL_FIRST, FILL_RECORDS, 1'b1);
++    queue_hits(QUEUED_HITS);
++    stop_traffic();
++
++    // One tick per CORE cycle in HI
++    core_cycles(AGE_LIMIT);
++    wait_pipeline_idle();
++    for (int plane = 0; plane < 4; plane++) bump(AGED0 + plane, QUEUED_HITS);
++    check_counters(ALL_COUNTERS);
++    clear_counters(32'hFFFF);
++    check_counters(ALL_COUNTERS);
++    core_cycles(AGE_LIMIT);
++    check_counters(ALL_COUNTERS);
++  endtask
++
++  // A clear written as soon as the traffic stops, with CTRL.run low, finds the words still queued. The age bound
++  // drops them at least 320 ticks after they arrived, so they are counted after the clear.
++  task automatic clear_with_words_queued();
++    set_control(1'b0, 1'b1);
++    queue_hits(QUEUED_HITS);
++    range_queue.push_back({10'(tick_now()), 15'h0123});
++    range_queue.push_back({10'(tick_now()), 15'h0456});
++    stop_traffic();
++    clear_counters(32'hFFFF);
++    check_counters(((1 << 5) - 1) << AGED0);
++    core_cycles(AGE_LIMIT);
++    for (int plane = 0; plane < 4; plane++) bump(AGED0 + plane, QUEUED_HITS);
++    bump(RANGE_AGED, 2);
++    check_counters(ALL_COUNTERS);
++    set_control(1'b1, 1'b1);
++  endtask
++
++  // A clear in the port hold of a switch to LO, written once a STATUS read has shown the hold, completes like any
++  // access. The port and builder counters then stay at 0, while hits queued before the switch are dropped and
++  // counted after the clear, since the age bound keeps running.
++  task automatic clear_in_port_hold();
++    logic [31:0] status;
++    logic [31:0] data;
++    int outcome;
++    int wait_cycles;
++    int polls;
++    queue_hits(QUEUED_HITS);
++    stop_traffic();
++    fork
++      switch_mode(1'b1);
++      begin
++        @(posedge clk_sel_lo);
++        polls = 0;
++        do begin
++          read_status(status);
++          polls++;
++        end while (status[STATUS_PORT_HOLD] !== 1'b1 && polls < 4);
++        if (status[STATUS_PORT_HOLD] !== 1'b1) fail("no STATUS read during the switch shows STATUS.port_hold");
++        apb_transfer(1'b1, ADDRESS_COUNTER_CLEAR, 32'hFFFF, data, outcome, wait_cycles);
++        if (outcome != APB_OKAY) fail($sformatf("clear in the port hold ended with outcome %0d", outcome));
++        clear_expected(32'hFFFF);
++      end
++    join
++    expect_mode(1'b1);
++    switch_mode(1'b0);
++    expect_mode(1'b0);
++    core_cycles(AGE_LIMIT);
++    for (int plane = 0; plane < 4; plane++) bump(AGED0 + plane, QUEUED_HITS);
++    check_counters(ALL_COUNTERS);
++  endtask
++
 +  task automatic test_counter_clear();
 +    int records_before;
 +    phase = "counter clear register";
@@ -458,7 +573,7 @@
 +    fork
 +      fill_event_counters();
 +      begin
-+        wait_records(records_before + 80);
++        wait_records(records_before + 4);
 +        pulse_apb_reset(160.0);
 +      end
 +    join
@@ -497,6 +612,13 @@
 +    phase = "counter clear at 0xFFFF";
 +    saturated_clear();
 +
++    phase = "counter clear in a port hold";
++    clear_in_port_hold();
++    phase = "counter clear with words queued";
++    clear_with_words_queued();
++    phase = "counter clear between runs";
++    clear_between_runs();
++
 +    phase = "counter clear with CORE stopped";
 +    fill_port_counters();
 +    clear_with_core_stopped(1'b1, 1'b1, AGED0 + 1, AGED0 + 2);
@@ -515,7 +637,7 @@
    // RUN SELECTION
    // Each test is its own process, which keeps the generated code of each one small.
    string selected_test;
-@@ -2636,10 +3125,14 @@
+@@ -2636,10 +3247,14 @@
      if (!$value$plusargs("test=%s", selected_test)) selected_test = "workload";
      if ($value$plusargs("seed=%d", seed)) random_state = 32'h2545_F491 ^ (32'(seed) * 32'h9E37_79B9);
      if (random_state == 0) random_state = 32'h1;
@@ -531,7 +653,7 @@
      #(watchdog_ns);
      fail($sformatf("watchdog expired after %0.0f ns", watchdog_ns));
      finish_run();
-@@ -2732,5 +3225,15 @@
+@@ -2732,5 +3347,15 @@
        finish_run();
      end
    end

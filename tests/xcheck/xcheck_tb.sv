@@ -254,9 +254,12 @@ module xcheck_tb;
   initial begin
     logic [31:0] data;
     logic        slverr;
+    logic [31:0] id_value;
+    // ID of the release under test, 0x50C7_E001 unless +id= gives another
+    if (!$value$plusargs("id=%h", id_value)) id_value = 32'h50C7_E001;
     wait (rst_n);
     repeat (4) @(posedge pclk);
-    apb_expect(12'h000, 32'h50C7_E001);
+    apb_expect(12'h000, id_value);
     apb_access(1'b1, 12'h008, 32'd7, data, slverr);
     apb_expect(12'h008, 32'd7);
     apb_access(1'b0, 12'h018, '0, data, slverr);
