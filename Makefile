@@ -348,7 +348,8 @@ check-outline-test: $(FINAL_DONE)
 
 NETLIST ?= $(FINAL)/6_final.v
 
-# ID of the database's release: 1.1 is the counter_clear variant.
+# ID of the database's release, for the four-state check and the switch simulation:
+# 1.1 is the counter_clear variant.
 export XCHECK_ID = $(if $(filter counter_clear,$(FINAL_VARIANT)),50C7E011,50C7E001)
 
 xcheck:

@@ -1483,5 +1483,7 @@ registers, with 150 released nets used again. The ECO's sign-off
 configuration holds ports, pins, pin order, outline, placement and the
 clock tree to the released database, and its goals on the frozen figures
 come from that measurement (``signoff/pct_evr_counter_clear.toml``). The
-cells and nets that the ECO run touched are recorded in
-``runs/counter-clear.rst``.
+third ECO run, cc-run3, added 1,133 cells (the 1,034 copied, 72 repair
+buffers and 27 antenna diodes), swept 839 released logic cells and 3 diodes
+on their dead nets, and routed 1,617 nets again, and it is not yet signed
+off (``runs/counter-clear.rst``).

@@ -426,6 +426,38 @@ that two antenna rounds after the ECO's route end clean.
      - 0
      - 0 router violations; drc and lvs pass
      - 816,930
+   * - cc-run1 (COUNTER_CLEAR ECO on flow-run19 with eco-run14)
+     - before 4807638, working tree
+     - ECO routed, full sign-off run (SIGNOFF FAIL: frozen, antenna, electrical, record)
+     - 
+     - setup passed (sign-off)
+     - 0
+     - +0.044 (fast corner)
+     - 
+     - 0 router violations; drc and lvs pass
+     - 
+   * - cc-run2
+     - between 4807638 and c883c83, working tree
+     - ECO routed; sign-off stopped after slack (-0.483 in hi, slow)
+     - 
+     - -0.483 (sign-off, hi, slow corner)
+     - -3.036
+     - 
+     - 
+     - 
+     - 
+   * - cc-run3
+     - c883c83
+     - ECO routed, full sign-off run (SIGNOFF FAIL: slack, electrical)
+     - 45,109
+     - -0.168 (sign-off, hi, slow corner)
+     - -0.679
+     - +0.043 (fast corner)
+     - 
+     - 0 router violations; drc and lvs pass
+     - 819,232
+
+The cc runs are recorded in ``counter-clear.rst``.
 
 flow-run3 was stopped because a clock-gate clone had lost its clock in the
 tree (``clock-tree.rst``) and one antenna round at global route took 38

@@ -67,7 +67,7 @@ fi
 run_setting() {
   local log="$work/switch_$1_$2.log"
   local start=$SECONDS
-  vvp -n "$work/switch.vvp" "+osc_half=$1" "+osc_offset=$2" "${sweep[@]}" > "$log" 2>&1 || true
+  vvp -n "$work/switch.vvp" "+osc_half=$1" "+osc_offset=$2" "${sweep[@]}" ${XCHECK_ID:+"+id=$XCHECK_ID"} > "$log" 2>&1 || true
   if grep -q 'SDF ERROR' "$log"; then
     echo "FAIL osc_half $1 ns, offset $2 ns: SDF not annotated ($log)"
     grep -m 5 'SDF ERROR' "$log"

@@ -379,13 +379,16 @@ module switch_tb;
   initial begin
     logic [31:0] data;
     logic        slverr;
+    logic [31:0] id_value;
+    // ID of the release under test, 0x50C7_E001 unless +id= gives another
+    if (!$value$plusargs("id=%h", id_value)) id_value = 32'h50C7_E001;
     wait (traffic_on);
     apb_access(1'b1, 12'h004, 32'd3, data, slverr);
     forever begin
       #1500.0;
       if (apb_on) begin
         apb_access(1'b0, 12'h000, '0, data, slverr);
-        if (slverr === 1'b0 && data !== 32'h50C7_E001) fail($sformatf("ID reads %h", data));
+        if (slverr === 1'b0 && data !== id_value) fail($sformatf("ID reads %h", data));
         apb_access(1'b0, 12'h018, '0, data, slverr);
         apb_access(1'b0, 12'h074, '0, data, slverr);
       end

@@ -11,20 +11,31 @@ scan shift at 25 MHz, on one layout.
 
 ![flow-run19 with its ECO (eco-run14), routed](runs/pct_evr_route.png)
 
-The block is signed off. Its database, rebuilt by `make signoff` from a
-clean clone of commit 6b5b5fa in an empty build folder (flow-run19 with its
-ECO eco-run14), gets SIGNOFF PASS from the sign-off command in hi, lo and
-shift, and passes every own script with its failing case. CORE's clock
-tree is now built by the flow as three levels of fanout eight above the
-leaves (`runs/clock-tree.rst`), which brought the insertion delay from
-3.267 ns to 2.468 ns in hi, within the specification's 2.7 ns, and cut the
-power on the workload from 54.3 to 41.7 mW. `signoff/pending` is empty.
-The commits after 6b5b5fa change documents, run records and the pending
-list only.
+Release 1.0.1 is signed off. Its database, rebuilt by `make signoff` from
+a clean clone of commit 6b5b5fa in an empty build folder (flow-run19 with
+its ECO eco-run14), gets SIGNOFF PASS from the sign-off command in hi, lo
+and shift, and passes every own script with its failing case. CORE's clock
+tree is built by the flow as three levels of fanout eight above the leaves
+(`runs/clock-tree.rst`), which brought the insertion delay from 3.267 ns to
+2.468 ns in hi, within the specification's 2.7 ns.
 
-**Release 1.0** was declared at commit b6ab3ab, on flow-run16 with its ECO
-eco-run11, with the insertion delay missed. Its hand-off views and figures
-are replaced by those of flow-run19 with eco-run14.
+Release 1.1 adds `COUNTER_CLEAR` (0x02C), which clears chosen counters
+without `rst_n`, as an all-layer ECO on the released database (plan,
+section Release 1.1: counter clear; `runs/counter-clear.rst`). It is not
+signed off. Its third ECO run, cc-run3, passes every check of
+`signoff/pct_evr_counter_clear.toml` but two: setup in hi at the slow corner
+misses by 0.168 ns on seven event-counter endpoints, and one event-counter
+output loads 304.3 fF against 300 fF. Both stand in `signoff/pending`. The
+ECO repairs its new nets against placement estimates, and sign-off's
+extraction of the routed nets reads them slower; a repair round on the
+routed database with sign-off's extraction is the next step. The released
+database and its sign-off are unchanged by the ECO.
+
+| release | commit | database | verdict | open |
+|---|---|---|---|---|
+| 1.0 | b6ab3ab | flow-run16 with eco-run11 | SIGNOFF PASS; own scripts pass but the insertion delay (3.267 ns against 2.7) | replaced by 1.0.1 |
+| 1.0.1 | 6b5b5fa | flow-run19 with eco-run14 | SIGNOFF PASS, own scripts 15 of 15 (clean clone, `make signoff`) | nothing |
+| 1.1 | c883c83 | flow-run19 with eco-run14, then the COUNTER_CLEAR ECO cc-run3 | SIGNOFF FAIL (setup in hi -0.168 ns, one output at 304.3 fF); CC_OWN | the two misses; a clean-clone `make signoff` of both databases |
 
 The closure runs that led here are recorded in `runs/closure.rst`, the run
 table in `runs/runs.rst`, and the worst path of each mode, check and corner
@@ -72,6 +83,21 @@ since lockup latches borrow and read 0 (`runs/worst-paths.rst`).
 | die area | 4,715,000 um2 at most | 4,706,154 um2 | sign-off `goals` |
 | hand-off views and pin order | built and held to the database | pass | `make views-check`, `make pin-order-check` |
 
+Release 1.1's database, cc-run3 (commit c883c83), is not signed off. Its
+figures where they differ from the table above, from its sign-off run and
+`make check-clocks` and `make check-outline` on it:
+
+| target | specification | cc-run3 | source |
+|---|---|---|---|
+| setup in hi | no violation | -0.168 ns on 7 endpoints (slow), missed | sign-off `slack` |
+| hold in hi, lo, shift | no violation | +0.043 in each mode (fast) | sign-off `slack` |
+| electrical | no violation | one output at 304.3 fF of 300, missed | sign-off `electrical` |
+| frozen ports, pins, pin order, outline, placement, clock tree | unchanged | pass; 1,106 cells added, 839 removed, 0 moved, 2,933 nets rerouted, within the goals | sign-off `frozen`, `goals` |
+| CORE insertion delay in hi, lo | 2.7 ns | 2.494 ns, 2.407 ns | `make check-clocks` |
+| skew in hi, lo, shift | 0.6 ns | 0.472, 0.417, 0.577 ns | `make check-clocks` |
+| utilization | 52% within 2 points | 52.75%, 45,109 cells | `make check-outline` |
+| coverage, mutants | 90%; 85%, 70% | 99.8%, 99.6%; 29 of 30, 19 of 20 | sign-off `coverage`, `mutants` |
+
 Runs and their records are in `runs/`.
 
 ## Layout of the repository
@@ -96,14 +122,25 @@ KLayout, with the IHP SG13G2 PDK in `$PDK_ROOT`. `build/` holds every result
 and is made from committed files.
 
 - `make ci` is the test command. It runs `signoff` on lock, design, bench,
-  coverage and mutants, the clock switch simulation of the mux RTL, the clock
-  mux's forced-disable sweep (`make mux-race`) and the APB reset race sweep
-  (`make csr-race`), each with its failing case, the flow from synthesis
+  coverage and mutants, the same on lock, design and bench for release 1.1's
+  patched RTL and bench (`signoff/pct_evr_counter_clear.toml`), the clock
+  switch simulation of the mux RTL, the clock mux's forced-disable sweep
+  (`make mux-race`), the APB reset race sweep (`make csr-race`) and the
+  proofs of the two mutant survivors (`make mutant-proofs`), each with its
+  failing case, the flow from synthesis
   through placement (scan chains stitched) with its constraint and supply
   check and that check's failing case (the mux loop left uncut), the
   floorplan and scan-chain check and its failing case, `signoff run --early`
   on the placed database, and the scan shift simulation of the placed netlist
   and its failing case. `.ci/run` calls it.
+- `make cc-eco` makes release 1.1: it applies the patches in
+  `eco/counter_clear` to a copy of the RTL and bench (`make cc-source`),
+  synthesizes the patched RTL (`make cc-synth`), and copies the changed
+  cones into the released database in the flow variant `counter_clear`.
+  `make cc-picture` draws the cells it added, and `make cc-swept` writes the
+  list of released cells it swept, which the frozen check allows.
+- `make unit-picture` draws the signed-off placement with each unit in its
+  own colour and prints the units' areas by floorplan region.
 - `make final` runs the flow to the routed database and GDS, and `make eco`
   the ECO on it into the eco variant, which is the database that is signed
   off and handed over. `make signoff` runs both, then `signoff run
@@ -111,8 +148,10 @@ and is made from committed files.
   each with its failing case: scan shift, four-state simulation, clock
   insertion delay and skew, utilization and outline, the clock switch
   simulation on the routed netlist at the slow and the fast corner, the
-  hand-off views (`make views`) and the pin order. Only SIGNOFF PASS is
-  sign-off. `FINAL_VARIANT=base` judges the routed database without the ECO.
+  hand-off views (`make views`) and the pin order. It does the same for
+  release 1.1's database with `signoff/pct_evr_counter_clear.toml`, its own
+  scripts writing under `build/checks/counter_clear`, and compares the
+  swept list. Only SIGNOFF PASS is sign-off. `FINAL_VARIANT=base` judges the routed database without the ECO.
 - `make switch-sim` runs the clock switch simulation on the mux RTL, and
   `make switch-sim-test` shows it failing on an unsafe mux.
 - `make csr-race` synthesizes `csr` to generic gates with unit delays and
