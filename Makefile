@@ -477,7 +477,7 @@ pin-order-check-test: $(FINAL_DONE)
 # SIGN-OFF
 
 # Everything from a clean checkout to GDS, then the sign-off command and the own scripts.
-signoff: $(FINAL_DONE) $(STAMPS)/counter_clear.done
+signoff: $(FINAL_DONE) $(STAMPS)/counter_clear.done cc-source
 	scripts/signoff.sh
 
 # CHECKS

@@ -207,7 +207,11 @@ The frozen check passes all seven items: ports, pins, pin order, outline,
 placement (with the 839 swept cells allowed) and clock tree. About 1,300 of
 the rerouted nets are neighbours that the detailed router moved.
 
-Own scripts on cc-run3 (``build/checks/counter_clear``): CC_OWN
+Own scripts on cc-run3 (``build/checks/counter_clear``), each with its
+failing case: the clock report, the outline check, the four-state check
+(with ``ID`` 0x50C7_E011), the hand-off views and the pin order pass, and
+the pin order is identical to the released one. ``make cc-swept-check``
+passes and fails on a short list. OWN_SWITCH
 
 The picture ``pct_evr_counter_clear.png`` shows the cells that cc-run3
 added, highlighted over the released layout (``make cc-picture``). They

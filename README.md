@@ -35,7 +35,7 @@ database and its sign-off are unchanged by the ECO.
 |---|---|---|---|---|
 | 1.0 | b6ab3ab | flow-run16 with eco-run11 | SIGNOFF PASS; own scripts pass but the insertion delay (3.267 ns against 2.7) | replaced by 1.0.1 |
 | 1.0.1 | 6b5b5fa | flow-run19 with eco-run14 | SIGNOFF PASS, own scripts 15 of 15 (clean clone, `make signoff`) | nothing |
-| 1.1 | c883c83 | flow-run19 with eco-run14, then the COUNTER_CLEAR ECO cc-run3 | SIGNOFF FAIL (setup in hi -0.168 ns, one output at 304.3 fF); CC_OWN | the two misses; a clean-clone `make signoff` of both databases |
+| 1.1 | c883c83 | flow-run19 with eco-run14, then the COUNTER_CLEAR ECO cc-run3 | SIGNOFF FAIL (setup in hi -0.168 ns, one output at 304.3 fF); own scripts: clocks, outline, four-state, views and pin order pass, OWN_SWITCH_SHORT | the two misses; a clean-clone `make signoff` of both databases |
 
 The closure runs that led here are recorded in `runs/closure.rst`, the run
 table in `runs/runs.rst`, and the worst path of each mode, check and corner
@@ -117,7 +117,7 @@ Runs and their records are in `runs/`.
 ## Tools
 
 The project needs the installed `signoff` command, which is its sign-off,
-and OpenROAD with OpenROAD-flow-scripts, Yosys, Verilator, Icarus Verilog and
+and OpenROAD with OpenROAD-flow-scripts, Yosys, SymbiYosys, Verilator, Icarus Verilog and
 KLayout, with the IHP SG13G2 PDK in `$PDK_ROOT`. `build/` holds every result
 and is made from committed files.
 
