@@ -211,7 +211,12 @@ Own scripts on cc-run3 (``build/checks/counter_clear``), each with its
 failing case: the clock report, the outline check, the four-state check
 (with ``ID`` 0x50C7_E011), the hand-off views and the pin order pass, and
 the pin order is identical to the released one. ``make cc-swept-check``
-passes and fails on a short list. OWN_SWITCH
+passes and fails on a short list. The clock switch simulation of the
+cc-run3 netlist passes its three runs at the slow corner (minimum CORE
+phase 4.970 ns, switch within 12.92 CLK_OSC cycles); the fast corner was
+still running at the session's end, and the scan shift simulation of the
+cc-run3 netlist was not run. The failing cases of the scan shift and the
+switch simulation were not run on this database.
 
 The picture ``pct_evr_counter_clear.png`` shows the cells that cc-run3
 added, highlighted over the released layout (``make cc-picture``). They

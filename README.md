@@ -26,16 +26,19 @@ signed off. Its third ECO run, cc-run3, passes every check of
 `signoff/pct_evr_counter_clear.toml` but two: setup in hi at the slow corner
 misses by 0.168 ns on seven event-counter endpoints, and one event-counter
 output loads 304.3 fF against 300 fF. Both stand in `signoff/pending`. The
-ECO repairs its new nets against placement estimates, and sign-off's
-extraction of the routed nets reads them slower; a repair round on the
-routed database with sign-off's extraction is the next step. The released
-database and its sign-off are unchanged by the ECO.
+ECO's repair timed the released nets that gained pins with their released
+extraction, which most likely hid their new loads; a repair with estimates
+on those nets, or with sign-off's extraction of the routed ECO, is the next
+step. The released database is unchanged by the ECO. Its configuration,
+whose shared settings moved to `signoff/pct_evr.common.toml`, was run again
+on it this session and gives SIGNOFF PASS (30 checks); its own scripts were
+not run again.
 
 | release | commit | database | verdict | open |
 |---|---|---|---|---|
 | 1.0 | b6ab3ab | flow-run16 with eco-run11 | SIGNOFF PASS; own scripts pass but the insertion delay (3.267 ns against 2.7) | replaced by 1.0.1 |
 | 1.0.1 | 6b5b5fa | flow-run19 with eco-run14 | SIGNOFF PASS, own scripts 15 of 15 (clean clone, `make signoff`) | nothing |
-| 1.1 | c883c83 | flow-run19 with eco-run14, then the COUNTER_CLEAR ECO cc-run3 | SIGNOFF FAIL (setup in hi -0.168 ns, one output at 304.3 fF); own scripts: clocks, outline, four-state, views and pin order pass, OWN_SWITCH_SHORT | the two misses; a clean-clone `make signoff` of both databases |
+| 1.1 | c883c83 | flow-run19 with eco-run14, then the COUNTER_CLEAR ECO cc-run3 | SIGNOFF FAIL (setup in hi -0.168 ns, one output at 304.3 fF); own scripts: clocks, outline, four-state, views, pin order and the switch simulation at the slow corner pass; the fast corner and the scan shift were not run to the end | the two misses; a clean-clone `make signoff` of both databases |
 
 The closure runs that led here are recorded in `runs/closure.rst`, the run
 table in `runs/runs.rst`, and the worst path of each mode, check and corner
