@@ -48,7 +48,10 @@ for database in $databases; do
 
   # OWN SCRIPTS
   step scan-shift env SCAN_WORK="$checks/scan" scripts/scan_shift.sh "$results/6_final.v" "$reports/scan_chains.rpt"
-  step scan-shift-bad make scan-shift-test
+  # The failing case breaks a chain of the placed netlist, which both databases share.
+  if [ "$variant" = "$released" ]; then
+    step scan-shift-bad make scan-shift-test
+  fi
   step xcheck make xcheck
   step xcheck-bad make xcheck-test
   step clocks make check-clocks
