@@ -211,7 +211,8 @@ CC_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 CC_SETTINGS = ECO_INPUT=eco ECO_RC_SCALE=1.12 ECO_HOLD_MARGIN=0.1 \
   ECO_SHIFT_SDC=$(PROJECT)/constraints/pct_evr_shift.sdc \
   CC_RELEASED_JSON=$(CC_WORK)/released.json CC_PATCHED_JSON=$(CC_WORK)/patched.json
-CC_SCRIPTS = flow/counter_clear.tcl flow/counter_clear_route.tcl flow/counter_clear_antennas.tcl flow/counter_clear_cones.py \
+CC_SCRIPTS = flow/counter_clear.tcl flow/counter_clear_route.tcl flow/counter_clear_extract.tcl flow/counter_clear_fix.tcl \
+  flow/counter_clear_antennas.tcl flow/counter_clear_cones.py \
   flow/eco_extract.tcl flow/eco_common.tcl flow/repair_common.tcl flow/cut_resistances.tcl flow/routing.tcl \
   constraints/pct_evr_shift.sdc
 
@@ -229,6 +230,10 @@ $(STAMPS)/counter_clear.done: $(STAMPS)/counter_clear.sum
 	  run RUN_SCRIPT=$(PROJECT)/flow/counter_clear.tcl
 	$(ORFS) FLOW_VARIANT=counter_clear RUN_LOG_NAME_STEM=6_0_counter_clear_route $(CC_SETTINGS) \
 	  run RUN_SCRIPT=$(PROJECT)/flow/counter_clear_route.tcl
+	$(ORFS) FLOW_VARIANT=counter_clear RUN_LOG_NAME_STEM=6_0_counter_clear_extract $(CC_SETTINGS) \
+	  run RUN_SCRIPT=$(PROJECT)/flow/counter_clear_extract.tcl
+	$(ORFS) FLOW_VARIANT=counter_clear RUN_LOG_NAME_STEM=6_0_counter_clear_fix $(CC_SETTINGS) \
+	  run RUN_SCRIPT=$(PROJECT)/flow/counter_clear_fix.tcl
 	$(ORFS) FLOW_VARIANT=counter_clear RUN_LOG_NAME_STEM=6_0_counter_clear_antennas $(CC_SETTINGS) \
 	  run RUN_SCRIPT=$(PROJECT)/flow/counter_clear_antennas.tcl
 	$(ORFS) FLOW_VARIANT=counter_clear do-6_final.sdc do-6_report do-gds

@@ -9,7 +9,7 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source [file join [file dirname [info script]] eco_common.tcl]
 
-read_db $::env(RESULTS_DIR)/counter_clear_routed.odb
+read_db $::env(RESULTS_DIR)/counter_clear_fixed.odb
 set block [ord::get_db_block]
 set diode [[ord::get_db] findMaster sg13g2_antennanp]
 
