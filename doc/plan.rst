@@ -1475,15 +1475,29 @@ this is an all-layer ECO:
   slew, fanout, setup and hold on the new nets and on the released nets that
   gained or lost pins, and keeps every other released net as it is.
 - ``flow/counter_clear_route.tcl`` repairs hold in shift and routes the nets
-  whose pins changed, and ``flow/counter_clear_antennas.tcl`` places diodes
-  on the nets over the antenna ratio, routes them again and fills.
+  whose pins changed.
+- ``flow/counter_clear_extract.tcl`` extracts the routed ECO as
+  ``flow/eco_extract.tcl`` extracts the released database, and
+  ``flow/counter_clear_fix.tcl`` makes one repair round against that
+  extraction: a buffer at each output of a changed net over its capacitance
+  limit, setup repair on the changed nets with 0.1 ns of margin, hold repair
+  on them, and hold repair on every net but the clock nets where the fast
+  corner reads under 0.075 ns. Released cells keep their size and place; the
+  nets whose pins changed are routed again. The first two sessions time the
+  released nets that gained pins with their released wires, which hides
+  their new loads; this round sees them.
+- ``flow/counter_clear_antennas.tcl`` places diodes on the nets over the
+  antenna ratio, routes them again and fills.
 
 The cone measured before the first ECO run was 1,034 cells for 257
 registers, with 150 released nets used again. The ECO's sign-off
 configuration holds ports, pins, pin order, outline, placement and the
 clock tree to the released database, and its goals on the frozen figures
 come from that measurement (``signoff/pct_evr_counter_clear.toml``). The
-third ECO run, cc-run3, added 1,133 cells (the 1,034 copied, 72 repair
-buffers and 27 antenna diodes), swept 839 released logic cells and 3 diodes
-on their dead nets, and routed 1,617 nets again, and it is not yet signed
-off (``runs/counter-clear.rst``).
+fourth ECO run, cc-run4, is release 1.1's database: it added 1,138 cells
+(the 1,034 copied, 72 repair buffers, 5 buffers of the repair round and 27
+antenna diodes), swept 839 released logic cells and 3 diodes on their dead
+nets, and routed 1,627 nets again (1,617, then 10 in the repair round);
+sign-off counts 2,943 nets rerouted, the detailed router's moves of
+neighbouring wires included. It gets SIGNOFF PASS
+(``runs/counter-clear.rst``).

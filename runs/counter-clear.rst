@@ -3,12 +3,12 @@ COUNTER_CLEAR ECO (release 1.1)
 
 Release 1.1 adds ``COUNTER_CLEAR`` to the released database of release
 1.0.1 (flow-run19 with its ECO eco-run14, commit 6b5b5fa) as an all-layer
-ECO (plan, section Release 1.1: counter clear). Three ECO runs were made in
+ECO (plan, section Release 1.1: counter clear). Four ECO runs were made in
 this build folder, each from the released routed database, which the build
 folder held from the clean-clone run of 6b5b5fa. None has yet come from a
-clean-clone ``make signoff``. cc-run3 is the latest, and it is not signed
-off: setup in hi misses by 0.168 ns and one output is 4.3 fF over its
-limit.
+clean-clone ``make signoff``. cc-run4 (commit 02ba62d) is the release
+database: the sign-off command gives SIGNOFF PASS on it and every own
+script passes (sections Sign-off of cc-run4 and Own scripts on cc-run4).
 
 The cone
 --------
@@ -26,27 +26,35 @@ value. All 257 differ.
    * - figure
      - cc-run1
      - cc-run3
+     - cc-run4
    * - cells copied from the patched synthesis
+     - 1,034
      - 1,034
      - 1,034
    * - released nets used again (same structure, name still in the database)
      - 150
      - 150
+     - 150
    * - released logic cells swept, and antenna diodes on their dead nets
+     - 839 and 3
      - 839 and 3
      - 839 and 3
    * - cells added by repair (buffers) and antenna diodes
      - 59 and 30
      - 72 and 27 (run 2: 73)
+     - 72, then 5 in the repair round, and 27
    * - cells new after routing, by the route session's count
      - 1,093
      - 1,106
+     - 1,106, and 1,111 after the repair round
    * - nets routed again
      - 1,604
      - 1,617
+     - 1,617, then 10 in the repair round
    * - nets over the antenna ratio after routing
      - 15 (flow's checker)
      - 8
+     - 9
 
 One released cell, ``_50279_``, was upsized by the repair in runs 2 and 3
 and set back to its released size, since the larger cell does not fit its
@@ -91,29 +99,55 @@ were therefore not seen. The path of the worst miss::
    cc_cell_682, cc_cell_681, cc_cell_680, two fanout buffers, cc_cell_714
    u_coincidence.event_total[9]$_DFF_PN0_/D    -0.483 ns (cc-run2), -0.168 ns (cc-run3, event_total[10])
 
-The next step is a repair round on the routed ECO database with sign-off's
-extraction, or estimates in place of the released extraction on every net
-that gained pins; neither has been run.
+- cc-run4 (commit 02ba62d). The first two sessions are cc-run3's, and give
+  the same routed database. A repair round then works on that database as
+  extracted by ``flow/counter_clear_extract.tcl`` (``flow/counter_clear_fix.tcl``).
+  Its view read setup -0.194 ns (sign-off had read -0.168 ns on cc-run3)
+  and ``event_total[0]`` at the 300 fF limit, and hold 0.066 ns at the fast
+  corner where sign-off had read 0.043 ns. The round put a buffer at
+  ``event_total[0]``'s output (setup -0.153 ns after it), one buffer on the
+  setup path, which then met 0.1 ns of margin, and three hold buffers on
+  released SRAM data paths (``u_binner.write_data`` into banks 0 and 2)
+  that read under 0.075 ns at the fast corner. Hold then read 0.083 ns in
+  the same view. The ten nets whose pins changed were routed again with no
+  router violation, and the antenna session placed 27 diodes on nine nets.
+
+Two ways were tried before the round and dropped in trials of the first
+session: placement estimates on every net (``estimate_parasitics
+-placement``) read setup -3.182 ns after the patch, on released paths that
+the released extraction reads with 0.49 ns or more to spare, so the repair
+would have worked against a view far from sign-off's. Keeping every released
+cell at its size stopped ``insert_buffer`` at a released driver (RSZ-3003);
+the round frees them for the buffers and undoes any resize that does not
+fit its site, as the first session does.
 
 Sign-off of cc-run3
 -------------------
 
-``signoff run signoff/pct_evr_counter_clear.toml --record`` on the
-counter_clear variant of cc-run3: SIGNOFF FAIL, 28 checks passed, failed
-slack and electrical (both in ``signoff/pending``). Equivalence with the
-patched synthesis, rtl, gatesim, crossings, frozen, goals, drc, lvs,
-antenna and routing pass. Bench 19 of 19; coverage 99.76% of lines and
-99.62% of branches; mutants 29 of 30 and 19 of 20, with the same two
-survivors as the release, which ``make mutant-proofs`` proves equivalent.
-``--record`` wrote its 14 figures to ``signoff.csv``::
+``signoff run signoff/pct_evr_counter_clear.toml --record`` on cc-run3
+(commit c883c83) gave SIGNOFF FAIL, 28 checks passed: setup in hi at the
+slow corner -0.168 ns on 7 of 14,838 endpoints (``u_coincidence.lookup_valid``
+to ``event_total[10]``) and ``event_total[0]``'s output at 304.3 fF of 300.
+Hold at the fast corner read 0.043 ns. Its clock switch simulation passed
+the slow corner; the fast corner and the scan shift were not run on it.
 
-   fail setup/hi/slow_1p08V_125C: -0.16844 ns (at least 0), u_coincidence.lookup_valid$_DFF_PN0_/Q
-        to u_coincidence.event_total[10]$_DFF_PN0_/D; 7 of 14838 endpoints miss, by 0.6788 ns in all
-   fail capacitance/hi/slow_1p08V_125C: 1 pins over; worst u_coincidence.event_total[0]$_DFF_PN0_/Q
-        304.3 fF (at most 300)
+Sign-off of cc-run4
+-------------------
+
+``signoff run signoff/pct_evr_counter_clear.toml --out
+build/signoff/pct_evr_counter_clear -j 8 --record`` on the counter_clear
+variant of cc-run4 (commit 02ba62d, the records at the next commit):
+SIGNOFF PASS, 30 checks passed, with ``signoff/pending`` empty. Equivalence
+with the patched synthesis, rtl, gatesim, crossings, frozen, goals, drc,
+lvs, antenna, routing, ir and power pass. Bench 19 of 19; coverage 99.76%
+of lines and 99.62% of branches; mutants 29 of 30 and 19 of 20, with the
+same two survivors as the release, which ``make mutant-proofs`` proves
+equivalent. ``--record`` wrote its 14 figures to ``signoff.csv``. Electrical:
+no pin over a limit; the largest SRAM output load is 52.2 fF of 64, the
+largest fanout 6 of 8.
 
 Setup and hold, before (flow-run19 with eco-run14, ``worst-paths.rst``) and
-after (cc-run3, ``worst-paths-counter-clear.rst``), in ns, register paths
+after (cc-run4, ``worst-paths-counter-clear.rst``), in ns, register paths
 only:
 
 .. list-table::
@@ -128,18 +162,18 @@ only:
      - fast after
    * - hi, setup
      - +0.491
-     - -0.168
+     - +0.469
      - +3.233
-     - +3.230
+     - +3.229
      - +4.111
      - +4.111
    * - hi, hold
      - +0.207
-     - +0.174
+     - +0.207
      - +0.096
-     - +0.075
+     - +0.113
      - +0.047
-     - +0.043
+     - +0.061
    * - lo, setup
      - +3.288
      - +3.288
@@ -149,14 +183,14 @@ only:
      - +4.111
    * - lo, hold
      - +0.207
-     - +0.174
+     - +0.249
      - +0.096
-     - +0.075
+     - +0.113
      - +0.047
-     - +0.043
+     - +0.061
    * - shift, setup
      - +1.240
-     - +1.214
+     - +1.213
      - +1.913
      - +1.895
      - +2.291
@@ -165,60 +199,92 @@ only:
      - +0.106
      - +0.074
      - +0.096
-     - +0.075
+     - +0.093
      - +0.047
-     - +0.043
+     - +0.061
 
-The margins that the release had to spare both shrank but were not lost:
-hold at the fast corner from 0.047 to 0.043 ns, and shift skew from 0.551
-to 0.577 ns against 0.6 (``make check-clocks`` on cc-run3: insertion
-2.494 ns in hi and 2.407 ns in lo, skew 0.472, 0.417 and 0.577 ns, hi/lo
-difference 0.087 ns). The detailed router moved wires next to the clock
-nets, which is the likely reason for the skew change; clock cells and
-sinks are unchanged (frozen ``clock_tree`` passes). Read strictly, a run
-that loses any of these margins is not used; cc-run3 is in any case not
-signed off.
+The worst setup path in hi is now a released one
+(``g_plane[2].u_hit_ingest.head_data[26]`` to a clock gate of the
+coincidence unit), 0.022 ns worse than in the release; the new event-counter
+paths are no longer the worst.
 
-Frozen figures of cc-run3, against the goals set from the cone:
+The two margins that the release had to spare: hold at the fast corner rose
+from 0.047 to 0.061 ns, since the repair round buffered the SRAM data paths
+that bound it. Shift skew grew from 0.551 to 0.577 ns against 0.6
+(``make check-clocks``), so 0.023 ns of the 0.049 ns to spare is left. The
+clock cells and sinks are the released ones (frozen ``clock_tree`` passes).
+On cc-run3, whose routing cc-run4 shares, the detailed router moved the
+wires of 38 clock nets, leaf and tree nets near the counters and the CORE
+trunk net ``core_trunk_2_net`` among them (a comparison of the two
+databases' DEF), and the rest of the growth is coupling to new wires. In
+sign-off's extraction
+the scan clock's first net (``net2355``, from the port buffer to the five
+clock roots) carries 13 fF more on cc-run3 with its own wires unchanged,
+most of it to ECO nets that run beside it (``cc_net_174`` alone 4 fF), and
+every shift clock arrives about 0.04 ns later. The run is used, since the
+margin is not lost; a route that keeps the new nets away from the clock
+nets (wider spacing on the long ECO nets) was not tried, and stands as a
+weakness of this ECO.
+
+Frozen figures of cc-run4, against the goals set from the cone:
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - cc-run3
+     - cc-run4
      - goal
    * - cells_added
-     - 1,106 (antenna diodes not counted)
+     - 1,106
+     - 1,111 (antenna diodes not counted)
      - at most 1,300
    * - cells_removed
+     - 839
      - 839
      - at most 1,300
    * - cells_moved
      - 0
      - 0
+     - 0
    * - cells_resized
+     - 0
      - 0
      - none set
    * - nets_rerouted
      - 2,933
+     - 2,943
      - at most 3,500
 
 The frozen check passes all seven items: ports, pins, pin order, outline,
 placement (with the 839 swept cells allowed) and clock tree. About 1,300 of
 the rerouted nets are neighbours that the detailed router moved.
 
-Own scripts on cc-run3 (``build/checks/counter_clear``), each with its
-failing case: the clock report, the outline check, the four-state check
-(with ``ID`` 0x50C7_E011), the hand-off views and the pin order pass, and
-the pin order is identical to the released one. ``make cc-swept-check``
-passes and fails on a short list. The clock switch simulation of the
-cc-run3 netlist passes its three runs at the slow corner (minimum CORE
-phase 4.970 ns, switch within 12.92 CLK_OSC cycles); the fast corner was
-still running at the session's end, and the scan shift simulation of the
-cc-run3 netlist was not run. The failing cases of the scan shift and the
-switch simulation were not run on this database.
+Own scripts on cc-run4
+----------------------
 
-The picture ``pct_evr_counter_clear.png`` shows the cells that cc-run3
+Run on the counter_clear variant with ``CHECKS=build/checks/counter_clear``,
+each step as ``scripts/signoff.sh`` runs it, every one passing:
+
+- scan shift of the routed netlist: 8 chains of 809 flops, 2,194 cycles;
+- four-state check with ``ID`` 0x50C7_E011, and its failing case;
+- clock report: insertion 2.494 ns in hi and 2.407 ns in lo, skew 0.472,
+  0.417 and 0.577 ns, hi/lo difference 0.087 ns, and its failing cases;
+- outline: utilization 52.75% (45,119 cells, 819,332 um2), aspect 1.4002,
+  and its failing case;
+- clock switch simulation of the routed netlist with cell and wire delays,
+  three runs at each corner: minimum CORE phase 4.970 ns (slow) and
+  4.980 ns (fast), switch within 12.92 and 12.95 CLK_OSC cycles;
+- hand-off views rebuilt from the 1.1 database (56 checks) and their
+  failing case; pin order identical to the released one, and its failing
+  case;
+- ``make cc-swept-check`` (the swept list equals the committed one) and its
+  failing case.
+
+The failing case of the scan shift breaks a chain of the placed netlist,
+which both databases share, so it runs once, for the released database.
+
+The picture ``pct_evr_counter_clear.png`` shows the cells that cc-run4
 added, highlighted over the released layout (``make cc-picture``). They
 gather south of the bank field, where the placer had put the counters
 beside the CSR read mux that reads them.

@@ -456,6 +456,16 @@ that two antenna rounds after the ECO's route end clean.
      - 
      - 0 router violations; drc and lvs pass
      - 819,232
+   * - cc-run4
+     - 02ba62d
+     - ECO routed, repair round on its extraction, full sign-off run (SIGNOFF PASS; own scripts pass)
+     - 45,119
+     - +0.469 (sign-off, hi, slow corner)
+     - 0
+     - +0.061 (fast corner)
+     - 0
+     - 0 router violations; drc and lvs pass
+     - 819,332
 
 The cc runs are recorded in ``counter-clear.rst``.
 

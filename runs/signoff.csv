@@ -14,16 +14,16 @@ pct_evr,synth_cells,38048
 pct_evr,timed_endpoints,64499
 pct_evr,wire_length_um,2.75502e+06
 pct_evr_counter_clear,bench_cycles_per_history,3
-pct_evr_counter_clear,cell_area_um2,819232
+pct_evr_counter_clear,cell_area_um2,819332
 pct_evr_counter_clear,core_area_um2,4.55063e+06
 pct_evr_counter_clear,die_area_um2,4.70615e+06
 pct_evr_counter_clear,excepted_endpoints,2024
 pct_evr_counter_clear,exceptions,62
-pct_evr_counter_clear,hold_slack_ns,0.043135
+pct_evr_counter_clear,hold_slack_ns,0.061146
 pct_evr_counter_clear,max_delays_ns,86
 pct_evr_counter_clear,period_ns,10
-pct_evr_counter_clear,power_mw,41.7842
-pct_evr_counter_clear,setup_slack_ns,-0.168443
+pct_evr_counter_clear,power_mw,41.785
+pct_evr_counter_clear,setup_slack_ns,0
 pct_evr_counter_clear,synth_cells,38127
 pct_evr_counter_clear,timed_endpoints,64499
-pct_evr_counter_clear,wire_length_um,2.89786e+06
+pct_evr_counter_clear,wire_length_um,2.89812e+06

@@ -11,38 +11,41 @@ scan shift at 25 MHz, on one layout.
 
 ![flow-run19 with its ECO (eco-run14), routed](runs/pct_evr_route.png)
 
+Release 1.1 is the newest release. It adds `COUNTER_CLEAR` (0x02C), which
+clears chosen counters without `rst_n`, as an all-layer ECO on the
+released database of 1.0.1 (plan, section Release 1.1: counter clear;
+`runs/counter-clear.rst`). Its database, the ECO run cc-run4 (commit
+02ba62d), gets SIGNOFF PASS from the sign-off command with
+`signoff/pct_evr_counter_clear.toml` in hi, lo and shift (30 checks, the
+frozen checks within the ECO's goals), and every own script passes on it
+with its failing case. Both were run in this build folder, on the
+released database that it held from the clean-clone run of 6b5b5fa; a
+`make signoff` of both databases from a clean clone has not been run for
+1.1. The ECO keeps hold at the fast corner (0.061 ns, 0.047 in 1.0.1) but
+takes 0.026 ns of the shift skew's margin (0.577 ns against 0.6, 0.551 in
+1.0.1), through coupling of its new wires to the scan clock's nets.
+
 Release 1.0.1 is signed off. Its database, rebuilt by `make signoff` from
 a clean clone of commit 6b5b5fa in an empty build folder (flow-run19 with
 its ECO eco-run14), gets SIGNOFF PASS from the sign-off command in hi, lo
 and shift, and passes every own script with its failing case. CORE's clock
 tree is built by the flow as three levels of fanout eight above the leaves
 (`runs/clock-tree.rst`), which brought the insertion delay from 3.267 ns to
-2.468 ns in hi, within the specification's 2.7 ns.
-
-Release 1.1 adds `COUNTER_CLEAR` (0x02C), which clears chosen counters
-without `rst_n`, as an all-layer ECO on the released database (plan,
-section Release 1.1: counter clear; `runs/counter-clear.rst`). It is not
-signed off. Its third ECO run, cc-run3, passes every check of
-`signoff/pct_evr_counter_clear.toml` but two: setup in hi at the slow corner
-misses by 0.168 ns on seven event-counter endpoints, and one event-counter
-output loads 304.3 fF against 300 fF. Both stand in `signoff/pending`. The
-ECO's repair timed the released nets that gained pins with their released
-extraction, which most likely hid their new loads; a repair with estimates
-on those nets, or with sign-off's extraction of the routed ECO, is the next
-step. The released database is unchanged by the ECO. Its configuration,
-whose shared settings moved to `signoff/pct_evr.common.toml`, was run again
-on it this session and gives SIGNOFF PASS (30 checks); its own scripts were
-not run again.
+2.468 ns in hi, within the specification's 2.7 ns. The ECO leaves it as it
+is; its configuration, whose shared settings moved to
+`signoff/pct_evr.common.toml`, was run again on it after that move and
+gives SIGNOFF PASS (30 checks).
 
 | release | commit | database | verdict | open |
 |---|---|---|---|---|
 | 1.0 | b6ab3ab | flow-run16 with eco-run11 | SIGNOFF PASS; own scripts pass but the insertion delay (3.267 ns against 2.7) | replaced by 1.0.1 |
 | 1.0.1 | 6b5b5fa | flow-run19 with eco-run14 | SIGNOFF PASS, own scripts 15 of 15 (clean clone, `make signoff`) | nothing |
-| 1.1 | c883c83 | flow-run19 with eco-run14, then the COUNTER_CLEAR ECO cc-run3 | SIGNOFF FAIL (setup in hi -0.168 ns, one output at 304.3 fF); own scripts: clocks, outline, four-state, views, pin order and the switch simulation at the slow corner pass; the fast corner and the scan shift were not run to the end | the two misses; a clean-clone `make signoff` of both databases |
+| 1.1 | 02ba62d | flow-run19 with eco-run14, then the COUNTER_CLEAR ECO cc-run4 | SIGNOFF PASS (30 checks); own scripts pass, both switch corners and the scan shift included (build folder, not a clean clone) | a clean-clone `make signoff` of both databases; shift skew margin down to 0.023 ns |
 
 The closure runs that led here are recorded in `runs/closure.rst`, the run
 table in `runs/runs.rst`, and the worst path of each mode, check and corner
-of flow-run19 with eco-run14 in `runs/worst-paths.rst`.
+of flow-run19 with eco-run14 in `runs/worst-paths.rst` (of cc-run4 in
+`runs/worst-paths-counter-clear.rst`).
 
 **RTL freeze.** The RTL was frozen at commit f9508de. Four changes followed,
 each with its reason in its commit message: per-lane front operand copies
@@ -55,51 +58,38 @@ die is 2,567.04 x 1,833.30 um (4.706 mm2, 1.4:1) around the core of
 
 ## Targets
 
-Measured on flow-run19 with eco-run14 (commit 6b5b5fa): the sign-off
-command's run and the project's own scripts in `make signoff`, on the ECO
-variant of the routed database. Slack is in ns, with 5% OCV and extracted
-parasitics; the setup figure of hi is the worst register path of CORE,
-since lockup latches borrow and read 0 (`runs/worst-paths.rst`).
+Measured on release 1.1, cc-run4 (commit 02ba62d), beside release 1.0.1,
+flow-run19 with eco-run14 (commit 6b5b5fa): the sign-off command's run and
+the project's own scripts, on each release's final database. Slack is in
+ns, with 5% OCV and extracted parasitics; the setup figure of hi is the
+worst register path of CORE, since lockup latches borrow and read 0
+(`runs/worst-paths-counter-clear.rst`, `runs/worst-paths.rst`).
 
-| target | specification | measured | source |
-|---|---|---|---|
-| throughput, cycles per history | 4.0 or less | 3.0 | bench workload run |
-| coverage, lines and branches | 90% each | 99.8%, 99.6% | sign-off `coverage` |
-| mutants caught (general, control) | 85%, 70% | 29 of 30, 19 of 20 (survivors argued in `runs/mutants.rst`) | sign-off `mutants` |
-| setup in hi, lo, shift | no violation | hi +0.491 (slow), lo +3.288 (gating check, slow), shift +1.240 (slow) | sign-off `slack` |
-| hold in hi, lo, shift | no violation | +0.047 in each mode (fast) | sign-off `slack` |
-| electrical (slew, capacitance, fanout, port buffers) | no violation | none; largest SRAM output load 55.5 fF of 64 | sign-off `electrical` |
-| antenna | no violation | 0 nets | sign-off `antenna` |
-| DRC, LVS, routing | clean | clean, clean, 0 router violations | sign-off `drc`, `lvs`, `routing` |
-| IR drop | 3% | 0.09% | sign-off `ir` |
-| power on the workload (hi, typical) | reported | 41.7 mW, 19.3 mW of it in the clock network | sign-off `power` |
-| global-route overflow | none | 0 | global route of flow-run19 |
-| CORE insertion delay in hi, lo | 2.7 ns | 2.468 ns, 2.381 ns | `make check-clocks` |
-| hi/lo difference at interface registers | 0.3 ns | 0.087 ns | `make check-clocks` |
-| skew in hi, lo, shift | 0.6 ns | 0.457 ns, 0.403 ns, 0.551 ns | `make check-clocks` |
-| scan chains | 8, balanced within 10% | 8 of 809 flops, 9 lockup latches | scan stitching report |
-| scan shift through every chain | every chain shifts | pass, 2,194 cycles | `scripts/scan_shift.sh` on the routed netlist |
-| clock switch phases and time | no phase under 4.5 ns, 16 CLK_OSC cycles | 4.970 ns, 12.95 cycles at most (slow and fast, six runs) | `make switch-sim-netlist`, cell and wire delays |
-| no unknown control output after reset | none | pass | `make xcheck` |
-| placed cells | about 31,000 (requirements' estimate) | 44,823 placed, 30,350 of them logic by sign-off's count, 38,048 after synthesis (plan, section Outline, by unit and kind) | sign-off figures |
-| utilization, outline | 52% within 2 points, 1.4:1 | 52.70%, aspect 1.4002 | `make check-outline` |
-| die area | 4,715,000 um2 at most | 4,706,154 um2 | sign-off `goals` |
-| hand-off views and pin order | built and held to the database | pass | `make views-check`, `make pin-order-check` |
-
-Release 1.1's database, cc-run3 (commit c883c83), is not signed off. Its
-figures where they differ from the table above, from its sign-off run and
-`make check-clocks` and `make check-outline` on it:
-
-| target | specification | cc-run3 | source |
-|---|---|---|---|
-| setup in hi | no violation | -0.168 ns on 7 endpoints (slow), missed | sign-off `slack` |
-| hold in hi, lo, shift | no violation | +0.043 in each mode (fast) | sign-off `slack` |
-| electrical | no violation | one output at 304.3 fF of 300, missed | sign-off `electrical` |
-| frozen ports, pins, pin order, outline, placement, clock tree | unchanged | pass; 1,106 cells added, 839 removed, 0 moved, 2,933 nets rerouted, within the goals | sign-off `frozen`, `goals` |
-| CORE insertion delay in hi, lo | 2.7 ns | 2.494 ns, 2.407 ns | `make check-clocks` |
-| skew in hi, lo, shift | 0.6 ns | 0.472, 0.417, 0.577 ns | `make check-clocks` |
-| utilization | 52% within 2 points | 52.75%, 45,109 cells | `make check-outline` |
-| coverage, mutants | 90%; 85%, 70% | 99.8%, 99.6%; 29 of 30, 19 of 20 | sign-off `coverage`, `mutants` |
+| target | specification | 1.1, cc-run4 | 1.0.1, flow-run19 with eco-run14 | source |
+|---|---|---|---|---|
+| throughput, cycles per history | 4.0 or less | 3.0 | 3.0 | bench workload run |
+| coverage, lines and branches | 90% each | 99.8%, 99.6% | 99.8%, 99.6% | sign-off `coverage` |
+| mutants caught (general, control) | 85%, 70% | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 (survivors proved equivalent, `runs/mutants.rst`) | sign-off `mutants` |
+| setup in hi, lo, shift | no violation | hi +0.469, lo +3.288 (gating check), shift +1.213 (slow) | hi +0.491, lo +3.288, shift +1.240 (slow) | sign-off `slack` |
+| hold in hi, lo, shift | no violation | +0.061 in each mode (fast) | +0.047 in each mode (fast) | sign-off `slack` |
+| electrical (slew, capacitance, fanout, port buffers) | no violation | none; largest SRAM output load 52.2 fF of 64 | none; 55.5 fF of 64 | sign-off `electrical` |
+| antenna | no violation | 0 nets | 0 nets | sign-off `antenna` |
+| DRC, LVS, routing | clean | clean, clean, 0 router violations | clean, clean, 0 | sign-off `drc`, `lvs`, `routing` |
+| IR drop | 3% | 0.10% | 0.09% | sign-off `ir` |
+| power on the workload (hi, typical) | reported | 41.8 mW, 19.4 mW of it in the clock network | 41.7 mW, 19.3 mW | sign-off `power` |
+| global-route overflow | none | 0 (the ECO's route session, final congestion report) | 0 | global route of the run |
+| CORE insertion delay in hi, lo | 2.7 ns | 2.494 ns, 2.407 ns | 2.468 ns, 2.381 ns | `make check-clocks` |
+| hi/lo difference at interface registers | 0.3 ns | 0.087 ns | 0.087 ns | `make check-clocks` |
+| skew in hi, lo, shift | 0.6 ns | 0.472, 0.417, 0.577 ns | 0.457, 0.403, 0.551 ns | `make check-clocks` |
+| scan chains | 8, balanced within 10% | 8 of 809 flops, 9 lockup latches | the same | scan stitching report |
+| scan shift through every chain | every chain shifts | pass, 2,194 cycles | pass, 2,194 cycles | `scripts/scan_shift.sh` on the routed netlist |
+| clock switch phases and time | no phase under 4.5 ns, 16 CLK_OSC cycles | 4.970 ns, 12.95 cycles at most (slow and fast, six runs) | 4.970 ns, 12.95 cycles | `make switch-sim-netlist`, cell and wire delays |
+| no unknown control output after reset | none | pass (`ID` 0x50C7_E011) | pass | `make xcheck` |
+| placed cells | about 31,000 (requirements' estimate) | 45,119 placed, 30,268 of them logic by sign-off's count, 38,127 after synthesis | 44,823, 30,350, 38,048 (plan, section Outline, by unit and kind) | sign-off figures |
+| utilization, outline | 52% within 2 points, 1.4:1 | 52.75%, aspect 1.4002 | 52.70%, 1.4002 | `make check-outline` |
+| die area | 4,715,000 um2 at most | 4,706,154 um2 | 4,706,154 um2 | sign-off `goals` |
+| hand-off views and pin order | built and held to the database | pass; pin order identical to 1.0.1's | pass | `make views-check`, `make pin-order-check` |
+| ECO: ports, pins, pin order, outline, placement, clock tree | unchanged from 1.0.1 | pass; 1,111 cells added, 839 removed, 0 moved, 2,943 nets rerouted, within the goals | | sign-off `frozen`, `goals` |
 
 Runs and their records are in `runs/`.
 
@@ -139,7 +129,9 @@ and is made from committed files.
 - `make cc-eco` makes release 1.1: it applies the patches in
   `eco/counter_clear` to a copy of the RTL and bench (`make cc-source`),
   synthesizes the patched RTL (`make cc-synth`), and copies the changed
-  cones into the released database in the flow variant `counter_clear`.
+  cones into the released database in the flow variant `counter_clear`,
+  routes them, makes one repair round against the routed ECO's own
+  extraction, and repairs antennas.
   `make cc-picture` draws the cells it added, and `make cc-swept` writes the
   list of released cells it swept, which the frozen check allows.
 - `make unit-picture` draws the signed-off placement with each unit in its
