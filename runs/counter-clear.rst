@@ -5,10 +5,14 @@ Release 1.1 adds ``COUNTER_CLEAR`` to the released database of release
 1.0.1 (flow-run19 with its ECO eco-run14, commit 6b5b5fa) as an all-layer
 ECO (plan, section Release 1.1: counter clear). Four ECO runs were made in
 this build folder, each from the released routed database, which the build
-folder held from the clean-clone run of 6b5b5fa. None has yet come from a
-clean-clone ``make signoff``. cc-run4 (commit 02ba62d) is the release
-database: the sign-off command gives SIGNOFF PASS on it and every own
-script passes (sections Sign-off of cc-run4 and Own scripts on cc-run4).
+folder held from the clean-clone run of 6b5b5fa. cc-run4 (commit 02ba62d)
+is the release database: the sign-off command gives SIGNOFF PASS on it and
+every own script passes (sections Sign-off of cc-run4 and Own scripts on
+cc-run4). ``make signoff`` from a clean clone of commit 9ab711a in an
+empty build folder rebuilt the released database and cc-run4 and repeated
+both verdicts: SIGNOFF PASS for both configurations with the same figures
+(``record`` 16 of 16 for 1.1), and every own step passing on both
+databases.
 
 The cone
 --------

@@ -18,10 +18,13 @@ released database of 1.0.1 (plan, section Release 1.1: counter clear;
 02ba62d), gets SIGNOFF PASS from the sign-off command with
 `signoff/pct_evr_counter_clear.toml` in hi, lo and shift (30 checks, the
 frozen checks within the ECO's goals), and every own script passes on it
-with its failing case. Both were run in this build folder, on the
-released database that it held from the clean-clone run of 6b5b5fa; a
-`make signoff` of both databases from a clean clone has not been run for
-1.1. The ECO keeps hold at the fast corner (0.061 ns, 0.047 in 1.0.1) but
+with its failing case. `make signoff` from a clean clone of commit
+9ab711a in an empty build folder rebuilt both databases and repeated this:
+SIGNOFF PASS for `signoff/pct_evr.toml` (1.0.1, 29 checks) and for
+`signoff/pct_evr_counter_clear.toml` (1.1, 30 checks, `record` 16 of 16
+within 2% of `runs/signoff.csv`), with the same figures as the build
+folder's cc-run4, and every own step passing on both databases (31 steps, 3 h 3 min on 11
+cores). The ECO keeps hold at the fast corner (0.061 ns, 0.047 in 1.0.1) but
 takes 0.026 ns of the shift skew's margin (0.577 ns against 0.6, 0.551 in
 1.0.1), through coupling of its new wires to the scan clock's nets.
 
@@ -40,7 +43,7 @@ gives SIGNOFF PASS (30 checks).
 |---|---|---|---|---|
 | 1.0 | b6ab3ab | flow-run16 with eco-run11 | SIGNOFF PASS; own scripts pass but the insertion delay (3.267 ns against 2.7) | replaced by 1.0.1 |
 | 1.0.1 | 6b5b5fa | flow-run19 with eco-run14 | SIGNOFF PASS, own scripts 15 of 15 (clean clone, `make signoff`) | nothing |
-| 1.1 | 02ba62d | flow-run19 with eco-run14, then the COUNTER_CLEAR ECO cc-run4 | SIGNOFF PASS (30 checks); own scripts pass, both switch corners and the scan shift included (build folder, not a clean clone) | a clean-clone `make signoff` of both databases; shift skew margin down to 0.023 ns |
+| 1.1 | 02ba62d (records 9ab711a) | flow-run19 with eco-run14, then the COUNTER_CLEAR ECO cc-run4 | SIGNOFF PASS (30 checks); own scripts pass, both switch corners and the scan shift included (clean clone of 9ab711a, `make signoff`) | shift skew margin down to 0.023 ns |
 
 The closure runs that led here are recorded in `runs/closure.rst`, the run
 table in `runs/runs.rst`, and the worst path of each mode, check and corner
