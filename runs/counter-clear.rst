@@ -116,14 +116,20 @@ were therefore not seen. The path of the worst miss::
   the same view. The ten nets whose pins changed were routed again with no
   router violation, and the antenna session placed 27 diodes on nine nets.
 
-Two ways were tried before the round and dropped in trials of the first
-session: placement estimates on every net (``estimate_parasitics
+Trials that decided the round's form, none of them a full run: a first
+session with placement estimates on every net (``estimate_parasitics
 -placement``) read setup -3.182 ns after the patch, on released paths that
-the released extraction reads with 0.49 ns or more to spare, so the repair
-would have worked against a view far from sign-off's. Keeping every released
-cell at its size stopped ``insert_buffer`` at a released driver (RSZ-3003);
-the round frees them for the buffers and undoes any resize that does not
-fit its site, as the first session does.
+the released extraction reads with 0.49 ns or more to spare, so that
+repair would have worked against a view far from sign-off's, and it was
+stopped. On cc-run3's routed database, the first repair round stopped with
+a segmentation fault in the global router's net callback at its first
+resize, until it ran inside ``global_route -start_incremental``; its only
+setup move then upsized a released register, which does not fit its site;
+with every released cell kept, ``insert_buffer`` refused a released driver
+(RSZ-3003, and RSZ-3009 in the hold repair of every net). The round now
+keeps released cells for repair_design and setup repair, frees them for
+the capacitance buffers and the hold repair of every net, and undoes any
+resize that does not fit its site, as the first session does.
 
 Sign-off of cc-run3
 -------------------
@@ -209,7 +215,7 @@ only:
 
 The worst setup path in hi is now a released one
 (``g_plane[2].u_hit_ingest.head_data[26]`` to a clock gate of the
-coincidence unit), 0.022 ns worse than in the release; the new event-counter
+coincidence unit), 0.022 ns under the release's worst; the new event-counter
 paths are no longer the worst.
 
 The two margins that the release had to spare: hold at the fast corner rose

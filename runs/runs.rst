@@ -466,6 +466,26 @@ that two antenna rounds after the ECO's route end clean.
      - 0
      - 0 router violations; drc and lvs pass
      - 819,332
+   * - cc-run4 trials (stopped)
+     - before 02ba62d, working tree
+     - three starts of ``make cc-eco`` stopped before antennas: a script error (``getDoNotTouch``), placement estimates on every net (-3.182 ns after the patch, stopped), and a repair round that stopped at RSZ-3009 (it had read the script before the edit that frees released cells for the hold buffers); repair-round trials on a copy of cc-run3's routed database (router callback segfault, RSZ-3003, RSZ-3009)
+     - 
+     - -3.182 (first session's view, placement estimates)
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - 1.0.1 and 1.1, clean clone
+     - 9ab711a
+     - ``make signoff`` in an empty build folder: both databases rebuilt, SIGNOFF PASS for both configurations, 31 own steps pass (3 h 3 min)
+     - 45,119 (1.1)
+     - +0.469 (1.1), +0.491 (1.0.1)
+     - 0
+     - +0.061 (1.1), +0.047 (1.0.1)
+     - 0
+     - 0 router violations; drc and lvs pass
+     - 819,332 (1.1)
 
 The cc runs are recorded in ``counter-clear.rst``.
 

@@ -35,9 +35,10 @@ and shift, and passes every own script with its failing case. CORE's clock
 tree is built by the flow as three levels of fanout eight above the leaves
 (`runs/clock-tree.rst`), which brought the insertion delay from 3.267 ns to
 2.468 ns in hi, within the specification's 2.7 ns. The ECO leaves it as it
-is; its configuration, whose shared settings moved to
-`signoff/pct_evr.common.toml`, was run again on it after that move and
-gives SIGNOFF PASS (30 checks).
+is. Its configuration, whose shared settings moved to
+`signoff/pct_evr.common.toml`, gives SIGNOFF PASS on it in the build
+folder (30 checks, a run made after that move) and in the clean clone of
+9ab711a (29 checks; `lock` was not applicable in that run).
 
 | release | commit | database | verdict | open |
 |---|---|---|---|---|
