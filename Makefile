@@ -31,7 +31,7 @@ CHECKS ?= build
   report-place ci clean-flow scan-shift scan-shift-test check-clocks check-clocks-test \
   check-outline check-outline-test unit-cells cell-kinds xcheck xcheck-test switch-sim-netlist csr-race csr-race-test \
   mux-race mux-race-test cc-synth cc-source cc-eco cc-swept cc-swept-check cc-swept-check-test cc-picture unit-picture mutant-proofs mutant-proofs-test \
-  picture signoff views views-check views-check-test pin-order pin-order-check pin-order-check-test FORCE
+  picture signoff signoff-1.1 released-source views views-check views-check-test pin-order pin-order-check pin-order-check-test FORCE
 
 all: place
 
@@ -45,13 +45,46 @@ update_sum = mkdir -p $(@D); sha256sum $(1) > $@.$$$$.new; if cmp -s $@.$$$$.new
 update_sum_with = mkdir -p $(@D); { sha256sum $(1); echo '$(2)'; } > $@.$$$$.new; \
   if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 
+# SOURCES OF EACH RELEASE
+
+# rtl/ and tb/ hold the newest release. The earlier ones are made from them: 1.1's by
+# copying them, and 1.0.1's from 1.1's by reversing the COUNTER_CLEAR patches, since 1.1 was
+# made as an ECO on 1.0.1's database. A release's sources are rebuilt when the content of
+# their inputs changes.
+CC_WORK       = $(PROJECT)/build/counter_clear
+CC_PATCHES    = eco/counter_clear/rtl.patch eco/counter_clear/tb.patch
+RELEASED_WORK = $(PROJECT)/build/released
+RELEASED_RTL  = $(sort $(wildcard build/released/src/rtl/*.sv))
+
+$(STAMPS)/cc_source.sum: FORCE
+	@$(call update_sum,$(RTL) tb/pct_evr_tb.sv)
+
+$(STAMPS)/cc_source.done: $(STAMPS)/cc_source.sum
+	rm -rf $(CC_WORK)/src && mkdir -p $(CC_WORK)/src
+	cp -r rtl tb $(CC_WORK)/src/
+	touch $@
+
+$(STAMPS)/released_source.sum: $(STAMPS)/cc_source.done FORCE
+	@$(call update_sum,$(STAMPS)/cc_source.sum $(CC_PATCHES))
+
+$(STAMPS)/released_source.done: $(STAMPS)/released_source.sum
+	rm -rf $(RELEASED_WORK)/src && mkdir -p $(RELEASED_WORK)/src
+	cp -r $(CC_WORK)/src/rtl $(CC_WORK)/src/tb $(RELEASED_WORK)/src/
+	patch -s -R -d $(RELEASED_WORK)/src -p1 < eco/counter_clear/rtl.patch
+	patch -s -R -d $(RELEASED_WORK)/src -p1 < eco/counter_clear/tb.patch
+	touch $@
+
+released-source: $(STAMPS)/released_source.done
+cc-source: $(STAMPS)/cc_source.done
+
 # SYNTHESIS
 
-$(STAMPS)/synth.sum: FORCE
-	@$(call update_sum,$(RTL) flow/config.mk $(SDC))
+# The base flow builds release 1.0.1's database from its own sources.
+$(STAMPS)/synth.sum: $(STAMPS)/released_source.done FORCE
+	@$(call update_sum,$(RELEASED_RTL) flow/config.mk $(SDC))
 
 $(STAMPS)/synth.done: $(STAMPS)/synth.sum
-	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	$(ORFS) VERILOG_FILES="$(addprefix $(PROJECT)/,$(RELEASED_RTL))" do-yosys-canonicalize do-yosys do-1_synth
 	touch $@
 
 synth: $(STAMPS)/synth.done
@@ -172,21 +205,10 @@ eco: $(STAMPS)/eco.done
 
 # ECO COUNTER_CLEAR (RELEASE 1.1)
 
-# The change is a patch to a copy of the RTL. Its synthesis, with the released settings,
-# is the ECO's files.synth, and flow/counter_clear.tcl copies the cones that changed into
-# the released database, in the flow variant counter_clear.
-CC_WORK    = $(PROJECT)/build/counter_clear
+# The change is eco/counter_clear/rtl.patch on 1.0.1's RTL, which gives 1.1's sources. Their
+# synthesis, with the released settings, is the ECO's files.synth, and flow/counter_clear.tcl
+# copies the cones that changed into the released database, in the flow variant counter_clear.
 CC_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/pct_evr/counter_clear
-CC_PATCHES = eco/counter_clear/rtl.patch
-
-$(STAMPS)/cc_source.sum: FORCE
-	@$(call update_sum,$(RTL) $(CC_PATCHES))
-
-$(STAMPS)/cc_source.done: $(STAMPS)/cc_source.sum
-	rm -rf $(CC_WORK)/src && mkdir -p $(CC_WORK)/src
-	cp -r rtl $(CC_WORK)/src/
-	patch -s -d $(CC_WORK)/src -p1 < eco/counter_clear/rtl.patch
-	touch $@
 
 $(STAMPS)/cc_synth.sum: $(STAMPS)/cc_source.done FORCE
 	@$(call update_sum,$(STAMPS)/cc_source.sum flow/config.mk $(SDC))
@@ -272,11 +294,6 @@ cc-swept-check-test: $(STAMPS)/counter_clear.done
 	fi
 	@grep '^+ ' $(CC_WORK)/swept_short.log
 	@echo "swept list check rejected the short list"
-
-# The patched bench, beside the patched RTL, for the ECO's sign-off configuration
-cc-source: $(STAMPS)/cc_source.done
-	rm -rf $(CC_WORK)/src/tb && cp -r tb $(CC_WORK)/src/
-	patch -s -d $(CC_WORK)/src -p1 < eco/counter_clear/tb.patch
 
 # SCAN
 
@@ -481,9 +498,13 @@ pin-order-check-test: $(FINAL_DONE)
 
 # SIGN-OFF
 
-# Everything from a clean checkout to GDS, then the sign-off command and the own scripts.
-signoff: $(FINAL_DONE) $(STAMPS)/counter_clear.done cc-source
+# Release 1.1 and 1.0.1, the release it was made from: both databases from a clean
+# checkout to GDS, then the sign-off command and the own scripts on each.
+signoff-1.1: $(FINAL_DONE) $(STAMPS)/counter_clear.done released-source cc-source
 	scripts/signoff.sh
+
+# The newest release
+signoff: signoff-1.1
 
 # CHECKS
 

@@ -102,7 +102,7 @@
       "+test=clear",
       "+test=age",
       "+test=apb",
-      "+test=passthrough",
+      "+test=passthrough +then=counter_clear",
       "+test=edges",
       "+test=switch",
       "+test=presetn_stopped"

@@ -20,6 +20,8 @@ module binner (
   output logic        loop_idle,
   output logic [15:0] history_count,
   output logic [15:0] rejected_count,
+  input  logic        clear_history,
+  input  logic        clear_rejected,
   input  logic        port_hold,
   output logic        hist_valid,
   input  logic        hist_ready,
@@ -129,10 +131,14 @@ module binner (
     end else begin
       phase <= ~phase;
       credit_return <= pop;
-      if (pop_accept & ~&history_count) begin
+      if (clear_history) begin
+        history_count <= '0;
+      end else if (pop_accept & ~&history_count) begin
         history_count <= history_count + 1'b1;
       end
-      if (pop & ~head_accept & ~&rejected_count) begin
+      if (clear_rejected) begin
+        rejected_count <= '0;
+      end else if (pop & ~head_accept & ~&rejected_count) begin
         rejected_count <= rejected_count + 1'b1;
       end
     end

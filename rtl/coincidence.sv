@@ -25,6 +25,7 @@ module coincidence
   output logic [11:0]   lookup_energy,
   input  logic          credit_return,
   output logic          idle,
+  input  logic [3:0]    counter_clear,    // stray, extra, incomplete, total
   output logic [15:0]   stray_count,
   output logic [15:0]   extra_count,
   output logic [15:0]   incomplete_count,
@@ -342,10 +343,10 @@ module coincidence
       stray_step       <= count_ones(stray_hits);
       extra_step       <= count_ones(extra_hits);
       incomplete_step  <= closing && !complete;
-      stray_count      <= saturating_add(stray_count, stray_step);
-      extra_count      <= saturating_add(extra_count, extra_step);
-      incomplete_count <= saturating_add(incomplete_count, {2'd0, incomplete_step});
-      event_total      <= saturating_add(event_total, {2'd0, lookup_valid});
+      stray_count      <= counter_clear[0] ? '0 : saturating_add(stray_count, stray_step);
+      extra_count      <= counter_clear[1] ? '0 : saturating_add(extra_count, extra_step);
+      incomplete_count <= counter_clear[2] ? '0 : saturating_add(incomplete_count, {2'd0, incomplete_step});
+      event_total      <= counter_clear[3] ? '0 : saturating_add(event_total, {2'd0, lookup_valid});
     end
   end
 

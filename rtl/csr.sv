@@ -34,7 +34,8 @@ module csr (
   input  logic             mode_lo,
   input  logic             port_hold,
   input  logic             change_refused,
-  input  logic [16*17-1:0] counters
+  input  logic [16*17-1:0] counters,
+  output logic [15:0]      counter_clear
 );
 
   // REGISTER MAP
@@ -50,9 +51,10 @@ module csr (
   localparam logic [9:0]  WORD_ERROR      = 10'h008;
   localparam logic [9:0]  WORD_TABLE_ADDR = 10'h009;
   localparam logic [9:0]  WORD_TABLE_DATA = 10'h00A;
+  localparam logic [9:0]  WORD_CLEAR      = 10'h00B;
   localparam logic [5:0]  COUNTER_BLOCK   = 6'h01;    // words 0x010 to 0x01F
 
-  localparam logic [31:0] ID_VALUE        = 32'h50C7_E001;
+  localparam logic [31:0] ID_VALUE        = 32'h50C7_E011;
 
   // An acknowledge stays low for at least this many cycles, so that the
   // bridge always sees it fall between two accesses, even at 10 ns.
@@ -108,6 +110,9 @@ module csr (
                                     || word == WORD_TIMEOUT
                                     || word == WORD_CUT
                                     || word == WORD_LEVER);
+
+  // Each counter whose bit is set is cleared at the perform edge.
+  assign counter_clear = perform_write && word == WORD_CLEAR ? request_wdata[15:0] : '0;
 
   // READ MUX
 

@@ -9,6 +9,8 @@ module hit_ingest (
   output logic        head_valid,
   output logic [31:0] head_data,
   input  logic        head_pop,
+  input  logic        clear_overflow,
+  input  logic        clear_aged,
   output logic [15:0] overflow_count,
   output logic [15:0] aged_count
 );
@@ -203,11 +205,15 @@ module hit_ingest (
       overflow_count <= '0;
       aged_count     <= '0;
     end else begin
-      if (pin_valid && full && overflow_count != 16'hFFFF) begin
+      if (clear_overflow) begin
+        overflow_count <= '0;
+      end else if (pin_valid && full && overflow_count != 16'hFFFF) begin
         overflow_count <= overflow_count + 16'd1;
       end
 
-      if (head_aged && aged_count != 16'hFFFF) begin
+      if (clear_aged) begin
+        aged_count <= '0;
+      end else if (head_aged && aged_count != 16'hFFFF) begin
         aged_count <= aged_count + 16'd1;
       end
     end

@@ -178,6 +178,7 @@ module pct_evr #(
   logic [3:0]   hit_pop;
   logic [63:0]  hit_overflow_count;
   logic [63:0]  hit_aged_count;
+  logic [15:0]  counter_clear;    // bit k clears counter k
 
   assign hit_valid = {hit3_valid, hit2_valid, hit1_valid, hit0_valid};
   assign hit_data  = {hit3_data, hit2_data, hit1_data, hit0_data};
@@ -202,6 +203,8 @@ module pct_evr #(
       .head_valid     (hit_head_valid[p]),
       .head_data      (hit_head_data[32*p +: 32]),
       .head_pop       (hit_pop[p]),
+      .clear_overflow (counter_clear[p]),
+      .clear_aged     (counter_clear[5+p]),
       .overflow_count (hit_overflow_count[16*p +: 16]),
       .aged_count     (hit_aged_count[16*p +: 16])
     );
@@ -229,6 +232,8 @@ module pct_evr #(
     .next_valid     (range_next_valid),
     .next_data      (range_next_data),
     .head_pop       (range_pop),
+    .clear_overflow (counter_clear[4]),
+    .clear_aged     (counter_clear[9]),
     .overflow_count (range_overflow_count),
     .aged_count     (range_aged_count)
   );
@@ -281,6 +286,7 @@ module pct_evr #(
     .lookup_energy    (lookup_energy),
     .credit_return    (credit_return),
     .idle             (coincidence_idle),
+    .counter_clear    (counter_clear[13:10]),
     .stray_count      (stray_count),
     .extra_count      (extra_count),
     .incomplete_count (incomplete_count),
@@ -381,6 +387,8 @@ module pct_evr #(
     .loop_idle        (loop_idle),
     .history_count    (history_count),
     .rejected_count   (rejected_count),
+    .clear_history    (counter_clear[14]),
+    .clear_rejected   (counter_clear[15]),
     .port_hold        (port_hold),
     .hist_valid       (hist_valid),
     .hist_ready       (hist_ready),
@@ -472,7 +480,8 @@ module pct_evr #(
     .mode_lo           (mode_lo),
     .port_hold         (port_hold),
     .change_refused    (change_refused),
-    .counters          (counters)
+    .counters          (counters),
+    .counter_clear     (counter_clear)
   );
 
   // PASS-THROUGH

@@ -11,6 +11,8 @@ module range_fifo (
   output logic        next_valid,
   output logic [24:0] next_data,
   input  logic        head_pop,
+  input  logic        clear_overflow,
+  input  logic        clear_aged,
   output logic [15:0] overflow_count,
   output logic [15:0] aged_count
 );
@@ -156,11 +158,15 @@ module range_fifo (
       overflow_count <= '0;
       aged_count     <= '0;
     end else begin
-      if (pin_valid && word_count == 5'd16 && overflow_count != 16'hFFFF) begin
+      if (clear_overflow) begin
+        overflow_count <= '0;
+      end else if (pin_valid && word_count == 5'd16 && overflow_count != 16'hFFFF) begin
         overflow_count <= overflow_count + 16'd1;
       end
 
-      if (head_aged && aged_count != 16'hFFFF) begin
+      if (clear_aged) begin
+        aged_count <= '0;
+      end else if (head_aged && aged_count != 16'hFFFF) begin
         aged_count <= aged_count + 16'd1;
       end
     end

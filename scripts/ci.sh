@@ -14,12 +14,13 @@ signoff_step() {
   grep -q '"verdict"' "$out/report.json" || return 1
 }
 
-# FUNCTION
-step function signoff_step pct_evr build/signoff/ci-function --only lock,design,bench,coverage,mutants
+# FUNCTION OF THE NEWEST RELEASE
+step function signoff_step pct_evr_lp build/signoff/ci-function --only lock,design,bench,coverage,mutants
 
-# RELEASE 1.1: COUNTER_CLEAR, on the patched RTL and bench
-step cc-source make cc-source
+# RELEASES 1.1 AND 1.0.1, ON SOURCES MADE FROM THE NEWEST
+step release-sources make released-source
 step cc-function signoff_step pct_evr_counter_clear build/signoff/ci-counter-clear --only lock,design,bench
+step released-function signoff_step pct_evr build/signoff/ci-released --only lock,design,bench
 
 # CLOCK SWITCH
 step switch make switch-sim

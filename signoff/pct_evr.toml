@@ -1,5 +1,5 @@
 include = ["signoff/pct_evr.limits.toml", "signoff/pct_evr.common.toml"]
-design = "design.json"
+design = "release/1.0.1/design.json"
 
 # The variant judged: eco, the ECO on the routed database; base, the routed database
 # itself (-D variant=base).
