@@ -3,15 +3,24 @@ SHELL := /bin/bash
 
 PROJECT   := $(CURDIR)
 FLOW_WORK ?= $(PROJECT)/build/flow
-RESULTS   := $(FLOW_WORK)/results/ihp-sg13g2/pct_evr/base
 STAMPS    ?= $(FLOW_WORK)/stamps
 
+# The stages below build one flow variant: base builds release 1.0.1's database from its own
+# sources and eco repairs it; lp (make lp) builds release 1.2's from rtl/ with flow/lp.mk, and
+# lp_eco repairs that.
+export FLOW_VARIANT ?= base
+LP          = $(filter lp,$(FLOW_VARIANT))
+FLOW_CONFIG = $(if $(LP),flow/lp.mk,flow/config.mk)
+STAGE       = $(STAMPS)/$(if $(LP),lp_)
+ECO_VARIANT = $(if $(LP),lp_eco,eco)
+RESULTS     = $(FLOW_WORK)/results/ihp-sg13g2/pct_evr/$(FLOW_VARIANT)
+
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(PROJECT)/flow/config.mk WORK_HOME=$(FLOW_WORK)
+  DESIGN_CONFIG=$(PROJECT)/$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK)
 
 OPENROAD = openroad -no_init -no_splash -threads 8 -exit
 
-CONFIG = signoff/pct_evr.toml
+CONFIG = signoff/pct_evr$(if $(LP),_lp).toml
 RTL    = $(sort $(wildcard rtl/*.sv))
 SDC    = constraints/pct_evr_hi.sdc
 PLACED = $(RESULTS)/3_place.odb
@@ -27,7 +36,7 @@ export FINAL_RESULTS = $(FINAL)
 # Where the own scripts write what they find on that database
 CHECKS ?= build
 
-.PHONY: all synth floorplan place cts grt route final eco ci-flow ci-flow-test early check-floorplan check-floorplan-test switch-sim switch-sim-test \
+.PHONY: all lp spare-plan synth floorplan place cts grt route final eco ci-flow ci-flow-test early check-floorplan check-floorplan-test switch-sim switch-sim-test \
   report-place ci clean-flow scan-shift scan-shift-test check-clocks check-clocks-test \
   check-outline check-outline-test unit-cells cell-kinds xcheck xcheck-test switch-sim-netlist csr-race csr-race-test \
   mux-race mux-race-test cc-synth cc-source cc-eco cc-swept cc-swept-check cc-swept-check-test cc-picture unit-picture mutant-proofs mutant-proofs-test \
@@ -79,28 +88,31 @@ cc-source: $(STAMPS)/cc_source.done
 
 # SYNTHESIS
 
-# The base flow builds release 1.0.1's database from its own sources.
-$(STAMPS)/synth.sum: $(STAMPS)/released_source.done FORCE
-	@$(call update_sum,$(RELEASED_RTL) flow/config.mk $(SDC))
+# The base variant synthesizes release 1.0.1's sources, lp the newest.
+SYNTH_RTL = $(if $(LP),$(RTL),$(RELEASED_RTL))
+FLOW_CONFIGS = $(sort flow/config.mk $(FLOW_CONFIG))
 
-$(STAMPS)/synth.done: $(STAMPS)/synth.sum
-	$(ORFS) VERILOG_FILES="$(addprefix $(PROJECT)/,$(RELEASED_RTL))" do-yosys-canonicalize do-yosys do-1_synth
+$(STAGE)synth.sum: $(STAMPS)/released_source.done FORCE
+	@$(call update_sum,$(SYNTH_RTL) $(FLOW_CONFIGS) $(SDC))
+
+$(STAGE)synth.done: $(STAGE)synth.sum
+	$(ORFS) VERILOG_FILES="$(addprefix $(PROJECT)/,$(SYNTH_RTL))" do-yosys-canonicalize do-yosys do-1_synth
 	touch $@
 
-synth: $(STAMPS)/synth.done
+synth: $(STAGE)synth.done
 
 # FLOORPLAN
 
 FLOORPLAN_SCRIPTS = flow/setup.tcl flow/tracks.tcl flow/routing.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl
 
-$(STAMPS)/floorplan.sum: $(STAMPS)/synth.done FORCE
-	@$(call update_sum,$(RESULTS)/1_2_yosys.v flow/config.mk $(SDC) $(FLOORPLAN_SCRIPTS))
+$(STAGE)floorplan.sum: $(STAGE)synth.done FORCE
+	@$(call update_sum,$(RESULTS)/1_2_yosys.v $(FLOW_CONFIGS) $(SDC) $(FLOORPLAN_SCRIPTS))
 
-$(STAMPS)/floorplan.done: $(STAMPS)/floorplan.sum
+$(STAGE)floorplan.done: $(STAGE)floorplan.sum
 	$(ORFS) do-floorplan
 	touch $@
 
-floorplan: $(STAMPS)/floorplan.done
+floorplan: $(STAGE)floorplan.done
 
 # PLACEMENT
 
@@ -108,44 +120,44 @@ floorplan: $(STAMPS)/floorplan.done
 # that the checks see a legal placement.
 
 PLACE_SCRIPTS = flow/place.tcl flow/scan.tcl flow/connect.tcl flow/pre_resize.tcl flow/post_resize.tcl \
-  flow/repair_common.tcl flow/rc.tcl
+  flow/repair_common.tcl flow/rc.tcl $(if $(LP),flow/lp_place.tcl flow/spares.tcl flow/spare_plan.txt)
 
-$(STAMPS)/place.sum: $(STAMPS)/floorplan.done FORCE
-	@$(call update_sum,$(STAMPS)/floorplan.sum $(PLACE_SCRIPTS))
+$(STAGE)place.sum: $(STAGE)floorplan.done FORCE
+	@$(call update_sum,$(STAGE)floorplan.sum $(PLACE_SCRIPTS))
 
-$(STAMPS)/place.done: $(STAMPS)/place.sum
+$(STAGE)place.done: $(STAGE)place.sum
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp \
 	  do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	touch $@
 
-place: $(STAMPS)/place.done
+place: $(STAGE)place.done
 
 # CLOCK TREE
 
-$(STAMPS)/cts.sum: $(STAMPS)/place.done FORCE
-	@$(call update_sum,$(STAMPS)/place.sum flow/pre_cts.tcl flow/clock_trunk.tcl flow/gate_clone.tcl flow/clock_leaves.tcl flow/core_tree.tcl flow/repair_common.tcl flow/cts.tcl flow/scan_clock_pads.tcl constraints/pct_evr_hi.sdc)
+$(STAGE)cts.sum: $(STAGE)place.done FORCE
+	@$(call update_sum,$(STAGE)place.sum flow/pre_cts.tcl flow/clock_trunk.tcl flow/gate_clone.tcl flow/clock_leaves.tcl flow/core_tree.tcl flow/repair_common.tcl flow/cts.tcl flow/scan_clock_pads.tcl constraints/pct_evr_hi.sdc)
 
-$(STAMPS)/cts.done: $(STAMPS)/cts.sum
+$(STAGE)cts.done: $(STAGE)cts.sum
 	$(ORFS) do-4_1_cts do-4_cts
 	touch $@
 
-cts: $(STAMPS)/cts.done
+cts: $(STAGE)cts.done
 
 # GLOBAL ROUTE
 
 # Then hold in shift, in a session of its own with the shift SDC (flow/hold_shift.tcl).
 HOLD_SHIFT_SETTINGS = HOLD_SHIFT_SDC=$(PROJECT)/constraints/pct_evr_shift.sdc HOLD_SHIFT_MARGIN=0.05
 
-$(STAMPS)/grt.sum: $(STAMPS)/cts.done FORCE
-	@$(call update_sum_with,$(STAMPS)/cts.sum flow/routing.tcl flow/pre_grt.tcl flow/hold_shift.tcl \
+$(STAGE)grt.sum: $(STAGE)cts.done FORCE
+	@$(call update_sum_with,$(STAGE)cts.sum flow/routing.tcl flow/pre_grt.tcl flow/hold_shift.tcl \
 	  flow/eco_common.tcl constraints/pct_evr_shift.sdc,$(HOLD_SHIFT_SETTINGS))
 
-$(STAMPS)/grt.done: $(STAMPS)/grt.sum
+$(STAGE)grt.done: $(STAGE)grt.sum
 	$(ORFS) do-5_1_grt
 	$(ORFS) RUN_LOG_NAME_STEM=5_1_hold_shift $(HOLD_SHIFT_SETTINGS) run RUN_SCRIPT=$(PROJECT)/flow/hold_shift.tcl
 	touch $@
 
-grt: $(STAMPS)/grt.done
+grt: $(STAGE)grt.done
 
 # DETAILED ROUTE
 
@@ -156,26 +168,26 @@ grt: $(STAMPS)/grt.done
 # an hour) had come with scan_en unbuffered. The settings go into the stage's hash.
 ROUTE_SETTINGS = PRE_DETAIL_ROUTE_TCL=$(PROJECT)/flow/pre_drt.tcl DETAILED_ROUTE_END_ITERATION=30
 
-$(STAMPS)/route.sum: $(STAMPS)/grt.done FORCE
-	@$(call update_sum_with,$(STAMPS)/grt.sum flow/pre_drt.tcl,$(ROUTE_SETTINGS))
+$(STAGE)route.sum: $(STAGE)grt.done FORCE
+	@$(call update_sum_with,$(STAGE)grt.sum flow/pre_drt.tcl,$(ROUTE_SETTINGS))
 
-$(STAMPS)/route.done: $(STAMPS)/route.sum
+$(STAGE)route.done: $(STAGE)route.sum
 	$(ROUTE_SETTINGS) $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
-route: $(STAMPS)/route.done
+route: $(STAGE)route.done
 
 # FINAL DATABASE AND GDS
 
-$(STAMPS)/final.sum: $(STAMPS)/route.done FORCE
-	@$(call update_sum,$(STAMPS)/route.sum flow/final.tcl flow/cut_resistances.tcl)
+$(STAGE)final.sum: $(STAGE)route.done FORCE
+	@$(call update_sum,$(STAGE)route.sum flow/final.tcl flow/cut_resistances.tcl)
 
-$(STAMPS)/final.done: $(STAMPS)/final.sum
+$(STAGE)final.done: $(STAGE)final.sum
 	$(ORFS) do-finish
 	$(ORFS) do-gds
 	touch $@
 
-final: $(STAMPS)/final.done
+final: $(STAGE)final.done
 
 # ECO ON THE ROUTED DATABASE
 
@@ -184,24 +196,37 @@ final: $(STAMPS)/final.done
 # and hold in hi; flow/eco_route.tcl repairs hold in shift and routes the changed
 # nets again. Then the eco variant's final reports and GDS. The settings go into the
 # stage's hash with its scripts.
-ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/pct_evr/eco
-ECO_SETTINGS = ECO_INPUT=base ECO_RC_SCALE=1.12 ECO_HOLD_MARGIN=0.1 \
+ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/pct_evr/$(ECO_VARIANT)
+ECO_SETTINGS = ECO_INPUT=$(FLOW_VARIANT) ECO_RC_SCALE=1.12 ECO_HOLD_MARGIN=0.1 \
   ECO_SHIFT_SDC=$(PROJECT)/constraints/pct_evr_shift.sdc
 ECO_SCRIPTS = flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_common.tcl flow/repair_common.tcl \
   flow/cut_resistances.tcl flow/routing.tcl constraints/pct_evr_shift.sdc
 
-$(STAMPS)/eco.sum: $(STAMPS)/final.done FORCE
-	@$(call update_sum_with,$(STAMPS)/route.sum $(ECO_SCRIPTS),$(ECO_SETTINGS))
+$(STAGE)eco.sum: $(STAGE)final.done FORCE
+	@$(call update_sum_with,$(STAGE)route.sum $(ECO_SCRIPTS),$(ECO_SETTINGS))
 
-$(STAMPS)/eco.done: $(STAMPS)/eco.sum
-	mkdir -p $(ECO_RESULTS) $(FLOW_WORK)/logs/ihp-sg13g2/pct_evr/eco $(FLOW_WORK)/reports/ihp-sg13g2/pct_evr/eco
-	$(ORFS) FLOW_VARIANT=eco RUN_LOG_NAME_STEM=6_0_eco_extract $(ECO_SETTINGS) run RUN_SCRIPT=$(PROJECT)/flow/eco_extract.tcl
-	$(ORFS) FLOW_VARIANT=eco RUN_LOG_NAME_STEM=6_0_eco $(ECO_SETTINGS) run RUN_SCRIPT=$(PROJECT)/flow/eco.tcl
-	$(ORFS) FLOW_VARIANT=eco RUN_LOG_NAME_STEM=6_0_eco_route $(ECO_SETTINGS) run RUN_SCRIPT=$(PROJECT)/flow/eco_route.tcl
-	$(ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
+$(STAGE)eco.done: $(STAGE)eco.sum
+	mkdir -p $(ECO_RESULTS) $(FLOW_WORK)/logs/ihp-sg13g2/pct_evr/$(ECO_VARIANT) $(FLOW_WORK)/reports/ihp-sg13g2/pct_evr/$(ECO_VARIANT)
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) RUN_LOG_NAME_STEM=6_0_eco_extract $(ECO_SETTINGS) run RUN_SCRIPT=$(PROJECT)/flow/eco_extract.tcl
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) RUN_LOG_NAME_STEM=6_0_eco $(ECO_SETTINGS) run RUN_SCRIPT=$(PROJECT)/flow/eco.tcl
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) RUN_LOG_NAME_STEM=6_0_eco_route $(ECO_SETTINGS) run RUN_SCRIPT=$(PROJECT)/flow/eco_route.tcl
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_final.sdc do-6_report do-gds
 	touch $@
 
-eco: $(STAMPS)/eco.done
+eco: $(STAGE)eco.done
+
+# RELEASE 1.2
+
+# The same stages in the lp variant, to the repaired database lp_eco
+lp:
+	$(MAKE) --no-print-directory eco FLOW_VARIANT=lp
+
+# The centres of the spare clusters, from the standard-cell area of release 1.1's database
+SPARE_CLUSTERS = 36
+
+spare-plan: $(STAMPS)/counter_clear.done
+	SPARE_PLAN_DB=$(CC_RESULTS)/6_final.odb SPARE_PLAN_OUT=flow/spare_plan.txt SPARE_CLUSTERS=$(SPARE_CLUSTERS) \
+	  $(OPENROAD) scripts/spare_plan.tcl
 
 # ECO COUNTER_CLEAR (RELEASE 1.1)
 
@@ -297,23 +322,24 @@ cc-swept-check-test: $(STAMPS)/counter_clear.done
 
 # SCAN
 
-SCAN_CHAINS = $(FLOW_WORK)/reports/ihp-sg13g2/pct_evr/base/scan_chains.rpt
+SCAN_CHAINS = $(FLOW_WORK)/reports/ihp-sg13g2/pct_evr/$(FLOW_VARIANT)/scan_chains.rpt
+SCAN_DIR    = build/scan$(if $(LP),/lp)
 
-build/scan/pct_evr_place.v: $(STAMPS)/place.done
+$(SCAN_DIR)/pct_evr_place.v: $(STAGE)place.done
 	mkdir -p $(@D)
 	SCAN_DB=$(PLACED) SCAN_NETLIST=$@ $(OPENROAD) tests/scan/write_netlist.tcl
 
-scan-shift: build/scan/pct_evr_place.v
-	scripts/scan_shift.sh $< $(SCAN_CHAINS)
+scan-shift: $(SCAN_DIR)/pct_evr_place.v
+	SCAN_WORK=$(SCAN_DIR) scripts/scan_shift.sh $< $(SCAN_CHAINS)
 
 # The scan shift simulation must fail on a chain that lost its last link.
-scan-shift-test: build/scan/pct_evr_place.v
-	tclsh tests/cases/scan_bad_link.tcl $< build/scan/pct_evr_bad.v
-	@if SCAN_WORK=build/scan/bad scripts/scan_shift.sh build/scan/pct_evr_bad.v $(SCAN_CHAINS) \
-	    > build/scan/bad.log 2>&1; then \
+scan-shift-test: $(SCAN_DIR)/pct_evr_place.v
+	tclsh tests/cases/scan_bad_link.tcl $< $(SCAN_DIR)/pct_evr_bad.v
+	@if SCAN_WORK=$(SCAN_DIR)/bad scripts/scan_shift.sh $(SCAN_DIR)/pct_evr_bad.v $(SCAN_CHAINS) \
+	    > $(SCAN_DIR)/bad.log 2>&1; then \
 	  echo "scan shift passed a broken chain"; exit 1; \
 	fi
-	@grep -m 3 'expected\|SCAN FAIL' build/scan/bad.log
+	@grep -m 3 'expected\|SCAN FAIL' $(SCAN_DIR)/bad.log
 	@echo "scan shift rejected the broken chain"
 
 # CELLS BY UNIT
@@ -371,8 +397,8 @@ check-outline-test: $(FINAL_DONE)
 NETLIST ?= $(FINAL)/6_final.v
 
 # ID of the database's release, for the four-state check and the switch simulation:
-# 1.1 is the counter_clear variant.
-export XCHECK_ID = $(if $(filter counter_clear,$(FINAL_VARIANT)),50C7E011,50C7E001)
+# 1.1 (the counter_clear variant) and 1.2 (lp_eco) read the same.
+export XCHECK_ID = $(if $(filter counter_clear lp_eco,$(FINAL_VARIANT)),50C7E011,50C7E001)
 
 xcheck:
 	scripts/xcheck.sh $(NETLIST) $(CHECKS)/xcheck
@@ -501,10 +527,12 @@ pin-order-check-test: $(FINAL_DONE)
 # Release 1.1 and 1.0.1, the release it was made from: both databases from a clean
 # checkout to GDS, then the sign-off command and the own scripts on each.
 signoff-1.1: $(FINAL_DONE) $(STAMPS)/counter_clear.done released-source cc-source
-	scripts/signoff.sh
+	scripts/signoff.sh 1.1
 
-# The newest release
-signoff: signoff-1.1
+# The newest release, 1.2: its database from a clean checkout, the sign-off command and the
+# own scripts.
+signoff: lp
+	scripts/signoff.sh 1.2
 
 # CHECKS
 
@@ -523,7 +551,7 @@ ci-flow-test: place
 	@echo "check_flow rejected the uncut loop"
 
 early: place
-	signoff run $(CONFIG) --early $(PLACED) --out build/signoff/pct_evr.early
+	signoff run $(CONFIG) --early $(PLACED) --out build/signoff/$(basename $(notdir $(CONFIG))).early
 
 check-floorplan: place
 	$(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee build/check_floorplan.log

@@ -9,8 +9,8 @@
 # is within 0.05 ns of the gate's (0.15 to 0.24 ns).
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set leaf_fanout 4
-set leaf_span [expr {40 * $dbu}]
+set leaf_fanout [expr {[info exists ::env(CLOCK_LEAF_FANOUT)] ? $::env(CLOCK_LEAF_FANOUT) : 4}]
+set leaf_span [expr {([info exists ::env(CLOCK_LEAF_SPAN)] ? $::env(CLOCK_LEAF_SPAN) : 40) * $dbu}]
 set leaf_master [[ord::get_db] findMaster sg13g2_buf_4]
 
 proc clock_sink {iterm} {

@@ -38,7 +38,8 @@ step csr-race-bad make csr-race-test
 step mutant-proofs make mutant-proofs
 step mutant-proofs-bad make mutant-proofs-test
 
-# FLOW THROUGH PLACEMENT
+# FLOW THROUGH PLACEMENT, OF THE NEWEST RELEASE
+export FLOW_VARIANT=lp
 step flow make ci-flow
 step flow-bad make ci-flow-test
 step floorplan make check-floorplan

@@ -2,25 +2,31 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
+# signoff.sh [1.2|1.1]
 # Every step runs, whatever the one before it gave; the script fails if any step failed.
-reports=build/flow/reports/ihp-sg13g2/pct_evr/base
 step_logs=build/signoff/steps
 source scripts/steps.sh
 
-# Release 1.0.1 is the released database (the eco variant, or FINAL_VARIANT), judged by
-# signoff/pct_evr.toml; release 1.1 is the COUNTER_CLEAR ECO on it, judged by
-# signoff/pct_evr_counter_clear.toml. Each gets the sign-off command and the own scripts,
-# with the own scripts' outputs in a folder of its own.
+# Release 1.2 is the lp_eco database, judged by signoff/pct_evr_lp.toml. Release 1.0.1 is
+# the released database (the eco variant, or FINAL_VARIANT), judged by signoff/pct_evr.toml,
+# and release 1.1 is the COUNTER_CLEAR ECO on it, judged by signoff/pct_evr_counter_clear.toml.
+# Each database gets the sign-off command and the own scripts, with the own scripts' outputs
+# in a folder of its own. A database's flow variant gives its placement and scan chains.
+release=${1:-1.2}
 released=${FINAL_VARIANT:-eco}
-databases="$released:pct_evr:build counter_clear:pct_evr_counter_clear:build/checks/counter_clear"
+case $release in
+  1.2) databases="lp_eco:pct_evr_lp:build/checks/lp:lp" ;;
+  1.1) databases="$released:pct_evr:build:base counter_clear:pct_evr_counter_clear:build/checks/counter_clear:base" ;;
+  *) echo "signoff.sh: no release $release"; exit 2 ;;
+esac
 
 # The switch simulations take longest, so they run beside the other steps, each with a
 # log of its own that its step shows at the end.
 declare -A switch_jobs
 for database in $databases; do
-  IFS=: read -r variant config checks <<< "$database"
+  IFS=: read -r variant config checks flow <<< "$database"
   mkdir -p "build/signoff/steps/$variant"
-  FINAL_VARIANT=$variant CHECKS=$checks make switch-sim-netlist > "build/signoff/steps/$variant/switch-netlist-run.log" 2>&1 &
+  FLOW_VARIANT=$flow FINAL_VARIANT=$variant CHECKS=$checks make switch-sim-netlist > "build/signoff/steps/$variant/switch-netlist-run.log" 2>&1 &
   switch_jobs[$variant]=$!
 done
 
@@ -32,9 +38,10 @@ switch_result() {
 }
 
 for database in $databases; do
-  IFS=: read -r variant config checks <<< "$database"
-  export FINAL_VARIANT=$variant CHECKS=$checks
+  IFS=: read -r variant config checks flow <<< "$database"
+  export FLOW_VARIANT=$flow FINAL_VARIANT=$variant CHECKS=$checks
   results=build/flow/results/ihp-sg13g2/pct_evr/$variant
+  reports=build/flow/reports/ihp-sg13g2/pct_evr/$flow
   step_logs=build/signoff/steps/$variant
   echo "== database $variant, $config"
 
@@ -48,8 +55,8 @@ for database in $databases; do
 
   # OWN SCRIPTS
   step scan-shift env SCAN_WORK="$checks/scan" scripts/scan_shift.sh "$results/6_final.v" "$reports/scan_chains.rpt"
-  # The failing case breaks a chain of the placed netlist, which both databases share.
-  if [ "$variant" = "$released" ]; then
+  # The failing case breaks a chain of the placed netlist, which 1.0.1 and 1.1 share.
+  if [ "$variant" != counter_clear ]; then
     step scan-shift-bad make scan-shift-test
   fi
   step xcheck make xcheck

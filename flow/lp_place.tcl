@@ -1,0 +1,2 @@
+source [file dirname [info script]]/place.tcl
+source [file dirname [info script]]/spares.tcl
