@@ -56,21 +56,23 @@ update_sum_with = mkdir -p $(@D); { sha256sum $(1); echo '$(2)'; } > $@.$$$$.new
 
 # SOURCES OF EACH RELEASE
 
-# rtl/ and tb/ hold the newest release. The earlier ones are made from them: 1.1's by
-# copying them, and 1.0.1's from 1.1's by reversing the COUNTER_CLEAR patches, since 1.1 was
-# made as an ECO on 1.0.1's database. A release's sources are rebuilt when the content of
-# their inputs changes.
+# rtl/ and tb/ hold the newest release, 1.2. The earlier ones are made from them: 1.1's by
+# reversing release/1.2/rtl.patch (1.2's change to 1.1's RTL; the testbench is the same), and
+# 1.0.1's from 1.1's by reversing the COUNTER_CLEAR patches, since 1.1 was made as an ECO on
+# 1.0.1's database. A release's sources are rebuilt when the content of their inputs changes.
 CC_WORK       = $(PROJECT)/build/counter_clear
+LP_PATCH      = release/1.2/rtl.patch
 CC_PATCHES    = eco/counter_clear/rtl.patch eco/counter_clear/tb.patch
 RELEASED_WORK = $(PROJECT)/build/released
 RELEASED_RTL  = $(sort $(wildcard build/released/src/rtl/*.sv))
 
 $(STAMPS)/cc_source.sum: FORCE
-	@$(call update_sum,$(RTL) tb/pct_evr_tb.sv)
+	@$(call update_sum,$(RTL) tb/pct_evr_tb.sv $(LP_PATCH))
 
 $(STAMPS)/cc_source.done: $(STAMPS)/cc_source.sum
 	rm -rf $(CC_WORK)/src && mkdir -p $(CC_WORK)/src
 	cp -r rtl tb $(CC_WORK)/src/
+	patch -s -R -d $(CC_WORK)/src -p1 < $(LP_PATCH)
 	touch $@
 
 $(STAMPS)/released_source.sum: $(STAMPS)/cc_source.done FORCE

@@ -653,6 +653,13 @@ Every register lives in the CORE domain and is reset by ``rst_n``.
 ``COUNTER_CLEAR``. Software uses ``COUNTER_CLEAR`` only when ``ID`` reads
 0x50C7_E011.
 
+Release 1.2 has 1.1's register map and function at lower power, and ``ID``
+reads 0x50C7_E011 there too. A new value would tell the two layouts apart,
+but the testbench, which is locked for release 1.2, checks ``ID`` against
+0x50C7_E011 in every run, so 1.2 keeps it. Software cannot tell 1.2 from
+1.1 by ``ID``, and does not need to, since the two behave the same at every port
+and register.
+
 .. list-table:: STATUS bits
    :header-rows: 1
    :widths: 8 18 52 22

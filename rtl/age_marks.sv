@@ -2,6 +2,7 @@
 module age_marks (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       scan_en,
   input  logic       mark_tick,
   input  logic [9:0] write_count,
   input  logic       write_word,
@@ -16,23 +17,47 @@ module age_marks (
 
   assign oldest_mark = mark_tick ? mark[4] : mark[5];
 
+  logic newest_clock;
+  logic shift_clock;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int k = 0; k < 6; k++) begin
-        mark[k] <= '0;
-      end
       tick_seen <= 1'b0;
     end else begin
       tick_seen <= mark_tick;
+    end
+  end
 
-      if (tick_seen) begin
-        mark[0] <= write_count + {9'd0, write_word};
-      end
+  // NEWEST MARK
+  clock_gate u_newest_gate (
+    .clk         (clk),
+    .enable      (tick_seen),
+    .test_enable (scan_en),
+    .gated_clk   (newest_clock)
+  );
 
-      if (mark_tick) begin
-        for (int k = 1; k < 6; k++) begin
-          mark[k] <= mark[k-1];
-        end
+  always_ff @(posedge newest_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      mark[0] <= '0;
+    end else begin
+      mark[0] <= write_count + {9'd0, write_word};
+    end
+  end
+
+  // OLDER MARKS
+  clock_gate u_shift_gate (
+    .clk         (clk),
+    .enable      (mark_tick),
+    .test_enable (scan_en),
+    .gated_clk   (shift_clock)
+  );
+
+  for (genvar k = 1; k < 6; k++) begin : g_older
+    always_ff @(posedge shift_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        mark[k] <= '0;
+      end else begin
+        mark[k] <= mark[k-1];
       end
     end
   end

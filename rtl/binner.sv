@@ -46,6 +46,7 @@ module binner (
   ) u_score_fifo (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .push       (score_valid),
     .push_data  ({score_accept, score_angle, score_projection}),
     .pop        (pop),
@@ -59,6 +60,7 @@ module binner (
   ) u_wepl_fifo (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .push       (wepl_valid),
     .push_data  ({wepl_value, wepl_square}),
     .pop        (pop),
@@ -122,86 +124,168 @@ module binner (
   assign pop = score_head_valid & wepl_head_valid & phase & clear_done & ~change_pending;
   assign pop_accept = pop & head_accept;
 
+  logic history_clock;
+  logic rejected_clock;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       phase <= 1'b0;
       credit_return <= 1'b0;
-      history_count <= '0;
-      rejected_count <= '0;
     end else begin
       phase <= ~phase;
       credit_return <= pop;
-      if (clear_history) begin
-        history_count <= '0;
-      end else if (pop_accept & ~&history_count) begin
-        history_count <= history_count + 1'b1;
-      end
-      if (clear_rejected) begin
-        rejected_count <= '0;
-      end else if (pop & ~head_accept & ~&rejected_count) begin
-        rejected_count <= rejected_count + 1'b1;
-      end
+    end
+  end
+
+  // COUNTS
+  clock_gate u_history_gate (
+    .clk         (clk),
+    .enable      (clear_history | pop_accept),
+    .test_enable (scan_en),
+    .gated_clk   (history_clock)
+  );
+
+  clock_gate u_rejected_gate (
+    .clk         (clk),
+    .enable      (clear_rejected | (pop & ~head_accept)),
+    .test_enable (scan_en),
+    .gated_clk   (rejected_clock)
+  );
+
+  always_ff @(posedge history_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      history_count <= '0;
+    end else if (clear_history) begin
+      history_count <= '0;
+    end else if (~&history_count) begin
+      history_count <= history_count + 1'b1;
+    end
+  end
+
+  always_ff @(posedge rejected_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      rejected_count <= '0;
+    end else if (clear_rejected) begin
+      rejected_count <= '0;
+    end else if (~&rejected_count) begin
+      rejected_count <= rejected_count + 1'b1;
     end
   end
 
   // READ, WAIT AND WRITE STAGES
   assign wait_matches = write_valid & (wait_half == write_half) & (wait_bank == write_bank) & (wait_address == write_address);
 
+  // Each stage's fields are clocked only with the valid that they take. Every reader of them is
+  // qualified by that stage's valid: the same-bin compare, the bank writes and the write data.
+  logic read_clock;
+  logic wait_clock;
+  logic accumulate_clock;
+  logic write_clock;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_valid <= 1'b0;
+      wait_valid <= 1'b0;
+      accumulate_valid <= 1'b0;
+      accumulate_bypass <= 1'b0;
+      accumulate_select <= '0;
+      write_valid <= 1'b0;
+    end else begin
+      read_valid <= pop_accept;
+      wait_valid <= read_valid;
+
+      // The previous history is in the write stage now, so the bypass decision is made a cycle
+      // early and the accumulate cycle starts from registered selects.
+      accumulate_valid <= wait_valid;
+      accumulate_bypass <= wait_valid & wait_matches;
+      accumulate_select <= (wait_valid & ~wait_matches) ? 4'b0001 << {wait_half, wait_bank} : 4'b0000;
+
+      write_valid <= accumulate_valid;
+    end
+  end
+
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (pop_accept),
+    .test_enable (scan_en),
+    .gated_clk   (read_clock)
+  );
+
+  always_ff @(posedge read_clock or negedge rst_n) begin
+    if (!rst_n) begin
       read_half <= 1'b0;
       read_bank <= 1'b0;
       read_address <= '0;
       read_wepl <= '0;
       read_square <= '0;
-      wait_valid <= 1'b0;
+    end else begin
+      read_half <= active_half;
+      read_bank <= head_projection[0];
+      read_address <= {head_angle, head_projection[7:1]};
+      read_wepl <= head_wepl;
+      read_square <= head_square;
+    end
+  end
+
+  clock_gate u_wait_gate (
+    .clk         (clk),
+    .enable      (read_valid),
+    .test_enable (scan_en),
+    .gated_clk   (wait_clock)
+  );
+
+  always_ff @(posedge wait_clock or negedge rst_n) begin
+    if (!rst_n) begin
       wait_half <= 1'b0;
       wait_bank <= 1'b0;
       wait_address <= '0;
       wait_wepl <= '0;
       wait_square <= '0;
-      accumulate_valid <= 1'b0;
-      accumulate_half <= 1'b0;
-      accumulate_bank <= 1'b0;
-      accumulate_address <= '0;
-      accumulate_wepl <= '0;
-      accumulate_square <= '0;
-      accumulate_bypass <= 1'b0;
-      accumulate_select <= '0;
-      write_valid <= 1'b0;
-      write_half <= 1'b0;
-      write_bank <= 1'b0;
-      write_address <= '0;
     end else begin
-      read_valid <= pop_accept;
-      if (pop_accept) begin
-        read_half <= active_half;
-        read_bank <= head_projection[0];
-        read_address <= {head_angle, head_projection[7:1]};
-        read_wepl <= head_wepl;
-        read_square <= head_square;
-      end
-
-      wait_valid <= read_valid;
       wait_half <= read_half;
       wait_bank <= read_bank;
       wait_address <= read_address;
       wait_wepl <= read_wepl;
       wait_square <= read_square;
+    end
+  end
 
-      // The previous history is in the write stage now, so the bypass decision is made a cycle
-      // early and the accumulate cycle starts from registered selects.
-      accumulate_valid <= wait_valid;
+  clock_gate u_accumulate_gate (
+    .clk         (clk),
+    .enable      (wait_valid),
+    .test_enable (scan_en),
+    .gated_clk   (accumulate_clock)
+  );
+
+  always_ff @(posedge accumulate_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      accumulate_half <= 1'b0;
+      accumulate_bank <= 1'b0;
+      accumulate_address <= '0;
+      accumulate_wepl <= '0;
+      accumulate_square <= '0;
+    end else begin
       accumulate_half <= wait_half;
       accumulate_bank <= wait_bank;
       accumulate_address <= wait_address;
       accumulate_wepl <= wait_wepl;
       accumulate_square <= wait_square;
-      accumulate_bypass <= wait_valid & wait_matches;
-      accumulate_select <= (wait_valid & ~wait_matches) ? 4'b0001 << {wait_half, wait_bank} : 4'b0000;
+    end
+  end
 
-      write_valid <= accumulate_valid;
+  clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (accumulate_valid),
+    .test_enable (scan_en),
+    .gated_clk   (write_clock)
+  );
+
+  always_ff @(posedge write_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      write_half <= 1'b0;
+      write_bank <= 1'b0;
+      write_address <= '0;
+    end else begin
       write_half <= accumulate_half;
       write_bank <= accumulate_bank;
       write_address <= accumulate_address;
@@ -332,6 +416,7 @@ module binner (
   readout u_readout (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .start           (swap),
     .start_half      (active_half),
     .drained         (readout_drained),
@@ -360,10 +445,13 @@ module binner (
     logic       read_enable;
     logic       write_zero;
     logic [9:0] address;
+    logic       access;
+    logic       address_clock;
 
     assign loop_read = pop_accept & ({active_half, head_projection[0]} == b);
     assign loop_write = accumulate_valid & ({accumulate_half, accumulate_bank} == b);
     assign readout_access = readout_request & (readout_bank == b);
+    assign access = clearing | loop_read | loop_write | readout_access;
 
     // Macro inputs come straight from these registers
     always_ff @(posedge clk or negedge rst_n) begin
@@ -372,27 +460,40 @@ module binner (
         write_enable <= 1'b0;
         read_enable <= 1'b0;
         write_zero <= 1'b1;
-        address <= '0;
       end else begin
-        memory_enable <= clearing | loop_read | loop_write | readout_access;
+        memory_enable <= access;
         write_enable <= clearing | loop_write | (readout_access & readout_write);
         read_enable <= loop_read | (readout_access & ~readout_write);
         write_zero <= ~loop_write;
-        if (clearing) begin
-          address <= clear_address;
-        end else if (loop_write) begin
-          address <= accumulate_address;
-        end else if (loop_read) begin
-          address <= {head_angle, head_projection[7:1]};
-        end else if (readout_access) begin
-          address <= readout_address;
-        end
+      end
+    end
+
+    // The address is held between accesses, so its register is clocked only with one.
+    clock_gate u_address_gate (
+      .clk         (clk),
+      .enable      (access),
+      .test_enable (scan_en),
+      .gated_clk   (address_clock)
+    );
+
+    always_ff @(posedge address_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        address <= '0;
+      end else if (clearing) begin
+        address <= clear_address;
+      end else if (loop_write) begin
+        address <= accumulate_address;
+      end else if (loop_read) begin
+        address <= {head_angle, head_projection[7:1]};
+      end else begin
+        address <= readout_address;
       end
     end
 
     sram_bank u_sram (
       .clk           (clk),
       .rst_n         (rst_n),
+      .scan_en       (scan_en),
       .memory_enable (memory_enable),
       .write_enable  (write_enable),
       .read_enable   (read_enable),

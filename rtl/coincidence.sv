@@ -146,21 +146,38 @@ module coincidence
   assign hit_pop   = {4{enable}} & hit_head_valid & ((close_ready || !event_open) ? (~later_candidate & {4{candidate_valid}}) : ~later_current);
   assign range_pop = closing && range_held && range_head_valid;
 
+  // The range word of an event opens only on a valid candidate, so its gate takes that register term
+  // and the late open still selects inside the group.
+  logic word_clock;
+
+  clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (enable && candidate_valid),
+    .test_enable (scan_en),
+    .gated_clk   (word_clock)
+  );
+
+  always_ff @(posedge word_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      event_time   <= '0;
+      event_stage  <= '0;
+      event_energy <= '0;
+    end else if (opening) begin
+      event_time   <= candidate_word[24:15];
+      event_stage  <= candidate_word[14:12];
+      event_energy <= candidate_word[11:0];
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       event_open    <= 1'b0;
-      event_time    <= '0;
-      event_stage   <= '0;
-      event_energy  <= '0;
       range_held    <= 1'b0;
       timer         <= '0;
       timer_expired <= 1'b0;
     end else begin
       if (opening) begin
         event_open    <= 1'b1;
-        event_time    <= candidate_word[24:15];
-        event_stage   <= candidate_word[14:12];
-        event_energy  <= candidate_word[11:0];
         range_held    <= 1'b1;
         timer         <= (timeout == 8'd0) ? 8'd0 : timeout - 8'd1;
         timer_expired <= timeout <= 8'd1;
@@ -332,21 +349,60 @@ module coincidence
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      stray_step       <= '0;
-      extra_step       <= '0;
-      incomplete_step  <= 1'b0;
-      stray_count      <= '0;
-      extra_count      <= '0;
-      incomplete_count <= '0;
-      event_total      <= '0;
+      stray_step      <= '0;
+      extra_step      <= '0;
+      incomplete_step <= 1'b0;
     end else begin
-      stray_step       <= count_ones(stray_hits);
-      extra_step       <= count_ones(extra_hits);
-      incomplete_step  <= closing && !complete;
-      stray_count      <= counter_clear[0] ? '0 : saturating_add(stray_count, stray_step);
-      extra_count      <= counter_clear[1] ? '0 : saturating_add(extra_count, extra_step);
+      stray_step      <= count_ones(stray_hits);
+      extra_step      <= count_ones(extra_hits);
+      incomplete_step <= closing && !complete;
+    end
+  end
+
+  // A zero step leaves a count as it is, so each count is clocked only with a step or a clear.
+  logic [3:0] count_load;
+  logic [3:0] count_clock;
+
+  assign count_load = counter_clear | {lookup_valid, incomplete_step, extra_step != 3'd0, stray_step != 3'd0};
+
+  for (genvar c = 0; c < 4; c++) begin : g_count
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (count_load[c]),
+      .test_enable (scan_en),
+      .gated_clk   (count_clock[c])
+    );
+  end
+
+  always_ff @(posedge count_clock[0] or negedge rst_n) begin
+    if (!rst_n) begin
+      stray_count <= '0;
+    end else begin
+      stray_count <= counter_clear[0] ? '0 : saturating_add(stray_count, stray_step);
+    end
+  end
+
+  always_ff @(posedge count_clock[1] or negedge rst_n) begin
+    if (!rst_n) begin
+      extra_count <= '0;
+    end else begin
+      extra_count <= counter_clear[1] ? '0 : saturating_add(extra_count, extra_step);
+    end
+  end
+
+  always_ff @(posedge count_clock[2] or negedge rst_n) begin
+    if (!rst_n) begin
+      incomplete_count <= '0;
+    end else begin
       incomplete_count <= counter_clear[2] ? '0 : saturating_add(incomplete_count, {2'd0, incomplete_step});
-      event_total      <= counter_clear[3] ? '0 : saturating_add(event_total, {2'd0, lookup_valid});
+    end
+  end
+
+  always_ff @(posedge count_clock[3] or negedge rst_n) begin
+    if (!rst_n) begin
+      event_total <= '0;
+    end else begin
+      event_total <= counter_clear[3] ? '0 : saturating_add(event_total, {2'd0, lookup_valid});
     end
   end
 

@@ -212,12 +212,21 @@ module csr (
 
   // TABLE ADDRESS
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic table_address_clock;
+
+  clock_gate u_table_address_gate (
+    .clk         (clk),
+    .enable      ((table_request && table_done) || (perform_write && word == WORD_TABLE_ADDR)),
+    .test_enable (scan_en),
+    .gated_clk   (table_address_clock)
+  );
+
+  always_ff @(posedge table_address_clock or negedge rst_n) begin
     if (!rst_n) begin
       table_address <= '0;
     end else if (table_request && table_done) begin
       table_address <= table_address + 10'd1;
-    end else if (perform_write && word == WORD_TABLE_ADDR) begin
+    end else begin
       table_address <= request_wdata[9:0];
     end
   end

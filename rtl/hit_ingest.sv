@@ -2,6 +2,7 @@
 module hit_ingest (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        mark_tick,
   input  logic        intake_hold,
   input  logic        hit_valid,
@@ -18,16 +19,34 @@ module hit_ingest (
   import pct_evr_pkg::written_before;
 
   // PIN REGISTER
+  // The data is taken only with a valid hit, since the SRAM write is its only reader.
   logic        pin_valid;
+  logic        pin_load;
+  logic        pin_clock;
   logic [31:0] pin_data;
+
+  assign pin_load = hit_valid && !intake_hold;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pin_valid <= 1'b0;
-      pin_data  <= '0;
     end else begin
-      pin_valid <= hit_valid && !intake_hold;
-      pin_data  <= hit_data;
+      pin_valid <= pin_load;
+    end
+  end
+
+  clock_gate u_pin_gate (
+    .clk         (clk),
+    .enable      (pin_load),
+    .test_enable (scan_en),
+    .gated_clk   (pin_clock)
+  );
+
+  always_ff @(posedge pin_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      pin_data <= '0;
+    end else begin
+      pin_data <= hit_data;
     end
   end
 
@@ -39,19 +58,31 @@ module hit_ingest (
   logic       write_word;
   logic       head_leave;
 
+  logic       write_clock;
+
   assign write_word = pin_valid && !full;
   assign full_next  = !head_leave && (full || (write_word && occupancy == 9'd255));
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (write_word),
+    .test_enable (scan_en),
+    .gated_clk   (write_clock)
+  );
+
+  always_ff @(posedge write_clock or negedge rst_n) begin
     if (!rst_n) begin
       write_count <= '0;
+    end else begin
+      write_count <= write_count + 10'd1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       occupancy   <= '0;
       full        <= 1'b0;
     end else begin
-      if (write_word) begin
-        write_count <= write_count + 10'd1;
-      end
-
       if (write_word && !head_leave) begin
         occupancy <= occupancy + 9'd1;
       end else if (!write_word && head_leave) begin
@@ -76,6 +107,7 @@ module hit_ingest (
   sram_fifo u_sram (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .write_enable  (write_word),
     .write_address (write_count[7:0]),
     .write_data    (pin_data),
@@ -84,17 +116,29 @@ module hit_ingest (
     .read_data     (sram_data)
   );
 
+  logic        read_clock;
+
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_issue),
+    .test_enable (scan_en),
+    .gated_clk   (read_clock)
+  );
+
+  always_ff @(posedge read_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      read_count <= '0;
+    end else begin
+      read_count <= read_count + 10'd1;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_count     <= '0;
       prefetch_count <= '0;
       read_pending   <= 1'b0;
       read_arrived   <= 1'b0;
     end else begin
-      if (read_issue) begin
-        read_count <= read_count + 10'd1;
-      end
-
       if (read_issue && !head_leave) begin
         prefetch_count <= prefetch_count + 3'd1;
       end else if (!read_issue && head_leave) begin
@@ -126,18 +170,35 @@ module hit_ingest (
   assign head_from_sram  = head_free && (queue_count == 2'd0) && read_arrived;
   assign queue_push      = read_arrived && !head_from_sram;
 
+  // Each entry is loaded whenever read data arrives at its write position, also when the word goes
+  // straight to the head. The entry is free then and is written again before it is read.
+  for (genvar k = 0; k < 3; k++) begin : g_queue
+    logic queue_clock;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (read_arrived && queue_write == 2'(k)),
+      .test_enable (scan_en),
+      .gated_clk   (queue_clock)
+    );
+
+    always_ff @(posedge queue_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        queue_data[k] <= '0;
+      end else begin
+        queue_data[k] <= sram_data;
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      queue_data[0] <= '0;
-      queue_data[1] <= '0;
-      queue_data[2] <= '0;
       queue_read    <= '0;
       queue_write   <= '0;
       queue_count   <= '0;
     end else begin
       if (queue_push) begin
-        queue_data[queue_write] <= sram_data;
-        queue_write             <= (queue_write == 2'd2) ? 2'd0 : queue_write + 2'd1;
+        queue_write <= (queue_write == 2'd2) ? 2'd0 : queue_write + 2'd1;
       end
 
       if (head_from_queue) begin
@@ -158,6 +219,7 @@ module hit_ingest (
   age_marks u_age_marks (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .mark_tick   (mark_tick),
     .write_count (write_count),
     .write_word  (write_word),
@@ -177,45 +239,90 @@ module hit_ingest (
   assign present_next    = !head_free || (queue_count != 2'd0) || read_arrived;
   assign aged_next       = head_leave ? aged_if_advance : aged_if_stay;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The head gates open only on register terms: a word is waiting for the head data, and the head is
+  // occupied for its index. The late pop still selects inside each group, as before.
+  logic head_data_clock;
+  logic head_index_clock;
+
+  clock_gate u_head_data_gate (
+    .clk         (clk),
+    .enable      ((queue_count != 2'd0) || read_arrived),
+    .test_enable (scan_en),
+    .gated_clk   (head_data_clock)
+  );
+
+  always_ff @(posedge head_data_clock or negedge rst_n) begin
     if (!rst_n) begin
-      head_valid <= 1'b0;
-      head_aged  <= 1'b0;
-      head_data  <= '0;
-      head_index <= '0;
+      head_data <= '0;
     end else begin
       if (head_from_queue) begin
         head_data <= queue_data[queue_read];
       end else if (head_from_sram) begin
         head_data <= sram_data;
       end
+    end
+  end
 
-      if (head_leave) begin
-        head_index <= head_index + 10'd1;
-      end
+  clock_gate u_head_index_gate (
+    .clk         (clk),
+    .enable      (head_present),
+    .test_enable (scan_en),
+    .gated_clk   (head_index_clock)
+  );
 
+  always_ff @(posedge head_index_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      head_index <= '0;
+    end else if (head_leave) begin
+      head_index <= head_index + 10'd1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_valid <= 1'b0;
+      head_aged  <= 1'b0;
+    end else begin
       head_valid <= present_next && !aged_next;
       head_aged  <= present_next && aged_next;
     end
   end
 
   // COUNTS
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic overflow_clock;
+  logic aged_clock;
+
+  clock_gate u_overflow_gate (
+    .clk         (clk),
+    .enable      (clear_overflow || (pin_valid && full)),
+    .test_enable (scan_en),
+    .gated_clk   (overflow_clock)
+  );
+
+  clock_gate u_aged_gate (
+    .clk         (clk),
+    .enable      (clear_aged || head_aged),
+    .test_enable (scan_en),
+    .gated_clk   (aged_clock)
+  );
+
+  always_ff @(posedge overflow_clock or negedge rst_n) begin
     if (!rst_n) begin
       overflow_count <= '0;
-      aged_count     <= '0;
-    end else begin
-      if (clear_overflow) begin
-        overflow_count <= '0;
-      end else if (pin_valid && full && overflow_count != 16'hFFFF) begin
-        overflow_count <= overflow_count + 16'd1;
-      end
+    end else if (clear_overflow) begin
+      overflow_count <= '0;
+    end else if (overflow_count != 16'hFFFF) begin
+      overflow_count <= overflow_count + 16'd1;
+    end
+  end
 
-      if (clear_aged) begin
-        aged_count <= '0;
-      end else if (head_aged && aged_count != 16'hFFFF) begin
-        aged_count <= aged_count + 16'd1;
-      end
+  always_ff @(posedge aged_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      aged_count <= '0;
+    end else if (clear_aged) begin
+      aged_count <= '0;
+    end else if (aged_count != 16'hFFFF) begin
+      aged_count <= aged_count + 16'd1;
     end
   end
 

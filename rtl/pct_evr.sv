@@ -196,6 +196,7 @@ module pct_evr #(
     hit_ingest u_hit_ingest (
       .clk            (core_clk),
       .rst_n          (core_rst_n),
+      .scan_en        (scan_en),
       .mark_tick      (mark_tick),
       .intake_hold    (port_hold),
       .hit_valid      (hit_valid[p]),
@@ -223,6 +224,7 @@ module pct_evr #(
   range_fifo u_range_fifo (
     .clk            (core_clk),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .mark_tick      (mark_tick),
     .intake_hold    (port_hold),
     .range_valid    (range_valid),
@@ -341,6 +343,7 @@ module pct_evr #(
   wepl_conv u_wepl_conv (
     .clk           (core_clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .lookup_valid  (lookup_valid),
     .lookup_stage  (lookup_stage),
     .lookup_energy (lookup_energy),

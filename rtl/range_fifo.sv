@@ -2,6 +2,7 @@
 module range_fifo (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        mark_tick,
   input  logic        intake_hold,
   input  logic        range_valid,
@@ -20,16 +21,34 @@ module range_fifo (
   import pct_evr_pkg::written_before;
 
   // PIN REGISTER
+  // The data is taken only with a valid word, since every store from it is qualified by the valid.
   logic        pin_valid;
+  logic        pin_load;
+  logic        pin_clock;
   logic [24:0] pin_data;
+
+  assign pin_load = range_valid && !intake_hold;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pin_valid <= 1'b0;
-      pin_data  <= '0;
     end else begin
-      pin_valid <= range_valid && !intake_hold;
-      pin_data  <= range_data;
+      pin_valid <= pin_load;
+    end
+  end
+
+  clock_gate u_pin_gate (
+    .clk         (clk),
+    .enable      (pin_load),
+    .test_enable (scan_en),
+    .gated_clk   (pin_clock)
+  );
+
+  always_ff @(posedge pin_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      pin_data <= '0;
+    end else begin
+      pin_data <= range_data;
     end
   end
 
@@ -46,15 +65,28 @@ module range_fifo (
   assign head_leave   = head_aged || (head_valid && head_pop);
   assign count_next   = word_count + {4'd0, write_word} - {4'd0, head_leave};
 
+  logic       write_clock;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      word_count  <= '0;
-      write_count <= '0;
+      word_count <= '0;
     end else begin
       word_count <= count_next;
-      if (write_word) begin
-        write_count <= write_count + 10'd1;
-      end
+    end
+  end
+
+  clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (write_word),
+    .test_enable (scan_en),
+    .gated_clk   (write_clock)
+  );
+
+  always_ff @(posedge write_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      write_count <= '0;
+    end else begin
+      write_count <= write_count + 10'd1;
     end
   end
 
@@ -75,25 +107,59 @@ module range_fifo (
   assign next_from_pin  = write_word && ((word_count == 5'd1 && !head_leave) || (word_count == 5'd2 && head_leave));
   assign ring_push      = write_word && ((word_count >= 5'd3) || (word_count == 5'd2 && !head_leave));
 
+  // Each ring entry is loaded by any written word while it is the write position, also when the word
+  // goes to the head or next register. The ring is empty then, so the entry is free and is written
+  // again before it is read.
+  for (genvar k = 0; k < 14; k++) begin : g_ring
+    logic ring_clock;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (write_word && ring_write == 4'(k)),
+      .test_enable (scan_en),
+      .gated_clk   (ring_clock)
+    );
+
+    always_ff @(posedge ring_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        ring_data[k] <= '0;
+      end else begin
+        ring_data[k] <= pin_data;
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int k = 0; k < 14; k++) begin
-        ring_data[k] <= '0;
-      end
       ring_read  <= '0;
       ring_write <= '0;
-      head_data  <= '0;
-      next_data  <= '0;
     end else begin
       if (ring_push) begin
-        ring_data[ring_write] <= pin_data;
-        ring_write            <= (ring_write == 4'd13) ? 4'd0 : ring_write + 4'd1;
+        ring_write <= (ring_write == 4'd13) ? 4'd0 : ring_write + 4'd1;
       end
 
       if (next_from_ring) begin
         ring_read <= (ring_read == 4'd13) ? 4'd0 : ring_read + 4'd1;
       end
+    end
+  end
 
+  // The output gate opens only on register terms, a word written or two held. The late pop still
+  // selects inside the group, as before.
+  logic output_clock;
+
+  clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (write_word || word_count >= 5'd2),
+    .test_enable (scan_en),
+    .gated_clk   (output_clock)
+  );
+
+  always_ff @(posedge output_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      head_data <= '0;
+      next_data <= '0;
+    end else begin
       if (head_from_next) begin
         head_data <= next_data;
       end else if (head_from_pin) begin
@@ -114,6 +180,7 @@ module range_fifo (
   age_marks u_age_marks (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .mark_tick   (mark_tick),
     .write_count (write_count),
     .write_word  (write_word),
@@ -135,17 +202,29 @@ module range_fifo (
   assign head_aged_next = head_leave ? aged_one : aged_zero;
   assign next_aged_next = head_leave ? aged_two : aged_one;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic head_index_clock;
+
+  clock_gate u_head_index_gate (
+    .clk         (clk),
+    .enable      (head_valid || head_aged),
+    .test_enable (scan_en),
+    .gated_clk   (head_index_clock)
+  );
+
+  always_ff @(posedge head_index_clock or negedge rst_n) begin
     if (!rst_n) begin
       head_index <= '0;
+    end else if (head_leave) begin
+      head_index <= head_index + 10'd1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       head_valid <= 1'b0;
       head_aged  <= 1'b0;
       next_valid <= 1'b0;
     end else begin
-      if (head_leave) begin
-        head_index <= head_index + 10'd1;
-      end
-
       head_valid <= (count_next != 5'd0) && !head_aged_next;
       head_aged  <= (count_next != 5'd0) && head_aged_next;
       next_valid <= (count_next >= 5'd2) && !next_aged_next;
@@ -153,22 +232,40 @@ module range_fifo (
   end
 
   // COUNTS
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic overflow_clock;
+  logic aged_clock;
+
+  clock_gate u_overflow_gate (
+    .clk         (clk),
+    .enable      (clear_overflow || (pin_valid && word_count == 5'd16)),
+    .test_enable (scan_en),
+    .gated_clk   (overflow_clock)
+  );
+
+  clock_gate u_aged_gate (
+    .clk         (clk),
+    .enable      (clear_aged || head_aged),
+    .test_enable (scan_en),
+    .gated_clk   (aged_clock)
+  );
+
+  always_ff @(posedge overflow_clock or negedge rst_n) begin
     if (!rst_n) begin
       overflow_count <= '0;
-      aged_count     <= '0;
-    end else begin
-      if (clear_overflow) begin
-        overflow_count <= '0;
-      end else if (pin_valid && word_count == 5'd16 && overflow_count != 16'hFFFF) begin
-        overflow_count <= overflow_count + 16'd1;
-      end
+    end else if (clear_overflow) begin
+      overflow_count <= '0;
+    end else if (overflow_count != 16'hFFFF) begin
+      overflow_count <= overflow_count + 16'd1;
+    end
+  end
 
-      if (clear_aged) begin
-        aged_count <= '0;
-      end else if (head_aged && aged_count != 16'hFFFF) begin
-        aged_count <= aged_count + 16'd1;
-      end
+  always_ff @(posedge aged_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      aged_count <= '0;
+    end else if (clear_aged) begin
+      aged_count <= '0;
+    end else if (aged_count != 16'hFFFF) begin
+      aged_count <= aged_count + 16'd1;
     end
   end
 

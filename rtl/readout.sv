@@ -2,6 +2,7 @@
 module readout (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         start,
   input  logic         start_half,
   output logic         drained,          // last zero of the half written
@@ -65,39 +66,67 @@ module readout (
   assign busy = draining | (outstanding != 2'd0);
 
   // DRAIN SEQUENCE
+  logic index_clock;
+  logic zero_clock;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       draining <= 1'b0;
       drain_half <= 1'b0;
-      word_index <= '0;
       all_requested <= 1'b0;
       zero_pending <= 1'b0;
-      zero_bank <= 1'b0;
-      zero_address <= '0;
-      zero_last <= 1'b0;
       drained <= 1'b0;
     end else begin
       zero_pending <= read_request;
       drained <= zero_pending & zero_last;
 
-      if (read_request) begin
-        zero_bank <= word_index[0];
-        zero_address <= {word_index[10:8], word_index[7:1]};
-        zero_last <= &word_index;
-        word_index <= word_index + 1'b1;
-        if (&word_index) begin
-          all_requested <= 1'b1;
-        end
+      if (read_request & (&word_index)) begin
+        all_requested <= 1'b1;
       end
 
       if (start) begin
         draining <= 1'b1;
         drain_half <= start_half;
-        word_index <= '0;
         all_requested <= 1'b0;
       end else if (drained) begin
         draining <= 1'b0;
       end
+    end
+  end
+
+  clock_gate u_index_gate (
+    .clk         (clk),
+    .enable      (read_request | start),
+    .test_enable (scan_en),
+    .gated_clk   (index_clock)
+  );
+
+  always_ff @(posedge index_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      word_index <= '0;
+    end else if (start) begin
+      word_index <= '0;
+    end else begin
+      word_index <= word_index + 1'b1;
+    end
+  end
+
+  clock_gate u_zero_gate (
+    .clk         (clk),
+    .enable      (read_request),
+    .test_enable (scan_en),
+    .gated_clk   (zero_clock)
+  );
+
+  always_ff @(posedge zero_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      zero_bank <= 1'b0;
+      zero_address <= '0;
+      zero_last <= 1'b0;
+    end else begin
+      zero_bank <= word_index[0];
+      zero_address <= {word_index[10:8], word_index[7:1]};
+      zero_last <= &word_index;
     end
   end
 
@@ -148,10 +177,29 @@ module readout (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       port_valid <= 1'b0;
-      port_last <= 1'b0;
-      port_data <= '0;
     end else if (port_load) begin
       port_valid <= skid_valid | incoming_valid;
+    end
+  end
+
+  // An empty port register always holds a zero word with last low, because a load without a word
+  // takes the zero of the unselected banks. Its gate therefore stays shut while the port is empty
+  // and no word arrives, and the port still shows exactly what a load would give.
+  logic port_clock;
+  logic skid_clock;
+
+  clock_gate u_port_gate (
+    .clk         (clk),
+    .enable      (port_load & (port_valid | skid_valid | incoming_valid)),
+    .test_enable (scan_en),
+    .gated_clk   (port_clock)
+  );
+
+  always_ff @(posedge port_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      port_last <= 1'b0;
+      port_data <= '0;
+    end else begin
       port_last <= skid_valid ? skid_last : fetch_last[2];
       port_data <= skid_valid ? skid_data : incoming_data;
     end
@@ -160,14 +208,25 @@ module readout (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       skid_valid <= 1'b0;
+    end else begin
+      skid_valid <= skid_valid ? ~port_load : incoming_valid & ~port_load;
+    end
+  end
+
+  clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (incoming_valid),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clock)
+  );
+
+  always_ff @(posedge skid_clock or negedge rst_n) begin
+    if (!rst_n) begin
       skid_last <= 1'b0;
       skid_data <= '0;
     end else begin
-      skid_valid <= skid_valid ? ~port_load : incoming_valid & ~port_load;
-      if (incoming_valid) begin
-        skid_last <= fetch_last[2];
-        skid_data <= incoming_data;
-      end
+      skid_last <= fetch_last[2];
+      skid_data <= incoming_data;
     end
   end
 

@@ -5,6 +5,7 @@ module result_fifo #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             push,
   input  logic [WIDTH-1:0] push_data,
   input  logic             pop,
@@ -29,13 +30,22 @@ module result_fifo #(
   assign read = pop & head_valid;
 
   // STORAGE
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int i = 0; i < DEPTH; i++) begin
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic entry_clock;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (write && write_pointer == POINTER_BITS'(i)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock or negedge rst_n) begin
+      if (!rst_n) begin
         entries[i] <= '0;
+      end else begin
+        entries[i] <= push_data;
       end
-    end else if (write) begin
-      entries[write_pointer] <= push_data;
     end
   end
 

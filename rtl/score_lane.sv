@@ -97,15 +97,33 @@ module score_lane #(
   assign slope_x_difference    = {front_slope_x[11], front_slope_x} + {rear_slope_x[11], rear_slope_x};
   assign slope_y_difference    = {front_slope_y[11], front_slope_y} + {rear_slope_y[11], rear_slope_y};
 
+  // Each stage below is clocked only with its valid. An idle lane's chi then keeps an old value, which
+  // the minimum never takes, because its key carries the invalid bit and lane 0 is valid in every
+  // offer cycle.
+  logic residual_clock;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      residual_valid      <= 1'b0;
+      residual_valid <= 1'b0;
+    end else begin
+      residual_valid <= operand_valid;
+    end
+  end
+
+  clock_gate u_residual_gate (
+    .clk         (clk),
+    .enable      (operand_valid),
+    .test_enable (scan_en),
+    .gated_clk   (residual_clock)
+  );
+
+  always_ff @(posedge residual_clock or negedge rst_n) begin
+    if (!rst_n) begin
       residual_position_x <= '0;
       residual_position_y <= '0;
       residual_slope_x    <= '0;
       residual_slope_y    <= '0;
     end else begin
-      residual_valid      <= operand_valid;
       residual_position_x <= saturate12(position_x_difference);
       residual_position_y <= saturate12(position_y_difference);
       residual_slope_x    <= saturate12({{2{slope_x_difference[12]}}, slope_x_difference});
@@ -200,13 +218,28 @@ module score_lane #(
     .carry (merged_carry)
   );
 
+  logic square_clock;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      square_valid       <= 1'b0;
+      square_valid <= 1'b0;
+    end else begin
+      square_valid <= residual_valid;
+    end
+  end
+
+  clock_gate u_square_gate (
+    .clk         (clk),
+    .enable      (residual_valid),
+    .test_enable (scan_en),
+    .gated_clk   (square_clock)
+  );
+
+  always_ff @(posedge square_clock or negedge rst_n) begin
+    if (!rst_n) begin
       square_total_sum   <= '0;
       square_total_carry <= '0;
     end else begin
-      square_valid       <= residual_valid;
       square_total_sum   <= merged_sum;
       square_total_carry <= merged_carry;
     end
@@ -225,13 +258,28 @@ module score_lane #(
     .sum      (chi_total)
   );
 
+  logic chi_clock;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       chi_valid <= 1'b0;
-      chi       <= '0;
     end else begin
       chi_valid <= square_valid;
-      chi       <= chi_total;
+    end
+  end
+
+  clock_gate u_chi_gate (
+    .clk         (clk),
+    .enable      (square_valid),
+    .test_enable (scan_en),
+    .gated_clk   (chi_clock)
+  );
+
+  always_ff @(posedge chi_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      chi <= '0;
+    end else begin
+      chi <= chi_total;
     end
   end
 

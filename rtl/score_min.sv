@@ -5,6 +5,7 @@ module score_min #(
 ) (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                scan_en,
   input  logic [24:0]         cut,
   input  logic                operand_valid,
   input  logic                operand_first,
@@ -57,17 +58,41 @@ module score_min #(
   logic [LATENCY-1:0]    track_last;
   logic [11*LATENCY-1:0] track_bins;
 
+  logic [LATENCY-1:0] bins_load;
+
+  assign bins_load = {track_valid[LATENCY-2:0], operand_valid};
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       track_valid <= '0;
       track_first <= '0;
       track_last  <= '0;
-      track_bins  <= '0;
     end else begin
       track_valid <= {track_valid[LATENCY-2:0], operand_valid};
       track_first <= {track_first[LATENCY-2:0], operand_first};
       track_last  <= {track_last[LATENCY-2:0], operand_last};
-      track_bins  <= {track_bins[11*(LATENCY-1)-1:0], projection, angle};
+    end
+  end
+
+  // Each bins stage is clocked only with the valid that it takes, and is read only with that valid.
+  for (genvar k = 0; k < LATENCY; k++) begin : g_bins
+    logic bins_clock;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (bins_load[k]),
+      .test_enable (scan_en),
+      .gated_clk   (bins_clock)
+    );
+
+    always_ff @(posedge bins_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        track_bins[11*k +: 11] <= '0;
+      end else if (k == 0) begin
+        track_bins[11*k +: 11] <= {projection, angle};
+      end else begin
+        track_bins[11*k +: 11] <= track_bins[11*(k-1) +: 11];
+      end
     end
   end
 
@@ -110,19 +135,36 @@ module score_min #(
     assign group_key[26*g +: 26] = winner_key;
   end
 
+  // The group winners and bins are clocked only with the lanes' valid. They are read only through the
+  // running minimum and the result, which both load with group_valid.
+  logic group_clock;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      group_best  <= '0;
       group_valid <= 1'b0;
       group_first <= 1'b0;
       group_last  <= 1'b0;
-      group_bins  <= '0;
     end else begin
-      group_best  <= group_key;
       group_valid <= track_valid[LATENCY-1];
       group_first <= track_first[LATENCY-1];
       group_last  <= track_last[LATENCY-1];
-      group_bins  <= track_bins[11*(LATENCY-1) +: 11];
+    end
+  end
+
+  clock_gate u_group_gate (
+    .clk         (clk),
+    .enable      (track_valid[LATENCY-1]),
+    .test_enable (scan_en),
+    .gated_clk   (group_clock)
+  );
+
+  always_ff @(posedge group_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      group_best <= '0;
+      group_bins <= '0;
+    end else begin
+      group_best <= group_key;
+      group_bins <= track_bins[11*(LATENCY-1) +: 11];
     end
   end
 
@@ -164,11 +206,21 @@ module score_min #(
     best_bins = entry_wins[0] ? running_bins : group_bins;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic running_clock;
+  logic result_clock;
+
+  clock_gate u_running_gate (
+    .clk         (clk),
+    .enable      (group_valid),
+    .test_enable (scan_en),
+    .gated_clk   (running_clock)
+  );
+
+  always_ff @(posedge running_clock or negedge rst_n) begin
     if (!rst_n) begin
       running_chi  <= '0;
       running_bins <= '0;
-    end else if (group_valid) begin
+    end else begin
       running_chi  <= best_chi;
       running_bins <= best_bins;
     end
@@ -176,19 +228,30 @@ module score_min #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      result_valid      <= 1'b0;
+      result_valid <= 1'b0;
+    end else begin
+      result_valid <= group_valid && group_last;
+    end
+  end
+
+  clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (group_valid && group_last),
+    .test_enable (scan_en),
+    .gated_clk   (result_clock)
+  );
+
+  always_ff @(posedge result_clock or negedge rst_n) begin
+    if (!rst_n) begin
       result_accept     <= 1'b0;
       result_projection <= '0;
       result_angle      <= '0;
       result_chi        <= '0;
     end else begin
-      result_valid <= group_valid && group_last;
-      if (group_valid && group_last) begin
-        result_accept     <= best_accept;
-        result_projection <= best_bins[10:3];
-        result_angle      <= best_bins[2:0];
-        result_chi        <= best_chi;
-      end
+      result_accept     <= best_accept;
+      result_projection <= best_bins[10:3];
+      result_angle      <= best_bins[2:0];
+      result_chi        <= best_chi;
     end
   end
 

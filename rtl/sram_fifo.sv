@@ -2,6 +2,7 @@
 module sram_fifo (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        write_enable,
   input  logic [7:0]  write_address,
   input  logic [31:0] write_data,
@@ -52,8 +53,27 @@ module sram_fifo (
   );
 
   // READ REGISTER
-  // Captured every cycle without an enable, so nothing sits between the macro output and the flop.
+  // The macro output changes only after a read, so the register is clocked only in the cycle after
+  // one. The gate keeps the data path a bare wire from the macro to the flop.
+  logic read_done;
+  logic read_data_clock;
+
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_done <= 1'b0;
+    end else begin
+      read_done <= read_enable;
+    end
+  end
+
+  clock_gate u_read_data_gate (
+    .clk         (clk),
+    .enable      (read_done),
+    .test_enable (scan_en),
+    .gated_clk   (read_data_clock)
+  );
+
+  always_ff @(posedge read_data_clock or negedge rst_n) begin
     if (!rst_n) begin
       read_data <= '0;
     end else begin

@@ -2,6 +2,7 @@
 module sram_wepl (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        memory_enable,
   input  logic        write_enable,
   input  logic        read_enable,
@@ -34,7 +35,26 @@ module sram_wepl (
   );
 
   // Clock to output is about 7.3 ns at the slow corner, so the output goes straight into this register.
+  // The output changes only after a read, and the register is clocked only in the cycle after one.
+  logic read_done;
+  logic read_data_clock;
+
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_done <= 1'b0;
+    end else begin
+      read_done <= memory_enable && read_enable;
+    end
+  end
+
+  clock_gate u_read_data_gate (
+    .clk         (clk),
+    .enable      (read_done),
+    .test_enable (scan_en),
+    .gated_clk   (read_data_clock)
+  );
+
+  always_ff @(posedge read_data_clock or negedge rst_n) begin
     if (!rst_n) begin
       read_data <= '0;
     end else begin

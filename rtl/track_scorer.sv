@@ -85,6 +85,7 @@ module track_scorer #(
   ) u_score_min (
     .clk               (clk),
     .rst_n             (rst_n),
+    .scan_en           (scan_en),
     .cut               (cut),
     .operand_valid     (operand_valid),
     .operand_first     (operand_first),

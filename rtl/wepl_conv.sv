@@ -2,6 +2,7 @@
 module wepl_conv (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        lookup_valid,
   input  logic [2:0]  lookup_stage,
   input  logic [11:0] lookup_energy,
@@ -46,17 +47,17 @@ module wepl_conv (
   logic        issue_table_write;
   logic [4:0]  issue_fraction;     // energy[4:0]
 
+  logic        address_clock;
+  logic        wdata_clock;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       memory_enable     <= 1'b0;
       memory_write      <= 1'b0;
       memory_read       <= 1'b0;
-      memory_address    <= '0;
-      memory_wdata      <= '0;
       issue_lookup      <= 1'b0;
       issue_table_read  <= 1'b0;
       issue_table_write <= 1'b0;
-      issue_fraction    <= '0;
     end else begin
       memory_enable     <= lookup_valid || table_take;
       memory_write      <= table_take && table_write;
@@ -64,13 +65,41 @@ module wepl_conv (
       issue_lookup      <= lookup_valid;
       issue_table_read  <= table_take && !table_write;
       issue_table_write <= table_take && table_write;
-      if (lookup_valid) begin
-        memory_address <= {lookup_stage, lookup_energy[11:5]};
-        issue_fraction <= lookup_energy[4:0];
-      end else if (table_take) begin
-        memory_address <= table_address;
-        memory_wdata   <= table_wdata;
-      end
+    end
+  end
+
+  clock_gate u_address_gate (
+    .clk         (clk),
+    .enable      (lookup_valid || table_take),
+    .test_enable (scan_en),
+    .gated_clk   (address_clock)
+  );
+
+  always_ff @(posedge address_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      memory_address <= '0;
+      issue_fraction <= '0;
+    end else if (lookup_valid) begin
+      memory_address <= {lookup_stage, lookup_energy[11:5]};
+      issue_fraction <= lookup_energy[4:0];
+    end else begin
+      memory_address <= table_address;
+    end
+  end
+
+  // The write data is taken only for a table write, the one access that reads it at the macro.
+  clock_gate u_wdata_gate (
+    .clk         (clk),
+    .enable      (table_take && table_write),
+    .test_enable (scan_en),
+    .gated_clk   (wdata_clock)
+  );
+
+  always_ff @(posedge wdata_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      memory_wdata <= '0;
+    end else begin
+      memory_wdata <= table_wdata;
     end
   end
 
@@ -80,6 +109,7 @@ module wepl_conv (
   sram_wepl u_table (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .memory_enable (memory_enable),
     .write_enable  (memory_write),
     .read_enable   (memory_read),
@@ -155,21 +185,32 @@ module wepl_conv (
   );
 
   // Loaded only with a lookup, which keeps the unknown word of an unread macro out of the pipeline.
+  logic wepl_clock;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       wepl_valid <= 1'b0;
-      wepl       <= '0;
     end else begin
       wepl_valid <= word_lookup;
-      if (word_lookup) begin
-        if (rounded[21]) begin
-          wepl <= '0;
-        end else if (rounded[20]) begin
-          wepl <= 12'hFFF;
-        end else begin
-          wepl <= rounded[19:8];
-        end
-      end
+    end
+  end
+
+  clock_gate u_wepl_gate (
+    .clk         (clk),
+    .enable      (word_lookup),
+    .test_enable (scan_en),
+    .gated_clk   (wepl_clock)
+  );
+
+  always_ff @(posedge wepl_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      wepl <= '0;
+    end else if (rounded[21]) begin
+      wepl <= '0;
+    end else if (rounded[20]) begin
+      wepl <= 12'hFFF;
+    end else begin
+      wepl <= rounded[19:8];
     end
   end
 
@@ -198,13 +239,29 @@ module wepl_conv (
     .sum      (square)
   );
 
+  // The result is taken only with a valid one, since the binner reads it only with its valid.
+  logic result_clock;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      result_valid  <= 1'b0;
+      result_valid <= 1'b0;
+    end else begin
+      result_valid <= wepl_valid;
+    end
+  end
+
+  clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (wepl_valid),
+    .test_enable (scan_en),
+    .gated_clk   (result_clock)
+  );
+
+  always_ff @(posedge result_clock or negedge rst_n) begin
+    if (!rst_n) begin
       result_wepl   <= '0;
       result_square <= '0;
     end else begin
-      result_valid  <= wepl_valid;
       result_wepl   <= wepl;
       result_square <= square[23:16];
     end
