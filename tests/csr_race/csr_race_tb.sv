@@ -7,7 +7,7 @@ module csr_race_tb;
   localparam real OFFSET_STEP  = 0.01;
   localparam int  OFFSET_COUNT = 61;
 
-  localparam logic [31:0] ID_VALUE    = 32'h50C7_E001;
+  localparam logic [31:0] ID_VALUE    = 32'h50C7_E011;
   localparam logic [24:0] CUT_RESET   = 25'h1FF_FFFF;
   localparam logic [24:0] CUT_WRITTEN = 25'h155_AAAA;
   localparam logic [9:0]  TABLE_BASE  = 10'h155;
