@@ -36,7 +36,7 @@ export FINAL_RESULTS = $(FINAL)
 # Where the own scripts write what they find on that database
 CHECKS ?= build
 
-.PHONY: all lp spare-plan synth floorplan place cts grt route final eco ci-flow ci-flow-test early check-floorplan check-floorplan-test switch-sim switch-sim-test \
+.PHONY: all lp spare-plan spare-picture synth floorplan place cts grt route final eco ci-flow ci-flow-test early check-floorplan check-floorplan-test switch-sim switch-sim-test \
   report-place ci clean-flow scan-shift scan-shift-test check-clocks check-clocks-test \
   check-outline check-outline-test unit-cells cell-kinds xcheck xcheck-test switch-sim-netlist csr-race csr-race-test \
   mux-race mux-race-test cc-synth cc-source cc-eco cc-swept cc-swept-check cc-swept-check-test cc-picture unit-picture mutant-proofs mutant-proofs-test \
@@ -222,6 +222,11 @@ eco: $(STAGE)eco.done
 # The same stages in the lp variant, to the repaired database lp_eco
 lp:
 	$(MAKE) --no-print-directory eco FLOW_VARIANT=lp
+
+# The spare cells, highlighted over release 1.2's database
+spare-picture: $(STAMPS)/lp_eco.done
+	SPARE_PICTURE_DB=$(FLOW_WORK)/results/ihp-sg13g2/pct_evr/lp_eco/6_final.odb SPARE_PICTURE=runs/pct_evr_lp_spares.png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -threads 1 -exit scripts/spare_picture.tcl
 
 # The centres of the spare clusters, from the standard-cell area of release 1.1's database
 SPARE_CLUSTERS = 36

@@ -314,3 +314,105 @@ of the patched bench (``eco/counter_clear/tb.patch``), which runs after
        ``COUNTER_CLEAR`` only when ``ID`` reads 0x50C7_E011.
      - ``counter_clear`` register phase (ID and the 0x02C read)
      - passes (bench of sign-off run cc-run3)
+
+Power plan, release 1.2
+-----------------------
+
+The section "Release 1.2: power" of the plan was reviewed by reading it
+against the requirements, with the plan's clock-mux, port-hold, reset and
+scan sections for reference, and without the RTL. The review worked mode
+changes, a CLK_TS stop and the forced disable, the port hold, ``rst_n`` and
+``presetn`` alone, scan shift and capture, the gating checks at the slow
+corner, the load-on-valid rule and the spare cells, and recomputed the
+estimates. It found no fault in mode changes, the port hold, ``rst_n`` alone
+or scan. The RTL was written while the review ran, so each finding was then
+checked against the RTL as written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 18 6
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - P1
+     - The plan bars an enable taken only from a register behind the same
+       gate, but a gate can still lock: a saturating counter whose gate
+       closes at 0xFFFF never sees a later ``COUNTER_CLEAR``, and a valid
+       flop gated by its own input in its data group keeps a history alive.
+     - medium
+     - The rule is now that a gate's enable is high in every cycle in which
+       1.1's next state of any register in its group differs from its
+       present state. The counter gates open on a count or a clear and test
+       saturation inside the group, and valid flops stay outside their data
+       groups.
+     - locked bench, ``counter_clear`` phase "counter clear at 0xFFFF" and
+       the bit walk over every counter, on the 1.2 RTL
+     - passes (lp-run1 RTL, af27a55); no sequential equivalence of 1.1 and
+       1.2 RTL was run
+   * - P2
+     - ``presetn`` clears the request synchronizer next to a CORE edge
+       during a ``COUNTER_CLEAR`` write, so the counter's gate enable could
+       fall inside the latch's setup window and give a runt clock.
+     - medium
+     - None needed in the RTL: the write strobe is ``perform_write``, made
+       of CORE flops that only ``rst_n`` resets and of the request word,
+       which ``presetn`` does not reset, so no gate enable follows the
+       synchronizer's clear. The plan now says so.
+     - ``make csr-race`` (``presetn`` swept across the CORE edge of a take
+       and of a table access, with the gated table address and the
+       configuration gate in kit cell models)
+     - passes on the 1.2 RTL: 1,037 trials, no lockup, no mixture
+   * - P3
+     - The plan's SRAM access energies give at least 1.6 mW for the table
+       alone at the workload's rate, while the sign-off power check reports
+       1.07 mW for all nine SRAMs, so the baseline may leave SRAM access
+       energy out.
+     - medium
+     - None in the design. The target is measured by the sign-off
+       command's power check on both releases, and 1.2 makes the same SRAM
+       accesses as 1.1, so the SRAM share is the same in both. Listed as a
+       reading of the check.
+     - sign-off ``power`` on 1.1 and 1.2, SRAM rows of ``runs/power.rst``
+     - open reading
+   * - P4
+     - The estimates do not add up: the six gating lines give 8.7 mW by the
+       section's own formula, the range ring and result FIFO entries are
+       gated per entry at a lower duty, and 432 gates are 1.4% of sign-off's
+       30,268 logic cells, not 1%.
+     - low
+     - Sums and counts corrected in the plan. The measured saving of each
+       change is recorded beside its estimate in ``runs/power.rst``.
+     - sign-off ``power`` on lp-run1
+     - fixed in the plan
+   * - P5
+     - A FIFO head's enable that includes ``pop`` is deep logic (timestamp
+       compare, close decision over four planes), against the plan's own
+       rule of shallow enables.
+     - low
+     - The head registers' gates open on a superset of the load (a word
+       queued or arriving), and ``pop`` still drives the select inside the
+       group, as in 1.1.
+     - sign-off ``slack`` (clock-gating checks) in hi and lo at the slow
+       corner
+     - see lp-run1
+   * - P6
+     - The spare clusters hold no antenna diode, and a metal-only ECO can
+       place none, so a spare input wired to a distant net fails the
+       antenna rule, which the kit does not waive.
+     - medium
+     - Two ``sg13g2_antennanp`` cells, unconnected and dont_touch, in each
+       cluster.
+     - sign-off ``antenna``, ``drc`` and ``lvs`` on the 1.2 database
+     - see the 1.2 run
+   * - P7
+     - The spares hold no flop and no clock gate, so a change that needs a
+       register cannot be made metal-only.
+     - low
+     - None: the mix is sized from the cells that 1.1's ECO added, which
+       held no register. Listed.
+     - none
+     - open

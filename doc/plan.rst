@@ -1501,3 +1501,114 @@ nets, and routed 1,627 nets again (1,617, then 10 in the repair round);
 sign-off counts 2,943 nets rerouted, the detailed router's moves of
 neighbouring wires included. It gets SIGNOFF PASS
 (``runs/counter-clear.rst``).
+
+Release 1.2: power
+------------------
+
+Release 1.2 is 1.1's function at lower power. Ports, pins, pin order, the
+outline and the macro places stay as released, so the block drops in where
+1.1 sits. ``rtl/`` and ``tb/`` hold 1.2's sources, the testbench is 1.1's
+and is locked, and 1.1's and 1.0.1's sources are made from them
+(``make released-source``). ``ID`` still reads 0x50C7_E011, because the
+locked testbench checks that value in every run.
+
+Release 1.1 draws 41.8 mW on the workload at the typical corner in hi
+(cc-run4, ``runs/power.rst``). The clock network takes 19.3 mW, and the
+4,094 registers that are clocked in every cycle take another 16.6 mW of
+internal power, nearly all of it on their clock pins. A flop clocked at
+100 MHz costs about 6.0 uW with its share of leaf buffer, and a gated flop
+whose enable is mostly off about a tenth of that. The SRAMs take 1.07 mW and
+make no access that the function does not need, so they are left as they
+are. Combinational logic takes 0.7 mW.
+
+The target is 37.6 mW, a tenth below 1.1, at 3.0 cycles per history, so
+that the saving is energy per history. We aim at 15 mW for the clock
+network. Hold at the fast corner stays at +0.047 ns or better, shift skew at
+0.55 ns or less, insertion within 2.7 ns and the hi/lo difference within
+0.3 ns.
+
+Changes and their estimates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each change names the line of the breakdown that it attacks. A group of N
+flops at enable duty d, gated, saves N x 6.0 uW x (1 - d), less about 1 uW a
+flop for gate clones at today's clone size.
+
+============================================= ============================ ===========
+Change                                        Breakdown line               Estimate mW
+============================================= ============================ ===========
+Gate the hit queues (4 x 98 flops, d 0.013)   Registers, ungated; leaves           2.0
+Gate the range FIFO ring (354, d 0.067)       Registers, ungated; leaves           1.7
+Gate the age marks (300, d 0.016)             Registers, ungated; leaves           1.5
+Gate the result FIFOs (262, d 0.067)          Registers, ungated; leaves           1.2
+Gate FIFO heads, readout fetch, score
+minimum, binner intake (about 360)            Registers, ungated; leaves           1.6
+Gate the event counters (192)                 Registers, ungated; leaves           0.9
+Load pipeline registers on valid only         Registers, free-running        up to 5.6
+Larger clock-gate clones and leaves           Clock gates; leaf buffers            2.0
+============================================= ============================ ===========
+
+- Register groups with a common enable are clock-gated through
+  ``clock_gate``, with the test enable on ``scan_en`` as for the groups that
+  1.0 already gated. Groups under about eight flops, and enables that are on
+  in nearly every cycle (the readout's ``port_load`` while ``hist_ready`` is
+  high), keep their multiplexer.
+- A pipeline register that loads in every cycle, but whose content is read
+  only while its valid is set, loads only when its valid input is set. This
+  applies only where no port, status register or compare reads the data
+  without its valid, so that what the ports and registers show stays exactly
+  as in 1.1.
+- Synchronizers, the clock mux, the reset synchronizers, the APB bridge's
+  handshake flops and the pass-through stages are not gated. The
+  pass-through would save 0.04 mW and would change what ``pt_out_data``
+  shows while ``pt_out_valid`` is low.
+- A gate's enable is high in every cycle in which 1.1's next state of any
+  register in its group differs from its present state. Counters open on a
+  count or a clear and test saturation inside the group, and valid flops
+  stay outside their data groups, so that no gate can shut itself off for
+  good.
+- Each enable comes from a register or from shallow logic after one, and is
+  defined from reset. Where 1.1 selected with a deep term (a FIFO head's
+  ``pop``), the gate opens on a shallow superset and the deep term still
+  drives the select inside the group.
+- Register writes take their strobe from ``perform_write``, which is made
+  of CORE flops that only ``rst_n`` resets and of the request word, which
+  ``presetn`` does not reset. A ``presetn`` pulse therefore never moves a
+  gate enable next to a CORE edge.
+- The clock-gate clones (``flow/gate_clone.tcl``) and the ungated leaves
+  (``flow/clock_leaves.tcl``) take up to eight sinks within 80 um, the
+  kit's fanout limit, in place of four within 40 um. 1.1's 1,330 clones
+  drive 1.8 flops each and cost 1.7 uW apiece. The leaf stage then carries
+  more load, so its delay rises by about 0.05 ns at the slow corner, which
+  the insertion budget (2.49 ns in 1.1 against 2.7 ns) and the tree's
+  balancing absorb.
+
+The first six lines add up to 8.7 mW by the formula, and with larger clones
+the estimate is about 10.7 mW, which puts the block near 31 mW without
+counting the pipeline registers. The ring and FIFO entries are gated per
+entry, each at a fraction of the group's duty, which the estimate does not
+credit.
+
+Spare cells
+~~~~~~~~~~~
+
+1.2 carries spare cells for the metal-only ECOs that will follow it. There
+are 36 clusters, each of twelve gates in about the proportions of the cells
+that 1.1's ECO added (three ``nor2_1``, two ``nor3_1``, two ``inv_1``, one
+each of ``a21oi_1``, ``nand2_1``, ``buf_2``, ``xnor2_1`` and ``nor2b_1``),
+two ``sg13g2_antennanp`` diodes for the nets that such an ECO lengthens, and
+four ``sg13g2_tielo`` cells, each tying at most eight of the cluster's
+inputs. The 432 gates are 1.0% of 1.1's 44,806 placed standard cells and
+1.4% of the 30,268 that sign-off counts as logic. 1.1's ECO added no
+register, so the clusters hold none.
+
+- The clusters are spread over the standard-cell area in proportion to the
+  cell area that 1.1's routed database places in each tile of a 10 x 8 grid
+  over the core, at the centre of that area (``scripts/spare_plan.tcl``,
+  ``flow/spare_plan.txt``).
+- ``flow/spares.tcl`` creates them before global placement, places each
+  cluster in one stretch of the free row nearest its centre, clear of the
+  macros' halos and of the cells already placed, and fixes them. Cells and
+  tie nets are named ``spare_<cluster>_*`` and are dont_touch, so no repair
+  step removes or moves them.
+- They add 5,030 um2 of cells, 0.11 points of utilization.

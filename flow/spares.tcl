@@ -1,10 +1,12 @@
 # SPARE CELLS
 
 # Each cluster holds the gate kinds that release 1.1's ECO used most, in about its
-# proportions, with its inputs on tie-low cells of at most eight loads. Cells and tie nets are
-# named spare_<cluster>_*, fixed in place and dont_touch, so that a metal-only ECO finds them
-# and no repair or placement step moves or removes them.
-set spare_kinds {nor2_1 nor2_1 nor2_1 nor3_1 nor3_1 inv_1 inv_1 a21oi_1 nand2_1 buf_2 xnor2_1 nor2b_1}
+# proportions, and two antenna diodes for the nets that an ECO lengthens, since a metal-only
+# ECO can place none. Their inputs sit on tie-low cells of at most eight loads. Cells and tie
+# nets are named spare_<cluster>_*, fixed in place and dont_touch, so that a metal-only ECO
+# finds them and no repair or placement step moves or removes them.
+set spare_kinds {nor2_1 nor2_1 nor2_1 nor3_1 nor3_1 inv_1 inv_1 a21oi_1 nand2_1 buf_2 xnor2_1 nor2b_1 \
+  antennanp antennanp}
 set tie_loads 8
 
 set block [ord::get_db_block]
