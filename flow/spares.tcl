@@ -98,7 +98,7 @@ foreach line [split [read $file] "\n"] {
   for {set first 0} {$first < [llength $inputs]} {incr first $tie_loads} {
     set index [expr {$first / $tie_loads}]
     set tie [odb::dbInst_create $block $tie_master ${prefix}_tie_$index]
-    set net [odb::dbNet_create $block ${prefix}_tie_$index]
+    set net [odb::dbNet_create $block ${prefix}_low_$index]
     [$tie findITerm L_LO] connect $net
     foreach iterm [lrange $inputs $first [expr {$first + $tie_loads - 1}]] { $iterm connect $net }
     lappend cells $tie
