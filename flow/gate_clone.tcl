@@ -5,12 +5,10 @@
 # insertion-delay and skew targets. Each gate is split into clones that drive at most
 # gate_fanout flops that lie together, so that the gates become the leaves of one tree.
 # Four flops within 40 um load a gate with about 20 fF, which keeps its clock slew under
-# 0.11 ns at the typical corner with no buffer behind it. Release 1.2 takes up to eight
-# within 80 um (CLOCK_LEAF_FANOUT, CLOCK_LEAF_SPAN), since a clone costs as much clock power
-# as the flops it drives when they are mostly off.
+# 0.11 ns at the typical corner with no buffer behind it.
 set block [ord::get_db_block]
-set gate_fanout [expr {[info exists ::env(CLOCK_LEAF_FANOUT)] ? $::env(CLOCK_LEAF_FANOUT) : 4}]
-set gate_span [expr {([info exists ::env(CLOCK_LEAF_SPAN)] ? $::env(CLOCK_LEAF_SPAN) : 40) * [$block getDbUnitsPerMicron]}]
+set gate_fanout 4
+set gate_span [expr {40 * [$block getDbUnitsPerMicron]}]
 set gate_master [[ord::get_db] findMaster sg13g2_slgcp_1]
 
 # Recursive halving across the longer side of the bounding box, until a group has at most

@@ -10,7 +10,9 @@ export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/lp_place.tcl
 
 # CLOCK TREE
 
-# Clock-gate clones and ungated leaves take up to eight sinks within 80 um, in place of four
-# within 40 um (flow/gate_clone.tcl, flow/clock_leaves.tcl).
+# Ungated leaves take up to eight sinks within 80 um, in place of four within 40 um
+# (flow/clock_leaves.tcl). Clock-gate clones keep four within 40 um: in lp-run1, clones of
+# eight clocked their flops 0.21 ns later on average than clones of two, and CORE's skew
+# read 0.666 ns.
 export CLOCK_LEAF_FANOUT = 8
 export CLOCK_LEAF_SPAN   = 80
