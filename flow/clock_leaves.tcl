@@ -9,8 +9,12 @@
 # is within 0.05 ns of the gate's (0.15 to 0.24 ns).
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set leaf_fanout [expr {[info exists ::env(CLOCK_LEAF_FANOUT)] ? $::env(CLOCK_LEAF_FANOUT) : 4}]
-set leaf_span [expr {([info exists ::env(CLOCK_LEAF_SPAN)] ? $::env(CLOCK_LEAF_SPAN) : 40) * $dbu}]
+set leaf_fanout 4
+set leaf_span [expr {40 * $dbu}]
+
+# CORE's leaves may take more (CORE_LEAF_FANOUT, CORE_LEAF_SPAN in um)
+set core_leaf_fanout [expr {[info exists ::env(CORE_LEAF_FANOUT)] ? $::env(CORE_LEAF_FANOUT) : $leaf_fanout}]
+set core_leaf_span [expr {[info exists ::env(CORE_LEAF_SPAN)] ? $::env(CORE_LEAF_SPAN) * $dbu : $leaf_span}]
 set leaf_master [[ord::get_db] findMaster sg13g2_buf_4]
 
 proc clock_sink {iterm} {
@@ -54,7 +58,11 @@ foreach net [root_nets $block] {
     lassign [$iterm getAvgXY] found x y
     lappend sinks [list $x $y $iterm]
   }
-  set groups [sink_groups $sinks $leaf_fanout $leaf_span]
+  if {[string match core_trunk_* [$net getName]]} {
+    set groups [sink_groups $sinks $core_leaf_fanout $core_leaf_span]
+  } else {
+    set groups [sink_groups $sinks $leaf_fanout $leaf_span]
+  }
   foreach group $groups {
     set buffer [odb::dbInst_create $block $leaf_master clock_leaf_$leaves]
     set leaf_net [odb::dbNet_create $block clock_leaf_${leaves}_net]

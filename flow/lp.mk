@@ -10,9 +10,17 @@ export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/lp_place.tcl
 
 # CLOCK TREE
 
-# Ungated leaves take up to eight sinks within 80 um, in place of four within 40 um
-# (flow/clock_leaves.tcl). Clock-gate clones keep four within 40 um: in lp-run1, clones of
-# eight clocked their flops 0.21 ns later on average than clones of two, and CORE's skew
-# read 0.666 ns.
-export CLOCK_LEAF_FANOUT = 8
-export CLOCK_LEAF_SPAN   = 80
+# CORE's ungated leaves take up to eight sinks within 80 um, in place of four within 40 um
+# (flow/clock_leaves.tcl). Clock-gate clones and the other roots' leaves keep four within
+# 40 um: in lp-run1, clones of eight clocked their flops 0.21 ns later on average than clones
+# of two, CORE's skew read 0.666 ns in hi, and CLK_PT's leaves of eight spread its sinks over
+# 0.265 ns against 0.044 in 1.1.
+export CORE_LEAF_FANOUT = 8
+export CORE_LEAF_SPAN   = 80
+
+# In shift, the CLK_TS and CLK_OSC roots' first sinks came 0.15 ns ahead of CORE's in 1.0.1,
+# 1.1 and lp-run1 alike (2.89 and 2.90 ns against 3.04 in 1.1), and set the shift skew. One
+# sd1 cell more on each of their scan inputs, about 0.2 ns at the slow corner, moves them
+# inside CORE's window.
+export SCAN_CLOCK_PADS = u_core_root {sd3 sd1} u_ts_root {sd3 sd3 sd3 sd1} u_osc_root {sd3 sd3 sd3 sd1} \
+  u_pclk_root {sd3 sd3 sd3} u_clk_pt_root {}
