@@ -58,8 +58,22 @@ foreach net [root_nets $block] {
     lassign [$iterm getAvgXY] found x y
     lappend sinks [list $x $y $iterm]
   }
+  # An SRAM's clock pin keeps the short leaves: in lp-run1 a bank's clock read 219 ps of
+  # slew at the typical corner on a leaf of eight within 80 um, against 150 allowed.
   if {[string match core_trunk_* [$net getName]]} {
-    set groups [sink_groups $sinks $core_leaf_fanout $core_leaf_span]
+    set registers {}
+    set macros {}
+    foreach sink $sinks {
+      if {[[[lindex $sink 2] getInst] isBlock]} {
+        lappend macros $sink
+      } else {
+        lappend registers $sink
+      }
+    }
+    set groups [sink_groups $registers $core_leaf_fanout $core_leaf_span]
+    if {[llength $macros]} {
+      lappend groups {*}[sink_groups $macros $leaf_fanout $leaf_span]
+    }
   } else {
     set groups [sink_groups $sinks $leaf_fanout $leaf_span]
   }

@@ -16,7 +16,15 @@ for file in "$models" tests/power/power_duty_monitor.sv tb/pct_evr_tb.sv; do
 done
 
 # RTL LIST
-sources=$(python3 -c 'import json; print(" ".join(f.replace("build/counter_clear/src/", "") for f in json.load(open("eco/counter_clear/design.json"))["files"]))')
+# Release 1.1's sources, as make released-source writes them, since the monitor names 1.1's
+# enables
+sources=$(python3 -c 'import json; print(" ".join(json.load(open("eco/counter_clear/design.json"))["files"]))')
+for file in $sources; do
+  if [ ! -f "$file" ]; then
+    echo "power_duty: $file not found (make released-source)" >&2
+    exit 1
+  fi
+done
 
 # ENABLES FROM THE RTL
 liberty="read_liberty -lib $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
@@ -30,7 +38,7 @@ test -s "$out/enables.json" || { echo "power_duty: no $out/enables.json" >&2; ex
 taskset -c "$cores" verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
   -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-MULTITOP --Mdir "$out/obj" --cc --main --exe \
   --prefix Vbench --top-module pct_evr_tb -o bench --x-initial unique --x-assign unique \
-  -Itb -Irtl "$models" $sources tb/pct_evr_tb.sv tests/power/power_duty_monitor.sv > "$out/duty_build.log" 2>&1
+  -Itb -Ibuild/counter_clear/src/rtl "$models" $sources tb/pct_evr_tb.sv tests/power/power_duty_monitor.sv > "$out/duty_build.log" 2>&1
 taskset -c "$cores" make -s -C "$out/obj" -f Vbench.mk -j 6 OPT_FAST=-O1 OPT_GLOBAL=-O1 >> "$out/duty_build.log" 2>&1
 
 # WORKLOAD RUN
