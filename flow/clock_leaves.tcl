@@ -60,7 +60,7 @@ foreach net [root_nets $block] {
   }
   # An SRAM's clock pin keeps the short leaves: in lp-run1 a bank's clock read 219 ps of
   # slew at the typical corner on a leaf of eight within 80 um, against 150 allowed.
-  if {[string match core_trunk_* [$net getName]]} {
+  if {[string match core_trunk_* [$net getName]] && [info exists ::env(CORE_LEAF_FANOUT)]} {
     set registers {}
     set macros {}
     foreach sink $sinks {
