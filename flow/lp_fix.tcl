@@ -1,0 +1,64 @@
+# REPAIR ROUND ON THE REPAIRED LP DATABASE
+#
+# The ECO sessions repair hold and electrical misses but no setup. lp-run2's routed
+# database read -0.008 ns of setup in hi at the slow corner (a score lane's square sum,
+# behind nine hold cells) and -0.068 ns at hist_valid. This round times the database with
+# its own extraction (flow/lp_extract.tcl), repairs setup with margin and then hold, keeps
+# every cell that was there where it is, routes again the nets whose pins changed, and
+# fills.
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source [file join [file dirname [info script]] eco_common.tcl]
+source [file join [file dirname [info script]] eco_rework.tcl]
+
+read_db $::env(RESULTS_DIR)/6_1_fill.odb
+set ::clock_tree_built 1
+read_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+read_spef -corner slow $::env(RESULTS_DIR)/lp_slow.spef
+read_spef -corner fast $::env(RESULTS_DIR)/lp_fast.spef
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+set_dont_use sg13g2_buf_1
+
+set block [ord::get_db_block]
+eco_report "lp routed, extracted"
+report_checks -path_delay max -group_path_count 3 -format end
+
+# The clock network and the spares stay as they are.
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK" || [string match spare_* [$net getName]]} { $net setDoNotTouch 1 }
+}
+remove_fillers
+set before [eco_instances]
+
+# The global router follows the changes, as an ECO round wants it (without it a resize
+# stopped in the router's net callback on 1.1's ECO).
+eco_routing_setup
+global_route -start_incremental
+
+# Nets that the repair changes get parasitics estimated from placement; the others keep
+# the extracted ones. An ECO round on extracted wires read within 50 ps of sign-off's
+# slack on 1.1, so a tenth of a nanosecond of setup margin is kept.
+est::set_parasitics_src placement
+repair_timing -setup -setup_margin 0.1 -skip_pin_swap -skip_gate_cloning -verbose
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0.0 -verbose
+eco_report "after timing repair"
+
+legalize_new_cells $before
+eco_report "after legalization"
+
+set nets [reroute_changed_nets $before]
+puts "lp: repair round changed [dict size [dict filter [eco_instances] script {name place} {expr {![dict exists $before $name]}}]] new cells, [llength $nets] nets to route again"
+
+foreach net [$block getNets] { $net setDoNotTouch 0 }
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_lp_fix.rpt
+detailed_route -output_drc $::env(REPORTS_DIR)/lp_fix_drc.rpt -droute_end_iter 30 -verbose 1
+
+check_antennas -report_file $::env(REPORTS_DIR)/lp_fix_antennas.rpt
+filler_placement $::env(FILL_CELLS)
+global_connect
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
