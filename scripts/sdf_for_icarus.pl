@@ -54,12 +54,14 @@ sub iopath {
 
 # CELLS
 # The top cell holds only the wires, the SRAM models have no timing, and Icarus ignores
-# timing checks, so these are dropped.
+# timing checks, so these are dropped. So are the spare cells (spare_*), which drive no net:
+# Icarus cannot match a path to an output that is not connected.
 $text =~ s/\)\s*\z//;
 my @cells = split /(?=^ \(CELL\b)/m, $text;
 my $header = shift @cells;
 my $kept = '';
 my %srams;
+my $spares = 0;
 my $iopaths = 0;
 for my $cell (@cells) {
   my ($type) = $cell =~ /\(CELLTYPE "(\w+)"\)/ or die "sdf_for_icarus: cell without a type\n";
@@ -67,6 +69,10 @@ for my $cell (@cells) {
   my ($instance) = $cell =~ /\(INSTANCE ([^)\s]+)\)/ or die "sdf_for_icarus: $type cell without an instance\n";
   if ($type =~ /^RM_IHPSG13_/) {
     $srams{$instance} = 1;
+    next;
+  }
+  if ($instance =~ /^spare_\d+_/) {
+    $spares++;
     next;
   }
   $cell =~ s/^  \(TIMINGCHECK\n.*?^  \)\n//ms;
@@ -92,7 +98,7 @@ for my $load (keys %wire) {
            : "pin $pin";
   $unfolded{$kind}++;
 }
-printf "sdf_for_icarus: %d wire delays, %d added to %d IOPATHs, %s values\n", $wires, scalar(keys %folded), $iopaths, $pick;
+printf "sdf_for_icarus: %d wire delays, %d added to %d IOPATHs, %s values, %d spare cells left out\n", $wires, scalar(keys %folded), $iopaths, $pick, $spares;
 for my $kind (sort { $unfolded{$b} <=> $unfolded{$a} } keys %unfolded) {
   printf "sdf_for_icarus: %6d wires into %s left out\n", $unfolded{$kind}, $kind;
 }

@@ -15,6 +15,30 @@ if {$flop eq ""} {
   error "plane 0 input register not found"
 }
 
+# From release 1.2 that register sits behind a clock-gate clone, so the first register by
+# name behind a leaf buffer is taken instead.
+proc clock_driver {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return ""
+}
+if {![string match clock_leaf_* [[clock_driver $flop] getName]]} {
+  set flop ""
+  foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
+    if {![[$inst getMaster] isSequential] || [$inst findITerm CLK] eq "NULL"} continue
+    set driver [clock_driver $inst]
+    if {$driver ne "" && [string match clock_leaf_* [$driver getName]]} {
+      set flop $inst
+      break
+    }
+  }
+  if {$flop eq ""} {
+    error "no register behind a leaf buffer"
+  }
+}
+
 # SWAP
 proc swap_driver {pin role delay_cell} {
   set driver ""
