@@ -351,8 +351,8 @@ checked against the RTL as written.
        groups.
      - locked bench, ``counter_clear`` phase "counter clear at 0xFFFF" and
        the bit walk over every counter, on the 1.2 RTL
-     - passes (lp-run1 RTL, af27a55); no sequential equivalence of 1.1 and
-       1.2 RTL was run
+     - passes (bench of sign-off run lp-run2); no sequential equivalence of
+       1.1 and 1.2 RTL was run
    * - P2
      - ``presetn`` clears the request synchronizer next to a CORE edge
        during a ``COUNTER_CLEAR`` write, so the counter's gate enable could
@@ -386,8 +386,8 @@ checked against the RTL as written.
      - low
      - Sums and counts corrected in the plan. The measured saving of each
        change is recorded beside its estimate in ``runs/power.rst``.
-     - sign-off ``power`` on lp-run1
-     - fixed in the plan
+     - sign-off ``power`` on lp-run2, ``runs/power.rst``
+     - fixed in the plan; measured
    * - P5
      - A FIFO head's enable that includes ``pop`` is deep logic (timestamp
        compare, close decision over four planes), against the plan's own
@@ -398,7 +398,8 @@ checked against the RTL as written.
        group, as in 1.1.
      - sign-off ``slack`` (clock-gating checks) in hi and lo at the slow
        corner
-     - see lp-run1
+     - no gating check misses in lp-run2; its two misses are score-lane
+       data paths
    * - P6
      - The spare clusters hold no antenna diode, and a metal-only ECO can
        place none, so a spare input wired to a distant net fails the
@@ -407,7 +408,7 @@ checked against the RTL as written.
      - Two ``sg13g2_antennanp`` cells, unconnected and dont_touch, in each
        cluster.
      - sign-off ``antenna``, ``drc`` and ``lvs`` on the 1.2 database
-     - see the 1.2 run
+     - pass on lp-run2; no metal-only ECO has used a diode yet
    * - P7
      - The spares hold no flop and no clock gate, so a change that needs a
        register cannot be made metal-only.

@@ -1612,3 +1612,35 @@ register, so the clusters hold none.
   tie nets are named ``spare_<cluster>_*`` and are dont_touch, so no repair
   step removes or moves them.
 - They add 5,030 um2 of cells, 0.11 points of utilization.
+
+Layout of release 1.2
+~~~~~~~~~~~~~~~~~~~~~
+
+The flow variant ``lp`` (``flow/lp.mk``, ``make lp``) runs the released
+stages on ``rtl/`` with four differences, each from a run of this
+release (``runs/low-power.rst``):
+
+- The spare clusters are placed before global placement.
+- CORE's ungated register leaves take up to eight sinks within 80 um.
+  Clock-gate clones keep four flops within 40 um, as in 1.1, since clones
+  of eight broke the 150 ps clock slew limit at the typical corner and
+  clocked their flops 0.21 ns late. SRAM clock pins and the other roots
+  keep leaves of four within 40 um.
+- The CLK_TS and CLK_OSC roots' scan inputs take one ``sd1`` cell more, so
+  that their first sinks no longer come ahead of CORE's in shift.
+- After the ECO sessions, a repair round against the repaired database's
+  own extraction repairs setup with 0.1 ns of margin and then hold
+  (``flow/lp_extract.tcl``, ``flow/lp_fix.tcl``).
+
+The macro places, pins and power grid are 1.1's, since nothing in the power
+breakdown argued for moving them.
+
+CORE's tree does not yet meet the specification over 1.2's leaves. The
+builder of ``flow/core_tree.tcl`` splits the 3,099 leaves (2,716 of them
+clones) into groups by count, and on 1.2's placement its top levels make
+nets long enough for the tree builder's long-wire repair to buffer some
+branches and not others: lp-run2 reads 3.255 ns of insertion delay and
+1.345 ns of skew. The tree needs groups bounded by distance as well as
+count, and equal repeaters on every branch of a level, before 1.2 can be
+signed off.
+

@@ -233,3 +233,70 @@ Not measured
 - SRAM power with the macro clock gated by the memory enable. The Liberty models were not read for it.
 - Every figure rests on typical-corner extraction and the workload's activity in mode hi. Mode lo was not
   broken down.
+
+Release 1.2 against 1.1
+-----------------------
+
+lp-run2 (a clean clone of commit 6202311, ``make signoff``) is the best
+routed database of release 1.2. It is not signed off (``runs/low-power.rst``),
+but its sign-off run measured power on the same workload and corner as
+cc-run4's, and ``scripts/power_breakdown.py`` read its instance table, its
+activity and its netlist the same way. Its breakdown still names enables by
+1.1's RTL, so "enable-muxed" there means a register whose 1.1 enable is not
+behind a gate in 1.2.
+
+============================== ============ ============ ===========
+Figure                         1.1, cc-run4 1.2, lp-run2 change
+============================== ============ ============ ===========
+Power, mW                            41.785       25.725      -38.4%
+Clock network, mW (report)           19.396       16.383      -15.5%
+Sequential, mW (report)              17.765        5.710      -67.9%
+Combinational, mW (report)            3.554        3.059      -13.9%
+SRAMs, mW (report)                    1.069        0.573      -46.4%
+Workload energy, nJ                  25,047       15,420      -38.4%
+Energy per history, nJ                 6.22         3.83      -38.4%
+Cycles per history                      3.0          3.0
+Registers clocked every cycle         4,094          895
+Clock-gate clones                     1,330        2,886
+============================== ============ ============ ===========
+
+Energy per history is the workload energy over the 4,030 histories of the
+duty run. Both runs simulate the same locked workload at 3.0 cycles per
+history.
+
+By the groups of the breakdown (mW):
+
+===================================== ============ ============ ======
+Group                                 1.1, cc-run4 1.2, lp-run2 change
+===================================== ============ ============ ======
+Registers, ungated                          16.961        3.551 -13.41
+Registers, gated                             0.779        2.151  +1.37
+Register clock pins                          1.689        0.398  -1.29
+Leaf buffers                                 6.686        1.340  -5.35
+Clock gates and clones                       2.253        4.967  +2.71
+Upper tree and trunk                         8.052        8.733  +0.68
+Hold cells and repair buffers                2.634        2.182  -0.45
+SRAM 2P 256x32 (hit FIFOs)                   0.694        0.197  -0.50
+Combinational logic and port buffers         0.998        1.180  +0.18
+===================================== ============ ============ ======
+
+Each change of the plan against its estimate:
+
+- Gating the enable-muxed groups and loading pipeline registers on their
+  valid were estimated at 8.7 mW and up to 5.6 mW. The ungated registers,
+  their clock pins and the leaves fell by 20.1 mW, and the gated registers
+  and the clones rose by 4.1 mW, a net 16.0 mW. The estimate priced a clone at
+  1.0 uW a flop at 1.8 flops a clone; lp-run2's 2,886 clones drive 1.9 flops
+  each at 1.76 uW.
+- Larger clock-gate clones (estimate 2.0 mW) were not kept: clones of eight
+  broke the clock slew limit and skew in lp-run1, so the clones stay at four
+  flops within 40 um and their cost rose with their number.
+- The hit FIFO SRAMs fell by 0.50 mW, which the plan did not estimate. The
+  pin registers now load only on a valid hit, so the macros' write-data
+  pins hold still between writes.
+- The clock network came to 16.4 mW against the aim of 15 mW. Its upper
+  tree is 8.7 mW, 0.7 mW more than 1.1's, and lp-run2's tree is the one that
+  misses insertion delay and skew.
+
+lp-run1, with clones of eight and 580 hold cells in place of lp-run2's
+3,165, read 20.205 mW on a copy of its database (``runs/low-power.rst``).

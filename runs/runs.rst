@@ -486,8 +486,80 @@ that two antenna rounds after the ECO's route end clean.
      - 0
      - 0 router violations; drc and lvs pass
      - 819,332 (1.1)
+   * - 1.0.1 and 1.1, make signoff-1.1, clean clone
+     - 0a61723
+     - sources made from ``rtl/`` and ``tb/`` (1.1 folded in); both databases rebuilt, SIGNOFF PASS for both configurations, record 16 of 16 each, 31 own steps pass (3 h 14 min)
+     - 45,119 (1.1)
+     - +0.469 (1.1), +0.491 (1.0.1)
+     - 0
+     - +0.061 (1.1), +0.047 (1.0.1)
+     - 0
+     - 0 router violations; drc and lvs pass
+     - 819,332 (1.1)
+   * - lp-place1, lp-grt1
+     - 0a61723 and c997fac, build folder
+     - 1.1's RTL through the lp variant to placement and global route: spares legal, floorplan and flow checks pass; clones and leaves of eight give 1,487 CORE leaves
+     - 
+     - 
+     - 
+     - -0.061 (shift, after hold repair)
+     - 0
+     - not run
+     - 
+   * - lp-run1
+     - af27a55, build folder
+     - 1.2's RTL to lp_eco; sign-off checks run singly: slack and electrical pass, structure and power stop on a tie net named as its cell; on a renamed copy structure passes and power reads 20.205 mW; clocks: 1,304 pins over the slew limit, skew 0.666 ns (hi), 0.743 (shift), insertion 2.689 ns
+     - 
+     - +0.209 (sign-off, hi, slow corner)
+     - 0
+     - +0.080
+     - 0
+     - 0 router violations
+     - 
+   * - release starts (stopped)
+     - d3f9e0b, ce6c614, 02d9d8c, e4b3345, 3f6d4cc
+     - five starts of ``make signoff`` on clean clones, each stopped within twenty minutes when a fault was found in the code (tie net names, clones of eight, CLK_PT leaves and scan pads, SRAM leaves, base leaf grouping)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - lp-run2
+     - 6202311, clean clone
+     - ``make signoff``: SIGNOFF FAIL (slack, clocks, electrical; 26 checks pass), power 25.725 mW, CORE insertion 3.255 ns and skew 1.345 ns; own scripts pass but clocks and the switch simulation (SDF of the spares)
+     - 44,854
+     - -0.013 (sign-off, hi, slow corner)
+     - -0.013
+     - -0.077 (fast corner)
+     - 0
+     - 0 router violations; drc and lvs pass
+     - 849,172
+   * - lp-run3 (stopped)
+     - 350ed86, clean clone
+     - ``make signoff`` with the repair round; stopped in placement once lp-run2's tree was measured, since its tree would be the same
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - ci-350ed86
+     - 350ed86, clean clone
+     - ``.ci/run`` with an empty HOME: 19 of 19 steps pass (21 min 26 s, beside two other runs)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
-The cc runs are recorded in ``counter-clear.rst``.
+The cc runs are recorded in ``counter-clear.rst``, the lp runs and the
+``make signoff-1.1`` run in ``low-power.rst``, and the power breakdowns in
+``power.rst``.
 
 flow-run3 was stopped because a clock-gate clone had lost its clock in the
 tree (``clock-tree.rst``) and one antenna round at global route took 38

@@ -11,7 +11,21 @@ scan shift at 25 MHz, on one layout.
 
 ![flow-run19 with its ECO (eco-run14), routed](runs/pct_evr_route.png)
 
-Release 1.1 is the newest release. It adds `COUNTER_CLEAR` (0x02C), which
+Release 1.2 is the newest release, and it is not signed off. It is 1.1's
+function with every register group that shares an enable clock-gated, laid
+out again on 1.1's outline, pins and macro places with 36 clusters of spare
+cells for metal-only ECOs (plan, section Release 1.2: power;
+`runs/low-power.rst`; `runs/power.rst`). Its best routed database, lp-run2
+(`make signoff` from a clean clone of commit 6202311), draws 25.7 mW on the
+workload against 1.1's 41.8 mW (goal 37.6 mW) at the same 3.0 cycles per
+history, 3.83 nJ per history against 6.22. The sign-off command gives
+SIGNOFF FAIL on it: CORE's clock tree that the flow builds over 1.2's
+leaves reaches 3.255 ns of insertion delay and 1.345 ns of skew, and the
+slack, port-skew and slew misses of that run lie on its late branch. Each
+miss stands in `signoff/pending` with its figure. The repair round that the
+flow gained after lp-run2 (commit 350ed86) has not run in a full build.
+
+Release 1.1 is signed off and is the release to integrate. It adds `COUNTER_CLEAR` (0x02C), which
 clears chosen counters without `rst_n`, as an all-layer ECO on the
 released database of 1.0.1 (plan, section Release 1.1: counter clear;
 `runs/counter-clear.rst`). Its database, the ECO run cc-run4 (commit
@@ -45,6 +59,23 @@ folder (30 checks, a run made after that move) and in the clean clone of
 | 1.0 | b6ab3ab | flow-run16 with eco-run11 | SIGNOFF PASS; own scripts pass but the insertion delay (3.267 ns against 2.7) | replaced by 1.0.1 |
 | 1.0.1 | 6b5b5fa | flow-run19 with eco-run14 | SIGNOFF PASS, own scripts 15 of 15 (clean clone, `make signoff`) | nothing |
 | 1.1 | 02ba62d (records 9ab711a) | flow-run19 with eco-run14, then the COUNTER_CLEAR ECO cc-run4 | SIGNOFF PASS (30 checks); own scripts pass, both switch corners and the scan shift included (clean clone of 9ab711a, `make signoff`) | shift skew margin down to 0.023 ns |
+| 1.2 | 6202311 (lp-run2) | lp-run2, the lp variant with its ECO, from a clean clone | SIGNOFF FAIL: slack, clocks, electrical; 26 checks pass, power goal met | CORE clock tree (insertion 3.255 ns, skew 1.345 ns); not signed off |
+
+**Sources of each release.** `rtl/` and `tb/` hold release 1.2, and
+`tb/pct_evr_tb.sv` is the specification's locked testbench, which is 1.1's.
+1.1's sources are made from them by reversing `release/1.2/rtl.patch`, and
+1.0.1's from 1.1's by reversing the COUNTER_CLEAR patches
+(`make released-source`, into `build/counter_clear/src` and
+`build/released/src`). `make signoff-1.1` rebuilds 1.0.1's and 1.1's
+databases from those and signs both off. A clean clone of commit 0a61723,
+where this arrangement was introduced, did so in an empty build folder in
+3 h 14 min: SIGNOFF PASS for `signoff/pct_evr.toml` and for
+`signoff/pct_evr_counter_clear.toml`, `record` 16 of 16 within 2% of
+`runs/signoff.csv` for each, 41.705 and 41.785 mW as before, and all 31 own
+steps passing. Its 1.0.1 netlist and DEF equal the build folder's 1.0.1
+database but for source-file attributes. The later commits keep the made
+sources byte for byte, and a base-variant run through the clock tree with
+the later scripts gave the same DEF as that clone (`runs/low-power.rst`).
 
 The closure runs that led here are recorded in `runs/closure.rst`, the run
 table in `runs/runs.rst`, and the worst path of each mode, check and corner
@@ -95,18 +126,40 @@ worst register path of CORE, since lockup latches borrow and read 0
 | hand-off views and pin order | built and held to the database | pass; pin order identical to 1.0.1's | pass | `make views-check`, `make pin-order-check` |
 | ECO: ports, pins, pin order, outline, placement, clock tree | unchanged from 1.0.1 | pass; 1,111 cells added, 839 removed, 0 moved, 2,943 nets rerouted, within the goals | | sign-off `frozen`, `goals` |
 
+Release 1.2, lp-run2 (commit 6202311), beside release 1.1, cc-run4. lp-run2
+is not signed off; its misses are listed in `signoff/pending`.
+
+| target | specification or release bar | 1.2, lp-run2 | 1.1, cc-run4 | source |
+|---|---|---|---|---|
+| power on the workload (hi, typical) | 37.6 mW at most (goal of `signoff/pct_evr_lp.toml`) | 25.725 mW | 41.785 mW | sign-off `power`, `goals` |
+| clock network power | 15 mW aimed at | 16.383 mW | 19.396 mW | sign-off `power` |
+| energy per history | reported | 3.83 nJ | 6.22 nJ | workload energy over 4,030 histories |
+| throughput, cycles per history | 4.0 or less, 1.1's 3.0 kept | 3.0 | 3.0 | bench workload run |
+| bench, coverage, mutants | as 1.1 | pass: 19 of 19 runs, 99.78% lines, 98.63% branches, 29 of 30 and 19 of 20 | pass | sign-off `bench`, `coverage`, `mutants` |
+| setup in hi (slow) | no violation | -0.013 ns, 1 endpoint | +0.469 ns | sign-off `slack` |
+| hold (fast) | +0.047 ns or more | -0.077 ns, 1 endpoint | +0.061 ns | sign-off `slack` |
+| CORE insertion delay in hi, lo | 2.7 ns | 3.255 ns, 3.162 ns | 2.494 ns, 2.407 ns | `make check-clocks` |
+| skew in hi, lo, shift | 0.6 ns; shift 0.55 ns | 1.345, 1.330, 1.330 ns | 0.472, 0.417, 0.577 ns | `make check-clocks` |
+| hi/lo difference at interface registers | 0.3 ns | 0.094 ns | 0.087 ns | `make check-clocks` |
+| DRC, LVS, antenna, routing, IR | clean, 3% | pass | pass | sign-off |
+| electrical | no violation | 5 slew and 3 capacitance misses | none | sign-off `electrical` |
+| utilization | 52% within 2 points | 18.7% cells + 34.7% macros of the core, 53.4% | 52.75% | sign-off figures |
+| spare cells | about 1% of the logic cells | 432 gates, 72 diodes, 144 ties in 36 clusters | none | `flow/spares.tcl` |
+| pin order, scan shift, four-state, outline, views | as 1.1 | pass; pin order identical to 1.0.1's | pass | own scripts |
+
 Runs and their records are in `runs/`.
 
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
-| `rtl/` | SystemVerilog, one module per file; top `pct_evr` |
+| `rtl/` | SystemVerilog, one module per file; top `pct_evr`; release 1.2 |
 | `tb/` | self-checking top-level testbench, twelve runs; `tests/scan`, `tests/xcheck`, `tests/switch` and `tests/csr_race` hold the netlist benches |
 | `tests/model/` | bit-exact reference model and the generator of `tests/cases/` |
 | `constraints/` | SDC for the modes hi, lo and shift |
 | `flow/` | ORFS configuration and the floorplan, pin, power-grid, placement, scan, clock-tree and routing scripts |
 | `scripts/` | flow, floorplan and scan-chain checks, own sign-off scripts (scan shift, four-state, clocks, outline, clock switch), the hand-off views and pin order with their checks, the clock mux and APB reset race sweeps, the worst-path table, CI and sign-off drivers |
+| `release/` | the patch from 1.1's RTL to 1.2's, and 1.0.1's design description, from which the earlier releases' sources are made |
 | `signoff/` | sign-off configuration; the limits file is the specification's |
 | `doc/` | plan (the specification), interface, integration notes, design review |
 | `runs/` | run table, run records, layout picture |
@@ -119,8 +172,10 @@ KLayout, with the IHP SG13G2 PDK in `$PDK_ROOT`. `build/` holds every result
 and is made from committed files.
 
 - `make ci` is the test command. It runs `signoff` on lock, design, bench,
-  coverage and mutants, the same on lock, design and bench for release 1.1's
-  patched RTL and bench (`signoff/pct_evr_counter_clear.toml`), the clock
+  coverage and mutants for the newest release (`signoff/pct_evr_lp.toml`,
+  the sources of record), on lock, design and bench for 1.1 and 1.0.1 on
+  the sources that `make released-source` makes
+  (`signoff/pct_evr_counter_clear.toml`, `signoff/pct_evr.toml`), the clock
   switch simulation of the mux RTL, the clock mux's forced-disable sweep
   (`make mux-race`), the APB reset race sweep (`make csr-race`) and the
   proofs of the two mutant survivors (`make mutant-proofs`), each with its
@@ -129,7 +184,16 @@ and is made from committed files.
   check and that check's failing case (the mux loop left uncut), the
   floorplan and scan-chain check and its failing case, `signoff run --early`
   on the placed database, and the scan shift simulation of the placed netlist
-  and its failing case. `.ci/run` calls it.
+  and its failing case, the flow steps in the lp variant of release 1.2.
+  `.ci/run` calls it.
+- `make signoff` builds release 1.2 from a clean checkout (`make lp`, the
+  lp variant to its repaired database `lp_eco`) and runs `signoff run
+  signoff/pct_evr_lp.toml` and the own scripts on it, which write under
+  `build/checks/lp`. `make signoff-1.1` rebuilds and signs off 1.0.1 and
+  1.1 as described below. `make spare-plan` writes the spare clusters'
+  centres from 1.1's database, and `make spare-picture` draws the spares.
+  `scripts/power_breakdown.py` breaks a sign-off run's power down, and
+  `scripts/power_duty.sh` measures 1.1's enable duties on the workload.
 - `make cc-eco` makes release 1.1: it applies the patches in
   `eco/counter_clear` to a copy of the RTL and bench (`make cc-source`),
   synthesizes the patched RTL (`make cc-synth`), and copies the changed
@@ -140,9 +204,9 @@ and is made from committed files.
   list of released cells it swept, which the frozen check allows.
 - `make unit-picture` draws the signed-off placement with each unit in its
   own colour and prints the units' areas by floorplan region.
-- `make final` runs the flow to the routed database and GDS, and `make eco`
-  the ECO on it into the eco variant, which is the database that is signed
-  off and handed over. `make signoff` runs both, then `signoff run
+- `make final` runs the flow to release 1.0.1's routed database and GDS,
+  and `make eco` the ECO on it into the eco variant, 1.0.1's signed-off
+  database. `make signoff-1.1` runs both, then `signoff run
   signoff/pct_evr.toml` on the eco variant and the project's own scripts,
   each with its failing case: scan shift, four-state simulation, clock
   insertion delay and skew, utilization and outline, the clock switch
