@@ -229,8 +229,9 @@ lp:
 
 # The spare cells, highlighted over release 1.2's database
 spare-picture: $(STAMPS)/lp_eco.done
-	SPARE_PICTURE_DB=$(FLOW_WORK)/results/ihp-sg13g2/pct_evr/lp_eco/6_final.odb SPARE_PICTURE=runs/pct_evr_lp_spares.png \
-	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -threads 1 -exit scripts/spare_picture.tcl
+	ECO_PICTURE_DB=$(FLOW_WORK)/results/ihp-sg13g2/pct_evr/lp_eco/6_final.odb ECO_PICTURE_PATTERN='spare_*' \
+	  ECO_PICTURE=runs/pct_evr_lp_spares.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -gui -threads 1 -exit scripts/eco_picture.tcl
 
 # The centres of the spare clusters, from the standard-cell area of release 1.1's database
 SPARE_CLUSTERS = 36

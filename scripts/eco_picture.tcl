@@ -1,21 +1,31 @@
-# Cells that an ECO added, highlighted over the placed database; the released cells stay grey.
+# Cells that an ECO added (ECO_PICTURE_BEFORE, the cells before it), or the cells whose names
+# match ECO_PICTURE_PATTERN, highlighted over the placed database; the others stay grey.
 read_db $::env(ECO_PICTURE_DB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set file [open $::env(ECO_PICTURE_BEFORE)]
-set before [read $file]
-close $file
-
-# NEW CELLS
-set added 0
-foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]] || [[$inst getMaster] getType] eq "CORE_SPACER"} continue
-  if {[string match FILLER* [$inst getName]]} continue
-  gui::highlight_inst [$inst getName] 0
-  incr added
+if {[info exists ::env(ECO_PICTURE_PATTERN)]} {
+  set pattern $::env(ECO_PICTURE_PATTERN)
+} else {
+  set file [open $::env(ECO_PICTURE_BEFORE)]
+  set before [read $file]
+  close $file
 }
-if {!$added} { error "eco_picture: no cell was added" }
-puts "eco_picture: $added cells added"
+
+# CELLS
+set shown 0
+foreach inst [$block getInsts] {
+  if {[info exists pattern]} {
+    if {![string match $pattern [$inst getName]]} continue
+  } elseif {[dict exists $before [$inst getName]] || [[$inst getMaster] getType] eq "CORE_SPACER"} {
+    continue
+  } elseif {[string match FILLER* [$inst getName]]} {
+    continue
+  }
+  gui::highlight_inst [$inst getName] 0
+  incr shown
+}
+if {!$shown} { error "eco_picture: no cell to show" }
+puts "eco_picture: $shown cells shown"
 
 gui::set_display_controls "Nets/*" visible false
 gui::set_display_controls "Instances/Physical/*" visible false
