@@ -64,7 +64,48 @@ proc tree_split {items parts} {
     [tree_split [lrange $sorted $cut end] [expr {$parts - $first}]]]
 }
 
-# One driver at the centre of its loads; returns it as an item of the level above.
+# A driver item carries its reach: the longest Manhattan path from its input down to a
+# leaf. A leaf's reach is zero.
+proc tree_reach {x y items} {
+  set reach 0
+  foreach item $items {
+    lassign $item item_x item_y iterm item_reach
+    if {$item_reach eq ""} {
+      set item_reach 0
+    }
+    set reach [expr {max($reach, abs($x - $item_x) + abs($y - $item_y) + $item_reach)}]
+  }
+  return $reach
+}
+
+# The point that makes the longest path down to a leaf shortest (CORE_TREE_CENTRE=reach, lp). Groups of equal size
+# are sparse east of the bank channel, and a driver at the mean of its loads stands where
+# most of them are, so it reached the sparse side last. Rotated by 45 degrees, Manhattan
+# distance splits into two axes, and on each the best point is the middle of the loads'
+# range widened by their reach.
+proc tree_centre {items} {
+  set lows {}
+  set highs {}
+  foreach item $items {
+    lassign $item x y iterm reach
+    if {$reach eq ""} {
+      set reach 0
+    }
+    lappend lows [list [expr {$x + $y - $reach}] [expr {$x - $y - $reach}]]
+    lappend highs [list [expr {$x + $y + $reach}] [expr {$x - $y + $reach}]]
+  }
+  foreach axis {0 1} {
+    set low [tcl::mathfunc::min {*}[lmap point $lows {lindex $point $axis}]]
+    set high [tcl::mathfunc::max {*}[lmap point $highs {lindex $point $axis}]]
+    lappend middle [expr {($low + $high) / 2}]
+  }
+  lassign $middle sum difference
+  return [list [expr {($sum + $difference) / 2}] [expr {($sum - $difference) / 2}]]
+}
+
+# One driver at the centre of its loads (the mean, or with CORE_TREE_CENTRE=reach the point
+# of the shortest longest path); returns it as an item of the level above, with its reach.
+set ::tree_reach_centre [expr {[info exists ::env(CORE_TREE_CENTRE)] && $::env(CORE_TREE_CENTRE) eq "reach"}]
 set ::tree_drivers 0
 proc tree_driver {level items} {
   set block [ord::get_db_block]
@@ -87,10 +128,14 @@ proc tree_driver {level items} {
     incr sum_y $y
   }
   set count [llength $items]
-  lassign [tree_free_point [expr {$sum_x / $count}] [expr {$sum_y / $count}]] x y
+  if {$::tree_reach_centre} {
+    lassign [tree_free_point {*}[tree_centre $items]] x y
+  } else {
+    lassign [tree_free_point [expr {$sum_x / $count}] [expr {$sum_y / $count}]] x y
+  }
   $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
   $buffer setPlacementStatus PLACED
-  return [list $x $y [$buffer findITerm A]]
+  return [list $x $y [$buffer findITerm A] [tree_reach $x $y $items]]
 }
 
 # A subtree of the given number of levels over the items
@@ -125,14 +170,21 @@ while {[llength $tree_leaves] > pow($::tree_fanout, $tree_levels + 1)} {
 set parts [expr {int(ceil([llength $tree_leaves] / pow($::tree_fanout, $tree_levels)))}]
 set sum_x 0
 set sum_y 0
+set tree_tops {}
 foreach part [tree_split $tree_leaves $parts] {
-  lassign [tree_build $part $tree_levels] x y input
+  set top [tree_build $part $tree_levels]
+  lassign $top x y input
   $input connect $tree_root_net
   incr sum_x $x
   incr sum_y $y
+  lappend tree_tops $top
 }
-lassign [tree_free_point [expr {$sum_x / $parts}] [expr {$sum_y / $parts}]] x y
+if {$::tree_reach_centre} {
+  lassign [tree_free_point {*}[tree_centre $tree_tops]] x y
+} else {
+  lassign [tree_free_point [expr {$sum_x / $parts}] [expr {$sum_y / $parts}]] x y
+}
 set tree_root_master [$tree_root getMaster]
 $tree_root setLocation [expr {$x - [$tree_root_master getWidth] / 2}] [expr {$y - [$tree_root_master getHeight] / 2}]
 global_connect
-puts "core tree: [llength $tree_leaves] leaves, $tree_levels levels below [$tree_root getName] ($parts loads), $::tree_drivers drivers"
+puts "core tree: [llength $tree_leaves] leaves, $tree_levels levels below [$tree_root getName] ($parts loads), $::tree_drivers drivers, longest path [expr {[tree_reach $x $y $tree_tops] / [$block getDbUnitsPerMicron]}] um"

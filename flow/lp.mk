@@ -24,3 +24,11 @@ export CORE_LEAF_SPAN   = 80
 # inside CORE's window.
 export SCAN_CLOCK_PADS = u_core_root {sd3 sd1} u_ts_root {sd3 sd3 sd3 sd1} u_osc_root {sd3 sd3 sd3 sd1} \
   u_pclk_root {sd3 sd3 sd3} u_clk_pt_root {}
+
+# Each driver of CORE's tree stands where its longest path down to a leaf is shortest, not at
+# the mean of its loads (flow/core_tree.tcl). In lp-run2 two level-3 drivers stood in or beside
+# a bank, away from the sparse side of their groups, and the tree builder's long-wire repair
+# put four buffers on their branches alone: skew 1.345 ns. On lp-run2's placement, with
+# placement estimates, the tree then reads 0.780 ns of skew against 1.372, where 1.0.1's
+# tree reads 0.832.
+export CORE_TREE_CENTRE = reach
