@@ -23,7 +23,7 @@ proc reroute_changed_nets {before} {
   set now [eco_instances]
   set nets [dict create]
   set mark {{nets name} {
-    if {$name eq ""} return
+    if {$name eq ""} { return $nets }
     set net [[ord::get_db_block] findNet $name]
     if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} { dict set nets $name $net }
     return $nets
