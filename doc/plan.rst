@@ -1617,7 +1617,7 @@ Layout of release 1.2
 ~~~~~~~~~~~~~~~~~~~~~
 
 The flow variant ``lp`` (``flow/lp.mk``, ``make lp``) runs the released
-stages on ``rtl/`` with four differences, each from a run of this
+stages on ``rtl/`` with five differences, each from a run of this
 release (``runs/low-power.rst``):
 
 - The spare clusters are placed before global placement.
@@ -1628,6 +1628,11 @@ release (``runs/low-power.rst``):
   keep leaves of four within 40 um.
 - The CLK_TS and CLK_OSC roots' scan inputs take one ``sd1`` cell more, so
   that their first sinks no longer come ahead of CORE's in shift.
+- Each driver of CORE's tree stands where its longest path down to a leaf
+  is shortest, not at the mean of its loads (``CORE_TREE_CENTRE=reach``).
+  Groups of equal size are sparse east of the bank channel, and a driver at
+  their mean stood in or beside a bank, far from the sparse side, so that
+  the tree builder's long-wire repair buffered those branches alone.
 - After the ECO sessions, a repair round against the repaired database's
   own extraction repairs setup with 0.1 ns of margin and then hold
   (``flow/lp_extract.tcl``, ``flow/lp_fix.tcl``).
@@ -1637,10 +1642,13 @@ breakdown argued for moving them.
 
 CORE's tree does not yet meet the specification over 1.2's leaves. The
 builder of ``flow/core_tree.tcl`` splits the 3,099 leaves (2,716 of them
-clones) into groups by count, and on 1.2's placement its top levels make
-nets long enough for the tree builder's long-wire repair to buffer some
-branches and not others: lp-run2 reads 3.255 ns of insertion delay and
-1.345 ns of skew. The tree needs groups bounded by distance as well as
-count, and equal repeaters on every branch of a level, before 1.2 can be
+clones) into groups by count, and groups of equal size cover very different
+areas over 1.2's leaves, 82% of which lie west of the core's centre. With
+drivers at the mean of their loads (lp-run2) two level-3 drivers stood in or
+beside a bank and the tree builder's long-wire repair buffered their
+branches alone: 3.255 ns of insertion delay and 1.345 ns of skew. With
+drivers at the point of the shortest longest path (lp-run4) the insertion
+delay is 2.679 ns, within the 2.7 ns, but the skew is 0.757 ns against
+0.6. The tree needs groups bounded by distance as well as count, and a
+driver level added where a group spans the bank field, before 1.2 can be
 signed off.
-

@@ -4,10 +4,10 @@ Release 1.2: the low-power re-implementation
 Release 1.2 is 1.1's function with the register groups clock-gated (plan,
 section Release 1.2: power), laid out in the flow variant lp on 1.1's
 outline, pins and macro places, with 36 spare clusters. Its RTL passes the
-locked bench, coverage and mutants, and its best routed database, lp-run2,
-draws about half of 1.1's power. It is not signed off: CORE's clock tree
-that the flow builds over 1.2's leaves misses insertion delay and skew, and
-the timing and port-skew misses of lp-run2 follow from it.
+locked bench, coverage and mutants, and its routed databases draw about 60%
+of 1.1's power. It is not signed off: CORE's clock tree that the flow builds
+over 1.2's leaves misses skew (0.757 ns on lp-run4, the best of three
+attempts, against 0.6).
 
 Runs
 ----
@@ -138,7 +138,103 @@ an error, since plane 0's input register sits behind a clock-gate clone in
 1.751 ns. The switch simulation failed at the start of each case with
 "SDF not annotated": Icarus cannot match timing paths to the spare cells'
 unconnected outputs. ``scripts/sdf_for_icarus.pl`` now leaves the 432
-spare gates out of the SDF.
+spare gates out of the SDF, and the switch simulation of lp-run2's netlist
+then passed at both corners (``make switch-sim-netlist`` run again in the
+same build folder):
+
+.. code-block:: none
+
+   FIGURE switch_min_phase_ns_slow 4.970 limit 4.5 PASS
+   FIGURE switch_worst_osc_cycles_slow 12.92 limit 16 PASS
+   FIGURE switch_min_phase_ns_fast 4.980 limit 4.5 PASS
+   FIGURE switch_worst_osc_cycles_fast 12.96 limit 16 PASS
+
+lp-run4
+-------
+
+lp-run4 ran ``make lp`` in the build folder at commit 2504355, with each
+driver of CORE's tree at the point whose longest path down to a leaf is
+shortest (``CORE_TREE_CENTRE=reach``). The change came from a study of
+lp-run2's tree against 1.0.1's: the per-level spans and fanouts of the two
+trees are alike, but in 1.2 the centre of two level-3 groups east of the
+bank column fell inside a bank, the keep-out pushed those drivers to the
+bank's edge, and their farthest loads came to 1,137 and 1,244 um, over
+the 1,089 um at which the tree builder's long-wire repair buffers a clock
+net. With placement estimates on lp-run2's placement the change read
+0.780 ns of skew and 2.877 ns of insertion against 1.372 and 3.548 (1.0.1's
+tree: 0.832 and 2.890 in the same view). The base variant keeps the mean,
+and its clock-tree database is unchanged by the new script (same DEF as
+the ``make signoff-1.1`` clone's).
+
+The repaired database's own view read setup +0.400 ns in hi at the slow
+corner before the repair round, against -0.008 ns in lp-run2, and the round
+added three hold buffers. ``make check-clocks``:
+
+.. code-block:: none
+
+   INFO hi CORE sinks 6101, late latency 1.922 to 2.679 ns
+   FIGURE insertion_hi_ns 2.679 limit 2.7 PASS
+   FIGURE insertion_lo_ns 2.580 limit 2.7 PASS
+   FIGURE interface_difference_ns 0.099 limit 0.3 PASS
+   FIGURE skew_hi_ns 0.757 limit 0.6 FAIL
+   ROOT shift u_core_root sinks 6101 min 2.873 max 3.630 spread 0.757
+   ROOT shift u_osc_root sinks 26 min 3.114 max 3.242 spread 0.128
+   ROOT shift u_ts_root sinks 14 min 3.197 max 3.580 spread 0.383
+   FIGURE skew_shift_ns 0.757 limit 0.6 FAIL
+
+Insertion delay is now within the specification, and the other roots lie
+inside CORE's window in shift, but CORE's spread of 0.757 ns still misses
+0.6 ns. It is no longer one branch: 977 sinks arrive after 2.45 ns (the
+latest are plane 2's FIFO read registers in the FIFO column, 2.679 ns) and
+763 before 2.08 ns (the earliest are the readout's registers in the bank
+channel, 1.922 ns). One long-wire buffer remains on the tree. The repair
+round of this run had a fault that ``flow/eco_rework.tcl`` no longer has
+(8dc9763): a pin without a net emptied its list of nets to route again, so
+only one of the nets of its three hold buffers lost its wires before the
+router ran; the router reported no violation.
+
+``signoff run signoff/pct_evr_lp.toml`` on lp-run4's database, started
+with lp-run2's pending rows still in place, passed every item of lock,
+size, design, structure, equiv, crossings, placement, bench, antenna,
+coverage, grid, parasitics, corners, constrained, exceptions, sdc,
+routing, power, drc, ir, lvs, macros, rtl, gatesim, mutants and goals, and
+every timing item of slack, electrical and clocks. Those three checks failed only on five pending rows
+under which nothing failed any more::
+
+   FAIL  slack  fail pending/setup/hi/slow_1p08V_125C: nothing fails under the
+                pending row pct_evr_lp:slack:setup/hi/slow_1p08V_125C: remove the row
+
+The rows are removed. ``record`` stopped because ``runs/signoff.csv`` has no
+row for ``pct_evr_lp`` yet; 1.2's figures are to be recorded by its first
+signed-off run. The verdict was SIGNOFF FAIL for those four checks alone.
+
+.. code-block:: none
+
+   figures: power_mw=25.156 setup_slack_ns=0.40441 hold_slack_ns=0.042934
+   clock_power_mw=16.134 workload_energy_nj=15078.955
+
+Hold at the fast corner is +0.043 ns, under the +0.047 ns that the release
+was to keep; ``signoff/pct_evr_lp.toml`` now holds that bar as a goal, and
+the miss stands in ``signoff/pending``. Energy is 3.74 nJ per history.
+
+Own scripts on lp-run4, run one by one since the repair round's script
+changed after the run (so ``make`` would have run the ECO again): outline
+(52.87%), pin order (identical to 1.0.1's), four-state check and scan shift
+(8 chains, 2,196 cycles) pass, and the clock report fails on skew as above.
+The switch simulation of lp-run4's netlist was started at the end of the
+session and had not finished when it stopped, so lp-run4 has no switch
+result; lp-run2's passes at both corners.
+
+Three different attempts at CORE's tree over 1.2's leaves have now missed
+the skew target: clones and leaves of eight (lp-run1, 0.666 ns, with 1,304
+clock pins over the slew limit), the released builder with leaves of eight
+for ungated registers only (lp-run2, 1.345 ns, insertion 3.255 ns), and
+drivers placed by their longest path (lp-run4, 0.757 ns, insertion
+2.679 ns). The limit is the builder's grouping by count: groups of equal
+size cover very different areas over 1.2's leaves, 82% of which lie west
+of the core's centre, so the paths through the tree differ in length. A
+tree whose groups are bounded by distance, with a driver level added
+where a group spans the bank field, is the next step.
 
 Checks of the arrangement of sources
 ------------------------------------

@@ -300,3 +300,7 @@ Each change of the plan against its estimate:
 
 lp-run1, with clones of eight and 580 hold cells in place of lp-run2's
 3,165, read 20.205 mW on a copy of its database (``runs/low-power.rst``).
+
+lp-run4 (commit 2504355, build folder), whose CORE tree places its drivers
+by their longest path, read 25.156 mW, 16.134 mW of it clock network, and
+15,079 nJ on the workload (3.74 nJ per history) in its sign-off run.

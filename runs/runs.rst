@@ -528,7 +528,7 @@ that two antenna rounds after the ECO's route end clean.
      - 
    * - lp-run2
      - 6202311, clean clone
-     - ``make signoff``: SIGNOFF FAIL (slack, clocks, electrical; 26 checks pass), power 25.725 mW, CORE insertion 3.255 ns and skew 1.345 ns; own scripts pass but clocks and the switch simulation (SDF of the spares)
+     - ``make signoff``: SIGNOFF FAIL (slack, clocks, electrical; 26 checks pass), power 25.725 mW, CORE insertion 3.255 ns and skew 1.345 ns; own scripts pass but the clock report, and the switch simulation until its SDF left the spares out
      - 44,854
      - -0.013 (sign-off, hi, slow corner)
      - -0.013
@@ -546,9 +546,19 @@ that two antenna rounds after the ECO's route end clean.
      - 
      - 
      - 
-   * - ci-350ed86
-     - 350ed86, clean clone
-     - ``.ci/run`` with an empty HOME: 19 of 19 steps pass (21 min 26 s, beside two other runs)
+   * - lp-run4
+     - 2504355, build folder
+     - ``make lp`` with the tree's drivers by longest path, then ``signoff run signoff/pct_evr_lp.toml``: every item passes (slack, electrical and clocks fail only on lp-run2's pending rows, record has no rows for 1.2), power 25.156 mW, hold +0.043 ns; CORE insertion 2.679 ns, skew 0.757 ns; scan shift, four-state, outline and pin order pass
+     - 43,333
+     - +0.404 (sign-off, hi, slow corner)
+     - 0
+     - +0.043 (fast corner)
+     - 0
+     - 0 router violations; drc and lvs pass
+     - 824,986
+   * - ci-350ed86, ci-2504355
+     - 350ed86 and 2504355, clean clones
+     - ``.ci/run`` with an empty HOME: 19 of 19 steps pass (21 min 26 s and 19 min 14 s, beside other runs)
      - 
      - 
      - 

@@ -15,3 +15,10 @@ gds = "build/flow/results/ihp-sg13g2/pct_evr/lp_eco/6_final.gds"
 [[goal]]
 figure = "power_mw"
 max = 37.6
+
+# MARGINS
+
+# 1.2 keeps at least the hold margin of 1.0.1 at the fast corner, +0.047 ns.
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.047

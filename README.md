@@ -15,15 +15,23 @@ Release 1.2 is the newest release, and it is not signed off. It is 1.1's
 function with every register group that shares an enable clock-gated, laid
 out again on 1.1's outline, pins and macro places with 36 clusters of spare
 cells for metal-only ECOs (plan, section Release 1.2: power;
-`runs/low-power.rst`; `runs/power.rst`). Its best routed database, lp-run2
-(`make signoff` from a clean clone of commit 6202311), draws 25.7 mW on the
-workload against 1.1's 41.8 mW (goal 37.6 mW) at the same 3.0 cycles per
-history, 3.83 nJ per history against 6.22. The sign-off command gives
-SIGNOFF FAIL on it: CORE's clock tree that the flow builds over 1.2's
-leaves reaches 3.255 ns of insertion delay and 1.345 ns of skew, and the
-slack, port-skew and slew misses of that run lie on its late branch. Each
-miss stands in `signoff/pending` with its figure. The repair round that the
-flow gained after lp-run2 (commit 350ed86) has not run in a full build.
+`runs/low-power.rst`; `runs/power.rst`). On its clean-clone run lp-run2
+(`make signoff` of commit 6202311) it draws 25.7 mW on the workload
+against 1.1's 41.8 mW (goal 37.6 mW) at the same 3.0 cycles per history,
+3.83 nJ per history against 6.22. CORE's clock tree over 1.2's leaves is
+the open item. lp-run2's tree read 3.255 ns of insertion delay and 1.345 ns
+of skew, and its slack, port-skew and slew misses lay on the tree's late
+branch. lp-run4, built in the build folder at commit 2504355 with the tree's
+drivers placed by their longest path, reads 2.679 ns of insertion delay,
+within the specification, and 25.16 mW (3.74 nJ per history). Its sign-off
+run passed every timing, electrical, layout, deck and function item; its
+verdict failed only on pending rows left from lp-run2 and on `record`,
+which has no recorded figures for 1.2 yet. Its skew of 0.757 ns in hi, lo
+and shift still misses the 0.6 ns of the specification (and the release's
+own 0.55 ns in shift), and its hold at the fast corner, +0.043 ns, is under
+the +0.047 ns that the release was to keep. Three different attempts at the
+tree have missed skew. Each open item stands in `signoff/pending` with its
+best figure and cause.
 
 Release 1.1 is signed off and is the release to integrate. It adds `COUNTER_CLEAR` (0x02C), which
 clears chosen counters without `rst_n`, as an all-layer ECO on the
@@ -59,7 +67,7 @@ folder (30 checks, a run made after that move) and in the clean clone of
 | 1.0 | b6ab3ab | flow-run16 with eco-run11 | SIGNOFF PASS; own scripts pass but the insertion delay (3.267 ns against 2.7) | replaced by 1.0.1 |
 | 1.0.1 | 6b5b5fa | flow-run19 with eco-run14 | SIGNOFF PASS, own scripts 15 of 15 (clean clone, `make signoff`) | nothing |
 | 1.1 | 02ba62d (records 9ab711a) | flow-run19 with eco-run14, then the COUNTER_CLEAR ECO cc-run4 | SIGNOFF PASS (30 checks); own scripts pass, both switch corners and the scan shift included (clean clone of 9ab711a, `make signoff`) | shift skew margin down to 0.023 ns |
-| 1.2 | 6202311 (lp-run2) | lp-run2, the lp variant with its ECO, from a clean clone | SIGNOFF FAIL: slack, clocks, electrical; 26 checks pass, power goal met | CORE clock tree (insertion 3.255 ns, skew 1.345 ns); not signed off |
+| 1.2 | 6202311 (lp-run2), 2504355 (lp-run4) | lp-run2 from a clean clone; lp-run4 in the build folder with the tree's drivers by longest path | lp-run2: SIGNOFF FAIL on slack, clocks, electrical; lp-run4: every item passes but stale pending rows and `record`; both meet the power goal | CORE skew 0.757 ns, hold +0.043 ns (lp-run4); not signed off |
 
 **Sources of each release.** `rtl/` and `tb/` hold release 1.2, and
 `tb/pct_evr_tb.sv` is the specification's locked testbench, which is 1.1's.
@@ -126,26 +134,27 @@ worst register path of CORE, since lockup latches borrow and read 0
 | hand-off views and pin order | built and held to the database | pass; pin order identical to 1.0.1's | pass | `make views-check`, `make pin-order-check` |
 | ECO: ports, pins, pin order, outline, placement, clock tree | unchanged from 1.0.1 | pass; 1,111 cells added, 839 removed, 0 moved, 2,943 nets rerouted, within the goals | | sign-off `frozen`, `goals` |
 
-Release 1.2, lp-run2 (commit 6202311), beside release 1.1, cc-run4. lp-run2
-is not signed off; its misses are listed in `signoff/pending`.
+Release 1.2, lp-run2 (commit 6202311, clean clone) and for the clock tree
+lp-run4 (commit 2504355, build folder), beside release 1.1, cc-run4. 1.2 is
+not signed off; its open item is listed in `signoff/pending`.
 
 | target | specification or release bar | 1.2, lp-run2 | 1.1, cc-run4 | source |
 |---|---|---|---|---|
-| power on the workload (hi, typical) | 37.6 mW at most (goal of `signoff/pct_evr_lp.toml`) | 25.725 mW | 41.785 mW | sign-off `power`, `goals` |
-| clock network power | 15 mW aimed at | 16.383 mW | 19.396 mW | sign-off `power` |
+| power on the workload (hi, typical) | 37.6 mW at most (goal of `signoff/pct_evr_lp.toml`) | 25.725 mW (lp-run2), 25.156 mW (lp-run4) | 41.785 mW | sign-off `power`, `goals` |
+| clock network power | 15 mW aimed at | 16.383 mW (lp-run2), 16.134 mW (lp-run4) | 19.396 mW | sign-off `power` |
 | energy per history | reported | 3.83 nJ | 6.22 nJ | workload energy over 4,030 histories |
 | throughput, cycles per history | 4.0 or less, 1.1's 3.0 kept | 3.0 | 3.0 | bench workload run |
 | bench, coverage, mutants | as 1.1 | pass: 19 of 19 runs, 99.78% lines, 98.63% branches, 29 of 30 and 19 of 20 | pass | sign-off `bench`, `coverage`, `mutants` |
-| setup in hi (slow) | no violation | -0.013 ns, 1 endpoint | +0.469 ns | sign-off `slack` |
-| hold (fast) | +0.047 ns or more | -0.077 ns, 1 endpoint | +0.061 ns | sign-off `slack` |
-| CORE insertion delay in hi, lo | 2.7 ns | 3.255 ns, 3.162 ns | 2.494 ns, 2.407 ns | `make check-clocks` |
-| skew in hi, lo, shift | 0.6 ns; shift 0.55 ns | 1.345, 1.330, 1.330 ns | 0.472, 0.417, 0.577 ns | `make check-clocks` |
-| hi/lo difference at interface registers | 0.3 ns | 0.094 ns | 0.087 ns | `make check-clocks` |
+| setup and hold, every mode and corner | no violation; hold +0.047 ns or more | lp-run4: +0.404 ns setup, +0.043 ns hold; lp-run2: -0.013 ns, -0.077 ns | +0.469 ns, +0.061 ns | sign-off `slack` |
+| CORE insertion delay in hi, lo | 2.7 ns | lp-run4: 2.679 ns, 2.580 ns (lp-run2: 3.255, 3.162) | 2.494 ns, 2.407 ns | `make check-clocks` |
+| skew in hi, lo, shift | 0.6 ns; shift 0.55 ns | lp-run4: 0.757 ns in each (lp-run2: 1.345, 1.330, 1.330) | 0.472, 0.417, 0.577 ns | `make check-clocks` |
+| hi/lo difference at interface registers | 0.3 ns | lp-run4: 0.099 ns | 0.087 ns | `make check-clocks` |
 | DRC, LVS, antenna, routing, IR | clean, 3% | pass | pass | sign-off |
-| electrical | no violation | 5 slew and 3 capacitance misses | none | sign-off `electrical` |
-| utilization | 52% within 2 points | 18.7% cells + 34.7% macros of the core, 53.4% | 52.75% | sign-off figures |
+| electrical, port skew | no violation | lp-run4: none; lp-run2: 5 slew, 3 capacitance, 49 port registers | none | sign-off `electrical`, `clocks` |
+| clock switch | no phase under 4.5 ns, 16 CLK_OSC cycles | lp-run2: 4.970 / 4.980 ns, 12.92 / 12.96 cycles (slow / fast) | 4.970 ns, 12.95 cycles | `make switch-sim-netlist` |
+| utilization | 52% within 2 points | lp-run4: 52.87%; lp-run2: 53.40% | 52.75% | `make check-outline` |
 | spare cells | about 1% of the logic cells | 432 gates, 72 diodes, 144 ties in 36 clusters | none | `flow/spares.tcl` |
-| pin order, scan shift, four-state, outline, views | as 1.1 | pass; pin order identical to 1.0.1's | pass | own scripts |
+| pin order, scan shift, four-state, outline, views | as 1.1 | pass on lp-run2 and lp-run4 (views on lp-run2 only); pin order identical to 1.0.1's | pass | own scripts |
 
 Runs and their records are in `runs/`.
 
