@@ -15,21 +15,25 @@ if {$flop eq ""} {
   error "plane 0 input register not found"
 }
 
-# From release 1.2 that register sits behind a clock-gate clone, so the first register by
-# name behind a leaf buffer is taken instead.
-proc clock_driver {inst} {
-  set net [[$inst findITerm CLK] getNet]
-  foreach iterm [$net getITerms] {
+# The cell that drives a pin's net, or nothing
+proc pin_driver {pin} {
+  foreach iterm [[$pin getNet] getITerms] {
     if {[$iterm isOutputSignal]} { return [$iterm getInst] }
   }
   return ""
 }
-if {![string match clock_leaf_* [[clock_driver $flop] getName]]} {
+
+# From release 1.2 that register sits behind a clock-gate clone, so the first register by
+# name behind a leaf buffer is taken instead.
+proc behind_leaf {inst} {
+  set driver [pin_driver [$inst findITerm CLK]]
+  return [expr {$driver ne "" && [string match clock_leaf_* [$driver getName]]}]
+}
+if {![behind_leaf $flop]} {
   set flop ""
   foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
     if {![[$inst getMaster] isSequential] || [$inst findITerm CLK] eq "NULL"} continue
-    set driver [clock_driver $inst]
-    if {$driver ne "" && [string match clock_leaf_* [$driver getName]]} {
+    if {[behind_leaf $inst]} {
       set flop $inst
       break
     }
@@ -41,12 +45,7 @@ if {![string match clock_leaf_* [[clock_driver $flop] getName]]} {
 
 # SWAP
 proc swap_driver {pin role delay_cell} {
-  set driver ""
-  foreach iterm [[$pin getNet] getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    }
-  }
+  set driver [pin_driver $pin]
   if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
     error "[[$pin getInst] getName] has no $role"
   }
