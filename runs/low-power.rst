@@ -223,7 +223,10 @@ changed after the run (so ``make`` would have run the ECO again): outline
 (8 chains, 2,196 cycles) pass, and the clock report fails on skew as above.
 The switch simulation of lp-run4's netlist was started at the end of the
 session and had not finished when it stopped, so lp-run4 has no switch
-result; lp-run2's passes at both corners.
+result; lp-run2's passes at both corners. The clock report's failing case reads skew 2.435 ns on
+lp-run4 (FAIL), and 1.352 ns on 1.1's cc-run4. The pictures
+``pct_evr_lp_route.png`` (routed) and ``pct_evr_lp_spares.png`` (spares)
+are lp-run4's.
 
 Three different attempts at CORE's tree over 1.2's leaves have now missed
 the skew target: clones and leaves of eight (lp-run1, 0.666 ns, with 1,304
