@@ -5,10 +5,10 @@ PROJECT   := $(CURDIR)
 FLOW_WORK ?= $(PROJECT)/build/flow
 STAMPS    ?= $(FLOW_WORK)/stamps
 
-# The stages below build one flow variant: base builds release 1.0.1's database from its own
-# sources and eco repairs it; lp (make lp) builds release 1.2's from rtl/ with flow/lp.mk, and
-# lp_eco repairs that.
-export FLOW_VARIANT ?= base
+# The stages below build one flow variant from rtl/: lp, with flow/lp.mk, and lp_eco, which
+# repairs it, make the signed-off database. FLOW_VARIANT=base builds the same sources with
+# flow/config.mk alone, the settings of the 1.0.1 layout, without spare cells.
+export FLOW_VARIANT ?= lp
 LP          = $(filter lp,$(FLOW_VARIANT))
 FLOW_CONFIG = $(if $(LP),flow/lp.mk,flow/config.mk)
 STAGE       = $(STAMPS)/$(if $(LP),lp_)
@@ -27,20 +27,20 @@ PLACED = $(RESULTS)/3_place.odb
 
 # The database that is signed off and handed over: the ECO variant (make eco), which repairs
 # the last hold and slew misses of the routed database against sign-off's extraction
-# (runs/closure.rst). FINAL_VARIANT=base judges the routed database itself.
-export FINAL_VARIANT ?= eco
+# (runs/closure.rst). FINAL_VARIANT=lp judges the routed database itself.
+export FINAL_VARIANT ?= lp_eco
 FINAL = $(FLOW_WORK)/results/ihp-sg13g2/pct_evr/$(FINAL_VARIANT)
-FINAL_DONE = $(STAMPS)/$(if $(filter base,$(FINAL_VARIANT)),final,$(FINAL_VARIANT)).done
+FINAL_DONE = $(STAMPS)/$(if $(filter base,$(FINAL_VARIANT)),final,$(if $(filter lp,$(FINAL_VARIANT)),lp_final,$(FINAL_VARIANT))).done
 export FINAL_RESULTS = $(FINAL)
 
 # Where the own scripts write what they find on that database
 CHECKS ?= build
 
-.PHONY: all lp spare-plan spare-picture synth floorplan place cts grt route final eco ci-flow ci-flow-test early check-floorplan check-floorplan-test switch-sim switch-sim-test \
+.PHONY: all lp spare-picture synth floorplan place cts grt route final eco ci-flow ci-flow-test early check-floorplan check-floorplan-test switch-sim switch-sim-test \
   report-place ci clean-flow scan-shift scan-shift-test check-clocks check-clocks-test \
   check-outline check-outline-test unit-cells cell-kinds xcheck xcheck-test switch-sim-netlist csr-race csr-race-test \
-  mux-race mux-race-test cc-synth cc-source cc-eco cc-swept cc-swept-check cc-swept-check-test cc-picture unit-picture mutant-proofs mutant-proofs-test \
-  picture signoff signoff-1.1 released-source views views-check views-check-test pin-order pin-order-check pin-order-check-test FORCE
+  mux-race mux-race-test unit-picture mutant-proofs mutant-proofs-test \
+  picture signoff views views-check views-check-test pin-order pin-order-check pin-order-check-test FORCE
 
 all: place
 
@@ -54,51 +54,15 @@ update_sum = mkdir -p $(@D); sha256sum $(1) > $@.$$$$.new; if cmp -s $@.$$$$.new
 update_sum_with = mkdir -p $(@D); { sha256sum $(1); echo '$(2)'; } > $@.$$$$.new; \
   if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 
-# SOURCES OF EACH RELEASE
-
-# rtl/ and tb/ hold the newest release, 1.2. The earlier ones are made from them: 1.1's by
-# reversing release/1.2/rtl.patch (1.2's change to 1.1's RTL; the testbench is the same), and
-# 1.0.1's from 1.1's by reversing the COUNTER_CLEAR patches, since 1.1 was made as an ECO on
-# 1.0.1's database. A release's sources are rebuilt when the content of their inputs changes.
-CC_WORK       = $(PROJECT)/build/counter_clear
-LP_PATCH      = release/1.2/rtl.patch
-CC_PATCHES    = eco/counter_clear/rtl.patch eco/counter_clear/tb.patch
-RELEASED_WORK = $(PROJECT)/build/released
-RELEASED_RTL  = $(sort $(wildcard build/released/src/rtl/*.sv))
-
-$(STAMPS)/cc_source.sum: FORCE
-	@$(call update_sum,$(RTL) tb/pct_evr_tb.sv $(LP_PATCH))
-
-$(STAMPS)/cc_source.done: $(STAMPS)/cc_source.sum
-	rm -rf $(CC_WORK)/src && mkdir -p $(CC_WORK)/src
-	cp -r rtl tb $(CC_WORK)/src/
-	patch -s -R -d $(CC_WORK)/src -p1 < $(LP_PATCH)
-	touch $@
-
-$(STAMPS)/released_source.sum: $(STAMPS)/cc_source.done FORCE
-	@$(call update_sum,$(STAMPS)/cc_source.sum $(CC_PATCHES))
-
-$(STAMPS)/released_source.done: $(STAMPS)/released_source.sum
-	rm -rf $(RELEASED_WORK)/src && mkdir -p $(RELEASED_WORK)/src
-	cp -r $(CC_WORK)/src/rtl $(CC_WORK)/src/tb $(RELEASED_WORK)/src/
-	patch -s -R -d $(RELEASED_WORK)/src -p1 < eco/counter_clear/rtl.patch
-	patch -s -R -d $(RELEASED_WORK)/src -p1 < eco/counter_clear/tb.patch
-	touch $@
-
-released-source: $(STAMPS)/released_source.done
-cc-source: $(STAMPS)/cc_source.done
-
 # SYNTHESIS
 
-# The base variant synthesizes release 1.0.1's sources, lp the newest.
-SYNTH_RTL = $(if $(LP),$(RTL),$(RELEASED_RTL))
 FLOW_CONFIGS = $(sort flow/config.mk $(FLOW_CONFIG))
 
-$(STAGE)synth.sum: $(STAMPS)/released_source.done FORCE
-	@$(call update_sum,$(SYNTH_RTL) $(FLOW_CONFIGS) $(SDC))
+$(STAGE)synth.sum: FORCE
+	@$(call update_sum,$(RTL) $(FLOW_CONFIGS) $(SDC))
 
 $(STAGE)synth.done: $(STAGE)synth.sum
-	$(ORFS) VERILOG_FILES="$(addprefix $(PROJECT)/,$(SYNTH_RTL))" do-yosys-canonicalize do-yosys do-1_synth
+	$(ORFS) VERILOG_FILES="$(addprefix $(PROJECT)/,$(RTL))" do-yosys-canonicalize do-yosys do-1_synth
 	touch $@
 
 synth: $(STAGE)synth.done
@@ -137,7 +101,7 @@ place: $(STAGE)place.done
 # CLOCK TREE
 
 $(STAGE)cts.sum: $(STAGE)place.done FORCE
-	@$(call update_sum,$(STAGE)place.sum flow/pre_cts.tcl flow/clock_trunk.tcl flow/gate_clone.tcl flow/clock_leaves.tcl flow/core_tree.tcl flow/repair_common.tcl flow/cts.tcl flow/scan_clock_pads.tcl constraints/pct_evr_hi.sdc)
+	@$(call update_sum,$(STAGE)place.sum flow/pre_cts.tcl flow/clock_trunk.tcl flow/gate_clone.tcl flow/clock_leaves.tcl flow/core_tree.tcl flow/clock_balance.tcl flow/repair_common.tcl flow/cts.tcl flow/scan_clock_pads.tcl constraints/pct_evr_hi.sdc)
 
 $(STAGE)cts.done: $(STAGE)cts.sum
 	$(ORFS) do-4_1_cts do-4_cts
@@ -200,7 +164,7 @@ final: $(STAGE)final.done
 # repair round against the repaired database's own extraction. Then the variant's final
 # reports and GDS. The settings go into the stage's hash with its scripts.
 ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/pct_evr/$(ECO_VARIANT)
-ECO_SETTINGS = ECO_INPUT=$(FLOW_VARIANT) ECO_RC_SCALE=1.12 ECO_HOLD_MARGIN=0.1 \
+ECO_SETTINGS = ECO_INPUT=$(FLOW_VARIANT) ECO_RC_SCALE=1.12 ECO_HOLD_MARGIN=0.1 LP_FIX_HOLD_MARGIN=0.15 \
   ECO_SHIFT_SDC=$(PROJECT)/constraints/pct_evr_shift.sdc
 ECO_SCRIPTS = flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_common.tcl flow/repair_common.tcl \
   flow/cut_resistances.tcl flow/routing.tcl constraints/pct_evr_shift.sdc \
@@ -221,116 +185,17 @@ $(STAGE)eco.done: $(STAGE)eco.sum
 
 eco: $(STAGE)eco.done
 
-# RELEASE 1.2
+# LP VARIANT
 
-# The same stages in the lp variant, to the repaired database lp_eco
+# The stages in the lp variant, to the repaired database lp_eco
 lp:
 	$(MAKE) --no-print-directory eco FLOW_VARIANT=lp
 
-# The spare cells, highlighted over release 1.2's database
+# The spare cells, highlighted over the repaired database
 spare-picture: $(STAMPS)/lp_eco.done
 	ECO_PICTURE_DB=$(FLOW_WORK)/results/ihp-sg13g2/pct_evr/lp_eco/6_final.odb ECO_PICTURE_PATTERN='spare_*' \
 	  ECO_PICTURE=runs/pct_evr_lp_spares.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -gui -threads 1 -exit scripts/eco_picture.tcl
-
-# The centres of the spare clusters, from the standard-cell area of release 1.1's database
-SPARE_CLUSTERS = 36
-
-spare-plan: $(STAMPS)/counter_clear.done
-	SPARE_PLAN_DB=$(CC_RESULTS)/6_final.odb SPARE_PLAN_OUT=flow/spare_plan.txt SPARE_CLUSTERS=$(SPARE_CLUSTERS) \
-	  $(OPENROAD) scripts/spare_plan.tcl
-
-# ECO COUNTER_CLEAR (RELEASE 1.1)
-
-# The change is eco/counter_clear/rtl.patch on 1.0.1's RTL, which gives 1.1's sources. Their
-# synthesis, with the released settings, is the ECO's files.synth, and flow/counter_clear.tcl
-# copies the cones that changed into the released database, in the flow variant counter_clear.
-CC_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/pct_evr/counter_clear
-
-$(STAMPS)/cc_synth.sum: $(STAMPS)/cc_source.done FORCE
-	@$(call update_sum,$(STAMPS)/cc_source.sum flow/config.mk $(SDC))
-
-$(STAMPS)/cc_synth.done: $(STAMPS)/cc_synth.sum
-	$(ORFS) FLOW_VARIANT=counter_clear VERILOG_FILES="$(addprefix $(CC_WORK)/src/,$(RTL))" \
-	  do-yosys-canonicalize do-yosys do-1_synth
-	touch $@
-
-cc-synth: $(STAMPS)/cc_synth.done
-
-# The registers whose RTL the patch changes: the sixteen counters, which clear, and the read
-# data bit that takes ID's new value. flow/counter_clear_cones.py copies the cones of those
-# whose synthesized logic differs, and sign-off's equiv proves the rest unchanged.
-CC_REGISTERS = g_plane*.u_hit_ingest.overflow_count* g_plane*.u_hit_ingest.aged_count* \
-  u_range_fifo.overflow_count* u_range_fifo.aged_count* u_coincidence.stray_count* \
-  u_coincidence.extra_count* u_coincidence.incomplete_count* u_coincidence.event_total* \
-  u_binner.history_count* u_binner.rejected_count* u_csr.acknowledge_rdata?4?
-CC_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
-  $(foreach m,RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_1024x32_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist,\
-  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(m)_typ_1p20V_25C.lib)
-CC_SETTINGS = ECO_INPUT=eco ECO_RC_SCALE=1.12 ECO_HOLD_MARGIN=0.1 \
-  ECO_SHIFT_SDC=$(PROJECT)/constraints/pct_evr_shift.sdc \
-  CC_RELEASED_JSON=$(CC_WORK)/released.json CC_PATCHED_JSON=$(CC_WORK)/patched.json
-CC_SCRIPTS = flow/counter_clear.tcl flow/counter_clear_route.tcl flow/counter_clear_extract.tcl flow/counter_clear_fix.tcl \
-  flow/counter_clear_antennas.tcl flow/counter_clear_cones.py \
-  flow/eco_extract.tcl flow/eco_common.tcl flow/repair_common.tcl flow/cut_resistances.tcl flow/routing.tcl \
-  constraints/pct_evr_shift.sdc
-
-$(STAMPS)/counter_clear.sum: $(STAMPS)/cc_synth.done $(STAMPS)/eco.done FORCE
-	@$(call update_sum_with,$(STAMPS)/cc_synth.sum $(STAMPS)/eco.sum $(CC_SCRIPTS),$(CC_SETTINGS) CC_REGISTERS=$(CC_REGISTERS))
-
-$(STAMPS)/counter_clear.done: $(STAMPS)/counter_clear.sum
-	mkdir -p $(CC_RESULTS) $(FLOW_WORK)/logs/ihp-sg13g2/pct_evr/counter_clear $(FLOW_WORK)/reports/ihp-sg13g2/pct_evr/counter_clear
-	for netlist in released:base patched:counter_clear; do \
-	  yosys -q -p "read_liberty -lib $(CC_LIBS); read_verilog $(FLOW_WORK)/results/ihp-sg13g2/pct_evr/$${netlist#*:}/1_2_yosys.v; \
-	    hierarchy -top pct_evr; write_json $(CC_WORK)/$${netlist%:*}.json"; \
-	done
-	$(ORFS) FLOW_VARIANT=counter_clear RUN_LOG_NAME_STEM=6_0_eco_extract $(CC_SETTINGS) run RUN_SCRIPT=$(PROJECT)/flow/eco_extract.tcl
-	$(ORFS) FLOW_VARIANT=counter_clear RUN_LOG_NAME_STEM=6_0_counter_clear $(CC_SETTINGS) CC_REGISTERS="$(CC_REGISTERS)" \
-	  run RUN_SCRIPT=$(PROJECT)/flow/counter_clear.tcl
-	$(ORFS) FLOW_VARIANT=counter_clear RUN_LOG_NAME_STEM=6_0_counter_clear_route $(CC_SETTINGS) \
-	  run RUN_SCRIPT=$(PROJECT)/flow/counter_clear_route.tcl
-	$(ORFS) FLOW_VARIANT=counter_clear RUN_LOG_NAME_STEM=6_0_counter_clear_extract $(CC_SETTINGS) \
-	  run RUN_SCRIPT=$(PROJECT)/flow/counter_clear_extract.tcl
-	$(ORFS) FLOW_VARIANT=counter_clear RUN_LOG_NAME_STEM=6_0_counter_clear_fix $(CC_SETTINGS) \
-	  run RUN_SCRIPT=$(PROJECT)/flow/counter_clear_fix.tcl
-	$(ORFS) FLOW_VARIANT=counter_clear RUN_LOG_NAME_STEM=6_0_counter_clear_antennas $(CC_SETTINGS) \
-	  run RUN_SCRIPT=$(PROJECT)/flow/counter_clear_antennas.tcl
-	$(ORFS) FLOW_VARIANT=counter_clear do-6_final.sdc do-6_report do-gds
-	touch $@
-
-cc-eco: $(STAMPS)/counter_clear.done
-
-# The ECO's new cells, highlighted over the released layout
-cc-picture: $(STAMPS)/counter_clear.done
-	ECO_PICTURE_DB=$(CC_RESULTS)/6_final.odb ECO_PICTURE_BEFORE=$(CC_RESULTS)/eco_before.dict \
-	  ECO_PICTURE=runs/pct_evr_counter_clear.png QT_QPA_PLATFORM=offscreen \
-	  openroad -no_init -no_splash -gui -threads 1 -exit scripts/eco_picture.tcl
-
-# The released cells that the ECO swept, which [frozen] placement lists under except. The
-# list is committed beside the ECO's configuration; cc-swept-check writes it again from the
-# build and compares.
-CC_SWEPT = signoff/pct_evr_counter_clear.swept.toml
-write_swept = { echo '\# Generated by make cc-swept from the cells that flow/counter_clear.tcl swept'; \
-  echo '[frozen]'; echo 'except = ['; sed 's/.*/  "&",/' $(CC_RESULTS)/counter_clear_swept.txt; echo ']'; } > $(1)
-
-cc-swept: $(STAMPS)/counter_clear.done
-	$(call write_swept,$(CC_SWEPT))
-
-cc-swept-check: $(STAMPS)/counter_clear.done
-	mkdir -p $(CC_WORK)
-	$(call write_swept,$(CC_WORK)/swept.toml)
-	diff -u $(CC_SWEPT) $(CC_WORK)/swept.toml
-
-# The same comparison must fail on a list that lost a cell.
-cc-swept-check-test: $(STAMPS)/counter_clear.done
-	mkdir -p $(CC_WORK)
-	$(call write_swept,$(CC_WORK)/swept.toml)
-	sed '4d' $(CC_SWEPT) > $(CC_WORK)/swept_short.toml
-	@if diff -u $(CC_WORK)/swept_short.toml $(CC_WORK)/swept.toml > $(CC_WORK)/swept_short.log; then \
-	  echo "swept list check passed a short list"; exit 1; \
-	fi
-	@grep '^+ ' $(CC_WORK)/swept_short.log
-	@echo "swept list check rejected the short list"
 
 # SCAN
 
@@ -408,9 +273,8 @@ check-outline-test: $(FINAL_DONE)
 
 NETLIST ?= $(FINAL)/6_final.v
 
-# ID of the database's release, for the four-state check and the switch simulation:
-# 1.1 (the counter_clear variant) and 1.2 (lp_eco) read the same.
-export XCHECK_ID = $(if $(filter counter_clear lp_eco,$(FINAL_VARIANT)),50C7E011,50C7E001)
+# ID register value, for the four-state check and the switch simulation
+export XCHECK_ID = 50C7E011
 
 xcheck:
 	scripts/xcheck.sh $(NETLIST) $(CHECKS)/xcheck
@@ -536,15 +400,9 @@ pin-order-check-test: $(FINAL_DONE)
 
 # SIGN-OFF
 
-# Release 1.1 and 1.0.1, the release it was made from: both databases from a clean
-# checkout to GDS, then the sign-off command and the own scripts on each.
-signoff-1.1: $(FINAL_DONE) $(STAMPS)/counter_clear.done released-source cc-source
-	scripts/signoff.sh 1.1
-
-# The newest release, 1.2: its database from a clean checkout, the sign-off command and the
-# own scripts.
+# The database from a clean checkout, the sign-off command and the own scripts.
 signoff: lp
-	scripts/signoff.sh 1.2
+	scripts/signoff.sh
 
 # CHECKS
 

@@ -128,10 +128,11 @@ set_false_path -hold -from [get_clocks CLK_OSC] -to [get_clocks CLK_TS]
 # The forced disable reaches the CLK_TS gate through the grant within one CLK_TS period.
 set_max_delay 10 -ignore_clock_latency -from [get_clocks CLK_OSC] -to [get_pins -hierarchical *u_core_gate_ts/C]
 
-# While CORE runs from CLK_TS, the switch guard synchronizes the CLK_OSC enable and
-# the CLK_OSC switch hold gates the histogram port.
-set_max_delay 10 -ignore_clock_latency -from [get_clocks CLK_OSC] -to [get_clocks CORE]
-set_false_path -hold -from [get_clocks CLK_OSC] -to [get_clocks CORE]
+# The switch guard synchronizes the CLK_OSC enable of the mux into CORE. Its first stage
+# is the only CORE flop that CLK_OSC reaches.
+set osc_enable_sync [get_cells u_switch_guard.u_osc_enable.first_stage*]
+set_max_delay 10 -ignore_clock_latency -from [get_clocks CLK_OSC] -to $osc_enable_sync
+set_false_path -hold -from [get_clocks CLK_OSC] -to $osc_enable_sync
 
 # SCAN LINKS
 

@@ -85,6 +85,13 @@ Around a clock switch the neighbours must:
   cycles on the new clock,
 - change ``clk_sel_lo`` at least 64 CLK_OSC cycles apart.
 
+The range words may lead their hits by up to 112 ticks. With the builder
+idle, an event takes hits offered up to ``TIMEOUT`` - 4 CORE cycles after
+its range word, so software must set ``TIMEOUT`` to at least the largest
+lead of a range word over its hits, in CORE cycles, plus 4 (116 in HI and 60
+in LO for 112 ticks). The reset value of 32 covers 28 ticks in HI and 56 in
+LO.
+
 Resets
 ------
 

@@ -476,6 +476,10 @@ Where requests meet
        during the readout, before ``STATUS.clear_done``, and a second change
        while the first is pending or its readout runs. ``STATUS.idle_drained``
        falls when the halves swap, at most 4 cycles after a change is taken.
+       For this purpose the readout ends when its last word has been read
+       from the banks and cleared. Up to two words may then still wait at
+       the port, and a change taken then sends the next half after the
+       ``hist_last`` word of this one.
    * - Readout and binner
      - They always use different halves, so the order is free.
    * - Write of 1 to ``ERROR.change_refused`` in the cycle in which a
@@ -597,7 +601,12 @@ Every register lives in the CORE domain and is reset by ``rst_n``.
      - ``TIMEOUT``
      - RW
      - 32
-     - [7:0] event timeout, in CORE cycles
+     - [7:0] event timeout, in CORE cycles. 0 acts as 1. With the builder
+       idle, an event takes hits offered up to ``TIMEOUT`` - 4 CORE cycles
+       after its range word, so ``TIMEOUT`` must be at least the largest
+       lead of a range word over its hits, in CORE cycles, plus 4 (116 in
+       HI and 60 in LO for 112 ticks). The reset value covers 28 ticks in
+       HI and 56 in LO.
    * - 0x010
      - ``CUT``
      - RW
@@ -684,7 +693,9 @@ and register.
    * - 3
      - ``idle_drained``
      - The idle half has been read out and cleared. A change is taken only
-       while this bit is set.
+       while this bit is set. It rises once the last word has been read from
+       the banks and cleared, when up to two words may still wait at the
+       port. They are sent ahead of the next half.
      - 0, then 1 with ``clear_done``
    * - 4
      - ``readout_busy``

@@ -20,6 +20,9 @@ set ::clock_tree_built 1
 source $::env(BLOCK_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+if {[env_var_exists_and_non_empty CORE_BALANCE_WINDOW]} {
+  source [file join [file dirname [info script]] clock_balance.tcl]
+}
 
 # Clock gate clones share their enable nets, so fanout is repaired ahead of timing. The
 # clones' scan enables joined the scan_en tree after it was built, so its case analysis

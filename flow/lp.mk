@@ -32,3 +32,9 @@ export SCAN_CLOCK_PADS = u_core_root {sd3 sd1} u_ts_root {sd3 sd3 sd3 sd1} u_osc
 # placement estimates, the tree then reads 0.780 ns of skew against 1.372, where 1.0.1's
 # tree reads 0.832.
 export CORE_TREE_CENTRE = reach
+
+# Delay cells ahead of the tree drivers whose subtrees arrive early, until every CORE sink
+# arrives within 0.3 ns of the latest by placement estimates (flow/clock_balance.tcl). On the
+# placement of lp-run5 the estimate read 0.80 ns of CORE skew before the balance and 0.33 ns
+# after it; lp-run4's routed tree had read 0.757 ns.
+export CORE_BALANCE_WINDOW = 0.30

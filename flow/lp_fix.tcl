@@ -45,7 +45,10 @@ global_route -start_incremental
 # slack on 1.1, so a tenth of a nanosecond of setup margin is kept.
 est::set_parasitics_src placement
 repair_timing -setup -setup_margin 0.1 -skip_pin_swap -skip_gate_cloning -verbose
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0.0 -verbose
+
+# Hold at the fast corner read 0.057 ns lower in sign-off than here on lp-run4 (+0.043
+# against a 0.1 ns margin), so this round keeps 0.15 ns.
+repair_timing -hold -hold_margin $::env(LP_FIX_HOLD_MARGIN) -setup_margin 0.0 -verbose
 eco_report "after timing repair"
 
 legalize_new_cells $before

@@ -14,13 +14,8 @@ signoff_step() {
   grep -q '"verdict"' "$out/report.json" || return 1
 }
 
-# FUNCTION OF THE NEWEST RELEASE
+# FUNCTION
 step function signoff_step pct_evr_lp build/signoff/ci-function --only lock,design,bench,coverage,mutants
-
-# RELEASES 1.1 AND 1.0.1, ON SOURCES MADE FROM THE NEWEST
-step release-sources make released-source
-step cc-function signoff_step pct_evr_counter_clear build/signoff/ci-counter-clear --only lock,design,bench
-step released-function signoff_step pct_evr build/signoff/ci-released --only lock,design,bench
 
 # CLOCK SWITCH
 step switch make switch-sim
@@ -38,8 +33,7 @@ step csr-race-bad make csr-race-test
 step mutant-proofs make mutant-proofs
 step mutant-proofs-bad make mutant-proofs-test
 
-# FLOW THROUGH PLACEMENT, OF THE NEWEST RELEASE
-export FLOW_VARIANT=lp
+# FLOW THROUGH PLACEMENT
 step flow make ci-flow
 step flow-bad make ci-flow-test
 step floorplan make check-floorplan

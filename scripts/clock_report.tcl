@@ -306,8 +306,7 @@ figure core_sinks_outside_tree [expr {$off_root + $off_source(hi) + $off_source(
 
 # HI AND LO AT THE INTERFACE
 
-# Port registers on another clock (the CLK_OSC switch hold) are no CORE sinks and are
-# left out here.
+# Port registers that are not CORE sinks in both modes are counted apart and left out.
 set registers {}
 set other_clock 0
 foreach pin [lsort -unique [concat $interface(hi) $interface(lo)]] {

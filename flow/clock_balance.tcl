@@ -1,0 +1,89 @@
+# CORE TREE BALANCE
+
+# flow/core_tree.tcl gives every group the same number of leaves, not the same wire. The
+# branch into the FIFO column also passes the repeaters of the long-wire repair, so on the
+# placement of lp-run5 its sinks arrived 0.80 ns after the readout's (placement estimates).
+# Each driver of the tree whose whole subtree arrives early gets delay cells ahead of its
+# input, level by level from the top, until every CORE sink arrives within
+# CORE_BALANCE_WINDOW of the latest one. The latest arrival is left as it is, so the
+# insertion delay does not grow. Lower levels take what the coarse steps above left.
+set block [ord::get_db_block]
+set balance_window $::env(CORE_BALANCE_WINDOW)
+
+# The cells tried, with the most that each added ahead of a tree driver on the placement of
+# lp-run5 (slow corner): one is added only where the subtree's latest sink has that much
+# room below the latest arrival, and the arrivals are timed again after each.
+set balance_steps [list \
+  [[ord::get_db] findMaster sg13g2_dlygate4sd1_1] 0.35 \
+  [[ord::get_db] findMaster sg13g2_buf_2] 0.17]
+
+# Register and SRAM clock pins below a clock net, through buffers and clock gates
+proc balance_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set passed 0
+    foreach output [$inst getITerms] {
+      if {![$output isOutputSignal]} continue
+      set next [$output getNet]
+      if {$next ne "NULL" && [$next getSigType] eq "CLOCK"} {
+        lappend sinks {*}[balance_sinks $next]
+        set passed 1
+      }
+    }
+    if {!$passed} {
+      lappend sinks [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  return $sinks
+}
+
+proc balance_range {pins} {
+  set arrivals [lmap pin $pins {get_property $pin arrival_max_rise}]
+  return [list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+}
+
+set balance_drivers {}
+foreach inst [$block getInsts] {
+  if {[regexp {^core_tree_(\d+)_\d+$} [$inst getName] -> level]} {
+    dict lappend balance_drivers $level [list $inst [balance_sinks [[$inst findITerm X] getNet]]]
+  }
+}
+if {![dict size $balance_drivers]} {
+  error "clock balance: no CORE tree drivers"
+}
+
+estimate_parasitics -placement
+set top_level [tcl::mathfunc::max {*}[dict keys $balance_drivers]]
+set all_sinks [concat {*}[lmap entry [dict get $balance_drivers $top_level] {lindex $entry 1}]]
+lassign [balance_range $all_sinks] earliest latest
+puts [format "clock balance: %d sinks from %.3f to %.3f ns" [llength $all_sinks] $earliest $latest]
+set floor [expr {$latest - $balance_window}]
+
+set balance_cells 0
+foreach level [lsort -integer -decreasing [dict keys $balance_drivers]] {
+  foreach entry [dict get $balance_drivers $level] {
+    lassign $entry driver sinks
+    set index 0
+    while {1} {
+      lassign [balance_range $sinks] low high
+      set master ""
+      foreach {candidate most} $balance_steps {
+        if {$floor - $low > 0.03 && $latest - $high >= $most && $floor - $low >= $most / 3} {
+          set master $candidate
+          break
+        }
+      }
+      if {$master eq ""} break
+      set input [$driver findITerm A]
+      clock_chain [$input getNet] [list $input] [list $master] [list [$driver getLocation]] \
+        [$driver getName]_balance_[incr index]
+      incr balance_cells
+      estimate_parasitics -placement
+    }
+  }
+  lassign [balance_range $all_sinks] earliest last
+  puts [format "clock balance: level %d, %d delay cells, sinks from %.3f to %.3f ns" \
+    $level $balance_cells $earliest $last]
+}
