@@ -40,16 +40,19 @@ module switch_guard (
 
   logic       select_seen;
   logic       settled;
-  logic [4:0] settle_count;
+  logic [2:0] settle_count;
   logic       settle_done;
 
   assign settled     = select_lo ? (osc_enabled & ~ts_enabled) : (ts_enabled & ~osc_enabled);
-  assign settle_done = (settle_count == 5'd31);
+  assign settle_done = (settle_count == 3'd7);
 
-  // The mode follows the select once the requested source has run for
-  // 32 cycles. A change of the select restarts the count explicitly, because
-  // after a dead CLK_TS the select and both enables arrive on the same edge
-  // and the settled state never drops.
+  // The mode follows the select, and the hold ends, 8 cycles after the synchronized
+  // enables show the requested source alone. The count is kept short because the
+  // neighbours may drive again 32 new cycles after a switch that can come two old
+  // cycles after the select change, well ahead of this block's own switch.
+  // A change of the select restarts the count explicitly, because after a dead
+  // CLK_TS the select and both enables arrive on the same edge and the settled
+  // state never drops.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       select_seen  <= 1'b0;
@@ -59,7 +62,7 @@ module switch_guard (
       select_seen  <= select_lo;
       settle_count <= '0;
     end else if (!settle_done) begin
-      settle_count <= settle_count + 5'd1;
+      settle_count <= settle_count + 3'd1;
     end else begin
       mode_lo <= select_lo;
     end
