@@ -6,19 +6,20 @@ module age_timer (
   output logic mark_tick
 );
 
-  logic [5:0] cycle_count;
-  logic       interval_end;
+  logic [5:0] tick_count;
+  logic [6:0] tick_sum;
 
-  // A CORE cycle is one tick in HI and two in LO
-  assign interval_end = mode_lo ? (cycle_count[4:0] == 5'd31) : (cycle_count == 6'd63);
+  // A CORE cycle is one tick in HI and two in LO. The mark comes on the carry out
+  // of the count, so the ticks counted before a switch keep their weight.
+  assign tick_sum = {1'b0, tick_count} + (mode_lo ? 7'd2 : 7'd1);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      cycle_count <= '0;
-      mark_tick   <= 1'b0;
+      tick_count <= '0;
+      mark_tick  <= 1'b0;
     end else begin
-      cycle_count <= cycle_count + 6'd1;
-      mark_tick   <= interval_end;
+      tick_count <= tick_sum[5:0];
+      mark_tick  <= tick_sum[6];
     end
   end
 

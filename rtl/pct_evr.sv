@@ -183,8 +183,8 @@ module pct_evr #(
   assign hit_valid = {hit3_valid, hit2_valid, hit1_valid, hit0_valid};
   assign hit_data  = {hit3_data, hit2_data, hit1_data, hit0_data};
 
-  // The age timer counts ticks from the enable itself, so a switch does not
-  // count LO cycles as HI ticks for the 32 cycles that mode_lo lags.
+  // The age timer weighs each cycle by the enable itself, because mode_lo
+  // follows a switch only when the port hold ends.
   age_timer u_age_timer (
     .clk       (core_clk),
     .rst_n     (core_rst_n),
