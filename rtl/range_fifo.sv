@@ -1,4 +1,4 @@
-// Range-word FIFO of 16 entries showing its two oldest words from registers.
+// Range-word FIFO of 32 entries showing its two oldest words from registers.
 module range_fifo (
   input  logic        clk,
   input  logic        rst_n,
@@ -53,17 +53,17 @@ module range_fifo (
   end
 
   // OCCUPANCY
-  // Position 0 is the head register, 1 the next register, 2 to 15 the ring.
-  logic [4:0] word_count;
+  // Position 0 is the head register, 1 the next register, 2 to 31 the ring.
+  logic [5:0] word_count;
   logic [9:0] write_count;    // index of the next word written
   logic       write_word;
   logic       head_aged;
   logic       head_leave;
-  logic [4:0] count_next;
+  logic [5:0] count_next;
 
-  assign write_word   = pin_valid && (word_count != 5'd16);
+  assign write_word   = pin_valid && (word_count != 6'd32);
   assign head_leave   = head_aged || (head_valid && head_pop);
-  assign count_next   = word_count + {4'd0, write_word} - {4'd0, head_leave};
+  assign count_next   = word_count + {5'd0, write_word} - {5'd0, head_leave};
 
   logic       write_clock;
 
@@ -91,9 +91,9 @@ module range_fifo (
   end
 
   // STORAGE
-  logic [24:0] ring_data [14];
-  logic [3:0]  ring_read;
-  logic [3:0]  ring_write;
+  logic [24:0] ring_data [30];
+  logic [4:0]  ring_read;
+  logic [4:0]  ring_write;
   logic        head_from_next;
   logic        head_from_pin;
   logic        next_from_ring;
@@ -101,21 +101,21 @@ module range_fifo (
   logic        ring_push;
 
   // The incoming word takes the first free position after this cycle's leave.
-  assign head_from_next = head_leave && (word_count >= 5'd2);
-  assign head_from_pin  = write_word && ((word_count == 5'd0) || (word_count == 5'd1 && head_leave));
-  assign next_from_ring = head_leave && (word_count >= 5'd3);
-  assign next_from_pin  = write_word && ((word_count == 5'd1 && !head_leave) || (word_count == 5'd2 && head_leave));
-  assign ring_push      = write_word && ((word_count >= 5'd3) || (word_count == 5'd2 && !head_leave));
+  assign head_from_next = head_leave && (word_count >= 6'd2);
+  assign head_from_pin  = write_word && ((word_count == 6'd0) || (word_count == 6'd1 && head_leave));
+  assign next_from_ring = head_leave && (word_count >= 6'd3);
+  assign next_from_pin  = write_word && ((word_count == 6'd1 && !head_leave) || (word_count == 6'd2 && head_leave));
+  assign ring_push      = write_word && ((word_count >= 6'd3) || (word_count == 6'd2 && !head_leave));
 
   // Each ring entry is loaded by any written word while it is the write position, also when the word
   // goes to the head or next register. The ring is empty then, so the entry is free and is written
   // again before it is read.
-  for (genvar k = 0; k < 14; k++) begin : g_ring
+  for (genvar k = 0; k < 30; k++) begin : g_ring
     logic ring_clock;
 
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (write_word && ring_write == 4'(k)),
+      .enable      (write_word && ring_write == 5'(k)),
       .test_enable (scan_en),
       .gated_clk   (ring_clock)
     );
@@ -135,11 +135,11 @@ module range_fifo (
       ring_write <= '0;
     end else begin
       if (ring_push) begin
-        ring_write <= (ring_write == 4'd13) ? 4'd0 : ring_write + 4'd1;
+        ring_write <= (ring_write == 5'd29) ? 5'd0 : ring_write + 5'd1;
       end
 
       if (next_from_ring) begin
-        ring_read <= (ring_read == 4'd13) ? 4'd0 : ring_read + 4'd1;
+        ring_read <= (ring_read == 5'd29) ? 5'd0 : ring_read + 5'd1;
       end
     end
   end
@@ -150,7 +150,7 @@ module range_fifo (
 
   clock_gate u_output_gate (
     .clk         (clk),
-    .enable      (write_word || word_count >= 5'd2),
+    .enable      (write_word || word_count >= 6'd2),
     .test_enable (scan_en),
     .gated_clk   (output_clock)
   );
@@ -225,9 +225,9 @@ module range_fifo (
       head_aged  <= 1'b0;
       next_valid <= 1'b0;
     end else begin
-      head_valid <= (count_next != 5'd0) && !head_aged_next;
-      head_aged  <= (count_next != 5'd0) && head_aged_next;
-      next_valid <= (count_next >= 5'd2) && !next_aged_next;
+      head_valid <= (count_next != 6'd0) && !head_aged_next;
+      head_aged  <= (count_next != 6'd0) && head_aged_next;
+      next_valid <= (count_next >= 6'd2) && !next_aged_next;
     end
   end
 
@@ -237,7 +237,7 @@ module range_fifo (
 
   clock_gate u_overflow_gate (
     .clk         (clk),
-    .enable      (clear_overflow || (pin_valid && word_count == 5'd16)),
+    .enable      (clear_overflow || (pin_valid && word_count == 6'd32)),
     .test_enable (scan_en),
     .gated_clk   (overflow_clock)
   );
