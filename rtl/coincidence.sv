@@ -12,10 +12,12 @@ module coincidence
   input  logic [127:0]  hit_head_data,
   output logic [3:0]    hit_pop,
   input  logic          range_head_valid,
+  input  logic          range_head_aged,
   input  logic [24:0]   range_head_data,
   input  logic          range_next_valid,
   input  logic [24:0]   range_next_data,
   output logic          range_pop,
+  output logic          range_held,       // the range head is the open event's word
   output logic          event_valid,
   input  logic          event_ready,
   output logic [7:0]    event_count,
@@ -65,16 +67,18 @@ module coincidence
   logic [9:0]            event_time;
   logic [2:0]            event_stage;
   logic [11:0]           event_energy;
-  logic                  range_held;     // the range head is this event's word
   logic [7:0]            timer;
   logic                  timer_expired;
   logic [3:0][1:0]       hit_count;
   logic [EVENT_BITS-1:0] slot_hit;       // slot p*3+j, as in event_hits
 
   // RANGE CANDIDATE
-  // While the event's own word is still the range head, the next event opens on the word behind it.
+  // The event's own word stays the range head until the event closes, so the next event opens on the
+  // word behind it.
   logic        candidate_valid;
   logic [24:0] candidate_word;
+
+  assign range_held = event_open;
 
   assign candidate_valid = range_held ? range_next_valid : range_head_valid;
   assign candidate_word  = range_held ? range_next_data : range_head_data;
@@ -119,14 +123,16 @@ module coincidence
   logic [3:0] credits;
 
   // An empty or aged plane is not later than the window, so it holds the event open.
+  // An event whose range word has reached the age bound takes no more hits and closes as on its
+  // timeout, because later hits would be compared with an event time that the bound no longer covers.
   assign all_later        = &(hit_head_valid & later_current);
   assign complete         = (hit_count[0] != 2'd0) && (hit_count[1] != 2'd0) && (hit_count[2] != 2'd0) && (hit_count[3] != 2'd0);
   assign buffer_space     = !buffer_valid[1];
   assign credit_available = credits != 4'd0;
-  assign close_ready      = event_open && (all_later || timer_expired) && (!complete || (buffer_space && credit_available));
+  assign close_ready      = event_open && (all_later || timer_expired || range_head_aged) && (!complete || (buffer_space && credit_available));
   assign closing          = enable && close_ready;
   assign opening          = enable && candidate_valid && (!event_open || close_ready);
-  assign collecting       = enable && event_open && !close_ready;
+  assign collecting       = enable && event_open && !close_ready && !range_head_aged;
   assign push             = closing && complete;
 
   assign take_candidate   = hit_head_valid & ~later_candidate & {4{opening}};
@@ -143,8 +149,8 @@ module coincidence
   end
 
   // Pops are formed apart from the wide opening and collecting nets, which carry heavy fanout.
-  assign hit_pop   = {4{enable}} & hit_head_valid & ((close_ready || !event_open) ? (~later_candidate & {4{candidate_valid}}) : ~later_current);
-  assign range_pop = closing && range_held && range_head_valid;
+  assign hit_pop   = {4{enable}} & hit_head_valid & ((close_ready || !event_open) ? (~later_candidate & {4{candidate_valid}}) : (~later_current & {4{!range_head_aged}}));
+  assign range_pop = closing;
 
   // The range word of an event opens only on a valid candidate, so its gate takes that register term
   // and the late open still selects inside the group.
@@ -172,24 +178,18 @@ module coincidence
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       event_open    <= 1'b0;
-      range_held    <= 1'b0;
       timer         <= '0;
       timer_expired <= 1'b0;
     end else begin
       if (opening) begin
         event_open    <= 1'b1;
-        range_held    <= 1'b1;
         timer         <= (timeout == 8'd0) ? 8'd0 : timeout - 8'd1;
         timer_expired <= timeout <= 8'd1;
       end else if (closing) begin
         event_open    <= 1'b0;
-        range_held    <= 1'b0;
-      end else begin
-        range_held <= range_held && range_head_valid;
-        if (collecting) begin
-          timer         <= (timer == 8'd0) ? 8'd0 : timer - 8'd1;
-          timer_expired <= timer <= 8'd1;
-        end
+      end else if (collecting) begin
+        timer         <= (timer == 8'd0) ? 8'd0 : timer - 8'd1;
+        timer_expired <= timer <= 8'd1;
       end
     end
   end

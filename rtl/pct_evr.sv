@@ -214,10 +214,12 @@ module pct_evr #(
   // RANGE FIFO
 
   logic        range_head_valid;
+  logic        range_head_aged;
   logic [24:0] range_head_data;
   logic        range_next_valid;
   logic [24:0] range_next_data;
   logic        range_pop;
+  logic        range_held;
   logic [15:0] range_overflow_count;
   logic [15:0] range_aged_count;
 
@@ -230,10 +232,12 @@ module pct_evr #(
     .range_valid    (range_valid),
     .range_data     (range_data),
     .head_valid     (range_head_valid),
+    .head_aged      (range_head_aged),
     .head_data      (range_head_data),
     .next_valid     (range_next_valid),
     .next_data      (range_next_data),
     .head_pop       (range_pop),
+    .head_held      (range_held),
     .clear_overflow (counter_clear[4]),
     .clear_aged     (counter_clear[9]),
     .overflow_count (range_overflow_count),
@@ -275,10 +279,12 @@ module pct_evr #(
     .hit_head_data    (hit_head_data),
     .hit_pop          (hit_pop),
     .range_head_valid (range_head_valid),
+    .range_head_aged  (range_head_aged),
     .range_head_data  (range_head_data),
     .range_next_valid (range_next_valid),
     .range_next_data  (range_next_data),
     .range_pop        (range_pop),
+    .range_held       (range_held),
     .event_valid      (event_valid),
     .event_ready      (event_ready),
     .event_count      (event_count),

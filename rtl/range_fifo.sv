@@ -8,10 +8,12 @@ module range_fifo (
   input  logic        range_valid,
   input  logic [24:0] range_data,
   output logic        head_valid,
+  output logic        head_aged,
   output logic [24:0] head_data,
   output logic        next_valid,
   output logic [24:0] next_data,
   input  logic        head_pop,
+  input  logic        head_held,      // the head is the open event's word
   input  logic        clear_overflow,
   input  logic        clear_aged,
   output logic [15:0] overflow_count,
@@ -57,12 +59,13 @@ module range_fifo (
   logic [5:0] word_count;
   logic [9:0] write_count;    // index of the next word written
   logic       write_word;
-  logic       head_aged;
+  logic       head_drop;
   logic       head_leave;
   logic [5:0] count_next;
 
   assign write_word   = pin_valid && (word_count != 6'd32);
-  assign head_leave   = head_aged || (head_valid && head_pop);
+  assign head_drop    = head_aged && !head_held;
+  assign head_leave   = head_drop || head_pop;
   assign count_next   = word_count + {5'd0, write_word} - {5'd0, head_leave};
 
   logic       write_clock;
@@ -189,6 +192,8 @@ module range_fifo (
 
   // HEAD AND NEXT FLAGS
   // Only the head is dropped when aged. An aged next word is shown as not valid, so the builder never opens on it.
+  // The open event's word is never dropped here. It is shown as aged instead, and the builder closes the
+  // event and pops it.
   logic [9:0] head_index;     // index of the head word, or of the next one to arrive
   logic       aged_zero;
   logic       aged_one;
@@ -244,7 +249,7 @@ module range_fifo (
 
   clock_gate u_aged_gate (
     .clk         (clk),
-    .enable      (clear_aged || head_aged),
+    .enable      (clear_aged || head_drop),
     .test_enable (scan_en),
     .gated_clk   (aged_clock)
   );
