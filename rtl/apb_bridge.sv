@@ -2,6 +2,7 @@
 module apb_bridge (
   input  logic        pclk,
   input  logic        presetn,
+  input  logic        core_rst_n,          // rst_n, released on pclk
   input  logic [11:0] paddr,
   input  logic        psel,
   input  logic        penable,
@@ -23,6 +24,7 @@ module apb_bridge (
   localparam int TIMEOUT_CYCLES = 64;
 
   logic        acknowledge_sync;
+  logic        confirm_rst_n;
   logic [1:0]  confirm_count;       // cycles the acknowledge has been seen high
   logic        sample_tag;
   logic [31:0] sample_rdata;
@@ -137,7 +139,6 @@ module apb_bridge (
 
   always_ff @(posedge pclk or negedge presetn) begin
     if (!presetn) begin
-      confirm_count <= '0;
       sample_tag    <= 1'b0;
       sample_rdata  <= '0;
     end else begin
@@ -145,12 +146,21 @@ module apb_bridge (
         sample_tag   <= acknowledge_tag;
         sample_rdata <= acknowledge_rdata;
       end
+    end
+  end
 
-      if (!request || !acknowledge_sync || acknowledge_final) begin
-        confirm_count <= '0;
-      end else begin
-        confirm_count <= confirm_count + 2'd1;
-      end
+  // The core reset clears the count at once. The synchronizer still shows an acknowledge
+  // that the reset has cleared for up to two more edges, and the count must not complete
+  // the access on it. The request stays up, and the core performs it after the reset.
+  assign confirm_rst_n = presetn && core_rst_n;
+
+  always_ff @(posedge pclk or negedge confirm_rst_n) begin
+    if (!confirm_rst_n) begin
+      confirm_count <= '0;
+    end else if (!request || !acknowledge_sync || acknowledge_final) begin
+      confirm_count <= '0;
+    end else begin
+      confirm_count <= confirm_count + 2'd1;
     end
   end
 

@@ -120,6 +120,7 @@ module pct_evr #(
   logic core_rst_n;
   logic apb_rst_n;
   logic request_rst_n;
+  logic acknowledge_rst_n;
   logic pt_rst_n;
 
   reset_sync u_core_reset (
@@ -142,6 +143,14 @@ module pct_evr #(
     .rst_async_n (presetn),
     .test_mode   (test_mode),
     .rst_sync_n  (request_rst_n)
+  );
+
+  // rst_n again, released on PCLK, for the bridge side of the APB handshake
+  reset_sync u_acknowledge_reset (
+    .clk         (pclk_root),
+    .rst_async_n (rst_n),
+    .test_mode   (test_mode),
+    .rst_sync_n  (acknowledge_rst_n)
   );
 
   reset_sync u_pt_reset (
@@ -436,6 +445,7 @@ module pct_evr #(
   apb_bridge u_apb_bridge (
     .pclk              (pclk_root),
     .presetn           (apb_rst_n),
+    .core_rst_n        (acknowledge_rst_n),
     .paddr             (apb_paddr),
     .psel              (apb_psel),
     .penable           (apb_penable),
