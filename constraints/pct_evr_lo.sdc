@@ -103,7 +103,7 @@ set_output_delay {*}$apb_reference -min 0.0 $apb_outputs
 # bounded by one period of the capturing clock, and hold does not apply.
 set_max_delay 10 -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks CLK_TS]
 set_max_delay 20 -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks {CORE CLK_OSC}]
-set_max_delay 40 -ignore_clock_latency -from [get_ports presetn] -to [get_clocks PCLK]
+set_max_delay 40 -ignore_clock_latency -from [get_ports {rst_n presetn}] -to [get_clocks PCLK]
 set_max_delay 20 -ignore_clock_latency -from [get_ports presetn] -to [get_clocks CORE]
 set_max_delay 16 -ignore_clock_latency -from [get_ports rst_pt_n] -to [get_clocks CLK_PT]
 set_max_delay 10 -ignore_clock_latency -from [get_ports clk_sel_lo] -to [get_clocks CLK_TS]

@@ -77,9 +77,9 @@ Clocks
 
 Around a clock switch the neighbours must:
 
-- keep ``hitN_valid``, ``range_valid`` and ``hist_ready`` low from 2 CORE
-  cycles after they see ``clk_sel_lo`` change until 32 cycles of the new
-  clock after their own switch,
+- keep ``hitN_valid``, ``range_valid`` and ``hist_ready`` low from the
+  second CORE edge after ``clk_sel_lo`` changes at the pin until 32 cycles
+  of the new clock after their own switch,
 - complete their own switch within 16 CLK_OSC cycles of the change, also
   with CLK_TS stopped, so that their window covers this block's first
   cycles on the new clock,

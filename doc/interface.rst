@@ -257,7 +257,7 @@ Hit and range ports
   is no back-pressure, and data are ignored while valid is low.
 - A hit word is written into its plane's FIFO of 256 words. A word that finds
   the FIFO full is dropped and counted (counters 0 to 3).
-- A range word is written into a FIFO of 16 words. Overflow is counted
+- A range word is written into a FIFO of 32 words. Overflow is counted
   (counter 4).
 - Words offered while ``rst_n`` is asserted, before the core has left reset,
   or while ``STATUS.port_hold`` is high are ignored and not counted.
@@ -269,6 +269,11 @@ Hit and range ports
   less timestamp) may differ from that of its range word by at most 112
   ticks, the specification's limit. The derivation is in "pct_evr design
   plan", section Age bound.
+- The range word of an open event is not dropped by the age bound. When it
+  reaches the bound, the event takes no further hit and closes at the next
+  cycle in which the builder is enabled, as on its timeout, and is counted
+  as complete or incomplete. Each range word is counted once, in counter 4,
+  9, 12 or 13.
 
 Histogram port
 --------------
@@ -383,13 +388,15 @@ Clock switch
   ends.
 - Each switch completes within 16 CLK_OSC cycles, also when CLK_TS has
   stopped, and CORE shows no high or low phase under 4.5 ns.
-- With both clocks running, ``STATUS.port_hold`` is high from at least 3
-  CORE cycles before the old clock's last edge until 32 CORE cycles after the
-  new source is in use. With CLK_TS stopped it rises within 3 CORE cycles of
-  the restart on CLK_OSC.
+- With both clocks running, ``STATUS.port_hold`` rises at the second or
+  third CORE edge after ``clk_sel_lo`` changes at the pin, at least 3 CORE
+  cycles before the old clock's last edge, and falls at the 10th edge of the
+  new source. Words are taken from the 11th edge. With CLK_TS stopped it
+  rises within 3 CORE cycles of the restart on CLK_OSC.
 - The neighbours keep ``hitN_valid``, ``range_valid`` and ``hist_ready`` low
-  from 2 CORE cycles after they see ``clk_sel_lo`` change until 32 cycles of
-  the new clock after their own switch.
+  from the second CORE edge after ``clk_sel_lo`` changes at the pin until 32
+  cycles of the new clock after their own switch. Every word offered after
+  that is taken.
 - An APB access during a switch waits and completes normally. Only a dead
   CLK_TS with HI selected makes it time out.
 
@@ -417,11 +424,11 @@ in any order.
        history is binned until software has reloaded the table and set
        ``CTRL.table_loaded``. A half being read out is lost without
        ``hist_last``. Outstanding APB accesses wait (see below).
-     - CORE restarts within 12 cycles of the selected source. The port hold
-       is high until that source has run for 32 CORE cycles, and hit and
-       range words are taken from the first edge after it falls. Registers
-       can be accessed as soon as the core leaves reset, also during the
-       bank clear.
+     - CORE restarts within 12 cycles of the selected source. Hit and range
+       words are taken from the 20th to the 21st rising edge of CLK_TS after
+       ``rst_n`` rises in HI, and from the 22nd to the 23rd of CLK_OSC in
+       LO. Registers can be accessed as soon as the core leaves reset, also
+       during the bank clear.
    * - ``presetn``
      - 160 ns
      - Abandons an APB access in progress, with CORE running or stopped.
@@ -552,7 +559,10 @@ Where requests meet
      - It is performed once the core leaves reset, on the reset state of the
        registers, and may have been performed before the reset as well. It
        ends normally, or with PSLVERR if the core stays in reset past the
-       timeout.
+       timeout. An access is outstanding until ``apb_pready`` is high. One
+       whose ``apb_pready`` is already high when ``rst_n`` is asserted ends
+       at that PCLK edge, and the reset then clears its effect as it clears
+       that of any earlier access.
    * - Hit, range or histogram transfer at ``rst_n``
      - Ignored or abandoned, as in the reset table.
    * - Clock switch and port transfers
@@ -712,7 +722,7 @@ and register.
    * - 7
      - ``port_hold``
      - The CORE ports are held for a clock switch or after reset.
-     - 1, then 0 after 32 cycles
+     - 1, then 0 when the port hold after reset ends
 
 .. list-table:: Counters (16 bits, saturating, cleared by ``rst_n`` and ``COUNTER_CLEAR``)
    :header-rows: 1

@@ -180,15 +180,43 @@ CORE-domain ports around every switch:
   so ``port_hold`` is high for at least 3 CORE cycles before the old clock's
   last edge at the mux.
 - ``mode_lo`` follows the synchronized select once the mux enables,
-  synchronized into CORE, have shown the requested source alone for 32 CORE
-  cycles, and ``port_hold`` falls then. A change of the select restarts that
+  synchronized into CORE, have shown the requested source alone for 8 CORE
+  cycles, and ``port_hold`` falls then, at the 10th edge of the new source.
+  Words are taken again from the 11th. A change of the select restarts that
   count. After ``rst_n`` the count starts from zero, so the ports are also
-  held for the first 32 CORE cycles.
+  held until the selected source has run for about 10 cycles.
 - While ``port_hold`` is high, ``hist_valid`` is low and ``hitN_valid``,
   ``range_valid`` and ``hist_ready`` are ignored.
-- Neighbours must apply the same window. From 2 CORE cycles after they see
-  ``clk_sel_lo`` change until 32 cycles of the new clock after their own
-  switch, they keep ``hitN_valid``, ``range_valid`` and ``hist_ready`` low.
+- Neighbours must apply a window that covers this hold. From the second
+  CORE edge after ``clk_sel_lo`` changes at the pin until 32 cycles of the
+  new clock after their own switch, they keep ``hitN_valid``,
+  ``range_valid`` and ``hist_ready`` low, and they complete their own switch
+  within 16 CLK_OSC cycles of the change.
+
+The hold must be over before the earliest end of a neighbour's window, which
+comes when the neighbour switches 2 old cycles after the change. Times are
+from the change at the pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - switch
+     - this block's first new edge
+     - first word taken
+     - earliest end of a neighbour's window
+   * - HI to LO
+     - 120 to 160 ns
+     - 320 to 360 ns
+     - 20 + 32 x 20 = 660 ns
+   * - LO to HI
+     - 125 to 190 ns
+     - 225 to 290 ns
+     - 40 + 32 x 10 = 360 ns
+
+LO to HI binds. Words must be taken by the 18th new edge, so the count could
+be at most 14 cycles, and 8 leaves 7 cycles of margin. The times are
+derived from the RTL, and the switch simulation checks the first word taken
+against the window end in every switch with both clocks running.
 
 With a dead CLK_TS the hold cannot start before the switch, because CORE has
 no edges, and it does not need to. No block that muxes CLK_TS has a clock
@@ -229,8 +257,9 @@ Each corner runs three CLK_OSC settings (half periods of 10.0, 10.4 and
 A run passes when CORE, taken at the output of the CORE root test mux,
 shows no high or low phase under 4.5 ns, every switch reaches the first edge
 of the new clock within 16 CLK_OSC cycles of the select change, and
-``port_hold`` is high for at least 3 old and 32 new CORE edges around each
-switch and never outside one.
+``port_hold`` is high for at least 3 old and 9 new CORE edges around each
+switch and never outside one, and in a switch with both clocks running the
+first word is taken no later than the earliest end of a neighbour's window.
 
 The mux alone is also simulated with delays in ``make mux-race``. The kit's
 cell models carry one delay per cell of the slow corner's order (0.08 ns for
@@ -377,7 +406,7 @@ What each reset alone does:
 
 No port accepts a transfer while the logic behind it is in reset. Hit and
 range words are ignored while the core reset is asserted or not yet released
-by its synchronizer, and for the 32 cycles of port hold after it. Meanwhile
+by its synchronizer, and for the port hold after it. Meanwhile
 ``hist_valid`` is low, ``apb_pready`` rises only with PSLVERR at the timeout,
 and ``pt_out_valid`` is low while ``rst_pt_n`` holds the pass-through.
 
@@ -467,8 +496,10 @@ saturating age count.
 Range FIFO
 ~~~~~~~~~~
 
-A 16-entry flop FIFO for range words, with a 16-bit saturating overflow
-count and the same age bound.
+A 32-entry flop FIFO for range words, with a 16-bit saturating overflow
+count and the same age bound. A range word may lead its hits by 112 ticks,
+and at one event every 4 cycles in HI that puts 28 range words in the FIFO
+before the first hits arrive, plus the builder's own latency.
 
 Age bound
 ~~~~~~~~~
@@ -483,12 +514,13 @@ holds.
   while CLK_OSC does, as shown by the mux enables synchronized into CORE. A
   mark therefore comes every 64 cycles in HI and every 32 in LO, and a switch
   neither restarts nor stretches an interval. The delayed ``mode_lo`` is not
-  used here, because it would count 32 LO cycles as HI ticks after each
-  switch.
+  used here, because it would count LO cycles as HI ticks until the port
+  hold ends.
 - At each mark, each hit FIFO and the range FIFO record their write pointer
   in a ring of six.
 - A head word written before the mark recorded five marks ago is dropped and
-  counted.
+  counted. The range word of the open event is the exception. It stays in
+  the FIFO until its event closes (Coincidence builder).
 
 A word that reaches the builder was written after that mark, so it is less
 than 6 x 64 = 384 ticks old, and no word is dropped before it is 320 ticks
@@ -528,6 +560,14 @@ cycle. A closed event with at least one hit on every plane is complete. It
 is passed to the two-entry event buffer and its range word to the WEPL
 lookup. Otherwise it is counted as incomplete and dropped. The range word is
 popped in both cases, and each complete event is counted.
+
+The open event's range word stays at the head of the range FIFO until the
+event closes, and the age bound never drops it there. When that word
+reaches the age bound, the event takes no further hit and closes at the next
+cycle in which the builder is enabled, as on its timeout: passed on if
+complete, otherwise counted as incomplete. No hit is then compared with an
+event time older than the bound, and each range word is counted once, as an
+overflow, an aged word, an incomplete event or a complete event.
 
 The builder is enabled by ``CTRL.run``, ``STATUS.table_loaded`` and
 ``STATUS.clear_done`` all high and ``port_hold`` low. While it is disabled it
@@ -646,6 +686,13 @@ timeout the bridge keeps the request, tag and data unchanged until the core
 acknowledges, and answers every access meanwhile with PSLVERR in its first
 access cycle. An acknowledge whose tag does not match is discarded. An
 access that ended in PSLVERR may still have taken effect.
+
+The bridge completes an access once it has seen the synchronized
+acknowledge for a few PCLK cycles. ``rst_n`` clears the core's acknowledge,
+but the synchronizer shows it for two more PCLK edges, so ``rst_n`` also
+reaches the bridge through a reset synchronizer of its own on PCLK, which
+clears that count at once. The request stays up, and the core performs the
+access again after the reset.
 
 The bridge starts a new request only after it has seen the acknowledge low.
 After ``presetn`` it therefore waits for any acknowledge of an abandoned

@@ -45,6 +45,7 @@ module csr_race_tb;
   logic core_rst_n;
   logic apb_rst_n;
   logic request_rst_n;
+  logic acknowledge_rst_n;
 
   reset_sync u_core_reset (
     .clk         (core_clk),
@@ -102,9 +103,17 @@ module csr_race_tb;
   logic        table_done;
   logic [31:0] table_rdata;
 
+  reset_sync u_acknowledge_reset (
+    .clk         (pclk),
+    .rst_async_n (rst_n),
+    .test_mode   (1'b0),
+    .rst_sync_n  (acknowledge_rst_n)
+  );
+
   apb_bridge u_bridge (
     .pclk              (pclk),
     .presetn           (apb_rst_n),
+    .core_rst_n        (acknowledge_rst_n),
     .paddr             (paddr),
     .psel              (psel),
     .penable           (penable),

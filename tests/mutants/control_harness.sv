@@ -42,6 +42,7 @@ module control_harness (
   logic        core_rst_n;
   logic        apb_rst_n;
   logic        request_rst_n;
+  logic        acknowledge_rst_n;
   logic        request;
   logic        request_tag;
   logic        request_write;
@@ -72,9 +73,17 @@ module control_harness (
     .rst_sync_n  (request_rst_n)
   );
 
+  reset_sync u_acknowledge_reset (
+    .clk         (pclk_root),
+    .rst_async_n (rst_n),
+    .test_mode   (test_mode),
+    .rst_sync_n  (acknowledge_rst_n)
+  );
+
   apb_bridge u_apb_bridge (
     .pclk              (pclk_root),
     .presetn           (apb_rst_n),
+    .core_rst_n        (acknowledge_rst_n),
     .paddr             (apb_paddr),
     .psel              (apb_psel),
     .penable           (apb_penable),

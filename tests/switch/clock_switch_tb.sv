@@ -134,7 +134,7 @@ module switch_tb;
   // Probes on cell pins, whose instance names survive placement and routing. The script writes
   // '|' for the hierarchy dots in flat names, because the Icarus SDF reader splits names at dots.
   // CORE is taken at the test clock mux after the glitch-free mux, ahead of the tree.
-  logic [4:0] settle_count;
+  logic [2:0] settle_count;
   logic       select_lo;
   logic       port_hold_now;
 
@@ -147,15 +147,13 @@ module switch_tb;
   assign mode_lo     = dut.\u_switch_guard|mode_lo$_DFFE_PN0P_ .Q;
   assign osc_enabled = dut.\u_switch_guard|u_osc_enable|data_sync$_DFF_PN0_ .Q;
   assign select_lo   = dut.\u_switch_guard|u_select|data_sync$_DFF_PN0_ .Q;
-  assign settle_count = {dut.\u_switch_guard|settle_count[4]$_DFFE_PN0P_ .Q,
-                         dut.\u_switch_guard|settle_count[3]$_DFFE_PN0P_ .Q,
-                         dut.\u_switch_guard|settle_count[2]$_DFFE_PN0P_ .Q,
+  assign settle_count = {dut.\u_switch_guard|settle_count[2]$_DFFE_PN0P_ .Q,
                          dut.\u_switch_guard|settle_count[1]$_DFFE_PN0P_ .Q,
                          dut.\u_switch_guard|settle_count[0]$_DFFE_PN0P_ .Q};
 
   // port_hold is combinational in switch_guard and has no cell of its own.
   // The 10 ps delay keeps the value from before a CORE edge when the netlist runs without delays.
-  assign port_hold_now = (select_lo != mode_lo) | (settle_count != 5'd31);
+  assign port_hold_now = (select_lo != mode_lo) | (settle_count != 3'd7);
   assign #0.01 port_hold = port_hold_now;
 `else
   logic clk_ts_flop;
@@ -223,6 +221,7 @@ module switch_tb;
   real t_first_new;
   int  old_edges_held;
   int  new_edges_held;
+  real t_first_taken;
   int  wrong_edges;
 
   always @(posedge clk_core) begin
@@ -232,6 +231,7 @@ module switch_tb;
       if (from_osc == target_lo) begin
         if (t_first_new < 0.0) t_first_new = $realtime;
         if (port_hold) new_edges_held++;
+        else if (t_first_taken < 0.0) t_first_taken = $realtime;
       end else begin
         if (t_first_new >= 0.0) fail("old clock edge after the new clock started");
         if (port_hold) old_edges_held++;
@@ -421,10 +421,12 @@ module switch_tb;
   real reset_to_enable_ts;
   real reset_to_enable_osc;
   int  worst_new_held = 1000;
+  real worst_window_margin = -1.0e9;
 
   task automatic select(input bit lo);
     t_select       = $realtime;
     t_first_new    = -1.0;
+    t_first_taken  = -1.0;
     old_edges_held = 0;
     new_edges_held = 0;
     target_lo      = lo;
@@ -437,7 +439,7 @@ module switch_tb;
     real took;
     int  slot;
     deadline = t_select + 4000.0;
-    while (!(t_first_new >= 0.0 && mode_lo === target_lo && port_hold === 1'b0)
+    while (!(t_first_new >= 0.0 && mode_lo === target_lo && port_hold === 1'b0 && t_first_taken >= 0.0)
            && $realtime < deadline) #1;
     if ($realtime >= deadline) begin
       fail($sformatf("%s: switch not finished (first new edge %0.1f, mode_lo %b, port_hold %b)",
@@ -459,12 +461,19 @@ module switch_tb;
     switch_count[slot]++;
     if (took > worst_switch[slot]) worst_switch[slot] = took;
     if (took > 16 * osc_period + SLACK) fail($sformatf("%s: switch took %0.1f ns", name, took));
+    // A neighbour may switch 2 old cycles after the select change and drive again 32 new
+    // cycles later, so words must be taken from then on.
     if (check_old) begin
+      real window_end;
+      window_end = t_select + (target_lo ? 2 * 10.0 + 32 * osc_period : 2 * osc_period + 32 * 10.0);
       if (old_edges_held < worst_old_held) worst_old_held = old_edges_held;
       if (old_edges_held < 3) fail($sformatf("%s: port_hold up for %0d old edges", name, old_edges_held));
+      if (t_first_taken - window_end > worst_window_margin) worst_window_margin = t_first_taken - window_end;
+      if (t_first_taken > window_end + SLACK)
+        fail($sformatf("%s: first word taken %0.1f ns after the neighbours' window", name, t_first_taken - window_end));
     end
     if (new_edges_held < worst_new_held) worst_new_held = new_edges_held;
-    if (new_edges_held < 32) fail($sformatf("%s: port_hold up for %0d new edges", name, new_edges_held));
+    if (new_edges_held < 9) fail($sformatf("%s: port_hold up for %0d new edges", name, new_edges_held));
     if (osc_enabled !== target_lo) fail($sformatf("%s: osc_enabled reads %b", name, osc_enabled));
     switching = 0;
     #200;
@@ -646,6 +655,7 @@ module switch_tb;
     end
     $display("minimum CORE high phase %0.3f ns, low phase %0.3f ns", min_high, min_low);
     $display("port_hold: fewest old edges held %0d, fewest new edges held %0d", worst_old_held, worst_new_held);
+    $display("first word taken at most %0.1f ns before the end of the neighbours' window", -worst_window_margin);
     $display("longest CORE stop with both clocks running %0.1f ns", longest_stop);
     $display("reset release to enable: CLK_TS %0.1f ns, CLK_OSC %0.1f ns", reset_to_enable_ts, reset_to_enable_osc);
     $display("force_lo %0.1f ns after the first forced select", force_offset);
