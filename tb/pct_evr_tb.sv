@@ -30,6 +30,7 @@ module pct_evr_tb;
   localparam int HISTORIES  = 14;
   localparam int REJECTED   = 15;
   localparam int ALL_COUNTERS = (1 << COUNTERS) - 1;
+  localparam int RANGE_DEPTH  = 32;             // words in the range FIFO
 
   localparam int STATUS_CLEAR_DONE    = 0;
   localparam int STATUS_PIPELINE_IDLE = 1;
@@ -1548,6 +1549,10 @@ module pct_evr_tb;
     expect_register(ADDRESS_ERROR, 32'h0, "ERROR");
   endtask
 
+  function automatic int range_excess(input int words);
+    return (words > RANGE_DEPTH) ? words - RANGE_DEPTH : 0;
+  endfunction
+
   task automatic test_edges();
     logic [31:0] overflow;
     logic [31:0] aged;
@@ -1580,7 +1585,7 @@ module pct_evr_tb;
     register_read(counter_address(OVERFLOW0), overflow);
     register_read(counter_address(RANGE_OVERFLOW), range_overflow);
     if (overflow != 300 - 256) fail($sformatf("plane 0 overflow count %0d for 300 words into 256", overflow));
-    if (range_overflow != 20 - 16) fail($sformatf("range overflow count %0d for 20 words into 16", range_overflow));
+    if (range_overflow != range_excess(20)) fail($sformatf("range overflow count %0d for 20 words into %0d", range_overflow, RANGE_DEPTH));
     core_cycles(600);
     set_control(1'b1, 1'b1);
     core_cycles(400);
@@ -1624,14 +1629,14 @@ module pct_evr_tb;
     compare_with_model(bench_half);
     change_and_drain();
 
-    // Sixteen events, the range FIFO's depth, queued with the builder stopped, so that they are built back
-    // to back and wait for the score lanes.
+    // Events to the range FIFO's depth, queued with the builder stopped, so that they are built back to back and
+    // wait for the score lanes.
     phase = "edges bursts";
     load_case("burst", "burst");
     configure_case();
-    for (int first = 0; first < case_record_count; first += 16) begin
+    for (int first = 0; first < case_record_count; first += RANGE_DEPTH) begin
       set_control(1'b0, 1'b1);
-      run_records(first, 16, 1'b1);
+      run_records(first, RANGE_DEPTH, 1'b1);
       set_control(1'b1, 1'b1);
       wait_quiet();
     end
@@ -2684,7 +2689,7 @@ module pct_evr_tb;
     for (int plane = 0; plane < 4; plane++) begin
       for (int i = 0; i < 257 + plane; i++) hit_queue[plane].push_back({10'(tick_now()), 11'(i), 11'(100 * plane)});
     end
-    for (int i = 0; i < 21; i++) range_queue.push_back({10'(tick_now()), 15'(i)});
+    for (int i = 0; i < RANGE_DEPTH + 5; i++) range_queue.push_back({10'(tick_now()), 15'(i)});
     wait_ports_empty();
     core_cycles(420);
     for (int plane = 0; plane < 4; plane++) begin
@@ -2692,7 +2697,7 @@ module pct_evr_tb;
       bump(AGED0 + plane, 256);
     end
     bump(RANGE_OVERFLOW, 5);
-    bump(RANGE_AGED, 16);
+    bump(RANGE_AGED, RANGE_DEPTH);
     set_control(1'b1, 1'b1);
   endtask
 
