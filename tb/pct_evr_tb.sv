@@ -1323,7 +1323,7 @@ module pct_evr_tb;
 
   longint mark_base;
   int     range_written;                        // range words written since rst_n, modulo 1024
-  int     mark_outcome [64];                    // per phase: -1 not run, else 4 * used + range words dropped
+  int     mark_outcome [64];                    // per phase: -1 not run, else 4 * used + 2 * probe incomplete + dropped
 
   task automatic read_trial_counters(output int values [4]);
     logic [31:0] value;
@@ -1367,6 +1367,7 @@ module pct_evr_tb;
     int          before_trial [4];
     int          after_trial [4];
     int          events;
+    int          incomplete;
     int          dropped;
     int          hits_aged;
     logic [9:0]  stamp;
@@ -1395,25 +1396,28 @@ module pct_evr_tb;
 
     read_trial_counters(after_trial);
     events = after_trial[0] - before_trial[0];
+    incomplete = after_trial[1] - before_trial[1];
     dropped = after_trial[2] - before_trial[2];
     hits_aged = after_trial[3] - before_trial[3];
-    outcome = 4 * events + dropped;
-    if (after_trial[1] - before_trial[1] != 2) begin
-      fail($sformatf("phase %0d: %0d empty events, expected 2", offset, after_trial[1] - before_trial[1]));
+    outcome = 4 * events + 2 * (incomplete - 2) + dropped;
+    if (incomplete < 2 || incomplete > 3) begin
+      fail($sformatf("phase %0d: %0d incomplete events, expected the 2 empty ones and at most the probe", offset, incomplete));
     end
 
-    // A word that has opened an event is still dropped if it ages before the event closes, and is then
-    // counted both ways, so a used probe may come with one or two range words dropped.
+    // Each range word counts once. A probe that has opened its event and reaches the age bound before its hits
+    // arrive closes that event incomplete, and is not counted as dropped.
+    if (events + incomplete + dropped != 3) begin
+      fail($sformatf("phase %0d: %0d complete, %0d incomplete and %0d dropped for 3 range words", offset, events, incomplete,
+                     dropped));
+    end
     if (events == 1) begin
       if (hits_aged != 1) fail($sformatf("phase %0d: probe used but %0d plane-0 hits dropped", offset, hits_aged));
-      if (dropped > 2) fail($sformatf("phase %0d: %0d range words dropped", offset, dropped));
       score_record(record);
     end else begin
       if (events != 0) fail($sformatf("phase %0d: %0d complete events from one probe", offset, events));
-      if (hits_aged != 2) fail($sformatf("phase %0d: probe dropped but %0d plane-0 hits dropped", offset, hits_aged));
-      if (dropped < 1 || dropped > 2) fail($sformatf("phase %0d: probe dropped with %0d range words dropped", offset, dropped));
+      if (hits_aged != 2) fail($sformatf("phase %0d: probe not used but %0d plane-0 hits dropped", offset, hits_aged));
     end
-    bump(INCOMPLETE, 2);
+    bump(INCOMPLETE, incomplete);
     bump(RANGE_AGED, dropped);
     for (int plane = 0; plane < 4; plane++) bump(AGED0 + plane, hits_aged);
   endtask
@@ -1485,7 +1489,7 @@ module pct_evr_tb;
 
     // Either side of the age bound, at a phase next to a flip.
     mark_trial(flips[0], MARK_SHORT, 14, outcome);
-    if (outcome < 4) fail("probe dropped although the builder reached it before it was 320 ticks old");
+    if (outcome % 2 == 1) fail("probe dropped although the builder reached it before it was 320 ticks old");
     mark_trial(flips[0], MARK_LONG, 14, outcome);
     if (outcome >= 4) fail("probe used although the builder reached it after it was 384 ticks old");
   endtask
