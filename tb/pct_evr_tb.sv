@@ -1040,9 +1040,11 @@ module pct_evr_tb;
     switch_time = $realtime;
 
     // With both clocks running the hold starts within 3 old CORE cycles; with CLK_TS dead, within 3 cycles
-    // of the restart, which comes at most 16 CLK_OSC cycles after the change.
+    // of the restart, which comes at most 16 CLK_OSC cycles after the change. It covers this block's own switch,
+    // which takes at least the six select flops of the old side and the new side's two-flop synchronizer of the old
+    // enable. With CLK_TS dead that bound lies before hold_from, so nothing is checked.
     hold_from = switch_time + (clock_dead ? 19.0 * 2.0 * OSC_HALF : 4.0 * core_period()) + 1.0;
-    hold_to = switch_time + 32.0 * (to_lo ? 2.0 * OSC_HALF : 2.0 * TS_HALF);
+    hold_to = switch_time + (clock_dead ? 0.0 : 6.0 * core_period() + 2.0 * (to_lo ? 2.0 * OSC_HALF : 2.0 * TS_HALF));
     switch_window = 1'b1;
     #(16.0 * 2.0 * OSC_HALF);
     core_lo = to_lo;
