@@ -95,7 +95,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=lo",
+      "+test=lo +then=repairs",
       "+test=resets +seed=1",
       "+test=resets +seed=2",
       "+test=change",

@@ -3249,6 +3249,181 @@ module pct_evr_tb;
     expect_idle_status(1'b0, 0);
   endtask
 
+  // REPAIRED DEFECTS
+  // Each case starts from its own power-up, and +case=NAME runs one alone. A sweep prints every trial as a note and
+  // only its first misses as errors, so that each case still runs within the bench's limit of 20 errors.
+  localparam int MISSES_SHOWN = 2;
+  localparam int WORD_COUNTERS = (1 << RANGE_OVERFLOW) | (1 << RANGE_AGED) | (1 << STRAY) | (1 << EXTRA)
+                                 | (1 << INCOMPLETE) | (1 << EVENTS) | (1 << HISTORIES);
+
+  string repair_case;
+  int    case_misses;
+
+  function automatic bit case_selected(input string name);
+    return repair_case == "" || repair_case == name;
+  endfunction
+
+  task automatic case_start(input string name, input bit lo);
+    phase = name;
+    case_misses = 0;
+    pt_checks_on = 1'b0;
+    traffic_running = 1'b0;
+    ports_held = 1'b0;
+    ready_mode = READY_ALWAYS;
+    ts_running = 1'b1;
+    power_up(lo);
+  endtask
+
+  task automatic case_miss(input string message);
+    case_misses++;
+    if (case_misses <= MISSES_SHOWN) fail(message);
+    else note({"also fails: ", message});
+  endtask
+
+  task automatic case_end();
+    if (case_misses > MISSES_SHOWN) fail($sformatf("%0d checks failed in all", case_misses));
+  endtask
+
+  task automatic read_counter(input int k, output int value);
+    logic [31:0] data;
+    register_read(counter_address(k), data);
+    value = int'(data);
+  endtask
+
+  task automatic expect_counts(input string label, input int mask);
+    int value;
+    for (int k = 0; k < COUNTERS; k++) begin
+      if (mask[k]) begin
+        read_counter(k, value);
+        if (value != expected_counter[k]) begin
+          case_miss($sformatf("%s: counter %0d reads %0d, expected %0d", label, k, value, expected_counter[k]));
+          expected_counter[k] = value;
+        end
+      end
+    end
+  endtask
+
+  // NEIGHBOUR MUX
+  // A neighbour built like this block: the select passes two synchronizer and four delay flops on each side, and each
+  // enable changes on the falling edge of its own clock, rising only once the other enable, synchronized, reads low.
+  logic [5:0] neighbour_select_ts;
+  logic [5:0] neighbour_select_osc;
+  logic [1:0] neighbour_osc_seen;
+  logic [1:0] neighbour_ts_seen;
+  logic       neighbour_enable_ts;
+  logic       neighbour_enable_osc;
+
+  always @(posedge clk_ts) begin
+    neighbour_select_ts <= {neighbour_select_ts[4:0], !clk_sel_lo};
+    neighbour_osc_seen  <= {neighbour_osc_seen[0], neighbour_enable_osc};
+  end
+
+  always @(negedge clk_ts) neighbour_enable_ts <= neighbour_select_ts[5] && !neighbour_osc_seen[1];
+
+  always @(posedge clk_osc) begin
+    neighbour_select_osc <= {neighbour_select_osc[4:0], clk_sel_lo};
+    neighbour_ts_seen    <= {neighbour_ts_seen[0], neighbour_enable_ts};
+  end
+
+  always @(negedge clk_osc) neighbour_enable_osc <= neighbour_select_osc[5] && !neighbour_ts_seen[1];
+
+  // PORT HOLD AFTER A SWITCH
+  localparam int NEIGHBOUR_WORDS = 8;           // edges at which a neighbour offers words once its window has ended
+
+  // Words go into the queues just after the edge before the first one at or after resume, where the port driver
+  // takes them, one per edge.
+  task automatic offer_after_window(input real resume, input bit new_lo, input int first_plane, input bit with_range);
+    real new_period;
+    new_period = new_lo ? 2.0 * OSC_HALF : 2.0 * TS_HALF;
+    do begin
+      if (new_lo) @(osc_strobe);
+      else @(ts_strobe);
+    end while ($realtime + LEAD + new_period < resume);
+    #(LEAD + 0.5);
+    for (int i = 0; i < NEIGHBOUR_WORDS; i++) begin
+      for (int plane = first_plane; plane < first_plane + 2; plane++) begin
+        hit_queue[plane].push_back({10'(tick_now()), 11'(i), 11'(plane)});
+      end
+      if (with_range) range_queue.push_back({10'(tick_now()), 15'(i)});
+    end
+  endtask
+
+  // clk_sel_lo changes offset ns after an edge of the old clock. Planes 0 and 1 and the range port belong to a
+  // neighbour that completes its switch 2 old cycles after the change, the earliest the integration notes allow,
+  // and planes 2 and 3 to a neighbour whose mux is built like this block's. Each keeps its valids low for 32
+  // cycles of the new clock after its own switch, then offers a word at each of the next NEIGHBOUR_WORDS edges.
+  // The builder is stopped, so every word taken is dropped by the age bound and counted.
+  task automatic window_trial(input bit to_lo, input real offset);
+    real         old_period;
+    real         new_period;
+    real         change;
+    int          aged_before [5];
+    int          aged_after [5];
+    int          lost_earliest;
+    int          lost_built;
+    logic [31:0] status;
+    string       label;
+    old_period = to_lo ? 2.0 * TS_HALF : 2.0 * OSC_HALF;
+    new_period = to_lo ? 2.0 * OSC_HALF : 2.0 * TS_HALF;
+    for (int k = 0; k < 5; k++) read_counter(AGED0 + k, aged_before[k]);
+
+    if (to_lo) @(ts_strobe);
+    else @(osc_strobe);
+    #(LEAD + offset);
+    clk_sel_lo = to_lo;
+    change = $realtime;
+    fork
+      begin
+        #(16.0 * 2.0 * OSC_HALF);
+        core_lo = to_lo;
+      end
+      offer_after_window(change + 2.0 * old_period + 32.0 * new_period, to_lo, 0, 1'b1);
+      begin
+        if (to_lo) @(posedge neighbour_enable_osc);
+        else @(posedge neighbour_enable_ts);
+        offer_after_window($realtime + 32.0 * new_period, to_lo, 2, 1'b0);
+      end
+    join
+    wait_ports_empty();
+
+    // Past the 396 ticks within which the age bound drops every word
+    #(4000.0);
+    for (int k = 0; k < 5; k++) read_counter(AGED0 + k, aged_after[k]);
+    lost_earliest = 3 * NEIGHBOUR_WORDS;
+    lost_built = 2 * NEIGHBOUR_WORDS;
+    for (int k = 0; k < 5; k++) begin
+      if (k == 2 || k == 3) lost_built -= aged_after[k] - aged_before[k];
+      else lost_earliest -= aged_after[k] - aged_before[k];
+    end
+    label = $sformatf("%s, select %0.1f ns after an old clock edge", to_lo ? "HI to LO" : "LO to HI", offset);
+    note($sformatf("%s: words lost %0d of %0d from the earliest neighbour, %0d of %0d from one built like this block",
+                   label, lost_earliest, 3 * NEIGHBOUR_WORDS, lost_built, 2 * NEIGHBOUR_WORDS));
+    if (lost_earliest != 0) begin
+      case_miss($sformatf("%s: %0d of %0d words offered after the window of a neighbour switching 2 old cycles after the select %s",
+                          label, lost_earliest, 3 * NEIGHBOUR_WORDS, "are not counted"));
+    end
+    if (lost_built != 0) begin
+      case_miss($sformatf("%s: %0d of %0d words offered after the window of a neighbour built like this block are not counted",
+                          label, lost_built, 2 * NEIGHBOUR_WORDS));
+    end
+    read_status(status);
+    if (status[STATUS_MODE_LO] !== to_lo || status[STATUS_PORT_HOLD] !== 1'b0) case_miss($sformatf("%s: STATUS reads %h", label, status));
+  endtask
+
+  task automatic case_hold_window();
+    case_start("repairs: port hold after a switch", 1'b0);
+    // The select changes at 0.15, 0.45 and 0.75 of the old period
+    for (int i = 0; i < 3; i++) begin
+      window_trial(1'b1, (0.15 + 0.3 * real'(i)) * 2.0 * TS_HALF);
+      window_trial(1'b0, (0.15 + 0.3 * real'(i)) * 2.0 * OSC_HALF);
+    end
+    case_end();
+  endtask
+
+  task automatic test_repairs();
+    if (case_selected("hold")) case_hold_window();
+  endtask
+
   // RUN SELECTION
   // Each test is its own process, which keeps the generated code of each one small.
   string selected_test;
@@ -3256,14 +3431,19 @@ module pct_evr_tb;
   initial begin
     int seed;
     if (!$value$plusargs("test=%s", selected_test)) selected_test = "workload";
+    void'($value$plusargs("case=%s", repair_case));
     if ($value$plusargs("seed=%d", seed)) random_state = 32'h2545_F491 ^ (32'(seed) * 32'h9E37_79B9);
     if (random_state == 0) random_state = 32'h1;
-    if (!(selected_test inside {"workload", "lo", "clear", "age", "edges", "change", "passthrough", "apb", "resets", "switch", "presetn_stopped", "counter_clear"})) begin
+    if (!(selected_test inside {"workload", "lo", "clear", "age", "edges", "change", "passthrough", "apb", "resets", "switch", "presetn_stopped", "counter_clear", "repairs"})) begin
       fail({"unknown test ", selected_test});
       finish_run();
     end
-    if ($value$plusargs("then=%s", next_test) && next_test != "counter_clear") begin
+    if ($value$plusargs("then=%s", next_test) && !(next_test inside {"counter_clear", "repairs"})) begin
       fail({"unknown test to follow ", next_test});
+      finish_run();
+    end
+    if (!(repair_case inside {"", "hold"})) begin
+      fail({"unknown case ", repair_case});
       finish_run();
     end
     #(watchdog_ns);
@@ -3365,6 +3545,16 @@ module pct_evr_tb;
       if (selected_test != "counter_clear") @(next_start);
       next_test = "";
       test_counter_clear();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #0.01;
+    if (selected_test == "repairs" || next_test == "repairs") begin
+      if (selected_test != "repairs") @(next_start);
+      next_test = "";
+      test_repairs();
       finish_run();
     end
   end
