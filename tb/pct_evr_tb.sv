@@ -3420,8 +3420,72 @@ module pct_evr_tb;
     case_end();
   endtask
 
+  // EVENT WHOSE RANGE WORD REACHES THE AGE BOUND
+  // One range word and one hit per plane at one edge, in LO with a timeout of 255 cycles (510 ticks). The word
+  // reaches the age bound within 396 ticks while its event is open, and the event then closes, complete, so the word
+  // counts once, as an event and not as aged.
+  task automatic aged_event_alone();
+    logic [9:0]  stamp;
+    logic [31:0] events;
+    real         offered;
+    @(core_strobe);
+    #(LEAD + 0.5);
+    stamp = 10'(tick_now());
+    range_queue.push_back({stamp, 3'd2, 12'd1500});
+    for (int plane = 0; plane < 4; plane++) hit_queue[plane].push_back({stamp, 11'(300 + 20 * plane), 11'd400});
+    offered = $realtime;
+
+    #(4200.0);
+    register_read(counter_address(EVENTS), events);
+    if (events !== 32'd1) case_miss($sformatf("(a) event still open 420 ticks after its range word arrived: EVENTS reads %0d", events));
+    #(offered + 6000.0 - $realtime);
+    bump(EVENTS);
+    bump(HISTORIES);
+    expect_counts("(a) event alone, past its timeout", WORD_COUNTERS);
+  endtask
+
+  // An event with hits on planes 0 to 2 is held by CTRL.run for 5 us, during which its range word reaches the age
+  // bound. It closes incomplete when the builder restarts, and five events stamped about 800 ticks after it, offered
+  // after the restart, are built from their own words.
+  task automatic aged_event_held();
+    logic [9:0] stamp;
+    @(core_strobe);
+    #(LEAD + 0.5);
+    stamp = 10'(tick_now());
+    range_queue.push_back({stamp, 3'd1, 12'd1200});
+    for (int plane = 0; plane < 3; plane++) hit_queue[plane].push_back({stamp, 11'(500 + 20 * plane), 11'd600});
+    core_cycles(22);
+    set_control(1'b0, 1'b1);
+    #(5000.0);
+    set_control(1'b1, 1'b1);
+
+    for (int i = 0; i < 5; i++) begin
+      @(core_strobe);
+      #(LEAD + 0.5);
+      range_queue.push_back({stamp + 10'(800 + 12 * i), 3'd3, 12'(1000 + 100 * i)});
+      for (int plane = 0; plane < 4; plane++) hit_queue[plane].push_back({stamp + 10'(800 + 12 * i), 11'(700 + 30 * i), 11'(200 + 10 * plane)});
+      core_cycles(5);
+    end
+    #(6000.0);
+    bump(INCOMPLETE);
+    bump(EVENTS, 5);
+    bump(HISTORIES, 5);
+    expect_counts("(b) held event and five later events", WORD_COUNTERS | ((1 << 4) - 1) << AGED0);
+  endtask
+
+  task automatic case_aged_event();
+    case_start("repairs: event whose range word reaches the age bound", 1'b1);
+    register_write(ADDRESS_WINDOW, 32'd4);
+    register_write(ADDRESS_TIMEOUT, 32'd255);
+    set_control(1'b1, 1'b1);
+    aged_event_alone();
+    aged_event_held();
+    case_end();
+  endtask
+
   task automatic test_repairs();
     if (case_selected("hold")) case_hold_window();
+    if (case_selected("aged_event")) case_aged_event();
   endtask
 
   // RUN SELECTION
@@ -3442,7 +3506,7 @@ module pct_evr_tb;
       fail({"unknown test to follow ", next_test});
       finish_run();
     end
-    if (!(repair_case inside {"", "hold"})) begin
+    if (!(repair_case inside {"", "hold", "aged_event"})) begin
       fail({"unknown case ", repair_case});
       finish_run();
     end
