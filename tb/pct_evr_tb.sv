@@ -3483,9 +3483,77 @@ module pct_evr_tb;
     case_end();
   endtask
 
+  // RANGE FIFO DEPTH
+  localparam int DEPTH_EVENTS = 600;
+  localparam int LEAD_MIN     = 90;             // CORE cycles by which a range word comes ahead of its hits
+  localparam int LEAD_MAX     = 110;
+
+  task automatic case_range_depth();
+    int          lead;
+    int          range_cycle [DEPTH_EVENTS];
+    int          hit_cycle [DEPTH_EVENTS];
+    int          next_range;
+    int          next_hits;
+    int          base;
+    logic [9:0]  stamp;
+    case_start("repairs: range FIFO depth", 1'b0);
+
+    // RANGE_DEPTH words are kept with the builder stopped, and the rest overflow
+    set_control(1'b0, 1'b1);
+    @(core_strobe);
+    #(LEAD + 0.5);
+    for (int i = 0; i < RANGE_DEPTH + 8; i++) range_queue.push_back({10'(tick_now()), 15'(i)});
+    wait_ports_empty();
+    core_cycles(420);
+    bump(RANGE_OVERFLOW, 8);
+    bump(RANGE_AGED, RANGE_DEPTH);
+    expect_counts($sformatf("%0d range words with the builder stopped", RANGE_DEPTH + 8), WORD_COUNTERS);
+
+    // One event every 4 cycles, each range word 90 to 110 cycles ahead of its hits, one event in ten with two hits
+    // on every plane. The lead moves by at most 3 cycles from one event to the next, so the words stay in order.
+    register_write(ADDRESS_WINDOW, 32'd1);
+    register_write(ADDRESS_TIMEOUT, 32'(LEAD_MAX + 40));
+    set_control(1'b1, 1'b1);
+    lead = (LEAD_MIN + LEAD_MAX) / 2;
+    for (int i = 0; i < DEPTH_EVENTS; i++) begin
+      hit_cycle[i] = LEAD_MAX + 4 * i;
+      range_cycle[i] = hit_cycle[i] - lead;
+      lead += random_range(-3, 3);
+      lead = (lead < LEAD_MIN) ? LEAD_MIN : (lead > LEAD_MAX) ? LEAD_MAX : lead;
+    end
+    next_range = 0;
+    next_hits = 0;
+    @(core_strobe);
+    #(LEAD + 0.5);
+    base = tick_now() + 1;
+    for (int cycle = 0; next_hits < DEPTH_EVENTS; cycle++) begin
+      if (next_range < DEPTH_EVENTS && range_cycle[next_range] == cycle) begin
+        range_queue.push_back({10'(base + hit_cycle[next_range]), 3'(next_range), 12'(random_word())});
+        next_range++;
+      end
+      if (hit_cycle[next_hits] == cycle) begin
+        stamp = 10'(base + cycle);
+        for (int plane = 0; plane < 4; plane++) begin
+          hit_queue[plane].push_back({stamp, 11'(random_word()), 11'(random_word())});
+          if (next_hits % 10 == 9) hit_queue[plane].push_back({stamp, 11'(random_word()), 11'(random_word())});
+        end
+        next_hits++;
+      end
+      @(core_strobe);
+      #(LEAD + 0.5);
+    end
+    wait_ports_empty();
+    core_cycles(LEAD_MAX + 200);
+    bump(EVENTS, DEPTH_EVENTS);
+    bump(HISTORIES, DEPTH_EVENTS);
+    expect_counts($sformatf("%0d events with range words %0d to %0d cycles ahead", DEPTH_EVENTS, LEAD_MIN, LEAD_MAX), WORD_COUNTERS);
+    case_end();
+  endtask
+
   task automatic test_repairs();
     if (case_selected("hold")) case_hold_window();
     if (case_selected("aged_event")) case_aged_event();
+    if (case_selected("depth")) case_range_depth();
   endtask
 
   // RUN SELECTION
@@ -3506,7 +3574,7 @@ module pct_evr_tb;
       fail({"unknown test to follow ", next_test});
       finish_run();
     end
-    if (!(repair_case inside {"", "hold", "aged_event"})) begin
+    if (!(repair_case inside {"", "hold", "aged_event", "depth"})) begin
       fail({"unknown case ", repair_case});
       finish_run();
     end
