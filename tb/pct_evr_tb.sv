@@ -3550,10 +3550,89 @@ module pct_evr_tb;
     case_end();
   endtask
 
+  // APB WRITE AT RST_N
+  localparam logic [31:0] RESET_WRITE = 32'h129;
+
+  real pready_rise;
+
+  always @(posedge apb_pready) pready_rise = $realtime;
+
+  // rst_n falls delay ns after the PCLK edge that raises the request of a WINDOW write and is held 200 ns. A write
+  // that ended before the reset is cleared by it. Any other is performed on the reset state once the core has left
+  // reset, or ends with PSLVERR.
+  task automatic reset_write_trial(input real delay);
+    logic [31:0] data;
+    logic [31:0] window;
+    logic [31:0] expected;
+    int          outcome;
+    int          wait_cycles;
+    int          read_outcome;
+    int          retries;
+    real         fall;
+    real         rise;
+    real         ready;
+    string       label;
+    string       problem;
+    @(pclk_strobe);
+    fork
+      apb_transfer(1'b1, ADDRESS_WINDOW, RESET_WRITE, data, outcome, wait_cycles);
+      begin
+        pclk_cycles(2);
+        #(LEAD + delay);
+        fall = $realtime;
+        pulse_core_reset(200.0);
+        rise = $realtime;
+      end
+    join
+    ready = pready_rise;
+    retries = 0;
+    do begin
+      apb_transfer(1'b0, ADDRESS_WINDOW, '0, window, read_outcome, wait_cycles);
+      retries++;
+    end while (read_outcome != APB_OKAY && retries < 100);
+
+    label = $sformatf("rst_n %0.1f ns after the request edge", delay);
+    problem = "";
+    if (outcome == APB_OKAY && ready < fall) begin
+      expected = 32'd4;
+    end else if (outcome == APB_OKAY) begin
+      expected = RESET_WRITE;
+      if (ready < rise) problem = $sformatf("ended normally %0.1f ns into rst_n, ", ready - fall);
+    end else if (outcome == APB_ERROR) begin
+      expected = (window == 32'd4) ? 32'd4 : RESET_WRITE;
+      note($sformatf("%s: the write ended with PSLVERR", label));
+    end else begin
+      expected = RESET_WRITE;
+      problem = $sformatf("outcome %0d, ", outcome);
+    end
+    note($sformatf("%s: outcome %0d, apb_pready %0.1f ns after the fall, WINDOW reads %h", label, outcome, ready - fall, window));
+    if (read_outcome != APB_OKAY || window !== expected || problem != "") begin
+      case_miss($sformatf("%s: the write of %h to WINDOW %sand WINDOW then reads %h, expected %h", label, RESET_WRITE, problem,
+                          window, expected));
+    end
+  endtask
+
+  // The sweep runs in 5 ns steps from the request edge to past the end of an undisturbed write.
+  task automatic case_reset_write();
+    logic [31:0] data;
+    int          outcome;
+    int          wait_cycles;
+    int          steps;
+    case_start("repairs: APB write at rst_n", 1'b0);
+    @(pclk_strobe);
+    apb_transfer(1'b1, ADDRESS_WINDOW, RESET_WRITE, data, outcome, wait_cycles);
+    if (outcome != APB_OKAY) case_miss($sformatf("undisturbed write: outcome %0d", outcome));
+    steps = $rtoi(real'(wait_cycles + 2) * 2.0 * PCLK_HALF / 5.0);
+    note($sformatf("undisturbed write: %0d wait cycles, %0d steps", wait_cycles, steps));
+    for (int step = 0; step < steps; step++) reset_write_trial(2.5 + 5.0 * real'(step));
+    case_end();
+  endtask
+
   task automatic test_repairs();
     if (case_selected("hold")) case_hold_window();
     if (case_selected("aged_event")) case_aged_event();
     if (case_selected("depth")) case_range_depth();
+    if (case_selected("reset_write")) case_reset_write();
   endtask
 
   // RUN SELECTION
@@ -3574,7 +3653,7 @@ module pct_evr_tb;
       fail({"unknown test to follow ", next_test});
       finish_run();
     end
-    if (!(repair_case inside {"", "hold", "aged_event", "depth"})) begin
+    if (!(repair_case inside {"", "hold", "aged_event", "depth", "reset_write"})) begin
       fail({"unknown case ", repair_case});
       finish_run();
     end
