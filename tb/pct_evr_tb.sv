@@ -3628,11 +3628,97 @@ module pct_evr_tb;
     case_end();
   endtask
 
+  // AGE ACROSS A SWITCH
+  // A counter read returns the count from before the CORE edge that takes the request, the third CORE edge after the
+  // PCLK edge that raises it. The first read is timed so that it can show only a drop from before 316 ticks (320 as
+  // the timer counts, less the cycles that it may count twice in HI just after a switch to HI), and the second so
+  // that it shows every drop up to 396 ticks.
+  task automatic read_at(input int k, input real request, input bit at_latest, output int value, output real raised);
+    logic [31:0] data;
+    real         pclk_period;
+    pclk_period = 2.0 * PCLK_HALF;
+    @(pclk_strobe);
+    if (at_latest) begin
+      while ($realtime + LEAD + 2.0 * pclk_period <= request) @(pclk_strobe);
+    end else begin
+      while ($realtime + LEAD + pclk_period < request) @(pclk_strobe);
+    end
+    raised = $realtime + LEAD + pclk_period;
+    #(LEAD + SETTLE);
+    apb_request(KIND_READ, counter_address(k), '0, "", 1'b1);
+    value = int'(result_rdata);
+  endtask
+
+  // Each trial starts from rst_n on the old clock, so that the age marks fall at the same phase in every trial. One
+  // hit is offered on plane 1 with the builder stopped, at the given phase of the 64 ticks after the release, and
+  // clk_sel_lo changes switch_ticks later.
+  task automatic switch_age_trial(input bit to_lo, input int arrival_phase, input int switch_ticks);
+    real   reset_rise;
+    real   old_period;
+    real   new_period;
+    real   arrival;
+    real   early_raised;
+    real   late_raised;
+    real   dropped_by;
+    real   queued_at;
+    int    early_count;
+    int    late_count;
+    string label;
+    old_period = to_lo ? 2.0 * TS_HALF : 2.0 * OSC_HALF;
+    new_period = to_lo ? 2.0 * OSC_HALF : 2.0 * TS_HALF;
+    label = $sformatf("%s %0d ticks after a hit offered at phase %0d", to_lo ? "HI to LO" : "LO to HI", switch_ticks,
+                      arrival_phase);
+
+    while ($realtime - switch_time < 64.0 * 2.0 * OSC_HALF + 20.0) #(5.0);
+    clk_sel_lo = !to_lo;
+    switch_time = $realtime;
+    pulse_core_reset(200.0);
+    reset_rise = $realtime;
+    core_cycles(100);
+    do @(core_strobe);
+    while (($rtoi(($realtime + LEAD - reset_rise) / 10.0) - arrival_phase + 6400) % 64 >= 3);
+    #(LEAD + 0.5);
+    hit_queue[1].push_back({10'(tick_now()), 11'd1000, 11'd1000});
+    arrival = $realtime - 0.5 + old_period;
+
+    while ($realtime - switch_time < 64.0 * 2.0 * OSC_HALF + 20.0) #(5.0);
+    #(arrival + 10.0 * real'(switch_ticks) - $realtime);
+    clk_sel_lo = to_lo;
+    switch_time = $realtime;
+    fork
+      begin
+        #(16.0 * 2.0 * OSC_HALF);
+        core_lo = to_lo;
+      end
+      read_at(AGED0 + 1, arrival + 3160.0 - 3.0 * new_period, 1'b1, early_count, early_raised);
+    join
+    read_at(AGED0 + 1, arrival + 3960.0 - new_period, 1'b0, late_count, late_raised);
+
+    // A drop shows in the read only if it came at least one cycle before the take
+    dropped_by = (early_raised + 2.0 * new_period - arrival) / 10.0;
+    queued_at = (late_raised + new_period - arrival) / 10.0;
+    note($sformatf("%s: count %0d by %0.1f ticks, %0d by %0.1f ticks", label, early_count, dropped_by, late_count, queued_at));
+    if (early_count != 0) case_miss($sformatf("%s: the hit was dropped within %0.1f ticks of its arrival", label, dropped_by));
+    if (late_count != 1) case_miss($sformatf("%s: the hit was still queued %0.1f ticks after it arrived", label, queued_at));
+  endtask
+
+  task automatic case_switch_age();
+    case_start("repairs: age bound across a switch", 1'b0);
+    for (int switch_ticks = 10; switch_ticks <= 250; switch_ticks += 30) begin
+      for (int arrival_phase = 16; arrival_phase <= 32; arrival_phase += 16) begin
+        switch_age_trial(1'b1, arrival_phase, switch_ticks);
+        switch_age_trial(1'b0, arrival_phase, switch_ticks);
+      end
+    end
+    case_end();
+  endtask
+
   task automatic test_repairs();
     if (case_selected("hold")) case_hold_window();
     if (case_selected("aged_event")) case_aged_event();
     if (case_selected("depth")) case_range_depth();
     if (case_selected("reset_write")) case_reset_write();
+    if (case_selected("switch_age")) case_switch_age();
   endtask
 
   // RUN SELECTION
@@ -3653,7 +3739,7 @@ module pct_evr_tb;
       fail({"unknown test to follow ", next_test});
       finish_run();
     end
-    if (!(repair_case inside {"", "hold", "aged_event", "depth", "reset_write"})) begin
+    if (!(repair_case inside {"", "hold", "aged_event", "depth", "reset_write", "switch_age"})) begin
       fail({"unknown case ", repair_case});
       finish_run();
     end
