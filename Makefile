@@ -227,7 +227,7 @@ UNIT_WORK = $(PROJECT)/build/unit_synth
 
 unit-cells:
 	$(MAKE) --no-print-directory synth FLOW_WORK=$(UNIT_WORK) SYNTH_HIERARCHICAL=1
-	python3 scripts/unit_cells.py $(UNIT_WORK)/results/ihp-sg13g2/pct_evr/base/1_2_yosys.v pct_evr \
+	python3 scripts/unit_cells.py $(UNIT_WORK)/results/ihp-sg13g2/pct_evr/$(FLOW_VARIANT)/1_2_yosys.v pct_evr \
 	  | tee build/unit_cells.txt
 
 # Placed cells by kind on the signed-off database

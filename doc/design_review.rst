@@ -417,3 +417,137 @@ checked against the RTL as written.
        held no register. Listed.
      - none
      - open
+
+Port mends, release 1.3
+-----------------------
+
+Release 1.3 changes the plan in five places: the port hold ends 8 cycles
+after the synchronized mux enables show the new source, the neighbours'
+window starts at the second CORE edge after ``clk_sel_lo`` changes at the
+pin, the open event's range word is exempt from the age bound and closes its
+event when it reaches it, the range FIFO holds 32 words, and ``rst_n``
+reaches the APB bridge on PCLK. These sections were reviewed by reading the
+plan against the requirements, without the RTL or the testbench. The review
+worked switch phases and synchronizer outcomes in both directions and with
+CLK_TS stopped, events held while their word ages, credits, counting of each
+range word, ``rst_n`` at each moment of an APB access, the 112-tick lead at
+one event every 4 cycles, and timer phases at a switch, and recomputed the
+port-hold table, the age spread and the compare budget. Each finding was
+then checked against the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 18 6
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - M1
+     - An event held by ``CTRL.run`` keeps its aged word at the head, so the
+       words behind it are never dropped; at re-enable the plan would open
+       one stale event per cycle on them and bin histories with an unrelated
+       range word.
+     - high
+     - None in the RTL: the range FIFO shows an aged word behind the head as
+       not valid, so no event opens on it, and drops it when it reaches the
+       head. The plan now says so, and that no event opens while the
+       builder is disabled.
+     - testbench ``held_event`` run (an event held across a pause, the
+       five events after it built from their own words)
+     - the case with aged words queued behind the held event is not run
+   * - M2
+     - ``clk_sel_lo`` reaches a neighbour's pin just after a CORE edge and
+       this block's just before it, or the neighbour's synchronizer
+       resolves one edge later than ours: the neighbour's last word is
+       launched into the first edge that ``port_hold`` ignores and is lost.
+     - medium
+     - None. The window start is written from the pin, as the integration
+       notes require of the neighbours; a one-edge later start of the input
+       hold would remove the case.
+     - none
+     - open
+   * - M3
+     - CLK_TS stopped with HI selected: a neighbour that restarts later than
+       this block shows frozen valids in this block's first new cycles, and
+       the switch simulation's rule of 3 old edges cannot hold.
+     - medium
+     - The plan states that the ports are not protected in a forced switch,
+       which is followed by ``rst_n``. The old-edge and window rules of the
+       switch simulation apply to switches with both clocks running.
+     - ``make switch-sim`` and the routed-netlist switch simulation
+     - fixed in the plan
+   * - M4
+     - ``rst_n`` with HI selected: by the plan's definition ``port_hold`` is
+       low from the first edge, so words would be taken at once.
+     - medium
+     - ``port_hold`` also covers the settling count, which ``rst_n`` clears,
+       as the RTL does. The interface gives the first edge at which words
+       are taken after ``rst_n``.
+     - testbench ``resets`` runs (transfers in the first cycles after each
+       reset)
+     - fixed in the plan
+   * - M5
+     - ``rst_n`` falls just before the PCLK edge at which ``apb_pready`` is
+       high: if the clear reached ``apb_pready`` it would change
+       asynchronously, and the master could complete the access while the
+       bridge keeps its request.
+     - medium
+     - ``apb_pready`` is a register that the clear does not reach. An access
+       whose ``apb_pready`` is already high completes, performed once before
+       the reset. The interface says so.
+     - testbench ``reset_write`` run (``rst_n`` swept across a write in 5 ns
+       steps)
+     - fixed in the plan
+   * - M6
+     - At the 112-tick lead and one event every 4 cycles in HI the range
+       FIFO holds about 31 words, so a missing hit that delays a close by one
+       event, twice in a row on one plane, overflows 32.
+     - low
+     - None: 32 words, as the change sets. Listed as the FIFO's margin.
+     - testbench ``depth`` run (600 events, leads of 90 to 110 cycles)
+     - open
+   * - M7
+     - Two switches from HI to LO within 384 ticks take the age spread to
+       408 ticks and the compare budget to 520, past 511.
+     - low
+     - None: ``clk_sel_lo`` changes that often are outside operation. The
+       plan states the budget for one switch in a word's life.
+     - none
+     - open
+   * - M8
+     - CORE stops for up to 110 ns in a switch, not 90.
+     - low
+     - Figure corrected; the spread is 398 ticks and the budget 510.
+     - ``make switch-sim`` (longest stop)
+     - fixed in the plan
+   * - M9
+     - The port-hold table's arithmetic: the count could be 15, not 14,
+       and the earliest new edges were given as exact.
+     - low
+     - Corrected, with upper bounds only.
+     - ``make switch-sim``
+     - fixed in the plan
+   * - M10
+     - A close on age or timeout with no credit left was undefined.
+     - low
+     - A complete event waits for buffer space and a credit, as the RTL
+       does. The plan says so.
+     - testbench ``workload``
+     - fixed in the plan
+   * - M11
+     - The age compare over pointer wrap was unstated.
+     - low
+     - Write counts and marks are 10 bits, 1,024 words. The plan says so.
+     - testbench ``age`` run
+     - fixed in the plan
+   * - M12
+     - The reset table left PCLK out of ``rst_n``'s domains, the text did
+       not say that an access can be performed twice across ``rst_n``, and
+       the size tables showed the 16-word FIFO.
+     - low
+     - Updated.
+     - none
+     - fixed in the plan

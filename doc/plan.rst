@@ -161,7 +161,8 @@ cycles it takes 2 to synchronize the select, 4 to set ``force_lo``, 4 more
 to clear ``enable_ts``, 2 to synchronize ``enable_ts`` low and 1 to set
 ``enable_osc`` on the next falling edge. That is 13 cycles, or 15 when both
 synchronizers resolve one cycle late, within the 16 allowed. With both clocks
-running a switch stops CORE for at most 4.5 CLK_OSC periods (90 ns).
+running a switch stops CORE for at most 110 ns, from the last old edge at
+50 ns to a first new edge at 160 ns when CLK_OSC resolves one cycle late.
 
 ``clk_sel_lo`` must stay stable for at least 64 CLK_OSC cycles after each
 change, which covers the switch and the port hold that follows it.
@@ -175,8 +176,8 @@ that edge would be lost or duplicated. The block therefore holds its
 CORE-domain ports around every switch:
 
 - ``port_hold`` is high while the CORE-domain synchronized ``clk_sel_lo``
-  differs from ``mode_lo``, so it rises as soon as that synchronizer's output
-  changes. The mux's select path is four flops longer than the synchronizer,
+  differs from ``mode_lo`` or the settling count below has not finished, so
+  it rises as soon as that synchronizer's output changes. The mux's select path is four flops longer than the synchronizer,
   so ``port_hold`` is high for at least 3 CORE cycles before the old clock's
   last edge at the mux.
 - ``mode_lo`` follows the synchronized select once the mux enables,
@@ -205,24 +206,26 @@ from the change at the pin:
      - first word taken
      - earliest end of a neighbour's window
    * - HI to LO
-     - 120 to 160 ns
-     - 320 to 360 ns
+     - at most 160 ns
+     - at most 360 ns
      - 20 + 32 x 20 = 660 ns
    * - LO to HI
-     - 125 to 190 ns
-     - 225 to 290 ns
+     - at most 190 ns
+     - at most 290 ns
      - 40 + 32 x 10 = 360 ns
 
 LO to HI binds. Words must be taken by the 18th new edge, so the count could
-be at most 14 cycles, and 8 leaves 7 cycles of margin. The times are
+be at most 15 cycles, and 8 leaves 7 cycles of margin. The times are
 derived from the RTL, and the switch simulation checks the first word taken
 against the window end in every switch with both clocks running.
 
 With a dead CLK_TS the hold cannot start before the switch, because CORE has
 no edges, and it does not need to. No block that muxes CLK_TS has a clock
 until its own switch completes, within 16 CLK_OSC cycles of the select
-change. ``port_hold`` then rises within 3 CORE cycles of the restart, while
-the neighbours are still inside their 32-cycle window. We use no CLK_OSC
+change. ``port_hold`` then rises within 3 CORE cycles of the restart. A
+neighbour that restarts later than this block can still show frozen valids
+in those cycles, so the ports are not protected in a forced switch. The run
+is restarted with ``rst_n`` after it (Age bound). We use no CLK_OSC
 flop to force ``hist_valid`` low, because in HI it would change the output
 asynchronously to CORE, and the block and the receiver could then disagree
 on whether a word was transferred.
@@ -257,9 +260,10 @@ Each corner runs three CLK_OSC settings (half periods of 10.0, 10.4 and
 A run passes when CORE, taken at the output of the CORE root test mux,
 shows no high or low phase under 4.5 ns, every switch reaches the first edge
 of the new clock within 16 CLK_OSC cycles of the select change, and
-``port_hold`` is high for at least 3 old and 9 new CORE edges around each
-switch and never outside one, and in a switch with both clocks running the
-first word is taken no later than the earliest end of a neighbour's window.
+``port_hold`` is high for at least 9 new CORE edges in every switch and
+never outside one. In a switch with both clocks running it is also high for
+at least 3 old edges, and the first word is taken no later than the
+earliest end of a neighbour's window.
 
 The mux alone is also simulated with delays in ``make mux-race``. The kit's
 cell models carry one delay per cell of the slow corner's order (0.08 ns for
@@ -353,11 +357,12 @@ Resets
      - minimum assertion
      - what it clears
    * - ``rst_n``
-     - CORE and the clock mux
+     - CORE, the clock mux, PCLK
      - 200 ns
      - every CORE register, the mux enables (both low, then the selected
        source is enabled after release), the table-loaded bit, the banks
-       (by the clear that follows)
+       (by the clear that follows), and the bridge's count of acknowledge
+       cycles
    * - ``presetn``
      - PCLK, CORE
      - 160 ns
@@ -388,8 +393,10 @@ What each reset alone does:
   lost: ``STATUS.table_loaded`` is cleared and no history is binned until
   software reloads the table and sets ``CTRL.table_loaded``. An APB access
   outstanding during ``rst_n`` waits. It is performed once the core leaves
-  reset, or ends with PSLVERR if that takes longer than the timeout. The
-  pass-through is not affected.
+  reset, or ends with PSLVERR if that takes longer than the timeout, and may
+  have been performed before the reset as well. A ``PROJ_CMD.change``
+  performed again during the bank clear is refused and sets
+  ``ERROR.change_refused``. The pass-through is not affected.
 - ``presetn`` alone: an APB access in progress is abandoned, with CORE
   running or stopped. A request that the core had already taken may still
   be performed, and its acknowledge is discarded. ``presetn`` also clears
@@ -521,17 +528,25 @@ holds.
 - A head word written before the mark recorded five marks ago is dropped and
   counted. The range word of the open event is the exception. It stays in
   the FIFO until its event closes (Coincidence builder).
+- A range word behind the head that has reached the bound is shown as not
+  valid, so no event opens on it, also in the cycle in which the event
+  ahead of it closes. It is dropped and counted when it reaches the head.
+  The write counts and marks are 10 bits wide, so the compare spans 1,024
+  words.
 
 A word that reaches the builder was written after that mark, so it is less
 than 6 x 64 = 384 ticks old, and no word is dropped before it is 320 ticks
 old. Two words in the FIFOs were therefore written less than 384 ticks
 apart, as the timer counts. At a switch with both clocks running the timer
-misses the time in which CORE stops (at most 90 ns, 9 ticks) and counts up
+misses the time in which CORE stops (at most 110 ns, 11 ticks) and counts up
 to 3 LO cycles as HI ticks while the enables are synchronized (3 ticks), so
-the true spread is under 384 + 12 = 396 ticks. The upstream latency of a hit
+the true spread is under 384 + 14 = 398 ticks. The upstream latency of a hit
 (arrival time less timestamp) may differ from that of its range word by at
-most 112 ticks. The timestamps in one compare are then less than 396 + 112 =
-508 ticks apart, and ``d`` has the right sign. A word waits for its partner
+most 112 ticks. The timestamps in one compare are then less than 398 + 112 =
+510 ticks apart, and ``d`` has the right sign. This holds for one switch in
+a word's life. Two switches from HI to LO within 384 ticks can take the
+spread past 511, and ``clk_sel_lo`` changes that often are outside
+operation. A word waits for its partner
 for at most 112 ticks plus the builder's backlog, well inside the 320 ticks
 for which it is kept.
 
@@ -565,7 +580,8 @@ The open event's range word stays at the head of the range FIFO until the
 event closes, and the age bound never drops it there. When that word
 reaches the age bound, the event takes no further hit and closes at the next
 cycle in which the builder is enabled, as on its timeout: passed on if
-complete, otherwise counted as incomplete. No hit is then compared with an
+complete, once buffer space and a credit are free, otherwise counted as
+incomplete. No event opens while the builder is disabled. No hit is then compared with an
 event time older than the bound, and each range word is counted once, as an
 overflow, an aged word, an incomplete event or a complete event.
 
@@ -592,8 +608,14 @@ entries. Each pair holds position and slope in x and y. The pairings are then
 offered to the score lanes: each cycle, all lanes take the same front pair
 and consecutive rear pairs, front index major. With one hit per plane this is
 one cycle. The front operand is one shared 9:1 mux, and each lane's rear mux
-is registered before the subtract. A new event can start forming while the
-previous one is being scored.
+is registered before the subtract.
+
+A new event starts forming once its first pair-store write lands no earlier
+than the previous event's last store read. When the rear pairs fit one lane
+group (one hit per plane, or two with six lanes) that read is the first
+offer cycle, and forming overlaps scoring fully. With more rear pairs than
+lanes it is the last offer cycle, so forming overlaps the previous event's
+offering by 3 cycles only and the lanes then wait for the rest of it.
 
 Score lanes
 ~~~~~~~~~~~
@@ -692,7 +714,10 @@ acknowledge for a few PCLK cycles. ``rst_n`` clears the core's acknowledge,
 but the synchronizer shows it for two more PCLK edges, so ``rst_n`` also
 reaches the bridge through a reset synchronizer of its own on PCLK, which
 clears that count at once. The request stays up, and the core performs the
-access again after the reset.
+access again after the reset. ``apb_pready`` is a register of its own, so
+the clear never changes it asynchronously, and an access whose
+``apb_pready`` is already high completes at that edge, performed once
+before the reset.
 
 The bridge starts a new request only after it has seen the acknowledge low.
 After ``presetn`` it therefore waits for any acknowledge of an abandoned
@@ -769,7 +794,38 @@ per plane, one in ten with two):
      - 2
      - 2.0
 
-Every stage averages under the budget of 4 cycles. The testbench's workload
+Every stage averages under the budget of 4 cycles. The table is written for
+four lanes, and the delivered block has two. Sustained over back-to-back
+events with k hits on every plane, the block takes the cycles per event
+below. With ``P`` = k x k pairs a side and ``O`` = ``P`` x
+ceil(``P`` / ``SCORE_LANES``) offer cycles, the pair former sets the rate at
+max(``P``, ``O``) when the rear pairs fit one lane group and at ``P`` + ``O`` - 1
+otherwise, and the binner at 2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - hits per plane
+     - ``SCORE_LANES`` = 2
+     - ``SCORE_LANES`` = 6
+     - rate set by
+   * - 1
+     - 2
+     - 2
+     - binner
+   * - 2
+     - 11
+     - 4
+     - pair former (2 lanes), pair former and lanes (6)
+   * - 3
+     - 53
+     - 26
+     - pair former
+
+The figures are derived from the RTL, and a simulation of back-to-back
+events at commit 4d9d8f1 (outside the testbench) read the same. On the
+stated mix with two lanes this averages about 0.9 x 2 + 0.1 x 11 = 2.9
+cycles, under the budget. The testbench's workload
 run offers evenly paced events at one every three core cycles with this mix,
 a third faster than the budget, all inside the window and under the cut. It
 runs at least 4,000 events, followed by trailing events that are not

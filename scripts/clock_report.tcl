@@ -5,8 +5,8 @@ proc setting {name default} {
   return $default
 }
 
-# The signed-off database: FINAL_RESULTS from the Makefile, else the base variant.
-set results [setting FINAL_RESULTS build/flow/results/ihp-sg13g2/pct_evr/base]
+# The signed-off database: FINAL_RESULTS from the Makefile, else the lp_eco variant.
+set results [setting FINAL_RESULTS build/flow/results/ihp-sg13g2/pct_evr/lp_eco]
 set database [setting CLOCK_DB $results/6_final.odb]
 set parasitics [setting CLOCK_SPEF $results/6_final.spef]
 set threads [setting CLOCK_THREADS 4]

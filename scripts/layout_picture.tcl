@@ -1,5 +1,5 @@
-# The signed-off database: FINAL_RESULTS from the Makefile, else the base variant.
-set results build/flow/results/ihp-sg13g2/pct_evr/base
+# The signed-off database: FINAL_RESULTS from the Makefile, else the lp_eco variant.
+set results build/flow/results/ihp-sg13g2/pct_evr/lp_eco
 if {[info exists ::env(FINAL_RESULTS)] && $::env(FINAL_RESULTS) ne ""} {
   set results $::env(FINAL_RESULTS)
 }

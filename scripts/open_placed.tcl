@@ -1,4 +1,4 @@
-set results build/flow/results/ihp-sg13g2/pct_evr/[expr {[info exists ::env(FLOW_VARIANT)] ? $::env(FLOW_VARIANT) : "base"}]
+set results build/flow/results/ihp-sg13g2/pct_evr/[expr {[info exists ::env(FLOW_VARIANT)] ? $::env(FLOW_VARIANT) : "lp"}]
 set database [expr {[info exists ::env(PLACED_DB)] ? $::env(PLACED_DB) : "$results/3_place.odb"}]
 
 read_db $database

@@ -3,7 +3,7 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 
 netlist=${1:-}
-chains=${2:-build/flow/reports/ihp-sg13g2/pct_evr/base/scan_chains.rpt}
+chains=${2:-build/flow/reports/ihp-sg13g2/pct_evr/lp/scan_chains.rpt}
 work=${SCAN_WORK:-build/scan}
 if [ ! -f "$netlist" ] || [ ! -f "$chains" ]; then
   echo "SCAN FAIL: no netlist at '$netlist' or no chain report at '$chains'"

@@ -1,4 +1,4 @@
-set results build/flow/results/ihp-sg13g2/pct_evr/base
+set results build/flow/results/ihp-sg13g2/pct_evr/lp_eco
 if {[info exists ::env(FINAL_RESULTS)] && $::env(FINAL_RESULTS) ne ""} {
   set results $::env(FINAL_RESULTS)
 }
