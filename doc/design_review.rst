@@ -455,8 +455,8 @@ then checked against the RTL.
        not valid, so no event opens on it, and drops it when it reaches the
        head. The plan now says so, and that no event opens while the
        builder is disabled.
-     - testbench ``held_event`` run (an event held across a pause, the
-       five events after it built from their own words)
+     - testbench ``repairs`` run, case ``aged_event`` (an event held
+       across a pause, the five events after it built from their own words)
      - the case with aged words queued behind the held event is not run
    * - M2
      - ``clk_sel_lo`` reaches a neighbour's pin just after a CORE edge and
@@ -498,8 +498,8 @@ then checked against the RTL.
      - ``apb_pready`` is a register that the clear does not reach. An access
        whose ``apb_pready`` is already high completes, performed once before
        the reset. The interface says so.
-     - testbench ``reset_write`` run (``rst_n`` swept across a write in 5 ns
-       steps)
+     - testbench ``repairs`` run, case ``reset_write`` (``rst_n`` swept
+       across a write in 5 ns steps)
      - fixed in the plan
    * - M6
      - At the 112-tick lead and one event every 4 cycles in HI the range
@@ -507,7 +507,8 @@ then checked against the RTL.
        event, twice in a row on one plane, overflows 32.
      - low
      - None: 32 words, as the change sets. Listed as the FIFO's margin.
-     - testbench ``depth`` run (600 events, leads of 90 to 110 cycles)
+     - testbench ``repairs`` run, case ``depth`` (600 events, leads of 90 to
+       110 cycles)
      - open
    * - M7
      - Two switches from HI to LO within 384 ticks take the age spread to

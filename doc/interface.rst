@@ -666,18 +666,11 @@ Every register lives in the CORE domain and is reset by ``rst_n``.
      - 0
      - [15:0] saturating count, see below
 
-``ID`` identifies the register map. Releases 1.0 and 1.0.1 read
-0x50C7_E001 and have no ``COUNTER_CLEAR``, so there 0x02C is unmapped, reads
-0 and ignores writes. Release 1.1 reads 0x50C7_E011 and has
-``COUNTER_CLEAR``. Software uses ``COUNTER_CLEAR`` only when ``ID`` reads
-0x50C7_E011.
-
-Release 1.2 has 1.1's register map and function at lower power, and ``ID``
-reads 0x50C7_E011 there too. A new value would tell the two layouts apart,
-but the testbench, which is locked for release 1.2, checks ``ID`` against
-0x50C7_E011 in every run, so 1.2 keeps it. Software cannot tell 1.2 from
-1.1 by ``ID``, and does not need to, since the two behave the same at every port
-and register.
+``ID`` identifies the register map, not the release. Releases 1.0 and
+1.0.1 read 0x50C7_E001 and have no ``COUNTER_CLEAR``, so there 0x02C is
+unmapped, reads 0 and ignores writes. Releases 1.1, 1.2 and 1.3 read
+0x50C7_E011 and have ``COUNTER_CLEAR``. Software uses ``COUNTER_CLEAR`` only
+when ``ID`` reads 0x50C7_E011.
 
 .. list-table:: STATUS bits
    :header-rows: 1
