@@ -33,10 +33,49 @@ proc balance_sinks {net} {
       }
     }
     if {!$passed} {
-      lappend sinks [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      dict set ::balance_iterms $pin $iterm
+      lappend sinks $pin
     }
   }
   return $sinks
+}
+
+# The leaf and tree drivers between a sink and the trunk
+proc balance_path {pin} {
+  set drivers {}
+  set net [[dict get $::balance_iterms $pin] getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || [string match core_trunk_* [$driver getName]]} break
+    if {[regexp {^(core_tree|clock_leaf)_} [$driver getName]]} {
+      lappend drivers $driver
+    }
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} {
+      set input [$driver findITerm CLK]
+    }
+    if {$input eq "NULL"} break
+    set net [$input getNet]
+  }
+  return $drivers
+}
+
+proc balance_latest {pins} {
+  set latest ""
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$latest eq "" || $arrival > $latest} {
+      set latest $arrival
+      set latest_pin $pin
+    }
+  }
+  return [list $latest $latest_pin]
 }
 
 proc balance_range {pins} {
@@ -54,11 +93,39 @@ if {![dict size $balance_drivers]} {
   error "clock balance: no CORE tree drivers"
 }
 
-estimate_parasitics -placement
 set top_level [tcl::mathfunc::max {*}[dict keys $balance_drivers]]
 set all_sinks [concat {*}[lmap entry [dict get $balance_drivers $top_level] {lindex $entry 1}]]
+estimate_parasitics -placement
 lassign [balance_range $all_sinks] earliest latest
 puts [format "clock balance: %d sinks from %.3f to %.3f ns" [llength $all_sinks] $earliest $latest]
+
+# LATEST BRANCH
+
+# The leaf and tree drivers above the latest sink are sized up one step at a time where
+# that brings the latest arrival down, and a step that does not is taken back. On lp-run6's
+# placement the FIFO column's SRAM leaves and first-level drivers set the latest arrival.
+set balance_larger {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
+set balance_sized 0
+while {$balance_sized < 32} {
+  lassign [balance_latest $all_sinks] latest pin
+  set improved 0
+  foreach driver [balance_path $pin] {
+    set master [[$driver getMaster] getName]
+    if {![dict exists $balance_larger $master]} continue
+    $driver swapMaster [[ord::get_db] findMaster [dict get $balance_larger $master]]
+    estimate_parasitics -placement
+    if {[lindex [balance_latest $all_sinks] 0] < $latest - 0.005} {
+      set improved 1
+      incr balance_sized
+      break
+    }
+    $driver swapMaster [[ord::get_db] findMaster $master]
+    estimate_parasitics -placement
+  }
+  if {!$improved} break
+}
+lassign [balance_range $all_sinks] earliest latest
+puts [format "clock balance: %d drivers sized up, sinks from %.3f to %.3f ns" $balance_sized $earliest $latest]
 set floor [expr {$latest - $balance_window}]
 
 set balance_cells 0

@@ -20,9 +20,6 @@ set ::clock_tree_built 1
 source $::env(BLOCK_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-if {[env_var_exists_and_non_empty CORE_BALANCE_WINDOW]} {
-  source [file join [file dirname [info script]] clock_balance.tcl]
-}
 
 # Clock gate clones share their enable nets, so fanout is repaired ahead of timing. The
 # clones' scan enables joined the scan_en tree after it was built, so its case analysis
@@ -31,6 +28,12 @@ if {[env_var_exists_and_non_empty CORE_BALANCE_WINDOW]} {
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design_helper
 set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+# The balance comes after the long-wire repair. On the first start of lp-run6 it came
+# before, measured the longest branch unbuffered, and padded the rest of the tree to it.
+if {[env_var_exists_and_non_empty CORE_BALANCE_WINDOW]} {
+  source [file join [file dirname [info script]] clock_balance.tcl]
+}
 repair_timing_helper
 detailed_placement
 check_placement -verbose
