@@ -1,12 +1,19 @@
 # CORE TREE BALANCE
 
-# flow/core_tree.tcl gives every group the same number of leaves, not the same wire. The
-# branch into the FIFO column also passes the repeaters of the long-wire repair, so on the
-# placement of lp-run5 its sinks arrived 0.80 ns after the readout's (placement estimates).
-# Each driver of the tree whose whole subtree arrives early gets delay cells ahead of its
-# input, level by level from the top, until every CORE sink arrives within
-# CORE_BALANCE_WINDOW of the latest one. The latest arrival is left as it is, so the
-# insertion delay does not grow. Lower levels take what the coarse steps above left.
+# flow/core_tree.tcl gives every group the same number of leaves, not the same wire, and
+# the branch into the FIFO column also passes the repeaters of the long-wire repair. On the
+# placement of lp-run5 the FIFO column's sinks arrived 0.80 ns after the readout's, and on
+# lp-run6's 1.02 ns. First the latest branch is made faster: the drivers above the latest
+# sink are sized up, and its repeaters moved, one step at a time where that brings the
+# latest arrival down. Then each driver of the tree whose whole subtree arrives early gets
+# delay cells ahead of its input, level by level from the top, until every CORE sink
+# arrives within CORE_BALANCE_WINDOW of the latest one.
+#
+# The tree is timed here with the platform's RC, not the flow's pessimistic one
+# (flow/rc.tcl), which scales long wires up and read the FIFO column 0.4 ns later still.
+# On lp-run4's tree the platform's estimate read 2.048 to 2.849 ns, and the routed tree
+# 1.922 to 2.679 ns.
+source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
 set balance_window $::env(CORE_BALANCE_WINDOW)
 
@@ -41,7 +48,7 @@ proc balance_sinks {net} {
   return $sinks
 }
 
-# The leaf and tree drivers between a sink and the trunk
+# The drivers between a sink and the trunk, clock gates left out
 proc balance_path {pin} {
   set drivers {}
   set net [[dict get $::balance_iterms $pin] getNet]
@@ -53,7 +60,7 @@ proc balance_path {pin} {
       }
     }
     if {$driver eq "" || [string match core_trunk_* [$driver getName]]} break
-    if {[regexp {^(core_tree|clock_leaf)_} [$driver getName]]} {
+    if {![string match *lgcp* [[$driver getMaster] getName]]} {
       lappend drivers $driver
     }
     set input [$driver findITerm A]
@@ -101,31 +108,75 @@ puts [format "clock balance: %d sinks from %.3f to %.3f ns" [llength $all_sinks]
 
 # LATEST BRANCH
 
-# The leaf and tree drivers above the latest sink are sized up one step at a time where
-# that brings the latest arrival down, and a step that does not is taken back. On lp-run6's
-# placement the FIFO column's SRAM leaves and first-level drivers set the latest arrival.
+# A step is kept only where it takes 5 ps or more off the latest arrival.
 set balance_larger {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
-set balance_sized 0
-while {$balance_sized < 32} {
+set balance_step [expr {100 * [$block getDbUnitsPerMicron]}]
+set balance_macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend balance_macros [$inst getBBox]
+  }
+}
+
+proc balance_free {x y} {
+  foreach box $::balance_macros {
+    if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# The changes that may speed up a driver: a larger size, or for a repeater a move
+proc balance_tries {driver} {
+  set tries {}
+  set master [[$driver getMaster] getName]
+  if {[dict exists $::balance_larger $master]} {
+    lappend tries [list size $master [dict get $::balance_larger $master]]
+  }
+  if {![regexp {^(core_tree|clock_leaf)_} [$driver getName]]} {
+    lassign [$driver getLocation] x y
+    foreach {dx dy} {-1 0 1 0 0 -1 0 1 -1 -1 -1 1 1 -1 1 1} {
+      set to_x [expr {$x + $dx * $::balance_step}]
+      set to_y [expr {$y + $dy * $::balance_step}]
+      if {[balance_free $to_x $to_y]} {
+        lappend tries [list move [list $x $y] [list $to_x $to_y]]
+      }
+    }
+  }
+  return $tries
+}
+
+proc balance_apply {driver change value} {
+  if {$change eq "size"} {
+    $driver swapMaster [[ord::get_db] findMaster $value]
+  } else {
+    $driver setLocation {*}$value
+  }
+  estimate_parasitics -placement
+}
+
+set balance_changes 0
+while {$balance_changes < 40} {
   lassign [balance_latest $all_sinks] latest pin
   set improved 0
   foreach driver [balance_path $pin] {
-    set master [[$driver getMaster] getName]
-    if {![dict exists $balance_larger $master]} continue
-    $driver swapMaster [[ord::get_db] findMaster [dict get $balance_larger $master]]
-    estimate_parasitics -placement
-    if {[lindex [balance_latest $all_sinks] 0] < $latest - 0.005} {
-      set improved 1
-      incr balance_sized
-      break
+    foreach try [balance_tries $driver] {
+      lassign $try change before after
+      balance_apply $driver $change $after
+      if {[lindex [balance_latest $all_sinks] 0] <= $latest - 0.005} {
+        set improved 1
+        break
+      }
+      balance_apply $driver $change $before
     }
-    $driver swapMaster [[ord::get_db] findMaster $master]
-    estimate_parasitics -placement
+    if {$improved} break
   }
   if {!$improved} break
+  incr balance_changes
 }
 lassign [balance_range $all_sinks] earliest latest
-puts [format "clock balance: %d drivers sized up, sinks from %.3f to %.3f ns" $balance_sized $earliest $latest]
+puts [format "clock balance: %d drivers sized up or moved, sinks from %.3f to %.3f ns" $balance_changes $earliest $latest]
 set floor [expr {$latest - $balance_window}]
 
 set balance_cells 0
@@ -154,3 +205,6 @@ foreach level [lsort -integer -decreasing [dict keys $balance_drivers]] {
   puts [format "clock balance: level %d, %d delay cells, sinks from %.3f to %.3f ns" \
     $level $balance_cells $earliest $last]
 }
+
+source $::env(LAYER_PARASITICS_FILE)
+estimate_parasitics -placement
