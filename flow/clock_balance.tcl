@@ -109,12 +109,12 @@ puts [format "clock balance: %d sinks from %.3f to %.3f ns" [llength $all_sinks]
 # LATEST BRANCH
 
 # A step is kept only where it takes 5 ps or more off the latest arrival.
-set balance_larger {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
-set balance_step [expr {100 * [$block getDbUnitsPerMicron]}]
-set balance_macros {}
+set ::balance_larger {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
+set ::balance_step [expr {100 * [$block getDbUnitsPerMicron]}]
+set ::balance_macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
-    lappend balance_macros [$inst getBBox]
+    lappend ::balance_macros [$inst getBBox]
   }
 }
 
