@@ -1716,12 +1716,12 @@ register, so the clusters hold none.
   step removes or moves them.
 - They add 5,030 um2 of cells, 0.11 points of utilization.
 
-Layout of release 1.2
-~~~~~~~~~~~~~~~~~~~~~
+Layout
+~~~~~~
 
-The flow variant ``lp`` (``flow/lp.mk``, ``make lp``) runs the released
-stages on ``rtl/`` with five differences, each from a run of this
-release (``runs/low-power.rst``):
+The flow variant ``lp`` (``flow/lp.mk``, ``make lp``) lays out ``rtl/``
+with the settings of the 1.0.1 layout and six differences, each from a run
+(``runs/low-power.rst``, ``runs/release-1.3.rst``):
 
 - The spare clusters are placed before global placement.
 - CORE's ungated register leaves take up to eight sinks within 80 um.
@@ -1733,25 +1733,22 @@ release (``runs/low-power.rst``):
   that their first sinks no longer come ahead of CORE's in shift.
 - Each driver of CORE's tree stands where its longest path down to a leaf
   is shortest, not at the mean of its loads (``CORE_TREE_CENTRE=reach``).
-  Groups of equal size are sparse east of the bank channel, and a driver at
-  their mean stood in or beside a bank, far from the sparse side, so that
-  the tree builder's long-wire repair buffered those branches alone.
+- After the long-wire repair of the clock-tree stage, CORE's tree is
+  balanced (``flow/clock_balance.tcl``), timed with the platform's RC. The
+  drivers and repeaters above the latest sink are sized up or moved while
+  that brings the latest arrival down, and then every tree driver whose
+  subtree arrives early gets delay cells ahead of its input, level by level,
+  until every sink is within 0.45 ns of the latest by that estimate.
 - After the ECO sessions, a repair round against the repaired database's
-  own extraction repairs setup with 0.1 ns of margin and then hold
-  (``flow/lp_extract.tcl``, ``flow/lp_fix.tcl``).
+  own extraction repairs setup with 0.1 ns of margin and then hold with
+  0.15 ns (``flow/lp_extract.tcl``, ``flow/lp_fix.tcl``).
 
 The macro places, pins and power grid are 1.1's, since nothing in the power
 breakdown argued for moving them.
 
-CORE's tree does not yet meet the specification over 1.2's leaves. The
-builder of ``flow/core_tree.tcl`` splits the 3,099 leaves (2,716 of them
-clones) into groups by count, and groups of equal size cover very different
-areas over 1.2's leaves, 82% of which lie west of the core's centre. With
-drivers at the mean of their loads (lp-run2) two level-3 drivers stood in or
-beside a bank and the tree builder's long-wire repair buffered their
-branches alone: 3.255 ns of insertion delay and 1.345 ns of skew. With
-drivers at the point of the shortest longest path (lp-run4) the insertion
-delay is 2.679 ns, within the 2.7 ns, but the skew is 0.757 ns against
-0.6. The tree needs groups bounded by distance as well as count, and a
-driver level added where a group spans the bank field, before 1.2 can be
-signed off.
+The tree builder splits the leaves into groups by count, and over the
+leaves of the gated RTL, 82% of which lie west of the core's centre, groups
+of equal size cover very different areas. Without the balance, the FIFO
+column's sinks arrived 0.80 ns (lp-run4) and 1.02 ns (lp-run6's placement)
+after the readout's by the platform's estimate, and the routed lp-run4 read
+0.757 ns of skew. TREE_RESULT

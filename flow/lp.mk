@@ -33,8 +33,10 @@ export SCAN_CLOCK_PADS = u_core_root {sd3 sd1} u_ts_root {sd3 sd3 sd3 sd1} u_osc
 # tree reads 0.832.
 export CORE_TREE_CENTRE = reach
 
-# Delay cells ahead of the tree drivers whose subtrees arrive early, until every CORE sink
-# arrives within 0.3 ns of the latest by placement estimates (flow/clock_balance.tcl). On the
-# placement of lp-run5 the estimate read 0.80 ns of CORE skew before the balance and 0.33 ns
-# after it; lp-run4's routed tree had read 0.757 ns.
-export CORE_BALANCE_WINDOW = 0.30
+# CORE's tree is balanced after the long-wire repair (flow/clock_balance.tcl): the latest
+# branch is made faster, and then delay cells go ahead of the tree drivers whose subtrees
+# arrive early, until every CORE sink arrives within 0.45 ns of the latest by the platform's
+# estimate. On lp-run6's placement a window of 0.3 ns (37 delay cells) read 0.580 ns of skew
+# after routing, but the padded branches became the latest and the insertion delay 2.872 ns;
+# 0.45 ns (12 cells, lp-run6b) read 0.591 ns and 2.612 ns.
+export CORE_BALANCE_WINDOW = 0.45

@@ -35,6 +35,22 @@ foreach net [$block getNets] {
 remove_fillers
 set before [eco_instances]
 
+# SCAN CLOCK PADS
+
+# In shift the CLK_TS root's sinks reached 3.503 ns on lp-run6b's routed database, after
+# CORE's latest at 3.465 ns, and set the shift skew (0.615 ns against 0.6). The last delay
+# cell on that root's scan input becomes a buffer of the same width, about 0.15 ns faster
+# (LP_FIX_PAD_SWAPS: cell:master), so that the root's sinks fall inside CORE's window.
+# Only the scan clock passes it.
+foreach swap [split $::env(LP_FIX_PAD_SWAPS) " "] {
+  lassign [split $swap :] name master
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "lp: no cell $name to swap"
+  }
+  $inst swapMaster [[ord::get_db] findMaster $master]
+}
+
 # The global router follows the changes, as an ECO round wants it (without it a resize
 # stopped in the router's net callback on 1.1's ECO).
 eco_routing_setup
