@@ -54,6 +54,11 @@ foreach swap [split $::env(LP_FIX_PAD_SWAPS) " "] {
 # The global router follows the changes, as an ECO round wants it (without it a resize
 # stopped in the router's net callback on 1.1's ECO).
 eco_routing_setup
+
+# The nets routed again here stay off TopMetal1. On lp-run6b, 58 of the ECO route's 63
+# violations after five iterations lay on TopMetal1 beside the supply straps, and each
+# further iteration worked one tile on one thread for a quarter of an hour.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-Metal5 -clock Metal4-$::env(MAX_ROUTING_LAYER)
 global_route -start_incremental
 
 # Nets that the repair changes get parasitics estimated from placement; the others keep
