@@ -78,10 +78,12 @@ puts "eco: $changed cells new, moved or resized, [dict size $nets] nets to route
 # the first ECO run; this takes under a minute.
 eco_routing_setup
 
-# The nets routed again here stay off TopMetal1. On lp-run6b, 58 of the ECO route's 63
-# violations after five iterations lay on TopMetal1 beside the supply straps, and each
-# further iteration worked one tile on one thread for a quarter of an hour.
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-Metal5 -clock Metal4-$::env(MAX_ROUTING_LAYER)
+# The nets routed again here get a tenth of TopMetal1's tracks, not half. On lp-run6b, 58
+# of the ECO route's 63 violations after five iterations lay on TopMetal1 beside the supply
+# straps, and each further iteration worked one tile on one thread for a quarter of an
+# hour. (A signal range up to Metal5 is no way out: the detailed router then refuses the
+# clock nets' guides on TopMetal1, DRT-0155.)
+set_global_routing_layer_adjustment TopMetal1 0.9
 global_route -congestion_iterations 30 -verbose
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 30 -verbose 1]
 detailed_route {*}$route_args

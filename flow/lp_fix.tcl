@@ -55,10 +55,12 @@ foreach swap [split $::env(LP_FIX_PAD_SWAPS) " "] {
 # stopped in the router's net callback on 1.1's ECO).
 eco_routing_setup
 
-# The nets routed again here stay off TopMetal1. On lp-run6b, 58 of the ECO route's 63
-# violations after five iterations lay on TopMetal1 beside the supply straps, and each
-# further iteration worked one tile on one thread for a quarter of an hour.
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-Metal5 -clock Metal4-$::env(MAX_ROUTING_LAYER)
+# The nets routed again here get a tenth of TopMetal1's tracks, not half. On lp-run6b, 58
+# of the ECO route's 63 violations after five iterations lay on TopMetal1 beside the supply
+# straps, and each further iteration worked one tile on one thread for a quarter of an
+# hour. (A signal range up to Metal5 is no way out: the detailed router then refuses the
+# clock nets' guides on TopMetal1, DRT-0155.)
+set_global_routing_layer_adjustment TopMetal1 0.9
 global_route -start_incremental
 
 # Nets that the repair changes get parasitics estimated from placement; the others keep
