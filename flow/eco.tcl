@@ -10,6 +10,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] eco_common.tcl]
 source [file join [file dirname [info script]] repair_common.tcl]
+source [file join [file dirname [info script]] eco_rework.tcl]
 
 # ECO_INPUT names the variant whose final database is repaired.
 set input ../$::env(ECO_INPUT)
@@ -17,8 +18,9 @@ load_design $input/6_final.odb $input/6_final.sdc
 set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
+set before [eco_instances]
 set file [open $::env(RESULTS_DIR)/eco_before.dict w]
-puts $file [eco_instances]
+puts $file $before
 close $file
 
 # PARASITICS
@@ -134,6 +136,8 @@ eco_report "after repair_design"
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0.0 -verbose
 eco_report "after hold repair"
 
-detailed_placement
-check_placement
+# Only the new and resized cells are legalized. On lp-run6b a free legalization moved 709
+# cells, the ECO route took 1,240 nets, and its detailed routing took a quarter of an hour
+# an iteration from its fifth on.
+legalize_new_cells $before
 write_db $::env(RESULTS_DIR)/eco_hi.odb

@@ -1,11 +1,12 @@
 # Legalization and the nets to route again, after a repair round on a routed database
 
-# Cells that were there before the round stay where they are.
+# Cells that were there before the round, at their size, stay where they are.
 proc legalize_new_cells {before} {
   set block [ord::get_db_block]
   set status [dict create]
   foreach inst [$block getInsts] {
     if {![dict exists $before [$inst getName]]} continue
+    if {[lindex [dict get $before [$inst getName]] 2] ne [[$inst getMaster] getName]} continue
     dict set status [$inst getName] [$inst getPlacementStatus]
     $inst setPlacementStatus LOCKED
   }

@@ -10,6 +10,7 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source [file join [file dirname [info script]] eco_common.tcl]
+source [file join [file dirname [info script]] eco_rework.tcl]
 
 read_db $::env(RESULTS_DIR)/eco_hi.odb
 # The first session's extraction; nets that the repair created have none and are timed
@@ -27,14 +28,13 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
 eco_report "start (shift)"
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0.0 -verbose
 eco_report "after hold repair in shift"
-detailed_placement
-check_placement
-
-# NETS TO ROUTE AGAIN
-
 set file [open $::env(RESULTS_DIR)/eco_before.dict]
 set before [read $file]
 close $file
+legalize_new_cells $before
+
+# NETS TO ROUTE AGAIN
+
 set now [eco_instances]
 # A net is routed again where a cell on it is new, moved or resized, or where a pin left or
 # joined it; the other nets of a touched cell keep their wires. (eco-run6 rerouted every

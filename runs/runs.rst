@@ -566,10 +566,70 @@ that two antenna rounds after the ECO's route end clean.
      - 
      - 
      - 
+   * - fn1
+     - 6cbf7ff, build folder
+     - ``signoff run signoff/pct_evr_lp.toml --only lock,design,bench,coverage,mutants`` on the mended sources: all pass, bench 19 of 19, 99.78% lines, 98.62% branches, mutants 29 of 30 and 19 of 20 (the two proved survivors)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - lp-run5
+     - 44d1f7e (1.2's RTL), build folder
+     - trial of the first clock balance (flow RC, ahead of the long-wire repair): 103 delay cells, CORE 2.425 to 3.254 ns before and 2.796 to 3.246 after by the flow's estimate; detailed routing stopped by us after 40 minutes in one guides-tiles iteration on one thread, 91 violations on TopMetal1 and Metal5 beside the trunk
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 91 (stopped)
+     - 
+   * - lp-run6, starts 1 to 3
+     - 6cbf7ff, 4c20c0d, d5d300b, clean clone
+     - stopped by us in the clock-tree stage: the balance ahead of the long-wire repair padded the tree to an unbuffered branch (2.417 to 3.846 ns by the flow's estimate); then a restart for the platform's RC and repeater moves; then a fault (``::balance_larger``, the flow sources the script inside a procedure)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - lp-run6
+     - af8f1e5, clean clone
+     - balance window 0.3 ns: 10 drivers sized or moved, 37 delay cells, CORE 2.462 to 2.800 ns by the platform's estimate; routed (lp variant, before the ECO): insertion 2.872 ns, skew 0.580, 0.580, 0.711 ns; stopped in the ECO
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 0 router violations (routed database)
+     - 
+   * - lp-run6b
+     - af8f1e5 with ``CORE_BALANCE_WINDOW=0.45``, then 0dc835c for the ECO, build folder
+     - balance window 0.45 ns: 12 delay cells, 2.308 to 2.800 ns by estimate; routed: insertion 2.612 ns, skew 0.591, 0.577, 0.615 ns (shift set by the CLK_TS root's scan pads); first ECO stopped by us (ECO route at 63 violations, 58 on TopMetal1, a quarter of an hour an iteration), second stopped on DRT-0155 (a7c9230), third with a tenth of TopMetal1's tracks for the rerouted nets: ECO_RESULT
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+   * - ci-d5d300b
+     - d5d300b, clean clone
+     - ``.ci/run`` with an empty HOME: 16 of 16 steps pass (19 min 28 s, beside two flow runs)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 The cc runs are recorded in ``counter-clear.rst``, the lp runs and the
-``make signoff-1.1`` run in ``low-power.rst``, and the power breakdowns in
-``power.rst``.
+``make signoff-1.1`` run in ``low-power.rst``, the power breakdowns in
+``power.rst``, and the runs of release 1.3 in ``release-1.3.rst``.
 
 flow-run3 was stopped because a clock-gate clone had lost its clock in the
 tree (``clock-tree.rst``) and one antenna round at global route took 38
