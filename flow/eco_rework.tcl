@@ -36,7 +36,7 @@ proc reroute_changed_nets {before} {
       continue
     }
     lassign [dict get $before $name] x0 y0 master0 pins0
-    if {$x != $x0 || $y != $y0} { error "eco: cell $name moved in the repair round" }
+    if {($x != $x0 || $y != $y0) && $master eq $master0} { error "eco: cell $name moved in the repair round" }
     if {$master ne $master0} {
       foreach pin $pins { set nets [apply $mark $nets $pin] }
     }
