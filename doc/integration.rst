@@ -65,10 +65,10 @@ Clocks
   its neighbours at the same time. The specification allows 2.7 ns of
   insertion delay inside the block from the clock pin, in HI and in LO, and
   0.3 ns between the two modes at the interface registers. The delivered
-  block (flow-run19 with its ECO eco-run14, commit 6b5b5fa, ``make
-  check-clocks``, slow corner with OCV) reads 2.468 ns in HI and 2.381 ns in
-  LO at its latest CORE sink, and 0.087 ns between the modes. The timing
-  models (Hand-off views) carry the latencies of each corner.
+  block (lp-run6b, ``make check-clocks``, slow corner with OCV) reads
+  2.613 ns in HI and 2.525 ns in LO at its latest CORE sink, and 0.088 ns
+  between the modes. The timing models (Hand-off views) carry the
+  latencies of each corner.
 - ``pclk`` (25 MHz) and ``clk_pt`` (62.5 MHz) are asynchronous to the core
   clocks. ``clk_pt`` drives only the two pass-through stages, and the south
   neighbour takes ``pt_out_`` on the same clock.

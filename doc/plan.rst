@@ -920,10 +920,10 @@ former and the lanes, and most of the infrastructure, out. We size the
 design by the measured counts below; ``cells`` in the locked limits is set
 at twice the estimate and is the size check's reference, not the plan.
 
-Cells by unit, from a hierarchical synthesis of the RTL at commit 155159c
+Cells by unit, from a hierarchical synthesis of the RTL at commit 4d9d8f1
 (``make unit-cells``, which synthesizes with module boundaries kept only
-for this count; the flow's flat synthesis of the same RTL gives 37,951
-cells, 13% fewer, because it optimizes across the boundaries):
+for this count; the flow's flat synthesis of the same RTL gives 34,864
+cells, 16% fewer, because it optimizes across the boundaries):
 
 .. list-table::
    :header-rows: 1
@@ -932,42 +932,42 @@ cells, 13% fewer, because it optimizes across the boundaries):
      - instances
      - cells
      - flops and latches
-   * - track_scorer (pair former 10,410, two lanes 5,207 and 5,110, minimum 1,527)
+   * - track_scorer
      - 1
-     - 22,256
+     - 22,067
      - 1,939
    * - hit_ingest
      - 4
-     - 5,749
-     - 1,356
+     - 4,491
+     - 1,360
    * - binner (with readout and result FIFOs)
      - 1
-     - 4,883
-     - 999
+     - 4,001
+     - 1,003
    * - coincidence
      - 1
-     - 3,650
-     - 964
+     - 3,621
+     - 963
    * - range_fifo
      - 1
-     - 2,763
-     - 555
+     - 2,958
+     - 958
    * - wepl_conv
      - 1
-     - 2,143
-     - 133
+     - 2,009
+     - 134
    * - csr, apb_bridge
      - 2
-     - 1,706
-     - 254
+     - 1,722
+     - 252
    * - passthrough, clock mux, resets, guards, top level
      - 
-     - 466
+     - 470
      - 324
    * - total
      - 
-     - 43,616
-     - 6,524
+     - 41,339
+     - 6,933
 
 Placed cells by kind on the signed-off database of flow-run19 (the ECO
 variant, eco-run14, commit 6b5b5fa; ``make cell-kinds``), fill and taps
@@ -1751,4 +1751,6 @@ leaves of the gated RTL, 82% of which lie west of the core's centre, groups
 of equal size cover very different areas. Without the balance, the FIFO
 column's sinks arrived 0.80 ns (lp-run4) and 1.02 ns (lp-run6's placement)
 after the readout's by the platform's estimate, and the routed lp-run4 read
-0.757 ns of skew. TREE_RESULT
+0.757 ns of skew. With the balance, lp-run6b's repaired database reads
+2.613 ns of insertion delay in HI and 2.525 ns in LO, and 0.586, 0.573 and
+0.574 ns of skew in HI, LO and shift.

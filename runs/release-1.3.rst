@@ -130,3 +130,85 @@ a pause) was already handled by the RTL and is now stated. M2 (a neighbour
 whose synchronizer resolves one edge later), M6 (one word of FIFO margin at
 the full 112-tick lead) and M7 (two switches within one word's life) are
 open.
+
+Layout runs
+-----------
+
+The mended RTL grew the range FIFO by about 400 flops, and the tree that the
+flow builds over the new placement came out worse than 1.2's. By the
+platform's placement estimate its sinks spread from 2.008 to 3.028 ns (1.2's
+tree, the same as lp-run4's: 2.048 to 2.849 ns, routed 1.922 to 2.679 ns).
+The latest sinks were the FIFO column's SRAMs and read registers, behind a
+repeater that the long-wire repair had put at the centre of three level-3
+drivers, 400 um off the way to the western one.
+
+``flow/clock_balance.tcl`` now balances CORE's tree in the clock-tree stage,
+after the long-wire repair:
+
+- It runs after the long-wire repair and times the tree with the
+  platform's RC. The flow's own RC (``flow/rc.tcl``) is scaled for setup
+  pessimism. On lp-run6's first start, with the flow's RC and ahead of the
+  repair, the balance read the sinks from 2.417 to 3.846 ns and padded the
+  whole tree towards the unbuffered branch. After the repair the platform's
+  RC reads 2.017 to 3.028 ns.
+- The drivers and repeaters above the latest sink are sized up (buf_4 to
+  buf_8 to buf_16) or moved in steps of 100 um while that takes 5 ps or
+  more off the latest arrival. On lp-run6's placement ten such changes took
+  it from 3.028 to 2.811 ns.
+- Tree drivers whose whole subtree arrives early get ``dlygate4sd1`` or
+  ``buf_2`` cells ahead of their input, level by level from the top, timed
+  again after each cell, until every sink is within the window of the
+  latest.
+
+.. list-table:: Routed database before the ECO (``make check-clocks`` on the lp variant)
+   :header-rows: 1
+
+   * - run
+     - window
+     - delay cells
+     - estimate
+     - insertion hi, lo
+     - skew hi, lo, shift
+   * - lp-run6
+     - 0.30 ns
+     - 37
+     - 2.462 to 2.800 ns
+     - 2.872, 2.780 ns
+     - 0.580, 0.580, 0.711 ns
+   * - lp-run6b
+     - 0.45 ns
+     - 12
+     - 2.308 to 2.800 ns
+     - 2.612, 2.523 ns
+     - 0.591, 0.577, 0.615 ns
+
+With the narrower window the padded branches became the latest after
+routing. The wider one kept the insertion delay and left the skew within
+0.6 ns in hi and lo. Routed, the earliest sinks of lp-run6b are the new
+range FIFO's ring (2.036 ns) and the latest score lane 1's residual
+registers (2.612 ns), so the estimate's order does not hold at the ends. In
+shift the CLK_TS root's sinks reached 3.503 ns against CORE's latest 3.465
+ns:
+
+.. code-block:: none
+
+   ROOT shift u_core_root sinks 6501 min 2.888 max 3.465 spread 0.577
+   ROOT shift u_ts_root sinks 14 min 3.102 max 3.503 spread 0.401
+   FIGURE skew_shift_ns 0.615 limit 0.6 FAIL
+
+The repair round on the routed database therefore swaps that root's last
+scan pad (``sg13g2_dlygate4sd1_1``) for an ``sg13g2_buf_4`` of the same
+width, which only the scan clock passes.
+
+lp-run5, a trial of the first version of the balance on 1.2's RTL, and the
+first ECO of lp-run6b stalled in detailed routing: the router worked one
+tile on one thread for a quarter of an hour an iteration, with 91 and 63
+violations left, most of them on TopMetal1 beside the supply straps. The
+ECO legalized every cell freely and moved 709, so its route took 1,240
+nets. It now legalizes only new and resized cells with the others locked,
+as the repair round does. A signal layer range up to Metal5 for the ECO's
+nets was tried first and stopped at once: the detailed router then refuses
+the clock nets' guides on TopMetal1 (DRT-0155). The ECO's global route also
+gives its nets a tenth of TopMetal1's tracks.
+
+ECO_AND_SIGNOFF

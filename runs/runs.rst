@@ -607,8 +607,18 @@ that two antenna rounds after the ECO's route end clean.
      - 0 router violations (routed database)
      - 
    * - lp-run6b
-     - af8f1e5 with ``CORE_BALANCE_WINDOW=0.45``, then 0dc835c for the ECO, build folder
-     - balance window 0.45 ns: 12 delay cells, 2.308 to 2.800 ns by estimate; routed: insertion 2.612 ns, skew 0.591, 0.577, 0.615 ns (shift set by the CLK_TS root's scan pads); first ECO stopped by us (ECO route at 63 violations, 58 on TopMetal1, a quarter of an hour an iteration), second stopped on DRT-0155 (a7c9230), third with a tenth of TopMetal1's tracks for the rerouted nets: ECO_RESULT
+     - af8f1e5 with ``CORE_BALANCE_WINDOW=0.45`` to the routed database, then the ECO at 1875afa, build folder
+     - balance window 0.45 ns: 12 delay cells, 2.308 to 2.800 ns by estimate; routed: insertion 2.612 ns, skew 0.591, 0.577, 0.615 ns (shift set by the CLK_TS root's scan pads). ECO starts stopped by us: the first at 63 router violations (58 on TopMetal1, a quarter of an hour an iteration), the second on DRT-0155 (a7c9230), the third (0dc835c) at the same counts as the first, the fourth for a Makefile change. The fifth legalized only new and resized cells: 132 cells, 254 nets, 0 violations after four iterations; repair round 406 cells, 0 violations. Repaired database: insertion 2.613, 2.525 ns, skew 0.586, 0.573, 0.574 ns. SIGNOFF6B
+     - PLACED6B
+     - SETUP6B
+     - 0
+     - HOLD6B
+     - 0
+     - 0 router violations; drc and lvs pass
+     - AREA6B
+   * - lp-run7
+     - 0dc835c, clean clone, pulled to 1875afa in its clock-tree stage (the two differ only in ECO scripts and records), empty build folder
+     - ``SIGNOFF_ARGS=--record make signoff``: netlist and routed DEF byte for byte those of lp-run6b. SIGNOFF7
      - 
      - 
      - 

@@ -1,7 +1,7 @@
 include = ["signoff/pct_evr.limits.toml", "signoff/pct_evr.common.toml"]
 design = "design.json"
 
-# Release 1.2: 1.1's function re-implemented for power, with spare cells
+# The newest release: the gated RTL with the port mends, laid out in the lp variant with spare cells
 [files]
 synth = "build/flow/results/ihp-sg13g2/pct_evr/lp/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/pct_evr/lp_eco/6_final.odb"
