@@ -211,4 +211,80 @@ nets was tried first and stopped at once: the detailed router then refuses
 the clock nets' guides on TopMetal1 (DRT-0155). The ECO's global route also
 gives its nets a tenth of TopMetal1's tracks.
 
-ECO_AND_SIGNOFF
+The fifth ECO start of lp-run6b legalized 132 new or resized cells and
+routed 254 nets again, with no router violation after four iterations. The
+repair round added 406 cells (setup with 0.1 ns and hold with 0.15 ns of
+margin in its own view, and the pad swap) and routed 809 nets again, again
+with no violation.
+
+Sign-off of lp-run6b
+--------------------
+
+``make signoff`` in lp-run6b's build folder (commit 1875afa) ran the
+sign-off command and the own scripts on the repaired database. The sign-off
+command passed 28 checks, among them bench (19 of 19), coverage, mutants,
+gatesim, equiv, crossings, slack (75 of 75), electrical, clocks, drc, lvs,
+antenna, ir and power. Its verdict was SIGNOFF FAIL only on rows of
+``signoff/pending`` that no longer failed (the hold goal) and on
+``record``, for which ``runs/signoff.csv`` had no row for this
+configuration yet:
+
+.. code-block:: none
+
+   FAIL  goals        4 of 5 items passed, 0 s
+           fail pending/hold_slack_ns: nothing fails under the pending row pct_evr_lp:goals:hold_slack_ns: remove the row
+   OPEN  record       0 of 1 items passed, 0 s
+   SIGNOFF FAIL pct_evr_lp (not signed off): 28 passed; failed: goals; open: record
+
+.. list-table:: lp-run6b against lp-run4 (1.2)
+   :header-rows: 1
+
+   * - figure
+     - lp-run4 (1.2)
+     - lp-run6b (1.3)
+   * - setup, hi, slow corner
+     - +0.404 ns
+     - +0.423 ns
+   * - hold, fast corner
+     - +0.043 ns
+     - +0.123 ns
+   * - power on the workload, clock network
+     - 25.156 mW, 16.134 mW
+     - 27.183 mW, 17.792 mW
+   * - placed cells, logic cells
+     - 43,333
+     - 46,007, 28,949
+   * - CORE insertion delay, hi
+     - 2.679 ns
+     - 2.613 ns
+   * - skew in hi, lo, shift
+     - 0.757, 0.757, 0.757 ns
+     - 0.586, 0.573, 0.574 ns
+
+The power grew with the range FIFO's 400 flops, the balance's cells and the
+larger hold repair, and stays under the 37.6 mW goal.
+
+Own scripts on lp-run6b's database: the scan shift (8 chains, 2,296 cycles)
+and the four-state simulation pass, each with its failing case. The switch
+simulation on the routed netlist passes at both corners (slow: 4.970 ns,
+12.97 CLK_OSC cycles; fast: 4.980 ns, 13.00 cycles), with at least 9 new
+edges of hold and the first word at least 97.3 ns before the end of a
+neighbour's window. The clock report passes (insertion 2.613 and 2.525
+ns, hi/lo difference 0.088 ns, skew 0.586, 0.573 and 0.574 ns), as do the
+hand-off views, the pin order (identical to 1.0.1's) and every failing
+case. The outline check fails:
+
+.. code-block:: none
+
+   FAIL utilization: 54.23% (46007 cells 886588 um2, macros 1581034 um2, core 4550635 um2), target 52% within 2 points
+
+1.2's lp-run4 read 52.87%. The range FIFO's ring, the repair round's hold
+cells at 0.15 ns of margin and the balance's cells add the rest. An area
+recovery round on the routed database was not tried in this session.
+
+lp-run7 is ``SIGNOFF_ARGS=--record make signoff`` on a clean clone of
+0dc835c in an empty build folder, pulled to 1875afa in its clock-tree stage
+(the two commits differ only in ECO scripts and records). Its netlist and
+routed DEF are byte for byte lp-run6b's. Its sign-off run was stopped by us
+after lvs, drc, ir and power had passed, because it ran with the same stale
+pending rows. RECORDRUN

@@ -608,17 +608,17 @@ that two antenna rounds after the ECO's route end clean.
      - 
    * - lp-run6b
      - af8f1e5 with ``CORE_BALANCE_WINDOW=0.45`` to the routed database, then the ECO at 1875afa, build folder
-     - balance window 0.45 ns: 12 delay cells, 2.308 to 2.800 ns by estimate; routed: insertion 2.612 ns, skew 0.591, 0.577, 0.615 ns (shift set by the CLK_TS root's scan pads). ECO starts stopped by us: the first at 63 router violations (58 on TopMetal1, a quarter of an hour an iteration), the second on DRT-0155 (a7c9230), the third (0dc835c) at the same counts as the first, the fourth for a Makefile change. The fifth legalized only new and resized cells: 132 cells, 254 nets, 0 violations after four iterations; repair round 406 cells, 0 violations. Repaired database: insertion 2.613, 2.525 ns, skew 0.586, 0.573, 0.574 ns. SIGNOFF6B
-     - PLACED6B
-     - SETUP6B
+     - balance window 0.45 ns: 12 delay cells, 2.308 to 2.800 ns by estimate; routed: insertion 2.612 ns, skew 0.591, 0.577, 0.615 ns (shift set by the CLK_TS root's scan pads). ECO starts stopped by us: the first at 63 router violations (58 on TopMetal1, a quarter of an hour an iteration), the second on DRT-0155 (a7c9230), the third (0dc835c) at the same counts as the first, the fourth for a Makefile change. The fifth legalized only new and resized cells: 132 cells, 254 nets, 0 violations after four iterations; repair round 406 cells, 0 violations. Repaired database: insertion 2.613, 2.525 ns, skew 0.586, 0.573, 0.574 ns. ``make signoff`` (build folder, 1875afa): the sign-off command passes 28 checks and fails only on a stale pending row (goals, hold) and on record (no rows yet); own scripts 13 of 15 steps pass, the outline check fails (54.23% utilization); power 27.183 mW
+     - 46,007
+     - +0.423 (sign-off, hi, slow corner)
      - 0
-     - HOLD6B
+     - +0.123 (fast corner)
      - 0
      - 0 router violations; drc and lvs pass
-     - AREA6B
+     - 886,588
    * - lp-run7
      - 0dc835c, clean clone, pulled to 1875afa in its clock-tree stage (the two differ only in ECO scripts and records), empty build folder
-     - ``SIGNOFF_ARGS=--record make signoff``: netlist and routed DEF byte for byte those of lp-run6b. SIGNOFF7
+     - ``SIGNOFF_ARGS=--record make signoff``: netlist and routed DEF byte for byte those of lp-run6b. Its sign-off run was stopped by us after power, ir, drc, lvs and macros had passed, since it carried the stale pending row.
      - 
      - 
      - 
