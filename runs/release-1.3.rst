@@ -287,4 +287,8 @@ lp-run7 is ``SIGNOFF_ARGS=--record make signoff`` on a clean clone of
 (the two commits differ only in ECO scripts and records). Its netlist and
 routed DEF are byte for byte lp-run6b's. Its sign-off run was stopped by us
 after lvs, drc, ir and power had passed, because it ran with the same stale
-pending rows. RECORDRUN
+pending rows. A sign-off run with ``--record`` on lp-run6b's database, with
+the stale rows removed, was started to write the figures into
+``runs/signoff.csv``. It had passed lock to macros (among them slack,
+electrical, clocks, drc, lvs, ir and power) when this record was written,
+and had not finished.

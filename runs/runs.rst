@@ -626,6 +626,26 @@ that two antenna rounds after the ECO's route end clean.
      - 0
      - 
      - 
+   * - lp-run6b-rec
+     - f0d08a4 (empty pending list), lp-run6b's database
+     - ``signoff run signoff/pct_evr_lp.toml --record``: lock to macros passed; not finished at the end of the session
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - ci-1d116a8
+     - 1d116a8, clean clone
+     - ``.ci/run`` with an empty HOME: 16 of 16 steps pass (20 min 19 s, beside a sign-off run)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
    * - ci-d5d300b
      - d5d300b, clean clone
      - ``.ci/run`` with an empty HOME: 16 of 16 steps pass (19 min 28 s, beside two flow runs)
