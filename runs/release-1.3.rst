@@ -287,8 +287,14 @@ lp-run7 is ``SIGNOFF_ARGS=--record make signoff`` on a clean clone of
 (the two commits differ only in ECO scripts and records). Its netlist and
 routed DEF are byte for byte lp-run6b's. Its sign-off run was stopped by us
 after lvs, drc, ir and power had passed, because it ran with the same stale
-pending rows. A sign-off run with ``--record`` on lp-run6b's database, with
-the stale rows removed, was started to write the figures into
-``runs/signoff.csv``. It had passed lock to macros (among them slack,
-electrical, clocks, drc, lvs, ir and power) when this record was written,
-and had not finished.
+pending rows. lp-run6b-rec is ``signoff run signoff/pct_evr_lp.toml
+--record`` on lp-run6b's database with those rows removed (commit f0d08a4):
+
+.. code-block:: none
+
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS pct_evr_lp: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Its figures equal lp-run6b's and stand in ``runs/signoff.csv``. With the
+outline check failing, release 1.3 is still not signed off.

@@ -628,7 +628,7 @@ that two antenna rounds after the ECO's route end clean.
      - 
    * - lp-run6b-rec
      - f0d08a4 (empty pending list), lp-run6b's database
-     - ``signoff run signoff/pct_evr_lp.toml --record``: lock to macros passed; not finished at the end of the session
+     - ``signoff run signoff/pct_evr_lp.toml --record``: SIGNOFF PASS, 29 checks; 14 figures written to ``runs/signoff.csv``
      - 
      - 
      - 

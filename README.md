@@ -17,15 +17,14 @@ narrowed to the flop that needs it, and CORE's clock tree balanced, laid out
 again in the flow variant lp on 1.1's outline, pins and macro places with
 36 clusters of spare cells (`runs/release-1.3.rst`). Its
 database (lp-run6b, and lp-run7 from a clean clone, byte for byte the same
-netlist and DEF) passes every check of the sign-off command in hi, lo and
-shift but `record`, which has no figures of 1.3 to compare with yet, and
-every own script but one: the outline check reads 54.23%
+netlist and DEF) gets SIGNOFF PASS from `signoff run
+signoff/pct_evr_lp.toml --record` in hi, lo and shift (run lp-run6b-rec, 29
+checks, whose 14 figures are now in `runs/signoff.csv`), and passes every
+own script but one: the outline check reads 54.23%
 utilization against 52% within 2 points. The range FIFO's 32 words, the
 repair round's hold cells and the balance's cells took it over 1.2's
 52.87%. That miss stands in `signoff/pending`, so 1.3 is not signed off.
-A sign-off run with `--record`, which writes 1.3's figures into
-`runs/signoff.csv`, had not finished when this was written, and
-`record` stands open in `signoff/pending` too. The CORE skew that kept 1.2 from sign-off is met (0.586, 0.573
+The CORE skew that kept 1.2 from sign-off is met (0.586, 0.573
 and 0.574 ns in hi, lo and shift), and hold at the fast corner is +0.123 ns.
 
 ## Releases
@@ -36,7 +35,7 @@ and 0.574 ns in hi, lo and shift), and hold at the fast corner is +0.123 ns.
 | 1.0.1 | 6b5b5fa | flow-run19 with eco-run14 | SIGNOFF PASS, own scripts pass (clean clone, `make signoff`) | all five |
 | 1.1 | 02ba62d (records 9ab711a) | 1.0.1's, with the COUNTER_CLEAR ECO cc-run4 | SIGNOFF PASS, own scripts pass (clean clone of 9ab711a) | all five |
 | 1.2 | 2504355 (lp-run4) | lp-run4, build folder | not signed off: CORE skew 0.757 ns, hold +0.043 ns | all five |
-| 1.3 | 1875afa (lp-run6b) | lp-run6b; lp-run7 (clean clone, the same netlist and DEF) | every sign-off check passes; own scripts pass but the outline (54.23% utilization) | mended |
+| 1.3 | 1875afa (lp-run6b) | lp-run6b; lp-run7 (clean clone, the same netlist and DEF) | SIGNOFF PASS (lp-run6b-rec); own scripts pass but the outline (54.23% utilization) | mended |
 
 Every release before 1.3 has the five defects at the ports that 1.3 mends
 (`runs/release-1.3.rst`): words offered right after a neighbour's switch
