@@ -60,9 +60,10 @@ its swept list.
 
 ## Targets
 
-Measured on release 1.3, lp-run6b (its database is byte for byte the one
-that the clean clone lp-run7 built): the sign-off command's run and the
-project's own scripts. Slack is in ns, with 5% OCV and extracted
+Measured on release 1.3, lp-run6b (built at commit 1875afa; its database is
+byte for byte the one that the clean clone lp-run7 built): the sign-off
+command's run lp-run6b-rec (commit f0d08a4) and the project's own scripts
+of `make signoff` at 1875afa. Slack is in ns, with 5% OCV and extracted
 parasitics. Release 1.1 (cc-run4, commit 02ba62d) stands beside it for
 reference.
 
