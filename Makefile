@@ -167,9 +167,9 @@ ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/pct_evr/$(ECO_VARIANT)
 ECO_SETTINGS = ECO_INPUT=$(FLOW_VARIANT) ECO_RC_SCALE=1.12 ECO_HOLD_MARGIN=0.1 LP_FIX_HOLD_MARGIN=0.15 \
   LP_FIX_PAD_SWAPS=u_ts_root_scan_pad_4:sg13g2_buf_4 \
   ECO_SHIFT_SDC=$(PROJECT)/constraints/pct_evr_shift.sdc
-ECO_SCRIPTS = flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_common.tcl flow/repair_common.tcl \
-  flow/cut_resistances.tcl flow/routing.tcl constraints/pct_evr_shift.sdc \
-  $(if $(LP),flow/lp_extract.tcl flow/lp_fix.tcl flow/eco_rework.tcl)
+ECO_SCRIPTS = flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_common.tcl flow/eco_rework.tcl \
+  flow/repair_common.tcl flow/cut_resistances.tcl flow/routing.tcl constraints/pct_evr_shift.sdc \
+  $(if $(LP),flow/lp_extract.tcl flow/lp_fix.tcl flow/tie_share.tcl)
 
 $(STAGE)eco.sum: $(STAGE)final.done FORCE
 	@$(call update_sum_with,$(STAGE)route.sum $(ECO_SCRIPTS),$(ECO_SETTINGS))

@@ -57,3 +57,12 @@ proc reroute_changed_nets {before} {
   }
   return [dict keys $nets]
 }
+
+# The nets routed again get a tenth of TopMetal1's tracks, not half. On lp-run6b, 58 of the
+# ECO route's 63 violations after five iterations lay on TopMetal1 beside the supply straps,
+# and each further iteration worked one tile on one thread for a quarter of an hour. (A
+# signal range up to Metal5 is no way out: the detailed router then refuses the clock nets'
+# guides on TopMetal1, DRT-0155.)
+proc limit_top_metal {} {
+  set_global_routing_layer_adjustment TopMetal1 0.9
+}

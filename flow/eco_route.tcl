@@ -77,13 +77,7 @@ puts "eco: $changed cells new, moved or resized, [dict size $nets] nets to route
 # routing from the guides kept in the database ran over 38 minutes in its maze stage on
 # the first ECO run; this takes under a minute.
 eco_routing_setup
-
-# The nets routed again here get a tenth of TopMetal1's tracks, not half. On lp-run6b, 58
-# of the ECO route's 63 violations after five iterations lay on TopMetal1 beside the supply
-# straps, and each further iteration worked one tile on one thread for a quarter of an
-# hour. (A signal range up to Metal5 is no way out: the detailed router then refuses the
-# clock nets' guides on TopMetal1, DRT-0155.)
-set_global_routing_layer_adjustment TopMetal1 0.9
+limit_top_metal
 global_route -congestion_iterations 30 -verbose
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 30 -verbose 1]
 detailed_route {*}$route_args

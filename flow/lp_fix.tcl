@@ -4,13 +4,14 @@
 # database read -0.008 ns of setup in hi at the slow corner (a score lane's square sum,
 # behind nine hold cells) and -0.068 ns at hist_valid. This round times the database with
 # its own extraction (flow/lp_extract.tcl), repairs setup with margin and then hold, keeps
-# every cell that was there where it is, routes again the nets whose pins changed, and
-# fills.
+# every cell that was there where it is, shares the SRAMs' tie cells, routes again the
+# nets whose pins changed, and fills.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source [file join [file dirname [info script]] eco_common.tcl]
 source [file join [file dirname [info script]] eco_rework.tcl]
+source [file join [file dirname [info script]] tie_share.tcl]
 
 read_db $::env(RESULTS_DIR)/6_1_fill.odb
 set ::clock_tree_built 1
@@ -54,13 +55,7 @@ foreach swap [split $::env(LP_FIX_PAD_SWAPS) " "] {
 # The global router follows the changes, as an ECO round wants it (without it a resize
 # stopped in the router's net callback on 1.1's ECO).
 eco_routing_setup
-
-# The nets routed again here get a tenth of TopMetal1's tracks, not half. On lp-run6b, 58
-# of the ECO route's 63 violations after five iterations lay on TopMetal1 beside the supply
-# straps, and each further iteration worked one tile on one thread for a quarter of an
-# hour. (A signal range up to Metal5 is no way out: the detailed router then refuses the
-# clock nets' guides on TopMetal1, DRT-0155.)
-set_global_routing_layer_adjustment TopMetal1 0.9
+limit_top_metal
 global_route -start_incremental
 
 # Nets that the repair changes get parasitics estimated from placement; the others keep
@@ -76,6 +71,10 @@ eco_report "after timing repair"
 
 legalize_new_cells $before
 eco_report "after legalization"
+
+# The outline check read 54.23% utilization on lp-run6b against 52% within 2 points.
+# Sharing the SRAMs' tie cells takes about 0.26 points off, without a change to timing.
+puts "lp: [share_macro_ties 40 8] tie cells removed on the SRAM pin edges"
 
 set nets [reroute_changed_nets $before]
 puts "lp: repair round changed [dict size [dict filter [eco_instances] script {name place} {expr {![dict exists $before $name]}}]] new cells, [llength $nets] nets to route again"
