@@ -3713,12 +3713,119 @@ module pct_evr_tb;
     case_end();
   endtask
 
+  // FIRST WORDS AFTER RST_N
+  // Edge n is the nth rising edge of the selected pad clock (CLK_TS in HI, CLK_OSC in LO) later than the rise of
+  // rst_n, counted on the pad clock itself. The word for edge n is driven from just after edge n - 1, and a watcher
+  // counts the pad edges from the rise and checks that each one carries its own word.
+  localparam int FIRST_EDGE_HI    = 20;         // first word taken at edge 20 or 21 in HI
+  localparam int FIRST_EDGE_LO    = 22;         // and at edge 22 or 23 in LO
+  localparam int FIRST_WORDS_MORE = 5;          // edges offered after the earliest one that may take a word
+
+  int release_edges;
+  int release_words;
+  bit release_watch;
+
+  always @(posedge rst_n) release_edges = 0;
+
+  task automatic check_release_edge();
+    release_edges++;
+    if (release_edges > release_words) return;
+    for (int plane = 0; plane < 4; plane++) begin
+      if (hit_valid[plane] !== 1'b1 || hit_data[plane][21:11] !== 11'(release_edges)) begin
+        fail($sformatf("bench drove plane %0d wrongly at pad edge %0d after rst_n", plane, release_edges));
+      end
+    end
+    if (range_valid !== 1'b1 || range_data[11:0] !== 12'(release_edges)) begin
+      fail($sformatf("bench drove the range port wrongly at pad edge %0d after rst_n", release_edges));
+    end
+  endtask
+
+  always @(posedge clk_ts) if (release_watch && !core_lo) check_release_edge();
+
+  always @(posedge clk_osc) if (release_watch && core_lo) check_release_edge();
+
+  task automatic first_words_trial(input bit lo, input real offset);
+    real   period;
+    real   rise;
+    int    first;
+    int    last;
+    int    counts [10];
+    int    first_taken [5];
+    bit    wrong;
+    logic [31:0] status;
+    string label;
+    string taken;
+    period = lo ? 2.0 * OSC_HALF : 2.0 * TS_HALF;
+    first = lo ? FIRST_EDGE_LO : FIRST_EDGE_HI;
+    last = first + FIRST_WORDS_MORE;
+    if (lo) label = $sformatf("LO, rst_n rises %0.2f ns after a CLK_OSC edge", offset);
+    else label = $sformatf("HI, rst_n rises %0.2f ns after a CLK_TS edge", offset);
+
+    // rst_n low for 200 ns, rising offset ns after a pad edge
+    @(core_strobe);
+    rise = $realtime + LEAD + offset + period * $ceil(200.0 / period);
+    #(rise - 200.0 - $realtime);
+    rst_n = 1'b0;
+    core_reset_fall = $realtime;
+    reset_core_view();
+
+    // Queued just after the last pad edge before the rise, ahead of the driver's step for edge 1
+    #(rise - offset + 0.5 - $realtime);
+    release_words = last;
+    for (int n = 1; n <= last; n++) begin
+      for (int plane = 0; plane < 4; plane++) hit_queue[plane].push_back({10'(tick_now()), 11'(n), 11'(plane)});
+      range_queue.push_back({10'(tick_now()), 3'd0, 12'(n)});
+    end
+    release_watch = 1'b1;
+    #(rise - $realtime);
+    rst_n = 1'b1;
+    core_reset_rise = $realtime;
+    wait_ports_empty();
+    core_cycles(2);
+    release_watch = 1'b0;
+
+    // The builder is stopped after rst_n, so every word taken is dropped by the age bound within 384 ticks
+    #(4000.0);
+    for (int k = 0; k < 10; k++) read_counter(k, counts[k]);
+    read_status(status);
+
+    // A count shows how many words a port took, not which. A port that opens once and stays open takes the words
+    // from some edge to the last, and with one word per edge the count gives that edge.
+    wrong = 1'b0;
+    for (int k = 0; k < 5; k++) begin
+      first_taken[k] = last + 1 - counts[AGED0 + k];
+      if (first_taken[k] < first || first_taken[k] > first + 1) wrong = 1'b1;
+    end
+    taken = $sformatf("words taken from edge %0d, %0d, %0d and %0d on planes 0 to 3 and from edge %0d on the range port",
+                      first_taken[0], first_taken[1], first_taken[2], first_taken[3], first_taken[4]);
+    note($sformatf("%s: %s", label, taken));
+    if (wrong) begin
+      case_miss($sformatf("%s: %s, but words before edge %0d must be ignored and every word from edge %0d on taken", label,
+                          taken, first, first + 1));
+    end
+    for (int k = OVERFLOW0; k <= RANGE_OVERFLOW; k++) begin
+      if (counts[k] != 0) case_miss($sformatf("%s: overflow counter %0d reads %0d", label, k, counts[k]));
+    end
+    if (status[STATUS_PORT_HOLD] !== 1'b0 || status[STATUS_MODE_LO] !== lo) case_miss($sformatf("%s: STATUS reads %h", label, status));
+  endtask
+
+  // rst_n rises at 0.15, 0.4, 0.65 and 0.9 of the pad clock period
+  task automatic case_first_words();
+    case_start("repairs: first words after rst_n", 1'b0);
+    for (int i = 0; i < 4; i++) first_words_trial(1'b0, (0.15 + 0.25 * real'(i)) * 2.0 * TS_HALF);
+    pt_checks_on = 1'b0;
+    power_up(1'b1);
+    for (int i = 0; i < 4; i++) first_words_trial(1'b1, (0.15 + 0.25 * real'(i)) * 2.0 * OSC_HALF);
+    case_end();
+  endtask
+
   task automatic test_repairs();
     if (case_selected("hold")) case_hold_window();
     if (case_selected("aged_event")) case_aged_event();
     if (case_selected("depth")) case_range_depth();
     if (case_selected("reset_write")) case_reset_write();
     if (case_selected("switch_age")) case_switch_age();
+    if (case_selected("first_words")) case_first_words();
   endtask
 
   // RUN SELECTION
@@ -3739,7 +3846,7 @@ module pct_evr_tb;
       fail({"unknown test to follow ", next_test});
       finish_run();
     end
-    if (!(repair_case inside {"", "hold", "aged_event", "depth", "reset_write", "switch_age"})) begin
+    if (!(repair_case inside {"", "hold", "aged_event", "depth", "reset_write", "switch_age", "first_words"})) begin
       fail({"unknown case ", repair_case});
       finish_run();
     end
