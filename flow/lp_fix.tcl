@@ -69,12 +69,14 @@ repair_timing -setup -setup_margin 0.1 -skip_pin_swap -skip_gate_cloning -verbos
 repair_timing -hold -hold_margin $::env(LP_FIX_HOLD_MARGIN) -setup_margin 0.0 -verbose
 eco_report "after timing repair"
 
-legalize_new_cells $before
-eco_report "after legalization"
-
 # The outline check read 54.23% utilization on lp-run6b against 52% within 2 points.
 # Sharing the SRAMs' tie cells takes about 0.26 points off, without a change to timing.
+# It must come before legalization: the detailed placer reads the rows once there, and
+# filler placement on lp-run8 left the removed cells' sites empty (21 NWell notches).
 puts "lp: [share_macro_ties 40 8] tie cells removed on the SRAM pin edges"
+
+legalize_new_cells $before
+eco_report "after legalization"
 
 set nets [reroute_changed_nets $before]
 puts "lp: repair round changed [dict size [dict filter [eco_instances] script {name place} {expr {![dict exists $before $name]}}]] new cells, [llength $nets] nets to route again"
