@@ -915,7 +915,7 @@ Measured size
 
 The requirements estimate about 31,000 placed cells. At the smallest
 accepted lane count (two) the block comes to about 35,000 synthesized and
-46,000 routed cells (lp-run6b), because the estimate left the arithmetic of the pair
+44,400 routed cells (lp-run8), because the estimate left the arithmetic of the pair
 former and the lanes, and most of the infrastructure, out. We size the
 design by the measured counts below; ``cells`` in the locked limits is set
 at twice the estimate and is the size check's reference, not the plan.
@@ -1720,7 +1720,7 @@ Layout
 ~~~~~~
 
 The flow variant ``lp`` (``flow/lp.mk``, ``make lp``) lays out ``rtl/``
-with the settings of the 1.0.1 layout and six differences, each from a run
+with the settings of the 1.0.1 layout and seven differences, each from a run
 (``runs/low-power.rst``, ``runs/release-1.3.rst``):
 
 - The spare clusters are placed before global placement.
@@ -1742,6 +1742,11 @@ with the settings of the 1.0.1 layout and six differences, each from a run
 - After the ECO sessions, a repair round against the repaired database's
   own extraction repairs setup with 0.1 ns of margin and then hold with
   0.15 ns (``flow/lp_extract.tcl``, ``flow/lp_fix.tcl``).
+- In the same round, tied SRAM pins share their tie cells: up to eight pins
+  of one macro that take the same value, within 40 um along its pin edge,
+  keep the middle group member's cell (``flow/tie_share.tcl``). The
+  floorplan's one cell per pin came to 1,960 cells, 0.31 points of
+  utilization, and 311 remain.
 
 The macro places, pins and power grid are 1.1's, since nothing in the power
 breakdown argued for moving them.
@@ -1751,6 +1756,6 @@ leaves of the gated RTL, 82% of which lie west of the core's centre, groups
 of equal size cover very different areas. Without the balance, the FIFO
 column's sinks arrived 0.80 ns (lp-run4) and 1.02 ns (lp-run6's placement)
 after the readout's by the platform's estimate, and the routed lp-run4 read
-0.757 ns of skew. With the balance, lp-run6b's repaired database reads
+0.757 ns of skew. With the balance, lp-run8b's repaired database reads
 2.613 ns of insertion delay in HI and 2.525 ns in LO, and 0.586, 0.573 and
-0.574 ns of skew in HI, LO and shift.
+0.573 ns of skew in HI, LO and shift.

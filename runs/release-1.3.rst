@@ -96,6 +96,20 @@ was run on 1.2's RTL (commit de23a61) and on the mended RTL:
        it arrived``; 8 of 36 trials fail
      - passes
 
+A sixth case, ``first_words``, was added with lp-run8 (commit 92227be, by
+another author than the RTL's). It pins the first words taken after
+``rst_n`` to the interface's figures: rst_n is held 200 ns and released at
+four phases of the pad clock, in HI and in LO, every plane and the range
+port offer a numbered word at each pad edge, and with the builder stopped
+the age-bound counters must show the first word taken at CLK_TS edge 20 or
+21 in HI and at CLK_OSC edge 22 or 23 in LO. On the RTL it reads 20 and 22
+at every phase. In scratch copies of the RTL (not committed) it failed on a
+port hold one cycle shorter (first words at edges 19 and 21) and on two
+extra core reset stages (22 and 24), and with its expected edges moved up
+by one. A single extra reset stage (21 and 23) passes, since the text
+allows it, and so would a port that skipped one word and then took every
+later one, since the counters give how many words a port took, not which.
+
 The sign-off run of the testbench on 1.2's RTL gave 15 of 19 bench items:
 besides ``repairs``, the age-mark trial (now requiring each range word to be
 counted once), the counter-clear phase (5 overflows and 32 aged from 37
@@ -298,3 +312,149 @@ pending rows. lp-run6b-rec is ``signoff run signoff/pct_evr_lp.toml
 
 Its figures equal lp-run6b's and stand in ``runs/signoff.csv``. With the
 outline check failing, release 1.3 is still not signed off.
+
+Area recovery, lp-run8
+----------------------
+
+The outline check counts standard cells without fill and decap, and the
+macros, against the core. lp-run6b read 54.23%, 10,279 um2 of cells over
+the 54% that the check allows. We read its routed database in scratch
+sessions (scripts outside the repository, sign-off's parasitics of
+lp-run6b-rec) before choosing a fix:
+
+.. list-table:: Cells on lp-run6b's repaired database
+   :header-rows: 1
+
+   * - cells
+     - count
+     - area (um2)
+   * - scan flops (``sdfrbpq_1``)
+     - 6,873
+     - 436,463
+   * - clock gates (``slgcp_1``)
+     - 3,181
+     - 98,117
+   * - hold cells (``dlygate4sd3_1``)
+     - 2,680
+     - 43,763
+   * - ``buf_1`` (fanout and placement repair, ports)
+     - 5,990
+     - 43,473
+   * - tie cells
+     - 2,164
+     - 15,706
+
+- ``repair_timing -recover_power 100`` with 0.15 ns of setup margin in hi
+  took 3,692 um2 (0.08 points) off, brought setup in its own view from
+  +0.423 to +0.217 ns, and changed buffers of every strength (``buf_16``
+  from 136 to 125 cells). Not used.
+- 1,960 of the tie cells tie one SRAM pin each, as the floorplan's tie
+  repair leaves them: static pins of the nine macros (BIST inputs, bit
+  masks, ``A_DLY`` and ``B_DLY``, and the write data and enable of the
+  FIFOs' read port). The spare
+  clusters already share ties up to the library's fanout limit of 8.
+- Of the 2,680 hold cells, 254 read more than 0.8 ns of hold slack at
+  their output in each of hi, lo and shift at the fast corner. Removing
+  them was not tried.
+
+The repair round now lets up to eight pins of one macro that take the same
+value, within 40 um along its pin edge, share the middle group member's tie
+cell (``flow/tie_share.tcl``, after legalization in ``flow/lp_fix.tcl``).
+A scratch session of that step alone on lp-run6b's database removed 1,649
+cells, routed the 298 changed nets in 3 min 19 s with no router or antenna
+violation, and read 53.96% in the outline check.
+
+lp-run8 is ``make lp`` in lp-run6b's build folder at commit 13c4005, which
+reran only the ECO stage. Its ECO sessions' logs equal lp-run6b's up to the
+repair round, whose figures are also the same; the round then removed the
+1,649 tie cells and routed 1,107 nets, from 1,365 violations in the first
+iteration to none in the seventh, with no antenna violation. The clock
+tree, every timing repair and the spare cells are lp-run6b's.
+
+Its sign-off run (``SIGNOFF_ARGS=--record make signoff``, commit 92227be,
+with the testbench's new case) failed drc only:
+
+.. code-block:: none
+
+   FAIL  drc          3 of 4 items passed, 1910 s
+           fail rule/NW.b: 21 of '5.1.NW.b : Min. NWell space or notch (same net). ...' at (391.68, 593.46) in pct_evr, (47.04, 593.46) in pct_evr, (1056.96, 971.46) in pct_evr and 18 more
+   SIGNOFF FAIL pct_evr_lp (not signed off): 28 passed; failed: drc; not applicable: frozen, rebuilt, levels, faults, record
+
+Every marker lay at an empty site beside a removed tie cell. The round had
+removed the cells after legalizing the new ones, and the filler placement
+that followed worked from the rows as the detailed placer had read them in
+legalization, so the removed cells' sites stayed empty. A scratch count of
+uncovered stretches of the rows found 1,241 on lp-run8 and 15 on lp-run6b,
+whose 15 are rows under the macros. The trial session had legalized nothing and filled
+every gap. The round now shares the tie cells before legalization (commit
+3e99fac). Setup (+0.413 ns in hi), hold (+0.117 ns), gatesim, lvs and the
+other checks had passed; we stopped the own scripts at the clock report.
+
+Sign-off of lp-run8b
+--------------------
+
+lp-run8b is ``make lp`` at commit 3e99fac in the same build folder. Its
+ECO sessions and its repair round's timing repair are lp-run8's; the round
+removed the 1,649 tie cells before legalizing 407 cells and left no site
+empty (the scratch count reads the 15 rows under the macros only). It
+routed 1,107 nets with no violation after seven iterations and no antenna
+violation. ``SIGNOFF_ARGS=--record make signoff`` at 3e99fac then passed:
+
+.. code-block:: none
+
+   PASS  drc          3 of 3 items passed, 2074 s
+   PASS  slack        75 of 75 items passed, 529 s
+   PASS  gatesim      24 of 24 items passed, 4080 s
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS pct_evr_lp: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   PASS utilization: 53.96% (44358 cells 874621 um2, macros 1581034 um2, core 4550635 um2), target 52% within 2 points
+   signoff: 15 passed, 0 failed
+
+.. list-table:: lp-run8b against lp-run6b
+   :header-rows: 1
+
+   * - figure
+     - lp-run6b
+     - lp-run8b
+   * - utilization (outline check)
+     - 54.23%
+     - 53.96%
+   * - placed cells, fill and taps left out
+     - 46,007
+     - 44,358
+   * - setup, hi, slow corner
+     - +0.423 ns
+     - +0.414 ns
+   * - hold, fast corner
+     - +0.123 ns
+     - +0.117 ns
+   * - wire length
+     - 3,055,730 um
+     - 3,000,700 um
+   * - power on the workload
+     - 27.183 mW
+     - 27.180 mW
+   * - skew in hi, lo, shift
+     - 0.586, 0.573, 0.574 ns
+     - 0.586, 0.573, 0.573 ns
+
+Setup in lo (+3.303 ns) and shift (+0.778 ns), the insertion delays (2.613
+and 2.525 ns), the switch simulation (4.970 ns and 12.97 cycles slow, 4.980
+ns and 13.00 cycles fast, first word at least 97.3 ns before a neighbour's
+window ends), the scan shift (8 chains) and the pin order are unchanged.
+The bench now has 19 passing items with the ``first_words`` case; its runs
+took 67 s in all, over the design's 40 s, which the sign-off command notes
+as slowing gatesim and mutants. The power breakdown by cell kind was not
+run again.
+
+lp-run9 is ``make lp`` on a clean clone of 13c4005 in an empty build
+folder, pulled to 3e99fac before its ECO stage. Its synthesized netlist and
+routed lp database are lp-run6b's, and its repaired netlist and DEF are
+lp-run8b's byte for byte; the GDS files differ only in bytes that KLayout's
+layout comparison does not see. Its ``make signoff`` reran the ECO stage,
+whose stamp differed, and had not finished when this record was written.
+
+The utilization stands 0.04 points inside the outline check's band. The
+next area on hand is the hold repair: 254 of the 2,680 hold cells read
+more than 0.8 ns of hold slack at their output in each mode.
+

@@ -656,6 +656,56 @@ that two antenna rounds after the ECO's route end clean.
      - 
      - 
      - 
+   * - trial-ties
+     - 13c4005's ``flow/tie_share.tcl`` in a scratch session on lp-run6b's database
+     - tie sharing alone, then global and detailed routing of the 298 changed nets (3 min 19 s), antenna check, fill; outline check 53.96%
+     - 44,358
+     - 
+     - 
+     - 
+     - 
+     - 0 router violations, 0 antenna violations
+     - 874,621
+   * - lp-run8
+     - 13c4005, lp-run6b's build folder (only the ECO stage ran again)
+     - ECO logs equal to lp-run6b's up to the repair round; the round removed 1,649 tie cells after legalization and routed 1,107 nets with no violation. ``SIGNOFF_ARGS=--record make signoff`` at 92227be: the sign-off command failed drc on 21 NWell notches (NW.b) at the removed cells' empty sites, which filler placement had left from the placer's stale rows; every other check passed. Own scripts stopped by us at the clock report.
+     - 44,358
+     - +0.413 (sign-off, hi, slow corner)
+     - 0
+     - +0.117 (fast corner)
+     - 0
+     - 21 (NW.b)
+     - 874,621
+   * - lp-run8b
+     - 3e99fac, lp-run6b's build folder (only the ECO stage ran again)
+     - the repair round shares the tie cells before legalization: 1,649 cells removed, 406 new cells, 1,107 nets routed with no violation, no unfilled site. ``SIGNOFF_ARGS=--record make signoff`` at 3e99fac: SIGNOFF PASS, 29 checks (14 figures written to ``runs/signoff.csv``), and the own scripts 15 of 15 steps: outline 53.96%, insertion 2.613 and 2.525 ns, skew 0.586, 0.573 and 0.573 ns, switch simulation 4.970 ns and 12.97 cycles (slow), 4.980 ns and 13.00 cycles (fast), scan shift 8 chains; power 27.180 mW
+     - 44,358
+     - +0.414 (sign-off, hi, slow corner)
+     - 0
+     - +0.117 (fast corner)
+     - 0
+     - 0 router violations; drc and lvs pass
+     - 874,621
+   * - lp-run9
+     - 13c4005, clean clone, empty build folder, pulled to 3e99fac before its ECO stage (the two differ in ``flow/lp_fix.tcl``, the testbench and records)
+     - ``make lp``: synthesized netlist, routed lp database, repaired netlist and DEF byte for byte those of lp-run6b and lp-run8b; the GDS equal in content (KLayout's layout comparison)
+     - 44,358
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 874,621
+   * - ci-92227be
+     - 92227be, clean clone
+     - ``.ci/run`` with an empty HOME: 16 of 16 steps pass (28 min 44 s on four cores at low priority, beside a sign-off run and lp-run9)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 The cc runs are recorded in ``counter-clear.rst``, the lp runs and the
 ``make signoff-1.1`` run in ``low-power.rst``, the power breakdowns in

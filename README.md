@@ -9,23 +9,23 @@ stream. A 129-bit storage-link bus passes through on its own clock. It is one
 flat IHP SG13G2 block with nine SRAMs, run at 100 MHz (hi), 50 MHz (lo) and
 scan shift at 25 MHz, on one layout.
 
-![lp-run6b, routed and repaired](runs/pct_evr_lp_route.png)
+![lp-run8b, routed and repaired](runs/pct_evr_lp_route.png)
 
 Release 1.3 is the newest release. It is release 1.2's low-power block
 with five defects at the ports mended in the RTL, one timing exception
 narrowed to the flop that needs it, and CORE's clock tree balanced, laid out
 again in the flow variant lp on 1.1's outline, pins and macro places with
-36 clusters of spare cells (`runs/release-1.3.rst`). Its
-database (lp-run6b, and lp-run7 from a clean clone, byte for byte the same
-netlist and DEF) gets SIGNOFF PASS from `signoff run
-signoff/pct_evr_lp.toml --record` in hi, lo and shift (run lp-run6b-rec, 29
-checks, whose 14 figures are now in `runs/signoff.csv`), and passes every
-own script but one: the outline check reads 54.23%
-utilization against 52% within 2 points. The range FIFO's 32 words, the
-repair round's hold cells and the balance's cells took it over 1.2's
-52.87%. That miss stands in `signoff/pending`, so 1.3 is not signed off.
-The CORE skew that kept 1.2 from sign-off is met (0.586, 0.573
-and 0.574 ns in hi, lo and shift), and hold at the fast corner is +0.123 ns.
+36 clusters of spare cells (`runs/release-1.3.rst`). The repair round on
+the routed database lets neighbouring SRAM pins share their tie cells,
+which brought utilization from 54.23% to 53.96%. Its database, lp-run8b,
+gets SIGNOFF PASS from `make signoff` with `SIGNOFF_ARGS=--record` in hi,
+lo and shift (29 checks, whose 14 figures are in `runs/signoff.csv`), and
+passes every own script. That run was made in lp-run6b's build folder,
+where only the ECO stage ran again. lp-run9, from a clean clone, rebuilt
+the same netlist and DEF byte for byte and a GDS equal in content, but its
+own `make signoff` had not finished when these records were written. The
+CORE skew that kept 1.2 from sign-off is met (0.586, 0.573 and 0.573 ns in
+hi, lo and shift), and hold at the fast corner is +0.117 ns.
 
 ## Releases
 
@@ -35,7 +35,7 @@ and 0.574 ns in hi, lo and shift), and hold at the fast corner is +0.123 ns.
 | 1.0.1 | 6b5b5fa | flow-run19 with eco-run14 | SIGNOFF PASS, own scripts pass (clean clone, `make signoff`) | all five |
 | 1.1 | 02ba62d (records 9ab711a) | 1.0.1's, with the COUNTER_CLEAR ECO cc-run4 | SIGNOFF PASS, own scripts pass (clean clone of 9ab711a) | all five |
 | 1.2 | 2504355 (lp-run4) | lp-run4, build folder | not signed off: CORE skew 0.757 ns, hold +0.043 ns | all five |
-| 1.3 | 1875afa (lp-run6b) | lp-run6b; lp-run7 (clean clone, the same netlist and DEF) | SIGNOFF PASS (lp-run6b-rec); own scripts pass but the outline (54.23% utilization) | mended |
+| 1.3 | 3e99fac (lp-run8b) | lp-run8b; lp-run9 (clean clone, the same netlist and DEF) | SIGNOFF PASS, own scripts pass (`make signoff` in lp-run6b's build folder, which reran the ECO stage) | mended |
 
 Every release before 1.3 has the five defects at the ports that 1.3 mends
 (`runs/release-1.3.rst`): words offered right after a neighbour's switch
@@ -60,33 +60,33 @@ its swept list.
 
 ## Targets
 
-Measured on release 1.3, lp-run6b (built at commit 1875afa; its database is
-byte for byte the one that the clean clone lp-run7 built): the sign-off
-command's run lp-run6b-rec (commit f0d08a4) and the project's own scripts
-of `make signoff` at 1875afa. Slack is in ns, with 5% OCV and extracted
-parasitics. Release 1.1 (cc-run4, commit 02ba62d) stands beside it for
+Measured on release 1.3, lp-run8b (its ECO stage run at commit 3e99fac
+on lp-run6b's routed database; its netlist and DEF are byte for byte the
+ones that the clean clone lp-run9 built): the sign-off command and the
+project's own scripts of `make signoff` at 3e99fac. Slack is in ns, with
+5% OCV and extracted parasitics. Release 1.1 (cc-run4, commit 02ba62d) stands beside it for
 reference.
 
-| target | specification | 1.3, lp-run6b | 1.1, cc-run4 | source |
+| target | specification | 1.3, lp-run8b | 1.1, cc-run4 | source |
 |---|---|---|---|---|
 | throughput, cycles per history | 4.0 or less | 3.0 | 3.0 | bench workload run |
 | bench, coverage (lines, branches) | all runs pass; 90% each | 19 of 19; 99.78%, 98.62% | 19 of 19; 99.8%, 99.6% | sign-off `bench`, `coverage` |
 | mutants caught (general, control) | 85%, 70% | 29 of 30, 19 of 20 (survivors proved equivalent, `make mutant-proofs`) | 29 of 30, 19 of 20 | sign-off `mutants` |
-| setup in hi, lo, shift (slow) | no violation | +0.423, +3.303, +0.778 | +0.469, +3.288, +1.213 | sign-off `slack` |
-| hold, every mode (fast) | no violation; +0.047 kept | +0.123 | +0.061 | sign-off `slack`, `goals` |
+| setup in hi, lo, shift (slow) | no violation | +0.414, +3.303, +0.778 | +0.469, +3.288, +1.213 | sign-off `slack` |
+| hold, every mode (fast) | no violation; +0.047 kept | +0.117 | +0.061 | sign-off `slack`, `goals` |
 | electrical, port skew | no violation | none; port skew 0.303 ns | none | sign-off `electrical`, `clocks` |
 | DRC, LVS, antenna, routing | clean | clean, clean, 0 nets, 0 router violations | clean | sign-off |
 | IR drop | 3% | 0.11% | 0.10% | sign-off `ir` |
-| power on the workload (hi, typical) | 37.6 mW at most (goal) | 27.18 mW, 17.79 mW of it in the clock network | 41.79 mW, 19.40 mW | sign-off `power`, `goals` |
+| power on the workload (hi, typical) | 37.6 mW at most (goal) | 27.18 mW (lp-run6b: 27.18 mW, 17.79 mW of it in the clock network) | 41.79 mW, 19.40 mW | sign-off `power`, `goals` |
 | global-route overflow | none | 0 | 0 | global route of the run |
 | CORE insertion delay in hi, lo | 2.7 ns | 2.613, 2.525 ns | 2.494, 2.407 ns | `make check-clocks` |
 | hi/lo difference at interface registers | 0.3 ns | 0.088 ns | 0.087 ns | `make check-clocks` |
-| skew in hi, lo, shift | 0.6 ns | 0.586, 0.573, 0.574 ns | 0.472, 0.417, 0.577 ns | `make check-clocks` |
+| skew in hi, lo, shift | 0.6 ns | 0.586, 0.573, 0.573 ns | 0.472, 0.417, 0.577 ns | `make check-clocks` |
 | scan shift through every chain | every chain shifts | pass, 8 chains, 2,296 cycles | pass | `scripts/scan_shift.sh` on the routed netlist |
 | clock switch phases and time | no phase under 4.5 ns, 16 CLK_OSC cycles | 4.970 ns, 12.97 cycles (slow); 4.980 ns, 13.00 cycles (fast); words taken from at least 97.3 ns before a neighbour's window ends | 4.970 ns, 12.95 cycles | `make switch-sim-netlist` |
 | no unknown control output after reset | none | pass (`ID` 0x50C7_E011) | pass | `make xcheck` |
-| placed cells | about 31,000 (requirements' estimate) | 46,007 placed, 28,949 of them logic, 34,855 after synthesis | 45,119, 30,268, 38,127 | sign-off figures |
-| utilization, outline | 52% within 2 points, 1.4:1 | 54.23% (miss), aspect 1.4002 | 52.75%, 1.4002 | `make check-outline` |
+| placed cells | about 31,000 (requirements' estimate) | 44,358 placed (fill and taps left out), 34,855 after synthesis | 45,119, 30,268, 38,127 | sign-off figures |
+| utilization, outline | 52% within 2 points, 1.4:1 | 53.96%, aspect 1.4002 | 52.75%, 1.4002 | `make check-outline` |
 | die area | 4,715,000 um2 at most | 4,706,154 um2 | 4,706,154 um2 | sign-off `goals` |
 | hand-off views and pin order | built and held to the database | pass; pin order identical to 1.0.1's | pass | `make views-check`, `make pin-order-check` |
 | spare cells | about 1% of the logic cells | 432 gates, 72 diodes, 144 ties in 36 clusters | none | `flow/spares.tcl` |
