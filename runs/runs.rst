@@ -706,6 +706,16 @@ that two antenna rounds after the ECO's route end clean.
      - 
      - 
      - 
+   * - ci-fab0862
+     - fab0862, clean clone
+     - ``.ci/run`` with an empty HOME: 16 of 16 steps pass (27 min 35 s on four cores at low priority, beside lp-run9's sign-off run)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 The cc runs are recorded in ``counter-clear.rst``, the lp runs and the
 ``make signoff-1.1`` run in ``low-power.rst``, the power breakdowns in
