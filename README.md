@@ -85,7 +85,7 @@ reference.
 | scan shift through every chain | every chain shifts | pass, 8 chains, 2,296 cycles | pass | `scripts/scan_shift.sh` on the routed netlist |
 | clock switch phases and time | no phase under 4.5 ns, 16 CLK_OSC cycles | 4.970 ns, 12.97 cycles (slow); 4.980 ns, 13.00 cycles (fast); words taken from at least 97.3 ns before a neighbour's window ends | 4.970 ns, 12.95 cycles | `make switch-sim-netlist` |
 | no unknown control output after reset | none | pass (`ID` 0x50C7_E011) | pass | `make xcheck` |
-| placed cells | about 31,000 (requirements' estimate) | 44,358 placed (fill and taps left out), 34,855 after synthesis | 45,119, 30,268, 38,127 | sign-off figures |
+| placed cells | about 31,000 (requirements' estimate) | 44,358 placed (fill and taps left out), 34,855 after synthesis | 45,119, 30,268, 38,127 | `make check-outline`; sign-off figure `synth_cells` |
 | utilization, outline | 52% within 2 points, 1.4:1 | 53.96%, aspect 1.4002 | 52.75%, 1.4002 | `make check-outline` |
 | die area | 4,715,000 um2 at most | 4,706,154 um2 | 4,706,154 um2 | sign-off `goals` |
 | hand-off views and pin order | built and held to the database | pass; pin order identical to 1.0.1's | pass | `make views-check`, `make pin-order-check` |
