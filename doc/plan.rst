@@ -915,7 +915,7 @@ Measured size
 
 The requirements estimate about 31,000 placed cells. At the smallest
 accepted lane count (two) the block comes to about 35,000 synthesized and
-44,400 routed cells (lp-run8), because the estimate left the arithmetic of the pair
+44,400 routed cells (lp-run8b), because the estimate left the arithmetic of the pair
 former and the lanes, and most of the infrastructure, out. We size the
 design by the measured counts below; ``cells`` in the locked limits is set
 at twice the estimate and is the size check's reference, not the plan.

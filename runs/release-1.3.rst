@@ -359,7 +359,8 @@ lp-run6b-rec) before choosing a fix:
 
 The repair round now lets up to eight pins of one macro that take the same
 value, within 40 um along its pin edge, share the middle group member's tie
-cell (``flow/tie_share.tcl``, after legalization in ``flow/lp_fix.tcl``).
+cell (``flow/tie_share.tcl``, called from ``flow/lp_fix.tcl``; at 13c4005
+after legalization, from 3e99fac on before it).
 A scratch session of that step alone on lp-run6b's database removed 1,649
 cells, routed the 298 changed nets in 3 min 19 s with no router or antenna
 violation, and read 53.96% in the outline check.
@@ -385,8 +386,8 @@ removed the cells after legalizing the new ones, and the filler placement
 that followed worked from the rows as the detailed placer had read them in
 legalization, so the removed cells' sites stayed empty. A scratch count of
 uncovered stretches of the rows found 1,241 on lp-run8 and 15 on lp-run6b,
-whose 15 are rows under the macros. The trial session had legalized nothing and filled
-every gap. The round now shares the tie cells before legalization (commit
+whose 15 are rows under the macros. The trial session had legalized
+nothing and filled every gap. The round now shares the tie cells before legalization (commit
 3e99fac). Setup (+0.413 ns in hi), hold (+0.117 ns), gatesim, lvs and the
 other checks had passed; we stopped the own scripts at the clock report.
 
