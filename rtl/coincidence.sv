@@ -6,6 +6,7 @@ module coincidence
   input  logic          rst_n,
   input  logic          scan_en,
   input  logic          enable,
+  input  logic          timer_hold,       // the neighbours may still be holding this event's hits back
   input  logic [9:0]    window,
   input  logic [7:0]    timeout,
   input  logic [3:0]    hit_head_valid,
@@ -187,7 +188,7 @@ module coincidence
         timer_expired <= timeout <= 8'd1;
       end else if (closing) begin
         event_open    <= 1'b0;
-      end else if (collecting) begin
+      end else if (collecting && !timer_hold) begin
         timer         <= (timer == 8'd0) ? 8'd0 : timer - 8'd1;
         timer_expired <= timer <= 8'd1;
       end

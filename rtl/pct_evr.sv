@@ -163,6 +163,7 @@ module pct_evr #(
   // SWITCH GUARD
 
   logic port_hold;
+  logic timer_hold;
   logic mode_lo;
   logic osc_enabled;
 
@@ -173,6 +174,7 @@ module pct_evr #(
     .enable_ts  (enable_ts),
     .enable_osc (enable_osc),
     .port_hold   (port_hold),
+    .timer_hold  (timer_hold),
     .mode_lo     (mode_lo),
     .osc_enabled (osc_enabled)
   );
@@ -282,6 +284,7 @@ module pct_evr #(
     .rst_n            (core_rst_n),
     .scan_en          (scan_en),
     .enable           (build_enable),
+    .timer_hold       (timer_hold),
     .window           (window),
     .timeout          (timeout),
     .hit_head_valid   (hit_head_valid),

@@ -6,6 +6,7 @@ module switch_guard (
   input  logic enable_ts,
   input  logic enable_osc,
   output logic port_hold,
+  output logic timer_hold,      // port hold, then until the latest end of a neighbour's window
   output logic mode_lo,
   output logic osc_enabled      // CLK_OSC drives CORE, without the settling delay of mode_lo
 );
@@ -70,5 +71,24 @@ module switch_guard (
 
   // Combinational, so the hold is up one cycle sooner ahead of the old clock's last edge.
   assign port_hold = (select_lo != mode_lo) | ~settle_done;
+
+  // NEIGHBOUR WINDOW
+  // A neighbour may switch 16 CLK_OSC cycles after the change and then hold its words back for 32 new
+  // cycles, long after this hold ends. The builder's timeout stays stopped until then, for 63 new
+  // cycles in HI and 47 in LO after the hold, because an event open at the switch may still wait for
+  // those words.
+  logic [5:0] window_count;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_count <= '0;
+    end else if (port_hold) begin
+      window_count <= select_lo ? 6'd47 : 6'd63;
+    end else if (window_count != 6'd0) begin
+      window_count <= window_count - 6'd1;
+    end
+  end
+
+  assign timer_hold = port_hold | (window_count != 6'd0);
 
 endmodule
