@@ -83,7 +83,8 @@ Around a clock switch the neighbours must:
 - complete their own switch within 16 CLK_OSC cycles of the change, also
   with CLK_TS stopped, so that their window covers this block's first
   cycles on the new clock,
-- change ``clk_sel_lo`` at least 64 CLK_OSC cycles apart.
+- change ``clk_sel_lo`` at least 64 CLK_OSC cycles apart, and to LO at
+  least 192 CLK_OSC cycles after the previous change to LO.
 
 The range words may lead their hits by up to 112 ticks. With the builder
 idle, an event takes hits offered up to ``TIMEOUT`` - 4 CORE cycles after
@@ -104,13 +105,13 @@ Resets
      - minimum
      - note
    * - ``rst_n``
-     - CORE and the clock mux
+     - CORE, the clock mux, PCLK
      - 200 ns
      - Stops CORE while asserted. Afterwards software reloads the WEPL
        table, sets ``CTRL.table_loaded`` and ``CTRL.run``, and histories are
        binned once ``STATUS.clear_done`` is set.
    * - ``presetn``
-     - PCLK
+     - PCLK, CORE
      - 160 ns
      - May be asserted alone at any time, also while CORE is stopped. An
        APB access in progress is abandoned, and the registers keep their

@@ -384,8 +384,9 @@ Clock switch
 ------------
 
 - ``clk_sel_lo`` may change at any time, at least 64 CLK_OSC cycles after
-  its previous change. ``STATUS.mode_lo`` follows it when the port hold
-  ends.
+  its previous change, and a change to LO at least 192 CLK_OSC cycles
+  after the previous change to LO. ``STATUS.mode_lo`` follows it when the
+  port hold ends.
 - Each switch completes within 16 CLK_OSC cycles, also when CLK_TS has
   stopped, and CORE shows no high or low phase under 4.5 ns.
 - With both clocks running, ``STATUS.port_hold`` rises at the second or

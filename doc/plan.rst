@@ -544,11 +544,11 @@ the true spread is under 384 + 14 = 398 ticks. The upstream latency of a hit
 (arrival time less timestamp) may differ from that of its range word by at
 most 112 ticks. The timestamps in one compare are then less than 398 + 112 =
 510 ticks apart, and ``d`` has the right sign. This holds for one switch in
-a word's life. Two switches from HI to LO within 384 ticks can take the
-spread past 511, and ``clk_sel_lo`` changes that often are outside
-operation. A word waits for its partner
-for at most 112 ticks plus the builder's backlog, well inside the 320 ticks
-for which it is kept.
+a word's life. Two switches from HI to LO within 384 ticks could take the
+spread past 511, so a change to LO must come at least 192 CLK_OSC cycles
+(384 ticks) after the previous change to LO (interface, Clock switch). A
+word waits for its partner for at most 112 ticks plus the builder's backlog,
+well inside the 320 ticks for which it is kept.
 
 After CLK_TS has stopped with HI selected, words queued before the stop are
 older than the timer shows. The run is restarted with ``rst_n`` after such a
@@ -1610,10 +1610,7 @@ Release 1.2: power
 
 Release 1.2 is 1.1's function at lower power. Ports, pins, pin order, the
 outline and the macro places stay as released, so the block drops in where
-1.1 sits. ``rtl/`` and ``tb/`` hold 1.2's sources, the testbench is 1.1's
-and is locked, and 1.1's and 1.0.1's sources are made from them
-(``make released-source``). ``ID`` still reads 0x50C7_E011, because the
-locked testbench checks that value in every run.
+1.1 sits.
 
 Release 1.1 draws 41.8 mW on the workload at the typical corner in hi
 (cc-run4, ``runs/power.rst``). The clock network takes 19.3 mW, and the
