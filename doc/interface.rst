@@ -398,6 +398,11 @@ Clock switch
   from the second CORE edge after ``clk_sel_lo`` changes at the pin until 32
   cycles of the new clock after their own switch. Every word offered after
   that is taken.
+- The timeout of an open event does not run from the rise of
+  ``STATUS.port_hold`` until the 74th edge of the new source in HI and the
+  58th in LO, which is after the latest end of any neighbour's window.
+  Words are taken meanwhile, so an event open at a switch completes when
+  its last hit comes right after a late neighbour's window.
 - An APB access during a switch waits and completes normally. Only a dead
   CLK_TS with HI selected makes it time out.
 
@@ -614,10 +619,11 @@ Every register lives in the CORE domain and is reset by ``rst_n``.
      - 32
      - [7:0] event timeout, in CORE cycles. 0 acts as 1. With the builder
        idle, an event takes hits offered up to ``TIMEOUT`` - 4 CORE cycles
-       after its range word, so ``TIMEOUT`` must be at least the largest
-       lead of a range word over its hits, in CORE cycles, plus 4 (116 in
-       HI and 60 in LO for 112 ticks). The reset value covers 28 ticks in
-       HI and 56 in LO.
+       after its range word, not counting the cycles around a clock switch
+       in which its timeout is stopped (Clock switch), so ``TIMEOUT`` must
+       be at least the largest lead of a range word over its hits, in CORE
+       cycles, plus 4 (116 in HI and 60 in LO for 112 ticks). The reset
+       value covers 28 ticks in HI and 56 in LO.
    * - 0x010
      - ``CUT``
      - RW

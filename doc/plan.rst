@@ -219,6 +219,22 @@ be at most 15 cycles, and 8 leaves 7 cycles of margin. The times are
 derived from the RTL, and the switch simulation checks the first word taken
 against the window end in every switch with both clocks running.
 
+A neighbour's window can also end long after the hold. A neighbour may
+complete its switch 16 CLK_OSC cycles after the change and then keep its
+valids low for 32 new cycles, so the last hits of an event that is open at
+the switch can come 640 ns (LO to HI) or 960 ns (HI to LO) after the change.
+That wait is no part of the lead that ``TIMEOUT`` covers, so the event's
+timeout must not run in it:
+
+- ``timer_hold`` is high with ``port_hold`` and for 63 new cycles in HI (47
+  in LO) after it falls. The open event's timer counts only while
+  ``timer_hold`` is low, so it counts again from the 74th edge of the new
+  source in HI and from the 58th in LO. Words are taken as usual meanwhile.
+- ``port_hold`` falls at the 10th edge of the new source, and this block's
+  own switch comes after the change, so the latest end of a neighbour's
+  window is at most 16 CLK_OSC cycles plus 22 new cycles after the fall.
+  That is 54 cycles in HI and 38 in LO, inside the 63 and 47 kept.
+
 With a dead CLK_TS the hold cannot start before the switch, because CORE has
 no edges, and it does not need to. No block that muxes CLK_TS has a clock
 until its own switch completes, within 16 CLK_OSC cycles of the select
@@ -588,9 +604,12 @@ overflow, an aged word, an incomplete event or a complete event.
 The builder is enabled by ``CTRL.run``, ``STATUS.table_loaded`` and
 ``STATUS.clear_done`` all high and ``port_hold`` low. While it is disabled it
 pops nothing, and an open event is held with its timeout stopped until the
-builder is enabled again. ``STATUS.pipeline_idle`` therefore stays low while
-an event is held open, and software waits for it with ``CTRL.run`` set and
-the traffic stopped, so that the last event closes on its timeout.
+builder is enabled again. After a clock switch the timeout stays stopped
+while ``timer_hold`` is high (Port hold around a switch), so that an event
+open at the switch still takes the hits that the neighbours hold back.
+``STATUS.pipeline_idle`` stays low while an event is held open, and software
+waits for it with ``CTRL.run`` set and the traffic stopped, so that the last
+event closes on its timeout.
 
 Flow control is by credits. The builder holds 8 credits, uses one for each
 complete event and gets one back when that history leaves the binner's input
