@@ -3819,6 +3819,94 @@ module pct_evr_tb;
     case_end();
   endtask
 
+  // EVENT OPEN AT A SWITCH
+  function automatic logic [11:0] open_event_energy(input int index);
+    return 12'(1200 + 40 * index);
+  endfunction
+
+  // The range word and the hits of planes 0 to 2 are taken at the last edge of the old clock before clk_sel_lo
+  // changes, offset ns after an old edge. The neighbour of plane 3 completes its switch 16 CLK_OSC cycles after the
+  // change, the latest the integration notes allow, keeps its valid low for 32 cycles of the new clock and offers the
+  // plane-3 hit at the next edge, 640 ns (LO to HI) or 960 ns (HI to LO) after the change. The timeout of 32 cycles
+  // must not run out on the event in the meantime.
+  task automatic open_event_trial(input bit to_lo, input real offset, input int index);
+    real        old_period;
+    real        new_period;
+    real        change;
+    real        resume;
+    real        taken;
+    logic [9:0] stamp;
+    string      label;
+    old_period = to_lo ? 2.0 * TS_HALF : 2.0 * OSC_HALF;
+    new_period = to_lo ? 2.0 * OSC_HALF : 2.0 * TS_HALF;
+    label = $sformatf("%s, select %0.1f ns after an old clock edge", to_lo ? "HI to LO" : "LO to HI", offset);
+    while ($realtime - switch_time < 64.0 * 2.0 * OSC_HALF + 20.0) #(5.0);
+
+    // Queued just after an old edge, so that they are taken at the next one, the last before the change
+    if (to_lo) @(ts_strobe);
+    else @(osc_strobe);
+    #(LEAD + 0.5);
+    stamp = 10'(tick_now());
+    range_queue.push_back({stamp, 3'(index), open_event_energy(index)});
+    for (int plane = 0; plane < 3; plane++) hit_queue[plane].push_back({stamp, 11'(300 + 20 * plane), 11'(400 + 10 * index)});
+    #(old_period + offset - 0.5);
+    clk_sel_lo = to_lo;
+    change = $realtime;
+    switch_time = change;
+    ready_forced_low = 1'b1;
+
+    // Late neighbour of plane 3
+    resume = change + 16.0 * 2.0 * OSC_HALF + 32.0 * new_period;
+    fork
+      begin
+        #(16.0 * 2.0 * OSC_HALF);
+        core_lo = to_lo;
+      end
+      begin
+        do begin
+          if (to_lo) @(osc_strobe);
+          else @(ts_strobe);
+        end while ($realtime + LEAD + new_period < resume);
+        #(LEAD + 0.5);
+        hit_queue[3].push_back({stamp, 11'd360, 11'(400 + 10 * index)});
+        taken = $realtime - 0.5 + new_period;
+      end
+    join
+    wait_ports_empty();
+    ready_forced_low = 1'b0;
+    note($sformatf("%s: plane-3 hit offered at the edge %0.1f ns after the change", label, taken - change));
+
+    // Past the 396 ticks within which the age bound drops a hit that no event took, so that a lost hit counts in
+    // its own trial
+    #(taken + 4000.0 - $realtime);
+    bump(EVENTS);
+    bump(HISTORIES);
+    expect_counts(label, WORD_COUNTERS | ((1 << 4) - 1) << AGED0);
+  endtask
+
+  // Four select phases in each direction, alternately
+  task automatic case_open_event();
+    logic [9:0] address;
+    case_start("repairs: event open at a switch", 1'b0);
+    write_checked(ADDRESS_WINDOW, 32'd4, 32'h0000_03FF);
+    write_checked(ADDRESS_TIMEOUT, 32'd32, 32'h0000_00FF);
+
+    // Only the eight table words that the events look up are written, because a full load takes about 0.4 ms
+    $readmemh({CASES, "table.hex"}, table_words);
+    for (int i = 0; i < 8; i++) begin
+      address = 10'(128 * i + int'(open_event_energy(i) >> 5));
+      register_write(ADDRESS_TABLE_ADDR, 32'(address));
+      register_write(ADDRESS_TABLE_DATA, table_words[address]);
+    end
+    set_control(1'b1, 1'b1);
+
+    for (int i = 0; i < 4; i++) begin
+      open_event_trial(1'b1, (0.1 + 0.25 * real'(i)) * 2.0 * TS_HALF, 2 * i);
+      open_event_trial(1'b0, (0.1 + 0.25 * real'(i)) * 2.0 * OSC_HALF, 2 * i + 1);
+    end
+    case_end();
+  endtask
+
   task automatic test_repairs();
     if (case_selected("hold")) case_hold_window();
     if (case_selected("aged_event")) case_aged_event();
@@ -3826,6 +3914,7 @@ module pct_evr_tb;
     if (case_selected("reset_write")) case_reset_write();
     if (case_selected("switch_age")) case_switch_age();
     if (case_selected("first_words")) case_first_words();
+    if (case_selected("open_event")) case_open_event();
   endtask
 
   // RUN SELECTION
@@ -3846,7 +3935,7 @@ module pct_evr_tb;
       fail({"unknown test to follow ", next_test});
       finish_run();
     end
-    if (!(repair_case inside {"", "hold", "aged_event", "depth", "reset_write", "switch_age", "first_words"})) begin
+    if (!(repair_case inside {"", "hold", "aged_event", "depth", "reset_write", "switch_age", "first_words", "open_event"})) begin
       fail({"unknown case ", repair_case});
       finish_run();
     end
