@@ -552,3 +552,88 @@ then checked against the RTL.
      - Updated.
      - none
      - fixed in the plan
+
+Open events at a switch, release 1.4
+------------------------------------
+
+Release 1.4 stops the builder's timeout around a clock switch until the
+latest end of a neighbour's window (``timer_hold``), and the spacing of
+``clk_sel_lo`` changes was restated. The changed sections (Port hold around
+a switch, Coincidence builder, Age bound, and the interface's Clock switch)
+were reviewed by reading only, without the RTL or the testbench. The review
+worked switches in both directions, changes as close as the interface
+allowed, the forced switch, ``rst_n`` at a switch, events that open during
+``timer_hold`` or had nearly timed out, ``TIMEOUT`` 0, 1, 32 and 255, and
+the age of a held event's word, and recomputed the window ends, the cycle
+counts and the compare budget.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 18 6
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - N1
+     - Changes of ``clk_sel_lo`` to LO 192 CLK_OSC cycles apart, or a
+       switch to LO and one back to HI 64 cycles later, inside one range
+       word's life: each stop adds missed ticks (14 and 9), and the spread
+       of one compare reaches 519 ticks or more, past 511.
+     - medium
+     - Every change at least 256 CLK_OSC cycles after the previous one, so
+       no word's life spans two stops; the switch to HI is budgeted in the
+       plan.
+     - none (a rule for the neighbours and software)
+     - fixed in the plan
+   * - N2
+     - A late neighbour holds a range word back for about 94 ticks at a
+       switch; with a hit whose latency is 112 ticks shorter arriving 310
+       ticks later, the compare reads 516 ticks as -508 and pops the hit as
+       a stray.
+     - medium
+     - None in this release. The age bound does not count the time a
+       neighbour holds a word back; a shorter bound (marks every 32 ticks)
+       or a latency limit that includes the hold-back would close it.
+     - none
+     - open
+   * - N3
+     - The derivation of the stop gave 22 new cycles from the fall of
+       ``port_hold`` to the latest end of a window; with only the stated
+       premises it is 23 (55 in HI, 39 in LO).
+     - low
+     - Restated as 23, and the margin to 63 and 47 named.
+     - testbench ``repairs`` run, case ``open_event``
+     - fixed in the plan
+   * - N4
+     - After a forced switch ``port_hold`` can fall an edge or two later,
+       so the interface's 74th and 58th edges do not hold there.
+     - low
+     - The interface gives the stop from the fall of ``STATUS.port_hold``
+       and the edges for both clocks running.
+     - none (the run is restarted with ``rst_n``)
+     - fixed in the plan
+   * - N5
+     - The interface's row for ``CTRL.run`` cleared and the integration
+       notes' ``TIMEOUT`` paragraph left out the stop at a switch.
+     - low
+     - Both name it.
+     - none
+     - fixed in the plan
+   * - N6
+     - ``TIMEOUT`` set to 60 for LO, then a switch to HI under traffic:
+       events opened in HI close after 56 ticks, short of the 112-tick lead.
+     - low
+     - The interface says that a run switching under traffic needs the HI
+       value.
+     - none
+     - fixed in the plan
+   * - N7
+     - No test checked that an event open at a switch still completes, or
+       when its timeout runs again.
+     - low
+     - A testbench case.
+     - testbench ``repairs`` run, case ``open_event``
+     - fixed

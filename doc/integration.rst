@@ -83,15 +83,13 @@ Around a clock switch the neighbours must:
 - complete their own switch within 16 CLK_OSC cycles of the change, also
   with CLK_TS stopped, so that their window covers this block's first
   cycles on the new clock,
-- change ``clk_sel_lo`` at least 64 CLK_OSC cycles apart, and to LO at
-  least 192 CLK_OSC cycles after the previous change to LO.
+- change ``clk_sel_lo`` at least 256 CLK_OSC cycles apart.
 
-The range words may lead their hits by up to 112 ticks. With the builder
-idle, an event takes hits offered up to ``TIMEOUT`` - 4 CORE cycles after
-its range word, so software must set ``TIMEOUT`` to at least the largest
-lead of a range word over its hits, in CORE cycles, plus 4 (116 in HI and 60
-in LO for 112 ticks). The reset value of 32 covers 28 ticks in HI and 56 in
-LO.
+The range words may lead their hits by up to 112 ticks. Software sets
+``TIMEOUT`` from that lead as the interface's register table gives (116 CORE
+cycles in HI and 60 in LO for 112 ticks, and the HI value for a run that
+switches under traffic). The cycles around a clock switch in which the
+neighbours hold words back do not count against it.
 
 Resets
 ------

@@ -383,10 +383,9 @@ to pin. Data pass whether valid is high or not, and there is no handshake.
 Clock switch
 ------------
 
-- ``clk_sel_lo`` may change at any time, at least 64 CLK_OSC cycles after
-  its previous change, and a change to LO at least 192 CLK_OSC cycles
-  after the previous change to LO. ``STATUS.mode_lo`` follows it when the
-  port hold ends.
+- ``clk_sel_lo`` may change at any time, at least 256 CLK_OSC cycles after
+  its previous change. ``STATUS.mode_lo`` follows it when the port hold
+  ends.
 - Each switch completes within 16 CLK_OSC cycles, also when CLK_TS has
   stopped, and CORE shows no high or low phase under 4.5 ns.
 - With both clocks running, ``STATUS.port_hold`` rises at the second or
@@ -399,10 +398,12 @@ Clock switch
   cycles of the new clock after their own switch. Every word offered after
   that is taken.
 - The timeout of an open event does not run from the rise of
-  ``STATUS.port_hold`` until the 74th edge of the new source in HI and the
-  58th in LO, which is after the latest end of any neighbour's window.
-  Words are taken meanwhile, so an event open at a switch completes when
-  its last hit comes right after a late neighbour's window.
+  ``STATUS.port_hold`` until 63 cycles of the new clock in HI (47 in LO)
+  after it falls. With both clocks running it runs again from the 74th
+  edge of the new source in HI and the 58th in LO, after the latest end of
+  any neighbour's window. Words are taken meanwhile, so an event open at a
+  switch completes when its last hit comes right after a late neighbour's
+  window.
 - An APB access during a switch waits and completes normally. Only a dead
   CLK_TS with HI selected makes it time out.
 
@@ -549,7 +550,8 @@ Where requests meet
        no traffic arrives.
    * - ``CTRL.run`` or ``CTRL.table_loaded`` cleared during an event
      - The builder pops nothing more, and the open event is held, with its
-       timeout stopped, until both bits are set again.
+       timeout stopped, until both bits are set again (and, around a clock
+       switch, until the timeout runs again as under Clock switch).
        ``STATUS.pipeline_idle`` stays low meanwhile. Histories already past
        the builder are binned or rejected as usual.
    * - APB access outstanding when ``presetn`` is asserted, with CORE
@@ -622,8 +624,9 @@ Every register lives in the CORE domain and is reset by ``rst_n``.
        after its range word, not counting the cycles around a clock switch
        in which its timeout is stopped (Clock switch), so ``TIMEOUT`` must
        be at least the largest lead of a range word over its hits, in CORE
-       cycles, plus 4 (116 in HI and 60 in LO for 112 ticks). The reset
-       value covers 28 ticks in HI and 56 in LO.
+       cycles, plus 4 (116 in HI and 60 in LO for 112 ticks). A run that
+       switches between HI and LO under traffic needs the HI value. The
+       reset value covers 28 ticks in HI and 56 in LO.
    * - 0x010
      - ``CUT``
      - RW

@@ -164,8 +164,9 @@ synchronizers resolve one cycle late, within the 16 allowed. With both clocks
 running a switch stops CORE for at most 110 ns, from the last old edge at
 50 ns to a first new edge at 160 ns when CLK_OSC resolves one cycle late.
 
-``clk_sel_lo`` must stay stable for at least 64 CLK_OSC cycles after each
-change, which covers the switch and the port hold that follows it.
+``clk_sel_lo`` must stay stable for at least 256 CLK_OSC cycles after each
+change. The switch and the port hold that follows it take less than 64,
+and the age bound needs the rest (Age bound).
 
 Port hold around a switch
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -231,9 +232,13 @@ timeout must not run in it:
   ``timer_hold`` is low, so it counts again from the 74th edge of the new
   source in HI and from the 58th in LO. Words are taken as usual meanwhile.
 - ``port_hold`` falls at the 10th edge of the new source, and this block's
-  own switch comes after the change, so the latest end of a neighbour's
-  window is at most 16 CLK_OSC cycles plus 22 new cycles after the fall.
-  That is 54 cycles in HI and 38 in LO, inside the 63 and 47 kept.
+  first new edge comes after the change, so the latest end of a
+  neighbour's window is at most 16 CLK_OSC cycles plus 23 new cycles after
+  the fall. That is 55 cycles in HI and 39 in LO. The 8 cycles left of the
+  63 and 47 kept cover the 4 cycles from a word at the pin to its pop.
+- After a forced switch (CLK_TS stopped with HI selected) ``port_hold`` may
+  fall an edge or two later, and ``timer_hold`` follows it by the same 47
+  cycles. The run is restarted with ``rst_n`` after such a switch anyway.
 
 With a dead CLK_TS the hold cannot start before the switch, because CORE has
 no edges, and it does not need to. No block that muxes CLK_TS has a clock
@@ -551,20 +556,28 @@ holds.
   words.
 
 A word that reaches the builder was written after that mark, so it is less
-than 6 x 64 = 384 ticks old, and no word is dropped before it is 320 ticks
-old. Two words in the FIFOs were therefore written less than 384 ticks
-apart, as the timer counts. At a switch with both clocks running the timer
-misses the time in which CORE stops (at most 110 ns, 11 ticks) and counts up
-to 3 LO cycles as HI ticks while the enables are synchronized (3 ticks), so
-the true spread is under 384 + 14 = 398 ticks. The upstream latency of a hit
-(arrival time less timestamp) may differ from that of its range word by at
-most 112 ticks. The timestamps in one compare are then less than 398 + 112 =
-510 ticks apart, and ``d`` has the right sign. This holds for one switch in
-a word's life. Two switches from HI to LO within 384 ticks could take the
-spread past 511, so a change to LO must come at least 192 CLK_OSC cycles
-(384 ticks) after the previous change to LO (interface, Clock switch). A
-word waits for its partner for at most 112 ticks plus the builder's backlog,
-well inside the 320 ticks for which it is kept.
+than 6 x 64 = 384 ticks old as the timer counts, and no word is dropped
+before the timer has counted 320 ticks of its age. Two words in the FIFOs
+were therefore written less than 384 counted ticks apart. At a switch to LO
+with both clocks running the timer misses the time in which CORE stops (at
+most 110 ns, 11 ticks) and counts up to 3 LO cycles as HI ticks while the
+enables are synchronized (3 ticks), so the true spread is under 384 + 14 =
+398 ticks. A switch to HI misses at most 11 ticks and counts 2 or 3 HI
+cycles as LO ticks, so it misses at most 9 and may count 3 ticks ahead (a
+word may then be dropped 317 true ticks after it arrived). The upstream
+latency of a hit (arrival time less timestamp) may differ from that of its
+range word by at most 112 ticks. The timestamps in one compare are then less
+than 398 + 112 = 510 ticks apart, and ``d`` has the right sign.
+
+This holds for one switch in a word's life. Two switches, in either
+direction, add up to 28 ticks and can take the spread past 511. Every change
+of ``clk_sel_lo`` must therefore come at least 256 CLK_OSC cycles (512 ticks)
+after the previous one (interface, Clock switch). A word's life is under
+384 + 28 = 412 ticks even across two stops, and each stop lies between 50
+and 190 ns after its change, so two stops in one life would need changes
+less than 426 ticks apart. A word waits for its partner for at most 112
+ticks plus the builder's backlog, well inside the 317 ticks for which it is
+kept.
 
 After CLK_TS has stopped with HI selected, words queued before the stop are
 older than the timer shows. The run is restarted with ``rst_n`` after such a
