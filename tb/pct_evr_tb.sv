@@ -3884,7 +3884,108 @@ module pct_evr_tb;
     expect_counts(label, WORD_COUNTERS | ((1 << 4) - 1) << AGED0);
   endtask
 
-  // Four select phases in each direction, alternately
+  // Edge n of the new source is the nth rising edge of the new pad clock to reach CORE. The bench finds edge 11,
+  // the first at which words are taken, from a burst on plane 0 that starts inside the port hold, and counts the
+  // other edges from it in whole new periods. The count is known only after the trial, so the plane-3 hit is placed
+  // from the first edge of the neighbour built like this block.
+  localparam int TRIAL_TIMEOUT  = 8;            // TIMEOUT for the restart trials
+  localparam int RESTART_MARGIN = 1;            // edges between the plane-3 hit and the band the text leaves open
+
+  // The timeout runs from the range word to the rise of the port hold, 2 or 3 cycles, and again from the restart
+  // edge S, with the cycle into S counted or not. The last hit taken is therefore offered between S + TIMEOUT - 8
+  // and S + TIMEOUT - 6, and a hit in that band may go either way.
+  task automatic restart_trial(input bit to_lo, input real offset, input int index, input bit late);
+    real        old_period;
+    real        new_period;
+    real        change;
+    real        burst_start;
+    real        first_edge;
+    real        target;
+    real        eleventh;
+    int         restart;
+    int         offered_edge;
+    int         burst_words;
+    int         aged_burst;
+    int         taken;
+    int         planned_edge;
+    logic [9:0] stamp;
+    string      label;
+    old_period = to_lo ? 2.0 * TS_HALF : 2.0 * OSC_HALF;
+    new_period = to_lo ? 2.0 * OSC_HALF : 2.0 * TS_HALF;
+    restart = to_lo ? 58 : 74;
+    planned_edge = late ? restart + TRIAL_TIMEOUT - 5 + RESTART_MARGIN : restart + TRIAL_TIMEOUT - 8 - RESTART_MARGIN;
+    label = $sformatf("%s, TIMEOUT %0d, select %0.1f ns after an old clock edge", to_lo ? "HI to LO" : "LO to HI",
+                      TRIAL_TIMEOUT, offset);
+    while ($realtime - switch_time < 64.0 * 2.0 * OSC_HALF + 20.0) #(5.0);
+
+    // Range word and planes 0 to 2 at the last old edge before the change
+    if (to_lo) @(ts_strobe);
+    else @(osc_strobe);
+    #(LEAD + 0.5);
+    stamp = 10'(tick_now());
+    range_queue.push_back({stamp, 3'(index), open_event_energy(index)});
+    for (int plane = 0; plane < 3; plane++) hit_queue[plane].push_back({stamp, 11'(300 + 20 * plane), 11'(400 + 10 * index)});
+    #(old_period + offset - 0.5);
+    clk_sel_lo = to_lo;
+    change = $realtime;
+    switch_time = change;
+    ready_forced_low = 1'b1;
+
+    // Plane-0 burst, later than the window so that the builder leaves it to the age bound. The port driver moves to
+    // the new pad clock after the third old edge, when the hold is up, and the burst runs to 2 edges past the
+    // latest edge 11 that a switch within 16 CLK_OSC cycles allows.
+    repeat (3) begin
+      if (to_lo) @(ts_strobe);
+      else @(osc_strobe);
+    end
+    #(LEAD + SETTLE + 0.5);
+    core_lo = to_lo;
+    @(core_strobe);
+    burst_start = $realtime + LEAD + new_period;
+    burst_words = $rtoi($ceil((change + 32.0 * OSC_HALF + 12.0 * new_period - burst_start) / new_period)) + 1;
+    for (int i = 0; i < burst_words; i++) hit_queue[0].push_back({10'(stamp + 10'd100), 11'(i), 11'd0});
+
+    // Plane-3 hit
+    if (to_lo) @(posedge neighbour_enable_osc);
+    else @(posedge neighbour_enable_ts);
+    if (to_lo) @(posedge clk_osc);
+    else @(posedge clk_ts);
+    first_edge = $realtime;
+    target = first_edge + real'(planned_edge - 1) * new_period;
+    #(target - new_period + 0.5 - $realtime);
+    hit_queue[3].push_back({stamp, 11'd360, 11'(400 + 10 * index)});
+    wait_ports_empty();
+    ready_forced_low = 1'b0;
+
+    // Past the age bound of the last burst word
+    #(target + 4000.0 - $realtime);
+    read_counter(AGED0, aged_burst);
+    taken = aged_burst - expected_counter[AGED0];
+    expected_counter[AGED0] = aged_burst;
+    if (taken <= 0 || taken >= burst_words) begin
+      case_miss($sformatf("%s: %0d of the %0d burst words taken, so edge 11 was not found", label, taken, burst_words));
+      return;
+    end
+    eleventh = burst_start + real'(burst_words - taken) * new_period;
+    offered_edge = 11 + $rtoi((target - eleventh) / new_period + 0.5);
+    note($sformatf("%s: edge 11 at %0.1f ns after the change (%0.1f by the neighbour model), plane-3 hit at edge %0d",
+                   label, eleventh - change, first_edge + 10.0 * new_period - change, offered_edge));
+
+    if (offered_edge <= restart + TRIAL_TIMEOUT - 8) begin
+      bump(EVENTS);
+      bump(HISTORIES);
+    end else if (offered_edge >= restart + TRIAL_TIMEOUT - 5) begin
+      // The late hit finds no open event and is left to the age bound
+      bump(INCOMPLETE);
+      bump(AGED0 + 3);
+    end else begin
+      case_miss($sformatf("%s: plane-3 hit at edge %0d, inside the band from %0d to %0d where either outcome is allowed",
+                          label, offered_edge, restart + TRIAL_TIMEOUT - 7, restart + TRIAL_TIMEOUT - 6));
+    end
+    expect_counts(label, WORD_COUNTERS | ((1 << 3) - 1) << (AGED0 + 1));
+  endtask
+
+  // Four select phases in each direction, alternately, then the restart trials
   task automatic case_open_event();
     logic [9:0] address;
     case_start("repairs: event open at a switch", 1'b0);
@@ -3903,6 +4004,15 @@ module pct_evr_tb;
     for (int i = 0; i < 4; i++) begin
       open_event_trial(1'b1, (0.1 + 0.25 * real'(i)) * 2.0 * TS_HALF, 2 * i);
       open_event_trial(1'b0, (0.1 + 0.25 * real'(i)) * 2.0 * OSC_HALF, 2 * i + 1);
+    end
+
+    // Restart of the timeout, at 0.2 and 0.7 of the old period
+    write_checked(ADDRESS_TIMEOUT, 32'(TRIAL_TIMEOUT), 32'h0000_00FF);
+    for (int i = 0; i < 2; i++) begin
+      for (int late = 0; late < 2; late++) begin
+        restart_trial(1'b1, (0.2 + 0.5 * real'(i)) * 2.0 * TS_HALF, 4 * i + 2 * late, late);
+        restart_trial(1'b0, (0.2 + 0.5 * real'(i)) * 2.0 * OSC_HALF, 4 * i + 2 * late + 1, late);
+      end
     end
     case_end();
   endtask
