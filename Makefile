@@ -161,15 +161,18 @@ final: $(STAGE)final.done
 # extracts at the slow corner, flow/eco.tcl repairs ports, clock fanout, slew, capacitance
 # and hold in hi; flow/eco_route.tcl repairs hold in shift and routes the changed
 # nets again. In lp, flow/lp_extract.tcl and flow/lp_fix.tcl then make a setup and hold
-# repair round against the repaired database's own extraction. Then the variant's final
-# reports and GDS. The settings go into the stage's hash with its scripts.
+# repair round against the repaired database's own extraction, ahead of which
+# flow/lp_hold_slack.tcl writes the hold slack of every delay cell in lo and in shift for
+# the round's trim of hold cells. Then the variant's final reports and GDS. The settings go into the stage's hash with its scripts.
 ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/pct_evr/$(ECO_VARIANT)
 ECO_SETTINGS = ECO_INPUT=$(FLOW_VARIANT) ECO_RC_SCALE=1.12 ECO_HOLD_MARGIN=0.1 LP_FIX_HOLD_MARGIN=0.15 \
-  LP_FIX_PAD_SWAPS=u_ts_root_scan_pad_4:sg13g2_buf_4 \
+  LP_FIX_PAD_SWAPS=u_ts_root_scan_pad_4:sg13g2_buf_4 LP_FIX_TRIM_MARGIN=0.3 \
+  LP_FIX_CLOCK_TARGET=2.05 LP_FIX_CLOCK_LIMIT=2.45 \
   ECO_SHIFT_SDC=$(PROJECT)/constraints/pct_evr_shift.sdc
 ECO_SCRIPTS = flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_common.tcl flow/eco_rework.tcl \
   flow/repair_common.tcl flow/cut_resistances.tcl flow/routing.tcl constraints/pct_evr_shift.sdc \
-  $(if $(LP),flow/lp_extract.tcl flow/lp_fix.tcl flow/tie_share.tcl)
+  $(if $(LP),flow/lp_extract.tcl flow/lp_fix.tcl flow/tie_share.tcl flow/lp_hold_slack.tcl flow/hold_trim.tcl \
+  flow/clock_pad.tcl constraints/pct_evr_lo.sdc)
 
 $(STAGE)eco.sum: $(STAGE)final.done FORCE
 	@$(call update_sum_with,$(STAGE)route.sum $(ECO_SCRIPTS),$(ECO_SETTINGS))
@@ -180,6 +183,9 @@ $(STAGE)eco.done: $(STAGE)eco.sum
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) RUN_LOG_NAME_STEM=6_0_eco $(ECO_SETTINGS) run RUN_SCRIPT=$(PROJECT)/flow/eco.tcl
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) RUN_LOG_NAME_STEM=6_0_eco_route $(ECO_SETTINGS) run RUN_SCRIPT=$(PROJECT)/flow/eco_route.tcl
 	$(if $(LP),$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) RUN_LOG_NAME_STEM=6_0_lp_extract $(ECO_SETTINGS) run RUN_SCRIPT=$(PROJECT)/flow/lp_extract.tcl)
+	$(if $(LP),$(foreach mode,lo shift,$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) RUN_LOG_NAME_STEM=6_0_lp_hold_slack_$(mode) $(ECO_SETTINGS) \
+	  HOLD_SLACK_SDC=$(PROJECT)/constraints/pct_evr_$(mode).sdc HOLD_SLACK_FILE=$(ECO_RESULTS)/hold_slack_$(mode).txt \
+	  run RUN_SCRIPT=$(PROJECT)/flow/lp_hold_slack.tcl;))
 	$(if $(LP),$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) RUN_LOG_NAME_STEM=6_0_lp_fix $(ECO_SETTINGS) run RUN_SCRIPT=$(PROJECT)/flow/lp_fix.tcl)
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_final.sdc do-6_report do-gds
 	touch $@

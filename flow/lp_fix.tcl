@@ -12,6 +12,8 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source [file join [file dirname [info script]] eco_common.tcl]
 source [file join [file dirname [info script]] eco_rework.tcl]
 source [file join [file dirname [info script]] tie_share.tcl]
+source [file join [file dirname [info script]] hold_trim.tcl]
+source [file join [file dirname [info script]] clock_pad.tcl]
 
 read_db $::env(RESULTS_DIR)/6_1_fill.odb
 set ::clock_tree_built 1
@@ -62,6 +64,18 @@ global_route -start_incremental
 # the extracted ones. An ECO round on extracted wires read within 50 ps of sign-off's
 # slack on 1.1, so a tenth of a nanosecond of setup margin is kept.
 est::set_parasitics_src placement
+
+# The outline check read 53.98% on lp-run10, 0.02 points inside its band, so hold cells
+# with slack to spare in every mode go first (flow/hold_trim.tcl).
+set slack_files [list $::env(RESULTS_DIR)/hold_slack_lo.txt $::env(RESULTS_DIR)/hold_slack_shift.txt]
+puts "lp: [trim_hold_cells $::env(LP_FIX_TRIM_MARGIN) $slack_files] hold cells removed"
+
+# CORE's skew read 0.692 ns in hi and lo and 0.712 ns in shift on lp-run10 against 0.6.
+# The early branches are padded ahead of the timing repair, which then mends what the
+# later clock costs (flow/clock_pad.tcl).
+puts "lp: [pad_early_clocks $::env(LP_FIX_CLOCK_TARGET) $::env(LP_FIX_CLOCK_LIMIT) sg13g2_buf_2] clock pad buffers"
+eco_report "after hold trim and clock pads"
+
 repair_timing -setup -setup_margin 0.1 -skip_pin_swap -skip_gate_cloning -verbose
 
 # Hold at the fast corner read 0.057 ns lower in sign-off than here on lp-run4 (+0.043
