@@ -57,6 +57,12 @@ proc trim_hold_cells {margin files} {
     foreach cell [concat [logic_cone $inst input] [logic_cone $inst output]] {
       dict set taken $cell 1
     }
+
+    # Both nets lose their wires and are routed again.
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
     remove_buffers [get_cells $name]
     incr removed
   }

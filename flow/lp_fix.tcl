@@ -54,19 +54,15 @@ foreach swap [split $::env(LP_FIX_PAD_SWAPS) " "] {
   $inst swapMaster [[ord::get_db] findMaster $master]
 }
 
-# The global router follows the changes, as an ECO round wants it (without it a resize
-# stopped in the router's net callback on 1.1's ECO).
-eco_routing_setup
-limit_top_metal
-global_route -start_incremental
-
-# Nets that the repair changes get parasitics estimated from placement; the others keep
+# Nets that the round changes get parasitics estimated from placement; the others keep
 # the extracted ones. An ECO round on extracted wires read within 50 ps of sign-off's
 # slack on 1.1, so a tenth of a nanosecond of setup margin is kept.
 est::set_parasitics_src placement
 
 # The outline check read 53.98% on lp-run10, 0.02 points inside its band, so hold cells
-# with slack to spare in every mode go first (flow/hold_trim.tcl).
+# with slack to spare in every mode go first (flow/hold_trim.tcl). Like the clock pads
+# below, this comes before the global router starts to follow the changes, because the
+# router cannot follow a merge of two routed nets (GRT-0703).
 set slack_files [list $::env(RESULTS_DIR)/hold_slack_lo.txt $::env(RESULTS_DIR)/hold_slack_shift.txt]
 puts "lp: [trim_hold_cells $::env(LP_FIX_TRIM_MARGIN) $slack_files] hold cells removed"
 
@@ -75,6 +71,12 @@ puts "lp: [trim_hold_cells $::env(LP_FIX_TRIM_MARGIN) $slack_files] hold cells r
 # later clock costs (flow/clock_pad.tcl).
 puts "lp: [pad_early_clocks $::env(LP_FIX_CLOCK_TARGET) $::env(LP_FIX_CLOCK_LIMIT) sg13g2_buf_2] clock pad buffers"
 eco_report "after hold trim and clock pads"
+
+# The global router follows the changes, as an ECO round wants it (without it a resize
+# stopped in the router's net callback on 1.1's ECO).
+eco_routing_setup
+limit_top_metal
+global_route -start_incremental
 
 repair_timing -setup -setup_margin 0.1 -skip_pin_swap -skip_gate_cloning -verbose
 
