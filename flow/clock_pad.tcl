@@ -23,7 +23,6 @@ proc pad_early_clocks {target limit master} {
       set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] "[$driver getName]_pad_$round"]
       $buffer setLocation {*}[$driver getLocation]
       $buffer setPlacementStatus PLACED
-      if {[$old getWire] ne "NULL"} { odb::dbWire_destroy [$old getWire] }
       set untouched [$old isDoNotTouch]
       $old setDoNotTouch 0
       $input disconnect

@@ -60,23 +60,24 @@ foreach swap [split $::env(LP_FIX_PAD_SWAPS) " "] {
 est::set_parasitics_src placement
 
 # The outline check read 53.98% on lp-run10, 0.02 points inside its band, so hold cells
-# with slack to spare in every mode go first (flow/hold_trim.tcl). Like the clock pads
-# below, this comes before the global router starts to follow the changes, because the
-# router cannot follow a merge of two routed nets (GRT-0703).
+# with slack to spare in every mode go first (flow/hold_trim.tcl). This comes before the
+# global router starts to follow the changes, because the router cannot follow a merge
+# of two routed nets (GRT-0703).
 set slack_files [list $::env(RESULTS_DIR)/hold_slack_lo.txt $::env(RESULTS_DIR)/hold_slack_shift.txt]
 puts "lp: [trim_hold_cells $::env(LP_FIX_TRIM_MARGIN) $slack_files] hold cells removed"
-
-# CORE's skew read 0.692 ns in hi and lo and 0.712 ns in shift on lp-run10 against 0.6.
-# The early branches are padded ahead of the timing repair, which then mends what the
-# later clock costs (flow/clock_pad.tcl).
-puts "lp: [pad_early_clocks $::env(LP_FIX_CLOCK_TARGET) $::env(LP_FIX_CLOCK_LIMIT) sg13g2_buf_2] clock pad buffers"
-eco_report "after hold trim and clock pads"
 
 # The global router follows the changes, as an ECO round wants it (without it a resize
 # stopped in the router's net callback on 1.1's ECO).
 eco_routing_setup
 limit_top_metal
 global_route -start_incremental
+
+# CORE's skew read 0.692 ns in hi and lo and 0.712 ns in shift on lp-run10 against 0.6.
+# The early branches are padded ahead of the timing repair, which then mends what the
+# later clock costs (flow/clock_pad.tcl). The pads come after the router has started to
+# follow the changes: nets made before that were left unrouted on lp-run10c.
+puts "lp: [pad_early_clocks $::env(LP_FIX_CLOCK_TARGET) $::env(LP_FIX_CLOCK_LIMIT) sg13g2_buf_2] clock pad buffers"
+eco_report "after hold trim and clock pads"
 
 repair_timing -setup -setup_margin 0.1 -skip_pin_swap -skip_gate_cloning -verbose
 
