@@ -18,7 +18,8 @@ proc pad_early_clocks {target limit master} {
       if {$earliest >= $target || $latest + 0.15 > $limit} break
       set input [$driver findITerm A]
       set old [$input getNet]
-      set net [odb::dbNet_create $block "[$driver getName]_pad_$round"]
+      # A net named like a cell reads as partly unannotated from the extraction (lp-run10d).
+      set net [odb::dbNet_create $block "[$driver getName]_pad_net_$round"]
       $net setSigType CLOCK
       set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] "[$driver getName]_pad_$round"]
       $buffer setLocation {*}[$driver getLocation]
