@@ -947,7 +947,7 @@ Measured size
 
 The requirements estimate about 31,000 placed cells. At the smallest
 accepted lane count (two) the block comes to about 35,000 synthesized and
-44,400 routed cells (lp-run8b), because the estimate left the arithmetic of the pair
+44,300 routed cells (lp-run10e), because the estimate left the arithmetic of the pair
 former and the lanes, and most of the infrastructure, out. We size the
 design by the measured counts below; ``cells`` in the locked limits is set
 at twice the estimate and is the size check's reference, not the plan.
@@ -1749,8 +1749,8 @@ Layout
 ~~~~~~
 
 The flow variant ``lp`` (``flow/lp.mk``, ``make lp``) lays out ``rtl/``
-with the settings of the 1.0.1 layout and seven differences, each from a run
-(``runs/low-power.rst``, ``runs/release-1.3.rst``):
+with the settings of the 1.0.1 layout and nine differences, each from a run
+(``runs/low-power.rst``, ``runs/release-1.3.rst``, ``runs/release-1.4.rst``):
 
 - The spare clusters are placed before global placement.
 - CORE's ungated register leaves take up to eight sinks within 80 um.
@@ -1776,6 +1776,15 @@ with the settings of the 1.0.1 layout and seven differences, each from a run
   keep the middle group member's cell (``flow/tie_share.tcl``). The
   floorplan's one cell per pin came to 1,960 cells, 0.31 points of
   utilization, and 311 remain.
+- Ahead of that round's timing repair, delay cells whose hold slack less
+  their own delay still leaves 0.3 ns in hi, lo and shift are removed, at
+  most one on any path (``flow/hold_trim.tcl``; lo's and shift's slack come
+  from ``flow/lp_hold_slack.tcl``).
+- Then every first-level driver of CORE's tree whose earliest sink arrives
+  before 2.05 ns, by the round's extraction in hi at the slow corner, gets
+  up to three ``buf_2`` cells ahead of its input (``flow/clock_pad.tcl``).
+  The balance works on the platform's estimate, and lp-run10's routed tree
+  came out 0.69 ns wide where the balance had estimated 0.49 ns.
 
 The macro places, pins and power grid are 1.1's, since nothing in the power
 breakdown argued for moving them.
@@ -1785,6 +1794,6 @@ leaves of the gated RTL, 82% of which lie west of the core's centre, groups
 of equal size cover very different areas. Without the balance, the FIFO
 column's sinks arrived 0.80 ns (lp-run4) and 1.02 ns (lp-run6's placement)
 after the readout's by the platform's estimate, and the routed lp-run4 read
-0.757 ns of skew. With the balance, lp-run8b's repaired database reads
-2.613 ns of insertion delay in HI and 2.525 ns in LO, and 0.586, 0.573 and
-0.573 ns of skew in HI, LO and shift.
+0.757 ns of skew. With the balance and the repair round's pads,
+lp-run10e's repaired database reads 2.523 ns of insertion delay in HI and
+2.440 ns in LO, and 0.583, 0.536 and 0.555 ns of skew in HI, LO and shift.

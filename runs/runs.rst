@@ -716,10 +716,121 @@ that two antenna rounds after the ECO's route end clean.
      - 
      - 
      - 
+   * - mutants-635bb99
+     - 635bb99 (the mend), bench before the case ``open_event``
+     - ``signoff run --only mutants``: passes, survivors 3 and 109 (proved) and 103, ``timer_hold`` stuck at 0, which is 1.3's behaviour and which no case then reached
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - mutants-d780492
+     - d780492 (with ``open_event``)
+     - ``signoff run --only mutants``: passes, 103 caught by ``+test=lo +then=repairs``, survivors 3 and 109 only
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - lp-run10
+     - 635bb99, clean clone, empty build folder, pulled to 32d813d while routing (testbench, documents and review only)
+     - ``SIGNOFF_ARGS=--record make signoff``: SIGNOFF PASS (29 checks; setup +0.626 ns hi, +3.289 ns lo, +0.223 ns shift; power 27.189 mW). Own scripts: the clock report failed on skew (0.692, 0.692, 0.712 ns; insertion 2.523 and 2.440 ns), scan shift, four-state, outline (53.98%) and the switch simulation passed; stopped by us before the views and the pin order
+     - 44,352
+     - +0.626 (sign-off, hi, slow corner)
+     - 0
+     - +0.109 (fast corner)
+     - 0
+     - 0 router violations; drc and lvs pass
+     - 875,404
+   * - trial-holdtrim
+     - scratch sessions on lp-run8b's database with sign-off's parasitics
+     - hold-cell trim with margin 0.3 ns: 268 cells removed, shift hold +0.092 ns (two removed cells on one crossing path); with one removal per path, 205 cells (3,347 um2) removed and the worst setup and hold of every mode unchanged
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - trial-pads
+     - a scratch session on lp-run10's database with sign-off's parasitics
+     - clock pads to 2.05 ns: 90 ``buf_2`` on 60 first-level drivers, every padded branch at 2.055 ns or later, the latest of them at 2.225 ns
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - lp-run10b
+     - 7932284, lp-run10's build folder (the ECO stage again)
+     - stopped in the repair round at the first hold-cell removal, GRT-0703 (the incremental global router cannot follow a merge of two routed nets)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - lp-run10c
+     - e794c1b, lp-run10's build folder (the ECO stage again)
+     - repair round: 133 hold cells removed, 79 clock pads, 510 new cells, outline 53.94%; 44 pad nets routed in part and 18 not at all, because they were made before the incremental global route started; stopped by us in its sign-off
+     - 44,289
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 873,802
+   * - lp-run10d
+     - 1d7ab82, lp-run10's build folder (the ECO stage again)
+     - the pads made after the incremental global route started: every pad net routed, 574 drivers without parasitics, none with a load; 54 pad pins read as partly unannotated, each pad's net named like its cell; a scratch clock report over them read skew 0.583, 0.536 and 0.555 ns; stopped by us in its sign-off
+     - 44,289
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 873,802
+   * - lp-run10e
+     - 4f8d62d, lp-run10's build folder (the ECO stage again)
+     - the repair round removed 133 hold cells and added 79 clock pads on 53 drivers (510 new cells, 1,378 nets routed with no violation). ``SIGNOFF_ARGS=--record make signoff``: SIGNOFF PASS, 29 checks (setup +0.702 ns hi, +3.289 ns lo, +0.202 ns shift; hold +0.109 ns; power 27.379 mW; IR 0.08%); own scripts 15 of 15 steps pass: skew 0.583, 0.536 and 0.555 ns, insertion 2.523 and 2.440 ns, outline 53.94%, scan shift 8 chains, switch simulation 4.960 ns and 12.97 cycles (slow), 4.990 ns and 12.76 cycles (fast)
+     - 44,289
+     - +0.702 (sign-off, hi, slow corner)
+     - 0
+     - +0.109 (fast corner)
+     - 0
+     - 0 router violations; drc and lvs pass
+     - 873,802
+   * - ci-32d813d
+     - 32d813d, clean clone
+     - ``.ci/run`` with an empty HOME: 16 of 16 steps pass (24 min 9 s on five cores at low priority, beside lp-run10's sign-off run)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - ci-4f8d62d
+     - 4f8d62d, clean clone
+     - ``.ci/run`` with an empty HOME: 16 of 16 steps pass (22 min 32 s on five cores at low priority, beside lp-run10e's sign-off run)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 The cc runs are recorded in ``counter-clear.rst``, the lp runs and the
 ``make signoff-1.1`` run in ``low-power.rst``, the power breakdowns in
-``power.rst``, and the runs of release 1.3 in ``release-1.3.rst``.
+``power.rst``, the runs of release 1.3 in ``release-1.3.rst`` and those of release 1.4 in
+``release-1.4.rst``.
 
 flow-run3 was stopped because a clock-gate clone had lost its clock in the
 tree (``clock-tree.rst``) and one antenna round at global route took 38
