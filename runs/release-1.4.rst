@@ -4,9 +4,9 @@ Release 1.4: the timeout of an event open at a switch
 Release 1.4 is release 1.3 with one defect mended in the RTL: an event that
 is open when ``clk_sel_lo`` changes could time out while a neighbour still
 held its last hits back in its switch window. The block was laid out again
-from synthesis in the flow variant lp (lp-run10). Release 1.3 has the
-defect; releases 1.0 to 1.2 hold the port for 32 new cycles and did not
-show it in the same trials.
+from synthesis in the flow variant lp (lp-run10 to lp-run10e). Release 1.3
+has the defect. Releases 1.0 to 1.2 held the ports for 32 new cycles after
+the switch; the new case was not run on their RTL.
 
 Defect and mend
 ---------------

@@ -53,9 +53,10 @@ Release 1.3 has the defect that 1.4 mends: its port hold ends at the 10th
 edge of the new source, and the builder's timeout ran on from there, so an
 event open at a switch closed incomplete before a neighbour that switched
 late could offer its last hits (with `TIMEOUT` 32, every such event in the
-testbench's trials). Releases 1.0 to 1.2 held the ports for 32 new cycles
-and completed the same events, but lost the words offered right after the
-earliest end of a neighbour's window. Releases 1.1 to 1.4 read `ID`
+testbench's trials). Releases 1.0 to 1.2 held the ports for 32 new cycles,
+which keeps the timeout from running through most of a late neighbour's
+window but loses the words offered right after its earliest end; the new
+case was not run on their RTL. Releases 1.1 to 1.4 read `ID`
 0x50C7_E011, which identifies the register map, so software cannot tell
 1.4 from 1.1, 1.2 or 1.3 by `ID`.
 
