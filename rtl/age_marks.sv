@@ -4,6 +4,7 @@ module age_marks (
   input  logic       rst_n,
   input  logic       scan_en,
   input  logic       mark_tick,
+  input  logic       arrival_hold,   // words now arriving may have been held back by a neighbour
   input  logic [9:0] write_count,
   input  logic       write_word,
   output logic [9:0] oldest_mark
@@ -14,11 +15,10 @@ module age_marks (
   // words by arrival cycle without waiting for this cycle's pop.
   logic [9:0] mark [6];
   logic       tick_seen;
+  logic [9:0] write_mark;
 
   assign oldest_mark = mark_tick ? mark[4] : mark[5];
-
-  logic newest_clock;
-  logic shift_clock;
+  assign write_mark  = write_count + {9'd0, write_word};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -28,10 +28,31 @@ module age_marks (
     end
   end
 
+  // HELD ARRIVALS
+  // A word that a neighbour held back over a switch is older than its arrival shows. The marks
+  // taken while arrival_hold is high follow the write count until it falls, so every word written
+  // then ages as if it had arrived when the hold began. A hold spans at most two marks.
+  logic [1:0] follow;
+  logic [1:0] follow_load;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      follow <= '0;
+    end else if (!arrival_hold) begin
+      follow <= '0;
+    end else if (mark_tick) begin
+      follow <= {follow[0], 1'b1};
+    end
+  end
+
+  assign follow_load = follow & {2{arrival_hold}};
+
   // NEWEST MARK
+  logic newest_clock;
+
   clock_gate u_newest_gate (
     .clk         (clk),
-    .enable      (tick_seen),
+    .enable      (tick_seen || follow_load[0]),
     .test_enable (scan_en),
     .gated_clk   (newest_clock)
   );
@@ -40,11 +61,31 @@ module age_marks (
     if (!rst_n) begin
       mark[0] <= '0;
     end else begin
-      mark[0] <= write_count + {9'd0, write_word};
+      mark[0] <= write_mark;
+    end
+  end
+
+  // SECOND MARK
+  logic second_clock;
+
+  clock_gate u_second_gate (
+    .clk         (clk),
+    .enable      (mark_tick || follow_load[1]),
+    .test_enable (scan_en),
+    .gated_clk   (second_clock)
+  );
+
+  always_ff @(posedge second_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      mark[1] <= '0;
+    end else begin
+      mark[1] <= mark_tick ? mark[0] : write_mark;
     end
   end
 
   // OLDER MARKS
+  logic shift_clock;
+
   clock_gate u_shift_gate (
     .clk         (clk),
     .enable      (mark_tick),
@@ -52,7 +93,7 @@ module age_marks (
     .gated_clk   (shift_clock)
   );
 
-  for (genvar k = 1; k < 6; k++) begin : g_older
+  for (genvar k = 2; k < 6; k++) begin : g_older
     always_ff @(posedge shift_clock or negedge rst_n) begin
       if (!rst_n) begin
         mark[k] <= '0;

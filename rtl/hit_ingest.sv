@@ -5,6 +5,7 @@ module hit_ingest (
   input  logic        scan_en,
   input  logic        mark_tick,
   input  logic        intake_hold,
+  input  logic        arrival_hold,
   input  logic        hit_valid,
   input  logic [31:0] hit_data,
   output logic        head_valid,
@@ -217,13 +218,14 @@ module hit_ingest (
   logic [9:0] oldest_mark;
 
   age_marks u_age_marks (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .scan_en     (scan_en),
-    .mark_tick   (mark_tick),
-    .write_count (write_count),
-    .write_word  (write_word),
-    .oldest_mark (oldest_mark)
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .mark_tick    (mark_tick),
+    .arrival_hold (arrival_hold),
+    .write_count  (write_count),
+    .write_word   (write_word),
+    .oldest_mark  (oldest_mark)
   );
 
   // HEAD REGISTER

@@ -164,6 +164,7 @@ module pct_evr #(
 
   logic port_hold;
   logic timer_hold;
+  logic arrival_hold;
   logic mode_lo;
   logic osc_enabled;
 
@@ -175,6 +176,7 @@ module pct_evr #(
     .enable_osc (enable_osc),
     .port_hold   (port_hold),
     .timer_hold  (timer_hold),
+    .arrival_hold (arrival_hold),
     .mode_lo     (mode_lo),
     .osc_enabled (osc_enabled)
   );
@@ -210,6 +212,7 @@ module pct_evr #(
       .scan_en        (scan_en),
       .mark_tick      (mark_tick),
       .intake_hold    (port_hold),
+      .arrival_hold   (arrival_hold),
       .hit_valid      (hit_valid[p]),
       .hit_data       (hit_data[32*p +: 32]),
       .head_valid     (hit_head_valid[p]),
@@ -240,6 +243,7 @@ module pct_evr #(
     .scan_en        (scan_en),
     .mark_tick      (mark_tick),
     .intake_hold    (port_hold),
+    .arrival_hold   (arrival_hold),
     .range_valid    (range_valid),
     .range_data     (range_data),
     .head_valid     (range_head_valid),

@@ -5,6 +5,7 @@ module range_fifo (
   input  logic        scan_en,
   input  logic        mark_tick,
   input  logic        intake_hold,
+  input  logic        arrival_hold,
   input  logic        range_valid,
   input  logic [24:0] range_data,
   output logic        head_valid,
@@ -181,13 +182,14 @@ module range_fifo (
   logic [9:0] oldest_mark;
 
   age_marks u_age_marks (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .scan_en     (scan_en),
-    .mark_tick   (mark_tick),
-    .write_count (write_count),
-    .write_word  (write_word),
-    .oldest_mark (oldest_mark)
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .mark_tick    (mark_tick),
+    .arrival_hold (arrival_hold),
+    .write_count  (write_count),
+    .write_word   (write_word),
+    .oldest_mark  (oldest_mark)
   );
 
   // HEAD AND NEXT FLAGS

@@ -7,6 +7,7 @@ module switch_guard (
   input  logic enable_osc,
   output logic port_hold,
   output logic timer_hold,      // port hold, then until the latest end of a neighbour's window
+  output logic arrival_hold,    // words now written may have been held back by a neighbour
   output logic mode_lo,
   output logic osc_enabled      // CLK_OSC drives CORE, without the settling delay of mode_lo
 );
@@ -90,5 +91,9 @@ module switch_guard (
   end
 
   assign timer_hold = port_hold | (window_count != 6'd0);
+
+  // A word held back to the latest end of a window is written 8 cycles before the timer hold ends.
+  // The arrival hold stops 2 cycles after that write.
+  assign arrival_hold = port_hold | (window_count >= 6'd6);
 
 endmodule
