@@ -4,6 +4,7 @@ module age_marks (
   input  logic       rst_n,
   input  logic       scan_en,
   input  logic       mark_tick,
+  input  logic       half_tick,
   input  logic       arrival_hold,   // words now arriving may have been held back by a neighbour
   input  logic [9:0] write_count,
   input  logic       write_word,
@@ -29,9 +30,10 @@ module age_marks (
   end
 
   // HELD ARRIVALS
-  // A word that a neighbour held back over a switch is older than its arrival shows. The marks
-  // taken while arrival_hold is high follow the write count until it falls, so every word written
-  // then ages as if it had arrived when the hold began. A hold spans at most two marks.
+  // A word that a neighbour held back over a switch arrives up to 96 ticks late. While arrival_hold
+  // is high, each mark taken follows the write count until 96 ticks after its own tick, half an
+  // interval after the next one, so every word written then ages from 96 ticks before it arrived, but
+  // never from before the hold. Two marks follow at most.
   logic [1:0] follow;
   logic [1:0] follow_load;
 
@@ -42,6 +44,8 @@ module age_marks (
       follow <= '0;
     end else if (mark_tick) begin
       follow <= {follow[0], 1'b1};
+    end else if (half_tick) begin
+      follow[1] <= 1'b0;
     end
   end
 

@@ -3,7 +3,8 @@ module age_timer (
   input  logic clk,
   input  logic rst_n,
   input  logic mode_lo,
-  output logic mark_tick
+  output logic mark_tick,
+  output logic half_tick      // 32 ticks after each mark
 );
 
   logic [5:0] tick_count;
@@ -17,9 +18,11 @@ module age_timer (
     if (!rst_n) begin
       tick_count <= '0;
       mark_tick  <= 1'b0;
+      half_tick  <= 1'b0;
     end else begin
       tick_count <= tick_sum[5:0];
       mark_tick  <= tick_sum[6];
+      half_tick  <= !tick_count[5] && tick_sum[5];
     end
   end
 

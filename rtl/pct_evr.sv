@@ -184,6 +184,7 @@ module pct_evr #(
   // HIT INGEST
 
   logic         mark_tick;
+  logic         half_tick;
   logic [3:0]   hit_valid;
   logic [127:0] hit_data;
   logic [3:0]   hit_head_valid;
@@ -202,7 +203,8 @@ module pct_evr #(
     .clk       (core_clk),
     .rst_n     (core_rst_n),
     .mode_lo   (osc_enabled),
-    .mark_tick (mark_tick)
+    .mark_tick (mark_tick),
+    .half_tick (half_tick)
   );
 
   for (genvar p = 0; p < 4; p++) begin : g_plane
@@ -211,6 +213,7 @@ module pct_evr #(
       .rst_n          (core_rst_n),
       .scan_en        (scan_en),
       .mark_tick      (mark_tick),
+      .half_tick      (half_tick),
       .intake_hold    (port_hold),
       .arrival_hold   (arrival_hold),
       .hit_valid      (hit_valid[p]),

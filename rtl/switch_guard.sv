@@ -75,25 +75,24 @@ module switch_guard (
 
   // NEIGHBOUR WINDOW
   // A neighbour may switch 16 CLK_OSC cycles after the change and then hold its words back for 32 new
-  // cycles, long after this hold ends. The builder's timeout stays stopped until then, for 63 new
-  // cycles in HI and 47 in LO after the hold, because an event open at the switch may still wait for
-  // those words.
-  logic [5:0] window_count;
+  // cycles, long after this hold ends, 55 new cycles in HI and 39 in LO after it at the latest. It
+  // then has 64 cycles to offer what it held. The builder's timeout stays stopped for 63 new cycles in
+  // HI and 47 in LO after the hold, because an event open at the switch may still wait for those
+  // words. Words are taken as held ones for 121 cycles in HI and 105 in LO, 2 cycles past the write
+  // of the last word that a neighbour may offer.
+  logic [6:0] window_count;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       window_count <= '0;
     end else if (port_hold) begin
-      window_count <= select_lo ? 6'd47 : 6'd63;
-    end else if (window_count != 6'd0) begin
-      window_count <= window_count - 6'd1;
+      window_count <= select_lo ? 7'd106 : 7'd122;
+    end else if (window_count != 7'd0) begin
+      window_count <= window_count - 7'd1;
     end
   end
 
-  assign timer_hold = port_hold | (window_count != 6'd0);
-
-  // A word held back to the latest end of a window is written 8 cycles before the timer hold ends.
-  // The arrival hold stops 2 cycles after that write.
-  assign arrival_hold = port_hold | (window_count >= 6'd6);
+  assign timer_hold   = port_hold | (window_count >= 7'd60);
+  assign arrival_hold = port_hold | (window_count != 7'd0);
 
 endmodule
