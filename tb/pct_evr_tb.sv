@@ -4017,6 +4017,114 @@ module pct_evr_tb;
     case_end();
   endtask
 
+  // WORDS HELD BACK AT A SWITCH
+  localparam int HELD_TRIALS = 8;
+
+  // Return just after the CLK_OSC edge before the first one at or after the given time, so that words queued now are
+  // taken at that edge.
+  task automatic before_osc_edge(input real at);
+    do @(osc_strobe);
+    while ($realtime + LEAD + 2.0 * OSC_HALF < at);
+    #(LEAD + 0.5);
+  endtask
+
+  // Each trial starts from rst_n in HI, so that the age marks stand at the same phase of the release in every trial,
+  // and clk_sel_lo rises at tick N, mark_phase ticks after a multiple of 64 from the release and offset ns after a
+  // CLK_TS edge. The neighbours switch 16 CLK_OSC cycles later and hold the first event, stamped N - 150, until
+  // 960 ns after the change. The second event's hits, stamped N + 363, come at tick N + 401 and its range word at
+  // N + 513, 112 ticks of latency behind them. Its hits read 513 ticks after the first event, so that event must have
+  // closed on the age bound before they arrive.
+  task automatic held_words_trial(input int mark_phase, input real offset, input int index);
+    real         reset_rise;
+    real         change;
+    real         first_taken;
+    real         hits_taken;
+    real         range_taken;
+    logic [9:0]  stamp;
+    logic [9:0]  address;
+    logic [31:0] status;
+    string       label;
+    label = $sformatf("HI to LO at tick %0d of 64 after rst_n, %0.1f ns after a CLK_TS edge", mark_phase, offset);
+
+    // Restart with the two table words that the events look up
+    pulse_core_reset(200.0);
+    reset_rise = $realtime;
+    wait_clear_done();
+    register_write(ADDRESS_WINDOW, 32'd4);
+    register_write(ADDRESS_TIMEOUT, 32'd255);
+    for (int k = index; k < index + 2; k++) begin
+      address = 10'(128 * k + int'(open_event_energy(k) >> 5));
+      register_write(ADDRESS_TABLE_ADDR, 32'(address));
+      register_write(ADDRESS_TABLE_DATA, table_words[address]);
+    end
+    set_control(1'b1, 1'b1);
+
+    // Select change
+    while ($realtime - switch_time < 256.0 * 2.0 * OSC_HALF + 20.0) #(5.0);
+    do @(ts_strobe);
+    while ($rtoi(($realtime + LEAD - reset_rise) / 10.0) % 64 != mark_phase);
+    #(LEAD + offset);
+    clk_sel_lo = 1'b1;
+    change = $realtime;
+    switch_time = change;
+    stamp = 10'(tick_now());
+    ready_forced_low = 1'b1;
+    #(16.0 * 2.0 * OSC_HALF);
+    core_lo = 1'b1;
+
+    // First event, offered at the end of the late neighbour's window
+    before_osc_edge(change + 960.0);
+    range_queue.push_back({stamp - 10'd150, 3'(index), open_event_energy(index)});
+    for (int plane = 0; plane < 4; plane++) begin
+      hit_queue[plane].push_back({stamp - 10'd150, 11'(300 + 20 * plane), 11'(400 + 10 * index)});
+    end
+    first_taken = $realtime - 0.5 + 2.0 * OSC_HALF;
+    wait_ports_empty();
+    ready_forced_low = 1'b0;
+
+    // Second event
+    before_osc_edge(change + 4010.0);
+    for (int plane = 0; plane < 4; plane++) begin
+      hit_queue[plane].push_back({stamp + 10'd363, 11'(310 + 20 * plane), 11'(410 + 10 * index)});
+    end
+    hits_taken = $realtime - 0.5 + 2.0 * OSC_HALF;
+    before_osc_edge(change + 5130.0);
+    range_queue.push_back({stamp + 10'd363, 3'(index + 1), open_event_energy(index + 1)});
+    range_taken = $realtime - 0.5 + 2.0 * OSC_HALF;
+    wait_ports_empty();
+    note($sformatf("%s: first event taken %0.1f ns after the change, second hits at %0.1f ns, its range word at %0.1f ns",
+                   label, first_taken - change, hits_taken - change, range_taken - change));
+
+    // Past the timeout of 255 LO cycles after the second range word
+    #(range_taken + 6000.0 - $realtime);
+    bump(EVENTS, 2);
+    bump(HISTORIES, 2);
+    expect_counts(label, WORD_COUNTERS | ((1 << 4) - 1) << AGED0);
+
+    // Back to HI
+    clk_sel_lo = 1'b0;
+    switch_time = $realtime;
+    ready_forced_low = 1'b1;
+    #(16.0 * 2.0 * OSC_HALF);
+    core_lo = 1'b0;
+    #(32.0 * 2.0 * TS_HALF);
+    ready_forced_low = 1'b0;
+    read_status(status);
+    if (status[STATUS_MODE_LO] !== 1'b0 || status[STATUS_PORT_HOLD] !== 1'b0) begin
+      case_miss($sformatf("%s: STATUS reads %h after the switch back to HI", label, status));
+    end
+  endtask
+
+  // The select changes at eight phases of the 64-tick mark interval, each at its own phase of the CLK_TS period
+  task automatic case_held_words();
+    case_start("repairs: words held back at a switch", 1'b0);
+    $readmemh({CASES, "table.hex"}, table_words);
+    for (int i = 0; i < HELD_TRIALS; i++) begin
+      held_words_trial(8 * i + 3, (0.1 + 0.25 * real'(i % 4)) * 2.0 * TS_HALF, 2 * (i % 4));
+    end
+    case_end();
+  endtask
+
   task automatic test_repairs();
     if (case_selected("hold")) case_hold_window();
     if (case_selected("aged_event")) case_aged_event();
@@ -4025,6 +4133,7 @@ module pct_evr_tb;
     if (case_selected("switch_age")) case_switch_age();
     if (case_selected("first_words")) case_first_words();
     if (case_selected("open_event")) case_open_event();
+    if (case_selected("held_words")) case_held_words();
   endtask
 
   // RUN SELECTION
@@ -4045,7 +4154,8 @@ module pct_evr_tb;
       fail({"unknown test to follow ", next_test});
       finish_run();
     end
-    if (!(repair_case inside {"", "hold", "aged_event", "depth", "reset_write", "switch_age", "first_words", "open_event"})) begin
+    if (!(repair_case inside {"", "hold", "aged_event", "depth", "reset_write", "switch_age", "first_words", "open_event",
+                              "held_words"})) begin
       fail({"unknown case ", repair_case});
       finish_run();
     end
