@@ -74,6 +74,17 @@ module switch_guard (
   assign port_hold = (select_lo != mode_lo) | ~settle_done;
 
   // NEIGHBOUR WINDOW
+  // A hold before the first settling after rst_n is no switch, and no neighbour holds words back then.
+  logic settled_before;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      settled_before <= 1'b0;
+    end else if (settle_done) begin
+      settled_before <= 1'b1;
+    end
+  end
+
   // A neighbour may switch 16 CLK_OSC cycles after the change and then hold its words back for 32 new
   // cycles, long after this hold ends, 55 new cycles in HI and 39 in LO after it at the latest. It
   // then has 64 cycles to offer what it held. The builder's timeout stays stopped for 63 new cycles in
@@ -85,7 +96,7 @@ module switch_guard (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       window_count <= '0;
-    end else if (port_hold) begin
+    end else if (port_hold && settled_before) begin
       window_count <= select_lo ? 7'd106 : 7'd122;
     end else if (window_count != 7'd0) begin
       window_count <= window_count - 7'd1;
