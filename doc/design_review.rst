@@ -594,11 +594,13 @@ counts and the compare budget.
        ticks later, the compare reads 516 ticks as -508 and pops the hit as
        a stray.
      - medium
-     - None in this release. The age bound does not count the time a
-       neighbour holds a word back; a shorter bound (marks every 32 ticks)
-       or a latency limit that includes the hold-back would close it.
-     - none
-     - open
+     - Closed in release 1.5: every word written while ``arrival_hold`` is
+       high, from the rise of ``port_hold`` until 2 cycles after the latest
+       write of a held word, ages as if it had arrived at that rise, so the
+       age bound counts a held word from when it would have arrived (plan,
+       Age bound).
+     - testbench ``repairs`` run, case ``held_words``
+     - fixed
    * - N3
      - The derivation of the stop gave 22 new cycles from the fall of
        ``port_hold`` to the latest end of a window; with only the stated
@@ -637,3 +639,89 @@ counts and the compare budget.
      - A testbench case.
      - testbench ``repairs`` run, case ``open_event``
      - fixed
+
+Held words at a switch, release 1.5
+-----------------------------------
+
+Release 1.5 counts the age of every word written after a clock switch, while
+a neighbour may still be offering words that it held back, from 96 ticks
+before the word was written (``arrival_hold``). The changed sections (Port
+hold around a switch, Age bound, Range FIFO, the interface's Hit and range
+ports and Clock switch, the integration notes on clocks) were reviewed by
+reading only, without the RTL or the testbench, in two passes: the first
+on the text that counted held words from the rise of ``port_hold`` until 2
+cycles after a word offered at the latest end of a window, the second on
+the text below. The passes worked switches in both directions with early
+and late neighbours, several held words per port, mark phases around the
+hold, latency spreads from 0 to 112 ticks, the 256-cycle spacing, ``rst_n``,
+the forced switch, ``TIMEOUT`` 32 to 255 and large windows, and recomputed
+the compare budget, the waits for a partner and the range FIFO's fill.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 18 6
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - P1
+     - A neighbour offers its held words one per cycle after its window, so
+       the last of 11 held range words is written after ``arrival_hold``
+       fell, ages from its arrival with 34 ticks of uncounted latency, and
+       a later hit 112 ticks shorter in latency reads 530 ticks as -494 and
+       is popped as a stray.
+     - high
+     - Neighbours offer held words in order within 64 new cycles after
+       their window, ``arrival_hold`` lasts until 2 cycles past that, and a
+       word written meanwhile ages from 96 ticks before it was written
+       rather than from the rise of ``port_hold``, which also caps how much
+       older an unheld word is counted.
+     - testbench ``repairs`` run, case ``held_words``
+     - fixed
+   * - P2
+     - ``WINDOW`` 100 with ``TIMEOUT`` 255: a range word written late in
+       the hold reaches the bound before a hit inside its window arrives.
+     - medium
+     - The plan derives the margin for W and the builder's backlog (205
+       ticks without a switch, 109 around one, 13 when a port carries a
+       word every cycle through a window and its drain), and the
+       ``WINDOW`` row gives it.
+     - none
+     - documented
+   * - P3
+     - "Only the two newest marks follow" could be read to include the mark
+       taken before the hold, whose words would then be dropped 64 ticks
+       early.
+     - medium
+     - The plan says that the mark taken before the rise never follows.
+     - testbench ``repairs`` run, case ``held_words`` (mark phases)
+     - fixed in the plan
+   * - P4
+     - The ``TIMEOUT`` row promised hits up to ``TIMEOUT`` - 4 cycles while
+       the age bound can close the event sooner.
+     - low
+     - The row names the age bound.
+     - none
+     - fixed in the plan
+   * - P5
+     - The interface did not say that a switch to LO under the full lead
+       and rate can overflow the range FIFO, and the plan's count for a
+       switch to HI left out the builder's latency.
+     - low
+     - The interface's Clock switch says it, and the plan counts both
+       directions with the latency. The FIFO is not enlarged (plan, Range
+       FIFO).
+     - none
+     - documented
+   * - P6
+     - The last cycle of ``arrival_hold`` and its behaviour after
+       ``rst_n`` were not stated.
+     - low
+     - The interface gives the cycles (121 in HI, 105 in LO after
+       ``STATUS.port_hold`` falls) and says that the rule does not follow
+       ``rst_n``.
+     - testbench ``repairs`` run, case ``switch_age``
+     - fixed in the plan

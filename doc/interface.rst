@@ -265,10 +265,16 @@ Hit and range ports
   ``CTRL.table_loaded`` low, or the bank clear running). They wait in the
   FIFOs and are dropped by the age bound, which is counted (counters 5 to 9).
 - The age bound drops a queued word between 320 and 384 ticks after it
-  arrived, counted in CORE time. The upstream latency of a hit (arrival
-  less timestamp) may differ from that of its range word by at most 112
-  ticks, the specification's limit. The derivation is in "pct_evr design
-  plan", section Age bound.
+  arrived, counted in CORE time. After a clock switch, a word taken in the
+  first 121 CORE cycles in HI (105 in LO) after ``STATUS.port_hold`` falls
+  counts as arrived 96 ticks before it was taken, but not before
+  ``STATUS.port_hold`` rose, because a neighbour may have held it back
+  (Clock switch). This does not follow ``rst_n``.
+- The upstream latency of a hit (arrival less timestamp) may differ from
+  that of its range word by at most 112 ticks, the specification's limit.
+  The latency that a neighbour's switch window adds to the words that it
+  holds back comes on top of these 112 ticks. The derivation is in "pct_evr
+  design plan", section Age bound.
 - The range word of an open event is not dropped by the age bound. When it
   reaches the bound, the event takes no further hit and closes at the next
   cycle in which the builder is enabled, as on its timeout, and is counted
@@ -396,7 +402,14 @@ Clock switch
 - The neighbours keep ``hitN_valid``, ``range_valid`` and ``hist_ready`` low
   from the second CORE edge after ``clk_sel_lo`` changes at the pin until 32
   cycles of the new clock after their own switch. Every word offered after
-  that is taken.
+  that is taken. They then offer the words that they held, in order and
+  ahead of later words, and have offered them by 64 cycles of the new clock
+  after their window ends.
+- A range word that leads its hits by the full 112 ticks at one event every
+  4 HI cycles up to a switch to LO, with one event every 4 LO cycles after
+  it, can find the range FIFO full while a late neighbour holds the hits
+  back (up to about 10 words, counted in counter 4). A switch to HI fills it
+  to its size at most.
 - The timeout of an open event does not run from the rise of
   ``STATUS.port_hold`` until 63 cycles of the new clock in HI (47 in LO)
   after it falls. With both clocks running it runs again from the 74th
@@ -614,7 +627,10 @@ Every register lives in the CORE domain and is reset by ``rst_n``.
      - ``WINDOW``
      - RW
      - 4
-     - [9:0] coincidence window W, in ticks
+     - [9:0] coincidence window W, in ticks. The age bound keeps every
+       word for its partner with W and the builder's backlog up to 205
+       ticks, and up to 109 ticks around a clock switch (13 when a port
+       carries a word every cycle through a neighbour's window and drain)
    * - 0x00C
      - ``TIMEOUT``
      - RW
@@ -622,7 +638,8 @@ Every register lives in the CORE domain and is reset by ``rst_n``.
      - [7:0] event timeout, in CORE cycles. 0 acts as 1. With the builder
        idle, an event takes hits offered up to ``TIMEOUT`` - 4 CORE cycles
        after its range word, not counting the cycles around a clock switch
-       in which its timeout is stopped (Clock switch), so ``TIMEOUT`` must
+       in which its timeout is stopped (Clock switch), or until its range
+       word reaches the age bound if that comes first, so ``TIMEOUT`` must
        be at least the largest lead of a range word over its hits, in CORE
        cycles, plus 4 (116 in HI and 60 in LO for 112 ticks). A run that
        switches between HI and LO under traffic needs the HI value. The

@@ -236,6 +236,16 @@ timeout must not run in it:
   neighbour's window is at most 16 CLK_OSC cycles plus 23 new cycles after
   the fall. That is 55 cycles in HI and 39 in LO. The 8 cycles left of the
   63 and 47 kept cover the 4 cycles from a word at the pin to its pop.
+- A neighbour offers the words that it held after its window, in order and
+  ahead of later words, one per cycle at most, and has offered them within
+  64 new cycles after the window ends. ``arrival_hold`` is high with
+  ``port_hold`` and for 121 new cycles in HI (105 in LO) after it falls,
+  which is 2 cycles past the write of a word offered 64 cycles after the
+  latest end of a window. The age bound counts the words written meanwhile
+  as held ones (Age bound). One 7-bit count, loaded with 122 or 106 while
+  ``port_hold`` is high, gives both holds. It is not loaded by the hold
+  after ``rst_n``, before the first settling, because no neighbour holds
+  words back at a reset.
 - After a forced switch (CLK_TS stopped with HI selected) ``port_hold`` may
   fall an edge or two later, and ``timer_hold`` follows it by the same 47
   cycles. The run is restarted with ``rst_n`` after such a switch anyway.
@@ -529,6 +539,19 @@ count and the same age bound. A range word may lead its hits by 112 ticks,
 and at one event every 4 cycles in HI that puts 28 range words in the FIFO
 before the first hits arrive, plus the builder's own latency.
 
+A neighbour's window adds to that lead at a switch. When the range
+neighbour's window ends before a hit neighbour's, the range words that it
+held come in while the hits are still held, and the words that were waiting
+at the change stay in the FIFO. From LO to HI that is 14 words (112 ticks at
+one event every 8 ticks) and 16 more (64 ticks at one every 4), 30 in all,
+which with about 2 words of the builder's latency fills the 32. From HI to
+LO, with the full lead at the HI rate up to the change and one event every 8
+ticks after it, it is 28 + 12 = 40 words plus the builder's latency, so up
+to about 10 range words overflow and are counted (counter 4). We keep 32 entries, because 16 more would add about
+23,000 um2 of cells, half a point of utilization, to a layout at 53.9% of
+the 54% that the outline allows. The hit FIFOs hold 256 words and are not
+affected.
+
 Age bound
 ~~~~~~~~~
 
@@ -554,6 +577,12 @@ holds.
   ahead of it closes. It is dropped and counted when it reaches the head.
   The write counts and marks are 10 bits wide, so the compare spans 1,024
   words.
+- While ``arrival_hold`` is high (Port hold around a switch), each mark
+  taken follows the write count until 96 ticks after its own tick, when
+  ``age_timer`` has counted half an interval past the next mark. A word
+  written in that time then ages from 96 ticks before it was written, or
+  from the rise of ``port_hold`` if that is later. The mark taken before
+  the rise never follows, and two marks follow at most.
 
 A word that reaches the builder was written after that mark, so it is less
 than 6 x 64 = 384 ticks old as the timer counts, and no word is dropped
@@ -564,10 +593,34 @@ most 110 ns, 11 ticks) and counts up to 3 LO cycles as HI ticks while the
 enables are synchronized (3 ticks), so the true spread is under 384 + 14 =
 398 ticks. A switch to HI misses at most 11 ticks and counts 2 or 3 HI
 cycles as LO ticks, so it misses at most 9 and may count 3 ticks ahead (a
-word may then be dropped 317 true ticks after it arrived). The upstream
-latency of a hit (arrival time less timestamp) may differ from that of its
-range word by at most 112 ticks. The timestamps in one compare are then less
-than 398 + 112 = 510 ticks apart, and ``d`` has the right sign.
+word may then be dropped 317 true ticks after it arrived).
+
+The upstream latency of a hit (arrival time less timestamp) may differ from
+that of its range word by at most 112 ticks. A neighbour's window adds to
+the latency of the words that it holds back. A word that reaches a
+neighbour in its window, or while the neighbour still offers the words that
+it held, arrives late by at most the window's length, 96 ticks from HI to
+LO and 64 ticks from LO to HI, because the neighbour offers them in order
+and no faster than they came. We
+therefore take a word's age from the time at which it would have arrived
+without the window, and the block, which cannot tell a held word from one
+that was not held, counts every word written while ``arrival_hold`` is high
+as 96 ticks older than it is, but never as arrived before the rise of
+``port_hold``:
+
+- A held word would have arrived at the second CORE edge after the change
+  or later, and ``port_hold`` rises at the second or third. Its age is then
+  counted short by at most one old cycle, 1 tick at a switch to LO and 2 at
+  a switch to HI.
+- A word that was not held is counted up to 96 ticks older than it is,
+  never younger.
+- Every word that a neighbour held is written while ``arrival_hold`` is
+  high. A word written after it falls was not held.
+
+The spread by that age is under 398 + 1 = 399 ticks at a switch to LO and
+384 + 9 + 2 = 395 ticks at a switch to HI. The latencies without the window
+differ by at most 112 ticks, so the timestamps in one compare are less than
+399 + 112 = 511 ticks apart, and ``d`` has the right sign.
 
 This holds for one switch in a word's life. Two switches, in either
 direction, add up to 28 ticks and can take the spread past 511. Every change
@@ -575,9 +628,32 @@ of ``clk_sel_lo`` must therefore come at least 256 CLK_OSC cycles (512 ticks)
 after the previous one (interface, Clock switch). A word's life is under
 384 + 28 = 412 ticks even across two stops, and each stop lies between 50
 and 190 ns after its change, so two stops in one life would need changes
-less than 426 ticks apart. A word waits for its partner for at most 112
-ticks plus the builder's backlog, well inside the 317 ticks for which it is
-kept.
+less than 426 ticks apart.
+
+Words that wait for their partner must still be kept. A word is kept for
+at least 317 ticks after it would have arrived, and the builder's backlog
+(the wait of a range word behind earlier events) and the window W come on
+top of the lead:
+
+- Without a switch, a word waits for at most 112 ticks plus W and the
+  backlog. That leaves 205 ticks for W and the backlog.
+- A word that came before a neighbour's window waits up to 96 ticks longer
+  for a partner that the window held back, 208 ticks plus W and the
+  backlog. That leaves 109 ticks.
+- A word that was not held but was written while ``arrival_hold`` was high
+  is kept for at least 317 - 96 = 221 ticks after it arrived. Its partner
+  comes within 112 ticks plus W of it, and up to 96 ticks later still if
+  another neighbour's drain holds the partner back. That leaves 13 ticks
+  for W and the backlog when a port carries a word every cycle through the
+  window and the drain. At one word every 4 cycles a neighbour ends its
+  window with at most a quarter of the window's cycles in words, so a word
+  that it takes after its window is held back by at most 24 ticks, and the
+  margin is 85 ticks.
+- An open event takes hits until its timeout or until its range word
+  reaches the bound, whichever comes first (Coincidence builder). Its hits
+  come within the waits above, so the bound never cuts off a hit that the
+  112-tick lead and a window allow while W and the backlog stay within
+  these margins.
 
 After CLK_TS has stopped with HI selected, words queued before the stop are
 older than the timer shows. The run is restarted with ``rst_n`` after such a
