@@ -725,3 +725,64 @@ the compare budget, the waits for a partner and the range FIFO's fill.
        ``rst_n``.
      - testbench ``repairs`` run, case ``switch_age``
      - fixed in the plan
+   * - P7
+     - The neighbours' rule (held words in order within 64 new cycles after
+       the window) let a held range word come 222 ticks late, past the 96
+       ticks that the age bound allows, and a later hit read 513 ticks as
+       -511.
+     - high
+     - The rule now bounds the delay itself: every word that reaches a
+       neighbour from the start of its window until 64 new cycles after its
+       end is offered at most 960 ns (HI to LO) or 640 ns (LO to HI) late,
+       and later words without delay.
+     - testbench ``repairs`` run, case ``held_words`` (back-to-back drain)
+     - fixed in the plan
+   * - P8
+     - A port with a word every cycle never catches up after the window, so
+       words after ``arrival_hold`` stay 72 ticks late.
+     - medium
+     - The same rule: no delay from 64 new cycles after the window.
+     - none
+     - fixed in the plan
+   * - P9
+     - ``rst_n`` around a switch: the count is not loaded, and held words
+       age from their write.
+     - medium
+     - None in the RTL. The builder waits for the bank clear of 1,024
+       cycles after ``rst_n``, and the age bound drops every such word
+       (written at most 254 ticks after the release) before then. The plan
+       says so.
+     - none
+     - fixed in the plan
+   * - P10
+     - An event open at a switch whose held hit comes late in the drain
+       times out after ``timer_hold`` falls.
+     - medium
+     - With the delay bounded by the rule, the timer's stop (at least 114
+       ticks, 74 at a switch to HI) is longer than any word is held. The
+       plan says so.
+     - testbench ``repairs`` run, case ``open_event``
+     - fixed in the plan
+   * - P11
+     - With late drains the range FIFO fills to 47 words at a switch to HI.
+     - medium
+     - The rule bounds the drain, and the plan's count (30 plus the
+       builder's latency) holds again.
+     - none
+     - fixed in the plan
+   * - P12
+     - The plan let a following mark run on for 96 ticks after
+       ``arrival_hold`` fell, against the interface's 121 and 105 cycles.
+     - low
+     - A mark stops following when ``arrival_hold`` falls. The plan says
+       so.
+     - none
+     - fixed in the plan
+   * - P13
+     - The margins for W and the backlog left out the 3 cycles from a
+       partner's pin to its pop.
+     - low
+     - The margins are given for LO with the 3 cycles taken off (199, 103,
+       7 and 79 ticks).
+     - none
+     - fixed in the plan

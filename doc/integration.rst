@@ -83,9 +83,10 @@ Around a clock switch the neighbours must:
 - complete their own switch within 16 CLK_OSC cycles of the change, also
   with CLK_TS stopped, so that their window covers this block's first
   cycles on the new clock,
-- offer the words that reached them in the window in order, ahead of later
-  words and no faster than one a cycle, and have offered them by 64 cycles
-  of the new clock after the window ends,
+- offer every word that reaches them from the start of their window until
+  64 cycles of the new clock after its end at most 960 ns (HI to LO) or
+  640 ns (LO to HI) after they would have offered it without the window,
+  and every later word without delay,
 - change ``clk_sel_lo`` at least 256 CLK_OSC cycles apart.
 
 The range words may lead their hits by up to 112 ticks. Software sets

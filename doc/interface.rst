@@ -402,9 +402,10 @@ Clock switch
 - The neighbours keep ``hitN_valid``, ``range_valid`` and ``hist_ready`` low
   from the second CORE edge after ``clk_sel_lo`` changes at the pin until 32
   cycles of the new clock after their own switch. Every word offered after
-  that is taken. They then offer the words that they held, in order and
-  ahead of later words, and have offered them by 64 cycles of the new clock
-  after their window ends.
+  that is taken. A word that reaches them from the start of their window
+  until 64 cycles of the new clock after its end is offered at most 960 ns
+  (HI to LO) or 640 ns (LO to HI) after it would have been without the
+  window, and every later word without delay.
 - A range word that leads its hits by the full 112 ticks at one event every
   4 HI cycles up to a switch to LO, with one event every 4 LO cycles after
   it, can find the range FIFO full while a late neighbour holds the hits
@@ -628,8 +629,8 @@ Every register lives in the CORE domain and is reset by ``rst_n``.
      - RW
      - 4
      - [9:0] coincidence window W, in ticks. The age bound keeps every
-       word for its partner with W and the builder's backlog up to 205
-       ticks, and up to 109 ticks around a clock switch (13 when a port
+       word for its partner with W and the builder's backlog up to 199
+       ticks, and up to 103 ticks around a clock switch (7 when a port
        carries a word every cycle through a neighbour's window and drain)
    * - 0x00C
      - ``TIMEOUT``

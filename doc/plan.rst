@@ -236,16 +236,26 @@ timeout must not run in it:
   neighbour's window is at most 16 CLK_OSC cycles plus 23 new cycles after
   the fall. That is 55 cycles in HI and 39 in LO. The 8 cycles left of the
   63 and 47 kept cover the 4 cycles from a word at the pin to its pop.
-- A neighbour offers the words that it held after its window, in order and
-  ahead of later words, one per cycle at most, and has offered them within
-  64 new cycles after the window ends. ``arrival_hold`` is high with
+- A neighbour offers a word that reaches it from the start of its window
+  until 64 new cycles after its end at most 96 ticks (HI to LO) or 64
+  ticks (LO to HI) after it would have without the window, and every later
+  word without delay. Offering the held words back to back from the end of
+  the window meets this while the words came no faster than one per new
+  cycle. ``arrival_hold`` is high with
   ``port_hold`` and for 121 new cycles in HI (105 in LO) after it falls,
   which is 2 cycles past the write of a word offered 64 cycles after the
   latest end of a window. The age bound counts the words written meanwhile
-  as held ones (Age bound). One 7-bit count, loaded with 122 or 106 while
+  as held ones (Age bound). The timer of an open event stops for at least
+  114 ticks (74 at a switch to HI) from the rise of ``port_hold``, longer
+  than a word is held, so an event open at a switch keeps the lead that
+  its ``TIMEOUT`` covers. One 7-bit count, loaded with 122 or 106 while
   ``port_hold`` is high, gives both holds. It is not loaded by the hold
   after ``rst_n``, before the first settling, because no neighbour holds
-  words back at a reset.
+  words back at a reset. A switch around a reset can still leave held words
+  to come in after it, but the builder waits for the bank clear of 1,024
+  cycles after ``rst_n``, and the age bound has dropped every such word
+  (written at most 254 ticks after the release, dropped at most 398 ticks
+  later) before then.
 - After a forced switch (CLK_TS stopped with HI selected) ``port_hold`` may
   fall an edge or two later, and ``timer_hold`` follows it by the same 47
   cycles. The run is restarted with ``rst_n`` after such a switch anyway.
@@ -579,7 +589,8 @@ holds.
   words.
 - While ``arrival_hold`` is high (Port hold around a switch), each mark
   taken follows the write count until 96 ticks after its own tick, when
-  ``age_timer`` has counted half an interval past the next mark. A word
+  ``age_timer`` has counted half an interval past the next mark, or until
+  ``arrival_hold`` falls if that is sooner. A word
   written in that time then ages from 96 ticks before it was written, or
   from the rise of ``port_hold`` if that is later. The mark taken before
   the rise never follows, and two marks follow at most.
@@ -599,9 +610,8 @@ The upstream latency of a hit (arrival time less timestamp) may differ from
 that of its range word by at most 112 ticks. A neighbour's window adds to
 the latency of the words that it holds back. A word that reaches a
 neighbour in its window, or while the neighbour still offers the words that
-it held, arrives late by at most the window's length, 96 ticks from HI to
-LO and 64 ticks from LO to HI, because the neighbour offers them in order
-and no faster than they came. We
+it held, arrives late by at most 96 ticks from HI to LO and 64 ticks from
+LO to HI, by the neighbours' rule (Port hold around a switch). We
 therefore take a word's age from the time at which it would have arrived
 without the window, and the block, which cannot tell a held word from one
 that was not held, counts every word written while ``arrival_hold`` is high
@@ -633,22 +643,24 @@ less than 426 ticks apart.
 Words that wait for their partner must still be kept. A word is kept for
 at least 317 ticks after it would have arrived, and the builder's backlog
 (the wait of a range word behind earlier events) and the window W come on
-top of the lead:
+top of the lead. The waiting word ages from its write, a cycle after the
+pin, and its partner must still be popped, 4 cycles after the pin, so 3
+cycles (6 ticks in LO) come off each margin below, which is given for LO:
 
 - Without a switch, a word waits for at most 112 ticks plus W and the
-  backlog. That leaves 205 ticks for W and the backlog.
+  backlog. That leaves 199 ticks for W and the backlog.
 - A word that came before a neighbour's window waits up to 96 ticks longer
   for a partner that the window held back, 208 ticks plus W and the
-  backlog. That leaves 109 ticks.
+  backlog. That leaves 103 ticks.
 - A word that was not held but was written while ``arrival_hold`` was high
   is kept for at least 317 - 96 = 221 ticks after it arrived. Its partner
   comes within 112 ticks plus W of it, and up to 96 ticks later still if
-  another neighbour's drain holds the partner back. That leaves 13 ticks
-  for W and the backlog when a port carries a word every cycle through the
+  another neighbour's drain holds the partner back. That leaves 7 ticks for
+  W and the backlog when a port carries a word every cycle through the
   window and the drain. At one word every 4 cycles a neighbour ends its
   window with at most a quarter of the window's cycles in words, so a word
   that it takes after its window is held back by at most 24 ticks, and the
-  margin is 85 ticks.
+  margin is 79 ticks.
 - An open event takes hits until its timeout or until its range word
   reaches the bound, whichever comes first (Coincidence builder). Its hits
   come within the waits above, so the bound never cuts off a hit that the
