@@ -4115,12 +4115,112 @@ module pct_evr_tb;
     end
   endtask
 
+  // Eleven events, stamped N + 8i - 150 for i = 1 to 11, reach the neighbours every 80 ns of the window and are all
+  // held. Each neighbour then offers its eleven words one per CLK_OSC cycle from the first edge at or after 960 ns,
+  // so the last event is taken about 220 ns after the window. The twelfth event is stamped 530 ticks after the
+  // eleventh, with hits at tick N + 506 and its range word at N + 618. The eleventh event must have closed on the age
+  // bound before those hits arrive, or their compare wraps to -494 and they are popped as strays.
+  localparam int DRAIN_EVENTS = 11;
+  localparam int DRAIN_TRIALS = 4;
+
+  task automatic held_drain_trial(input int mark_phase, input real offset);
+    real         reset_rise;
+    real         change;
+    real         last_taken;
+    real         hits_taken;
+    real         range_taken;
+    logic [9:0]  stamp;
+    logic [9:0]  event_stamp;
+    logic [9:0]  address;
+    logic [31:0] status;
+    string       label;
+    label = $sformatf("drain of %0d held events, HI to LO at tick %0d of 64 after rst_n, %0.1f ns after a CLK_TS edge",
+                      DRAIN_EVENTS, mark_phase, offset);
+
+    // Restart with the eight table words that the events look up
+    pulse_core_reset(200.0);
+    reset_rise = $realtime;
+    wait_clear_done();
+    register_write(ADDRESS_WINDOW, 32'd4);
+    register_write(ADDRESS_TIMEOUT, 32'd255);
+    for (int k = 0; k < 8; k++) begin
+      address = 10'(128 * k + int'(open_event_energy(k) >> 5));
+      register_write(ADDRESS_TABLE_ADDR, 32'(address));
+      register_write(ADDRESS_TABLE_DATA, table_words[address]);
+    end
+    set_control(1'b1, 1'b1);
+
+    // Select change
+    while ($realtime - switch_time < 256.0 * 2.0 * OSC_HALF + 20.0) #(5.0);
+    do @(ts_strobe);
+    while ($rtoi(($realtime + LEAD - reset_rise) / 10.0) % 64 != mark_phase);
+    #(LEAD + offset);
+    clk_sel_lo = 1'b1;
+    change = $realtime;
+    switch_time = change;
+    stamp = 10'(tick_now());
+    ready_forced_low = 1'b1;
+    #(16.0 * 2.0 * OSC_HALF);
+    core_lo = 1'b1;
+
+    // Held events, offered in order one per cycle from the end of the window
+    before_osc_edge(change + 960.0);
+    for (int i = 1; i <= DRAIN_EVENTS; i++) begin
+      event_stamp = stamp + 10'(8 * i) - 10'd150;
+      range_queue.push_back({event_stamp, 3'((i - 1) % 8), open_event_energy((i - 1) % 8)});
+      for (int plane = 0; plane < 4; plane++) begin
+        hit_queue[plane].push_back({event_stamp, 11'(300 + 20 * plane), 11'(400 + 10 * i)});
+      end
+    end
+    last_taken = $realtime - 0.5 + real'(DRAIN_EVENTS) * 2.0 * OSC_HALF;
+    wait_ports_empty();
+    ready_forced_low = 1'b0;
+
+    // Twelfth event, 530 ticks after the eleventh
+    event_stamp = stamp + 10'(8 * DRAIN_EVENTS) - 10'd150 + 10'd530;
+    before_osc_edge(change + 5060.0);
+    for (int plane = 0; plane < 4; plane++) begin
+      hit_queue[plane].push_back({event_stamp, 11'(310 + 20 * plane), 11'(400 + 10 * (DRAIN_EVENTS + 1))});
+    end
+    hits_taken = $realtime - 0.5 + 2.0 * OSC_HALF;
+    before_osc_edge(change + 6180.0);
+    range_queue.push_back({event_stamp, 3'(DRAIN_EVENTS % 8), open_event_energy(DRAIN_EVENTS % 8)});
+    range_taken = $realtime - 0.5 + 2.0 * OSC_HALF;
+    wait_ports_empty();
+    note($sformatf("%s: last held event taken %0.1f ns after the change, twelfth hits at %0.1f ns, its range word at %0.1f ns",
+                   label, last_taken - change, hits_taken - change, range_taken - change));
+
+    // Past the timeout of 255 LO cycles after the last range word
+    #(range_taken + 6000.0 - $realtime);
+    bump(EVENTS, DRAIN_EVENTS + 1);
+    bump(HISTORIES, DRAIN_EVENTS + 1);
+    expect_counts(label, WORD_COUNTERS | ((1 << 4) - 1) << AGED0);
+
+    // Back to HI
+    clk_sel_lo = 1'b0;
+    switch_time = $realtime;
+    ready_forced_low = 1'b1;
+    #(16.0 * 2.0 * OSC_HALF);
+    core_lo = 1'b0;
+    #(32.0 * 2.0 * TS_HALF);
+    ready_forced_low = 1'b0;
+    read_status(status);
+    if (status[STATUS_MODE_LO] !== 1'b0 || status[STATUS_PORT_HOLD] !== 1'b0) begin
+      case_miss($sformatf("%s: STATUS reads %h after the switch back to HI", label, status));
+    end
+  endtask
+
   // The select changes at eight phases of the 64-tick mark interval, each at its own phase of the CLK_TS period
   task automatic case_held_words();
     case_start("repairs: words held back at a switch", 1'b0);
     $readmemh({CASES, "table.hex"}, table_words);
     for (int i = 0; i < HELD_TRIALS; i++) begin
       held_words_trial(8 * i + 3, (0.1 + 0.25 * real'(i % 4)) * 2.0 * TS_HALF, 2 * (i % 4));
+    end
+
+    // Drain of many held events, at four mark phases around the one that ages the eleventh event longest
+    for (int i = 0; i < DRAIN_TRIALS; i++) begin
+      held_drain_trial(12 + 6 * i, (0.15 + 0.25 * real'(i)) * 2.0 * TS_HALF);
     end
     case_end();
   endtask
