@@ -4117,13 +4117,29 @@ module pct_evr_tb;
 
   // Eleven events, stamped N + 8i - 150 for i = 1 to 11, reach the neighbours every 80 ns of the window and are all
   // held. Each neighbour then offers its eleven words one per CLK_OSC cycle from the first edge at or after 960 ns,
-  // so the last event is taken about 220 ns after the window. The twelfth event is stamped 530 ticks after the
-  // eleventh, with hits at tick N + 506 and its range word at N + 618. The eleventh event must have closed on the age
-  // bound before those hits arrive, or their compare wraps to -494 and they are popped as strays.
+  // so the eleventh is written about 1,180 ns after the change, about 30 ticks later than it would have come. The
+  // twelfth event is stamped DRAIN_SPREAD ticks after the eleventh, with its hits 38 ticks and its range word 150
+  // ticks after its stamp. At 512 ticks its hits reach the builder at tick N + 488, and their compare with the
+  // eleventh event reads -512, so that event must have closed on the age bound before then or they are popped as
+  // strays.
   localparam int DRAIN_EVENTS = 11;
-  localparam int DRAIN_TRIALS = 4;
+  localparam int DRAIN_SPREAD = 512;
+  localparam int DRAIN_HIT_LATENCY = 38;
+  localparam int DRAIN_RANGE_LATENCY = 150;
 
-  task automatic held_drain_trial(input int mark_phase, input real offset);
+  real osc_rise;
+
+  always @(posedge clk_osc) osc_rise = $realtime;
+
+  function automatic real osc_phase(input real at);
+    real phase;
+    phase = at - osc_rise;
+    while (phase >= 2.0 * OSC_HALF) phase -= 2.0 * OSC_HALF;
+    return phase;
+  endfunction
+
+  task automatic held_drain_trial(input int mark_phase, input real offset, input real osc_delay);
+    int          twelfth_tick;
     real         reset_rise;
     real         change;
     real         last_taken;
@@ -4134,8 +4150,8 @@ module pct_evr_tb;
     logic [9:0]  address;
     logic [31:0] status;
     string       label;
-    label = $sformatf("drain of %0d held events, HI to LO at tick %0d of 64 after rst_n, %0.1f ns after a CLK_TS edge",
-                      DRAIN_EVENTS, mark_phase, offset);
+    label = $sformatf("drain of %0d held events, HI to LO at tick %0d of 64 after rst_n, %0.1f ns after a CLK_TS edge and %0.1f ns after a CLK_OSC edge",
+                      DRAIN_EVENTS, mark_phase, offset, osc_delay);
 
     // Restart with the eight table words that the events look up
     pulse_core_reset(200.0);
@@ -4150,10 +4166,11 @@ module pct_evr_tb;
     end
     set_control(1'b1, 1'b1);
 
-    // Select change
+    // Select change, also at a set phase of CLK_OSC
     while ($realtime - switch_time < 256.0 * 2.0 * OSC_HALF + 20.0) #(5.0);
     do @(ts_strobe);
-    while ($rtoi(($realtime + LEAD - reset_rise) / 10.0) % 64 != mark_phase);
+    while ($rtoi(($realtime + LEAD - reset_rise) / 10.0) % 64 != mark_phase
+           || !(osc_phase($realtime + LEAD + offset) >= osc_delay && osc_phase($realtime + LEAD + offset) < osc_delay + 1.0));
     #(LEAD + offset);
     clk_sel_lo = 1'b1;
     change = $realtime;
@@ -4176,14 +4193,15 @@ module pct_evr_tb;
     wait_ports_empty();
     ready_forced_low = 1'b0;
 
-    // Twelfth event, 530 ticks after the eleventh
-    event_stamp = stamp + 10'(8 * DRAIN_EVENTS) - 10'd150 + 10'd530;
-    before_osc_edge(change + 5060.0);
+    // Twelfth event
+    twelfth_tick = 8 * DRAIN_EVENTS - 150 + DRAIN_SPREAD;
+    event_stamp = stamp + 10'(twelfth_tick);
+    before_osc_edge(change + 10.0 * real'(twelfth_tick + DRAIN_HIT_LATENCY));
     for (int plane = 0; plane < 4; plane++) begin
       hit_queue[plane].push_back({event_stamp, 11'(310 + 20 * plane), 11'(400 + 10 * (DRAIN_EVENTS + 1))});
     end
     hits_taken = $realtime - 0.5 + 2.0 * OSC_HALF;
-    before_osc_edge(change + 6180.0);
+    before_osc_edge(change + 10.0 * real'(twelfth_tick + DRAIN_RANGE_LATENCY));
     range_queue.push_back({event_stamp, 3'(DRAIN_EVENTS % 8), open_event_energy(DRAIN_EVENTS % 8)});
     range_taken = $realtime - 0.5 + 2.0 * OSC_HALF;
     wait_ports_empty();
@@ -4218,10 +4236,10 @@ module pct_evr_tb;
       held_words_trial(8 * i + 3, (0.1 + 0.25 * real'(i % 4)) * 2.0 * TS_HALF, 2 * (i % 4));
     end
 
-    // Drain of many held events, at four mark phases around the one that ages the eleventh event longest
-    for (int i = 0; i < DRAIN_TRIALS; i++) begin
-      held_drain_trial(12 + 6 * i, (0.15 + 0.25 * real'(i)) * 2.0 * TS_HALF);
-    end
+    // Drain of many held events. At tick 31 and 3 ns into a CLK_OSC cycle, the last mark before the eleventh range
+    // word comes two LO cycles ahead of its write, the latest that still opens its interval, so that word is kept
+    // longest when its delay is not counted.
+    for (int i = 0; i < 4; i++) held_drain_trial(31, (0.15 + 0.25 * real'(i)) * 2.0 * TS_HALF, 3.0);
     case_end();
   endtask
 
