@@ -733,8 +733,8 @@ the compare budget, the waits for a partner and the range FIFO's fill.
      - high
      - The rule now bounds the delay itself: every word that reaches a
        neighbour from the start of its window until 64 new cycles after its
-       end is offered at most 960 ns (HI to LO) or 640 ns (LO to HI) late,
-       and later words without delay.
+       end is offered at most 960 ns (HI to LO) or 640 ns (LO to HI) late
+       and by those 64 cycles, and later words without delay.
      - testbench ``repairs`` run, case ``held_words`` (back-to-back drain)
      - fixed in the plan
    * - P8

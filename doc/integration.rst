@@ -86,7 +86,8 @@ Around a clock switch the neighbours must:
 - offer every word that reaches them from the start of their window until
   64 cycles of the new clock after its end at most 960 ns (HI to LO) or
   640 ns (LO to HI) after they would have offered it without the window,
-  and every later word without delay,
+  and by those 64 cycles at the latest, and every later word without
+  delay,
 - change ``clk_sel_lo`` at least 256 CLK_OSC cycles apart.
 
 The range words may lead their hits by up to 112 ticks. Software sets

@@ -405,7 +405,8 @@ Clock switch
   that is taken. A word that reaches them from the start of their window
   until 64 cycles of the new clock after its end is offered at most 960 ns
   (HI to LO) or 640 ns (LO to HI) after it would have been without the
-  window, and every later word without delay.
+  window, and by those 64 cycles at the latest. Every later word is offered
+  without delay.
 - A range word that leads its hits by the full 112 ticks at one event every
   4 HI cycles up to a switch to LO, with one event every 4 LO cycles after
   it, can find the range FIFO full while a late neighbour holds the hits

@@ -238,8 +238,8 @@ timeout must not run in it:
   63 and 47 kept cover the 4 cycles from a word at the pin to its pop.
 - A neighbour offers a word that reaches it from the start of its window
   until 64 new cycles after its end at most 96 ticks (HI to LO) or 64
-  ticks (LO to HI) after it would have without the window, and every later
-  word without delay. Offering the held words back to back from the end of
+  ticks (LO to HI) after it would have without the window, and by those 64
+  cycles at the latest, and every later word without delay. Offering the held words back to back from the end of
   the window meets this while the words came no faster than one per new
   cycle. ``arrival_hold`` is high with
   ``port_hold`` and for 121 new cycles in HI (105 in LO) after it falls,
