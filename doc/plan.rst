@@ -239,23 +239,23 @@ timeout must not run in it:
 - A neighbour offers a word that reaches it from the start of its window
   until 64 new cycles after its end at most 96 ticks (HI to LO) or 64
   ticks (LO to HI) after it would have without the window, and by those 64
-  cycles at the latest, and every later word without delay. Offering the held words back to back from the end of
-  the window meets this while the words came no faster than one per new
-  cycle. ``arrival_hold`` is high with
-  ``port_hold`` and for 121 new cycles in HI (105 in LO) after it falls,
-  which is 2 cycles past the write of a word offered 64 cycles after the
-  latest end of a window. The age bound counts the words written meanwhile
-  as held ones (Age bound). The timer of an open event stops for at least
-  114 ticks (74 at a switch to HI) from the rise of ``port_hold``, longer
-  than a word is held, so an event open at a switch keeps the lead that
-  its ``TIMEOUT`` covers. One 7-bit count, loaded with 122 or 106 while
-  ``port_hold`` is high, gives both holds. It is not loaded by the hold
-  after ``rst_n``, before the first settling, because no neighbour holds
-  words back at a reset. A switch around a reset can still leave held words
-  to come in after it, but the builder waits for the bank clear of 1,024
-  cycles after ``rst_n``, and the age bound has dropped every such word
-  (written at most 254 ticks after the release, dropped at most 398 ticks
-  later) before then.
+  cycles at the latest, and every later word without delay. Offering the
+  held words back to back from the end of the window meets this while the
+  words came no faster than one per new cycle.
+- ``arrival_hold`` is high with ``port_hold`` and for 121 new cycles in HI
+  (105 in LO) after it falls, which is 2 cycles past the write of a word
+  offered 64 cycles after the latest end of a window. The age bound counts
+  the words written meanwhile as held ones (Age bound). One 7-bit count,
+  loaded with 122 or 106 while ``port_hold`` is high, gives both holds.
+- The timer of an open event stops for at least 114 ticks (74 at a switch
+  to HI) from the rise of ``port_hold``, longer than a word is held, so an
+  event open at a switch keeps the lead that its ``TIMEOUT`` covers.
+- The count is not loaded by the hold after ``rst_n``, before the first
+  settling, because no neighbour holds words back at a reset. A switch
+  around a reset can still leave held words to come in after it, but the
+  builder waits for the bank clear of 1,024 cycles after ``rst_n``, and the
+  age bound has dropped every such word (written at most 254 ticks after
+  the release, dropped at most 398 ticks later) before then.
 - After a forced switch (CLK_TS stopped with HI selected) ``port_hold`` may
   fall an edge or two later, and ``timer_hold`` follows it by the same 47
   cycles. The run is restarted with ``rst_n`` after such a switch anyway.
@@ -557,10 +557,11 @@ one event every 8 ticks) and 16 more (64 ticks at one every 4), 30 in all,
 which with about 2 words of the builder's latency fills the 32. From HI to
 LO, with the full lead at the HI rate up to the change and one event every 8
 ticks after it, it is 28 + 12 = 40 words plus the builder's latency, so up
-to about 10 range words overflow and are counted (counter 4). We keep 32 entries, because 16 more would add about
-23,000 um2 of cells, half a point of utilization, to a layout at 53.9% of
-the 54% that the outline allows. The hit FIFOs hold 256 words and are not
-affected.
+to about 10 range words overflow and are counted (counter 4). We keep 32
+entries, because 16 more would add about 23,000 um2 of cells in a synthesis
+of the unit alone, and more once placed, half a point of utilization or
+more on a layout that is within 0.1 points of the 54% that the outline
+allows. The hit FIFOs hold 256 words and are not affected.
 
 Age bound
 ~~~~~~~~~
@@ -590,10 +591,10 @@ holds.
 - While ``arrival_hold`` is high (Port hold around a switch), each mark
   taken follows the write count until 96 ticks after its own tick, when
   ``age_timer`` has counted half an interval past the next mark, or until
-  ``arrival_hold`` falls if that is sooner. A word
-  written in that time then ages from 96 ticks before it was written, or
-  from the rise of ``port_hold`` if that is later. The mark taken before
-  the rise never follows, and two marks follow at most.
+  ``arrival_hold`` falls if that is sooner. A word written in that time
+  then ages from 96 ticks before it was written, or from the rise of
+  ``port_hold`` if that is later. The mark taken before the rise never
+  follows, and two marks follow at most.
 
 A word that reaches the builder was written after that mark, so it is less
 than 6 x 64 = 384 ticks old as the timer counts, and no word is dropped
@@ -1858,7 +1859,9 @@ with the settings of the 1.0.1 layout and nine differences, each from a run
   until every sink is within 0.45 ns of the latest by that estimate.
 - After the ECO sessions, a repair round against the repaired database's
   own extraction repairs setup with 0.1 ns of margin and then hold with
-  0.15 ns (``flow/lp_extract.tcl``, ``flow/lp_fix.tcl``).
+  0.15 ns (``flow/lp_extract.tcl``, ``flow/lp_fix.tcl``). The nets that it
+  routes again get up to two rounds of antenna diodes, as the ECO's own
+  routes do.
 - In the same round, tied SRAM pins share their tie cells: up to eight pins
   of one macro that take the same value, within 40 um along its pin edge,
   keep the middle group member's cell (``flow/tie_share.tcl``). The

@@ -826,11 +826,61 @@ that two antenna rounds after the ECO's route end clean.
      - 
      - 
      - 
+   * - lp-run11
+     - ca54162, clean clone, empty build folder
+     - ``make signoff``: stopped by us in the clock-tree stage, when the reading of the plan showed that held words drain after ``arrival_hold`` (design review P1)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - lp-run12
+     - 4096860, clean clone, empty build folder
+     - ``make signoff``: stopped by us at placement, when the bench failed case ``switch_age`` on this RTL (hits after ``rst_n`` aged as held ones; mended in 691efb7)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - mutants-691efb7
+     - 691efb7 (with ``held_words``)
+     - ``signoff run --only lock,design,bench,coverage,mutants``: all pass, survivors 3 and 107 only (the two that ``make mutant-proofs`` proves)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - lp-run13
+     - 691efb7, clean clone, empty build folder
+     - ``make signoff``: flow and ECO stage (59 hold cells removed, 3 clock pads, 366 new cells, 1,084 nets routed again); outline 53.88%, skew 0.460, 0.460, 0.517 ns, insertion 2.426 and 2.343 ns (own scripts by hand); sign-off failed antenna (one Metal2 violation, ratio 292.64 against 200, on ``u_passthrough.out_data[22]``'s flop input, left by the repair round's routes) with 21 other checks passed; stopped by us in DRC
+     - 44,110
+     - 
+     - 0
+     - 
+     - 0
+     - 1 antenna violation
+     - 870,825
+   * - ci-65cd517
+     - 65cd517, clean clone
+     - ``.ci/run`` with an empty HOME: 16 of 16 steps pass (23 min 42 s on five cores at low priority, beside lp-run13 and lp-run14)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 The cc runs are recorded in ``counter-clear.rst``, the lp runs and the
 ``make signoff-1.1`` run in ``low-power.rst``, the power breakdowns in
-``power.rst``, the runs of release 1.3 in ``release-1.3.rst`` and those of release 1.4 in
-``release-1.4.rst``.
+``power.rst``, and the runs of releases 1.3, 1.4 and 1.5 in
+``release-1.3.rst``, ``release-1.4.rst`` and ``release-1.5.rst``.
 
 flow-run3 was stopped because a clock-gate clone had lost its clock in the
 tree (``clock-tree.rst``) and one antenna round at global route took 38
