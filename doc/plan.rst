@@ -560,8 +560,8 @@ ticks after it, it is 28 + 12 = 40 words plus the builder's latency, so up
 to about 10 range words overflow and are counted (counter 4). We keep 32
 entries, because 16 more would add about 23,000 um2 of cells in a synthesis
 of the unit alone, and more once placed, half a point of utilization or
-more on a layout that is within 0.1 points of the 54% that the outline
-allows. The hit FIFOs hold 256 words and are not affected.
+more on a layout 0.12 points inside the 54% that the outline allows
+(lp-run15, 53.88%). The hit FIFOs hold 256 words and are not affected.
 
 Age bound
 ~~~~~~~~~
@@ -1036,7 +1036,7 @@ Measured size
 
 The requirements estimate about 31,000 placed cells. At the smallest
 accepted lane count (two) the block comes to about 35,000 synthesized and
-44,300 routed cells (lp-run10e), because the estimate left the arithmetic of the pair
+44,100 routed cells (lp-run15), because the estimate left the arithmetic of the pair
 former and the lanes, and most of the infrastructure, out. We size the
 design by the measured counts below; ``cells`` in the locked limits is set
 at twice the estimate and is the size check's reference, not the plan.
@@ -1886,5 +1886,5 @@ of equal size cover very different areas. Without the balance, the FIFO
 column's sinks arrived 0.80 ns (lp-run4) and 1.02 ns (lp-run6's placement)
 after the readout's by the platform's estimate, and the routed lp-run4 read
 0.757 ns of skew. With the balance and the repair round's pads,
-lp-run10e's repaired database reads 2.523 ns of insertion delay in HI and
-2.440 ns in LO, and 0.583, 0.536 and 0.555 ns of skew in HI, LO and shift.
+lp-run15's repaired database reads 2.426 ns of insertion delay in HI and
+2.343 ns in LO, and 0.460, 0.460 and 0.517 ns of skew in HI, LO and shift.

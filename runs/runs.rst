@@ -876,6 +876,36 @@ that two antenna rounds after the ECO's route end clean.
      - 
      - 
      - 
+   * - lp-run14
+     - 65cd517, clean clone, empty build folder
+     - ``make signoff``: flow to the routed lp database, byte for byte lp-run13's; stopped by us in the ECO stage when lp-run13's sign-off failed antenna
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - lp-run14b
+     - 07452aa, lp-run14's clone pulled and its build folder (the ECO stage again)
+     - ``SIGNOFF_ARGS=--record make signoff``: repair round with one antenna diode; SIGNOFF PASS (29 checks); own scripts 15 of 15 pass
+     - 44,111
+     - +0.734 (sign-off, hi, slow corner, worst register path)
+     - 0
+     - +0.056 (fast corner)
+     - 0
+     - 0 router violations; drc and lvs pass
+     - 870,830
+   * - lp-run15
+     - 07452aa, clean clone, empty build folder
+     - ``SIGNOFF_ARGS=--record make signoff``: SIGNOFF PASS (29 checks); own scripts 15 of 15 pass; netlist and DEF byte for byte lp-run14b's
+     - 44,111
+     - +0.734 (sign-off, hi, slow corner, worst register path)
+     - 0
+     - +0.056 (fast corner)
+     - 0
+     - 0 router violations; drc and lvs pass
+     - 870,830
 
 The cc runs are recorded in ``counter-clear.rst``, the lp runs and the
 ``make signoff-1.1`` run in ``low-power.rst``, the power breakdowns in

@@ -9,27 +9,26 @@ stream. A 129-bit storage-link bus passes through on its own clock. It is one
 flat IHP SG13G2 block with nine SRAMs, run at 100 MHz (hi), 50 MHz (lo) and
 scan shift at 25 MHz, on one layout.
 
-![lp-run10e, routed and repaired](runs/pct_evr_lp_route.png)
+![lp-run15, routed and repaired](runs/pct_evr_lp_route.png)
 
-Release 1.4 is the newest release. It is release 1.3 with one defect mended
-in the RTL: the builder's timeout now stays stopped around a clock switch
-until the latest end of a neighbour's window, so an event that is open at a
-switch still takes the hits that a late neighbour holds back
-(`runs/release-1.4.rst`). It was laid out again from synthesis in the flow
-variant lp, on 1.1's outline, pins and macro places with 36 clusters of
-spare cells. Two steps were added to the repair round on the routed
-database: early branches of CORE's tree get buffers ahead of their
-first-level drivers, since the routed tree came out wider than the balance
-had estimated, and hold cells with slack to spare in every mode are
-removed. Its database, lp-run10e, gets SIGNOFF PASS from `make signoff`
-with `SIGNOFF_ARGS=--record` in hi, lo and shift (29 checks, whose 14
-figures are in `runs/signoff.csv`), and passes every own script. The run
-began on a clean clone of 635bb99 in an empty build folder (lp-run10, which
-failed only the skew of the checks it ran); the ECO stage and the sign-off
-then ran again in that folder with the repair round's new steps (lp-run10b
-to lp-run10e), so every stage up to the routed lp database is the clean
-run's. Skew reads 0.583, 0.536 and 0.555 ns in hi, lo and shift, hold at
-the fast corner +0.109 ns, and the outline check 53.94%.
+Release 1.5 is the newest release. It is release 1.4 with one defect mended
+in the RTL: the age bound now counts a word that a neighbour may have held
+back at a clock switch from when it would have arrived, so a held event no
+longer stays open until a later event's hits read with the wrong sign
+(`runs/release-1.5.rst`). The interface now bounds the delay that a
+neighbour may give a held word (960 ns from HI to LO, 640 ns from LO to
+HI, and none from 64 new cycles after its window). The range FIFO keeps its
+32 entries, so a switch from HI to LO with range words at the full 112-tick
+lead and the full rate can overflow it by about 10 words (plan, Range
+FIFO). The block was laid out again from synthesis in the flow variant lp,
+on 1.1's outline, pins and macro places with 36 clusters of spare cells,
+and the repair round on the routed database now also repairs antennas on
+the nets that it routes again. Its database, lp-run15, gets SIGNOFF PASS
+from `make signoff` with `SIGNOFF_ARGS=--record` on a clean clone of
+07452aa in an empty build folder, in hi, lo and shift (29 checks, whose 14
+figures are in `runs/signoff.csv`), and passes every own script. Skew reads
+0.460, 0.460 and 0.517 ns in hi, lo and shift, hold at the fast corner
++0.056 ns, and the outline check 53.88%.
 
 ## Releases
 
@@ -39,8 +38,9 @@ the fast corner +0.109 ns, and the outline check 53.94%.
 | 1.0.1 | 6b5b5fa | flow-run19 with eco-run14 | SIGNOFF PASS, own scripts pass (clean clone, `make signoff`) | the five of 1.3 |
 | 1.1 | 02ba62d (records 9ab711a) | 1.0.1's, with the COUNTER_CLEAR ECO cc-run4 | SIGNOFF PASS, own scripts pass (clean clone of 9ab711a) | the five of 1.3 |
 | 1.2 | 2504355 (lp-run4) | lp-run4, build folder | not signed off: CORE skew 0.757 ns, hold +0.043 ns | the five of 1.3 |
-| 1.3 | 3e99fac (lp-run8b) | lp-run8b; lp-run9 (clean clone, the same netlist and DEF) | SIGNOFF PASS, own scripts pass (`make signoff` in lp-run6b's build folder, which reran the ECO stage) | five mended; an event open at a switch can time out |
-| 1.4 | 4f8d62d (lp-run10e) | lp-run10e, clean clone of 635bb99 | SIGNOFF PASS, own scripts pass (`make signoff` on a clean clone; its ECO stage ran again in the same folder) | mended |
+| 1.3 | 3e99fac (lp-run8b) | lp-run8b; lp-run9 (clean clone, the same netlist and DEF) | SIGNOFF PASS, own scripts pass (`make signoff` in lp-run6b's build folder, which reran the ECO stage) | five mended; an event open at a switch can time out; held words as in 1.4 |
+| 1.4 | 4f8d62d (lp-run10e) | lp-run10e, clean clone of 635bb99 | SIGNOFF PASS, own scripts pass (`make signoff` on a clean clone; its ECO stage ran again in the same folder) | the timeout mended; held words at a switch can be compared with the wrong sign |
+| 1.5 | 07452aa (lp-run15) | lp-run15, clean clone of 07452aa in an empty build folder | SIGNOFF PASS, own scripts pass (`make signoff`) | mended |
 
 Releases 1.0 to 1.2 have the five defects at the ports that 1.3 mends
 (`runs/release-1.3.rst`): words offered right after a neighbour's switch
@@ -56,12 +56,19 @@ late could offer its last hits (with `TIMEOUT` 32, every such event in the
 testbench's trials). Releases 1.0 to 1.2 held the ports for 32 new cycles,
 which keeps the timeout from running through most of a late neighbour's
 window but loses the words offered right after its earliest end; the new
-case was not run on their RTL. Releases 1.1 to 1.4 read `ID`
-0x50C7_E011, which identifies the register map, so software cannot tell
-1.4 from 1.1, 1.2 or 1.3 by `ID`.
+case was not run on their RTL. Releases 1.3 and 1.4 have the defect that
+1.5 mends: the age bound counted a word's age from its arrival, so a word
+that a late neighbour held back, up to 96 ticks late, could stay queued
+until a word with a short latency came 512 or more ticks after it in
+timestamp (in the testbench's trials on 1.4's RTL, the next event's four
+hits were popped as strays and it closed incomplete). Releases 1.0 to 1.2
+count ages the same way; the case was not run on their RTL, nor on 1.3's.
+Releases 1.1 to 1.5 read `ID` 0x50C7_E011, which identifies the register
+map, so software cannot tell 1.5 from 1.1 to 1.4 by `ID`.
 
-`rtl/` and `tb/` hold release 1.4, and `make` builds only its layout.
-Release 1.3's layout is rebuilt by `make signoff` at commit b5fbcca. The
+`rtl/` and `tb/` hold release 1.5, and `make` builds only its layout.
+Release 1.4's layout is rebuilt by `make signoff` at commit 7aaa5d6 and
+1.3's at commit b5fbcca. The
 sources, ECO scripts and patches of the releases before 1.3 stay in the
 tree and run at commit de23a61, where `make signoff-1.1` rebuilds 1.0.1 and
 1.1 from a clean checkout and signs both off (shown once, 3 h 14 min, on
@@ -74,40 +81,38 @@ its swept list.
 
 ## Targets
 
-Measured on release 1.4, lp-run10e: `make signoff` with
-`SIGNOFF_ARGS=--record` on a clean clone of 635bb99 (the mend) in an empty
-build folder, pulled to 4f8d62d before its last ECO stage (the
-testbench case, the documents, the review and the repair round's clock pads
-and hold trim; `runs/release-1.4.rst`). Slack is in ns, with 5% OCV and
-extracted parasitics. Release 1.3 (lp-run8b) stands beside it for
-reference.
+Measured on release 1.5, lp-run15: `make signoff` with
+`SIGNOFF_ARGS=--record` on a clean clone of 07452aa in an empty build
+folder (`runs/release-1.5.rst`). Slack is in ns, with 5% OCV and extracted
+parasitics. Release 1.4 (lp-run10e) stands beside it for reference.
 
-| target | specification | 1.4, lp-run10e | 1.3, lp-run8b | source |
+| target | specification | 1.5, lp-run15 | 1.4, lp-run10e | source |
 |---|---|---|---|---|
 | throughput, cycles per history | 4.0 or less | 3.0 | 3.0 | bench workload run |
-| bench, coverage (lines, branches) | all runs pass; 90% each | 19 of 19; 99.78%, 98.63% | 19 of 19; 99.78%, 98.62% | sign-off `bench`, `coverage` |
-| mutants caught (general, control) | 85%, 70% | 29 of 30, 19 of 20 (survivors proved equivalent, `make mutant-proofs`) | 29 of 30, 19 of 20 | sign-off `mutants` |
-| setup in hi, lo, shift (slow) | no violation | +0.702, +3.289, +0.202 (shift: recovery at the clock mux's `enable_osc` from `rst_n`) | +0.414, +3.303, +0.778 | sign-off `slack` |
-| hold, every mode (fast) | no violation; +0.047 kept | +0.109 | +0.117 | sign-off `slack`, `goals` |
-| electrical, port skew | no violation | none; port skew 0.282 ns | none; port skew 0.303 ns | sign-off `electrical`, `clocks` |
-| DRC, LVS, antenna, routing | clean | clean, clean, 0 nets, 0 router violations | clean | sign-off |
-| IR drop | 3% | 0.08% | 0.11% | sign-off `ir` |
-| power on the workload (hi, typical) | 37.6 mW at most (goal) | 27.38 mW | 27.18 mW | sign-off `power`, `goals` |
+| bench, coverage (lines, branches) | all runs pass; 90% each | 19 of 19; 99.79%, 98.66% | 19 of 19; 99.78%, 98.63% | sign-off `bench`, `coverage` |
+| mutants caught (general, control) | 85%, 70% | 29 of 30, 19 of 20 (survivors proved equivalent, `make mutant-proofs`) | 29 of 30, 19 of 20 (survivors proved equivalent, `make mutant-proofs`) | sign-off `mutants` |
+| setup in hi, lo, shift (slow) | no violation | +0.734, +3.305, +1.503 (shift: recovery at the clock mux's `enable_osc` from `rst_n`); the figure `setup_slack_ns` reads 0 because scan lockup latch `scan_lockup_5_3` borrows 0.927 ns of its 4.796 ns | +0.702, +3.289, +0.202 (shift: recovery at the clock mux's `enable_osc` from `rst_n`) | sign-off `slack` |
+| hold, every mode (fast) | no violation; +0.047 kept | +0.056 (shift, at `pt_out_data[22]`) | +0.109 | sign-off `slack`, `goals` |
+| electrical, port skew | no violation | none; port skew 0.273 ns | none; port skew 0.282 ns | sign-off `electrical`, `clocks` |
+| DRC, LVS, antenna, routing | clean | clean, clean, 0 nets, 0 router violations | clean, clean, 0 nets, 0 router violations | sign-off |
+| IR drop | 3% | 0.11% | 0.08% | sign-off `ir` |
+| power on the workload (hi, typical) | 37.6 mW at most (goal) | 27.03 mW | 27.38 mW | sign-off `power`, `goals` |
 | global-route overflow | none | 0 | 0 | global route of the run |
-| CORE insertion delay in hi, lo | 2.7 ns | 2.523, 2.440 ns | 2.613, 2.525 ns | `make check-clocks` |
-| hi/lo difference at interface registers | 0.3 ns | 0.083 ns | 0.088 ns | `make check-clocks` |
-| skew in hi, lo, shift | 0.6 ns | 0.583, 0.536, 0.555 ns | 0.586, 0.573, 0.573 ns | `make check-clocks` |
-| scan shift through every chain | every chain shifts | pass, 8 chains, 2,298 cycles | pass, 8 chains, 2,296 cycles | `scripts/scan_shift.sh` on the routed netlist |
-| clock switch phases and time | no phase under 4.5 ns, 16 CLK_OSC cycles | 4.960 ns, 12.97 cycles (slow); 4.990 ns, 12.76 cycles (fast); words taken from at least 98.1 ns before a neighbour's window ends | 4.970 ns, 12.97 cycles (slow); 4.980 ns, 13.00 cycles (fast) | `make switch-sim-netlist` |
-| no unknown control output after reset | none | pass (`ID` 0x50C7_E011) | pass | `make xcheck` |
-| placed cells | about 31,000 (requirements' estimate) | 44,289 placed (fill and taps left out), 34,966 after synthesis | 44,358 placed, 34,855 after synthesis | `make check-outline`; sign-off figure `synth_cells` |
-| utilization, outline | 52% within 2 points, 1.4:1 | 53.94%, aspect 1.4002 | 53.96%, 1.4002 | `make check-outline` |
+| CORE insertion delay in hi, lo | 2.7 ns | 2.426, 2.343 ns | 2.523, 2.440 ns | `make check-clocks` |
+| hi/lo difference at interface registers | 0.3 ns | 0.083 ns | 0.083 ns | `make check-clocks` |
+| skew in hi, lo, shift | 0.6 ns | 0.460, 0.460, 0.517 ns | 0.583, 0.536, 0.555 ns | `make check-clocks` |
+| scan shift through every chain | every chain shifts | pass, 8 chains, 2,300 cycles | pass, 8 chains, 2,298 cycles | `scripts/scan_shift.sh` on the routed netlist |
+| clock switch phases and time | no phase under 4.5 ns, 16 CLK_OSC cycles | 4.980 ns, 12.97 cycles (slow); 4.990 ns, 12.76 cycles (fast); words taken from at least 98.1 ns before a neighbour's window ends | 4.960 ns, 12.97 cycles (slow); 4.990 ns, 12.76 cycles (fast); words taken from at least 98.1 ns before a neighbour's window ends | `make switch-sim-netlist` |
+| no unknown control output after reset | none | pass (`ID` 0x50C7_E011) | pass (`ID` 0x50C7_E011) | `make xcheck` |
+| placed cells | about 31,000 (requirements' estimate) | 44,111 placed (fill and taps left out), 35,072 after synthesis | 44,289 placed (fill and taps left out), 34,966 after synthesis | `make check-outline`; sign-off figure `synth_cells` |
+| utilization, outline | 52% within 2 points, 1.4:1 | 53.88%, aspect 1.4002 | 53.94%, aspect 1.4002 | `make check-outline` |
 | die area | 4,715,000 um2 at most | 4,706,154 um2 | 4,706,154 um2 | sign-off `goals` |
-| hand-off views and pin order | built and held to the database | pass; pin order unchanged (identical to 1.0.1's) | pass | `make views-check`, `make pin-order-check` |
-| spare cells | about 1% of the logic cells | 432 gates, 72 diodes, 144 ties in 36 clusters | the same | `flow/spares.tcl` |
+| hand-off views and pin order | built and held to the database | pass; pin order unchanged (identical to 1.0.1's) | pass; pin order unchanged (identical to 1.0.1's) | `make views-check`, `make pin-order-check` |
+| spare cells | about 1% of the logic cells | 432 gates, 72 diodes, 144 ties in 36 clusters | 432 gates, 72 diodes, 144 ties in 36 clusters | `flow/spares.tcl` |
 
 Runs and their records are in `runs/`: the run table in `runs/runs.rst`,
-this release in `runs/release-1.4.rst`, 1.3's in `runs/release-1.3.rst`, 1.2's layout in
+this release in `runs/release-1.5.rst`, 1.4's in `runs/release-1.4.rst`,
+1.3's in `runs/release-1.3.rst`, 1.2's layout in
 `runs/low-power.rst` and the power breakdowns in `runs/power.rst`.
 
 
@@ -115,7 +120,7 @@ this release in `runs/release-1.4.rst`, 1.3's in `runs/release-1.3.rst`, 1.2's l
 
 | folder | contents |
 |---|---|
-| `rtl/` | SystemVerilog, one module per file; top `pct_evr`; release 1.4 |
+| `rtl/` | SystemVerilog, one module per file; top `pct_evr`; release 1.5 |
 | `tb/` | self-checking top-level testbench, twelve runs; `tests/scan`, `tests/xcheck`, `tests/switch` and `tests/csr_race` hold the netlist and unit benches |
 | `tests/model/` | bit-exact reference model and the generator of `tests/cases/` |
 | `constraints/` | SDC for the modes hi, lo and shift |
