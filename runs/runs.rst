@@ -876,6 +876,16 @@ that two antenna rounds after the ECO's route end clean.
      - 
      - 
      - 
+   * - ci-aec39c9
+     - aec39c9, clean clone
+     - ``.ci/run`` with an empty HOME: 16 of 16 steps pass (22 min 19 s on seven cores at low priority, beside lp-run15's own scripts)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
    * - lp-run14
      - 65cd517, clean clone, empty build folder
      - ``make signoff``: flow to the routed lp database, byte for byte lp-run13's; stopped by us in the ECO stage when lp-run13's sign-off failed antenna
