@@ -245,6 +245,7 @@ module pct_evr #(
     .rst_n          (core_rst_n),
     .scan_en        (scan_en),
     .mark_tick      (mark_tick),
+    .half_tick      (half_tick),
     .intake_hold    (port_hold),
     .arrival_hold   (arrival_hold),
     .range_valid    (range_valid),

@@ -1,4 +1,4 @@
-// Range-word FIFO of 32 entries showing its two oldest words from registers.
+// Range-word FIFO of 48 entries showing its two oldest words from registers.
 module range_fifo (
   input  logic        clk,
   input  logic        rst_n,
@@ -23,6 +23,9 @@ module range_fifo (
 );
 
   import pct_evr_pkg::written_before;
+
+  localparam int DEPTH = 48;           // head, next and the ring
+  localparam int RING_DEPTH = DEPTH - 2;
 
   // PIN REGISTER
   // The data is taken only with a valid word, since every store from it is qualified by the valid.
@@ -57,7 +60,7 @@ module range_fifo (
   end
 
   // OCCUPANCY
-  // Position 0 is the head register, 1 the next register, 2 to 31 the ring.
+  // Position 0 is the head register, 1 the next register, 2 to 47 the ring.
   logic [5:0] word_count;
   logic [9:0] write_count;    // index of the next word written
   logic       write_word;
@@ -65,7 +68,7 @@ module range_fifo (
   logic       head_leave;
   logic [5:0] count_next;
 
-  assign write_word   = pin_valid && (word_count != 6'd32);
+  assign write_word   = pin_valid && (word_count != 6'(DEPTH));
   assign head_drop    = head_aged && !head_held;
   assign head_leave   = head_drop || head_pop;
   assign count_next   = word_count + {5'd0, write_word} - {5'd0, head_leave};
@@ -96,9 +99,9 @@ module range_fifo (
   end
 
   // STORAGE
-  logic [24:0] ring_data [30];
-  logic [4:0]  ring_read;
-  logic [4:0]  ring_write;
+  logic [24:0] ring_data [RING_DEPTH];
+  logic [5:0]  ring_read;
+  logic [5:0]  ring_write;
   logic        head_from_next;
   logic        head_from_pin;
   logic        next_from_ring;
@@ -115,12 +118,12 @@ module range_fifo (
   // Each ring entry is loaded by any written word while it is the write position, also when the word
   // goes to the head or next register. The ring is empty then, so the entry is free and is written
   // again before it is read.
-  for (genvar k = 0; k < 30; k++) begin : g_ring
+  for (genvar k = 0; k < RING_DEPTH; k++) begin : g_ring
     logic ring_clock;
 
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (write_word && ring_write == 5'(k)),
+      .enable      (write_word && ring_write == 6'(k)),
       .test_enable (scan_en),
       .gated_clk   (ring_clock)
     );
@@ -140,11 +143,11 @@ module range_fifo (
       ring_write <= '0;
     end else begin
       if (ring_push) begin
-        ring_write <= (ring_write == 5'd29) ? 5'd0 : ring_write + 5'd1;
+        ring_write <= (ring_write == 6'(RING_DEPTH - 1)) ? 6'd0 : ring_write + 6'd1;
       end
 
       if (next_from_ring) begin
-        ring_read <= (ring_read == 5'd29) ? 5'd0 : ring_read + 5'd1;
+        ring_read <= (ring_read == 6'(RING_DEPTH - 1)) ? 6'd0 : ring_read + 6'd1;
       end
     end
   end
@@ -246,7 +249,7 @@ module range_fifo (
 
   clock_gate u_overflow_gate (
     .clk         (clk),
-    .enable      (clear_overflow || (pin_valid && word_count == 6'd32)),
+    .enable      (clear_overflow || (pin_valid && word_count == 6'(DEPTH))),
     .test_enable (scan_en),
     .gated_clk   (overflow_clock)
   );
