@@ -257,8 +257,11 @@ Hit and range ports
   is no back-pressure, and data are ignored while valid is low.
 - A hit word is written into its plane's FIFO of 256 words. A word that finds
   the FIFO full is dropped and counted (counters 0 to 3).
-- A range word is written into a FIFO of 32 words. Overflow is counted
-  (counter 4).
+- A range word is written into a FIFO of 48 words. Overflow is counted
+  (counter 4). While the event builder runs, with range words up to 112
+  ticks ahead of their hits (below) at one event every 4 CORE cycles, the
+  FIFO does not overflow, also through a switch in either direction with the
+  neighbours' latest windows (Clock switch).
 - Words offered while ``rst_n`` is asserted, before the core has left reset,
   or while ``STATUS.port_hold`` is high are ignored and not counted.
 - Words are also taken while the event builder is disabled (``CTRL.run`` or
@@ -407,11 +410,6 @@ Clock switch
   (HI to LO) or 640 ns (LO to HI) after it would have been without the
   window, and by those 64 cycles at the latest. Every later word is offered
   without delay.
-- A range word that leads its hits by the full 112 ticks at one event every
-  4 HI cycles up to a switch to LO, with one event every 4 LO cycles after
-  it, can find the range FIFO full while a late neighbour holds the hits
-  back (up to about 10 words, counted in counter 4). A switch to HI fills it
-  to its size at most.
 - The timeout of an open event does not run from the rise of
   ``STATUS.port_hold`` until 63 cycles of the new clock in HI (47 in LO)
   after it falls. With both clocks running it runs again from the 74th
