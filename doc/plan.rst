@@ -544,24 +544,29 @@ saturating age count.
 Range FIFO
 ~~~~~~~~~~
 
-A 32-entry flop FIFO for range words, with a 16-bit saturating overflow
-count and the same age bound. A range word may lead its hits by 112 ticks,
-and at one event every 4 cycles in HI that puts 28 range words in the FIFO
-before the first hits arrive, plus the builder's own latency.
+A 48-entry flop FIFO for range words, with a 16-bit saturating overflow
+count and the same age bound. The head and the next word sit in registers
+and the other 46 in a ring. The size is set by the words that wait for
+their hits.
 
-A neighbour's window adds to that lead at a switch. When the range
-neighbour's window ends before a hit neighbour's, the range words that it
-held come in while the hits are still held, and the words that were waiting
-at the change stay in the FIFO. From LO to HI that is 14 words (112 ticks at
-one event every 8 ticks) and 16 more (64 ticks at one every 4), 30 in all,
-which with about 2 words of the builder's latency fills the 32. From HI to
-LO, with the full lead at the HI rate up to the change and one event every 8
-ticks after it, it is 28 + 12 = 40 words plus the builder's latency, so up
-to about 10 range words overflow and are counted (counter 4). We keep 32
-entries, because 16 more would add about 23,000 um2 of cells in a synthesis
-of the unit alone, and more once placed, half a point of utilization or
-more on a layout 0.12 points inside the 54% that the outline allows
-(lp-run15, 53.88%). The hit FIFOs hold 256 words and are not affected.
+- Lead. A range word may lead its hits by 112 ticks, so at one event every
+  4 cycles in HI 28 range words wait before the first hits arrive, and 14
+  in LO (one event every 8 ticks).
+- Switch. A neighbour's window adds to that lead. When the range
+  neighbour's window ends before a hit neighbour's, the range words that it
+  held come in while the hits are still held, and the words that were
+  waiting at the change stay in the FIFO. From HI to LO, with the full lead
+  at the HI rate up to the change, that is 28 words and 12 more (960 ns at
+  one event every 80 ns), 40 in all. From LO to HI it is 14 words and 16
+  more (640 ns at one event every 40 ns), 30 in all.
+- Builder latency. A range word leaves when its event closes, which takes
+  the 3 cycles from a hit's pin to its pop and then the next event's hits
+  at the heads, about 8 cycles or 2 words at one event every 4 cycles.
+- Margin. 40 + 2 = 42 words at a switch to LO. We keep 6 words of margin,
+  48 ticks of window or backlog at the LO rate, which gives 48 entries. A
+  switch to HI needs 32 and leaves 16.
+
+The hit FIFOs hold 256 words and are not affected.
 
 Age bound
 ~~~~~~~~~
