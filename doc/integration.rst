@@ -88,13 +88,16 @@ Around a clock switch the neighbours must:
   640 ns (LO to HI) after they would have offered it without the window,
   and by those 64 cycles at the latest, and every later word without
   delay,
+- offer events at most at the new mode's rate, one every 4 cycles of the
+  new clock, from the change on,
 - change ``clk_sel_lo`` at least 256 CLK_OSC cycles apart.
 
 The range words may lead their hits by up to 112 ticks. Software sets
 ``TIMEOUT`` from that lead as the interface's register table gives (116 CORE
 cycles in HI and 60 in LO for 112 ticks, and the HI value for a run that
 switches under traffic). The cycles around a clock switch in which the
-neighbours hold words back do not count against it.
+neighbours hold words back do not count against it. At that lead and the
+full rate, the range FIFO keeps every word with ``WINDOW`` up to 8.
 
 Resets
 ------

@@ -258,10 +258,11 @@ Hit and range ports
 - A hit word is written into its plane's FIFO of 256 words. A word that finds
   the FIFO full is dropped and counted (counters 0 to 3).
 - A range word is written into a FIFO of 48 words. Overflow is counted
-  (counter 4). While the event builder runs, with range words up to 112
-  ticks ahead of their hits (below) at one event every 4 CORE cycles, the
-  FIFO does not overflow, also through a switch in either direction with the
-  neighbours' latest windows (Clock switch).
+  (counter 4). The FIFO does not overflow while the event builder runs with
+  ``WINDOW`` at most 8, range words up to 112 ticks ahead of their hits
+  (below) and at most one event every 4 cycles of the selected clock, also
+  through a switch in either direction with the neighbours' latest windows
+  (Clock switch).
 - Words offered while ``rst_n`` is asserted, before the core has left reset,
   or while ``STATUS.port_hold`` is high are ignored and not counted.
 - Words are also taken while the event builder is disabled (``CTRL.run`` or
@@ -410,6 +411,10 @@ Clock switch
   (HI to LO) or 640 ns (LO to HI) after it would have been without the
   window, and by those 64 cycles at the latest. Every later word is offered
   without delay.
+- From the change of ``clk_sel_lo`` on, events reach the ports at most at
+  the rate of the new mode, one every 4 cycles of the new clock. Words of
+  events that left the detectors at the HI rate and reach the ports after a
+  switch to LO can overflow the range FIFO.
 - The timeout of an open event does not run from the rise of
   ``STATUS.port_hold`` until 63 cycles of the new clock in HI (47 in LO)
   after it falls. With both clocks running it runs again from the 74th
@@ -630,7 +635,9 @@ Every register lives in the CORE domain and is reset by ``rst_n``.
      - [9:0] coincidence window W, in ticks. The age bound keeps every
        word for its partner with W and the builder's backlog up to 199
        ticks, and up to 103 ticks around a clock switch (7 when a port
-       carries a word every cycle through a neighbour's window and drain)
+       carries a word every cycle through a neighbour's window and drain).
+       The range FIFO keeps every word at the full rate and lead with W up
+       to 8 (Hit and range ports)
    * - 0x00C
      - ``TIMEOUT``
      - RW

@@ -547,24 +547,39 @@ Range FIFO
 A 48-entry flop FIFO for range words, with a 16-bit saturating overflow
 count and the same age bound. The head and the next word sit in registers
 and the other 46 in a ring. The size is set by the words that wait for
-their hits.
+their hits, at one event every 4 cycles of the selected clock.
 
-- Lead. A range word may lead its hits by 112 ticks, so at one event every
-  4 cycles in HI 28 range words wait before the first hits arrive, and 14
-  in LO (one event every 8 ticks).
-- Switch. A neighbour's window adds to that lead. When the range
-  neighbour's window ends before a hit neighbour's, the range words that it
-  held come in while the hits are still held, and the words that were
-  waiting at the change stay in the FIFO. From HI to LO, with the full lead
-  at the HI rate up to the change, that is 28 words and 12 more (960 ns at
-  one event every 80 ns), 40 in all. From LO to HI it is 14 words and 16
-  more (640 ns at one event every 40 ns), 30 in all.
-- Builder latency. A range word leaves when its event closes, which takes
-  the 3 cycles from a hit's pin to its pop and then the next event's hits
-  at the heads, about 8 cycles or 2 words at one event every 4 cycles.
-- Margin. 40 + 2 = 42 words at a switch to LO. We keep 6 words of margin,
-  48 ticks of window or backlog at the LO rate, which gives 48 entries. A
-  switch to HI needs 32 and leaves 16.
+- Lead. A range word may lead its hits by 112 ticks, so 28 range words wait
+  before the first hits arrive in HI (one event every 4 ticks) and 14 in LO
+  (one every 8 ticks).
+- Window. An event at time T closes when every plane's head is later than
+  T + W, so a range word waits for the hits of the first event after T + W
+  and then the 3 cycles from their pin to their pop. With W up to 3 that is
+  one event more, and each further event spacing in W adds one word.
+- Switch to LO. When the range neighbour's window ends before a hit
+  neighbour's, the range words that it held come in while the hits are
+  still held, and the words that were waiting at the change stay in the
+  FIFO. With the full lead at the HI rate up to the change, that is 28
+  words and 12 more (960 ns at one event every 80 ns), 40 in all, and 2
+  more arrive before the first pop: 42 + floor(W / 4) words. The words
+  queued at the change came at the HI rate, so there each word of room buys
+  4 ticks of W.
+- Switch to HI. A hit neighbour may hold any word that reaches it until 64
+  new cycles after its window, 1,280 ns after the change at the latest. The
+  32 range words of that time (one every 40 ns) and up to 7 from before the
+  change then wait, and one more arrives before the first pop:
+  40 + floor(W / 8) words.
+- Without a switch it is 30 + floor(W / 4) words in HI and
+  16 + floor(W / 8) in LO.
+- Size. The interface promises no overflow for W up to 8 ticks (reset
+  value 4). That gives 44 words at a switch to LO and 41 at a switch to HI,
+  and 48 entries leave 4 words of margin. W of 28 or more can overflow the
+  FIFO at a switch to LO under the full lead and rate, and W of 76 or more
+  in HI without a switch.
+- Rate. The counts assume that range words come at one event every 4
+  cycles of the new clock from the change of ``clk_sel_lo`` on. Words of
+  events sent upstream at the HI rate that reach the port after a switch to
+  LO add up to 12 words, which the interface excludes.
 
 The hit FIFOs hold 256 words and are not affected.
 
