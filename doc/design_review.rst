@@ -711,11 +711,11 @@ the compare budget, the waits for a partner and the range FIFO's fill.
        and rate can overflow the range FIFO, and the plan's count for a
        switch to HI left out the builder's latency.
      - low
-     - The interface's Clock switch says it, and the plan counts both
-       directions with the latency. The FIFO is not enlarged (plan, Range
-       FIFO).
-     - none
-     - documented
+     - Release 1.6 enlarges the range FIFO to 48 words, which the plan
+       counts for both directions with the latency and a margin (Range
+       FIFO), and the interface's sentence on the overflow is removed.
+     - testbench ``repairs`` run, case ``range_lead``
+     - fixed
    * - P6
      - The last cycle of ``arrival_hold`` and its behaviour after
        ``rst_n`` were not stated.
@@ -786,3 +786,65 @@ the compare budget, the waits for a partner and the range FIFO's fill.
        7 and 79 ticks).
      - none
      - fixed in the plan
+
+Range FIFO size, release 1.6
+----------------------------
+
+Release 1.6 enlarges the range FIFO from 32 to 48 words. The changed
+sections (Range FIFO, Age bound and Port hold around a switch in the plan,
+the interface's Hit and range ports, Clock switch and the ``WINDOW`` and
+``TIMEOUT`` rows) were reviewed by reading only, without the RTL or the
+testbench, in one pass. The pass worked switches in both directions with
+early and late neighbours, the range neighbour's window ending first, the
+full lead, two-hit events, ``WINDOW`` up to the largest value in the
+documents, ``TIMEOUT`` 116 to 255, and recomputed the count.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 18 6
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - Q1
+     - The count left out ``WINDOW``: an event closes only when the hits
+       of the first event after T + W are popped, so at a switch to LO
+       with ``WINDOW`` 48 the FIFO holds 54 words, and in HI without a
+       switch ``WINDOW`` 76 already needs 49.
+     - high
+     - The plan counts 42 + floor(W / 4) words at a switch to LO. The
+       interface promises no overflow for ``WINDOW`` up to 8 (44 words),
+       and the ``WINDOW`` row says so. Larger windows at the full lead and
+       rate are not covered.
+     - testbench ``repairs`` run, case ``range_lead``
+     - fixed in the plan
+   * - Q2
+     - The count for a switch to HI stopped at the window's end, but a hit
+       neighbour may hold any word that reaches it until 64 new cycles
+       after its window: 40 words, not 32.
+     - low
+     - The plan counts 40 + floor(W / 8) words.
+     - none
+     - fixed in the plan
+   * - Q3
+     - The count took the LO rate from the change on. Range words of
+       events sent upstream at the HI rate that reach the port after a
+       switch to LO add up to 12 words (54 at ``WINDOW`` 1).
+     - medium
+     - The interface and the integration notes state that events reach the
+       ports at most at the new mode's rate from the change on.
+     - none
+     - fixed in the plan
+   * - Q4
+     - The ``WINDOW`` row bounds W and the builder's backlog together, but
+       no document bounds the backlog. With two lanes and a two-hit event
+       in ten, the backlog after a switch to LO is about 40 ticks, which
+       leaves W up to about 63, not 103.
+     - low
+     - None in this release. The backlog and the ``WINDOW`` row's margins
+       are open (README).
+     - none
+     - open
