@@ -30,7 +30,7 @@ module pct_evr_tb;
   localparam int HISTORIES  = 14;
   localparam int REJECTED   = 15;
   localparam int ALL_COUNTERS = (1 << COUNTERS) - 1;
-  localparam int RANGE_DEPTH  = 32;             // words in the range FIFO
+  localparam int RANGE_DEPTH  = 48;             // words in the range FIFO
 
   localparam int STATUS_CLEAR_DONE    = 0;
   localparam int STATUS_PIPELINE_IDLE = 1;
@@ -1642,7 +1642,7 @@ module pct_evr_tb;
     configure_case();
     for (int first = 0; first < case_record_count; first += RANGE_DEPTH) begin
       set_control(1'b0, 1'b1);
-      run_records(first, RANGE_DEPTH, 1'b1);
+      run_records(first, (case_record_count - first < RANGE_DEPTH) ? case_record_count - first : RANGE_DEPTH, 1'b1);
       set_control(1'b1, 1'b1);
       wait_quiet();
     end
