@@ -95,11 +95,11 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=lo +then=repairs",
+      "+test=lo +then=repairs +case=hold,aged_event,depth,reset_write,switch_age,first_words,open_event,held_words",
       "+test=resets +seed=1",
       "+test=resets +seed=2",
       "+test=change",
-      "+test=clear",
+      "+test=clear +then=repairs +case=range_lead,switch_drop",
       "+test=age",
       "+test=apb",
       "+test=passthrough +then=counter_clear",

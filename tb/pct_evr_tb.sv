@@ -404,6 +404,7 @@ module pct_evr_tb;
   logic [31:0] hit_queue [4][$];
   logic [24:0] range_queue [$];
   bit          ports_held;
+  bit          range_released;                  // the range port offers words while the hit ports are held
   int          drives_before_hold = -1;
   longint      core_cycle;
 
@@ -470,7 +471,7 @@ module pct_evr_tb;
         hit_data[plane] = random_word();
       end
     end
-    if (!ports_held && range_queue.size() > 0) begin
+    if ((!ports_held || range_released) && range_queue.size() > 0) begin
       range_valid = 1'b1;
       range_data = range_queue.pop_front();
     end else begin
@@ -3259,8 +3260,26 @@ module pct_evr_tb;
   string repair_case;
   int    case_misses;
 
+  // +case takes one name or several separated by commas
+  function automatic void selected_cases(output string names [$]);
+    string item;
+    item = "";
+    for (int i = 0; i <= repair_case.len(); i++) begin
+      if (i == repair_case.len() || repair_case.getc(i) == ",") begin
+        names.push_back(item);
+        item = "";
+      end else begin
+        item = {item, string'(repair_case.getc(i))};
+      end
+    end
+  endfunction
+
   function automatic bit case_selected(input string name);
-    return repair_case == "" || repair_case == name;
+    string names [$];
+    if (repair_case == "") return 1'b1;
+    selected_cases(names);
+    foreach (names[i]) if (names[i] == name) return 1'b1;
+    return 1'b0;
   endfunction
 
   task automatic case_start(input string name, input bit lo);
@@ -3270,6 +3289,7 @@ module pct_evr_tb;
     traffic_running = 1'b0;
     ports_held = 1'b0;
     ready_mode = READY_ALWAYS;
+    range_released = 1'b0;
     ts_running = 1'b1;
     power_up(lo);
   endtask
@@ -3824,6 +3844,16 @@ module pct_evr_tb;
     return 12'(1200 + 40 * index);
   endfunction
 
+  // Only the table words that the events look up are written, because a full load takes about 0.4 ms
+  task automatic load_event_words(input int first, input int count);
+    logic [9:0] address;
+    for (int k = first; k < first + count; k++) begin
+      address = 10'(128 * k + int'(open_event_energy(k) >> 5));
+      register_write(ADDRESS_TABLE_ADDR, 32'(address));
+      register_write(ADDRESS_TABLE_DATA, table_words[address]);
+    end
+  endtask
+
   // The range word and the hits of planes 0 to 2 are taken at the last edge of the old clock before clk_sel_lo
   // changes, offset ns after an old edge. The neighbour of plane 3 completes its switch 16 CLK_OSC cycles after the
   // change, the latest the integration notes allow, keeps its valid low for 32 cycles of the new clock and offers the
@@ -3987,18 +4017,11 @@ module pct_evr_tb;
 
   // Four select phases in each direction, alternately, then the restart trials
   task automatic case_open_event();
-    logic [9:0] address;
     case_start("repairs: event open at a switch", 1'b0);
     write_checked(ADDRESS_WINDOW, 32'd4, 32'h0000_03FF);
     write_checked(ADDRESS_TIMEOUT, 32'd32, 32'h0000_00FF);
-
-    // Only the eight table words that the events look up are written, because a full load takes about 0.4 ms
     $readmemh({CASES, "table.hex"}, table_words);
-    for (int i = 0; i < 8; i++) begin
-      address = 10'(128 * i + int'(open_event_energy(i) >> 5));
-      register_write(ADDRESS_TABLE_ADDR, 32'(address));
-      register_write(ADDRESS_TABLE_DATA, table_words[address]);
-    end
+    load_event_words(0, 8);
     set_control(1'b1, 1'b1);
 
     for (int i = 0; i < 4; i++) begin
@@ -4020,11 +4043,11 @@ module pct_evr_tb;
   // WORDS HELD BACK AT A SWITCH
   localparam int HELD_TRIALS = 8;
 
-  // Return just after the CLK_OSC edge before the first one at or after the given time, so that words queued now are
+  // Return just after the CORE edge before the first one at or after the given time, so that words queued now are
   // taken at that edge.
-  task automatic before_osc_edge(input real at);
-    do @(osc_strobe);
-    while ($realtime + LEAD + 2.0 * OSC_HALF < at);
+  task automatic before_core_edge(input real at);
+    do @(core_strobe);
+    while ($realtime + LEAD + core_period() < at);
     #(LEAD + 0.5);
   endtask
 
@@ -4041,7 +4064,6 @@ module pct_evr_tb;
     real         hits_taken;
     real         range_taken;
     logic [9:0]  stamp;
-    logic [9:0]  address;
     logic [31:0] status;
     string       label;
     label = $sformatf("HI to LO at tick %0d of 64 after rst_n, %0.1f ns after a CLK_TS edge", mark_phase, offset);
@@ -4052,11 +4074,7 @@ module pct_evr_tb;
     wait_clear_done();
     register_write(ADDRESS_WINDOW, 32'd4);
     register_write(ADDRESS_TIMEOUT, 32'd255);
-    for (int k = index; k < index + 2; k++) begin
-      address = 10'(128 * k + int'(open_event_energy(k) >> 5));
-      register_write(ADDRESS_TABLE_ADDR, 32'(address));
-      register_write(ADDRESS_TABLE_DATA, table_words[address]);
-    end
+    load_event_words(index, 2);
     set_control(1'b1, 1'b1);
 
     // Select change
@@ -4073,7 +4091,7 @@ module pct_evr_tb;
     core_lo = 1'b1;
 
     // First event, offered at the end of the late neighbour's window
-    before_osc_edge(change + 960.0);
+    before_core_edge(change + 960.0);
     range_queue.push_back({stamp - 10'd150, 3'(index), open_event_energy(index)});
     for (int plane = 0; plane < 4; plane++) begin
       hit_queue[plane].push_back({stamp - 10'd150, 11'(300 + 20 * plane), 11'(400 + 10 * index)});
@@ -4083,12 +4101,12 @@ module pct_evr_tb;
     ready_forced_low = 1'b0;
 
     // Second event
-    before_osc_edge(change + 4010.0);
+    before_core_edge(change + 4010.0);
     for (int plane = 0; plane < 4; plane++) begin
       hit_queue[plane].push_back({stamp + 10'd363, 11'(310 + 20 * plane), 11'(410 + 10 * index)});
     end
     hits_taken = $realtime - 0.5 + 2.0 * OSC_HALF;
-    before_osc_edge(change + 5130.0);
+    before_core_edge(change + 5130.0);
     range_queue.push_back({stamp + 10'd363, 3'(index + 1), open_event_energy(index + 1)});
     range_taken = $realtime - 0.5 + 2.0 * OSC_HALF;
     wait_ports_empty();
@@ -4147,7 +4165,6 @@ module pct_evr_tb;
     real         range_taken;
     logic [9:0]  stamp;
     logic [9:0]  event_stamp;
-    logic [9:0]  address;
     logic [31:0] status;
     string       label;
     label = $sformatf("drain of %0d held events, HI to LO at tick %0d of 64 after rst_n, %0.1f ns after a CLK_TS edge and %0.1f ns after a CLK_OSC edge",
@@ -4159,11 +4176,7 @@ module pct_evr_tb;
     wait_clear_done();
     register_write(ADDRESS_WINDOW, 32'd4);
     register_write(ADDRESS_TIMEOUT, 32'd255);
-    for (int k = 0; k < 8; k++) begin
-      address = 10'(128 * k + int'(open_event_energy(k) >> 5));
-      register_write(ADDRESS_TABLE_ADDR, 32'(address));
-      register_write(ADDRESS_TABLE_DATA, table_words[address]);
-    end
+    load_event_words(0, 8);
     set_control(1'b1, 1'b1);
 
     // Select change, also at a set phase of CLK_OSC
@@ -4181,7 +4194,7 @@ module pct_evr_tb;
     core_lo = 1'b1;
 
     // Held events, offered in order one per cycle from the end of the window
-    before_osc_edge(change + 960.0);
+    before_core_edge(change + 960.0);
     for (int i = 1; i <= DRAIN_EVENTS; i++) begin
       event_stamp = stamp + 10'(8 * i) - 10'd150;
       range_queue.push_back({event_stamp, 3'((i - 1) % 8), open_event_energy((i - 1) % 8)});
@@ -4196,12 +4209,12 @@ module pct_evr_tb;
     // Twelfth event
     twelfth_tick = 8 * DRAIN_EVENTS - 150 + DRAIN_SPREAD;
     event_stamp = stamp + 10'(twelfth_tick);
-    before_osc_edge(change + 10.0 * real'(twelfth_tick + DRAIN_HIT_LATENCY));
+    before_core_edge(change + 10.0 * real'(twelfth_tick + DRAIN_HIT_LATENCY));
     for (int plane = 0; plane < 4; plane++) begin
       hit_queue[plane].push_back({event_stamp, 11'(310 + 20 * plane), 11'(400 + 10 * (DRAIN_EVENTS + 1))});
     end
     hits_taken = $realtime - 0.5 + 2.0 * OSC_HALF;
-    before_osc_edge(change + 10.0 * real'(twelfth_tick + DRAIN_RANGE_LATENCY));
+    before_core_edge(change + 10.0 * real'(twelfth_tick + DRAIN_RANGE_LATENCY));
     range_queue.push_back({event_stamp, 3'(DRAIN_EVENTS % 8), open_event_energy(DRAIN_EVENTS % 8)});
     range_taken = $realtime - 0.5 + 2.0 * OSC_HALF;
     wait_ports_empty();
@@ -4243,6 +4256,314 @@ module pct_evr_tb;
     case_end();
   endtask
 
+  // RANGE FIFO AT THE FULL LEAD THROUGH A SWITCH
+  localparam int  LEAD_TIMEOUT = 156;           // HI cycles, above the 116 that a lead of 112 ticks needs
+  localparam real LEAD_NS      = 1120.0;        // each range word 112 ticks ahead of its hits
+  localparam int  LEAD_AFTER   = 120;           // events from the change on
+  localparam int  RANGE_PORT   = 4;
+
+  // The monitor takes each word off the ports in the driver's order and checks its delay against the neighbours' rule.
+  // The due times are kept in rings, because Verilator loses pushes to an array of queues indexed by a task argument.
+  localparam int LEAD_RING = 256;
+
+  real  lead_due [5][LEAD_RING];                // per port, the edge at which each queued word would be taken
+  int   lead_due_in [5];
+  int   lead_due_out [5];
+  bit   lead_watch;
+  real  lead_allowed;                           // largest delay of a word that a window holds back
+  real  lead_offered_by [5];                    // words due before this time are offered by it
+  real  lead_worst [5];
+  event lead_change;
+
+  task automatic lead_due_push(input int port, input real due);
+    lead_due[port][lead_due_in[port] % LEAD_RING] = due;
+    lead_due_in[port]++;
+  endtask
+
+  task automatic lead_word_taken(input int port, input real edge_time);
+    real due;
+    if (lead_due_out[port] == lead_due_in[port]) begin
+      fail($sformatf("bench: port %0d offered a word that the neighbour did not send", port));
+      return;
+    end
+    due = lead_due[port][lead_due_out[port] % LEAD_RING];
+    lead_due_out[port]++;
+    if (edge_time - due > lead_worst[port]) lead_worst[port] = edge_time - due;
+    if (edge_time - due > lead_allowed + 0.5) fail($sformatf("bench: port %0d offered a word %0.1f ns late", port, edge_time - due));
+    if (due < lead_offered_by[port] && edge_time > lead_offered_by[port] + 0.5) begin
+      fail($sformatf("bench: port %0d offered a word due at %0.1f ns only at %0.1f ns", port, due, edge_time));
+    end
+  endtask
+
+  always @(core_strobe) begin
+    if (lead_watch) begin
+      for (int plane = 0; plane < 4; plane++) if (hit_valid[plane]) lead_word_taken(plane, $realtime + LEAD);
+      if (range_valid) lead_word_taken(RANGE_PORT, $realtime + LEAD);
+    end
+  end
+
+  // One event every 4 cycles of the clock that the neighbours run on. Each range word is offered at once and its hits
+  // at the last edge within 112 ticks after it (112 edges in HI, 55 in LO), all with the range word's tick. Every
+  // tenth event has two hits on each plane. clk_sel_lo changes offset ns after the old edge that lies shift edges past
+  // the last event before the change, and the next event comes at the first new edge at least 4 old cycles after that
+  // event, so that no two events fall within the window.
+  //
+  // All neighbours keep their valids low from the second CORE edge after the change. The hit neighbours complete
+  // their switch 16 CLK_OSC cycles after the change, the latest allowed, and the range neighbour 2 old cycles after
+  // it, the earliest. Each offers again from 32 new cycles after its own switch, first what it held, in order, one
+  // word a cycle, so that range words come in while every hit is still held.
+  task automatic lead_trial(input bit to_lo, input int events_before, input int shift, input real offset);
+    real        old_period;
+    real        new_period;
+    real        period;
+    real        edge_time;
+    real        change;
+    real        range_resume;
+    real        hit_resume;
+    real        next_event;
+    real        hit_due [$];
+    logic [9:0] hit_stamp [$];
+    bit         hit_double [$];
+    int         started;
+    int         total;
+    int         edges;
+    bit         changed;
+    logic [9:0] stamp;
+    string      label;
+    old_period = to_lo ? 2.0 * TS_HALF : 2.0 * OSC_HALF;
+    new_period = to_lo ? 2.0 * OSC_HALF : 2.0 * TS_HALF;
+    total = events_before + LEAD_AFTER;
+    label = $sformatf("%s after %0d events, %0.1f ns after the old edge %0d past the last event", to_lo ? "HI to LO" : "LO to HI",
+                      events_before, offset, shift);
+    while ($realtime - switch_time < 256.0 * 2.0 * OSC_HALF + 20.0) #(5.0);
+    lead_allowed = 0.0;
+    for (int port = 0; port < 5; port++) begin
+      lead_offered_by[port] = 1.0e9;
+      lead_worst[port] = 0.0;
+    end
+    lead_watch = 1'b1;
+
+    started = 0;
+    next_event = 0.0;
+    edges = 0;
+    changed = 1'b0;
+    fork
+      while (started < total || hit_due.size() > 0) begin
+        if (changed ? to_lo : !to_lo) @(osc_strobe);
+        else @(ts_strobe);
+        #(LEAD + 0.5);
+        edge_time = $realtime - 0.5;
+        period = changed ? new_period : old_period;
+
+        // Hits, queued now just after an edge of the neighbour's clock, so that they are due at the next one
+        while (hit_due.size() > 0 && hit_due[0] < edge_time + period - 0.01) begin
+          for (int plane = 0; plane < 4; plane++) begin
+            for (int j = 0; j < (hit_double[0] ? 2 : 1); j++) begin
+              hit_queue[plane].push_back({hit_stamp[0], 11'(random_word()), 11'(random_word())});
+              lead_due_push(plane, edge_time + real'(j + 1) * period);
+            end
+          end
+          void'(hit_due.pop_front());
+          void'(hit_stamp.pop_front());
+          void'(hit_double.pop_front());
+        end
+
+        // Range word
+        if (started < total && edge_time > next_event - 0.01) begin
+          stamp = 10'(tick_now());
+          range_queue.push_back({stamp, 3'(started % 8), open_event_energy(started % 8)});
+          lead_due_push(RANGE_PORT, edge_time + period);
+          hit_due.push_back(edge_time + LEAD_NS);
+          hit_stamp.push_back(stamp);
+          hit_double.push_back(started % 10 == 9);
+          started++;
+          next_event = edge_time + 4.0 * period;
+          edges = 0;
+        end
+        edges++;
+
+        // Select change
+        if (!changed && started == events_before && edges == 1 + shift) begin
+          #(offset - 0.5);
+          clk_sel_lo = to_lo;
+          change = $realtime;
+          switch_time = change;
+          drives_before_hold = 1;
+          ready_forced_low = 1'b1;
+          range_resume = change + 2.0 * old_period + 32.0 * new_period;
+          hit_resume = change + 32.0 * OSC_HALF + 32.0 * new_period;
+          lead_allowed = to_lo ? 960.0 : 640.0;
+          lead_offered_by[RANGE_PORT] = range_resume + 64.0 * new_period;
+          for (int plane = 0; plane < 4; plane++) lead_offered_by[plane] = hit_resume + 64.0 * new_period;
+          changed = 1'b1;
+          ->lead_change;
+        end
+      end
+
+      // Own switch and the ends of the windows
+      begin
+        @(lead_change);
+        fork
+          begin
+            #(32.0 * OSC_HALF);
+            core_lo = to_lo;
+          end
+          begin
+            before_core_edge(range_resume);
+            range_released = 1'b1;
+          end
+          begin
+            before_core_edge(hit_resume);
+            ports_held = 1'b0;
+            range_released = 1'b0;
+            drives_before_hold = -1;
+            ready_forced_low = 1'b0;
+          end
+        join
+      end
+    join
+    wait_ports_empty();
+    core_cycles(2);
+    lead_watch = 1'b0;
+    note($sformatf("%s: longest delay %0.1f ns on the range port and %0.1f, %0.1f, %0.1f and %0.1f ns on planes 0 to 3", label,
+                   lead_worst[RANGE_PORT], lead_worst[0], lead_worst[1], lead_worst[2], lead_worst[3]));
+
+    // The last event closes on its timeout
+    core_cycles(LEAD_TIMEOUT + 60);
+    bump(EVENTS, total);
+    bump(HISTORIES, total);
+    expect_counts(label, WORD_COUNTERS | ((1 << 4) - 1) << AGED0 | ((1 << 4) - 1) << OVERFLOW0);
+  endtask
+
+  // Each round switches to LO and back
+  task automatic case_range_lead();
+    case_start("repairs: range FIFO at the full lead through a switch", 1'b0);
+    write_checked(ADDRESS_WINDOW, 32'd1, 32'h0000_03FF);
+    write_checked(ADDRESS_TIMEOUT, 32'(LEAD_TIMEOUT), 32'h0000_00FF);
+    write_checked(ADDRESS_CUT, 32'h01FF_FFFF, 32'h01FF_FFFF);
+    $readmemh({CASES, "table.hex"}, table_words);
+    load_event_words(0, 8);
+    set_control(1'b1, 1'b1);
+    for (int i = 0; i < 4; i++) begin
+      lead_trial(1'b1, 200 + 40 * i / 3, i, 1.5 + 2.5 * real'(i));
+      lead_trial(1'b0, 40 + 5 * i, i, 1.5 + 5.0 * real'(i));
+    end
+    case_end();
+  endtask
+
+  // HEAD DROP AFTER A SWITCH
+  // The builder is stopped and the FIFOs are empty. A word taken at T in the first 105 LO cycles after
+  // STATUS.port_hold falls counts as arrived at A = T - 96 ticks, or at the rise of STATUS.port_hold if that is later,
+  // and is dropped between A + 320 and A + 384 ticks as CORE counts them. The hold falls at the 10th CLK_OSC edge after
+  // the change at the earliest, so the 105 cycles last until change + 2.28 us at least. It rises within 3 HI cycles
+  // of the change, and the stop of CORE and the synchronization of the enables leave up to 14 ticks between the rise
+  // and T uncounted. The rise therefore moves A later by up to 96 - ((T - change - 30 ns) / 10 ns - 14) ticks, which is
+  // 13 at T = change + 1.0 us and 0 from change + 1.13 us on. In LO every cycle counts 2 ticks, so the drop comes 112
+  // to 144 cycles after T, plus half that excess, and one more cycle is allowed for the drop to reach the count. Only
+  // switches to LO are used, and they never count ticks ahead.
+  //
+  // The range FIFO is filled from T, one word a cycle. Probe 1, 105 cycles (210 ticks) after T, must then find it
+  // full and be counted, and probe 2, 157 cycles (314 ticks) after T, must find room. A hit taken at T on one plane is
+  // read from its aged counter before and after the window.
+  localparam int  DROP_TRIALS      = 32;
+  localparam int  DROP_EARLIEST    = 112;       // LO cycles from the take to the earliest drop
+  localparam int  DROP_LATEST      = 144;       // and to the latest, without the excess
+  localparam int  DROP_PROBE_KEPT  = 105;
+  localparam int  DROP_PROBE_TAKEN = 157;
+  localparam real DROP_CHANGE      = 5200.0;    // ns from the release of rst_n to the change
+  localparam real DROP_FIRST       = 1000.0;    // ns from the change to the take, in the first trial
+
+  // Each trial starts from rst_n in HI, so that the age marks stand at the same phase in every trial, and takes the
+  // head two LO cycles later than the trial before, from 1.0 to 2.24 us after the change. The takes then step through
+  // two mark intervals, in 4 ticks, and reach to near the end of the 105 cycles. The next rst_n clears what is left.
+  task automatic switch_drop_trial(input int trial);
+    real    reset_rise;
+    real    change;
+    real    taken;
+    real    early_raised;
+    real    late_raised;
+    int     plane;
+    int     excess;
+    int     latest;
+    int     burst_overflow;
+    int     kept_overflow;
+    int     taken_overflow;
+    int     early_count;
+    int     late_count;
+    longint base;
+    string  label;
+    plane = trial % 4;
+
+    // Restart in HI, the select change at one of four phases of CLK_TS
+    while ($realtime - switch_time < 256.0 * 2.0 * OSC_HALF + 20.0) #(5.0);
+    clk_sel_lo = 1'b0;
+    switch_time = $realtime;
+    pulse_core_reset(200.0);
+    reset_rise = $realtime;
+    #(reset_rise + DROP_CHANGE - $realtime);
+    @(ts_strobe);
+    #(LEAD + (0.15 + 0.25 * real'(trial % 4)) * 2.0 * TS_HALF);
+    clk_sel_lo = 1'b1;
+    change = $realtime;
+    switch_time = change;
+    #(32.0 * OSC_HALF);
+    core_lo = 1'b1;
+
+    // Burst and hit
+    before_core_edge(change + DROP_FIRST + real'(trial) * 4.0 * OSC_HALF);
+    base = core_cycle;
+    for (int i = 0; i < RANGE_DEPTH; i++) range_queue.push_back({10'(tick_now()), 15'(i)});
+    hit_queue[plane].push_back({10'(tick_now()), 11'(trial), 11'(plane)});
+    taken = $realtime - 0.5 + 2.0 * OSC_HALF;
+    excess = 96 - $rtoi((taken - change - 30.0) / OSC_HALF) + 14;
+    excess = (excess < 0) ? 0 : excess;
+    latest = DROP_LATEST + (excess + 1) / 2 + 1;
+    label = $sformatf("head taken %0.1f ns after the change to LO, hit on plane %0d", taken - change, plane);
+
+    // The early read shows only drops before cycle 111, the late one every drop up to the latest
+    fork
+      begin
+        core_cycles(DROP_PROBE_KEPT);
+        #(LEAD + 0.5);
+        range_queue.push_back({10'(tick_now()), 15'h7001});
+        core_cycles(DROP_PROBE_TAKEN - DROP_PROBE_KEPT);
+        #(LEAD + 0.5);
+        range_queue.push_back({10'(tick_now()), 15'h7002});
+      end
+      begin
+        core_cycles(RANGE_DEPTH + 4);
+        read_counter(RANGE_OVERFLOW, burst_overflow);
+        read_at(AGED0 + plane, taken + real'(DROP_EARLIEST - 3) * 2.0 * OSC_HALF, 1'b1, early_count, early_raised);
+        while (core_cycle < base + DROP_PROBE_KEPT + 6) core_cycles(1);
+        read_counter(RANGE_OVERFLOW, kept_overflow);
+        read_at(AGED0 + plane, taken + real'(latest - 1) * 2.0 * OSC_HALF, 1'b0, late_count, late_raised);
+        while (core_cycle < base + DROP_PROBE_TAKEN + 6) core_cycles(1);
+        read_counter(RANGE_OVERFLOW, taken_overflow);
+      end
+    join
+    note($sformatf("%s: range overflow %0d after the burst, %0d after probe 1, %0d after probe 2; hit count %0d at %0.1f cycles, %0d at %0.1f cycles",
+                   label, burst_overflow, kept_overflow, taken_overflow, early_count,
+                   (early_raised - taken) / (2.0 * OSC_HALF) + 2.0, late_count, (late_raised - taken) / (2.0 * OSC_HALF) + 1.0));
+
+    if (burst_overflow != 0) case_miss($sformatf("%s: %0d of %0d range words overflowed", label, burst_overflow, RANGE_DEPTH));
+    if (kept_overflow != burst_overflow + 1) begin
+      case_miss($sformatf("%s: probe 1, %0d LO cycles after the head, was taken, so the head was dropped before %0d",
+                          label, DROP_PROBE_KEPT, DROP_EARLIEST));
+    end
+    if (taken_overflow != kept_overflow) begin
+      case_miss($sformatf("%s: probe 2, %0d LO cycles after the head, found the FIFO full, so the head was kept past %0d",
+                          label, DROP_PROBE_TAKEN, latest));
+    end
+    if (early_count != 0) case_miss($sformatf("%s: the hit was dropped before %0d LO cycles", label, DROP_EARLIEST - 1));
+    if (late_count != 1) case_miss($sformatf("%s: the hit was still queued after %0d LO cycles", label, latest));
+  endtask
+
+  task automatic case_switch_drop();
+    case_start("repairs: head dropped after a switch", 1'b0);
+    for (int trial = 0; trial < DROP_TRIALS; trial++) switch_drop_trial(trial);
+    case_end();
+  endtask
+
   task automatic test_repairs();
     if (case_selected("hold")) case_hold_window();
     if (case_selected("aged_event")) case_aged_event();
@@ -4252,6 +4573,8 @@ module pct_evr_tb;
     if (case_selected("first_words")) case_first_words();
     if (case_selected("open_event")) case_open_event();
     if (case_selected("held_words")) case_held_words();
+    if (case_selected("range_lead")) case_range_lead();
+    if (case_selected("switch_drop")) case_switch_drop();
   endtask
 
   // RUN SELECTION
@@ -4272,10 +4595,16 @@ module pct_evr_tb;
       fail({"unknown test to follow ", next_test});
       finish_run();
     end
-    if (!(repair_case inside {"", "hold", "aged_event", "depth", "reset_write", "switch_age", "first_words", "open_event",
-                              "held_words"})) begin
-      fail({"unknown case ", repair_case});
-      finish_run();
+    if (repair_case != "") begin
+      string names [$];
+      selected_cases(names);
+      foreach (names[i]) begin
+        if (!(names[i] inside {"hold", "aged_event", "depth", "reset_write", "switch_age", "first_words", "open_event",
+                               "held_words", "range_lead", "switch_drop"})) begin
+          fail({"unknown case ", names[i]});
+          finish_run();
+        end
+      end
     end
     #(watchdog_ns);
     fail($sformatf("watchdog expired after %0.0f ns", watchdog_ns));
