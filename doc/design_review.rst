@@ -819,7 +819,7 @@ documents, ``TIMEOUT`` 116 to 255, and recomputed the count.
        interface promises no overflow for ``WINDOW`` up to 8 (44 words),
        and the ``WINDOW`` row says so. Larger windows at the full lead and
        rate are not covered.
-     - testbench ``repairs`` run, case ``range_lead``
+     - testbench ``repairs`` run, case ``range_lead`` (``WINDOW`` 1 only)
      - fixed in the plan
    * - Q2
      - The count for a switch to HI stopped at the window's end, but a hit
