@@ -163,7 +163,9 @@ final: $(STAGE)final.done
 # nets again. In lp, flow/lp_extract.tcl and flow/lp_fix.tcl then make a setup and hold
 # repair round against the repaired database's own extraction, ahead of which
 # flow/lp_hold_slack.tcl writes the hold slack of every delay cell in lo and in shift for
-# the round's trim of hold cells. Then the variant's final reports and GDS. The settings go into the stage's hash with its scripts.
+# the round's trim of hold cells. The repaired database is then extracted again, and
+# flow/lp_electrical.tcl repairs what its extraction shows over a slew or capacitance
+# limit. Then the variant's final reports and GDS. The settings go into the stage's hash with its scripts.
 ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/pct_evr/$(ECO_VARIANT)
 ECO_SETTINGS = ECO_INPUT=$(FLOW_VARIANT) ECO_RC_SCALE=1.12 ECO_HOLD_MARGIN=0.1 LP_FIX_HOLD_MARGIN=0.15 \
   LP_FIX_PAD_SWAPS=u_ts_root_scan_pad_4:sg13g2_buf_4 LP_FIX_TRIM_MARGIN=0.3 \
@@ -171,7 +173,7 @@ ECO_SETTINGS = ECO_INPUT=$(FLOW_VARIANT) ECO_RC_SCALE=1.12 ECO_HOLD_MARGIN=0.1 L
   ECO_SHIFT_SDC=$(PROJECT)/constraints/pct_evr_shift.sdc
 ECO_SCRIPTS = flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_common.tcl flow/eco_rework.tcl \
   flow/repair_common.tcl flow/cut_resistances.tcl flow/routing.tcl constraints/pct_evr_shift.sdc \
-  $(if $(LP),flow/lp_extract.tcl flow/lp_fix.tcl flow/tie_share.tcl flow/lp_hold_slack.tcl flow/hold_trim.tcl \
+  $(if $(LP),flow/lp_extract.tcl flow/lp_fix.tcl flow/lp_electrical.tcl flow/tie_share.tcl flow/lp_hold_slack.tcl flow/hold_trim.tcl \
   flow/clock_pad.tcl constraints/pct_evr_lo.sdc)
 
 $(STAGE)eco.sum: $(STAGE)final.done FORCE
@@ -187,6 +189,8 @@ $(STAGE)eco.done: $(STAGE)eco.sum
 	  HOLD_SLACK_SDC=$(PROJECT)/constraints/pct_evr_$(mode).sdc HOLD_SLACK_FILE=$(ECO_RESULTS)/hold_slack_$(mode).txt \
 	  run RUN_SCRIPT=$(PROJECT)/flow/lp_hold_slack.tcl;))
 	$(if $(LP),$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) RUN_LOG_NAME_STEM=6_0_lp_fix $(ECO_SETTINGS) run RUN_SCRIPT=$(PROJECT)/flow/lp_fix.tcl)
+	$(if $(LP),$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) RUN_LOG_NAME_STEM=6_0_lp_extract_fixed $(ECO_SETTINGS) run RUN_SCRIPT=$(PROJECT)/flow/lp_extract.tcl)
+	$(if $(LP),$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) RUN_LOG_NAME_STEM=6_0_lp_electrical $(ECO_SETTINGS) run RUN_SCRIPT=$(PROJECT)/flow/lp_electrical.tcl)
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_final.sdc do-6_report do-gds
 	touch $@
 

@@ -1,6 +1,7 @@
-# Parasitics of the repaired lp database, for the repair round of flow/lp_fix.tcl. The
-# session writes no database, since extract_parasitics leaves wires that the detailed
-# router rejects. The unscaled extraction serves the fast corner, the scaled one the slow.
+# Parasitics of the repaired lp database, for the repair round of flow/lp_fix.tcl and,
+# after that round, for flow/lp_electrical.tcl. The session writes no database, since
+# extract_parasitics leaves wires that the detailed router rejects. The unscaled
+# extraction serves the fast corner, the scaled one the slow.
 source $::env(SCRIPTS_DIR)/util.tcl
 read_db $::env(RESULTS_DIR)/6_1_fill.odb
 

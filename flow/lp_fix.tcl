@@ -100,19 +100,12 @@ puts "lp: repair round changed [dict size [dict filter [eco_instances] script {n
 
 foreach net [$block getNets] { $net setDoNotTouch 0 }
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_lp_fix.rpt
-set route_args [list -output_drc $::env(REPORTS_DIR)/lp_fix_drc.rpt -droute_end_iter 30 -verbose 1]
-detailed_route {*}$route_args
 
-# The round's routes get the antenna rounds of flow/eco_route.tcl. On lp-run13 the round left
-# one Metal2 violation on a pass-through data input (ratio 292.64 against 200) that only the
-# check below reported, and sign-off failed on it.
-set antenna_rounds 0
-while {[check_antennas] && $antenna_rounds < 2} {
-  repair_antennas
-  detailed_route {*}$route_args
-  incr antenna_rounds
-}
-check_antennas -report_file $::env(REPORTS_DIR)/lp_fix_antennas.rpt
+# The round's routes get antenna rounds, as the ECO's own routes do. On lp-run13 the round
+# left one Metal2 violation on a pass-through data input (ratio 292.64 against 200) that
+# only the final check reported, and sign-off failed on it.
+route_with_antenna_rounds [list -output_drc $::env(REPORTS_DIR)/lp_fix_drc.rpt -droute_end_iter 30 -verbose 1] \
+  $::env(REPORTS_DIR)/lp_fix_antennas.rpt
 filler_placement $::env(FILL_CELLS)
 global_connect
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
