@@ -40,16 +40,3 @@ proc eco_instances {} {
   }
   return $found
 }
-
-# Detailed routing of an ECO round's nets, then up to two rounds of antenna diodes, each
-# routed again. The last check writes its report.
-proc route_with_antenna_rounds {route_args report} {
-  detailed_route {*}$route_args
-  set rounds 0
-  while {[check_antennas] && $rounds < 2} {
-    repair_antennas
-    detailed_route {*}$route_args
-    incr rounds
-  }
-  check_antennas -report_file $report
-}

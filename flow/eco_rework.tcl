@@ -66,3 +66,16 @@ proc reroute_changed_nets {before} {
 proc limit_top_metal {} {
   set_global_routing_layer_adjustment TopMetal1 0.9
 }
+
+# Detailed routing of a round's nets, then up to two rounds of antenna diodes, each routed
+# again. The last check writes its report.
+proc route_with_antenna_rounds {route_args report} {
+  detailed_route {*}$route_args
+  set rounds 0
+  while {[check_antennas] && $rounds < 2} {
+    repair_antennas
+    detailed_route {*}$route_args
+    incr rounds
+  }
+  check_antennas -report_file $report
+}
