@@ -1858,8 +1858,9 @@ Layout
 ~~~~~~
 
 The flow variant ``lp`` (``flow/lp.mk``, ``make lp``) lays out ``rtl/``
-with the settings of the 1.0.1 layout and nine differences, each from a run
-(``runs/low-power.rst``, ``runs/release-1.3.rst``, ``runs/release-1.4.rst``):
+with the settings of the 1.0.1 layout and ten differences, each from a run
+(``runs/low-power.rst``, ``runs/release-1.3.rst``, ``runs/release-1.4.rst``,
+``runs/release-1.6.rst``):
 
 - The spare clusters are placed before global placement.
 - CORE's ungated register leaves take up to eight sinks within 80 um.
@@ -1896,6 +1897,12 @@ with the settings of the 1.0.1 layout and nine differences, each from a run
   up to three ``buf_2`` cells ahead of its input (``flow/clock_pad.tcl``).
   The balance works on the platform's estimate, and lp-run10's routed tree
   came out 0.69 ns wide where the balance had estimated 0.49 ns.
+- After that round the database is extracted again, and every data driver
+  over its capacitance or slew limit by that extraction gets a ``buf_4`` at
+  its pin, while the driver of a clock net with a pin over its limit becomes
+  the next larger buffer (``flow/lp_electrical.tcl``). The ECO's own repair
+  works on placement estimates, and lp-run16 left five long data routes and
+  one SRAM clock pin over their limits.
 
 The macro places, pins and power grid are 1.1's, since nothing in the power
 breakdown argued for moving them.
