@@ -916,11 +916,63 @@ that two antenna rounds after the ECO's route end clean.
      - 0
      - 0 router violations; drc and lvs pass
      - 870,830
+   * - bench-0eb64b2
+     - 0eb64b2 (1.5's testbench)
+     - ``signoff run --only lock,design,bench``: bench 17 of 19; the runs ``lo +then=repairs`` (case ``depth``) and ``passthrough +then=counter_clear`` fail because the testbench still counted 32 words ("40 range words with the builder stopped: counter 4 reads 0, expected 8")
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - mutants-68ab0eb
+     - 68ab0eb (with ``range_lead`` and ``switch_drop``)
+     - ``signoff run --only lock,design,bench,coverage,mutants``: all pass; bench 19 of 19, lines 99.79%, branches 98.66%, mutants 29 of 30 and 19 of 20, survivors 3 and 109 only (the two that ``make mutant-proofs`` proves)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - lp-run16
+     - 0eb64b2, clean clone, empty build folder
+     - ``make lp``: flow and ECO stage to the repaired database (synthesis 36,402 cells; routed lp database 55.06%, 47,603 cells; repair round removed 187 hold cells and inserted 60); outline check by hand 54.98%; then ``make signoff`` on a clean clone of 3ad5e7c in the same folder: electrical failed (5 data pins over their capacitance limit, worst 353.1 fF of 300; one SRAM clock pin at 0.7066 ns of slew, at most 0.5952), 21 other checks passed, stopped by us in DRC
+     - 46,476
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 920,877
+
+   * - etest
+     - 62b3407's ``flow/lp_electrical.tcl`` on a copy of lp-run16's repaired database
+     - extraction and the electrical round: five data nets buffered, ``clock_leaf_278`` made ``buf_8``, 12 nets routed again (0 violations, 0 antenna nets); ``signoff run --only parasitics,electrical,slack`` passes (28 of 28, 75 of 75)
+     - 
+     - +0.396 (round's view, hi, slow)
+     - 0
+     - +0.111 (sign-off, fast corner)
+     - 
+     - 0 router violations
+     - 
+   * - lp-run17-start
+     - 62b3407, clean clone, lp-run16's build folder
+     - ``make signoff``: began global route again (``flow/eco_common.tcl`` is a global-route input); stopped by us before a database was written, stamp restored
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 The cc runs are recorded in ``counter-clear.rst``, the lp runs and the
 ``make signoff-1.1`` run in ``low-power.rst``, the power breakdowns in
-``power.rst``, and the runs of releases 1.3, 1.4 and 1.5 in
-``release-1.3.rst``, ``release-1.4.rst`` and ``release-1.5.rst``.
+``power.rst``, and the runs of releases 1.3 to 1.6 in
+``release-1.3.rst``, ``release-1.4.rst``, ``release-1.5.rst`` and
+``release-1.6.rst``.
 
 flow-run3 was stopped because a clock-gate clone had lost its clock in the
 tree (``clock-tree.rst``) and one antenna round at global route took 38
