@@ -65,9 +65,10 @@ Clocks
   its neighbours at the same time. The specification allows 2.7 ns of
   insertion delay inside the block from the clock pin, in HI and in LO, and
   0.3 ns between the two modes at the interface registers. The delivered
-  block (lp-run15, ``make check-clocks``, slow corner with OCV) reads
-  2.426 ns in HI and 2.343 ns in LO at its latest CORE sink, and 0.083 ns
-  between the modes. The timing models (Hand-off views) carry the
+  block (lp-run17, ``make check-clocks``, slow corner with OCV) reads
+  3.017 ns in HI and 2.926 ns in LO at its latest CORE sink, over that
+  limit, and 0.090 ns between the modes. The last signed-off layout
+  (lp-run15) read 2.426 ns and 2.343 ns. The timing models (Hand-off views) carry the
   latencies of each corner.
 - ``pclk`` (25 MHz) and ``clk_pt`` (62.5 MHz) are asynchronous to the core
   clocks. ``clk_pt`` drives only the two pass-through stages, and the south

@@ -1055,8 +1055,8 @@ Measured size
 ~~~~~~~~~~~~~
 
 The requirements estimate about 31,000 placed cells. At the smallest
-accepted lane count (two) the block comes to about 35,000 synthesized and
-44,100 routed cells (lp-run15), because the estimate left the arithmetic of the pair
+accepted lane count (two) the block comes to about 36,400 synthesized and
+46,500 routed cells (lp-run17), because the estimate left the arithmetic of the pair
 former and the lanes, and most of the infrastructure, out. We size the
 design by the measured counts below; ``cells`` in the locked limits is set
 at twice the estimate and is the size check's reference, not the plan.
@@ -1913,5 +1913,8 @@ of equal size cover very different areas. Without the balance, the FIFO
 column's sinks arrived 0.80 ns (lp-run4) and 1.02 ns (lp-run6's placement)
 after the readout's by the platform's estimate, and the routed lp-run4 read
 0.757 ns of skew. With the balance and the repair round's pads,
-lp-run15's repaired database reads 2.426 ns of insertion delay in HI and
+lp-run15's repaired database read 2.426 ns of insertion delay in HI and
 2.343 ns in LO, and 0.460, 0.460 and 0.517 ns of skew in HI, LO and shift.
+On lp-run17's placement the balance estimated 1.998 to 2.719 ns, but the
+routed tree reads 3.017 ns in HI and 2.926 ns in LO, and 0.763, 0.764 and
+0.957 ns of skew, which miss the specification (``signoff/pending``).
