@@ -126,7 +126,8 @@ Layout
 Every run used the flow at 8 threads.
 
 - lp-run16 is ``make lp`` on a clean clone of 0eb64b2 in an empty build
-  folder. Synthesis gave 36,402 cells, 1,330 more than 1.5's 35,072. Global
+  folder. Synthesis gave 36,393 cells by sign-off's count
+  (``synth_cells``), 1,321 more than 1.5's 35,072. Global
   route had no overflow. The routed lp database read 55.06% utilization
   (47,603 cells, 924,734 um2). The repair round removed 187 hold cells,
   inserted 60 and routed the changed nets again. The repaired database reads
@@ -163,3 +164,69 @@ Every run used the flow at 8 threads.
   ``SIGNOFF_ARGS=--record`` on a clean clone of 52b2221 at the same path, in
   lp-run16's build folder. The ECO stage ran again, with the electrical
   round, and the stages before it did not.
+
+Results
+-------
+
+Sign-off on lp-run17::
+
+   PASS  electrical   28 of 28 items passed, 839 s
+   PASS  slack        75 of 75 items passed, 850 s
+   PASS  mutants      2 of 2 items passed, 4806 s
+   SIGNOFF PASS pct_evr_lp: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The own clock script fails, on the tree that lp-run16 built::
+
+   FIGURE insertion_hi_ns 3.017 limit 2.7 FAIL
+   FIGURE insertion_lo_ns 2.926 limit 2.7 FAIL
+   FIGURE skew_hi_ns 0.763 limit 0.6 FAIL
+   FIGURE skew_lo_ns 0.764 limit 0.6 FAIL
+   FIGURE skew_shift_ns 0.957 limit 0.6 FAIL
+
+The whole tree is late: its median sink reads 2.53 ns in hi, later than
+1.5's latest (2.426 ns), and 406 sinks read over 2.7 ns, most of them in the
+pair former, score lanes 0 and 1, the CSR and the builder. The balance had
+estimated 1.998 to 2.719 ns with the platform's RC. Routed, the latest
+sink's path passes ``core_tree_2_370`` (``buf_16``), which drives 0.372 pF
+in 0.529 ns, and a trunk leg behind the repeater ``wire17686`` that takes
+0.355 ns. The repair round padded no first-level driver, since none arrives
+before 2.05 ns. The clock-tree stage was not run again, because with routing,
+the ECO stage and sign-off it takes about 3.5 hours.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.6, lp-run17
+     - 1.5, lp-run15
+   * - setup hi, lo, shift (slow, worst register path)
+     - +0.386, +3.320, +0.721 ns
+     - +0.734, +3.305, +1.503 ns
+   * - hold, every mode (fast)
+     - +0.111 ns (``scan_lockup_5_2``)
+     - +0.056 ns
+   * - power on the workload
+     - 28.54 mW
+     - 27.03 mW
+   * - IR drop
+     - 0.09%
+     - 0.11%
+   * - insertion delay hi, lo
+     - 3.017, 2.926 ns
+     - 2.426, 2.343 ns
+   * - skew hi, lo, shift
+     - 0.763, 0.764, 0.957 ns
+     - 0.460, 0.460, 0.517 ns
+   * - utilization
+     - 54.98% (46,481 cells, 920,959 um2)
+     - 53.88% (44,111 cells, 870,830 um2)
+   * - clock switch, slow and fast
+     - 4.970 ns, 12.97 cycles; 4.980 ns, 12.96 cycles
+     - 4.980 ns, 12.97 cycles; 4.990 ns, 12.76 cycles
+   * - scan shift
+     - 8 chains, 2,400 cycles
+     - 8 chains, 2,300 cycles
+
+Both misses stand in ``signoff/pending``, so release 1.6's layout is not
+signed off. The last signed-off layout is lp-run15 (release 1.5, commit
+07452aa), which has both range FIFO defects.
