@@ -938,7 +938,7 @@ that two antenna rounds after the ECO's route end clean.
      - 
    * - lp-run16
      - 0eb64b2, clean clone, empty build folder
-     - ``make lp``: flow and ECO stage to the repaired database (synthesis 36,402 cells; routed lp database 55.06%, 47,603 cells; repair round removed 187 hold cells and inserted 60); outline check by hand 54.98%; then ``make signoff`` on a clean clone of 3ad5e7c in the same folder: electrical failed (5 data pins over their capacitance limit, worst 353.1 fF of 300; one SRAM clock pin at 0.7066 ns of slew, at most 0.5952), 21 other checks passed, stopped by us in DRC
+     - ``make lp``: flow and ECO stage to the repaired database (synthesis 36,402 cells by the flow's count; routed lp database 55.06%, 47,603 cells; repair round removed 187 hold cells and inserted 60); outline check by hand 54.98%; then ``make signoff`` on a clean clone of 3ad5e7c in the same folder: electrical failed (5 data pins over their capacitance limit, worst 353.1 fF of 300; one SRAM clock pin at 0.7066 ns of slew, at most 0.5952), 21 other checks passed, stopped by us in DRC
      - 46,476
      - 
      - 
@@ -967,6 +967,26 @@ that two antenna rounds after the ECO's route end clean.
      - 
      - 
      - 
+   * - ci-52b2221
+     - 52b2221, clean clone
+     - ``.ci/run`` with an empty HOME: 16 of 16 steps pass (34 min 53 s on four cores at low priority, beside lp-run17's ECO stage and sign-off; the function step's mutants took 1,049 s)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - lp-run17
+     - 52b2221, clean clone, lp-run16's build folder
+     - ``SIGNOFF_ARGS=--record make signoff``: ECO stage again with the electrical round (five data nets buffered, one clock leaf made ``buf_8``); SIGNOFF PASS (29 checks); own scripts: clocks fail (insertion 3.017 and 2.926 ns, skew 0.763, 0.764 and 0.957 ns), outline fails (54.98%); the other 13 pass (scan shift 8 chains 2,400 cycles, four-state, clock switch 4.970 and 4.980 ns, views, pin order unchanged, and every failing case)
+     - 46,481
+     - +0.386 (sign-off, hi, slow corner, worst register path)
+     - 0
+     - +0.111 (fast corner)
+     - 0
+     - 0 router violations; drc and lvs pass
+     - 920,959
 
 The cc runs are recorded in ``counter-clear.rst``, the lp runs and the
 ``make signoff-1.1`` run in ``low-power.rst``, the power breakdowns in

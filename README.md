@@ -9,26 +9,35 @@ stream. A 129-bit storage-link bus passes through on its own clock. It is one
 flat IHP SG13G2 block with nine SRAMs, run at 100 MHz (hi), 50 MHz (lo) and
 scan shift at 25 MHz, on one layout.
 
-![lp-run15, routed and repaired](runs/pct_evr_lp_route.png)
+![lp-run17, routed and repaired](runs/pct_evr_lp_route.png)
 
-Release 1.5 is the newest release. It is release 1.4 with one defect mended
-in the RTL: the age bound now counts a word that a neighbour may have held
-back at a clock switch from when it would have arrived, so a held event no
-longer stays open until a later event's hits read with the wrong sign
-(`runs/release-1.5.rst`). The interface now bounds the delay that a
-neighbour may give a held word (960 ns from HI to LO, 640 ns from LO to
-HI, and none from 64 new cycles after its window). The range FIFO keeps its
-32 entries, so a switch from HI to LO with range words at the full 112-tick
-lead and the full rate can overflow it by about 10 words (plan, Range
-FIFO). The block was laid out again from synthesis in the flow variant lp,
-on 1.1's outline, pins and macro places with 36 clusters of spare cells,
-and the repair round on the routed database now also repairs antennas on
-the nets that it routes again. Its database, lp-run15, gets SIGNOFF PASS
-from `make signoff` with `SIGNOFF_ARGS=--record` on a clean clone of
-07452aa in an empty build folder, in hi, lo and shift (29 checks, whose 14
-figures are in `runs/signoff.csv`), and passes every own script. Skew reads
-0.460, 0.460 and 0.517 ns in hi, lo and shift, hold at the fast corner
-+0.056 ns, and the outline check 53.88%.
+Release 1.6 is the newest release. It is release 1.5 with two defects of
+the range FIFO mended in the RTL (`runs/release-1.6.rst`). The FIFO now
+holds 48 words, so range words that wait for hits held back by a late
+neighbour at a switch from HI to LO, under the full 112-tick lead and the
+full rate, are no longer lost (32 words lost 9 or 10 of them in each such
+trial of the testbench). The FIFO's `half_tick` input, which 1.5 left
+unconnected, is connected, so a range word taken after a switch is dropped
+by the age bound 224 to 288 ticks after it was taken, as the interface
+says, and not from 192. The interface promises no range overflow for
+`WINDOW` up to 8 at the full lead and rate, and the neighbours must offer
+events at the new mode's rate from a switch on.
+
+Release 1.6's layout is not signed off. It was laid out again from
+synthesis in the flow variant lp (lp-run16), on the outline, pins and
+macro places of 1.1, and its ECO stage now ends with a round that repairs
+what the repaired database's own extraction shows over a slew or
+capacitance limit. `make signoff` with `SIGNOFF_ARGS=--record` on a clean
+clone of 52b2221 (lp-run17) gives SIGNOFF PASS (29 checks, whose 14
+figures are in `runs/signoff.csv`), but two of the 15 own scripts fail,
+and both stand in `signoff/pending`. CORE's clock tree came out late as a
+whole, so the insertion delay reads 3.017 ns in hi and 2.926 ns in lo
+against 2.7, and the skew 0.763, 0.764 and 0.957 ns in hi, lo and shift
+against 0.6. The utilization reads 54.98% against the project's band of 52%
+within 2 points, because the outline is fixed at RTL freeze and the FIFO's
+16 more words add about 50,000 um2 of placed cells (the specification's die
+area is met). The last signed-off layout is release 1.5's, lp-run15 of
+commit 07452aa, which has both range FIFO defects.
 
 ## Releases
 
@@ -40,7 +49,8 @@ figures are in `runs/signoff.csv`), and passes every own script. Skew reads
 | 1.2 | 2504355 (lp-run4) | lp-run4, build folder | not signed off: CORE skew 0.757 ns, hold +0.043 ns | the five of 1.3 |
 | 1.3 | 3e99fac (lp-run8b) | lp-run8b; lp-run9 (clean clone, the same netlist and DEF) | SIGNOFF PASS, own scripts pass (`make signoff` in lp-run6b's build folder, which reran the ECO stage) | five mended; an event open at a switch can time out; held words as in 1.4 |
 | 1.4 | 4f8d62d (lp-run10e) | lp-run10e, clean clone of 635bb99 | SIGNOFF PASS, own scripts pass (`make signoff` on a clean clone; its ECO stage ran again in the same folder) | the timeout mended; held words at a switch can be compared with the wrong sign |
-| 1.5 | 07452aa (lp-run15) | lp-run15, clean clone of 07452aa in an empty build folder | SIGNOFF PASS, own scripts pass (`make signoff`) | mended |
+| 1.5 | 07452aa (lp-run15) | lp-run15, clean clone of 07452aa in an empty build folder | SIGNOFF PASS, own scripts pass (`make signoff`) | held words mended; the range FIFO overflows at a switch to LO under the full lead; its `half_tick` input is unconnected |
+| 1.6 | 52b2221 (lp-run17) | lp-run16 (clean clone of 0eb64b2, empty build folder), its ECO stage again in lp-run17 (clean clone of 52b2221, same folder) | not signed off: SIGNOFF PASS, own scripts 13 of 15 (clocks: insertion delay and skew; outline: utilization) | mended |
 
 Releases 1.0 to 1.2 have the five defects at the ports that 1.3 mends
 (`runs/release-1.3.rst`): words offered right after a neighbour's switch
@@ -63,12 +73,16 @@ until a word with a short latency came 512 or more ticks after it in
 timestamp (in the testbench's trials on 1.4's RTL, the next event's four
 hits were popped as strays and it closed incomplete). Releases 1.0 to 1.2
 count ages the same way; the case was not run on their RTL, nor on 1.3's.
-Releases 1.1 to 1.5 read `ID` 0x50C7_E011, which identifies the register
-map, so software cannot tell 1.5 from 1.1 to 1.4 by `ID`.
+Every release before 1.6 has the range FIFO's overflow at a switch to LO
+under the full lead and rate, at 16 words (1.0 to 1.2) or 32 (1.3 to 1.5);
+the new case was run on 1.5's RTL only. Release 1.5 alone has the
+unconnected `half_tick`. Releases 1.1 to 1.6 read `ID` 0x50C7_E011, which
+identifies the register map, so software cannot tell 1.6 from 1.1 to 1.5 by
+`ID`.
 
-`rtl/` and `tb/` hold release 1.5, and `make` builds only its layout.
-Release 1.4's layout is rebuilt by `make signoff` at commit 7aaa5d6 and
-1.3's at commit b5fbcca. The
+`rtl/` and `tb/` hold release 1.6, and `make` builds only its layout.
+Release 1.5's layout is rebuilt by `make signoff` at commit 07452aa, 1.4's
+at commit 7aaa5d6 and 1.3's at commit b5fbcca. The
 sources, ECO scripts and patches of the releases before 1.3 stay in the
 tree and run at commit de23a61, where `make signoff-1.1` rebuilds 1.0.1 and
 1.1 from a clean checkout and signs both off (shown once, 3 h 14 min, on
@@ -81,37 +95,39 @@ its swept list.
 
 ## Targets
 
-Measured on release 1.5, lp-run15: `make signoff` with
-`SIGNOFF_ARGS=--record` on a clean clone of 07452aa in an empty build
-folder (`runs/release-1.5.rst`). Slack is in ns, with 5% OCV and extracted
-parasitics. Release 1.4 (lp-run10e) stands beside it for reference.
+Measured on release 1.6, lp-run17: `make signoff` with
+`SIGNOFF_ARGS=--record` on a clean clone of 52b2221 in lp-run16's build
+folder, which ran the ECO stage again (`runs/release-1.6.rst`). Slack is in
+ns, with 5% OCV and extracted parasitics. Release 1.5 (lp-run15, the last
+signed-off layout) stands beside it for reference. Misses are in bold.
 
-| target | specification | 1.5, lp-run15 | 1.4, lp-run10e | source |
+| target | specification | 1.6, lp-run17 | 1.5, lp-run15 | source |
 |---|---|---|---|---|
 | throughput, cycles per history | 4.0 or less | 3.0 | 3.0 | bench workload run |
-| bench, coverage (lines, branches) | all runs pass; 90% each | 19 of 19; 99.79%, 98.66% | 19 of 19; 99.78%, 98.63% | sign-off `bench`, `coverage` |
+| bench, coverage (lines, branches) | all runs pass; 90% each | 19 of 19; 99.79%, 98.66% | 19 of 19; 99.79%, 98.66% | sign-off `bench`, `coverage` |
 | mutants caught (general, control) | 85%, 70% | 29 of 30, 19 of 20 (survivors proved equivalent, `make mutant-proofs`) | 29 of 30, 19 of 20 (survivors proved equivalent, `make mutant-proofs`) | sign-off `mutants` |
-| setup in hi, lo, shift (slow) | no violation | +0.734, +3.305, +1.503 (shift: recovery at the clock mux's `enable_osc` from `rst_n`); the figure `setup_slack_ns` reads 0 because scan lockup latch `scan_lockup_5_3` borrows 0.927 ns of its 4.796 ns | +0.702, +3.289, +0.202 (shift: recovery at the clock mux's `enable_osc` from `rst_n`) | sign-off `slack` |
-| hold, every mode (fast) | no violation; +0.047 kept | +0.056 (shift, at `pt_out_data[22]`) | +0.109 | sign-off `slack`, `goals` |
-| electrical, port skew | no violation | none; port skew 0.273 ns | none; port skew 0.282 ns | sign-off `electrical`, `clocks` |
+| setup in hi, lo, shift (slow) | no violation | +0.386 (at `u_binner.bank[2]`'s read register), +3.320, +0.721 (shift: recovery at the clock mux's `enable_osc` from `rst_n`); `setup_slack_ns` reads 0 because scan lockup latch `scan_lockup_5_3` borrows 0.935 ns | +0.734, +3.305, +1.503; `setup_slack_ns` reads 0 (lockup latch borrowing) | sign-off `slack` |
+| hold, every mode (fast) | no violation; +0.047 kept | +0.111 (at `scan_lockup_5_2`) | +0.056 (shift, at `pt_out_data[22]`) | sign-off `slack`, `goals` |
+| electrical, port skew | no violation | none; port skew 0.285 ns | none; port skew 0.273 ns | sign-off `electrical`, `clocks` |
 | DRC, LVS, antenna, routing | clean | clean, clean, 0 nets, 0 router violations | clean, clean, 0 nets, 0 router violations | sign-off |
-| IR drop | 3% | 0.11% | 0.08% | sign-off `ir` |
-| power on the workload (hi, typical) | 37.6 mW at most (goal) | 27.03 mW | 27.38 mW | sign-off `power`, `goals` |
+| IR drop | 3% | 0.09% | 0.11% | sign-off `ir` |
+| power on the workload (hi, typical) | 37.6 mW at most (goal) | 28.54 mW | 27.03 mW | sign-off `power`, `goals` |
 | global-route overflow | none | 0 | 0 | global route of the run |
-| CORE insertion delay in hi, lo | 2.7 ns | 2.426, 2.343 ns | 2.523, 2.440 ns | `make check-clocks` |
-| hi/lo difference at interface registers | 0.3 ns | 0.083 ns | 0.083 ns | `make check-clocks` |
-| skew in hi, lo, shift | 0.6 ns | 0.460, 0.460, 0.517 ns | 0.583, 0.536, 0.555 ns | `make check-clocks` |
-| scan shift through every chain | every chain shifts | pass, 8 chains, 2,300 cycles | pass, 8 chains, 2,298 cycles | `scripts/scan_shift.sh` on the routed netlist |
-| clock switch phases and time | no phase under 4.5 ns, 16 CLK_OSC cycles | 4.980 ns, 12.97 cycles (slow); 4.990 ns, 12.76 cycles (fast); words taken from at least 98.1 ns before a neighbour's window ends | 4.960 ns, 12.97 cycles (slow); 4.990 ns, 12.76 cycles (fast); words taken from at least 98.1 ns before a neighbour's window ends | `make switch-sim-netlist` |
+| CORE insertion delay in hi, lo | 2.7 ns | **3.017, 2.926 ns** | 2.426, 2.343 ns | `make check-clocks` |
+| hi/lo difference at interface registers | 0.3 ns | 0.090 ns | 0.083 ns | `make check-clocks` |
+| skew in hi, lo, shift | 0.6 ns | **0.763, 0.764, 0.957 ns** | 0.460, 0.460, 0.517 ns | `make check-clocks` |
+| scan shift through every chain | every chain shifts | pass, 8 chains, 2,400 cycles | pass, 8 chains, 2,300 cycles | `scripts/scan_shift.sh` on the routed netlist |
+| clock switch phases and time | no phase under 4.5 ns, 16 CLK_OSC cycles | 4.970 ns, 12.97 cycles (slow); 4.980 ns, 12.96 cycles (fast); words taken from at least 98.5 ns before a neighbour's window ends | 4.980 ns, 12.97 cycles (slow); 4.990 ns, 12.76 cycles (fast); words taken from at least 98.1 ns before a neighbour's window ends | `make switch-sim-netlist` |
 | no unknown control output after reset | none | pass (`ID` 0x50C7_E011) | pass (`ID` 0x50C7_E011) | `make xcheck` |
-| placed cells | about 31,000 (requirements' estimate) | 44,111 placed (fill and taps left out), 35,072 after synthesis | 44,289 placed (fill and taps left out), 34,966 after synthesis | `make check-outline`; sign-off figure `synth_cells` |
-| utilization, outline | 52% within 2 points, 1.4:1 | 53.88%, aspect 1.4002 | 53.94%, aspect 1.4002 | `make check-outline` |
+| placed cells | about 31,000 (requirements' estimate) | 46,481 placed (fill and taps left out), 36,393 after synthesis | 44,111 placed (fill and taps left out), 35,072 after synthesis | `make check-outline`; sign-off figure `synth_cells` |
+| utilization, outline | 52% within 2 points, 1.4:1 | **54.98%**, aspect 1.4002 | 53.88%, aspect 1.4002 | `make check-outline` |
 | die area | 4,715,000 um2 at most | 4,706,154 um2 | 4,706,154 um2 | sign-off `goals` |
 | hand-off views and pin order | built and held to the database | pass; pin order unchanged (identical to 1.0.1's) | pass; pin order unchanged (identical to 1.0.1's) | `make views-check`, `make pin-order-check` |
 | spare cells | about 1% of the logic cells | 432 gates, 72 diodes, 144 ties in 36 clusters | 432 gates, 72 diodes, 144 ties in 36 clusters | `flow/spares.tcl` |
 
 Runs and their records are in `runs/`: the run table in `runs/runs.rst`,
-this release in `runs/release-1.5.rst`, 1.4's in `runs/release-1.4.rst`,
+this release in `runs/release-1.6.rst`, 1.5's in `runs/release-1.5.rst`,
+1.4's in `runs/release-1.4.rst`,
 1.3's in `runs/release-1.3.rst`, 1.2's layout in
 `runs/low-power.rst` and the power breakdowns in `runs/power.rst`.
 
@@ -120,7 +136,7 @@ this release in `runs/release-1.5.rst`, 1.4's in `runs/release-1.4.rst`,
 
 | folder | contents |
 |---|---|
-| `rtl/` | SystemVerilog, one module per file; top `pct_evr`; release 1.5 |
+| `rtl/` | SystemVerilog, one module per file; top `pct_evr`; release 1.6 |
 | `tb/` | self-checking top-level testbench, twelve runs; `tests/scan`, `tests/xcheck`, `tests/switch` and `tests/csr_race` hold the netlist and unit benches |
 | `tests/model/` | bit-exact reference model and the generator of `tests/cases/` |
 | `constraints/` | SDC for the modes hi, lo and shift |
