@@ -987,6 +987,16 @@ that two antenna rounds after the ECO's route end clean.
      - 0
      - 0 router violations; drc and lvs pass
      - 920,959
+   * - ci-e75b79c
+     - e75b79c, clean clone
+     - ``.ci/run`` with an empty HOME: 16 of 16 steps pass (26 min 58 s on fifteen cores, alone on the machine)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 The cc runs are recorded in ``counter-clear.rst``, the lp runs and the
 ``make signoff-1.1`` run in ``low-power.rst``, the power breakdowns in
