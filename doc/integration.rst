@@ -68,8 +68,8 @@ Clocks
   block (lp-run17, ``make check-clocks``, slow corner with OCV) reads
   3.017 ns in HI and 2.926 ns in LO at its latest CORE sink, over that
   limit, and 0.090 ns between the modes. The last signed-off layout
-  (lp-run15) read 2.426 ns and 2.343 ns. The timing models (Hand-off views) carry the
-  latencies of each corner.
+  (lp-run15) read 2.426 ns and 2.343 ns. The timing models (Hand-off
+  views) carry the latencies of each corner.
 - ``pclk`` (25 MHz) and ``clk_pt`` (62.5 MHz) are asynchronous to the core
   clocks. ``clk_pt`` drives only the two pass-through stages, and the south
   neighbour takes ``pt_out_`` on the same clock.

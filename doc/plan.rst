@@ -1915,6 +1915,7 @@ after the readout's by the platform's estimate, and the routed lp-run4 read
 0.757 ns of skew. With the balance and the repair round's pads,
 lp-run15's repaired database read 2.426 ns of insertion delay in HI and
 2.343 ns in LO, and 0.460, 0.460 and 0.517 ns of skew in HI, LO and shift.
-On lp-run17's placement the balance estimated 1.998 to 2.719 ns, but the
-routed tree reads 3.017 ns in HI and 2.926 ns in LO, and 0.763, 0.764 and
-0.957 ns of skew, which miss the specification (``signoff/pending``).
+On lp-run16's placement the balance estimated 1.998 to 2.719 ns, but the
+routed tree, as lp-run17 repaired it, reads 3.017 ns in HI and 2.926 ns in
+LO, and 0.763, 0.764 and 0.957 ns of skew, which miss the specification
+(``signoff/pending``).
