@@ -111,12 +111,13 @@ cts: $(STAGE)cts.done
 
 # GLOBAL ROUTE
 
-# Then hold in shift, in a session of its own with the shift SDC (flow/hold_shift.tcl).
+# Then hold in shift, in a session of its own with the shift SDC (flow/hold_shift.tcl),
+# which also gives the SRAM pins their antenna diodes (flow/macro_diodes.tcl).
 HOLD_SHIFT_SETTINGS = HOLD_SHIFT_SDC=$(PROJECT)/constraints/pct_evr_shift.sdc HOLD_SHIFT_MARGIN=0.05
 
 $(STAGE)grt.sum: $(STAGE)cts.done FORCE
 	@$(call update_sum_with,$(STAGE)cts.sum flow/routing.tcl flow/pre_grt.tcl flow/hold_shift.tcl \
-	  flow/eco_common.tcl constraints/pct_evr_shift.sdc,$(HOLD_SHIFT_SETTINGS))
+	  flow/macro_diodes.tcl flow/eco_common.tcl constraints/pct_evr_shift.sdc,$(HOLD_SHIFT_SETTINGS))
 
 $(STAGE)grt.done: $(STAGE)grt.sum
 	$(ORFS) do-5_1_grt
@@ -165,7 +166,7 @@ final: $(STAGE)final.done
 # flow/lp_hold_slack.tcl writes the hold slack of every delay cell in lo and in shift for
 # the round's trim of hold cells. The repaired database is then extracted again, and
 # flow/lp_electrical.tcl repairs what its extraction shows over a slew or capacitance
-# limit. Then the variant's final reports and GDS. The settings go into the stage's hash with its scripts.
+# limit and adds a diode at each SRAM pin that a repair moved onto a new net. Then the variant's final reports and GDS. The settings go into the stage's hash with its scripts.
 ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/pct_evr/$(ECO_VARIANT)
 ECO_SETTINGS = ECO_INPUT=$(FLOW_VARIANT) ECO_RC_SCALE=1.12 ECO_HOLD_MARGIN=0.1 LP_FIX_HOLD_MARGIN=0.15 \
   LP_FIX_PAD_SWAPS=u_ts_root_scan_pad_4:sg13g2_buf_4 LP_FIX_TRIM_MARGIN=0.3 \
@@ -173,7 +174,7 @@ ECO_SETTINGS = ECO_INPUT=$(FLOW_VARIANT) ECO_RC_SCALE=1.12 ECO_HOLD_MARGIN=0.1 L
   ECO_SHIFT_SDC=$(PROJECT)/constraints/pct_evr_shift.sdc
 ECO_SCRIPTS = flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_common.tcl flow/eco_rework.tcl \
   flow/repair_common.tcl flow/cut_resistances.tcl flow/routing.tcl constraints/pct_evr_shift.sdc \
-  $(if $(LP),flow/lp_extract.tcl flow/lp_fix.tcl flow/lp_electrical.tcl flow/tie_share.tcl flow/lp_hold_slack.tcl flow/hold_trim.tcl \
+  $(if $(LP),flow/lp_extract.tcl flow/lp_fix.tcl flow/lp_electrical.tcl flow/macro_diodes.tcl flow/tie_share.tcl flow/lp_hold_slack.tcl flow/hold_trim.tcl \
   flow/clock_pad.tcl constraints/pct_evr_lo.sdc)
 
 $(STAGE)eco.sum: $(STAGE)final.done FORCE

@@ -12,6 +12,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source [file join [file dirname [info script]] eco_common.tcl]
+source [file join [file dirname [info script]] macro_diodes.tcl]
 
 read_db $::env(RESULTS_DIR)/5_1_grt.odb
 set ::clock_tree_built 1
@@ -28,9 +29,11 @@ estimate_parasitics -global_routing
 eco_report "shift before hold repair"
 
 repair_timing -hold -hold_margin $::env(HOLD_SHIFT_MARGIN) -setup_margin 0.0 -verbose
+macro_diodes grt_diode
 detailed_placement
 check_placement
 global_connect
+macro_diode_report
 
 global_route -congestion_iterations 30 -congestion_report_file $::env(REPORTS_DIR)/congestion_hold_shift.rpt
 estimate_parasitics -global_routing

@@ -14,6 +14,7 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source [file join [file dirname [info script]] eco_common.tcl]
 source [file join [file dirname [info script]] eco_rework.tcl]
 source [file join [file dirname [info script]] repair_common.tcl]
+source [file join [file dirname [info script]] macro_diodes.tcl]
 
 read_db $::env(RESULTS_DIR)/6_1_fill.odb
 set ::clock_tree_built 1
@@ -76,7 +77,9 @@ dict for {name iterm} $drivers {
 }
 puts "lp: $count nets over a limit repaired"
 
+macro_diodes eco_diode
 legalize_new_cells $before
+macro_diode_report
 eco_report "after electrical repair"
 
 set nets [reroute_changed_nets $before]
