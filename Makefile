@@ -38,7 +38,8 @@ CHECKS ?= build
 
 .PHONY: all lp spare-picture synth floorplan place cts grt route final eco ci-flow ci-flow-test early check-floorplan check-floorplan-test switch-sim switch-sim-test \
   report-place ci clean-flow scan-shift scan-shift-test check-clocks check-clocks-test \
-  check-outline check-outline-test unit-cells cell-kinds xcheck xcheck-test switch-sim-netlist csr-race csr-race-test \
+  check-outline check-outline-test check-antenna check-antenna-test antenna-instances \
+  unit-cells cell-kinds xcheck xcheck-test switch-sim-netlist csr-race csr-race-test \
   mux-race mux-race-test unit-picture mutant-proofs mutant-proofs-test \
   picture signoff views views-check views-check-test pin-order pin-order-check pin-order-check-test FORCE
 
@@ -279,6 +280,46 @@ check-outline-test: $(FINAL_DONE)
 	fi
 	@grep '^FAIL' $(CHECKS)/check_outline_bad.log
 	@echo "check_outline rejected the bad outline"
+
+# ANTENNA RATIOS ON THE GDS
+
+# The kit's antenna deck, made strict at run time, on the final GDS. A GDS given on the
+# command line (ANTENNA_GDS=...) is checked without building this layout.
+ANTENNA_GDS ?= $(FINAL)/6_final.gds
+ANTENNA_TOP ?= pct_evr
+ANTENNA_CASES = $(CHECKS)/antenna_cases
+PYTHON_EXE ?= python3
+
+check-antenna: $(if $(filter command line,$(origin ANTENNA_GDS)),,$(FINAL_DONE))
+	mkdir -p $(CHECKS)/antenna
+	$(PYTHON_EXE) scripts/antenna_check.py $(ANTENNA_GDS) $(ANTENNA_TOP) $(CHECKS)/antenna \
+	  2>&1 | tee $(CHECKS)/antenna/antenna_check.log
+
+# Instance and input nets under each marker, for the run record
+antenna-instances: $(FINAL_DONE)
+	ANTENNA_TSV=$(CHECKS)/antenna/antenna.tsv $(OPENROAD) scripts/antenna_instances.tcl \
+	  2>&1 | tee $(CHECKS)/antenna/antenna_instances.log
+
+# The check must fail on a gate with long Metal2 and Metal3 wires, and on the same gate
+# with a diode that only the Metal3 wire joins, and pass it with the diode on Metal1.
+check-antenna-test:
+	rm -rf $(ANTENNA_CASES) && mkdir -p $(ANTENNA_CASES)
+	$(PYTHON_EXE) tests/cases/antenna_cases.py $(ANTENNA_CASES)
+	@for case in antenna_bad antenna_diode_metal3; do \
+	  if $(PYTHON_EXE) scripts/antenna_check.py $(ANTENNA_CASES)/$$case.gds antenna_case $(ANTENNA_CASES)/$$case \
+	      > $(ANTENNA_CASES)/$$case.log 2>&1; then \
+	    echo "antenna check passed $$case"; exit 1; \
+	  fi; \
+	  grep -P '^marker\tAnt\.b_Metal2\t' $(ANTENNA_CASES)/$$case.log; \
+	  grep '^ANTENNA FAIL: [1-9][0-9]* markers over 220' $(ANTENNA_CASES)/$$case.log; \
+	done
+	@if ! $(PYTHON_EXE) scripts/antenna_check.py $(ANTENNA_CASES)/antenna_diode_metal1.gds antenna_case \
+	    $(ANTENNA_CASES)/antenna_diode_metal1 > $(ANTENNA_CASES)/antenna_diode_metal1.log 2>&1; then \
+	  tail -n 5 $(ANTENNA_CASES)/antenna_diode_metal1.log; \
+	  echo "antenna check rejected the diode on Metal1"; exit 1; \
+	fi
+	@grep '^ANTENNA PASS: 0 markers' $(ANTENNA_CASES)/antenna_diode_metal1.log
+	@echo "antenna check rejected the bare gate and the diode on Metal3, and passed the diode on Metal1"
 
 # FOUR-STATE SIMULATION
 
