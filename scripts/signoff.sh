@@ -13,15 +13,17 @@ results=build/flow/results/ihp-sg13g2/pct_evr/lp_eco
 reports=build/flow/reports/ihp-sg13g2/pct_evr/lp
 mkdir -p "$step_logs"
 
-# The switch simulation takes longest, so it runs beside the other steps, with a log of its
-# own that its step shows at the end.
+# The switch simulation and the antenna check take longest, so they run beside the other
+# steps, each with a log of its own that its step shows at the end.
 make switch-sim-netlist > "$step_logs/switch-netlist-run.log" 2>&1 &
 switch_job=$!
+make check-antenna > "$step_logs/antenna-run.log" 2>&1 &
+antenna_job=$!
 
-switch_result() {
+background_result() {
   local status=0
-  wait "$switch_job" || status=1
-  cat "$step_logs/switch-netlist-run.log"
+  wait "$1" || status=1
+  cat "$2"
   return $status
 }
 
@@ -38,7 +40,9 @@ step clocks make check-clocks
 step clocks-bad make check-clocks-test
 step outline make check-outline
 step outline-bad make check-outline-test
-step switch-netlist switch_result
+step antenna-bad make check-antenna-test
+step switch-netlist background_result "$switch_job" "$step_logs/switch-netlist-run.log"
+step antenna background_result "$antenna_job" "$step_logs/antenna-run.log"
 
 # HAND-OFF VIEWS AND PIN ORDER
 step views make views

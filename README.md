@@ -141,7 +141,7 @@ this release in `runs/release-1.6.rst`, 1.5's in `runs/release-1.5.rst`,
 | `tests/model/` | bit-exact reference model and the generator of `tests/cases/` |
 | `constraints/` | SDC for the modes hi, lo and shift |
 | `flow/` | ORFS configuration and the floorplan, pin, power-grid, placement, scan, clock-tree, routing and repair scripts; `flow/lp.mk` is the configuration of the layout |
-| `scripts/` | flow, floorplan and scan-chain checks, own sign-off scripts (scan shift, four-state, clocks, outline, clock switch), the hand-off views and pin order with their checks, the clock mux and APB reset race sweeps, power breakdown, CI and sign-off drivers |
+| `scripts/` | flow, floorplan and scan-chain checks, own sign-off scripts (scan shift, four-state, clocks, outline, clock switch, antenna ratios on the GDS), the hand-off views and pin order with their checks, the clock mux and APB reset race sweeps, power breakdown, CI and sign-off drivers |
 | `eco/`, `release/` | patches of the earlier releases, run at commit de23a61 |
 | `signoff/` | sign-off configurations; the limits file is the specification's |
 | `doc/` | plan (the specification), interface, integration notes, design review, pin order |
@@ -170,7 +170,8 @@ every result and is made from committed files.
   scripts on it, each with its failing case: scan shift, four-state
   simulation, clock insertion delay and skew, utilization and outline, the
   clock switch simulation on the routed netlist at the slow and the fast
-  corner, the hand-off views (`make views`) and the pin order. Only SIGNOFF
+  corner, the antenna ratios of the final GDS (`make check-antenna`), the
+  hand-off views (`make views`) and the pin order. Only SIGNOFF
   PASS is sign-off. `SIGNOFF_ARGS=--record` records the figures in
   `runs/signoff.csv`.
 - `make picture`, `make spare-picture` and `make unit-picture` draw the
@@ -180,5 +181,14 @@ every result and is made from committed files.
 - `make switch-sim`, `make mux-race` and `make csr-race` run the clock
   switch, forced-disable and APB reset race simulations on the RTL, and
   their `-test` targets show each failing on a faulty unit.
+
+The command's antenna check reads the SRAMs' abstracts only, and the kit's
+own antenna deck lets a source or drain diffusion protect a gate even when
+only a higher metal joins it to the gate. `make check-antenna` runs a copy of
+that deck, made at run time, in which a diffusion counts for a metal layer
+only when the metals up to that layer join it to the gate. It fails on a
+cumulative ratio over 220 against the rule's 200, and on any other antenna
+rule's marker. `ANTENNA_GDS=...` checks another layout, and `make
+antenna-instances` names the instance and input nets under each marker.
 
 The block is flat, so its timing at this level is the flat timing.
