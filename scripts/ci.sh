@@ -44,5 +44,8 @@ step early make early
 step scan-shift make scan-shift
 step scan-shift-bad make scan-shift-test
 
+# ANTENNA CHECK ON ITS SMALL LAYOUTS
+step antenna-bad make check-antenna-test
+
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

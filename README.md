@@ -162,8 +162,9 @@ every result and is made from committed files.
   its failing case, the flow from synthesis through placement (scan chains
   stitched) with its constraint and supply check and that check's failing
   case, the floorplan and scan-chain check and its failing case, `signoff
-  run --early` on the placed database, and the scan shift simulation of the
-  placed netlist and its failing case.
+  run --early` on the placed database, the scan shift simulation of the
+  placed netlist and its failing case, and the antenna check's failing
+  cases on its small layouts (`make check-antenna-test`).
 - `make signoff` builds the layout from a clean checkout (`make lp`: the
   flow variant lp to the routed database, then the repaired database
   `lp_eco`), and runs `signoff run signoff/pct_evr_lp.toml` and the own
