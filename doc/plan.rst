@@ -1198,6 +1198,33 @@ wide, which gives the corridor its 242 um.
 Signals route on Metal2 to Metal5 and TopMetal1. TopMetal2 belongs to the
 chip grid and is not used.
 
+Antenna diodes at the SRAMs
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+An SRAM's LEF gives the gate area of each pin, but the GDS also holds the
+wire and the gates inside the macro, which the router's antenna check
+does not see. The kit's rule counts a diode or a driver only from the
+metal that joins it to the gate, so a net that reaches an SRAM pin on
+Metal2 and Metal3 before it meets its driver on a higher layer can break
+the rule. We therefore place an ``sg13g2_antennanp`` at every SRAM input
+driven by logic, in line with the pin just outside its 20 um halo, and one
+beside every gate that an SRAM output drives (``flow/macro_diodes.tcl``).
+Tied pins keep the tie cell that the floorplan puts beside each of them,
+and its diffusion serves as their diode. That makes 990 pins: 416
+``A_DIN``, 114 address, 31 enable and 13 clock inputs, and 416 gates
+behind the read data.
+
+The diodes are added after hold repair at global route, when the nets
+into the SRAMs no longer change before the ECO. A pin counts as served
+when a diode on its net lies within 40 um of an SRAM pin, or 20 um of a
+gate, and the repaired database gets a further diode at every pin without
+one, since a buffer of the ECO can move a pin onto a new net. In lp-run18
+global route added 982 diodes, after which 162 pins had their nearest
+diode beyond that reach (up to 92.9 um, where the rows beside a pin edge
+were full), and the repaired database 158 more, after which 47 pins still
+had (up to 68.8 um). The strict copy of the kit's antenna deck on the
+final GDS (``make check-antenna``) checks the result.
+
 Regions
 ^^^^^^^
 
