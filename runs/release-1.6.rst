@@ -230,3 +230,8 @@ the ECO stage and sign-off it takes about 3.5 hours.
 Both misses stand in ``signoff/pending``, so release 1.6's layout is not
 signed off. The last signed-off layout is lp-run15 (release 1.5, commit
 07452aa), which has both range FIFO defects.
+
+lp-run17's GDS breaks the kit's antenna rule at an SRAM pin, which sign-off
+does not see. Release 1.6 was laid out again with antenna diodes at the
+SRAMs (lp-run18, signed by the command in lp-run19), and ``antenna.rst``
+records that layout, whose figures the README gives.

@@ -997,12 +997,52 @@ that two antenna rounds after the ECO's route end clean.
      - 
      - 
      - 
+   * - lp-run18
+     - 7585776, clean clone, empty build folder; pulled to ddd7b92 after placement and restarted
+     - ``make lp`` with the SRAMs' antenna diodes: 982 at global route (162 pins without one within reach after legalization, up to 92.9 um), detailed routing 0 violations with antenna rounds of 351 and 24 diodes, 158 more diodes in the ECO's electrical round (47 pins without one within reach, up to 68.8 um); flow's antenna check 0 nets on the repaired database
+     - 47,675
+     - 
+     - 
+     - 
+     - 0 (global route; the shift hold session's route again by hand, grt-check)
+     - 0 router violations
+     - 927,269
+   * - ant-lp18
+     - 35dbacb's ``scripts/antenna_check.py`` on lp-run18's routed lp GDS (before the ECO)
+     - strict antenna deck, 26 min on six threads: 22 markers over 200 and 8 over 220 on three nets, none at an SRAM; worst 461.89 from Metal4 at ``u_passthrough.out_data[44]``'s D input (``net15784``, which the flow's check also showed and the ECO's antenna round mended)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - ci-35dbacb
+     - 35dbacb, clean clone
+     - ``.ci/run`` with an empty HOME: 17 of 17 steps pass (29 min 33 s on seven cores, beside lp-run18's ECO stage)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - lp-run19
+     - 9234b92, lp-run18's checkout and build folder
+     - ``SIGNOFF_ARGS=--record make signoff``: no layout stage ran again; SIGNOFF PASS (29 checks); own scripts: clocks fail (insertion 3.041 and 2.951 ns, skew 0.742, 0.742 and 0.997 ns), outline fails (55.12%); the other 14 pass (antenna on the GDS: 14 markers over 200 on two gates, worst 203.23, none over 220; scan shift 8 chains 2,400 cycles; four-state; clock switch 4.970 and 4.980 ns; views; pin order unchanged; every failing case)
+     - 47,675
+     - +0.295 (sign-off, hi, slow corner, worst register path)
+     - 0
+     - +0.112 (fast corner)
+     - 0
+     - 0 router violations; drc and lvs pass
+     - 927,269
 
 The cc runs are recorded in ``counter-clear.rst``, the lp runs and the
 ``make signoff-1.1`` run in ``low-power.rst``, the power breakdowns in
 ``power.rst``, and the runs of releases 1.3 to 1.6 in
 ``release-1.3.rst``, ``release-1.4.rst``, ``release-1.5.rst`` and
-``release-1.6.rst``.
+``release-1.6.rst``, and the SRAMs' antenna diodes in ``antenna.rst``.
 
 flow-run3 was stopped because a clock-gate clone had lost its clock in the
 tree (``clock-tree.rst``) and one antenna round at global route took 38

@@ -9,7 +9,7 @@ stream. A 129-bit storage-link bus passes through on its own clock. It is one
 flat IHP SG13G2 block with nine SRAMs, run at 100 MHz (hi), 50 MHz (lo) and
 scan shift at 25 MHz, on one layout.
 
-![lp-run17, routed and repaired](runs/pct_evr_lp_route.png)
+![lp-run19, routed and repaired](runs/pct_evr_lp_route.png)
 
 Release 1.6 is the newest release. It is release 1.5 with two defects of
 the range FIFO mended in the RTL (`runs/release-1.6.rst`). The FIFO now
@@ -23,21 +23,35 @@ says, and not from 192. The interface promises no range overflow for
 `WINDOW` up to 8 at the full lead and rate, and the neighbours must offer
 events at the new mode's rate from a switch on.
 
-Release 1.6's layout is not signed off. It was laid out again from
-synthesis in the flow variant lp (lp-run16), on the outline, pins and
-macro places of 1.1, and its ECO stage now ends with a round that repairs
-what the repaired database's own extraction shows over a slew or
-capacitance limit. `make signoff` with `SIGNOFF_ARGS=--record` on a clean
-clone of 52b2221 (lp-run17) gives SIGNOFF PASS (29 checks, whose 14
-figures are in `runs/signoff.csv`), but two of the 15 own scripts fail,
-and both stand in `signoff/pending`. CORE's clock tree came out late as a
-whole, so the insertion delay reads 3.017 ns in hi and 2.926 ns in lo
-against 2.7, and the skew 0.763, 0.764 and 0.957 ns in hi, lo and shift
-against 0.6. The utilization reads 54.98% against the project's band of 52%
-within 2 points, because the outline is fixed at RTL freeze and the FIFO's
-16 more words add about 50,000 um2 of placed cells (the specification's die
-area is met). The last signed-off layout is release 1.5's, lp-run15 of
-commit 07452aa, which has both range FIFO defects.
+Release 1.6's layout is not signed off. It was laid out from synthesis
+in the flow variant lp (lp-run18), on the outline, pins and macro places
+of 1.1. Every SRAM input driven by logic, and every gate that an SRAM
+output drives, has an antenna diode on its net, within 40 um of an SRAM pin
+or 20 um of a gate for 943 of the 990 pins and up to 68.8 um away for the
+rest (`runs/antenna.rst`), and the ECO stage ends with a round that repairs what the repaired database's own
+extraction shows over a slew or capacitance limit. `make signoff` with
+`SIGNOFF_ARGS=--record` at 9234b92 (lp-run19) gives SIGNOFF PASS (29
+checks, whose 14 figures are in `runs/signoff.csv`), but two of the 16 own
+scripts fail, and both stand in `signoff/pending`. CORE's clock tree is
+late as a whole, so the insertion delay reads 3.041 ns in hi and 2.951 ns
+in lo against 2.7, and the skew 0.742, 0.742 and 0.997 ns in hi, lo and
+shift against 0.6. The utilization reads 55.12% against the project's band
+of 52% within 2 points, because the outline is fixed at RTL freeze, and the
+FIFO's 16 more words and the SRAMs' diodes add about 56,000 um2 of placed
+cells to 1.5's (the specification's die area is met). The last signed-off
+layout is release 1.5's, lp-run15 of commit 07452aa, which has both range
+FIFO defects. No earlier layout had diodes at the SRAMs, and none was run
+through the strict antenna check below here.
+
+The sign-off command's antenna check sees an SRAM only through its LEF,
+so it cannot judge the nets into the SRAMs, and `signoff/pending` keeps a
+`tool:` row for it. `make check-antenna` stands in for it on the final GDS.
+On lp-run19 it finds no ratio over 220 and none at an SRAM. Two gates stand
+over the rule's 200 (`place14362/A` at 200.69 and `hold21332/A` at 203.23),
+inside the tolerance of 220 that the check allows. lp-run17's GDS, the
+earlier layout of 1.6, carries a ratio of 250 on Metal3 at
+`u_binner.bank[0].u_sram.u_macro/A_ADDR[6]` by the same deck (a figure
+from outside the runs recorded here), and sign-off passed it.
 
 ## Releases
 
@@ -50,7 +64,7 @@ commit 07452aa, which has both range FIFO defects.
 | 1.3 | 3e99fac (lp-run8b) | lp-run8b; lp-run9 (clean clone, the same netlist and DEF) | SIGNOFF PASS, own scripts pass (`make signoff` in lp-run6b's build folder, which reran the ECO stage) | five mended; an event open at a switch can time out; held words as in 1.4 |
 | 1.4 | 4f8d62d (lp-run10e) | lp-run10e, clean clone of 635bb99 | SIGNOFF PASS, own scripts pass (`make signoff` on a clean clone; its ECO stage ran again in the same folder) | the timeout mended; held words at a switch can be compared with the wrong sign |
 | 1.5 | 07452aa (lp-run15) | lp-run15, clean clone of 07452aa in an empty build folder | SIGNOFF PASS, own scripts pass (`make signoff`) | held words mended; the range FIFO overflows at a switch to LO under the full lead; its `half_tick` input is unconnected |
-| 1.6 | 52b2221 (lp-run17) | lp-run16 (clean clone of 0eb64b2, empty build folder), its ECO stage again in lp-run17 (clean clone of 52b2221, same folder) | not signed off: SIGNOFF PASS, own scripts 13 of 15 (clocks: insertion delay and skew; outline: utilization) | mended |
+| 1.6 | 9234b92 (lp-run19) | lp-run18 (clean clone of 7585776 pulled to ddd7b92 after placement, empty build folder), judged in lp-run19 (9234b92, the same checkout and folder) | not signed off: SIGNOFF PASS, own scripts 14 of 16 (clocks: insertion delay and skew; outline: utilization) | mended |
 
 Releases 1.0 to 1.2 have the five defects at the ports that 1.3 mends
 (`runs/release-1.3.rst`): words offered right after a neighbour's switch
@@ -95,38 +109,40 @@ its swept list.
 
 ## Targets
 
-Measured on release 1.6, lp-run17: `make signoff` with
-`SIGNOFF_ARGS=--record` on a clean clone of 52b2221 in lp-run16's build
-folder, which ran the ECO stage again (`runs/release-1.6.rst`). Slack is in
-ns, with 5% OCV and extracted parasitics. Release 1.5 (lp-run15, the last
+Measured on release 1.6, lp-run19: `make signoff` with
+`SIGNOFF_ARGS=--record` at 9234b92 in lp-run18's checkout and build folder,
+so that no layout stage ran again (`runs/antenna.rst`). Slack is in ns,
+with 5% OCV and extracted parasitics. Release 1.5 (lp-run15, the last
 signed-off layout) stands beside it for reference. Misses are in bold.
 
-| target | specification | 1.6, lp-run17 | 1.5, lp-run15 | source |
+| target | specification | 1.6, lp-run19 | 1.5, lp-run15 | source |
 |---|---|---|---|---|
 | throughput, cycles per history | 4.0 or less | 3.0 | 3.0 | bench workload run |
 | bench, coverage (lines, branches) | all runs pass; 90% each | 19 of 19; 99.79%, 98.66% | 19 of 19; 99.79%, 98.66% | sign-off `bench`, `coverage` |
 | mutants caught (general, control) | 85%, 70% | 29 of 30, 19 of 20 (survivors proved equivalent, `make mutant-proofs`) | 29 of 30, 19 of 20 (survivors proved equivalent, `make mutant-proofs`) | sign-off `mutants` |
-| setup in hi, lo, shift (slow) | no violation | +0.386 (at `u_binner.bank[2]`'s read register), +3.320, +0.721 (shift: recovery at the clock mux's `enable_osc` from `rst_n`); `setup_slack_ns` reads 0 because scan lockup latch `scan_lockup_5_3` borrows 0.935 ns | +0.734, +3.305, +1.503; `setup_slack_ns` reads 0 (lockup latch borrowing) | sign-off `slack` |
-| hold, every mode (fast) | no violation; +0.047 kept | +0.111 (at `scan_lockup_5_2`) | +0.056 (shift, at `pt_out_data[22]`) | sign-off `slack`, `goals` |
-| electrical, port skew | no violation | none; port skew 0.285 ns | none; port skew 0.273 ns | sign-off `electrical`, `clocks` |
+| setup in hi, lo, shift (slow) | no violation | +0.295 (at a clock-gate clone of `u_range_fifo.u_overflow_gate`, from the APB address register), +3.314, +0.650 (shift: recovery at the clock mux's `enable_osc` from `rst_n`); `setup_slack_ns` reads 0 because of scan lockup latch borrowing | +0.734, +3.305, +1.503; `setup_slack_ns` reads 0 (lockup latch borrowing) | sign-off `slack` |
+| hold, every mode (fast) | no violation; +0.047 kept | +0.112 (at `scan_lockup_5_2`) | +0.056 (shift, at `pt_out_data[22]`) | sign-off `slack`, `goals` |
+| electrical, port skew | no violation | none; port skew 0.286 ns | none; port skew 0.273 ns | sign-off `electrical`, `clocks` |
 | DRC, LVS, antenna, routing | clean | clean, clean, 0 nets, 0 router violations | clean, clean, 0 nets, 0 router violations | sign-off |
-| IR drop | 3% | 0.09% | 0.11% | sign-off `ir` |
-| power on the workload (hi, typical) | 37.6 mW at most (goal) | 28.54 mW | 27.03 mW | sign-off `power`, `goals` |
+| antenna ratio on the GDS, SRAM wire and gates included | 200 (the kit's rule) | 2 gates over 200 (200.69, 203.23), none over the check's tolerance of 220, none at an SRAM | not run | `make check-antenna` |
+| IR drop | 3% | 0.08% | 0.11% | sign-off `ir` |
+| power on the workload (hi, typical) | 37.6 mW at most (goal) | 28.59 mW | 27.03 mW | sign-off `power`, `goals` |
 | global-route overflow | none | 0 | 0 | global route of the run |
-| CORE insertion delay in hi, lo | 2.7 ns | **3.017, 2.926 ns** | 2.426, 2.343 ns | `make check-clocks` |
+| CORE insertion delay in hi, lo | 2.7 ns | **3.041, 2.951 ns** | 2.426, 2.343 ns | `make check-clocks` |
 | hi/lo difference at interface registers | 0.3 ns | 0.090 ns | 0.083 ns | `make check-clocks` |
-| skew in hi, lo, shift | 0.6 ns | **0.763, 0.764, 0.957 ns** | 0.460, 0.460, 0.517 ns | `make check-clocks` |
+| skew in hi, lo, shift | 0.6 ns | **0.742, 0.742, 0.997 ns** | 0.460, 0.460, 0.517 ns | `make check-clocks` |
 | scan shift through every chain | every chain shifts | pass, 8 chains, 2,400 cycles | pass, 8 chains, 2,300 cycles | `scripts/scan_shift.sh` on the routed netlist |
 | clock switch phases and time | no phase under 4.5 ns, 16 CLK_OSC cycles | 4.970 ns, 12.97 cycles (slow); 4.980 ns, 12.96 cycles (fast); words taken from at least 98.5 ns before a neighbour's window ends | 4.980 ns, 12.97 cycles (slow); 4.990 ns, 12.76 cycles (fast); words taken from at least 98.1 ns before a neighbour's window ends | `make switch-sim-netlist` |
 | no unknown control output after reset | none | pass (`ID` 0x50C7_E011) | pass (`ID` 0x50C7_E011) | `make xcheck` |
-| placed cells | about 31,000 (requirements' estimate) | 46,481 placed (fill and taps left out), 36,393 after synthesis | 44,111 placed (fill and taps left out), 35,072 after synthesis | `make check-outline`; sign-off figure `synth_cells` |
-| utilization, outline | 52% within 2 points, 1.4:1 | **54.98%**, aspect 1.4002 | 53.88%, aspect 1.4002 | `make check-outline` |
+| placed cells | about 31,000 (requirements' estimate) | 47,675 placed (fill and taps left out), 36,393 after synthesis | 44,111 placed (fill and taps left out), 35,072 after synthesis | `make check-outline`; sign-off figure `synth_cells` |
+| utilization, outline | 52% within 2 points, 1.4:1 | **55.12%**, aspect 1.4002 | 53.88%, aspect 1.4002 | `make check-outline` |
 | die area | 4,715,000 um2 at most | 4,706,154 um2 | 4,706,154 um2 | sign-off `goals` |
 | hand-off views and pin order | built and held to the database | pass; pin order unchanged (identical to 1.0.1's) | pass; pin order unchanged (identical to 1.0.1's) | `make views-check`, `make pin-order-check` |
 | spare cells | about 1% of the logic cells | 432 gates, 72 diodes, 144 ties in 36 clusters | 432 gates, 72 diodes, 144 ties in 36 clusters | `flow/spares.tcl` |
 
 Runs and their records are in `runs/`: the run table in `runs/runs.rst`,
-this release in `runs/release-1.6.rst`, 1.5's in `runs/release-1.5.rst`,
+this release in `runs/release-1.6.rst` and its layout with the SRAMs'
+antenna diodes in `runs/antenna.rst`, 1.5's in `runs/release-1.5.rst`,
 1.4's in `runs/release-1.4.rst`,
 1.3's in `runs/release-1.3.rst`, 1.2's layout in
 `runs/low-power.rst` and the power breakdowns in `runs/power.rst`.
