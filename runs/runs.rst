@@ -1037,6 +1037,16 @@ that two antenna rounds after the ECO's route end clean.
      - 0
      - 0 router violations; drc and lvs pass
      - 927,269
+   * - ci-ad69e22
+     - ad69e22, clean clone
+     - ``.ci/run`` with an empty HOME: 17 of 17 steps pass (34 min 16 s on fifteen cores, alone on the machine)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 The cc runs are recorded in ``counter-clear.rst``, the lp runs and the
 ``make signoff-1.1`` run in ``low-power.rst``, the power breakdowns in
