@@ -40,8 +40,9 @@ Every run used the flow at 8 threads.
 - lp-run18 is ``make lp`` in an empty build folder, started on a clean
   clone of 7585776, which was pulled to ddd7b92 once placement was done and
   restarted there, so that the stages from the clock tree on ran with the
-  new scripts and Makefile. Global route repaired 152 antenna nets, and then the hold
-  session in shift added the 982 SRAM diodes::
+  new scripts and Makefile. Global route found 152 antenna violations and
+  left none, and then the hold session in shift added the 982 SRAM
+  diodes::
 
      macro_diodes: 982 diodes added, 8 pins had one within reach
      macro_diodes: 990 pins, 162 without a diode within reach, farthest diode 92.9 um
@@ -76,8 +77,9 @@ Results
    summary	worst_Metal5	203.23
    ANTENNA PASS: 14 markers, none over 220
 
-The 14 markers are the two input gates of two cells, each counted from
-several layers up, and none lies at an SRAM (``make antenna-instances``):
+The 14 markers are two gate shapes at each of two cell inputs, each
+counted from several layers up, and none lies at an SRAM (``make
+antenna-instances``):
 
 .. list-table::
    :header-rows: 1

@@ -1017,6 +1017,16 @@ that two antenna rounds after the ECO's route end clean.
      - 
      - 
      - 
+   * - grt-check
+     - lp-run18's global-route database (after the SRAM diodes), ``flow/eco_common.tcl``'s routing setup
+     - ``global_route -congestion_iterations 30 -verbose`` by hand: 0 overflow on every layer (the shift hold session's congestion report lists one gcell over by one track, written before the extra iterations)
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
    * - ci-35dbacb
      - 35dbacb, clean clone
      - ``.ci/run`` with an empty HOME: 17 of 17 steps pass (29 min 33 s on seven cores, beside lp-run18's ECO stage)

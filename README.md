@@ -28,8 +28,9 @@ in the flow variant lp (lp-run18), on the outline, pins and macro places
 of 1.1. Every SRAM input driven by logic, and every gate that an SRAM
 output drives, has an antenna diode on its net, within 40 um of an SRAM pin
 or 20 um of a gate for 943 of the 990 pins and up to 68.8 um away for the
-rest (`runs/antenna.rst`), and the ECO stage ends with a round that repairs what the repaired database's own
-extraction shows over a slew or capacitance limit. `make signoff` with
+rest (`runs/antenna.rst`), and the ECO stage ends with a round that
+repairs what the repaired database's own extraction shows over a slew or
+capacitance limit. `make signoff` with
 `SIGNOFF_ARGS=--record` at 9234b92 (lp-run19) gives SIGNOFF PASS (29
 checks, whose 14 figures are in `runs/signoff.csv`), but two of the 16 own
 scripts fail, and both stand in `signoff/pending`. CORE's clock tree is
