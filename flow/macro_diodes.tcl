@@ -5,9 +5,9 @@
 # from the metal that joins it, so every logic-driven SRAM input gets an sg13g2_antennanp
 # just outside the pin-edge halo, and every gate that an SRAM output drives gets one beside
 # it. Pins tied to a constant keep their own tie cell, placed beside the pin by the floorplan,
-# as their diffusion. Called after hold repair at global route (flow/hold_shift.tcl), and on
-# the repaired database (flow/lp_electrical.tcl), where only pins without a diode within
-# reach get one, since a buffer inserted by the ECO moves a pin onto a new net.
+# as their diffusion. Called after hold repair at global route (flow/hold_shift.tcl), and again
+# on the repaired database (flow/lp_electrical.tcl), since a buffer inserted by the ECO moves a
+# pin onto a new net. Each call skips a pin whose net already has a diode within reach.
 
 proc diode_tied_net {net} {
   foreach iterm [$net getITerms] {
