@@ -99,7 +99,7 @@
       "+test=resets +seed=1",
       "+test=resets +seed=2",
       "+test=change",
-      "+test=clear +then=repairs +case=range_lead,switch_drop",
+      "+test=clear +then=repairs +case=range_lead,switch_drop,switch_backlog",
       "+test=age",
       "+test=apb",
       "+test=passthrough +then=counter_clear",

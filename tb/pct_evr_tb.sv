@@ -4564,6 +4564,346 @@ module pct_evr_tb;
     case_end();
   endtask
 
+  // EVENT LOST BEHIND THE BUILDER'S BACKLOG AFTER A SWITCH
+  // Events at the full lead, one every 4 cycles of the neighbours' clock, run into a switch from HI to LO. Every
+  // neighbour completes its switch 16 CLK_OSC cycles after the change and ends its window 32 cycles later, and the range
+  // neighbour then offers what it held one word a cycle. The hit neighbours hold each hit that reaches them from the
+  // start of their window for BACKLOG_DELAY, but start on the held hits BACKLOG_EARLY CLK_OSC cycles before their 64
+  // cycles are up, one word a cycle. The builder then works through that burst while the range words taken just after
+  // the window wait behind it for hits that come on time, and every event must still be built and binned.
+  localparam real BACKLOG_DELAY  = 860.0;       // ns, inside the 960 ns that the neighbours' rule allows
+  localparam int  BACKLOG_EARLY  = 24;          // CLK_OSC cycles
+  localparam int  BACKLOG_BEFORE = 236;         // events before the change, drawn within BACKLOG_SPREAD of this
+  localparam int  BACKLOG_SPREAD = 12;
+  localparam int  BACKLOG_EVENTS = BACKLOG_BEFORE + BACKLOG_SPREAD + LEAD_AFTER;
+  localparam real BACKLOG_OSC    = 4.0;         // ns from a CLK_OSC rise to the CLK_TS rise before rst_n
+  localparam real BACKLOG_START  = 14000.0;     // ns from the release of rst_n to the first event, less the drawn delay
+  localparam real BACKLOG_OFFSET = 1.5;         // ns from the edge of the last event in HI to the change
+  localparam int  BACKLOG_SALT   = 17;
+
+  // Of draws 0 to 399, only these lost an event on the RTL before the age bound was mended, each at both windows.
+  // Draws 80 and 353 send 228 events before the change, 161 and 192 send 238, and each lost the 16th event after
+  // the change, whose range word is due at the port about 1.27 us after it.
+  localparam int BACKLOG_DRAWS = 4;
+  localparam int BACKLOG_DRAW [BACKLOG_DRAWS] = '{80, 161, 192, 353};
+
+  logic [21:0] backlog_place [BACKLOG_EVENTS][4][2];   // {x, y} of each hit
+  logic [9:0]  backlog_stamp [BACKLOG_EVENTS];
+  real         backlog_reach [BACKLOG_EVENTS];         // range word due at the port
+  int          backlog_bin [BACKLOG_EVENTS];
+
+  // HISTORY MODEL
+  // Bins and WEPL by the rules of the design plan's data formats, with both lever arms at 1 (the LEVER reset value)
+  function automatic int saturate(input int value, input int bits);
+    int limit;
+    limit = 1 << (bits - 1);
+    if (value >= limit) return limit - 1;
+    if (value < -limit) return -limit;
+    return value;
+  endfunction
+
+  function automatic int clamp(input int value, input int low, input int high);
+    if (value < low) return low;
+    if (value > high) return high;
+    return value;
+  endfunction
+
+  function automatic int backlog_coordinate(input int index, input int plane, input int hit, input bit y);
+    return y ? int'(backlog_place[index][plane][hit][10:0]) : int'(backlog_place[index][plane][hit][21:11]);
+  endfunction
+
+  // Pairings in the order offered, front pair index major, the first of equal chi-squares winning
+  function automatic int backlog_history_bin(input int index);
+    int hits;
+    int best;
+    int bin;
+    int chi;
+    int plane_hit [4];
+    int position [4];
+    int front_slope [2];
+    int front_position [2];
+    int rear_slope [2];
+    int rear_position [2];
+    hits = (index % 10 == 9) ? 2 : 1;
+    best = -1;
+    bin = 0;
+    for (int front = 0; front < hits * hits; front++) begin
+      for (int rear = 0; rear < hits * hits; rear++) begin
+        plane_hit = '{front / hits, front % hits, rear / hits, rear % hits};
+        chi = 0;
+        for (int axis = 0; axis < 2; axis++) begin
+          for (int plane = 0; plane < 4; plane++) begin
+            position[plane] = backlog_coordinate(index, plane, plane_hit[plane], axis[0]);
+          end
+          front_slope[axis] = position[1] - position[0];
+          front_position[axis] = saturate(position[1] + front_slope[axis], 14);
+          rear_slope[axis] = position[3] - position[2];
+          rear_position[axis] = saturate(position[2] - rear_slope[axis], 14);
+          chi += saturate(front_position[axis] - rear_position[axis], 12) ** 2
+                 + saturate(front_slope[axis] - rear_slope[axis], 12) ** 2;
+        end
+        if (best < 0 || chi < best) begin
+          best = chi;
+          bin = 256 * clamp((front_slope[0] >>> 4) + 4, 0, 7) + (clamp(front_position[0], 0, 2047) >> 3);
+        end
+      end
+    end
+    return bin;
+  endfunction
+
+  function automatic int backlog_wepl(input int index);
+    logic [31:0] entry;
+    int          energy;
+    int          sum;
+    energy = int'(open_event_energy(index % 8));
+    entry = table_words[128 * (index % 8) + (energy >> 5)];
+    sum = 16 * int'(entry[31:16]) + int'($signed(entry[15:0])) * (energy % 32);
+    return clamp((sum + 128) >>> 8, 0, 4095);
+  endfunction
+
+  // Each trial restarts from rst_n at a set phase of CLK_OSC and starts its traffic a set time later, so that a draw
+  // gives the same run wherever the trial falls. The draws come from the bench's generator, loaded with a state
+  // given by the draw number alone. Each track runs straight through the four planes with a little scatter, and the
+  // second hit of a plane lies anywhere, so that the histories spread over the bins.
+  task automatic backlog_trial(input int trial, input int window, input int draw);
+    real   reset_rise;
+    real   edge_time;
+    real   period;
+    real   change;
+    real   window_end;
+    real   burst_start;
+    real   next_event;
+    real   offer;
+    real   hit_due [$];
+    int    due_event [$];
+    real   hit_offer [$];
+    int    offer_event [$];
+    int    events_before;
+    int    start_ticks;
+    int    total;
+    int    started;
+    int    hits;
+    int    base [2];
+    int    slope [2];
+    int    wepl;
+    int    counts [16];
+    int    missing [BINS];
+    int    missing_wepl [BINS];
+    int    lost_first;
+    int    lost;
+    bit    changed;
+    bit    clean;
+    real   worst;
+    string label;
+    string others;
+    string named;
+
+    // Draws
+    random_state = trial_draw(draw, BACKLOG_SALT);
+    if (random_state == 0) random_state = 32'h1;
+    events_before = random_range(BACKLOG_BEFORE - BACKLOG_SPREAD, BACKLOG_BEFORE + BACKLOG_SPREAD);
+    start_ticks = random_range(0, 63);
+    total = events_before + LEAD_AFTER;
+    for (int i = 0; i < total; i++) begin
+      for (int axis = 0; axis < 2; axis++) begin
+        base[axis] = random_range(200, 1840);
+        slope[axis] = random_range(-60, 60);
+      end
+      for (int plane = 0; plane < 4; plane++) begin
+        backlog_place[i][plane][0] = {11'(base[0] + plane * slope[0] + random_range(-3, 3)),
+                                      11'(base[1] + plane * slope[1] + random_range(-3, 3))};
+        backlog_place[i][plane][1] = 22'(random_word());
+      end
+    end
+    label = $sformatf("trial %0d (draw %0d, WINDOW %0d, %0d events before the change, started %0d ticks late)",
+                      trial, draw, window, events_before, start_ticks);
+
+    // Restart in HI
+    do @(ts_strobe);
+    while (!(osc_phase($realtime + LEAD) >= BACKLOG_OSC && osc_phase($realtime + LEAD) < BACKLOG_OSC + 0.2));
+    #(LEAD + 2.0);
+    pulse_core_reset(200.0);
+    reset_rise = $realtime;
+    register_write(ADDRESS_WINDOW, 32'(window));
+    register_write(ADDRESS_TIMEOUT, 32'(LEAD_TIMEOUT));
+    register_write(ADDRESS_CUT, 32'h01FF_FFFF);
+    load_event_words(0, 8);
+    set_control(1'b1, 1'b1);
+    wait_clear_done();
+    if ($realtime > reset_rise + BACKLOG_START) begin
+      fail($sformatf("bench: %s started %0.1f ns late", label, $realtime - reset_rise - BACKLOG_START));
+    end
+    #(reset_rise + BACKLOG_START + 10.0 * real'(start_ticks) - $realtime);
+
+    // Traffic
+    lead_allowed = 0.0;
+    for (int port = 0; port < 5; port++) begin
+      lead_offered_by[port] = 1.0e9;
+      lead_worst[port] = 0.0;
+    end
+    lead_watch = 1'b1;
+    started = 0;
+    next_event = 0.0;
+    changed = 1'b0;
+    fork
+      while (started < total || hit_due.size() > 0 || hit_offer.size() > 0) begin
+        if (changed) @(osc_strobe);
+        else @(ts_strobe);
+        #(LEAD + 0.5);
+        edge_time = $realtime - 0.5;
+        period = changed ? 2.0 * OSC_HALF : 2.0 * TS_HALF;
+
+        // Hits that reach the neighbours at the next edge
+        while (hit_due.size() > 0 && hit_due[0] < edge_time + period - 0.01) begin
+          hits = (due_event[0] % 10 == 9) ? 2 : 1;
+          for (int plane = 0; plane < 4; plane++) begin
+            for (int j = 0; j < hits; j++) lead_due_push(plane, edge_time + real'(j + 1) * period);
+          end
+          offer = edge_time + period;
+          if (changed) begin
+            if (offer + BACKLOG_DELAY < burst_start) offer += BACKLOG_DELAY;
+            else if (offer < burst_start) offer = burst_start;
+            if (offer < window_end) offer = window_end;
+          end
+          hit_offer.push_back(offer);
+          offer_event.push_back(due_event[0]);
+          void'(hit_due.pop_front());
+          void'(due_event.pop_front());
+        end
+
+        // Hits offered at the next edge
+        while (hit_offer.size() > 0 && hit_offer[0] < edge_time + period + 0.01) begin
+          hits = (offer_event[0] % 10 == 9) ? 2 : 1;
+          for (int plane = 0; plane < 4; plane++) begin
+            for (int j = 0; j < hits; j++) begin
+              hit_queue[plane].push_back({backlog_stamp[offer_event[0]], backlog_place[offer_event[0]][plane][j]});
+            end
+          end
+          void'(hit_offer.pop_front());
+          void'(offer_event.pop_front());
+        end
+
+        // Range word
+        if (started < total && edge_time > next_event - 0.01) begin
+          backlog_stamp[started] = 10'(tick_now());
+          backlog_reach[started] = edge_time + period;
+          range_queue.push_back({backlog_stamp[started], 3'(started % 8), open_event_energy(started % 8)});
+          lead_due_push(RANGE_PORT, edge_time + period);
+          hit_due.push_back(edge_time + LEAD_NS);
+          due_event.push_back(started);
+          started++;
+          next_event = edge_time + 4.0 * period;
+        end
+
+        // Select change
+        if (!changed && started == events_before) begin
+          #(BACKLOG_OFFSET - 0.5);
+          clk_sel_lo = 1'b1;
+          change = $realtime;
+          switch_time = change;
+          drives_before_hold = 1;
+          ready_forced_low = 1'b1;
+          window_end = change + 32.0 * OSC_HALF + 64.0 * OSC_HALF;
+          burst_start = window_end + real'(64 - BACKLOG_EARLY) * 2.0 * OSC_HALF;
+          lead_allowed = 960.0;
+          for (int port = 0; port < 5; port++) lead_offered_by[port] = window_end + 128.0 * OSC_HALF;
+          changed = 1'b1;
+          ->lead_change;
+        end
+      end
+
+      // Own switch and the end of the window
+      begin
+        @(lead_change);
+        fork
+          begin
+            #(32.0 * OSC_HALF);
+            core_lo = 1'b1;
+          end
+          begin
+            before_core_edge(window_end);
+            ports_held = 1'b0;
+            drives_before_hold = -1;
+            ready_forced_low = 1'b0;
+          end
+        join
+      end
+    join
+    wait_ports_empty();
+    core_cycles(2);
+    lead_watch = 1'b0;
+
+    // The last event closes on its timeout
+    core_cycles(LEAD_TIMEOUT + 60);
+
+    // Counters
+    for (int k = 0; k < 16; k++) read_counter(k, counts[k]);
+    clean = counts[EVENTS] == total && counts[HISTORIES] == total && counts[RANGE_AGED] == 0 && counts[STRAY] == 0;
+    others = "";
+    for (int k = 0; k < 16; k++) begin
+      if (!(k inside {EVENTS, HISTORIES, RANGE_AGED, STRAY}) && counts[k] != 0) begin
+        others = {others, $sformatf(", counter %0d reads %0d", k, counts[k])};
+        clean = 1'b0;
+      end
+    end
+
+    // Histogram, drained in HI. A bin short of one history names the event of that bin whose WEPL is missing, and
+    // the earlier of two such events, which cannot be told apart.
+    for (int b = 0; b < BINS; b++) begin
+      missing[b] = 0;
+      missing_wepl[b] = 0;
+    end
+    for (int i = 0; i < total; i++) begin
+      backlog_bin[i] = backlog_history_bin(i);
+      wepl = backlog_wepl(i);
+      expected_bins[bench_half][backlog_bin[i]] = add_history(expected_bins[bench_half][backlog_bin[i]], wepl,
+                                                              (wepl * wepl) >> 16);
+      missing[backlog_bin[i]]++;
+      missing_wepl[backlog_bin[i]] += wepl;
+    end
+    switch_mode(1'b0);
+    change_and_drain();
+    for (int b = 0; b < BINS; b++) begin
+      missing[b] -= int'(drained_words[b][63:48]);
+      missing_wepl[b] -= int'(drained_words[b][47:20]);
+    end
+    lost = 0;
+    lost_first = -1;
+    for (int i = 0; i < total; i++) begin
+      wepl = backlog_wepl(i);
+      if (missing[backlog_bin[i]] > 1 || (missing[backlog_bin[i]] == 1 && missing_wepl[backlog_bin[i]] == wepl)) begin
+        missing[backlog_bin[i]]--;
+        missing_wepl[backlog_bin[i]] -= wepl;
+        lost++;
+        if (lost_first < 0) lost_first = i;
+      end
+    end
+
+    worst = 0.0;
+    for (int plane = 0; plane < 4; plane++) if (lead_worst[plane] > worst) worst = lead_worst[plane];
+    $display("NOTE switch_backlog %s: %0d of %0d events binned, %0d missing from the histogram, hits held up to %0.1f ns, range words up to %0.1f ns",
+             label, counts[HISTORIES], total, lost, worst, lead_worst[RANGE_PORT]);
+    if (!clean || lost > 0) begin
+      named = "";
+      if (lost_first >= 0) begin
+        named = $sformatf("; %0d missing from the histogram, the first of them event %0d, stamped %0d, its range word due at the port %0.1f ns after the change",
+                          lost, lost_first, backlog_stamp[lost_first], backlog_reach[lost_first] - change);
+      end
+      case_miss($sformatf("%s: %0d of %0d events complete and %0d binned, counter 9 reads %0d and counter 10 reads %0d%s%s",
+                          label, counts[EVENTS], total, counts[HISTORIES], counts[RANGE_AGED], counts[STRAY], others, named));
+    end
+  endtask
+
+  task automatic case_switch_backlog();
+    case_start("repairs: event lost behind the backlog after a switch", 1'b0);
+    $readmemh({CASES, "table.hex"}, table_words);
+    for (int i = 0; i < BACKLOG_DRAWS; i++) begin
+      backlog_trial(2 * i, 1, BACKLOG_DRAW[i]);
+      backlog_trial(2 * i + 1, 3, BACKLOG_DRAW[i]);
+    end
+    case_end();
+  endtask
+
   task automatic test_repairs();
     if (case_selected("hold")) case_hold_window();
     if (case_selected("aged_event")) case_aged_event();
@@ -4575,6 +4915,7 @@ module pct_evr_tb;
     if (case_selected("held_words")) case_held_words();
     if (case_selected("range_lead")) case_range_lead();
     if (case_selected("switch_drop")) case_switch_drop();
+    if (case_selected("switch_backlog")) case_switch_backlog();
   endtask
 
   // RUN SELECTION
@@ -4600,7 +4941,7 @@ module pct_evr_tb;
       selected_cases(names);
       foreach (names[i]) begin
         if (!(names[i] inside {"hold", "aged_event", "depth", "reset_write", "switch_age", "first_words", "open_event",
-                               "held_words", "range_lead", "switch_drop"})) begin
+                               "held_words", "range_lead", "switch_drop", "switch_backlog"})) begin
           fail({"unknown case ", names[i]});
           finish_run();
         end
