@@ -782,8 +782,7 @@ the compare budget, the waits for a partner and the range FIFO's fill.
      - The margins for W and the backlog left out the 3 cycles from a
        partner's pin to its pop.
      - low
-     - The margins are given for LO with the 3 cycles taken off (199, 103,
-       7 and 79 ticks).
+     - The margins are given for LO with the 3 cycles taken off.
      - none
      - fixed in the plan
 
@@ -844,7 +843,68 @@ documents, ``TIMEOUT`` 116 to 255, and recomputed the count.
        in ten, the backlog after a switch to LO is about 40 ticks, which
        leaves W up to about 63, not 103.
      - low
-     - None in this release. The backlog and the ``WINDOW`` row's margins
-       are open (README).
+     - Release 1.7 derives the backlog after a switch at the full lead and
+       rate with the neighbours' latest windows and delays (plan, Backlog
+       after a switch): 122 ticks behind a range word taken after a switch
+       to LO, more than the 1.6 margin allowed. Words written while the
+       marks follow are now kept 256 ticks, not 224, which leaves 19 ticks
+       in that case, and the ``WINDOW`` row states W up to 8 through a
+       switch.
+     - testbench ``repairs`` run, case ``switch_backlog``
+     - fixed in 1.7
+
+Age bound after a switch, release 1.7
+-------------------------------------
+
+Release 1.7 keeps the words written while the age marks follow half an
+interval longer and derives the builder's backlog after a switch. The
+changed sections (Age bound and Backlog after a switch in the plan, the
+interface's Hit and range ports and the ``WINDOW`` row) were reviewed by
+reading only, with the requirements and the plan, in one pass. The pass
+worked switches in both directions with early and late neighbours, the
+range neighbour's window ending before and after the hit neighbours', held
+and unheld words, the full lead in either direction, the full rate, one
+two-hit event in ten, ``WINDOW`` 1, 4 and 8, ``TIMEOUT`` 116 to 255 and
+every phase of the mark interval, and recomputed the figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 18 6
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - S1
+     - A plane-0 hit whose latency is 112 ticks shorter than its range
+       word's, with the other planes 112 ticks longer, waits behind 53
+       events after a switch to LO at the full rate and is dropped about
+       260 ticks after it was written. Hits of the events sent before the
+       change are lost the same way in most mark phases, in every release.
+     - medium
+     - The spread leaves no room for a longer bound. The interface allows
+       a hit ahead of its range word only away from a clock switch, and the
+       plan says why.
      - none
-     - open
+     - excluded in the interface
+   * - S2
+     - With ``WINDOW`` 8 and ``TIMEOUT`` 116 in HI, a hit stamped T + 8
+       with 112 ticks more latency reaches the pin after the event has
+       timed out.
+     - low
+     - The ``TIMEOUT`` row and the integration notes add W to the lead.
+     - none
+     - fixed in the documents
+   * - S3
+     - The offers of the worked case needed two words a cycle on one
+       plane, the margin of the old rule did not follow from the section's
+       own figures, and W was charged to a wait in which the next event's
+       hits are already queued.
+     - low
+     - The section gives a schedule of one word a cycle (the finish at 317
+       ticks is unchanged), the old rule's margins word by word (-3 to -8
+       ticks) and the margin without W.
+     - testbench ``repairs`` run, case ``switch_backlog`` (the old rule)
+     - fixed in the plan

@@ -94,9 +94,10 @@ Around a clock switch the neighbours must:
 - change ``clk_sel_lo`` at least 256 CLK_OSC cycles apart.
 
 The range words may lead their hits by up to 112 ticks. Software sets
-``TIMEOUT`` from that lead as the interface's register table gives (116 CORE
-cycles in HI and 60 in LO for 112 ticks, and the HI value for a run that
-switches under traffic). The cycles around a clock switch in which the
+``TIMEOUT`` from that lead and ``WINDOW`` as the interface's register table
+gives (116 CORE cycles in HI and 60 in LO for 112 ticks, plus W in HI and W / 2
+in LO, and the HI value for a run that switches under traffic). A hit must
+not come ahead of its range word within 512 ticks of a clock switch. The cycles around a clock switch in which the
 neighbours hold words back do not count against it. At that lead and the
 full rate, the range FIFO keeps every word with ``WINDOW`` up to 8.
 

@@ -273,12 +273,19 @@ Hit and range ports
   first 121 CORE cycles in HI (105 in LO) after ``STATUS.port_hold`` falls
   counts as arrived 96 ticks before it was taken, but not before
   ``STATUS.port_hold`` rose, because a neighbour may have held it back
-  (Clock switch). This does not follow ``rst_n``.
+  (Clock switch). Such a word is dropped between 320 and 384 ticks after
+  that time and at least 256 ticks after it was taken. This does not follow
+  ``rst_n``.
 - The upstream latency of a hit (arrival less timestamp) may differ from
   that of its range word by at most 112 ticks, the specification's limit.
   The latency that a neighbour's switch window adds to the words that it
   holds back comes on top of these 112 ticks. The derivation is in "pct_evr
   design plan", section Age bound.
+- A hit may come ahead of its range word only while no clock switch comes
+  within 512 ticks of it. Through a switch to LO at the full rate, a hit
+  that comes ahead of its range word can be dropped by the age bound behind
+  the builder's backlog ("pct_evr design plan", section Backlog after a
+  switch).
 - The range word of an open event is not dropped by the age bound. When it
   reaches the bound, the event takes no further hit and closes at the next
   cycle in which the builder is enabled, as on its timeout, and is counted
@@ -634,10 +641,12 @@ Every register lives in the CORE domain and is reset by ``rst_n``.
      - 4
      - [9:0] coincidence window W, in ticks. The age bound keeps every
        word for its partner with W and the builder's backlog up to 199
-       ticks, and up to 103 ticks around a clock switch (7 when a port
-       carries a word every cycle through a neighbour's window and drain).
-       The range FIFO keeps every word at the full rate and lead with W up
-       to 8 (Hit and range ports)
+       ticks, up to 103 ticks for a word that a neighbour's window keeps
+       from its partner, and up to 39 ticks for a word taken after a switch
+       whose partner a neighbour holds back. At the full rate and lead, the
+       range FIFO and the age bound keep every word with W up to 8, also
+       through a switch in either direction with the neighbours' latest
+       windows and delays (Hit and range ports)
    * - 0x00C
      - ``TIMEOUT``
      - RW
@@ -647,8 +656,9 @@ Every register lives in the CORE domain and is reset by ``rst_n``.
        after its range word, not counting the cycles around a clock switch
        in which its timeout is stopped (Clock switch), or until its range
        word reaches the age bound if that comes first, so ``TIMEOUT`` must
-       be at least the largest lead of a range word over its hits, in CORE
-       cycles, plus 4 (116 in HI and 60 in LO for 112 ticks). A run that
+       be at least the largest lead of a range word over its hits plus W,
+       in CORE cycles, plus 4 (116 + W in HI and 60 + W / 2 in LO for 112
+       ticks, rounded up). A run that
        switches between HI and LO under traffic needs the HI value. The
        reset value covers 28 ticks in HI and 56 in LO.
    * - 0x010

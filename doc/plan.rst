@@ -615,6 +615,17 @@ holds.
   then ages from 96 ticks before it was written, or from the rise of
   ``port_hold`` if that is later. The mark taken before the rise never
   follows, and two marks follow at most.
+- A mark that still follows after the next tick also takes the words
+  written in the 32 ticks after that tick, which would then be dropped 224
+  ticks after they arrived. Each FIFO therefore also keeps the ring's values
+  from their own ticks, as far as the fifth mark. From the tick at which a
+  mark becomes the oldest until ``age_timer`` has counted half an interval
+  past it, the bound stands at the next mark's value from its own tick
+  where that is older than the oldest mark, so those words are dropped half
+  an interval later. Every word written while marks follow is then dropped
+  at least 256 ticks after it was written, and between 320 and 384 counted
+  ticks after the time it ages from, so its latest drop is as before. A
+  word written while no mark follows is dropped as before.
 
 A word that reaches the builder was written after that mark, so it is less
 than 6 x 64 = 384 ticks old as the timer counts, and no word is dropped
@@ -662,31 +673,92 @@ and 190 ns after its change, so two stops in one life would need changes
 less than 426 ticks apart.
 
 Words that wait for their partner must still be kept. A word is kept for
-at least 317 ticks after it would have arrived, and the builder's backlog
-(the wait of a range word behind earlier events) and the window W come on
-top of the lead. The waiting word ages from its write, a cycle after the
-pin, and its partner must still be popped, 4 cycles after the pin, so 3
-cycles (6 ticks in LO) come off each margin below, which is given for LO:
+at least 317 ticks after it would have arrived, and a word written while
+marks follow for at least 253 ticks after it was written (256, less the 3
+ticks that the timer may count ahead). The builder's backlog (the wait of a
+range word behind earlier events) and the window W come on top of the lead.
+The waiting word ages from its write, a cycle after the pin, and its
+partner must still be popped, 4 cycles after the pin, so 3 cycles (6 ticks
+in LO) come off each margin below, which is given for LO:
 
 - Without a switch, a word waits for at most 112 ticks plus W and the
-  backlog. That leaves 199 ticks for W and the backlog.
+  backlog. That leaves 199 ticks for W and the backlog. The builder keeps
+  up with the full rate in both modes (below), so its backlog is a few
+  events.
 - A word that came before a neighbour's window waits up to 96 ticks longer
   for a partner that the window held back, 208 ticks plus W and the
   backlog. That leaves 103 ticks.
-- A word that was not held but was written while ``arrival_hold`` was high
-  is kept for at least 317 - 96 = 221 ticks after it arrived. Its partner
-  comes within 112 ticks plus W of it, and up to 96 ticks later still if
-  another neighbour's drain holds the partner back. That leaves 7 ticks for
-  W and the backlog when a port carries a word every cycle through the
-  window and the drain. At one word every 4 cycles a neighbour ends its
-  window with at most a quarter of the window's cycles in words, so a word
-  that it takes after its window is held back by at most 24 ticks, and the
-  margin is 79 ticks.
+- A word that was not held but was written while marks follow is kept for
+  at least 253 ticks after it arrived. Its partner comes within 112 ticks
+  plus W of it, and up to 96 ticks later still if another neighbour's drain
+  holds the partner back. That leaves 39 ticks for W and the backlog
+  together. After a switch to LO the backlog alone can be larger, but the
+  hits that build it are the ones that the neighbours held back, so the
+  backlog and the partner's delay overlap, and the case is worked out below
+  at the full lead and rate.
 - An open event takes hits until its timeout or until its range word
   reaches the bound, whichever comes first (Coincidence builder). Its hits
   come within the waits above, so the bound never cuts off a hit that the
   112-tick lead and a window allow while W and the backlog stay within
   these margins.
+
+Backlog after a switch
+~~~~~~~~~~~~~~~~~~~~~~
+
+The builder and the stages behind it take 2.75 CORE cycles per event at
+saturation on the stated mix with two lanes (run sat-1, the workload offered
+at one event every 2 cycles). That is 2.75 ticks in HI against one event
+every 4, so the block keeps up without a switch, and 5.5 ticks in LO. The
+table of Throughput gives 2.9 cycles when the pair former's 11 cycles for a
+two-hit event overlap with nothing, and 2.75 is used below.
+
+At a switch to LO the worst case comes with the full lead and rate up to the
+change, with every neighbour switching 2 ticks after it, and with each hit
+neighbour holding every hit that reaches it for as long as the rule allows.
+Times are in ticks from the change:
+
+- The windows end at 66 and the drains at 194. The hits of the 28 events
+  sent in the 112 ticks before the change, and of the first 11 events sent
+  after it, reach the hit neighbours before 194. Each is held back 96
+  ticks, so the first 11 of these 39 events are offered from 96 to 136 at
+  one every 4 ticks, and the other 28 one a cycle from 140 to 194.
+- The builder takes the first of them at 102 and, at 5.5 ticks an event,
+  has finished all 39 at 102 + 39 x 5.5 = 317.
+- The range neighbour offers the words that it held from 66, one a cycle.
+  The first word that it did not hold is that of the 12th event sent after
+  the change, taken at 88. Its hits are offered without delay at 200, and
+  the builder reaches them at 322, 122 ticks later. The word has then
+  waited 234 ticks of the 253 for which it is kept, which leaves 19 ticks.
+  W does not add to this wait, because the next event's hits are already
+  queued when the builder reaches the word, so the case holds for
+  ``WINDOW`` up to 8, the range FIFO's limit (Range FIFO).
+- Every later event comes 8 ticks after the one before and takes 5.5, so
+  the margin grows by 2.5 ticks an event and the backlog is gone about 60
+  events after the change. The held words were offered at most 96 ticks
+  after they would have arrived and age from then, so their margins are
+  wider.
+
+The 2.75 cycles are a long-run figure on the stated mix, one two-hit event
+in ten. At the table's 2.9 cycles the same case leaves 7 ticks. With the
+earlier rule, which dropped these words from 224 ticks after they arrived,
+the words taken 88 to 128 ticks after the change are left -3 to -8 ticks and
+can be lost behind the backlog, as the testbench case ``switch_backlog``
+shows on release 1.6's RTL. Neighbours that switch later shift the offers
+and the builder's start by about the same time and leave no smaller margin.
+
+At a switch to HI the builder takes 2.75 ticks an event against one every 4,
+a neighbour holds a hit for at most 64 ticks, and its drain ends at most 128
+ticks after the change. The largest wait of a range word taken while marks
+follow is then about 124 ticks, and the margin is over 120 ticks.
+
+These margins hold for hits that come after their range word, by 0 to 112
+ticks. A hit may also come ahead of its range word by up to 112 ticks. It
+then waits for its range word and for the late hits of the events ahead,
+up to 224 ticks plus the backlog. That fits in the 317 ticks without a
+switch, but not behind the backlog after a switch to LO at the full rate,
+where such a hit can be dropped whether or not it was written while marks
+follow. The spread leaves no room for a longer bound, so the interface
+excludes this case (Hit and range ports).
 
 After CLK_TS has stopped with HI selected, words queued before the stop are
 older than the timer shows. The run is restarted with ``rst_n`` after such a

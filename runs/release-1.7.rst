@@ -1,0 +1,88 @@
+Release 1.7: age bound behind the backlog after a switch
+========================================================
+
+Defect
+------
+
+Releases 1.5 and 1.6 count every word written in the 105 LO cycles after
+``port_hold`` falls (121 in HI) as arrived 96 ticks before it was written,
+because a neighbour may have held it back. With marks 64 ticks apart such
+a word was dropped as early as 224 ticks after it was written. A range word
+that was not held, taken just after the neighbours' windows, then waits
+112 ticks for its hits and, after a switch to LO, behind the builder's
+backlog as well. In the testbench case ``switch_backlog`` on the RTL of
+c1f9856 (release 1.6), four draws of 400 lose one event each, the 16th
+after the change, at both ``WINDOW`` 1 and 3:
+
+.. code-block:: text
+
+   NOTE switch_backlog trial 0 (draw 80, WINDOW 1, 228 events before the change, started 43 ticks late): 347 of 348 events binned, 1 missing from the histogram, hits held up to 922.8 ns, range words up to 902.7 ns
+   BENCH FAIL: 11 errors, first: [repairs: event lost behind the backlog after a switch] half A bin 430 (angle 1, projection 174) drained 000100007a30003a, expected 00020000f2f00072
+
+Counters 9 and 10 read 1 and 4 in each losing trial: the range word was
+dropped by the age bound and its four hits were popped as strays. The
+cause came with release 1.5, whose mend of the held words added the 96-tick
+allowance.
+
+Tying ``arrival_hold`` low would keep these words but lose the held-word
+case again (``held_words``), since a held range word would then stay open
+until the next event's hits, 513 ticks later in timestamp, were compared
+with it. The mend has to keep both.
+
+Mend
+----
+
+The drop of a word written while the marks follow was set by the 64-tick
+granularity of the ring: the words that a following mark takes in the 32
+ticks after the next tick were dropped half an interval sooner than the
+rest (224 to 256 ticks after they arrived). Each FIFO's ``age_marks`` now
+also keeps the ring's values from their own ticks, as far as the fifth
+mark. From the tick at which a mark becomes the oldest until the half tick
+after it, the bound stands at the next mark's own value wherever that is
+older, so those words are dropped half an interval later. The plan's Age
+bound gives the rule, and Backlog after a switch derives the margin.
+
+- Words written while the marks follow are dropped 256 to 288 ticks after
+  they are written, no longer from 224. The latest drop is unchanged, so
+  the spread argument and the held-word case stand as they were.
+- Words written while no mark follows are dropped exactly as before, 320 to
+  384 ticks after they arrive, so the 64-tick mark interval that the
+  testbench's ``age`` run checks is kept.
+- Cost: 50 flops of tick values, 3 flops and one clock gate in each of the
+  five FIFOs.
+
+A ring of 12 marks 32 ticks apart was tried first, in the working tree
+only. It keeps the same words, but every word is then dropped 352 to
+384 ticks after it arrived, and the testbench's ``age`` run failed on it
+(``probe fate changes 4 times over the mark interval, expected twice``),
+so it was dropped.
+
+Checks on the RTL
+-----------------
+
+- ``switch_backlog`` on e3537e1: 8 of 8 trials pass (3.8 s). The draws 0
+  to 399 at both windows lose nothing.
+- All twelve bench lines pass on e3537e1 with the new case in the ``clear``
+  line, in about 100 s together.
+- ``age_timer`` and ``age_marks`` alone, with a word written every cycle
+  and ``arrival_hold`` high for 106 cycles at each of the 64 phases of the
+  mark interval, in HI and in LO, against the RTL of c1f9856 (an Icarus
+  harness kept outside the repository): every word drops in the same cycle
+  as before, or 32 ticks later if it was written while the marks followed.
+  Those words drop 255 to 382 ticks after they are written (254 to 380 in
+  LO), against 224 before, and the others 319 to 382 (318 to 380), as
+  before.
+
+sat-1: the builder at saturation
+--------------------------------
+
+The margin after a switch rests on the rate at which the builder and the
+stages behind it take events when they are never starved. sat-1 ran the
+``workload`` run with every record's delay set to 2 cycles, in a copy of
+the testbench outside the repository, and counted the binner's histories
+every 500 CORE cycles. For 16 intervals (2,869 histories) the count rose by
+174 to 187 per interval, 2.75 cycles per history in the steady intervals
+and 2.79 with the ramp. The run then stopped binning (the FIFOs overflow at
+that rate) and ended on the watchdog, which is expected for input faster
+than the specification allows. The plan uses 2.75 and gives the margin at
+2.9, the throughput table's figure without overlap.
