@@ -86,3 +86,70 @@ and 2.79 with the ramp. The run then stopped binning (the FIFOs overflow at
 that rate) and ended on the watchdog, which is expected for input faster
 than the specification allows. The plan uses 2.75 and gives the margin at
 2.9, the throughput table's figure without overlap.
+
+clk-lp18: why the routed tree is late
+-------------------------------------
+
+clk-lp18 read lp-run18's clock tree (release 1.6's layout, whose scripts
+1.7 keeps) stage by stage in hi at the slow corner, routed with the
+extracted SPEF against ``4_cts.odb`` with the platform's RC, which is what
+the balance step sees. Both reproduce the logged figures (routed 2.299 to
+3.041 ns, estimate 2.217 to 2.719 ns). The latest sink is
+``u_track_scorer.g_lane[1].u_lane.square_total_carry[16]``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - fanout
+     - load, routed / estimate (pF)
+     - net length, routed / estimate (um)
+   * - ``wire17686`` (``buf_16``, long-wire repeater of the tree command)
+     - 1
+     - 0.267 / 0.100
+     - 1,447 / 579
+   * - ``core_trunk_2`` (``buf_16``), input slew 0.327 / 0.138 ns
+     - 3
+     - 0.188 / 0.158
+     - 758 / 752
+   * - ``core_tree_2_370`` (``buf_16``)
+     - 7
+     - 0.352 / 0.161
+     - 1,534 / 718
+   * - ``core_tree_1_368`` (``buf_8``)
+     - 8
+     - 0.325 / 0.132
+     - 1,392 / 678
+
+Against the plan's budget with the 5% derate, the trunk from the test mux
+to ``core_trunk_2`` takes 0.732 ns against 0.368 on every sink, and the
+distribution to the latest clock gate 1.443 ns against 0.945. Three causes
+were found:
+
+- Nets of the trunk and the top levels route up to 2.5 times their
+  estimated length, worst where a driver's loads lie on both sides of
+  bank[2], over which Metal1 to Metal4 are blocked. The extracted cap per
+  um (0.15 fF) matches the platform's, so the error is length. Over all
+  6,914 sinks the routed arrival is 0.10 ns later than the estimate on
+  average (0.09 ns standard deviation, -0.10 to +0.41), and only 84 of the
+  500 latest routed sinks are among the estimate's 500 latest, so the
+  balance step pads branches that turn out late.
+- The tree command's long-wire repair adds 6 ``buf_16`` in 4 of CORE's
+  prebuilt nets, one in the trunk and two in the west half of the top
+  level, so the west level-3 drivers get their clock 0.2 to 0.5 ns after
+  the east ones. lp-run20's log shows the same 6 buffers.
+- ``flow/clock_leaves.tcl`` places each leaf at the centre of its sinks'
+  origins, which for an SRAM is the macro's lower-left corner, so the 9
+  SRAM leaf buffers stand 390 to 780 um from the macro clock pins.
+
+Scaling the parasitics of the affected nets in a copy of the SPEF to their
+estimated lengths, and the SRAM leaf nets to 60 um, gives 2.591 and 2.501 ns
+of insertion and 0.548 ns of skew in every mode, which the project's clock
+report passes. Sizing tree drivers alone gains 0.06 to 0.07 ns. Nothing was
+rerouted, so these figures are bounds. The fix that they point to is in the
+clock tree stage: leaves at the SRAM clock pins, groups split at the SRAM
+rows so that no driver's loads straddle a bank, the trunk taken beside
+bank[2], and no long-wire repair inside CORE's prebuilt tree. None of this
+is in release 1.7's layout, whose clock tree stage had run before the
+diagnosis. A changed tree needs the clock tree stage, routing, the ECO
+stage and sign-off again, about four hours.
