@@ -78,8 +78,8 @@ sat-1: the builder at saturation
 
 The margin after a switch rests on the rate at which the builder and the
 stages behind it take events when they are never starved. sat-1 ran the
-``workload`` run with every record's delay set to 2 cycles, in a copy of
-the testbench outside the repository, and counted the binner's histories
+``workload`` run on e3537e1's RTL with every record's delay set to 2
+cycles, in a copy of the testbench outside the repository, and counted the binner's histories
 every 500 CORE cycles. For 16 intervals (2,869 histories) the count rose by
 174 to 187 per interval, 2.75 cycles per history in the steady intervals
 and 2.79 with the ramp. The run then stopped binning (the FIFOs overflow at
@@ -153,3 +153,113 @@ bank[2], and no long-wire repair inside CORE's prebuilt tree. None of this
 is in release 1.7's layout, whose clock tree stage had run before the
 diagnosis. A changed tree needs the clock tree stage, routing, the ECO
 stage and sign-off again, about four hours.
+
+lp-run20: the layout
+--------------------
+
+lp-run20 ran ``make lp`` at 8 threads on a clean clone of e3537e1 in an
+empty build folder, 2 h 50 min from synthesis to the repaired database.
+The scripts are those of lp-run18, and the header comment of
+``flow/macro_diodes.tcl`` changed with it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - lp-run18 (1.6)
+     - lp-run20 (1.7)
+   * - synthesized cells, area with the SRAMs (um2)
+     - 36,402, 2,202,275
+     - 37,248, 2,221,241
+   * - flops, clock gates after synthesis
+     - 7,292, 207
+     - 7,553, 212
+   * - clock balance by the estimate (ns)
+     - 2.217 to 2.719
+     - 2.296 to 2.752
+   * - global route overflow
+     - 0
+     - 0
+   * - detailed route violations, antenna diodes of the two rounds
+     - 0, 351 and 24
+     - 0, 208 and 9
+   * - SRAM diodes at global route, pins beyond reach (farthest)
+     - 982, 162 (92.9 um)
+     - 981, 154 (64.6 um)
+   * - SRAM diodes added by the ECO, pins beyond reach (farthest)
+     - 158, 47 (68.8 um)
+     - 154, 32 (49.5 um)
+   * - ECO, flow's extraction: setup, hold (ns)
+     - +0.252, +0.149
+     - +0.245, +0.144
+   * - placed cells, cell area (um2)
+     - 47,675, 927,269
+     - 48,177, 945,656
+
+The mend adds 261 flops, 5 clock gates and about 580 other cells, 18,400
+um2 of placed cells, 0.4 points of utilization.
+
+lp-run21: sign-off
+------------------
+
+lp-run21 ran ``make signoff`` with ``SIGNOFF_ARGS=--record`` in lp-run20's
+checkout, pulled to 1afdf56 (working tree clean), and build folder. No
+layout stage ran again, since no input of a stage had changed.
+
+.. code-block:: text
+
+   FAIL  goals        3 of 4 items passed, 0 s
+           fail hold_slack_ns: 0.027567 (at least 0.047)
+   SIGNOFF FAIL pct_evr_lp (not signed off): 28 passed; failed: goals; not applicable: frozen, rebuilt, levels, faults, record
+
+The worst hold path is the output ``pt_out_data[115]`` from
+``u_passthrough.out_data[115]`` in shift at the fast corner, whose minimum
+output delay is 0 ns against SCAN_CLK. Every other endpoint keeps +0.103
+ns. In lp-run19 the worst hold was +0.112 ns and in lp-run15 +0.056 ns, at
+``pt_out_data[22]``, so these ports sit near the goal in every layout. The
+ECO stage's hold repair works on the flow's own extraction and did not
+reach this port. The miss stands in ``signoff/pending``. An ECO round that
+holds the shift output ports to the goal on sign-off's extraction, and a
+sign-off after it, would take about two hours and were not run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - lp-run19 (1.6)
+     - lp-run21 (1.7)
+   * - setup hi, lo, shift (ns)
+     - +0.295, +3.314, +0.650
+     - +0.257, +3.205, +0.607
+   * - hold, fast corner (ns)
+     - +0.112
+     - +0.028 (goal +0.047)
+   * - power on the workload (mW)
+     - 28.59
+     - 28.85
+   * - IR drop
+     - 0.08%
+     - 0.11%
+   * - port skew, CORE in hi (ns)
+     - 0.286
+     - 0.265
+   * - CORE insertion hi, lo (ns)
+     - 3.041, 2.951
+     - 2.689, 2.598
+   * - CORE skew hi, lo, shift (ns)
+     - 0.742, 0.742, 0.997
+     - 0.674, 0.674, 0.674
+   * - utilization
+     - 55.12%
+     - 55.52%
+   * - antenna on the GDS: markers over 200, worst
+     - 14, 203.23
+     - 42 on four gates, 203.78
+
+Of the 16 own scripts, 14 pass: scan shift (8 chains, 2,466 cycles),
+four-state, the clock switch on the routed netlist (4.970 ns and 12.97
+cycles slow, 4.980 ns and 13.00 cycles fast), the antenna ratios of the GDS
+(42 markers over 200 on four gates, worst 203.78, none over 220, none at an
+SRAM), the views, the pin order (unchanged) and every failing case. clocks
+fails on skew and outline on utilization, as in the table above, and both
+stand in ``signoff/pending``.

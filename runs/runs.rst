@@ -1057,12 +1057,63 @@ that two antenna rounds after the ECO's route end clean.
      - 
      - 
      - 
+   * - sat-1
+     - e3537e1's RTL; a copy of the testbench outside the repository
+     - ``workload`` run with every record's delay set to 2 cycles: the builder and the stages behind it 2.75 cycles per history in the steady intervals, 2.79 over 2,869 histories; then the FIFOs overflow and the run ends on the watchdog, as expected for that rate
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - clk-lp18
+     - lp-run18's databases, read with 1afdf56's scripts
+     - CORE tree stage by stage, routed against the clock-tree estimate (``release-1.7.rst``): trunk 0.732 ns against 0.368, nets crossing bank[2] up to 2.5 times their estimated length, six long-wire repeaters in the prebuilt tree, SRAM leaves 390 to 780 um from the clock pins; parasitics scaled to the estimate read 2.591 and 2.501 ns, skew 0.548 ns (a bound, nothing rerouted)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - ci-1afdf56
+     - 1afdf56, clean clone
+     - ``.ci/run`` with an empty HOME: 17 of 17 steps pass (42 min 4 s on seven cores beside lp-run20's ECO stage)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - lp-run20
+     - e3537e1, clean clone, empty build folder
+     - ``make lp``: repaired database ``lp_eco`` in 2 h 50 min; ECO by the flow's extraction: setup +0.245 ns, hold +0.144 ns; 1,135 SRAM diodes, 32 pins with the nearest beyond reach (49.5 um at most); 0 antenna nets by the flow's check
+     - 48,177
+     - +0.245 (flow extraction, ECO)
+     - 0
+     - +0.144 (ECO)
+     - 0
+     - 0 router violations
+     - 945,656
+   * - lp-run21
+     - 1afdf56, lp-run20's checkout and build folder
+     - ``SIGNOFF_ARGS=--record make signoff``: no layout stage ran again; SIGNOFF FAIL, 28 checks pass and ``goals`` fails (hold +0.028 ns at ``pt_out_data[115]`` in shift, fast corner, against the goal of +0.047; now pending); own scripts: clocks fail (skew 0.674 ns in hi, lo and shift; insertion 2.689 and 2.598 ns pass), outline fails (55.52%); the other 14 pass (antenna on the GDS: 42 markers over 200 on four gates, worst 203.78, none over 220, none at an SRAM; scan shift 8 chains 2,466 cycles; four-state; clock switch 4.970 and 4.980 ns; views; pin order unchanged; every failing case)
+     - 48,177
+     - +0.257 (sign-off, hi, slow corner)
+     - 0
+     - +0.028 (fast corner, shift output)
+     - 0
+     - 0 router violations; drc and lvs pass
+     - 945,656
 
 The cc runs are recorded in ``counter-clear.rst``, the lp runs and the
 ``make signoff-1.1`` run in ``low-power.rst``, the power breakdowns in
-``power.rst``, and the runs of releases 1.3 to 1.6 in
-``release-1.3.rst``, ``release-1.4.rst``, ``release-1.5.rst`` and
-``release-1.6.rst``, and the SRAMs' antenna diodes in ``antenna.rst``.
+``power.rst``, and the runs of releases 1.3 to 1.7 in
+``release-1.3.rst``, ``release-1.4.rst``, ``release-1.5.rst``,
+``release-1.6.rst`` and ``release-1.7.rst``, and the SRAMs' antenna diodes
+in ``antenna.rst``.
 
 flow-run3 was stopped because a clock-gate clone had lost its clock in the
 tree (``clock-tree.rst``) and one antenna round at global route took 38

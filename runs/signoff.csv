@@ -28,16 +28,16 @@ pct_evr_counter_clear,synth_cells,38127
 pct_evr_counter_clear,timed_endpoints,64499
 pct_evr_counter_clear,wire_length_um,2.89812e+06
 pct_evr_lp,bench_cycles_per_history,3
-pct_evr_lp,cell_area_um2,927269
+pct_evr_lp,cell_area_um2,945656
 pct_evr_lp,core_area_um2,4.55063e+06
 pct_evr_lp,die_area_um2,4.70615e+06
-pct_evr_lp,excepted_endpoints,2484
+pct_evr_lp,excepted_endpoints,2432
 pct_evr_lp,exceptions,62
-pct_evr_lp,hold_slack_ns,0.111991
+pct_evr_lp,hold_slack_ns,0.027567
 pct_evr_lp,max_delays_ns,86
 pct_evr_lp,period_ns,10
-pct_evr_lp,power_mw,28.5907
-pct_evr_lp,setup_slack_ns,0
-pct_evr_lp,synth_cells,36393
-pct_evr_lp,timed_endpoints,78059
-pct_evr_lp,wire_length_um,3.24905e+06
+pct_evr_lp,power_mw,28.8532
+pct_evr_lp,setup_slack_ns,0.256694
+pct_evr_lp,synth_cells,37239
+pct_evr_lp,timed_endpoints,80708
+pct_evr_lp,wire_length_um,3.1702e+06
