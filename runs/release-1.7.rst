@@ -214,11 +214,12 @@ layout stage ran again, since no input of a stage had changed.
 
 The worst hold path is the output ``pt_out_data[115]`` from
 ``u_passthrough.out_data[115]`` in shift at the fast corner, whose minimum
-output delay is 0 ns against SCAN_CLK. Every other endpoint keeps +0.103
-ns. In lp-run19 the worst hold was +0.112 ns and in lp-run15 +0.056 ns, at
-``pt_out_data[22]``, so these ports sit near the goal in every layout. The
-ECO stage's hold repair works on the flow's own extraction and did not
-reach this port. The miss stands in ``signoff/pending``. An ECO round that
+output delay is 0 ns against SCAN_CLK. Twelve pass-through outputs in
+shift stand from +0.028 to +0.046 ns, under the goal, and every register
+and SRAM input keeps +0.103 ns in every mode. lp-run15's worst hold was
+also a pass-through output in shift (+0.056 ns at ``pt_out_data[22]``),
+and lp-run19's was +0.112 ns at ``scan_lockup_5_2``. The ECO stage's hold
+repair works on the flow's own extraction and did not reach these ports. The miss stands in ``signoff/pending``. An ECO round that
 holds the shift output ports to the goal on sign-off's extraction, and a
 sign-off after it, would take about two hours and were not run.
 

@@ -1057,6 +1057,16 @@ that two antenna rounds after the ECO's route end clean.
      - 
      - 
      - 
+   * - age-ring32
+     - working tree after c1f9856, not committed
+     - the twelve bench lines on a ring of 12 age marks 32 ticks apart: the ``age`` run fails (``probe fate changes 4 times over the mark interval, expected twice``, and words offered before and after a mark age alike), so the ring was dropped for the tick values of e3537e1 (``release-1.7.rst``)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
    * - sat-1
      - e3537e1's RTL; a copy of the testbench outside the repository
      - ``workload`` run with every record's delay set to 2 cycles: the builder and the stages behind it 2.75 cycles per history in the steady intervals, 2.79 over 2,869 histories; then the FIFOs overflow and the run ends on the watchdog, as expected for that rate

@@ -131,13 +131,13 @@ signed-off layout) stands beside it for reference. Misses are in bold.
 | bench, coverage (lines, branches) | all runs pass; 90% each | 19 of 19; 99.79%, 98.69% | 19 of 19; 99.79%, 98.66% | sign-off `bench`, `coverage` |
 | mutants caught (general, control) | 85%, 70% | 29 of 30, 19 of 20 (survivors proved equivalent, `make mutant-proofs`) | 29 of 30, 19 of 20 (survivors proved equivalent, `make mutant-proofs`) | sign-off `mutants` |
 | setup in hi, lo, shift (slow) | no violation | +0.257 (at `u_binner.bank[2].u_sram.read_data[4]`, from the SRAM), +3.205 (the clock mux's gating check), +0.607 (shift: recovery at the clock mux's `enable_osc` from `rst_n`) | +0.734, +3.305, +1.503; `setup_slack_ns` reads 0 (lockup latch borrowing) | sign-off `slack` |
-| hold, every mode (fast) | no violation; +0.047 kept | **+0.028** (shift, at the output `pt_out_data[115]`; +0.103 at every other endpoint) | +0.056 (shift, at `pt_out_data[22]`) | sign-off `slack`, `goals` |
+| hold, every mode (fast) | no violation; +0.047 kept | **+0.028** (shift, at the output `pt_out_data[115]`; 12 pass-through outputs in shift under +0.047; +0.103 at every register and SRAM input) | +0.056 (shift, at `pt_out_data[22]`) | sign-off `slack`, `goals` |
 | electrical, port skew | no violation | none; port skew 0.265 ns | none; port skew 0.273 ns | sign-off `electrical`, `clocks` |
 | DRC, LVS, antenna, routing | clean | clean, clean, 0 nets, 0 router violations | clean, clean, 0 nets, 0 router violations | sign-off |
 | antenna ratio on the GDS, SRAM wire and gates included | 200 (the kit's rule) | 4 gates over 200 (200.39 to 203.78), none over the check's tolerance of 220, none at an SRAM | not run | `make check-antenna` |
 | IR drop | 3% | 0.11% | 0.11% | sign-off `ir` |
 | power on the workload (hi, typical) | 37.6 mW at most (goal) | 28.85 mW | 27.03 mW | sign-off `power`, `goals` |
-| global-route overflow | none | 0 | 0 | global route of the run |
+| global-route overflow | none | 0 (lp-run20) | 0 | global route of the layout run |
 | CORE insertion delay in hi, lo | 2.7 ns | 2.689, 2.598 ns | 2.426, 2.343 ns | `make check-clocks` |
 | hi/lo difference at interface registers | 0.3 ns | 0.091 ns | 0.083 ns | `make check-clocks` |
 | skew in hi, lo, shift | 0.6 ns | **0.674, 0.674, 0.674 ns** | 0.460, 0.460, 0.517 ns | `make check-clocks` |
